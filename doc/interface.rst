@@ -285,7 +285,7 @@ Other records, two slots each, ``ts16`` in ``[31:16]`` of slot 1:
 Type    Name      Fields
 ======  ========  ================================================================
 4       Missing   Slot 0: kind ``[27:26]``, bank ``[24:19]``, column ``[18:10]``.
-                  ``ts16`` of the tag's due cycle
+                  ``ts16`` of the cycle in which the tag is retired
 5       Loss      Slot 0 ``[15:0]``: records dropped since the last loss record,
                   saturating at 65,535
 6       Config    Slot 0 ``[3:0]``: generation applied, ``[4]``: applied after a reset

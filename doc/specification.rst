@@ -1,0 +1,338 @@
+Sienna-MCC specification
+========================
+
+Sienna-MCC is the capture path of a DDR5 protocol analyzer. It takes four 32-bit
+DDR5-4000 subchannels from their PHYs, timestamps every cycle, tracks the state of
+every bank, delta-codes each data burst against the previous burst of the same bank,
+and merges the four record streams in timestamp order onto a 512-bit fabric port. The
+design is built in ASAP7 at a 1.0 GHz core clock.
+
+Ports, word and record formats, registers and the outcomes where requests meet are
+given in the Sienna-MCC interface document. This document describes how the design
+produces them.
+
+Levels
+------
+
+The design has two levels. ``sienna_part`` is one subchannel partition. It is
+hardened once and placed four times as ``u_part0`` to ``u_part3``. ``sienna_top``
+holds the four partitions, the landing stages, the merger, the assembler, the output
+FIFO, the timestamp counter and the configuration decoder.
+
+============  =================  ==================================================  ==========
+Level         Cells (plan)       Macros                                              Layers
+============  =================  ==================================================  ==========
+sienna_part   26,000             2 x ``fakeram7_64x256``, 2 x ``fakeregfile_128x64``  M1 to M6
+sienna_top    13,000 of its own  8 x ``fakeregfile_128x64``                          M1 to M7
+whole block   about 117,000      24
+============  =================  ==================================================  ==========
+
+The partition parameter ``BANKS`` sets the number of tracked banks, 64 by default and
+32 to 64 in range. With fewer than 64, bank numbers are taken modulo ``BANKS``, so
+two DRAM banks share one entry, and the design is meant for a single-rank DIMM.
+
+Clocks and resets
+-----------------
+
+==================  ==========  =======================================================
+Clock               Period      Sinks
+==================  ==========  =======================================================
+``ch_clk``          1.0 ns      Capture, decode, tracker, tags, delta coder, packer,
+                                stream FIFO write side
+``mrg_clk``         1.0 ns      Stream FIFO read side, flush and activity control in
+                                the partition; landing, merger, assembler, output FIFO
+                                write side and timestamp counter at the top
+``host_clk``        2.0 ns      Output FIFO read side, fabric port, configuration
+``scan_clk``        10.0 ns     Every scan flop, in shift mode only
+==================  ==========  =======================================================
+
+The four ``ch_clk`` inputs, ``mrg_clk`` and ``host_clk`` are asynchronous to each
+other. A test clock mux in front of each functional clock root selects ``scan_clk``
+when ``scan_mode`` is 1. The partition muxes its own ``ch_clk`` and ``mrg_clk``, and
+the top muxes ``mrg_clk`` and ``host_clk`` for its own sinks only.
+
+Every domain has an active-low reset input that is asserted asynchronously and
+released through a two-flop reset synchronizer on its own clock. The synchronizers'
+flops are the only flops with an asynchronous reset. Every other flop uses the
+synchronized reset synchronously, so a domain must see at least two clock edges
+inside its reset. During scan shift the synchronizers' outputs are held inactive.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ch_rst_n`` of one partition clears its tracker (every bank idle, every time old),
+its local cycle counter, its command and tag queues, its valid and row-reported bits,
+its slot queue and its loss count, and flushes its stream FIFO from both sides. The
+read side sees the reset through a synchronizer on ``mrg_clk`` and reads empty until
+the write side has released. The partition leaves the merge while it is in reset and
+joins again when it next writes. When the reset ends it applies the top's copy of its
+configuration again, and its first records are a flush record with cause 0 and a
+config record.
+
+``mrg_rst_n`` restarts the timestamp counter at 0, clears the landing stages, the
+merger and the assembler, and flushes the output FIFO and all four stream FIFOs. Each
+partition holds a flush request on ``mrg_clk`` from the reset until its ``ch_clk``
+side has flushed and acknowledged. While the request stands, the stream FIFO reads
+empty. The ``ch_clk`` side flushes by clearing its slot queue, its FIFO write pointer,
+its valid and row-reported bits and any record in flight, so no record stamped before
+the restart reaches the merger and the next burst of every bank is whole. Its first
+record afterwards is a flush record with cause 1. The tracker, the tags and the local
+cycle counter are not touched, so timing checks stay correct across the reset.
+
+``host_rst_n`` returns the configuration to its defaults and flushes the output FIFO,
+the assembler, the merger and the landing stages, and raises ``host_flush`` to every
+partition for as long as the top sees the reset on ``mrg_clk``. A partition handles
+``host_flush`` exactly as its part of ``mrg_rst_n``, with cause 2. ``cfg_ready`` and
+``rec_valid`` are 0 while the reset lasts. Because every stage from the slot queue to
+the output FIFO is flushed, no record coded against a burst that the host lost can
+arrive after the reset.
+
+A request that reaches a partition while its ``ch_clk`` is stopped stays pending until
+the clock runs again. The stream FIFO reads empty meanwhile, so no old word is sent
+again. A reset or flush never stops another subchannel.
+
+Stopped ch_clk
+~~~~~~~~~~~~~~
+
+A stopped ``ch_clk`` is normal while the DRAM is in self-refresh. Each partition
+toggles a flop on ``ch_clk`` and watches it through a synchronizer on ``mrg_clk``.
+After 8 ``mrg_clk`` cycles without a toggle, the partition leaves the merge once its
+stream FIFO is empty, and ``stat_live`` falls. It joins again when its stream FIFO next
+holds a word. Leaving and joining change only which subchannels bound the merge, never
+the words.
+
+Partition pipeline
+------------------
+
+Stage numbers count ``ch_clk`` cycles from the cycle in which the PHY bus is sampled.
+
+Capture
+~~~~~~~
+
+Port registers on the south edge take ``phy_dq``, ``phy_dq_valid`` and ``phy_ca``. In
+the same cycle the partition samples its timestamp, which is ``ts_gray`` after a
+two-flop synchronizer, converted to binary. Because ``ts_gray`` changes one bit at a
+time, the synchronized value is always a count that the counter held, at most three
+counts behind. A local cycle counter of 11 bits, cleared only by ``ch_rst_n``, gives
+the tracker's time base. Times kept for commands are in CK: twice the local cycle count
+plus the sample number, 12 bits wide.
+
+Command decode and queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two CA samples of a cycle are decoded in sample order. A two-cycle command whose
+first half is sample 1 takes sample 0 of the next cycle as its second half. A cycle
+can therefore complete two commands, for example a one-cycle command in sample 0
+followed by another in sample 1, or the end of a straddling command and a one-cycle
+command. Completed commands enter a queue of four entries, the earlier sample first,
+and the tracker takes one per cycle. A command that finds the queue full is dropped and
+counted as a lost record. With legal DDR5 traffic the queue never fills, because two
+one-cycle commands in a cycle are followed by at most one in the next.
+
+Bank-state tracker
+~~~~~~~~~~~~~~~~~~
+
+The tracker holds the state of ``BANKS`` banks in flops and applies one command per
+cycle: it selects the addressed entry, runs every check of the table in the interface
+document, writes the entry back and presents the command record to the packer in the
+same cycle. This cannot be split over two cycles, because the next command, one cycle
+later, may address the same bank and must see the update. All-bank and same-bank
+commands update every named entry in the same cycle. Each entry has its own clock gate,
+enabled when the entry is written.
+
+Times are compared modulo 4,096 CK. A sweep visits one entry per cycle and marks each
+of its three times old once it lies between 1,024 and 2,047 CK in the past. The sweep
+reaches every entry within 64 cycles (128 CK), before an unmarked time could be
+mistaken for a future one. Because every limit is at most 1,023 CK and a future time
+lies at most 2,046 CK ahead, an old time always satisfies its check, and a time field
+that has wrapped never raises a flag.
+
+The tracker pushes burst tags for RD, WR and MRR (see Burst tags in the interface
+document) and gives the packer the open row of the addressed bank for every column
+command.
+
+Burst staging and tags
+~~~~~~~~~~~~~~~~~~~~~~
+
+Beats are staged into a 512-bit register over the four valid cycles of a burst. On
+the first valid cycle the head tag is matched against the burst's first cycle, after
+overdue tags have been retired as missing records. The matched tag gives the bank, the
+column and the kind. On the last valid cycle the read of the bank's previous burst is
+issued to both last-value macros, which hold beats 0 to 7 and 8 to 15 of each bank at
+the bank's address.
+
+Delta coder
+~~~~~~~~~~~
+
+In the cycle after the last beat, the macros' outputs are compared with the staged
+burst word by word, a 16-bit change mask is formed, and the staged burst is written
+back to the macros at the same address. A bank whose valid bit is clear gets a mask of
+all ones, and so does a raw burst (MRR or untagged), which neither reads nor writes the
+macros. The changed words are then compacted, lowest beat first, and the data record is
+offered to the packer. A burst to the same bank that follows immediately reads the
+macros four cycles after the write, so it is coded against the burst before it. The
+valid bit of a bank is set when its tagged burst is recorded and cleared when its data
+record is dropped, on a flush and while the partition is disabled.
+
+Packer
+~~~~~~
+
+Records are built from 32-bit slots as the interface document gives. The slot queue
+holds 48 slots, enough for one data record of 18 slots, 13 command records behind it
+and a loss record. A
+record is accepted only when the queue has room for all of its slots in the cycle it
+is offered; otherwise it is dropped whole and counted. When both a data record and a
+command record are offered in one cycle, the command record is taken first. A loss
+record is queued once the queue has room for it after one or more drops, ahead of any
+other new record.
+
+The packer writes at most one FIFO word per cycle. It writes a word when the queue
+holds three slots or more, or when the oldest queued slot has waited four cycles, in
+which case the unused slots are zero padding. The word header carries the index of the
+first slot in the word where a record starts, so a host that lost part of a record can
+find the next one. A partition that has written no word for 16 cycles writes a time
+mark, whose slot 0 holds timestamp bits [31:0]. A record that arrives while the FIFO is
+full waits in the slot queue, and the capture never stalls.
+
+Stream FIFO
+~~~~~~~~~~~
+
+Two ``fakeregfile_128x64`` macros side by side hold 128 words of 128 bits, written on
+``ch_clk`` and read on ``mrg_clk``. Pointers are 8-bit Gray counts and cross through
+two-flop synchronizers. The read side fetches the head word into a register that
+drives ``strm_data`` and ``strm_valid``.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+The host can decode every record that it receives. A dropped data record clears its
+bank's valid bit, so the bank's next burst is sent whole. A dropped command record
+clears its bank's row-reported bit (all banks' for an all-bank command), so the bank's
+next column record carries the open row. A flush clears both for every bank. A host
+that receives a flush record clears its own copy of every bank's previous burst and
+open row for that subchannel.
+
+Configuration shadow
+~~~~~~~~~~~~~~~~~~~~
+
+The partition synchronizes ``pcfg_gen`` on ``ch_clk``. When the synchronized
+generation differs from the one applied, it copies ``pcfg_data`` into a staging
+register, and it applies the staging register if the synchronized generation has not
+changed over the next two cycles; otherwise it copies again. A change of ``pcfg_data``
+comes with a change of ``pcfg_gen`` and is at least 16 ns from the next, so the staged
+image is never one that was changing when it was copied. The qualified crossing needs
+no handshake and nothing at the top waits for it.
+
+Top
+---
+
+Timestamp counter
+~~~~~~~~~~~~~~~~~
+
+A 40-bit counter on ``mrg_clk`` counts from 0 after ``mrg_rst_n``. Its low 32 bits
+are Gray coded in a register and sent to every partition as ``ts_gray``. Stream times
+are bits [23:0].
+
+Landing stages
+~~~~~~~~~~~~~~
+
+Each partition has a landing stage on ``mrg_clk`` just north of its ``strm_*`` pins. It
+holds up to two words of that subchannel, so the merger sees the head word and the one
+behind it. A time mark never enters the landing stage: it sets that subchannel's floor,
+the stream time below which the subchannel can send no more words. A word that leaves
+the landing stage also raises the floor to its stream time.
+
+Merger
+~~~~~~
+
+A subchannel takes part in the merge while it is enabled, its ``stat_live`` is 1 and
+its ``stat_flushing`` is 0. For each such subchannel the bound is the stream time of
+the last word that it holds in its landing stage, or its floor when it holds none.
+Every held word whose stream time is at or below the least bound can leave, because no
+word that can still arrive is earlier. Each cycle the merger takes up to as many of
+these words as the assembler has free lanes, in order of stream time, then subchannel,
+then position. Stream times are compared as 24-bit differences, which is correct while
+the words held at once lie within 2^23 cycles (8.4 ms) of each other. A host that holds
+``rec_ready`` low for longer can see the order between subchannels broken for the
+words that waited. Each record still carries its own capture time.
+
+With two words visible per subchannel the merger can take words of different stream
+times in one cycle, so a backlog from a stall drains at the fabric's rate even when
+the subchannels' stream times never coincide.
+
+Assembler and output FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The assembler fills the four lanes of a 512-bit word in merge order and writes the
+word to the output FIFO when it is full, or after ``TCTRL`` idle cycles with at least
+one lane filled, when the empty lanes are marked. Eight ``fakeregfile_128x64`` macros
+side by side hold 128 words of 512 bits, written on ``mrg_clk`` and read on
+``host_clk``. A registered skid stage drives ``rec_data`` and ``rec_valid``, so a word
+leaves in every ``host_clk`` cycle while ``rec_ready`` is 1 and the FIFO holds data.
+When the output FIFO is full the merger takes nothing, the stream FIFOs fill, and then
+records are dropped in the partitions.
+
+Configuration decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+Packets are decoded on ``host_clk`` into one register set per partition and one for
+the top. Each partition's set drives its ``pcfg_data`` and a Gray generation count
+``pcfg_gen``. After a packet that reaches a partition, ``cfg_ready`` stays low for 8
+cycles. ``TCTRL`` crosses to ``mrg_clk`` the same way, with its own generation count.
+
+Bandwidth and the loss-free envelope
+------------------------------------
+
+A partition writes at most one word, three record slots, per cycle. The fabric takes
+one 512-bit word, four lanes, every 2 ns, which is two lanes per nanosecond for the
+whole block.
+
+- One command per cycle takes two slots per cycle.
+- A burst every four cycles with its column command takes 4 + k slots in four cycles
+  for k changed words, the column command's two slots included.
+- A partition is loss-free while its records average at most three slots per cycle.
+  A burst every four cycles fits alone up to k = 8, since 4 + 8 = 12 slots in four
+  cycles. Together with a command in each of the other three cycles it fits up to
+  k = 2, since 4 + 2 + 3 x 2 = 12.
+- A burst of 16 changed words every four cycles needs 20 slots where 12 are available.
+  No record format can carry it, because incompressible data alone fills the 128-bit
+  write port at four beats a cycle.
+- The block is loss-free while the four partitions together average at most two lanes
+  per nanosecond, six slots. Partial words written after four idle cycles count as
+  whole lanes.
+
+The slot queue, the 128-word stream FIFOs and the 128-word output FIFO absorb bursts
+above these rates. The output FIFO alone absorbs a fabric stall of 256 ns at the
+fabric's rate, and each stream FIFO a further 128 words.
+
+The capture timestamp of a record can lag the stream time of its lane by the time it
+waits in the slot queue, at most 16 cycles at the full rate, and the 16-bit ``ts16``
+therefore always extends correctly.
+
+Main sizes
+----------
+
+================================  ========  ================================================
+Item                              Size      Derivation
+================================  ========  ================================================
+Tracker entry                     58 bits   state 1, row 18, three times of 12, three old
+                                            bits
+Tracker state, 64 banks           3,712     flops, each entry behind its own clock gate
+Command queue                     4         two commands a cycle against one taken
+Tag queue                         8         RL of 40 CK is 20 cycles, at most 5 bursts
+Slot queue                        48 slots  18 + 13 x 2 + 2 + 2 (data, commands, loss,
+                                            padding)
+Stream FIFO                       128 x 128 two ``fakeregfile_128x64``
+Last-value store                  64 x 512  two ``fakeram7_64x256`` by bank
+Output FIFO                       128 x 512 eight ``fakeregfile_128x64``
+Timestamp counter                 40 bits   bits [31:0] cross, epoch lanes carry the rest
+================================  ========  ================================================
+
+Verification
+------------
+
+A Python reference model written from this document and the interface document
+computes the records that the testbench expects from each stimulus. The self-checking
+testbench drives the top with stimulus from ``tests/cases``, decodes the fabric words
+as a host would, and checks each subchannel's records against the model and the global
+order of stream times.
