@@ -105,7 +105,8 @@ MRR        ``10101``                    2         MRA
 WRP        ``11001``                    2         bank, column, AP
 RFU2       other, ``CA1`` low            2         none
 REF        ``10011``                    1         all bank or same bank
-PRE        ``11011``                    1         per bank, same bank or all bank
+PRE        ``11011``                    1         per bank
+PREM       ``01011``                    1         same bank or all bank
 MPC        ``01111``                    1         opcode
 SRE        ``10111``                    1         none
 NOP        ``11111``                    1         not recorded
@@ -124,8 +125,8 @@ The bit string is ``CA4 CA3 CA2 CA1 CA0``. Fields:
   the second.
 - REF: ``CA[10]`` low is all bank, high same bank (bank ``BA`` in every bank group of
   the rank).
-- PRE: ``CA[10]`` low is per bank. High with ``CA[5]`` low is all bank, high with
-  ``CA[5]`` high is same bank.
+- PRE: bank as above. PREM: ``CA[10]`` low is all bank, high same bank (bank ``BA``
+  in every bank group of the rank). Both are recorded with the PRE code and a scope.
 - MPC: opcode ``CA[12:5]``.
 
 Command codes in records:
@@ -164,7 +165,7 @@ PRE (bank)   active          ``TRAS`` if now - ``act`` < tRAS,        idle, ``ac
                              ``TRTP`` if now < ``pre_ok``
 PRE (bank)   idle            none                                     unchanged
 REF          all idle        ``TRP`` if now < ``act_ok`` of any bank   ``act_ok`` = now + tRFC
-REF          any active      ``STATE``                                as above, active stays
+REF          any active      ``STATE`` only                           as above, rows kept
 ===========  ==============  =======================================  ====================
 
 A RD or WR to an active bank sets ``pre_ok`` to now + tRTP (RD) or now + tWR (WR and
@@ -213,8 +214,10 @@ Bits       Field
 
 A time mark never reaches ``rec_data``. An empty lane has every other bit 0. An
 epoch lane carries timestamp bits [39:32] in slot 0, bits [31:0] in slot 1, and
-subchannel 0. The top sends one epoch lane after every ``mrg_rst_n`` reset, before any
-other lane, and one at each wrap of timestamp bits [31:0], in merge order.
+subchannel 0, the first-record field 3 and stream time 0. The top sends one epoch lane
+after every ``mrg_rst_n`` and ``host_rst_n`` reset, before any other lane, and one at
+each wrap of timestamp bits [31:0], after every lane with stream-time bit 23 set and
+before the lanes with it clear.
 
 Records
 -------
@@ -254,9 +257,10 @@ MPC        opcode in ``[7:0]``                0
 others     ``CA[13:3]`` of the first sample   0
 =========  ================================  ================================
 
-Scope is 0 per bank, 1 same bank, 2 all bank. A RD, WR or WRP record is of type 2 when
-the bank's row has not been reported since the bank's last ACT record was lost, or
-since a flush. An ACT record that is accepted marks its bank's row as reported.
+Scope is 0 per bank, 1 same bank, 2 all bank. Each bank has a row-reported bit. A RD,
+WR or WRP record is of type 2 when its bank's bit is clear. The bit is set when an ACT
+record or a type-2 record of the bank is accepted. It is cleared when a command record
+that names the bank is dropped, at every flush and while the partition is disabled.
 
 Data record, type 3, two header slots and one slot for each word in the mask:
 
@@ -265,7 +269,8 @@ Slot       Bits      Field
 =========  ========  =========================================================
 0          [31:28]   Type
 0          [27:26]   Kind: 0 RD, 1 WR, 2 MRR (raw), 3 untagged (raw)
-0          [25]      Whole: the bank had no valid previous burst
+0          [25]      Whole: a tagged RD or WR burst whose bank had no valid
+                     previous burst (0 on raw kinds)
 0          [24:19]   Bank (0 for untagged)
 0          [18:10]   ``C[10:2]`` (0 for MRR and untagged)
 0          [9:0]     0
@@ -288,7 +293,8 @@ Type    Name      Fields
                   ``ts16`` of the cycle in which the tag is retired
 5       Loss      Slot 0 ``[15:0]``: records dropped since the last loss record,
                   saturating at 65,535
-6       Config    Slot 0 ``[3:0]``: generation applied, ``[4]``: applied after a reset
+6       Config    Slot 0 ``[3:0]``: generation applied, as a binary count of packets
+                  modulo 16, ``[4]``: applied after a reset or host flush
 7       Flush     Slot 0 ``[1:0]``: cause, 0 ``ch_rst_n``, 1 ``mrg_rst_n``, 2 host,
                   3 enable
 ======  ========  ================================================================
@@ -296,16 +302,29 @@ Type    Name      Fields
 Order of records
 ----------------
 
-Within one subchannel, command and missing records appear in command order, data
-records in burst order, and loss, config and flush records in the order of their
-events. The order between these three groups is free. A flush record is the first
-record of its subchannel after every reset or flush, and precedes every record of that
-subchannel captured after it. A loss record follows every record that it counts.
+Within one subchannel, command records appear in command order, data records in burst
+order, and loss, config and flush records in the order of their events. The order
+between these three groups is free. A missing record follows the command record that
+pushed its tag, and precedes every command record captured 8 or more cycles after the
+tag was retired. A flush record is the first record of its subchannel after every
+reset or flush, and precedes every record of that subchannel captured after it. A loss
+record follows every record that it counts. Drops while the partition is disabled or
+flushing are not counted. The loss count survives a ``mrg_rst_n`` or host flush and is
+cleared by ``ch_rst_n``. When a flush overlaps a ``ch_rst_n`` reset, the flush record
+carries the flush's cause.
 
 Across subchannels, lanes leave in order of stream time, with ties in any order. The
 words that a subchannel sends after it joins the merge can carry stream times up to 16
 cycles below the largest stream time already sent. Command records of one cycle keep
 sample order.
+
+A partition's clock stops normally only in self-refresh. After an SRE command the
+packer writes out every queued record at once, so the slot queue is empty 16 cycles
+after the SRE. A clock stop that starts 16 cycles or more after an SRE therefore leaves
+no record behind. Records still queued when ``ch_clk`` stops without an SRE are written
+after the clock returns, and because the timestamp synchronizer then still holds the
+time of the stop for up to three cycles, their lanes can leave behind later lanes of
+other subchannels.
 
 Configuration
 -------------
@@ -343,9 +362,11 @@ partition advances that partition's ``pcfg_gen`` by one Gray step. After every p
 that reaches a partition, ``cfg_ready`` stays low for 8 ``host_clk`` cycles, so the
 image is stable for 16 ns after each change. The partition applies an image when its
 synchronized generation changes and once after each ``ch_rst_n`` reset, and writes a
-config record with the generation that it applied. A disabled partition still
-tracks its banks but records nothing, and leaves the merge once its stream FIFO is
-empty. Its valid and row-reported bits are cleared while it is disabled, and its
+config record with the generation that it applied. It also applies the image again
+after every flush, so a config record follows every flush record. Until the first
+image is applied, about three cycles after a reset, the defaults are in effect. A
+disabled partition still tracks its banks and writes config records, but records
+nothing else, and leaves the merge once its stream FIFO is empty. Its valid and row-reported bits are cleared while it is disabled, and its
 first record after it is enabled again is a flush record with cause 3.
 Changes made while a partition is stopped or in reset take
 effect when it runs again, and only the last image counts.

@@ -75,8 +75,12 @@ partition holds a flush request on ``mrg_clk`` from the reset until its ``ch_clk
 side has flushed and acknowledged. While the request stands, the stream FIFO reads
 empty. The ``ch_clk`` side flushes by clearing its slot queue, its FIFO write pointer,
 its valid and row-reported bits and any record in flight, so no record stamped before
-the restart reaches the merger and the next burst of every bank is whole. Its first
-record afterwards is a flush record with cause 1. The tracker, the tags and the local
+the restart reaches the merger and the next burst of every bank is whole. The
+``ch_clk`` side holds the flush for at least 8 cycles before it acknowledges, which
+covers the pipeline from capture to the packer. Records that reach the packer in that
+window are discarded and not counted. Its first
+record afterwards is a flush record with cause 1, followed by a config record, because
+the partition applies its configuration image again after every flush. The tracker, the tags and the local
 cycle counter are not touched, so timing checks stay correct across the reset.
 
 ``host_rst_n`` returns the configuration to its defaults and flushes the output FIFO,
@@ -192,7 +196,10 @@ which case the unused slots are zero padding. The word header carries the index 
 first slot in the word where a record starts, so a host that lost part of a record can
 find the next one. A partition that has written no word for 16 cycles writes a time
 mark, whose slot 0 holds timestamp bits [31:0]. A record that arrives while the FIFO is
-full waits in the slot queue, and the capture never stalls.
+full waits in the slot queue, and the capture never stalls. After an SRE command the
+packer writes partial words at once until the queue is empty, because the DRAM may
+stop its clock shortly after self-refresh entry and a record left in the queue would
+wait for the whole stop.
 
 Stream FIFO
 ~~~~~~~~~~~
@@ -236,22 +243,25 @@ are bits [23:0].
 Landing stages
 ~~~~~~~~~~~~~~
 
-Each partition has a landing stage on ``mrg_clk`` just north of its ``strm_*`` pins. It
-holds up to two words of that subchannel, so the merger sees the head word and the one
-behind it. A time mark never enters the landing stage: it sets that subchannel's floor,
+Each partition has a landing stage on ``mrg_clk`` just north of its ``strm_*`` pins. A
+first register takes the partition's word as it leaves the pin, and the stage then
+holds up to three words of that subchannel. The merger sees the two oldest, so it sees
+the head word and the one behind it, and the third entry covers the round trip of the
+registered ``strm_ready``. A time mark never enters the landing stage: it sets that subchannel's floor,
 the stream time below which the subchannel can send no more words. A word that leaves
 the landing stage also raises the floor to its stream time.
 
 Merger
 ~~~~~~
 
-A subchannel takes part in the merge while it is enabled, its ``stat_live`` is 1 and
-its ``stat_flushing`` is 0. For each such subchannel the bound is the stream time of
+A subchannel takes part in the merge while its ``stat_live`` is 1, its
+``stat_flushing`` is 0, and it is enabled or still holds words. A subchannel that is
+disabled therefore drains before it stops bounding the merge. For each such subchannel the bound is the stream time of
 the last word that it holds in its landing stage, or its floor when it holds none.
 Every held word whose stream time is at or below the least bound can leave, because no
 word that can still arrive is earlier. Each cycle the merger takes up to as many of
-these words as the assembler has free lanes, in order of stream time, then subchannel,
-then position. Stream times are compared as 24-bit differences, which is correct while
+these words as the assembler has free lanes, in order of stream time, with ties in any
+order. Stream times are compared as 24-bit differences, which is correct while
 the words held at once lie within 2^23 cycles (8.4 ms) of each other. A host that holds
 ``rec_ready`` low for longer can see the order between subchannels broken for the
 words that waited. Each record still carries its own capture time.

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work began,
+and again after a second reading. Each finding below was shown with a concrete failing
+case. The specification carries every fix, and the last column names the bench run or
+flow run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two subchannels carry a burst every four cycles with four changed words, stamped
+       two cycles apart. With one timestamp per record the merger took one word per
+       cycle against two offered, and both stream FIFOs overflowed.
+     - High
+     - Every FIFO word carries its own stream time, so busy subchannels merge in
+       parallel. Time marks set floors in the landing stage and take no merger cycle.
+     - ``merge``
+   * - R2
+     - After a reset every bank's first burst has 16 changed words, 7 to 10 words
+       against 4 write slots, with nothing to queue the excess.
+     - High
+     - Records in 32-bit slots, three to a word behind a header, behind a 48-slot
+       queue with whole-record drops that are counted and reported. The envelope is
+       stated per partition and for the block.
+     - ``workload``, ``overload``
+   * - R3
+     - A dropped burst record leaves the host coding later bursts of that bank against
+       a burst it never had. A dropped ACT leaves column records without a row.
+     - High
+     - A dropped data record clears the bank's valid bit and a dropped command record
+       its row-reported bit. Flushes clear both for every bank.
+     - ``overload``, ``reset_mrg``, ``reset_host``
+   * - R4
+     - A DIMM in self-refresh stops its ``ch_clk``. The merger waited for it and the
+       other subchannels overflowed.
+     - High
+     - A clock-activity detector per partition. The partition leaves the merge after 8
+       ``mrg_clk`` cycles without a toggle once its FIFO is empty.
+     - ``clock_stop``
+   * - R5
+     - MRR bursts took the next RD's tag, WRP pushed a tag with no data, and a burst
+       across a ``ch_rst_n`` took the first tag after it.
+     - High
+     - Tags with due cycles, matched within one cycle. Overdue tags retire as missing,
+       untagged bursts are raw, MRR tags are raw, WRP pushes no tag.
+     - ``bursts``, ``reset_ch``
+   * - R6
+     - The tracker timed commands with the synchronized timestamp, which can slip a
+       count, and a ``mrg_rst_n`` restarted it under stored times.
+     - High
+     - A local ``ch_clk`` counter reset only by ``ch_rst_n``. Old times satisfy every
+       check after wraps and long idle times.
+     - ``tracker``, ``reset_mrg``
+   * - R7
+     - A configuration request reached a partition during a one-cycle reset and was
+       both abandoned and applied.
+     - Medium
+     - Registers live at the top. Each partition gets an image with a generation count
+       and applies it on a change and after its own reset, with a config record.
+     - ``config``, ``clock_stop``
+   * - R8
+     - The ``mrg_clk`` skew budget was not split between the levels, and the top's hold
+       buffers were estimated at 9.7% against 8%.
+     - Medium
+     - 30 ps within the partition, 15 ps to the four pins, 30 ps for the top's sinks
+       matched early. Early write-clock groups on the FIFO macros.
+     - Clock and hold-buffer scripts on the routed design (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - An ACT in sample 1 of cycle 100 and a RD in sample 0 of cycle 116 are 31 CK
+       apart, inside a tRCD of 32, but whole-cycle times read 16 cycles and raised no
+       flag.
+     - High
+     - Command times are kept in CK, with the sample number as the lowest bit, and
+       limits are given in CK.
+     - ``tracker``
+   * - R10
+     - After ``host_rst_n`` a one-word delta waiting in a stream FIFO reached the host,
+       which had lost the burst it refers to.
+     - High
+     - A host flush clears every stage from the slot queue to the output FIFO, and each
+       partition starts again with a flush record.
+     - ``reset_host``
+   * - R11
+     - With ``ch_clk`` stopped, an ``mrg_rst_n`` reset left the write pointer at 50
+       and 50 old words were sent again, and two configuration packets returned a
+       one-bit toggle to its old value.
+     - High
+     - Flush requests stay pending until acknowledged on ``ch_clk`` and hold the read
+       side empty. The generation is a Gray count, so any change is seen.
+     - ``clock_stop``
+   * - R12
+     - A reset cut a data record after two of its six words, and the host parsed the
+       next records from the wrong slot.
+     - High
+     - Each lane header gives the slot where the first record in it starts. An
+       unfinished record is discarded at a flush record or at an unexpected start.
+     - ``reset_ch``
+   * - R13
+     - A 40 us fabric stall let idle subchannels' floors run 40,000 cycles ahead, which
+       a 16-bit compare read as earlier.
+     - Medium
+     - Stream times of 24 bits, correct while held words lie within 8.4 ms of each
+       other. The bound is stated for longer stalls.
+     - ``merge``
+   * - R14
+     - Two subchannels at alternating stream times drained a backlog at one word per
+       cycle, its arrival rate, so repeated stalls lost records.
+     - High
+     - The merger sees two words per subchannel and takes every word at or below the
+       least bound, up to four a cycle.
+     - ``merge``

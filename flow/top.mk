@@ -1,0 +1,217 @@
+# Top flow from synthesis through placement
+
+TOP          := sienna_top
+TOP_BLOCK    := sienna_part
+TOP_BUILD    ?= build/$(TOP)
+TOP_VIEWS    ?= build/part_views
+TOP_RTL      ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_BLOCK_RTL ?= $(sort $(wildcard rtl/part/*.sv))
+
+SHELL := /bin/bash
+
+# Run on four pinned cores
+TOP_CPUS    ?= 4-7
+TOP_THREADS ?= $(or $(THREADS),4)
+
+TOP_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
+TOP_PLATFORM  := $(TOP_FLOW_HOME)/platforms/asap7
+TOP_LIB_DIR   := $(TOP_PLATFORM)/lib/NLDM
+TOP_LEF_DIR   := $(TOP_PLATFORM)/lef
+TOP_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+
+# Libraries
+# The first threshold voltage gives the flops, ties and clock cells.
+TOP_VT      ?= L R
+top_vt_libs = $(foreach vt,$(2),\
+  $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+TOP_PRIMARY     := $(firstword $(TOP_VT))
+TOP_SLOW_LIBS   := $(call top_vt_libs,SS,$(TOP_VT))
+TOP_FAST_LIBS   := $(call top_vt_libs,FF,$(TOP_VT))
+TOP_MACRO_LIBS  := $(TOP_LIB_DIR)/fakeregfile_128x64.lib
+TOP_BLOCK_MACRO_LIBS := $(TOP_LIB_DIR)/fakeram7_64x256.lib
+TOP_LEFS := $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TOP_VT),$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_LEF_DIR)/fakeregfile_128x64.lef
+
+# Partition views
+# The partition's database gives the abstract and one timing model a corner.
+# Its libraries are all three threshold voltages, whichever it uses.
+TOP_BLOCK_DB      ?= build/$(TOP_BLOCK)/5_place.odb
+TOP_BLOCK_SDC     ?= flow/sdc/$(TOP_BLOCK)_func.sdc
+TOP_BLOCK_CLOCKS  ?= 0
+TOP_BLOCK_CORNERS := slow typical fast
+top_block_libs = $(call top_vt_libs,$(1),L R SL) $(TOP_BLOCK_MACRO_LIBS) $(TOP_MACRO_LIBS)
+TOP_BLOCK_LIBS_slow    := $(call top_block_libs,SS)
+TOP_BLOCK_LIBS_typical := $(call top_block_libs,TT)
+TOP_BLOCK_LIBS_fast    := $(call top_block_libs,FF)
+TOP_BLOCK_VIEWS := $(TOP_VIEWS)/$(TOP_BLOCK).lef \
+  $(foreach corner,$(TOP_BLOCK_CORNERS),$(TOP_VIEWS)/$(TOP_BLOCK)_$(corner).lib) \
+  $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl
+
+# Synthesis
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform's own list bars the
+# smallest drive strengths, scan flops and clock gates from mapping.
+TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+TOP_PERIOD_PS := 1000
+
+# Floorplan
+# The band north of the partitions holds the top's own logic.
+TOP_BAND_HEIGHT   ?= 50.0
+TOP_CHANNEL_MIN   ?= 3.0
+TOP_CHANNEL_MAX   := 12.0
+TOP_FIFO_CHANNEL  ?= 10.8
+TOP_FIFO_PAIR_GAP ?= 10.8
+TOP_STRAP_PITCH   := 5.4
+TOP_FIFO_TOP_MARGIN ?= 4.32
+TOP_LANDING_DEPTH ?= 8.64
+TOP_PIN_LAYER     := M5
+TOP_PIN_PITCH     ?= 0.288
+
+# Routing
+TOP_MIN_LAYER       := M2
+TOP_MAX_LAYER       := M7
+TOP_CLOCK_MIN_LAYER := M4
+
+# Placement
+TOP_PLACE_DENSITY ?= 0.50
+
+TOP_ENV = \
+  DESIGN=$(TOP) \
+  BLOCK=$(TOP_BLOCK) \
+  STAGE_DIR=$(TOP_BUILD) \
+  REPORT_DIR=$(TOP_BUILD)/reports \
+  VIEW_DIR=$(TOP_VIEWS) \
+  FLOW_HOME=$(TOP_FLOW_HOME) \
+  PLATFORM_DIR=$(TOP_PLATFORM) \
+  RTL_FILES="$(TOP_RTL)" \
+  BLOCK_RTL_FILES="$(TOP_BLOCK_RTL)" \
+  SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+  FAST_LIBS="$(TOP_FAST_LIBS)" \
+  MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+  BLOCK_MACRO_LIBS="$(TOP_BLOCK_MACRO_LIBS)" \
+  LEF_FILES="$(TOP_LEFS)" \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) \
+  ABC_DRIVER=BUFx2_ASAP7_75t_$(TOP_PRIMARY) \
+  ABC_LOAD_FF=3.898 \
+  TIEHI_CELL="TIEHIx1_ASAP7_75t_$(TOP_PRIMARY) H" \
+  TIELO_CELL="TIELOx1_ASAP7_75t_$(TOP_PRIMARY) L" \
+  MIN_BUFFER="BUFx2_ASAP7_75t_$(TOP_PRIMARY) A Y" \
+  TAP_CELL=TAPCELL_ASAP7_75t_$(TOP_PRIMARY) \
+  BAND_HEIGHT=$(TOP_BAND_HEIGHT) \
+  CHANNEL_MIN=$(TOP_CHANNEL_MIN) \
+  CHANNEL_MAX=$(TOP_CHANNEL_MAX) \
+  FIFO_CHANNEL=$(TOP_FIFO_CHANNEL) \
+  FIFO_PAIR_GAP=$(TOP_FIFO_PAIR_GAP) \
+  STRAP_PITCH=$(TOP_STRAP_PITCH) \
+  FIFO_TOP_MARGIN=$(TOP_FIFO_TOP_MARGIN) \
+  LANDING_DEPTH=$(TOP_LANDING_DEPTH) \
+  NORTH_PIN_LAYER=$(TOP_PIN_LAYER) \
+  NORTH_PIN_PITCH=$(TOP_PIN_PITCH) \
+  MIN_LAYER=$(TOP_MIN_LAYER) \
+  MAX_LAYER=$(TOP_MAX_LAYER) \
+  CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) \
+  PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  SDC_FILE=flow/sdc/$(TOP)_func.sdc
+
+TOP_YOSYS    = env $(TOP_ENV) taskset -c $(TOP_CPUS) yosys -q -c
+TOP_OPENROAD = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
+TOP_ODB_PY   = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_splash -exit -python
+
+# Run a stage with its log and its run time
+# A failing command fails the stage and removes its output.
+define top_run
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "== $(TOP) $(1)"
+	@start=$$(date +%s); \
+	  ( set -o pipefail; $(2) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log ) || { rm -f $@; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/logs/$(1).time
+endef
+
+# Refresh a stage's input hash only when the content changes
+define top_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+TOP_SHARED := flow/top.mk flow/top/load.tcl flow/sdc/$(TOP)_func.sdc
+
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-place top-check top-clean
+
+# Partition views, one OpenROAD session a view
+$(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
+	$(call top_hash,$(TOP_BLOCK_DB) $(TOP_BLOCK_SDC) flow/top/views.tcl,$(TOP_BLOCK_CLOCKS) $(foreach corner,$(TOP_BLOCK_CORNERS),$(TOP_BLOCK_LIBS_$(corner))))
+
+$(TOP_VIEWS)/$(TOP_BLOCK).lef: $(TOP_VIEWS)/views.hash
+	$(call top_run,views_lef,env VIEW=lef BLOCK_DB=$(TOP_BLOCK_DB) BLOCK_SDC=$(TOP_BLOCK_SDC) $(TOP_OPENROAD) flow/top/views.tcl)
+
+$(TOP_VIEWS)/$(TOP_BLOCK)_%.lib: $(TOP_VIEWS)/views.hash
+	$(call top_run,views_$*,env VIEW=$* BLOCK_DB=$(TOP_BLOCK_DB) BLOCK_SDC=$(TOP_BLOCK_SDC) BLOCK_LIBS="$(TOP_BLOCK_LIBS_$*)" BLOCK_CLOCKS=$(TOP_BLOCK_CLOCKS) $(TOP_OPENROAD) flow/top/views.tcl)
+
+# Collect the partition's clock insertion for the top's port constraints
+$(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl: $(foreach corner,$(TOP_BLOCK_CORNERS),$(TOP_VIEWS)/$(TOP_BLOCK)_$(corner).lib)
+	@{ echo "# Generated by flow/top.mk from the partition's timing views"; \
+	  echo "set $(TOP_BLOCK)_insertion {$(foreach corner,$(TOP_BLOCK_CORNERS),$(corner) $$(cat $(TOP_VIEWS)/$(TOP_BLOCK)_$(corner).insertion))}"; } > $@
+	@cat $@
+
+part-views: $(TOP_BLOCK_VIEWS)
+
+# Synthesis
+$(TOP_BUILD)/1_synth.hash: top-force
+	$(call top_hash,$(TOP_RTL) $(TOP_BLOCK_RTL) flow/top/synth.tcl $(TOP_SLOW_LIBS) $(TOP_MACRO_LIBS) $(TOP_BLOCK_MACRO_LIBS),$(TOP_RTL) $(TOP_BLOCK_RTL) $(TOP_VT) $(TOP_DONT_USE) $(TOP_PERIOD_PS))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
+	$(call top_run,1_synth,$(TOP_YOSYS) flow/top/synth.tcl)
+
+top-synth: $(TOP_BUILD)/1_synth.v
+
+# Floorplan
+$(TOP_BUILD)/2_floorplan.hash: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/$(TOP_BLOCK).lef $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib top-force
+	$(call top_hash,$< $(TOP_VIEWS)/$(TOP_BLOCK).lef $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib flow/top.mk flow/top/floorplan.py,)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.hash
+	$(call top_run,2_floorplan,$(TOP_ODB_PY) flow/top/floorplan.py)
+
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+
+# Power grid
+$(TOP_BUILD)/3_pdn.hash: $(TOP_BUILD)/2_floorplan.odb top-force
+	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib flow/top/pdn.tcl,)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.hash
+	$(call top_run,3_pdn,env INPUT=2_floorplan $(TOP_OPENROAD) flow/top/pdn.tcl)
+
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+
+# Placement, a database after each step
+$(TOP_BUILD)/4_1_place_gp.hash: $(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl top-force
+	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_gp.tcl,$(TOP_PLACE_DENSITY))
+
+$(TOP_BUILD)/4_1_place_gp.odb: $(TOP_BUILD)/4_1_place_gp.hash
+	$(call top_run,4_1_place_gp,env INPUT=3_pdn $(TOP_OPENROAD) flow/top/place_gp.tcl)
+
+$(TOP_BUILD)/4_2_place_rsz.hash: $(TOP_BUILD)/4_1_place_gp.odb top-force
+	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_rsz.tcl,)
+
+$(TOP_BUILD)/4_2_place_rsz.odb: $(TOP_BUILD)/4_2_place_rsz.hash
+	$(call top_run,4_2_place_rsz,env INPUT=4_1_place_gp $(TOP_OPENROAD) flow/top/place_rsz.tcl)
+
+$(TOP_BUILD)/4_3_place_dp.hash: $(TOP_BUILD)/4_2_place_rsz.odb top-force
+	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_dp.tcl flow/top/report.tcl,)
+
+$(TOP_BUILD)/4_3_place_dp.odb: $(TOP_BUILD)/4_3_place_dp.hash
+	$(call top_run,4_3_place_dp,env INPUT=4_2_place_rsz STAGE_NAME=4_3_place_dp $(TOP_OPENROAD) flow/top/place_dp.tcl)
+
+top-place: $(TOP_BUILD)/4_3_place_dp.odb
+
+# Hold the placed top to its floorplan
+top-check: $(TOP_BUILD)/4_3_place_dp.odb
+	$(TOP_ODB_PY) tests/check_top_floorplan.py $<
+
+top-clean:
+	rm -rf $(TOP_BUILD) $(TOP_VIEWS)

@@ -1,0 +1,64 @@
+# Power grid of the top
+source flow/top/load.tcl
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Band grid with M7 straps across the whole top
+# The M7 straps are the top's supply pins. M1 rails and M5 and M6 straps stop
+# at the partitions, whose abstracts block M1 to M6.
+set cut_pitch {0.34 0.08}
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_PITCH) -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Space the M6 to M7 cuts 45 nm apart, as the kit's rules need and pdngen's defaults miss
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $cut_pitch
+
+# Partitions, joined from the M7 straps at their M6 supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(BLOCK)
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch
+
+# Register files, joined from the M5 straps at their M4 supply pins
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
+add_pdn_connect -grid register_files -layers {M4 M5}
+
+pdngen
+
+# Keep the supply pins on M7 only
+# pdngen also pins the rails and M6 straps where they meet the die's east and
+# west edges, which would feed the grid there.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set kept {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] eq $::env(MAX_LAYER)} {
+        lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach shape $kept {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin {*}$shape
+    $bpin setPlacementStatus FIRM
+  }
+  puts "pdn: [llength $kept] $net_name pins on $::env(MAX_LAYER)"
+}
+
+# Check that every supply net reaches its pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(STAGE_DIR)/3_pdn.odb

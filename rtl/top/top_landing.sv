@@ -1,0 +1,124 @@
+// Stream landing stage
+module top_landing (
+  input  logic                 clk,
+  input  logic                 flush,
+  input  logic                 restart,
+  input  logic                 scan_en,
+  input  logic [127:0]         strm_data,
+  input  logic                 strm_valid,
+  output logic                 strm_ready,
+  input  logic                 enable,
+  input  logic                 stat_live,
+  input  logic                 stat_flushing,
+  input  logic [2:0]           take,
+  output logic                 participate,
+  output logic                 participate_next,
+  output logic [2:0]           held,
+  output logic [2:0]           head,
+  output logic [2:0]           visible,
+  output logic [2:0][23:0]     entry_time,
+  output logic [23:0]          floor_time,
+  output logic                 arrival_word,
+  output logic                 arrival_any,
+  output logic [23:0]          arrival_time,
+  output logic [2:0]           arrival_entry,
+  output logic [2:0][127:0]    entry_data
+);
+
+  logic [2:0] tail;
+  logic       time_mark;
+  logic [2:0] held_next;
+  logic [2:0] second;
+  logic [2:0] third;
+  logic       take_head;
+  logic       take_second;
+  logic [2:0] entry_write;
+  logic       floor_clk;
+  logic       floor_write;
+
+  // Classify the word on the pins
+  assign time_mark = strm_data[27:26] == 2'b01;
+  assign arrival_any = strm_valid & strm_ready;
+  assign arrival_word = arrival_any & ~time_mark;
+  assign arrival_time = strm_data[23:0];
+  assign arrival_entry = tail;
+  assign entry_write = {3{arrival_word}} & tail;
+
+  // Find the entries behind the head in the ring of three, and show the merger only the two oldest
+  assign second = {head[1], head[0], head[2]};
+  assign third = {head[0], head[2], head[1]};
+  assign visible = held & ~third;
+  assign take_head = |(take & head);
+  assign take_second = |(take & second);
+
+  // Free the taken entries and fill the tail entry
+  assign held_next = (held & ~take) | entry_write;
+
+  // Accept a word only while an entry is free. The third entry lets a registered strm_ready land a word in every cycle while the merger takes two at once.
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      held <= 3'b000;
+      head <= 3'b001;
+      tail <= 3'b001;
+      strm_ready <= 1'b0;
+    end else begin
+      held <= held_next;
+      if (take_second) begin
+        head <= third;
+      end else if (take_head) begin
+        head <= second;
+      end
+      if (arrival_word) begin
+        tail <= {tail[1], tail[0], tail[2]};
+      end
+      strm_ready <= ~&held_next;
+    end
+  end
+
+  // Keep the subchannel in the merge until its stream drains after a disable
+  assign participate_next = ~flush & stat_live & ~stat_flushing & (enable | (held != 3'b000) | strm_valid);
+
+  always_ff @(posedge clk) begin
+    participate <= participate_next;
+  end
+
+  // Store each landed word
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] stored_data;
+
+    sienna_clk_gate u_gate (
+      .clk    (clk),
+      .en     (entry_write[entry]),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    // Load the tail entry, which was free in the cycle before, so a word taken at this edge stays readable by the steering stage
+    always_ff @(posedge entry_clk) begin
+      stored_data <= strm_data;
+    end
+
+    assign entry_time[entry] = stored_data[23:0];
+    assign entry_data[entry] = stored_data;
+  end
+
+  // Raise the floor on every word and time mark
+  assign floor_write = arrival_any | restart;
+
+  sienna_clk_gate u_floor_gate (
+    .clk    (clk),
+    .en     (floor_write),
+    .test_en(scan_en),
+    .gclk   (floor_clk)
+  );
+
+  always_ff @(posedge floor_clk) begin
+    if (restart) begin
+      floor_time <= 24'd0;
+    end else begin
+      floor_time <= arrival_time;
+    end
+  end
+
+endmodule

@@ -1,0 +1,341 @@
+# Reference model tests
+
+import pathlib
+import sys
+
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+
+import sienna_ref as ref  # noqa: E402
+
+RANK0 = 0b10 << 14
+IDLE = 0xC000
+
+
+def cycle_ca(low=IDLE, high=IDLE):
+    return high << 16 | low
+
+
+def act(bank, row):
+    first = RANK0 | (row & 0xF) << 2 | (bank & 3) << 6 | (bank >> 2 & 7) << 8
+    return first, IDLE | (row >> 4 & 0x3FFF)
+
+
+def column(code_bits, bank, col, ap=False):
+    first = RANK0 | code_bits | (bank & 3) << 6 | (bank >> 2 & 7) << 8
+    return first, IDLE & 0xC000 | col | (0 if ap else 1) << 10
+
+
+def rd(bank, col, ap=False):
+    return column(0b11101, bank, col, ap)
+
+
+def pre(bank):
+    return RANK0 | 0b11011 | (bank & 3) << 6 | (bank >> 2 & 7) << 8
+
+
+class Stream:
+    """Cycle-by-cycle CA and DQ for one partition model."""
+
+    def __init__(self, cycles=400):
+        self.samples = [[IDLE, IDLE] for _ in range(cycles)]
+        self.valid = [0] * cycles
+        self.beats = [[0] * 4 for _ in range(cycles)]
+
+    def two(self, cycle, sample, halves):
+        first, second = halves
+        self.samples[cycle][sample] = first
+        if sample == 0:
+            self.samples[cycle][1] = second
+        else:
+            self.samples[cycle + 1][0] = second
+
+    def one(self, cycle, sample, value):
+        self.samples[cycle][sample] = value
+
+    def burst(self, cycle, words):
+        for step in range(4):
+            self.valid[cycle + step] = 1
+            self.beats[cycle + step] = words[4 * step:4 * step + 4]
+
+    def run(self, partition=None, cfg=None):
+        partition = partition or ref.Partition(cfg=cfg)
+        for cycle, (low, high) in enumerate(self.samples):
+            partition.cycle(cycle, cycle_ca(low, high), self.valid[cycle], self.beats[cycle])
+        return partition
+
+
+def group(partition, name):
+    return [r for r in partition.records if r.group == name]
+
+
+def flags_of(record):
+    return (record.slots[0] >> 11) & 0x3F
+
+
+# Command decode
+
+def test_act_straddles_and_fields():
+    stream = Stream(8)
+    stream.two(2, 1, act(bank=13, row=0x2ABCD))
+    records = group(stream.run(), "cmd")
+    assert len(records) == 1
+    record = records[0]
+    # type 1, ACT, sample 1, bank 13, no flags, R[17:16] = 2; second slot R[15:0]
+    assert record.slots[0] == 0x1 << 28 | 0 << 24 | 1 << 23 | 13 << 17 | 0x2
+    assert record.slots[1] == 0xABCD
+    assert record.cycle == 2
+
+
+def test_both_chip_selects_and_nop():
+    stream = Stream(6)
+    first, second = act(bank=1, row=5)
+    stream.two(1, 0, (first & 0x3FFF, second))
+    stream.one(3, 0, RANK0 | 0b11111)
+    stream.one(3, 1, RANK0 | 0b10111)
+    records = group(stream.run(), "cmd")
+    assert [r.slots[0] >> 24 & 0xF for r in records] == [ref.ACT, ref.SRE]
+    assert flags_of(records[0]) == ref.F_CS
+    # SRE argument is CA[13:3] of its sample
+    assert records[1].slots[0] & 0x7FF == 0b10
+
+
+def test_second_half_taken_whatever_its_chip_selects():
+    stream = Stream(6)
+    mrw_first = RANK0 | 0b00101 | 0x42 << 5
+    stream.two(1, 1, (mrw_first, 0x0099))
+    records = group(stream.run(), "cmd")
+    assert len(records) == 1
+    assert records[0].slots[0] & 0x7FF == 0x42
+    assert records[0].slots[1] == 0x99
+
+
+# Tracker
+
+def test_half_cycle_act_to_rd_flags_trcd():
+    stream = Stream(200)
+    stream.two(100, 1, act(bank=3, row=7))
+    stream.two(116, 0, rd(bank=3, col=5))
+    stream.two(120, 1, act(bank=4, row=7))
+    stream.two(136, 1, rd(bank=4, col=5))
+    records = group(stream.run(), "cmd")
+    assert flags_of(records[1]) == ref.F_TRCD
+    assert flags_of(records[3]) == 0
+
+
+def test_precharge_limits():
+    stream = Stream(200)
+    stream.two(0, 0, act(bank=1, row=1))
+    stream.one(31, 1, pre(1))
+    stream.two(2, 0, act(bank=2, row=1))
+    stream.one(34, 0, pre(2))
+    stream.two(60, 0, rd(bank=3, col=0))
+    stream.two(10, 0, act(bank=3, row=1))
+    stream.one(67, 0, pre(3))
+    records = group(stream.run(), "cmd")
+    by_bank = {}
+    for record in records:
+        by_bank.setdefault(record.slots[0] >> 17 & 0x3F, []).append(record)
+    assert flags_of(by_bank[1][1]) == ref.F_TRAS
+    assert flags_of(by_bank[2][1]) == 0
+    # RD at CK 120, PRE at CK 134: one CK inside tRTP of 15
+    assert flags_of(by_bank[3][2]) == ref.F_TRTP
+
+
+def test_state_flags_and_auto_precharge():
+    stream = Stream(200)
+    stream.two(0, 0, rd(bank=5, col=1))
+    stream.two(2, 0, act(bank=5, row=9))
+    stream.two(4, 0, act(bank=5, row=10))
+    stream.two(40, 0, rd(bank=5, col=2, ap=True))
+    stream.two(63, 1, act(bank=5, row=11))
+    stream.two(66, 0, act(bank=6, row=11))
+    stream.one(100, 0, pre(6))
+    stream.two(103, 1, act(bank=6, row=11))
+    records = group(stream.run(), "cmd")
+    assert [flags_of(r) for r in records] == [ref.F_STATE, 0, ref.F_STATE, 0, 0, 0, 0, ref.F_TRP]
+
+
+def test_old_times_after_the_time_field_wraps():
+    stream = Stream(2200)
+    stream.two(10, 0, act(bank=1, row=1))
+    stream.two(10 + 2053, 0, rd(bank=1, col=0))
+    stream.two(12, 0, act(bank=2, row=1))
+    stream.one(12 + 2058, 0, pre(2))
+    records = group(stream.run(), "cmd")
+    assert [flags_of(r) for r in records] == [0, 0, 0, 0]
+
+
+def test_ref_with_active_bank_and_idle_bank_inside_trp_is_refused():
+    stream = Stream(40)
+    stream.two(0, 0, act(bank=1, row=1))
+    stream.two(1, 0, act(bank=2, row=1))
+    stream.one(5, 0, pre(2))
+    stream.one(8, 0, RANK0 | 0b10011)
+    with pytest.raises(ref.ModelError):
+        stream.run()
+
+
+# Burst tags and the delta coder
+
+WORDS_A = [0x1000 + i for i in range(16)]
+WORDS_B = list(WORDS_A)
+WORDS_B[3] = 0xDEAD
+WORDS_B[9] = 0xBEEF
+
+
+def test_first_burst_whole_then_delta():
+    stream = Stream(120)
+    stream.two(0, 0, act(bank=2, row=1))
+    stream.two(20, 0, rd(bank=2, col=7))
+    stream.burst(40, WORDS_A)
+    stream.two(30, 0, rd(bank=2, col=8))
+    stream.burst(51, WORDS_B)
+    data = group(stream.run(), "data")
+    assert data[0].slots[:2] == [0x3 << 28 | 1 << 25 | 2 << 19 | 7 << 10, 0xFFFF]
+    assert data[0].slots[2:] == WORDS_A
+    assert data[1].slots == [0x3 << 28 | 2 << 19 | 8 << 10, 1 << 3 | 1 << 9, 0xDEAD, 0xBEEF]
+
+
+def test_mrr_is_raw_and_leaves_the_last_value():
+    stream = Stream(140)
+    stream.two(0, 0, act(bank=2, row=1))
+    stream.two(20, 0, rd(bank=2, col=1))
+    stream.burst(40, WORDS_A)
+    stream.two(30, 0, (RANK0 | 0b10101 | 4 << 5, IDLE))
+    stream.burst(50, WORDS_B)
+    stream.two(40, 0, rd(bank=2, col=2))
+    stream.burst(60, WORDS_B)
+    data = group(stream.run(), "data")
+    assert (data[1].slots[0] >> 26) & 3 == ref.KIND_MRR
+    assert data[1].slots[1] == 0xFFFF
+    assert data[2].slots[1] == 1 << 3 | 1 << 9
+
+
+def test_burst_in_the_cycle_its_tag_is_pushed():
+    cfg = ref.Config(rl=2, wl=2)
+    stream = Stream(40)
+    stream.two(10, 0, rd(bank=1, col=1))
+    stream.burst(10, WORDS_A)
+    partition = stream.run(cfg=cfg)
+    data = group(partition, "data")
+    missing = group(partition, "miss")
+    assert (data[0].slots[0] >> 26) & 3 == ref.KIND_RAW
+    assert missing[0].slots[0] == 0x4 << 28 | 1 << 19 | 1 << 10
+    assert missing[0].cycle == 12
+
+
+def test_tag_due_within_one_cycle():
+    for offset, tagged in ((-2, False), (-1, True), (0, True), (1, True), (2, False)):
+        stream = Stream(80)
+        stream.two(0, 0, act(bank=1, row=1))
+        stream.two(20, 0, rd(bank=1, col=1))
+        stream.burst(40 + offset, WORDS_A)
+        partition = stream.run()
+        kind = group(partition, "data")[0].slots[0] >> 26 & 3
+        assert (kind == ref.KIND_RD) == tagged, offset
+        assert len(group(partition, "miss")) == (0 if tagged else 1)
+
+
+def test_ninth_tag_is_counted_lost():
+    stream = Stream(80)
+    for k in range(9):
+        stream.two(k, 0, rd(bank=k, col=0))
+    misc = group(stream.run(), "misc")
+    assert [r.slots[0] for r in misc] == [0x5 << 28 | 1]
+
+
+def test_column_record_carries_the_row_after_a_flush():
+    partition = ref.Partition()
+    stream = Stream(30)
+    stream.two(0, 0, act(bank=2, row=0x155))
+    stream.two(20, 0, rd(bank=2, col=1))
+    for cycle in range(10):
+        partition.cycle(cycle, cycle_ca(*stream.samples[cycle]))
+    partition.flush(ref.CAUSE_MRG)
+    partition.end_window()
+    for cycle in range(10, 30):
+        partition.cycle(cycle, cycle_ca(*stream.samples[cycle]))
+    commands = group(partition, "cmd")
+    assert commands[1].slots == [0x2 << 28 | ref.RD << 24 | 2 << 17 | 1 << 1, 0, 0x155]
+    assert group(partition, "misc")[0].slots[0] == 0x7 << 28 | 1
+
+
+# Host decoder
+
+def lanes_for(records, subchannel=0, start=100, pad_every=2):
+    packer = ref.StreamPacker(subchannel)
+    lanes = []
+    for index, slots in enumerate(records):
+        packer.push(slots)
+        while True:
+            lane = packer.word(start + len(lanes), pad=(index % pad_every == 0))
+            if lane is None:
+                break
+            lanes.append(lane)
+    while True:
+        lane = packer.word(start + len(lanes), pad=True)
+        if lane is None:
+            break
+        lanes.append(lane)
+    return lanes
+
+
+def with_ts(slots, ts16):
+    return [slots[0], slots[1] | ts16 << 16] + slots[2:]
+
+
+def test_host_rebuilds_records_across_lanes():
+    records = [
+        with_ts(ref.flush_slots(0), 90),
+        with_ts(ref.command_slots(ref.Command(ref.ACT, 1, 0, 0, False, 0x1C0, 0x20), 0, False, 0), 95),
+        with_ts(ref.data_slots(0, True, 7, 3, 0xFFFF, WORDS_A), 96),
+        with_ts(ref.data_slots(0, False, 7, 4, 1 << 3 | 1 << 9, WORDS_B), 97),
+        with_ts(ref.command_slots(ref.Command(ref.RD, 2, 0, 0, False, 0x1DD, 0x404), 0, True, 0x1234), 98),
+    ]
+    host = ref.HostDecoder()
+    got = []
+    for lane in lanes_for(records):
+        got.extend(host.word(ref.fabric_word([lane])))
+    assert [r.slots[0] for r in got] == [r[0] for r in records]
+    assert got[2].burst == WORDS_A
+    assert got[3].burst == WORDS_B
+    assert got[4].slots[2] == 0x1234
+    assert got[1].capture == 95
+
+
+def test_host_finds_the_next_record_after_a_cut():
+    whole = with_ts(ref.data_slots(0, True, 7, 3, 0xFFFF, WORDS_A), 96)
+    lanes = lanes_for([whole])
+    after = lanes_for([with_ts(ref.flush_slots(0), 120)], start=200)
+    host = ref.HostDecoder()
+    got = []
+    for lane in lanes[:2] + after:
+        got.extend(host.word(ref.fabric_word([lane])))
+    assert host.cut == 1
+    assert [r.slots[0] >> 28 for r in got] == [ref.T_FLUSH]
+
+
+def test_host_refuses_a_delta_without_its_previous_burst():
+    delta = with_ts(ref.data_slots(0, False, 7, 4, 1 << 3, WORDS_B), 97)
+    host = ref.HostDecoder()
+    with pytest.raises(ref.ModelError):
+        for lane in lanes_for([delta]):
+            host.word(ref.fabric_word([lane]))
+
+
+def test_capture_time_extends_below_the_stream_time():
+    assert ref.extend_time(0x123456, 0x3450) == 0x123450
+    assert ref.extend_time(0x123456, 0x3460) == 0x113460
+
+
+# Planted error: the tests above must catch a tracker that compares with <=
+
+def test_a_planted_error_is_caught(monkeypatch):
+    monkeypatch.setattr(ref.Tracker, "within", staticmethod(lambda now, start, span: start is not None
+                                                            and now - start <= span))
+    with pytest.raises(AssertionError):
+        test_half_cycle_act_to_rd_flags_trcd()
+    with pytest.raises(AssertionError):
+        test_precharge_limits()
