@@ -27,9 +27,12 @@ sienna_top    13,000 of its own  8 x ``fakeregfile_128x64``                     
 whole block   about 117,000      24
 ============  =================  ==================================================  ==========
 
-The partition parameter ``BANKS`` sets the number of tracked banks, 64 by default and
-32 to 64 in range. With fewer than 64, bank numbers are taken modulo ``BANKS``, so
-two DRAM banks share one entry, and the design is meant for a single-rank DIMM.
+The partition parameter ``BANKS`` sets the number of tracked banks, from 32 to 64. The
+first synthesis at 64 gave about 41,500 cells per partition against the plan's 26,000,
+so ``BANKS`` is set to 32, which comes nearest. With fewer than 64, a bank's entry is its
+bank number modulo ``BANKS``, so with 32 the two ranks share entries and the tracker's
+flags are exact for a single-rank DIMM. Records still carry the full bank number, and
+the last-value store, the valid bits and the row-reported bits keep all 64 banks.
 
 Clocks and resets
 -----------------
@@ -145,9 +148,10 @@ commands update every named entry in the same cycle. Each entry has its own cloc
 enabled when the entry is written.
 
 Times are compared modulo 4,096 CK. A sweep visits one entry per cycle and marks each
-of its three times old once it lies between 1,024 and 2,047 CK in the past. The sweep
-reaches every entry within 64 cycles (128 CK), before an unmarked time could be
-mistaken for a future one. Because every limit is at most 1,023 CK and a future time
+of its three times old once it lies between 1,153 and 2,047 CK behind the current
+cycle. Commands reach the tracker up to 14 CK after their own time, so a mark at 1,153
+never hides a flag of a limit of 1,023. The sweep reaches every entry within 64 cycles
+(128 CK), before an unmarked time could be mistaken for a future one. Because every limit is at most 1,023 CK and a future time
 lies at most 2,046 CK ahead, an old time always satisfies its check, and a time field
 that has wrapped never raises a flag.
 
