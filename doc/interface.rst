@@ -258,7 +258,9 @@ others     ``CA[13:3]`` of the first sample   0
 =========  ================================  ================================
 
 Scope is 0 per bank, 1 same bank, 2 all bank. Each bank has a row-reported bit. A RD,
-WR or WRP record is of type 2 when its bank's bit is clear. The bit is set when an ACT
+WR or WRP record to an active bank is of type 2 when its bank's bit is clear. A column
+command to an idle bank has no row to report and is of type 1, with the flag
+``STATE``. The bit is set when an ACT
 record or a type-2 record of the bank is accepted. It is cleared when a command record
 that names the bank is dropped, at every flush and while the partition is disabled.
 
@@ -318,10 +320,12 @@ words that a subchannel sends after it joins the merge can carry stream times up
 cycles below the largest stream time already sent. Command records of one cycle keep
 sample order.
 
-A partition's clock stops normally only in self-refresh. After an SRE command the
-packer writes out every queued record at once, so the slot queue is empty 16 cycles
-after the SRE. A clock stop that starts 16 cycles or more after an SRE therefore leaves
-no record behind. Records still queued when ``ch_clk`` stops without an SRE are written
+A partition's clock stops normally only in self-refresh. After an SRE command is
+recorded the packer stops waiting for full words and writes out what is queued, so
+with no more than one word of records queued behind the SRE and room in the stream
+FIFO, the slot queue is empty 8 cycles after the SRE. A DDR5 controller precharges
+every bank before SRE, so the queue is short then, and a clock stop that starts 16
+cycles or more after an SRE leaves no record behind. Records still queued when ``ch_clk`` stops without an SRE are written
 after the clock returns, and because the timestamp synchronizer then still holds the
 time of the stop for up to three cycles, their lanes can leave behind later lanes of
 other subchannels.

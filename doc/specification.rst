@@ -248,8 +248,8 @@ Landing stages
 ~~~~~~~~~~~~~~
 
 Each partition has a landing stage on ``mrg_clk`` just north of its ``strm_*`` pins. A
-first register takes the partition's word as it leaves the pin, and the stage then
-holds up to three words of that subchannel. The merger sees the two oldest, so it sees
+first register takes the partition's word as it leaves the pin and holds it while the
+stage is full, and the stage then holds up to three words of that subchannel. The merger sees the two oldest, so it sees
 the head word and the one behind it, and the third entry covers the round trip of the
 registered ``strm_ready``. A time mark never enters the landing stage: it sets that subchannel's floor,
 the stream time below which the subchannel can send no more words. A word that leaves

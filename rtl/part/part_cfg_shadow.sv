@@ -2,6 +2,7 @@
 module part_cfg_shadow (
   input  logic         clk,
   input  logic         rst,
+  input  logic         flush,
   input  logic [127:0] pcfg_data,
   input  logic [3:0]   pcfg_gen,
   output logic         cfg_enable,
@@ -48,7 +49,7 @@ module part_cfg_shadow (
 
   // Copy the image when a new generation is seen, and again if it moves on while staged.
   // The image is asynchronous, and is taken only after its generation has crossed, while the top holds it still.
-  assign copy = staging ? (gen_seen != staged_gen) : (reapply || (gen_seen != applied_gen));
+  assign copy = !flush && (staging ? (gen_seen != staged_gen) : (reapply || (gen_seen != applied_gen)));
 
   always_ff @(posedge clk) begin
     if (copy) begin
@@ -70,7 +71,12 @@ module part_cfg_shadow (
       cfg_rec_reset <= 1'b0;
     end else begin
       cfg_rec_req <= 1'b0;
-      if (copy) begin
+      // Apply the image again once a flush ends, so that a config record follows its flush record
+      if (flush) begin
+        staging <= 1'b0;
+        settled <= 1'b0;
+        reapply <= 1'b1;
+      end else if (copy) begin
         staging <= 1'b1;
         settled <= 1'b0;
         staged_gen <= gen_seen;

@@ -113,6 +113,7 @@ module part_cmd_decode (
       5'b11001: return CODE_WRP;
       5'b10011: return CODE_REF;
       5'b11011: return CODE_PRE;
+      5'b01011: return CODE_PRE;
       5'b01111: return CODE_MPC;
       5'b10111: return CODE_SRE;
       default: return ca[1] ? CODE_RFU1 : CODE_RFU2;
@@ -260,7 +261,8 @@ module part_cmd_decode (
         cmd_arg = {9'd0, cmd_scope};
       end
       CODE_PRE: begin
-        cmd_scope = !head.first[10] ? 2'd0 : head.first[5] ? 2'd1 : 2'd2;
+        // Tell PRE from PREM by CA4
+        cmd_scope = head.first[4] ? 2'd0 : head.first[10] ? 2'd1 : 2'd2;
         cmd_arg = {9'd0, cmd_scope};
       end
       default: begin

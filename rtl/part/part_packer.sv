@@ -63,6 +63,7 @@ module part_packer (
   localparam logic [3:0] CODE_WRP = 4'd5;
   localparam logic [3:0] CODE_REF = 4'd6;
   localparam logic [3:0] CODE_PRE = 4'd8;
+  localparam logic [3:0] CODE_SRE = 4'd10;
 
   // Step a slot position forward around the queue
   function automatic logic [5:0] advance(input logic [5:0] position, input logic [5:0] amount);
@@ -176,6 +177,7 @@ module part_packer (
 
   logic [1:0]  age;
   logic [3:0]  idle;
+  logic        draining;
   logic        boundary;
   logic        enough;
   logic        stale;
@@ -298,11 +300,14 @@ module part_packer (
   end
 
   // Hold the latest config record until it is queued
+  // A record still waiting at a flush is dropped, because the image is applied and reported again after the flush.
   always_ff @(posedge clk) begin
     if (rst) begin
       config_pending <= 1'b0;
       config_gen <= 4'd0;
       config_after_reset <= 1'b0;
+    end else if (flush) begin
+      config_pending <= 1'b0;
     end else if (cfg_rec_req) begin
       config_pending <= 1'b1;
       config_gen <= cfg_rec_gen;
@@ -583,10 +588,22 @@ module part_packer (
     end
   end
 
-  // Write a full word, or a padded one once the oldest slot has waited four cycles at a record boundary
+  // Drain the queue after self-refresh entry
+  // The DRAM may stop ch_clk soon after an SRE, so partial words go out at once until every queued slot is read.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      draining <= 1'b0;
+    end else if (take_command && (crec_code == CODE_SRE)) begin
+      draining <= 1'b1;
+    end else if (free == 6'(SLOTS)) begin
+      draining <= 1'b0;
+    end
+  end
+
+  // Write a full word, or a padded one at a record boundary after four cycles of waiting or while draining
   assign boundary = !copy_active;
   assign enough = ready >= 6'd3;
-  assign stale = (ready != 6'd0) && (age == 2'd3) && boundary;
+  assign stale = (ready != 6'd0) && ((age == 2'd3) || draining) && boundary;
   assign send_records = !wr_full && (enough || stale);
   assign send_mark = !wr_full && !send_records && (idle == 4'd15) && recording;
   assign taken = send_records ? (enough ? 2'd3 : ready[1:0]) : 2'd0;

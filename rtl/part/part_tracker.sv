@@ -48,7 +48,8 @@ module part_tracker #(
   localparam logic [3:0] CODE_PRE = 4'd8;
   localparam logic [1:0] SCOPE_SAME = 2'd1;
   localparam logic [1:0] SCOPE_ALL = 2'd2;
-  localparam logic [5:0] LAST_ENTRY = 6'(BANKS - 1);
+  localparam int ENTRY_BITS = (BANKS > 32) ? 6 : 5;
+  localparam logic [ENTRY_BITS-1:0] LAST_ENTRY = ENTRY_BITS'(BANKS - 1);
   localparam int GROUPS = (BANKS + 3) / 4;
 
   logic             is_act;
@@ -62,7 +63,7 @@ module part_tracker #(
   logic [127:0]     named_bank;
   logic [BANKS-1:0] named_entry;
   logic [5:0]       bank_number;
-  logic [5:0]       entry_number;
+  logic [ENTRY_BITS-1:0] entry_number;
   logic [9:0]       act_limit;
   logic [9:0]       pre_limit;
   logic [10:0]      read_close_limit;
@@ -71,7 +72,7 @@ module part_tracker #(
 
   logic             command_valid;
   logic [BANKS-1:0] command_select;
-  logic [5:0]       command_entry;
+  logic [ENTRY_BITS-1:0] command_entry;
   logic             command_act;
   logic             command_column;
   logic             command_pre;
@@ -108,12 +109,12 @@ module part_tracker #(
   logic [BANKS-1:0] pre_pending;
   logic [BANKS-1:0] act_pending;
 
-  logic [5:0]       sweep_entry;
+  logic [ENTRY_BITS-1:0] sweep_entry;
   logic [BANKS-1:0] sweep_select;
   logic [4:0]       act_age;
   logic [4:0]       pre_ok_age;
   logic [4:0]       act_ok_age;
-  logic [5:0]       mark_entry;
+  logic [ENTRY_BITS-1:0] mark_entry;
   logic [BANKS-1:0] mark_select;
   logic             mark_act;
   logic             mark_pre_ok;
@@ -209,7 +210,7 @@ module part_tracker #(
   if (BANKS == 64) begin : g_entry_number
     assign entry_number = bank_number;
   end else begin : g_entry_number
-    assign entry_number = bank_number > LAST_ENTRY ? bank_number - 6'(BANKS) : bank_number;
+    assign entry_number = ENTRY_BITS'(bank_number >= 6'(BANKS) ? bank_number - 6'(BANKS) : bank_number);
   end
 
   // Choose the limits
@@ -337,8 +338,8 @@ module part_tracker #(
     assign pre_pending[entry] = !old_pre_ok[entry] && after(pre_ok, command_now);
     assign act_pending[entry] = !old_act_ok[entry] && after(act_ok, command_now);
 
-    assign sweep_select[entry] = sweep_entry == 6'(entry);
-    assign mark_select[entry] = mark_entry == 6'(entry);
+    assign sweep_select[entry] = sweep_entry == ENTRY_BITS'(entry);
+    assign mark_select[entry] = mark_entry == ENTRY_BITS'(entry);
   end
 
   // Update state and old marks
@@ -361,7 +362,7 @@ module part_tracker #(
     if (rst || sweep_entry == LAST_ENTRY) begin
       sweep_entry <= '0;
     end else begin
-      sweep_entry <= sweep_entry + 6'd1;
+      sweep_entry <= sweep_entry + ENTRY_BITS'(1);
     end
   end
 

@@ -1,6 +1,6 @@
 // Subchannel partition
 module sienna_part #(
-  parameter int BANKS = 64
+  parameter int BANKS = 32
 ) (
   input  logic         ch_clk,
   input  logic         ch_rst_n,
@@ -396,6 +396,7 @@ module sienna_part #(
   part_cfg_shadow u_cfg_shadow (
     .clk          (ch_clk_muxed),
     .rst          (ch_rst),
+    .flush        (flush),
     .pcfg_data    (pcfg_data),
     .pcfg_gen     (pcfg_gen),
     .cfg_enable   (cfg_enable),

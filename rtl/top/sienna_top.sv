@@ -48,6 +48,7 @@ module sienna_top (
   logic [31:0]            ts_gray;
   logic                   wrap;
   logic [7:0]             timestamp_high;
+  logic [31:0]            timestamp_low;
   logic [3:0][127:0]      pcfg_data;
   logic [3:0][3:0]        pcfg_gen;
   logic [3:0]             enable;
@@ -77,7 +78,8 @@ module sienna_top (
   logic [3:0]             eligible_count;
   logic                   wrap_clear;
   logic [3:0]             free_lanes;
-  logic                   epoch_pending;
+  logic                   reset_epoch_next;
+  logic                   wrap_epoch_next;
   logic                   write_enable;
   logic [511:0]           write_data;
   logic [7:0]             read_ptr_seen;
@@ -120,7 +122,8 @@ module sienna_top (
     .restart       (restart),
     .ts_gray       (ts_gray),
     .wrap          (wrap),
-    .timestamp_high(timestamp_high)
+    .timestamp_high(timestamp_high),
+    .timestamp_low (timestamp_low)
   );
 
   // Decode configuration packets
@@ -367,7 +370,8 @@ module sienna_top (
     .arrival_time    (arrival_time),
     .arrival_entry   (arrival_entry),
     .free_lanes      (free_lanes),
-    .epoch_pending   (epoch_pending),
+    .reset_epoch_next(reset_epoch_next),
+    .wrap_epoch_next (wrap_epoch_next),
     .take            (take),
     .rank            (rank),
     .eligible_count  (eligible_count),
@@ -375,23 +379,24 @@ module sienna_top (
   );
 
   top_assembler u_assembler (
-    .clk           (top_mrg_clk),
-    .flush         (merge_flush),
-    .restart       (restart),
-    .scan_en       (scan_en),
-    .take          (take),
-    .rank          (rank),
-    .eligible_count(eligible_count),
-    .wrap_clear    (wrap_clear),
-    .idle_limit    (idle_limit),
-    .wrap          (wrap),
-    .timestamp_high(timestamp_high),
-    .read_ptr      (read_ptr_seen),
-    .entry_data    (entry_data),
-    .free_lanes    (free_lanes),
-    .epoch_pending (epoch_pending),
-    .write_enable  (write_enable),
-    .write_data    (write_data)
+    .clk             (top_mrg_clk),
+    .flush           (merge_flush),
+    .scan_en         (scan_en),
+    .take            (take),
+    .rank            (rank),
+    .eligible_count  (eligible_count),
+    .wrap_clear      (wrap_clear),
+    .idle_limit      (idle_limit),
+    .wrap            (wrap),
+    .timestamp_high  (timestamp_high),
+    .timestamp_low   (timestamp_low),
+    .read_ptr        (read_ptr_seen),
+    .entry_data      (entry_data),
+    .free_lanes      (free_lanes),
+    .reset_epoch_next(reset_epoch_next),
+    .wrap_epoch_next (wrap_epoch_next),
+    .write_enable    (write_enable),
+    .write_data      (write_data)
   );
 
   // Cross to the fabric clock

@@ -2,7 +2,6 @@
 module top_assembler (
   input  logic                   clk,
   input  logic                   flush,
-  input  logic                   restart,
   input  logic                   scan_en,
   input  logic [3:0][2:0]        take,
   input  logic [3:0][2:0][1:0]   rank,
@@ -11,10 +10,12 @@ module top_assembler (
   input  logic [7:0]             idle_limit,
   input  logic                   wrap,
   input  logic [7:0]             timestamp_high,
+  input  logic [31:0]            timestamp_low,
   input  logic [7:0]             read_ptr,
   input  logic [3:0][2:0][127:0] entry_data,
   output logic [3:0]             free_lanes,
-  output logic                   epoch_pending,
+  output logic                   reset_epoch_next,
+  output logic                   wrap_epoch_next,
   output logic                   write_enable,
   output logic [511:0]           write_data
 );
@@ -24,7 +25,16 @@ module top_assembler (
   logic                    close_word;
   logic [7:0]              idle;
   logic [7:0]              reserved;
+  logic                    reset_epoch;
+  logic                    wrap_epoch;
+  logic [7:0]              reset_high;
+  logic [31:0]             reset_low;
+  logic [7:0]              wrap_high;
+  logic                    send_reset;
+  logic                    send_wrap;
+  logic                    epoch_from_reset;
   logic [7:0]              epoch_high;
+  logic [31:0]             epoch_low;
   logic                    stalled;
   logic [2:0]              taken;
   logic                    epoch_go;
@@ -65,8 +75,10 @@ module top_assembler (
     end
   end
 
-  // Send the epoch lane once the merge has passed the wrap
-  assign epoch_go = epoch_pending & ~stalled & wrap_clear;
+  // Send a reset's epoch lane first, and a wrap's once the merge has passed the wrap
+  assign send_reset = reset_epoch & ~stalled;
+  assign send_wrap = ~reset_epoch & wrap_epoch & wrap_clear & ~stalled;
+  assign epoch_go = send_reset | send_wrap;
   assign added = epoch_go ? 3'd1 : taken;
 
   // Close the word when it is full or has waited too long
@@ -109,16 +121,25 @@ module top_assembler (
     end
   end
 
-  // Hold an epoch request from the restart or the wrap until its lane goes out
+  // Hold each epoch request until its lane goes out. A flush, from either reset,
+  // drops a pending wrap, because its own lane carries the time at which the merge
+  // restarts.
+  assign reset_epoch_next = flush | (reset_epoch & ~send_reset);
+  assign wrap_epoch_next = ~flush & (wrap | (wrap_epoch & ~send_wrap));
+
   always_ff @(posedge clk) begin
-    if (restart) begin
-      epoch_pending <= 1'b1;
-      epoch_high <= 8'd0;
-    end else if (wrap) begin
-      epoch_pending <= 1'b1;
-      epoch_high <= timestamp_high;
-    end else if (epoch_go && !flush) begin
-      epoch_pending <= 1'b0;
+    reset_epoch <= reset_epoch_next;
+    wrap_epoch <= wrap_epoch_next;
+  end
+
+  // Keep the time of the restart and the high bits after a wrap
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      reset_high <= timestamp_high;
+      reset_low <= timestamp_low;
+    end
+    if (wrap) begin
+      wrap_high <= timestamp_high;
     end
   end
 
@@ -127,11 +148,13 @@ module top_assembler (
     if (flush) begin
       selected <= 12'd0;
       epoch_lane <= 1'b0;
+      epoch_from_reset <= 1'b0;
       close_lanes <= 1'b0;
       word_done <= 1'b0;
     end else begin
       selected <= take;
       epoch_lane <= epoch_go;
+      epoch_from_reset <= send_reset;
       close_lanes <= close_word;
       word_done <= complete;
     end
@@ -145,6 +168,8 @@ module top_assembler (
 
   // Steer each taken word into its lane and write the subchannel into its header
   assign lanes_open = 4'b1111 << lane_base;
+  assign epoch_high = epoch_from_reset ? reset_high : wrap_high;
+  assign epoch_low = epoch_from_reset ? reset_low : 32'd0;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_steer
     wire [12:0][127:0] gathered;
@@ -165,7 +190,7 @@ module top_assembler (
     // Mark the epoch lane and the empty lanes of a closed word
     assign epoch_here = epoch_lane & (lane_base == 2'(lane));
     assign empty_here = close_lanes & lanes_open[lane];
-    assign lane_data[lane] = gathered[12] | {88'd0, {8{epoch_here}} & epoch_high, 2'b00, epoch_here, epoch_here, epoch_here | empty_here, empty_here, 26'd0};
+    assign lane_data[lane] = gathered[12] | {32'd0, {32{epoch_here}} & epoch_low, 24'd0, {8{epoch_here}} & epoch_high, 2'b00, epoch_here, epoch_here, epoch_here | empty_here, empty_here, 26'd0};
     assign lane_load[lane] = picked[12] | epoch_here | empty_here;
   end
 

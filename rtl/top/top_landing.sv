@@ -25,22 +25,56 @@ module top_landing (
   output logic [2:0][127:0]    entry_data
 );
 
-  logic [2:0] tail;
-  logic       time_mark;
-  logic [2:0] held_next;
-  logic [2:0] second;
-  logic [2:0] third;
-  logic       take_head;
-  logic       take_second;
-  logic [2:0] entry_write;
-  logic       floor_clk;
-  logic       floor_write;
+  logic [127:0] landed_data;
+  logic         landed_valid;
+  logic         offered;
+  logic         waiting;
+  logic         waiting_next;
+  logic         live_seen;
+  logic         flushing_seen;
+  logic         landed_clk;
+  logic         present;
+  logic         tail_free;
+  logic [2:0]   tail;
+  logic         time_mark;
+  logic [2:0]   held_next;
+  logic [2:0]   second;
+  logic [2:0]   third;
+  logic         take_head;
+  logic         take_second;
+  logic [2:0]   entry_write;
+  logic         floor_clk;
+  logic         floor_write;
 
-  // Classify the word on the pins
-  assign time_mark = strm_data[27:26] == 2'b01;
-  assign arrival_any = strm_valid & strm_ready;
-  assign arrival_word = arrival_any & ~time_mark;
-  assign arrival_time = strm_data[23:0];
+  // Register every partition output at the pins, the status with the words so that
+  // the merge sees them in step. The partition's output budget leaves too little of
+  // the cycle for the stream-time compares to start at the pins.
+  always_ff @(posedge clk) begin
+    landed_valid <= strm_valid;
+    live_seen <= stat_live;
+    flushing_seen <= stat_flushing;
+  end
+
+  // Hold the landed word while it waits for a free entry
+  sienna_clk_gate u_landed_gate (
+    .clk    (clk),
+    .en     (~waiting_next),
+    .test_en(scan_en),
+    .gclk   (landed_clk)
+  );
+
+  always_ff @(posedge landed_clk) begin
+    landed_data <= strm_data;
+  end
+
+  // Classify the landed word and move it on when the tail entry is free
+  assign present = (landed_valid & offered) | waiting;
+  assign time_mark = landed_data[27:26] == 2'b01;
+  assign tail_free = ~&held;
+  assign arrival_word = present & ~time_mark & tail_free;
+  assign arrival_any = present & (time_mark | tail_free);
+  assign waiting_next = present & ~time_mark & ~tail_free;
+  assign arrival_time = landed_data[23:0];
   assign arrival_entry = tail;
   assign entry_write = {3{arrival_word}} & tail;
 
@@ -54,12 +88,16 @@ module top_landing (
   // Free the taken entries and fill the tail entry
   assign held_next = (held & ~take) | entry_write;
 
-  // Accept a word only while an entry is free. The third entry lets a registered strm_ready land a word in every cycle while the merger takes two at once.
+  // Raise strm_ready only when the landing register will be free to take a word.
+  // The register keeps its word while the entries are full, which gives the fourth
+  // place that the pin stage needs to keep one word a cycle flowing.
   always_ff @(posedge clk) begin
     if (flush) begin
       held <= 3'b000;
       head <= 3'b001;
       tail <= 3'b001;
+      offered <= 1'b0;
+      waiting <= 1'b0;
       strm_ready <= 1'b0;
     end else begin
       held <= held_next;
@@ -71,12 +109,14 @@ module top_landing (
       if (arrival_word) begin
         tail <= {tail[1], tail[0], tail[2]};
       end
-      strm_ready <= ~&held_next;
+      offered <= strm_ready;
+      waiting <= waiting_next;
+      strm_ready <= ~((waiting_next | strm_ready) & &held_next);
     end
   end
 
   // Keep the subchannel in the merge until its stream drains after a disable
-  assign participate_next = ~flush & stat_live & ~stat_flushing & (enable | (held != 3'b000) | strm_valid);
+  assign participate_next = ~flush & live_seen & ~flushing_seen & (enable | (held != 3'b000) | landed_valid);
 
   always_ff @(posedge clk) begin
     participate <= participate_next;
@@ -96,7 +136,7 @@ module top_landing (
 
     // Load the tail entry, which was free in the cycle before, so a word taken at this edge stays readable by the steering stage
     always_ff @(posedge entry_clk) begin
-      stored_data <= strm_data;
+      stored_data <= landed_data;
     end
 
     assign entry_time[entry] = stored_data[23:0];

@@ -13,7 +13,8 @@ module top_merger (
   input  logic [3:0][23:0]          arrival_time,
   input  logic [3:0][2:0]           arrival_entry,
   input  logic [3:0]                free_lanes,
-  input  logic                      epoch_pending,
+  input  logic                      reset_epoch_next,
+  input  logic                      wrap_epoch_next,
   output logic [3:0][2:0]           take,
   output logic [3:0][2:0][1:0]      rank,
   output logic [3:0]                eligible_count,
@@ -26,6 +27,8 @@ module top_merger (
   wire  [35:0]  below_next;
   logic [11:0]  bounded;
   wire  [11:0]  bounded_next;
+  logic [11:0]  held_back;
+  wire  [11:0]  held_back_next;
   wire  [11:0]  write;
   wire  [11:0]  eligible;
   wire  [3:0][3:0] eligible_part;
@@ -125,12 +128,20 @@ module top_merger (
     bounded <= bounded_next;
   end
 
-  // Mark the visible words that may leave, holding back words after a pending wrap
-  for (genvar sub = 0; sub < 4; sub++) begin : g_eligible
-    for (genvar entry = 0; entry < 3; entry++) begin : g_entry
-      assign eligible[3 * sub + entry] = visible[sub][entry] & bounded[3 * sub + entry] & ~(epoch_pending & ~entry_time[sub][entry][23]);
-    end
+  // Hold back every word behind a reset's epoch lane, and the words after the wrap behind a wrap's.
+  // The hold is registered here from the assembler's next state, so the take loop starts from local flops.
+  for (genvar word = 0; word < 12; word++) begin : g_held_back
+    wire upper_half;
+    assign upper_half = write[word] ? arrival_time[word / 3][23] : entry_time[word / 3][word % 3][23];
+    assign held_back_next[word] = reset_epoch_next | (wrap_epoch_next & ~upper_half);
   end
+
+  always_ff @(posedge clk) begin
+    held_back <= held_back_next;
+  end
+
+  // Mark the visible words that may leave
+  assign eligible = visible & bounded & ~held_back;
 
   // Take each word whose count of eligible words ahead fits into the free lanes
   for (genvar word = 0; word < 12; word++) begin : g_take

@@ -4,7 +4,8 @@ module top_ts_counter (
   input  logic        restart,
   output logic [31:0] ts_gray,
   output logic        wrap,
-  output logic [7:0]  timestamp_high
+  output logic [7:0]  timestamp_high,
+  output logic [31:0] timestamp_low
 );
 
   logic [4:0][7:0] count;
@@ -46,5 +47,6 @@ module top_ts_counter (
   end
 
   assign timestamp_high = count[4];
+  assign timestamp_low = count[3:0];
 
 endmodule
