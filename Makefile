@@ -9,6 +9,7 @@ PYTHON ?= python3
 all: test
 
 include flow/flow.mk
+include flow/top.mk
 -include model/model.mk
 
 # Run the bench and the sign-off front checks at both levels

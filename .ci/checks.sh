@@ -36,7 +36,7 @@ step model_tests python3 -m pytest -q tests
 step part_bench signoff run signoff/sienna_part.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_part
 step top_bench signoff run signoff/sienna_top.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_top
 step top_early_synth make top-synth THREADS=$THREADS
-step top_early signoff run signoff/sienna_top.toml -j "$THREADS" --early build/sienna_top/synth.v --out build/signoff/ci_top_early
+step top_early signoff run signoff/sienna_top.toml -j "$THREADS" --early build/sienna_top/1_synth.v --out build/signoff/ci_top_early
 
 # Collect the partition flow
 wait $flow_pid
@@ -50,7 +50,7 @@ else
   echo "ci: part_flow FAILED, last lines of $LOGS/flow.log:"
   tail -n 40 "$LOGS/flow.log"
 fi
-step part_early signoff run signoff/sienna_part.toml -j "$THREADS" --early build/sienna_part/place.odb --out build/signoff/ci_part_early
+step part_early signoff run signoff/sienna_part.toml -j "$THREADS" --early build/sienna_part/5_place.odb --out build/signoff/ci_part_early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,157 @@
+# Partition flow from synthesis through placement
+
+PART         := sienna_part
+PART_BUILD   := build/$(PART)
+PART_RTL     ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
+
+SHELL := /bin/bash
+
+# Run on four pinned cores
+PART_CPUS    ?= 8-11
+PART_THREADS ?= $(or $(THREADS),4)
+
+PART_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
+PART_PLATFORM  := $(PART_FLOW_HOME)/platforms/asap7
+PART_LIB_DIR   := $(PART_PLATFORM)/lib/NLDM
+PART_LEF_DIR   := $(PART_PLATFORM)/lef
+
+# Libraries
+# The first threshold voltage gives the flops, ties and clock cells.
+PART_VT       ?= L R SL
+PART_PRIMARY  := $(firstword $(PART_VT))
+vt_libs = $(foreach vt,$(PART_VT),\
+  $(PART_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(PART_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PART_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(PART_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PART_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+PART_SLOW_LIBS  := $(call vt_libs,SS)
+PART_MACRO_LIBS := $(PART_LIB_DIR)/fakeram7_64x256.lib $(PART_LIB_DIR)/fakeregfile_128x64.lib
+PART_LEFS := $(PART_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(PART_VT),$(PART_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PART_LEF_DIR)/fakeram7_64x256.lef $(PART_LEF_DIR)/fakeregfile_128x64.lef
+
+# Synthesis
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform's own list bars the
+# smallest drive strengths, scan flops and clock gates from mapping.
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Floorplan
+# The core is sized from synthesis for 56% at the final database. Placement
+# has come out at 1.11 times the synthesized cell area (scan flops, port and
+# repair buffers), and the clock tree, hold buffers and repair after routing
+# are allowed 10% more. Set the core width and height to freeze the outline.
+PART_UTILIZATION := 56
+PART_PLACE_GROWTH := 1.11
+PART_FINAL_GROWTH := 1.10
+PART_ASPECT      := 1.3
+PART_CORE_WIDTH  ?=
+PART_CORE_HEIGHT ?=
+PART_CORE_MARGIN := 1.08
+
+# Routing
+PART_MIN_LAYER  := M2
+PART_MAX_LAYER  := M6
+PART_CLOCK_MIN_LAYER := M4
+
+# Placement
+PART_PLACE_DENSITY := 0.62
+
+PART_ENV = \
+  DESIGN=$(PART) \
+  STAGE_DIR=$(PART_BUILD) \
+  REPORT_DIR=$(PART_BUILD)/reports \
+  FLOW_HOME=$(PART_FLOW_HOME) \
+  RTL_FILES="$(PART_RTL)" \
+  SLOW_LIBS="$(PART_SLOW_LIBS)" \
+  MACRO_LIBS="$(PART_MACRO_LIBS)" \
+  LEF_FILES="$(PART_LEFS)" \
+  DONT_USE_CELLS="$(PART_DONT_USE)" \
+  ABC_DRIVER=BUFx2_ASAP7_75t_$(PART_PRIMARY) \
+  ABC_LOAD_FF=3.898 \
+  TIEHI_CELL="TIEHIx1_ASAP7_75t_$(PART_PRIMARY) H" \
+  TIELO_CELL="TIELOx1_ASAP7_75t_$(PART_PRIMARY) L" \
+  MIN_BUFFER="BUFx2_ASAP7_75t_$(PART_PRIMARY) A Y" \
+  TAP_CELL=TAPCELL_ASAP7_75t_$(PART_PRIMARY) \
+  UTILIZATION=$(PART_UTILIZATION) \
+  PLACE_GROWTH=$(PART_PLACE_GROWTH) \
+  FINAL_GROWTH=$(PART_FINAL_GROWTH) \
+  ASPECT=$(PART_ASPECT) \
+  CORE_WIDTH="$(PART_CORE_WIDTH)" \
+  CORE_HEIGHT="$(PART_CORE_HEIGHT)" \
+  CORE_MARGIN=$(PART_CORE_MARGIN) \
+  MIN_LAYER=$(PART_MIN_LAYER) \
+  MAX_LAYER=$(PART_MAX_LAYER) \
+  CLOCK_MIN_LAYER=$(PART_CLOCK_MIN_LAYER) \
+  PLACE_DENSITY=$(PART_PLACE_DENSITY) \
+  PLATFORM_DIR=$(PART_PLATFORM) \
+  SDC_FILE=flow/sdc/$(PART)_func.sdc
+
+PART_YOSYS    = env $(PART_ENV) taskset -c $(PART_CPUS) yosys -q -c
+PART_OPENROAD = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
+PART_ODB_PY   = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_splash -exit -python
+
+# Run a stage with its log and its run time
+# A failing command fails the stage and removes its database.
+define part_run
+	@mkdir -p $(PART_BUILD)/logs $(PART_BUILD)/reports
+	@echo "== $(PART) $(1)"
+	@start=$$(date +%s); \
+	  ( set -o pipefail; { $(2); } 2>&1 | tee $(PART_BUILD)/logs/$(1).log ) || { rm -f $@; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(PART_BUILD)/logs/$(1).time
+endef
+
+# Refresh a stage's input hash only when the content changes
+# Make then reruns a stage exactly when its inputs differ, whatever their dates.
+define part_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+PART_SHARED := flow/flow.mk flow/scripts/load.tcl flow/scripts/timing.tcl flow/sdc/$(PART)_func.sdc
+
+.PHONY: part-force synth floorplan pdn scan place ci-flow part-clean
+
+$(PART_BUILD)/1_synth.hash: part-force
+	$(call part_hash,$(PART_RTL) flow/flow.mk flow/scripts/synth.tcl $(PART_SLOW_LIBS) $(PART_MACRO_LIBS),$(PART_RTL) $(PART_VT) $(PART_DONT_USE))
+
+$(PART_BUILD)/1_synth.v: $(PART_BUILD)/1_synth.hash
+	$(call part_run,1_synth,$(PART_YOSYS) flow/scripts/synth.tcl)
+
+$(PART_BUILD)/2_floorplan.hash: $(PART_BUILD)/1_synth.v part-force
+	$(call part_hash,$< $(PART_BUILD)/1_synth.sync $(PART_SHARED) flow/scripts/floorplan.tcl flow/scripts/floorplan.py flow/scripts/tapcell.tcl,$(PART_CORE_WIDTH) $(PART_CORE_HEIGHT))
+
+$(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/2_floorplan.hash
+	$(call part_run,2_floorplan,$(PART_OPENROAD) flow/scripts/floorplan.tcl && $(PART_ODB_PY) flow/scripts/floorplan.py && $(PART_OPENROAD) flow/scripts/tapcell.tcl)
+
+$(PART_BUILD)/3_pdn.hash: $(PART_BUILD)/2_floorplan.odb part-force
+	$(call part_hash,$< $(PART_SHARED) flow/scripts/pdn.tcl,)
+
+$(PART_BUILD)/3_pdn.odb: $(PART_BUILD)/3_pdn.hash
+	$(call part_run,3_pdn,$(PART_OPENROAD) flow/scripts/pdn.tcl)
+
+$(PART_BUILD)/4_scan.hash: $(PART_BUILD)/3_pdn.odb part-force
+	$(call part_hash,$< $(PART_BUILD)/1_synth.sync $(PART_SHARED) flow/scripts/scan.py,)
+
+$(PART_BUILD)/4_scan.odb: $(PART_BUILD)/4_scan.hash
+	$(call part_run,4_scan,$(PART_ODB_PY) flow/scripts/scan.py)
+
+$(PART_BUILD)/5_place.hash: $(PART_BUILD)/4_scan.odb part-force
+	$(call part_hash,$< $(PART_SHARED) flow/scripts/place.tcl,$(PART_PLACE_DENSITY))
+
+$(PART_BUILD)/5_place.odb: $(PART_BUILD)/5_place.hash
+	$(call part_run,5_place,$(PART_OPENROAD) flow/scripts/place.tcl)
+
+synth: $(PART_BUILD)/1_synth.v
+floorplan: $(PART_BUILD)/2_floorplan.odb
+pdn: $(PART_BUILD)/3_pdn.odb
+scan: $(PART_BUILD)/4_scan.odb
+place: $(PART_BUILD)/5_place.odb
+
+# Run the flow through placement and hold it to the floorplan targets
+ci-flow: $(PART_BUILD)/5_place.odb
+	$(call part_run,check_floorplan,$(PART_ODB_PY) tests/check_floorplan.py $(PART_BUILD)/5_place.odb)
+
+part-clean:
+	rm -rf $(PART_BUILD)

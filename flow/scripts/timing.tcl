@@ -1,0 +1,34 @@
+# Parasitic estimate and constraints of every stage
+
+# Estimate wires from the platform's layer values
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate clock wires on M5, where the tree is routed, not at the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+
+# Read the constraints so that any name matching nothing stops the stage
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+  rename $query flow_$query
+  proc $query {args} [string map [list QUERY $query] {
+    if {[llength $args] && "-quiet" ni $args && "-of_objects" ni $args} {
+      foreach pattern [lindex $args end] {
+        if {![llength [flow_QUERY {*}[lrange $args 0 end-1] $pattern]]} {
+          error "QUERY $pattern matches nothing"
+        }
+      }
+    }
+    return [flow_QUERY {*}$args]
+  }]
+}
+read_sdc $::env(SDC_FILE)
+foreach query $queries {
+  rename $query {}
+  rename flow_$query $query
+}
+
+# Stop on unconstrained endpoints, unclocked registers and loops
+if {![check_setup -verbose]} {
+  error "check_setup found constraint problems"
+}
