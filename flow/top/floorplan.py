@@ -265,9 +265,10 @@ spread(west, edge, fifo_span[0][0])
 spread(east, fifo_span[-1][1], die_width - edge)
 log(f"{len(north)} fabric, clock, reset and scan ports on the north edge")
 
-# Hold each landing stage just north of its partition's stream pins
-# The stage is the top's child instance that owns the registers fed straight
-# by strm_data. Its cells go into an inclusive region as wide as the pins.
+# Hold each landing register just north of its partition's stream pins
+# Only the plain registers fed straight by strm_data go into an inclusive
+# region as wide as the pins. The rest of the landing stage stays free, so the
+# take loop through the merger can close near the middle of the band.
 region_depth = to_dbu(float(env["LANDING_DEPTH"]))
 region_margin = to_dbu(2.16)
 landing = {}
@@ -304,20 +305,18 @@ for inst in partitions:
         raise SystemExit(f"floorplan: no register takes {inst.getName()} strm_data")
     owners = Counter(cell.getName().partition(".")[0] if "." in cell.getName() else "" for cell in registers)
     owner, count = owners.most_common(1)[0]
-    if owner:
-        members = [cell for cell in block.getInsts() if cell.getName().startswith(owner + ".")]
-    else:
-        members = registers
+    members = list({cell.getName(): cell for cell in registers}.values())
     left = min(xs) - region_margin
     right = max(xs) + region_margin
     bottom = band_bottom
     top_edge = bottom + region_depth
-    region = odb.dbRegion_create(block, f"landing_{inst.getName()}")
-    region.setRegionType("INCLUSIVE")
-    odb.dbBox_create(region, left, bottom, right, top_edge)
-    group = odb.dbGroup_create(region, f"landing_{inst.getName()}")
-    for cell in members:
-        group.addInst(cell)
+    if region_depth > 0:
+        region = odb.dbRegion_create(block, f"landing_{inst.getName()}")
+        region.setRegionType("INCLUSIVE")
+        odb.dbBox_create(region, left, bottom, right, top_edge)
+        group = odb.dbGroup_create(region, f"landing_{inst.getName()}")
+        for cell in members:
+            group.addInst(cell)
     landing[inst.getName()] = (owner or "strm registers", len(members), left, right)
     log(
         f"{owner or 'strm registers'}: {len(members)} cells in x {um(left):.3f} to {um(right):.3f}, "

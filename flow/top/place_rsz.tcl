@@ -21,5 +21,8 @@ puts "place: buffered $count test inputs"
 
 repair_design
 
+# Repair setup before legalization
+repair_timing -setup -repair_tns 100
+
 report_design_area
 write_db $::env(STAGE_DIR)/4_2_place_rsz.odb
