@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all test ci bench bench-top bench-part early signoff model clean
+.PHONY: all test ci bench bench-top bench-part pictures model-test clean
 
 all: test
 
@@ -20,6 +20,16 @@ bench-top:
 
 bench-part:
 	signoff run signoff/sienna_part.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_part
+
+# Layout pictures of the placed levels for runs/
+PICTURE_RUN = $(PYTHON_EXE) flow/scripts/picture.py
+
+pictures: build/sienna_part/5_place.odb build/sienna_top/4_3_place_dp.odb
+	mkdir -p build/pictures
+	echo 'read_db build/sienna_part/5_place.odb; write_def build/pictures/sienna_part.def' | openroad -no_splash -exit
+	echo 'read_db build/sienna_top/4_3_place_dp.odb; write_def build/pictures/sienna_top.def' | openroad -no_splash -exit
+	PICTURE_DEF=build/pictures/sienna_part.def PICTURE_LEFS="$(PART_LEFS)" PICTURE_PNG=runs/sienna_part_place.png PICTURE_PIXELS=400 $(PICTURE_RUN)
+	PICTURE_DEF=build/pictures/sienna_top.def PICTURE_LEFS="$(TOP_LEFS) $(CURDIR)/build/part_views/sienna_part.lef" PICTURE_PNG=runs/sienna_top_place.png PICTURE_PIXELS=800 $(PICTURE_RUN)
 
 # Check the reference model
 model-test:

@@ -98,7 +98,7 @@ next ``ch_clk`` cycle. ``CA1`` low marks a two-cycle command.
 Command    First sample ``CA[4:0]``     Samples   Fields
 =========  ===========================  ========  =====================================
 ACT        ``xxx00``                    2         row ``R[17:0]``, bank
-WR         ``01101`` (CA2 H CA3 H CA4 L) 2        bank, column, AP
+WR         ``01101``                    2         bank, column, AP
 RD         ``11101``                    2         bank, column, AP
 MRW        ``00101``                    2         MRA, OP
 MRR        ``10101``                    2         MRA
@@ -137,7 +137,7 @@ Code  Cmd    Code  Cmd    Code  Cmd    Code  Cmd
 0     ACT    4     MRR    8     PRE    12    RFU2
 1     WR     5     WRP    9     MPC    13    RFU1
 2     RD     6     REF    10    SRE
-3     MRW    7     (none) 11    (none)
+3     MRW    7     -      11    -
 ====  =====  ====  =====  ====  =====  ====  =====
 
 Bank-state tracking
@@ -244,18 +244,18 @@ Slot       Bits      Field
 2          [17:0]    Open row of the bank (type 2 only)
 =========  ========  =========================================================
 
-=========  ================================  ================================
-Command    Argument ``[10:0]``                Second argument ``[15:0]``
-=========  ================================  ================================
-ACT        ``R[17:16]`` in ``[1:0]``          ``R[15:0]``
-RD WR WRP  ``C[10:2]`` in ``[9:1]``, AP in 0  0
-MRW        MRA in ``[7:0]``                   OP in ``[7:0]``
-MRR        MRA in ``[7:0]``                   0
-REF        scope in ``[1:0]``                 0
-PRE        scope in ``[1:0]``                 0
-MPC        opcode in ``[7:0]``                0
-others     ``CA[13:3]`` of the first sample   0
-=========  ================================  ================================
+=========  ==================================  ================================
+Command    Argument ``[10:0]``                  Second argument ``[15:0]``
+=========  ==================================  ================================
+ACT        ``R[17:16]`` in ``[1:0]``            ``R[15:0]``
+RD WR WRP  ``C[10:2]`` in ``[9:1]``, AP in 0    0
+MRW        MRA in ``[7:0]``                     OP in ``[7:0]``
+MRR        MRA in ``[7:0]``                     0
+REF        scope in ``[1:0]``                   0
+PRE        scope in ``[1:0]``                   0
+MPC        opcode in ``[7:0]``                  0
+others     ``CA[13:3]`` of the first sample     0
+=========  ==================================  ================================
 
 Scope is 0 per bank, 1 same bank, 2 all bank. Each bank has a row-reported bit. A RD,
 WR or WRP record to an active bank is of type 2 when its bank's bit is clear. A column

@@ -22,8 +22,8 @@ FIFO, the timestamp counter and the configuration decoder.
 ============  =================  ==================================================  ==========
 Level         Cells (plan)       Macros                                              Layers
 ============  =================  ==================================================  ==========
-sienna_part   26,000             2 x ``fakeram7_64x256``, 2 x ``fakeregfile_128x64``  M1 to M6
-sienna_top    13,000 of its own  8 x ``fakeregfile_128x64``                          M1 to M7
+sienna_part   26,000             2 ``fakeram7_64x256``, 2 ``fakeregfile_128x64``      M1 to M6
+sienna_top    13,000 of its own  8 ``fakeregfile_128x64``                            M1 to M7
 whole block   about 117,000      24
 ============  =================  ==================================================  ==========
 
@@ -145,7 +145,8 @@ document, writes the entry back and presents the command record to the packer in
 same cycle. This cannot be split over two cycles, because the next command, one cycle
 later, may address the same bank and must see the update. All-bank and same-bank
 commands update every named entry in the same cycle. Each entry has its own clock gate,
-enabled when the entry is written.
+enabled when the entry is written. An entry's fields that are written together
+(row and ACT time, ``pre_ok``, ``act_ok``) share one gate.
 
 Times are compared modulo 4,096 CK. A sweep visits one entry per cycle and marks each
 of its three times old once it lies between 1,153 and 2,047 CK behind the current
@@ -326,21 +327,21 @@ therefore always extends correctly.
 Main sizes
 ----------
 
-================================  ========  ================================================
-Item                              Size      Derivation
-================================  ========  ================================================
-Tracker entry                     58 bits   state 1, row 18, three times of 12, three old
-                                            bits
-Tracker state, 64 banks           3,712     flops, each entry behind its own clock gate
-Command queue                     4         two commands a cycle against one taken
-Tag queue                         8         RL of 40 CK is 20 cycles, at most 5 bursts
-Slot queue                        48 slots  18 + 13 x 2 + 2 + 2 (data, commands, loss,
-                                            padding)
-Stream FIFO                       128 x 128 two ``fakeregfile_128x64``
-Last-value store                  64 x 512  two ``fakeram7_64x256`` by bank
-Output FIFO                       128 x 512 eight ``fakeregfile_128x64``
-Timestamp counter                 40 bits   bits [31:0] cross, epoch lanes carry the rest
-================================  ========  ================================================
+================================  ==========  ================================================
+Item                              Size        Derivation
+================================  ==========  ================================================
+Tracker entry                     58 bits     state 1, row 18, three times of 12, three old
+                                              bits
+Tracker state, 32 banks           1,856       flops, in three clock-gated groups per entry
+Command queue                     4           two commands a cycle against one taken
+Tag queue                         8           RL of 40 CK is 20 cycles, at most 5 bursts
+Slot queue                        48 slots    18 + 13 x 2 + 2 + 2 (data, commands, loss,
+                                              padding)
+Stream FIFO                       128 x 128   two ``fakeregfile_128x64``
+Last-value store                  64 x 512    two ``fakeram7_64x256`` by bank
+Output FIFO                       128 x 512   eight ``fakeregfile_128x64``
+Timestamp counter                 40 bits     bits [31:0] cross, epoch lanes carry the rest
+================================  ==========  ================================================
 
 Verification
 ------------

@@ -60,3 +60,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      -
      -
      -
+   * - top-place-3
+     - sienna_top
+     - da35ec7
+     - placement
+     - +8.3 (mrg_clk), +618.8 (host_clk)
+     - 0
+     -
+     -
+     -
+     - 3,106.5

@@ -1,0 +1,85 @@
+# Sienna-MCC
+
+Sienna-MCC is the DDR5 capture compressor of a memory-bus protocol analyzer. It takes
+four 32-bit DDR5-4000 subchannels from their PHYs, timestamps every cycle, tracks the
+state of every bank, delta-codes each data burst against the previous burst of the same
+bank, and merges the four record streams in timestamp order onto a 512-bit fabric port.
+It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened partition,
+`sienna_part`, under the top level `sienna_top`, with 24 SRAM macros in all.
+
+![Placed top level with its four partitions](runs/sienna_top_place.png)
+
+The design is not signed off. It has been taken through placement at both levels. The
+clock trees, routing, GDS and the sign-off run at every level are the next work.
+
+## Targets and results
+
+Figures come from the run and commit named beside them. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the setup uncertainties, on ideal clocks before
+the clock tree. Figures on macro paths rest on the typical-only SRAM models and are
+estimates.
+
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Setup, partition, `ch_clk` | WNS >= 0 | +90.1 ps at placement | part-place-1, 5e1a41e | open: no clock tree or routing yet |
+| Setup, partition, `mrg_clk` | WNS >= 0 | +346.2 ps at placement | part-place-1, 5e1a41e | open: as above |
+| Setup, top, `mrg_clk` | WNS >= 0 | +8.3 ps at placement | top-place-3, da35ec7 | open: as above |
+| Setup, top, `host_clk` | WNS >= 0 | +618.8 ps at placement | top-place-3, da35ec7 | open: as above |
+| Hold at SS and FF | >= 0 | not measured after a clock tree | | open |
+| Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
+| SLVT share | <= 25% per level | partition 4.8%, top 0% at placement | part-place-1, top-place-3 | open: own script not written |
+| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | not built | | open |
+| Skew of unscheduled sinks | 80 ps partition, 100 ps `mrg_clk` | not built | | open |
+| Scheduled offsets | within 150 ps, 20 ps of plan | not built | | open |
+| Hold-buffer area | <= 10% partition, 8% top | not built | | open |
+| Static IR drop | 1.5% per level, 3% together | not run | | open |
+| Partition utilization | 56% | 53.0% placed, 56.3% projected with 10% growth | part-place-1, 5e1a41e | open until the final database |
+| Channels between partitions | <= 12 um | 3.24 um | top-place-3, da35ec7 | met at placement |
+| Partition cells | 26,000 planned, 52,000 limit | 39,603 synthesized, 40,014 placed | part-place-1, 5e1a41e | over plan, see below |
+| Top's own cells | 13,000 planned, 26,000 limit | 19,505 synthesized, 20,688 placed | top-place-3, da35ec7 | over plan |
+| Whole block | about 117,000 placed, 24 macros | 180,744 placed (4 x 40,014 + 20,688), 24 macros | | over plan |
+| `cmd_per_kcycle` | >= 1000 | see bench below | | |
+| `burst_per_kcycle` | >= 250 | see bench below | | |
+| `drain_per_kcycle` | >= 1000 | see bench below | | |
+| `lost_records` | 0 | see bench below | | |
+
+Cell counts include every register kept by name, scan flops and the port and repair
+buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
+gave about 41,500 cells per partition. With `BANKS` at 32, the nearest setting to the
+plan's 26,000, the partition still has 39,603, so it stays over the plan. The slot
+queue of the packer (about 12,700 cells) and the per-entry compares that all-bank
+commands need in the tracker are the largest parts.
+
+## Tools
+
+The project needs the tools installed on an ASAP7 design machine: `signoff` (the
+project's sign-off command), Yosys with `read_slang`, OpenROAD with its Python, OpenSTA,
+Verilator, Icarus Verilog, KLayout's Python module, Python 3 with pytest, and rumur for
+the protocol models. CI installs pytest itself.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make test` | Everything that CI runs (`.ci/checks.sh`); this is the test command |
+| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make ci-flow` | Partition from synthesis through placement, then its floorplan check |
+| `make top-place` | Partition views, then the top from synthesis through placement |
+| `make top-check` | The top's floorplan check on the placed database |
+| `make pictures` | Layout pictures of both placed levels into `runs/` |
+| `make model` | The Murphi models of the bank protocol and the tracker pipeline (outside CI) |
+
+Build results go to `build/`, which can be a link to a cache folder. Stages rerun when
+the content of their inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `lib/` wrappers, `part/` the partition, `top/` the top, `models/` behavioral macro models |
+| `tb/`, `tests/` | The self-checking testbench, the case generator and its cases, the floorplan checks |
+| `model/` | Python reference model and Murphi models |
+| `flow/` | Synthesis, floorplan, power grid, scan and placement scripts, and the SDC of each level and mode |
+| `signoff/` | Sign-off configuration of each level, with the specification's limits |
+| `doc/` | Specification, interface, design review |
+| `runs/` | Run table, run records and layout pictures |
