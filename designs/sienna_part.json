@@ -73,7 +73,9 @@
       "+test=clock_stop",
       "+test=overload",
       "+test=stall",
-      "+test=fabric"
+      "+test=fabric",
+      "+test=tracker",
+      "+test=murphi"
     ],
     "instance": "dut.u_part0"
   },

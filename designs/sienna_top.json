@@ -113,14 +113,17 @@
       "+test=clock_stop",
       "+test=overload",
       "+test=stall",
-      "+test=fabric"
+      "+test=fabric",
+      "+test=tracker",
+      "+test=murphi"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sienna_ref.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sienna_part"
   ],
   "platform": "asap7",
   "flow": null,

@@ -15,10 +15,16 @@ CODE_NAMES = {
 
 # First-sample CA[4:0] of the decoded commands
 TWO_CYCLE_CODES = {0b01101: WR, 0b11101: RD, 0b00101: MRW, 0b10101: MRR, 0b11001: WRP}
-ONE_CYCLE_CODES = {0b10011: REF, 0b11011: PRE, 0b01111: MPC, 0b10111: SRE, 0b11111: NOP}
+PREM_BITS = 0b01011
+ONE_CYCLE_CODES = {0b10011: REF, 0b11011: PRE, PREM_BITS: PRE, 0b01111: MPC, 0b10111: SRE,
+                   0b11111: NOP}
 CA_LOW_BITS = {WR: 0b01101, RD: 0b11101, MRW: 0b00101, MRR: 0b10101, WRP: 0b11001,
                REF: 0b10011, PRE: 0b11011, MPC: 0b01111, SRE: 0b10111, NOP: 0b11111,
                RFU2: 0b00001, RFU1: 0b00010, ACT: 0b00000}
+
+# Tracked banks of the partition; a bank's entry is its number modulo this
+BANKS = 32
+ALL_BANKS = 64
 
 # Flags {CS, TRTP, TRAS, TRCD, TRP, STATE}
 F_STATE, F_TRP, F_TRCD, F_TRAS, F_TRTP, F_CS = 1, 2, 4, 8, 16, 32
@@ -102,13 +108,22 @@ class Command:
 
     @property
     def scope(self):
-        if self.code == REF:
-            return SCOPE_SAME if (self.first >> 10) & 1 else SCOPE_ALL
-        if self.code == PRE:
-            if not (self.first >> 10) & 1:
-                return SCOPE_BANK
-            return SCOPE_SAME if (self.first >> 5) & 1 else SCOPE_ALL
-        return SCOPE_BANK
+        many = self.code == REF or (self.code == PRE and self.first & 0x1F == PREM_BITS)
+        if not many:
+            return SCOPE_BANK
+        return SCOPE_SAME if (self.first >> 10) & 1 else SCOPE_ALL
+
+    @property
+    def named_banks(self):
+        """Full bank numbers that the command names, none for commands without a bank."""
+        rank = self.rank << 5
+        if self.code not in (ACT, RD, WR, WRP, PRE, REF):
+            return []
+        if self.scope == SCOPE_ALL:
+            return [rank | index for index in range(32)]
+        if self.scope == SCOPE_SAME:
+            return [rank | (group << 2) | ((self.first >> 6) & 3) for group in range(8)]
+        return [self.bank]
 
     @property
     def row(self):
@@ -203,7 +218,7 @@ class Decoder:
 # Bank-state tracker
 
 class Tracker:
-    def __init__(self, banks=64):
+    def __init__(self, banks=BANKS):
         self.banks = banks
         self.reset()
 
@@ -214,19 +229,13 @@ class Tracker:
         self.act = [None] * count
         self.pre_ok = [None] * count
         self.act_ok = [None] * count
+        self.owner = [None] * count
 
     def entry(self, bank):
         return bank % self.banks
 
     def targets(self, command):
-        rank = command.rank << 5
-        if command.scope == SCOPE_ALL:
-            banks = [rank | index for index in range(32)]
-        elif command.scope == SCOPE_SAME:
-            banks = [rank | (group << 2) | ((command.first >> 6) & 3) for group in range(8)]
-        else:
-            banks = [command.bank]
-        return sorted({self.entry(bank) for bank in banks})
+        return sorted({self.entry(bank) for bank in command.named_banks})
 
     @staticmethod
     def earlier(now, limit):
@@ -249,6 +258,7 @@ class Tracker:
                 flags |= F_TRP
             self.active[entry] = True
             self.row[entry] = command.row
+            self.owner[entry] = command.bank
             self.act[entry] = now
         elif code in (RD, WR, WRP):
             entry = self.entry(command.bank)
@@ -274,9 +284,6 @@ class Tracker:
             entries = self.targets(command)
             if any(self.active[entry] for entry in entries):
                 flags |= F_STATE
-                # The table gives only STATE here; an idle bank still inside tRP would make the flags ambiguous
-                if any(not self.active[e] and self.earlier(now, self.act_ok[e]) for e in entries):
-                    raise ModelError("REF with an active bank and an idle bank inside tRP is ambiguous")
             elif any(self.earlier(now, self.act_ok[entry]) for entry in entries):
                 flags |= F_TRP
             for entry in entries:
@@ -367,7 +374,7 @@ class Partition:
     TAG_DEPTH = 8
     QUEUE_DEPTH = 4
 
-    def __init__(self, banks=64, cfg=None, lossy=False):
+    def __init__(self, banks=BANKS, cfg=None, lossy=False):
         self.banks = banks
         self.cfg = cfg.copy() if cfg else Config()
         self.lossy = lossy
@@ -384,15 +391,19 @@ class Partition:
         self.loss = 0
         self.queue_level = 0
         self.dropper = None
+        self.generation = 0
         self.clear_state()
 
     def clear_state(self):
         self.tags = []
         self.beats = []
         self.burst_first = None
-        self.last = [None] * self.banks
-        self.reported = [False] * self.banks
+        self.clear_banks()
         self.free_banks = set()
+
+    def clear_banks(self):
+        self.last = [None] * ALL_BANKS
+        self.reported = [False] * ALL_BANKS
 
     # emission
 
@@ -436,6 +447,7 @@ class Partition:
 
     def config_after_reset(self, cfg, generation):
         self.cfg = cfg.copy()
+        self.generation = generation
         self.enabled = bool(self.cfg.enable)
         self.emit("misc", config_slots(generation, True), 0, check_ts=False)
 
@@ -443,9 +455,10 @@ class Partition:
         """A flush whose point is not known to the cycle: call end_window once it has surely passed."""
         self.window = self.segment
         self.segment += 1
-        self.last = [None] * self.banks
-        self.reported = [False] * self.banks
+        self.clear_banks()
         self.emit_misc_plain(flush_slots(cause))
+        # The image is applied again after every flush
+        self.emit_misc_plain(config_slots(self.generation, True))
 
     def end_window(self):
         self.window = None
@@ -458,22 +471,25 @@ class Partition:
             record.optional = True
         self.window = window
 
-    def apply_config(self, cfg, generation):
+    def apply_config(self, cfg, generation, optional=False):
         was_enabled = self.enabled
         self.cfg = cfg.copy()
+        self.generation = generation
         now_enabled = bool(self.cfg.enable)
         if was_enabled and not now_enabled:
-            # Whether a disabling image is still reported is not stated
-            self.emit_misc_plain(config_slots(generation, False), optional=True)
+            self.emit_misc_plain(config_slots(generation, False), optional=optional)
             self.enabled = False
             return
         if not was_enabled and now_enabled:
             self.enabled = True
             self.segment += 1
-            self.last = [None] * self.banks
-            self.reported = [False] * self.banks
+            self.clear_banks()
             self.emit_misc_plain(flush_slots(CAUSE_ENABLE))
-        self.emit_misc_plain(config_slots(generation, False))
+            self.emit_misc_plain(config_slots(generation, False))
+            # The enabling image and its application after the enable flush can give one record or two
+            self.emit_misc_plain(config_slots(generation, False), optional=True)
+            return
+        self.emit_misc_plain(config_slots(generation, False), optional=optional)
 
     # per cycle
 
@@ -489,12 +505,12 @@ class Partition:
             self.emit("misc", loss_slots(self.loss), cycle, check_ts=False)
             self.loss = 0
         if not self.enabled:
-            self.last = [None] * self.banks
-            self.reported = [False] * self.banks
+            self.clear_banks()
 
     def check_queue(self, cycle, commands):
+        # The tracker takes the head in the cycle that commands arrive, so four entries fill the queue without a drop
         level = self.queue_level + len(commands)
-        if level > self.QUEUE_DEPTH - 1:
+        if level > self.QUEUE_DEPTH:
             # A dropped command would change the banks, unless it changes none
             if not self.lossy or any(c.code not in NEUTRAL_CODES for c in commands):
                 raise ModelError("cycle %d: the command queue may fill" % cycle)
@@ -502,19 +518,23 @@ class Partition:
 
     def command(self, command):
         cfg = self.cfg
-        entry = self.tracker.entry(command.bank)
-        column_to_active = command.code in (RD, WR, WRP) and self.tracker.active[entry]
-        flags = self.tracker.apply(command, cfg)
-        with_row = column_to_active and not self.reported[entry]
-        row = self.tracker.row[entry]
+        tracker = self.tracker
+        entry = tracker.entry(command.bank)
+        column_to_active = command.code in (RD, WR, WRP) and tracker.active[entry]
+        # The host knows the row only while the entry was opened by this bank, not its twin of the other rank
+        own_row = column_to_active and tracker.owner[entry] == command.bank
+        flags = tracker.apply(command, cfg)
+        # An idle bank has no row to report, so its column record is of type 1
+        with_row = column_to_active and not self.reported[command.bank]
+        row = tracker.row[entry]
         record = self.emit("cmd", command_slots(command, flags, with_row, row), command.cycle,
-                           row=row if column_to_active else None)
+                           row=row if own_row else None)
         if record is not None:
             if command.code == ACT or with_row:
-                self.reported[entry] = True
+                self.reported[command.bank] = True
         else:
-            for target in self.tracker.targets(command):
-                self.reported[target] = False
+            for bank in command.named_banks:
+                self.reported[bank] = False
         if command.code in (RD, WR, MRR):
             latency = cfg.wl if command.code == WR else cfg.rl
             kind = {RD: KIND_RD, WR: KIND_WR, MRR: KIND_MRR}[command.code]
@@ -525,7 +545,8 @@ class Partition:
             if len(self.tags) >= self.TAG_DEPTH:
                 if not self.lossy and self.tags[0].due + 1 <= command.cycle + 1:
                     raise ModelError("cycle %d: a tag is pushed into a full queue as the head retires" % command.cycle)
-                self.loss += 1
+                if self.enabled:
+                    self.loss += 1
             else:
                 self.tags.append(tag)
 
@@ -563,21 +584,21 @@ class Partition:
             bank = 0 if tag is None else tag.bank
             self.emit("data", data_slots(kind, False, bank, 0, 0xFFFF, words), first, burst=words)
             return
-        entry = tag.bank % self.banks
-        previous = self.last[entry]
+        bank = tag.bank
+        previous = self.last[bank]
         whole = previous is None
         mask = 0xFFFF if whole else sum(1 << i for i in range(16) if words[i] != previous[i])
-        free = entry in self.free_banks
-        self.free_banks.discard(entry)
+        free = bank in self.free_banks
+        self.free_banks.discard(bank)
         record = self.emit("data", data_slots(tag.kind, whole, tag.bank, tag.column, mask, words),
                            first, burst=words)
         if record is not None:
             record.free = record.free or free
             if self.window is not None:
-                self.free_banks.add(entry)
-            self.last[entry] = words
+                self.free_banks.add(bank)
+            self.last[bank] = words
         else:
-            self.last[entry] = None
+            self.last[bank] = None
 
 
 # Host side

@@ -36,6 +36,7 @@ module sienna_tb;
   localparam int X_ROW = 2;
   localparam int X_FIGURE = 3;
   localparam int X_NO_TS = 4;
+  localparam int X_STARTUP = 6;
   localparam int X_PRESENT = 7;
 
   // Expected record groups
@@ -50,6 +51,9 @@ module sienna_tb;
 
   // Stream times may fall this far below the highest one sent when a subchannel joins again
   localparam int JOIN_TOLERANCE = 16;
+
+  // Power-up records arrive before this time, ahead of any traffic of the cases
+  localparam realtime STARTUP_END = 200.0;
 
   // Case files
   logic [95:0]  stim [STIM_DEPTH];
@@ -340,6 +344,7 @@ module sienna_tb;
   bit          host_valid [4][64];
   logic [17:0] host_row [4][64];
   bit          host_row_known [4][64];
+  bit          row_cleared [4][64];
   logic [23:0] sub_last_time [4];
   bit          sub_has_time [4];
 
@@ -348,8 +353,7 @@ module sienna_tb;
   longint      last_ident [4][4];
   int          segment [4];
   bit          startup [4];
-  int          since_flush [4];
-  int          last_cause [4];
+  int          startup_generation [4];
   longint      lost [4];
   longint      loss_counted [4];
   int          cuts;
@@ -380,14 +384,13 @@ module sienna_tb;
       expect_flush[s] = 1'b0;
       segment[s] = 0;
       startup[s] = 1'b1;
-      since_flush[s] = 0;
-      last_cause[s] = -1;
       lost[s] = 0;
       loss_counted[s] = 0;
       sub_has_time[s] = 1'b0;
       for (int b = 0; b < 64; b++) begin
         host_valid[s][b] = 1'b0;
         host_row_known[s][b] = 1'b0;
+        row_cleared[s][b] = 1'b0;
       end
     end
     wait (loaded);
@@ -395,6 +398,12 @@ module sienna_tb;
       for (int g = 0; g < 4; g++) begin
         expect_ptr[s][g] = expect_first[s][g];
         last_ident[s][g] = -1;
+      end
+      startup_generation[s] = 0;
+      for (int p = expect_first[s][G_MISC]; p < expect_end[s][G_MISC]; p++) begin
+        if (expect_mem[p][112 + X_STARTUP] && expect_mem[p][71:68] == 4'd6
+            && int'(expect_mem[p][43:40]) > startup_generation[s])
+          startup_generation[s] = int'(expect_mem[p][43:40]);
       end
     end
   end
@@ -451,7 +460,26 @@ module sienna_tb;
     for (int b = 0; b < 64; b++) begin
       host_valid[s][b] = 1'b0;
       host_row_known[s][b] = 1'b0;
+      row_cleared[s][b] = 1'b0;
     end
+  endtask
+
+  // A lost command record clears the row-reported bits of the banks it names
+  task automatic clear_rows(input int s, input logic [127:0] e);
+    logic [31:0] slot0;
+    logic [5:0]  bank;
+    slot0 = entry_slot0(e);
+    bank = slot0[22:17];
+    case (slot0[27:24])
+      4'd0, 4'd1, 4'd2, 4'd5: row_cleared[s][bank] = 1'b1;
+      4'd6, 4'd8: begin
+        for (int b = 0; b < 32; b++) begin
+          if (slot0[1:0] == 2'd2 || (slot0[1:0] == 2'd1 && b[1:0] == bank[1:0]) || (slot0[1:0] == 2'd0 && b[4:0] == bank[4:0]))
+            row_cleared[s][{bank[5], b[4:0]}] = 1'b1;
+        end
+      end
+      default: ;
+    endcase
   endtask
 
   // Capture time against the edge that sampled the event
@@ -486,7 +514,9 @@ module sienna_tb;
     logic [31:0] got;
     want = entry_slot0(e);
     got = record[0];
-    if (lossy && got[31:28] == 4'd2 && want[31:28] == 4'd1) want[31:28] = 4'd2;
+    // Under loss a column record to an active bank carries its row exactly when a lost record cleared the bank's
+    // bit since it was set
+    if (lossy && want[27:24] inside {4'd1, 4'd2, 4'd5} && !want[11] && row_cleared[s][got[22:17]]) want[31:28] = 4'd2;
     if (got != want) return 1'b0;
     if (record[1][15:0] != entry_slot1(e)) return 1'b0;
     return 1'b1;
@@ -496,12 +526,10 @@ module sienna_tb;
                                       input bit decodable);
     logic [31:0] want;
     logic [31:0] got;
-    bit          raw;
     want = entry_slot0(e);
     got = record[0];
-    raw = want[27:26] >= 2'd2;
-    // Whether a raw record is marked whole is not given; a free record may be either
-    if (raw || lossy || entry_flag(e, X_FREE)) begin
+    // A free record may be whole or not, and under loss any record may be
+    if (lossy || entry_flag(e, X_FREE)) begin
       want[25] = 1'b0;
       got[25] = 1'b0;
     end
@@ -555,6 +583,7 @@ module sienna_tb;
       end
       if (lossy && g != G_MISC) begin
         lost[s]++;
+        if (g == G_CMD) clear_rows(s, e);
         p++;
         continue;
       end
@@ -585,7 +614,7 @@ module sienna_tb;
       if (p < expect_end[s][G_MISS]) begin
         other = expect_mem[p];
         if (entry_segment(other) == segment[s] && !entry_flag(other, X_OPTIONAL)
-            && entry_cycle(other) + 8 < entry_cycle(e)) begin
+            && entry_cycle(other) + 8 <= entry_cycle(e)) begin
           fail($sformatf("subchannel %0d: command %s overtook missing record %s", s, entry_text(e),
                          entry_text(other)));
         end
@@ -620,32 +649,31 @@ module sienna_tb;
       return;
     end
     expect_flush[s] = 1'b0;
+    if ($realtime > STARTUP_END) startup[s] = 1'b0;
     if (kind == 4'd7) begin
       if (startup[s]) begin
         if (segment[s] == 0) start_segment(s);
         host_clear(s);
-        since_flush[s] = 0;
-        last_cause[s] = int'(record[0][1:0]);
         return;
       end
-      if (since_flush[s] == 0 && last_cause[s] == int'(record[0][1:0])) return;
       start_segment(s);
       match(s, G_MISC, words, 1'b1, e);
-      since_flush[s] = 0;
-      last_cause[s] = int'(record[0][1:0]);
       return;
     end
-    since_flush[s]++;
     if (kind == 4'd5) begin
       loss_total += longint'(record[0][15:0]);
       loss_counted[s] += longint'(record[0][15:0]);
       if (lossy) return;
     end
-    if (kind == 4'd6 && startup[s]) begin
-      match(s, G_MISC, words, 1'b1, e);
+    // The three resets at power-up meet in any order, each with its flush and config records
+    if (kind == 4'd6 && startup[s] && record[0][4]) begin
+      if (record[0][27:5] != 0 || int'(record[0][3:0]) > startup_generation[s] || record[1][15:0] != 0) begin
+        fail($sformatf("subchannel %0d: config record %sat power-up, generation at most %0d", s, record_text(),
+                       startup_generation[s]));
+      end
       return;
     end
-    if (kind != 4'd5 && kind != 4'd6) startup[s] = 1'b0;
+    if (kind != 4'd5) startup[s] = 1'b0;
     case (kind)
       4'd1, 4'd2: begin
         match(s, G_CMD, words, 1'b1, e);
@@ -664,10 +692,12 @@ module sienna_tb;
         if (record[0][27:24] == 4'd0) begin
           host_row[s][bank] = {record[0][1:0], record[1][15:0]};
           host_row_known[s][bank] = 1'b1;
+          row_cleared[s][bank] = 1'b0;
         end
         if (kind == 4'd2) begin
           host_row[s][bank] = record[2][17:0];
           host_row_known[s][bank] = 1'b1;
+          row_cleared[s][bank] = 1'b0;
         end
       end
       4'd3: begin
@@ -779,8 +809,8 @@ module sienna_tb;
       return;
     end
     if (kind == 2) begin
-      if (!expect_epoch) fail($sformatf("epoch lane %h without a merge reset", lane));
-      if (slot[0] != 0 || header[31:30] != 0) fail($sformatf("epoch lane %h", lane));
+      if (!expect_epoch) fail($sformatf("epoch lane %h without a merge or host reset", lane));
+      if (header != 32'h3800_0000 || slot[0] != 0 || slot[1] > mrg_count) fail($sformatf("epoch lane %h", lane));
       expect_epoch = 1'b0;
       have_highest = 1'b0;
       rejoin = 4'hF;
@@ -963,8 +993,12 @@ module sienna_tb;
     end
   end
 
-  // Merge resets restart the stream times behind an epoch lane
+  // Merge and host resets restart the fabric stream behind an epoch lane
   always @(negedge mrg_rst_n) begin
+    if (loaded) expect_epoch = 1'b1;
+  end
+
+  always @(negedge host_rst_n) begin
     if (loaded) expect_epoch = 1'b1;
   end
 

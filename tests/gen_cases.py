@@ -4,7 +4,6 @@
 import argparse
 import pathlib
 import random
-import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -12,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from sienna_ref import (  # noqa: E402
     Decoder, ACT, WR, RD, MRW, MRR, WRP, REF, PRE, MPC, SRE, RFU1, RFU2, NOP, NEUTRAL_CODES,
-    CA_LOW_BITS, DESELECT, SCOPE_BANK, SCOPE_SAME, SCOPE_ALL,
+    CA_LOW_BITS, PREM_BITS, BANKS, DESELECT, SCOPE_BANK, SCOPE_SAME, SCOPE_ALL,
     CAUSE_MRG, CAUSE_HOST, Config, Partition, ModelError, config_packet,
 )
 
@@ -32,12 +31,14 @@ P_HOST_PERIOD, P_HOST_OFFSET, P_MODE, P_FIGURE_CYCLES, P_LIMIT_NS, P_CUTS = 10, 
 MODE_LOSSY, MODE_FIGURES = 1, 2
 
 # Expected entry flags
-X_OPTIONAL, X_FREE, X_ROW, X_FIGURE, X_NO_TS, X_PRESENT = 1, 2, 4, 8, 16, 128
+X_OPTIONAL, X_FREE, X_ROW, X_FIGURE, X_NO_TS, X_STARTUP, X_PRESENT = 1, 2, 4, 8, 16, 64, 128
 
 # Stimulus operations
 OP_DRIVE, OP_STOP, OP_END = 1, 2, 3
 
 RESET_CYCLES = 80
+# SRE goes in this many cycles before the stop, so that 16 clock edges follow the one that samples it
+SRE_LEAD = 17
 TRAFFIC_START = 200
 RELEASE_TAIL = 4
 
@@ -83,12 +84,10 @@ def encode(code, bank=0, row=0, column=0, ap=False, mra=0, op=0, scope=SCOPE_BAN
         return low | ba << 6 | (bg & 3) << 8 | 1 << 10
     if code == PRE:
         if scope == SCOPE_BANK:
-            if bg >= 4:
-                raise ValueError("a per-bank PRE reaches bank groups 0 to 3 only")
             return low | ba << 6 | bg << 8
         if scope == SCOPE_ALL:
-            return low | 1 << 10
-        return low | 1 << 5 | ba << 6 | (bg & 3) << 8 | 1 << 10
+            return PREM_BITS
+        return PREM_BITS | ba << 6 | (bg & 3) << 8 | 1 << 10
     if code == MPC:
         return low | (opcode & 0xFF) << 5
     if code in (SRE, NOP):
@@ -119,6 +118,7 @@ class Lane:
         self.stops = {}
         self.windows = {}
         self.burst_cycles = set()
+        self.anywhere = set()
 
     def window(self, cycle):
         return self.windows.get(cycle)
@@ -131,8 +131,14 @@ class Lane:
     def free(self, cycle, sample):
         return 0 <= cycle < self.length and self.samples[cycle][sample] is None
 
-    def command(self, cycle, sample, code, rank=0, cs="rank", second_cs=None, noise=0, soft=False, **fields):
-        """Place a command; a soft one is left out where the slot is taken or a window forbids it."""
+    def command(self, cycle, sample, code, rank=0, cs="rank", second_cs=None, noise=0, soft=False, anywhere=False,
+                **fields):
+        """Place a command; a soft one is left out where the slot is taken or a window forbids it.
+
+        A command placed anywhere may fall in a window, for a case whose outcome there is given anyway.
+        """
+        if anywhere:
+            self.anywhere.add(cycle)
         placed = self.place(cycle, sample, code, rank, cs, second_cs, noise, fields)
         if not placed and not soft:
             raise ModelError("subchannel %d cycle %d: %s does not fit" % (self.index, cycle, code))
@@ -147,7 +153,9 @@ class Lane:
         for place in places:
             if not self.free(*place):
                 return False
-            kind = self.window(place[0])
+            kind = None if cycle in self.anywhere else self.window(place[0])
+            if kind == "sleep":
+                return False
             if kind is not None and kind != "reset" and code not in NEUTRAL_CODES:
                 return False
             if kind in ("tail", "enable", "flush", "config") and second is not None and place[0] != cycle:
@@ -166,7 +174,7 @@ class Lane:
         for c in range(cycle, cycle + 4):
             if c >= self.length or self.valid[c]:
                 return False
-            if self.window(c) in ("tail", "enable"):
+            if self.window(c) in ("tail", "enable", "sleep"):
                 return False
             if self.window(cycle) == "reset" and self.window(c) != "reset":
                 return False
@@ -201,10 +209,11 @@ class Lane:
                 start = self.window(command.cycle)
                 if self.reset[command.cycle]:
                     raise ModelError("subchannel %d cycle %d: command cut by a reset" % (self.index, cycle))
-                if (kind not in (None, "reset") or start not in (None, "reset")) and command.code not in NEUTRAL_CODES:
+                neutral = command.code in NEUTRAL_CODES and "sleep" not in (kind, start) or command.cycle in self.anywhere
+                if (kind not in (None, "reset") or start not in (None, "reset")) and not neutral:
                     raise ModelError("subchannel %d cycle %d: %s in a %s window"
                                      % (self.index, cycle, command.name, kind or start))
-            if self.valid[cycle] and kind in ("tail", "enable"):
+            if self.valid[cycle] and kind in ("tail", "enable", "sleep"):
                 raise ModelError("subchannel %d cycle %d: burst in a %s window" % (self.index, cycle, kind))
 
 
@@ -233,7 +242,7 @@ class BurstSource:
 
 
 class Run:
-    def __init__(self, name, cycles, clocks=None, lossy=False, seed=1, banks=64):
+    def __init__(self, name, cycles, clocks=None, lossy=False, seed=1, banks=BANKS):
         self.name = name
         self.cycles = cycles
         self.clocks = clocks or Clocks()
@@ -331,11 +340,11 @@ class Run:
         self.event(release_ps, EV_REJOIN, 0xF)
         return bounds
 
-    def mrg_reset(self, time_ps, length_ns=20):
+    def mrg_reset(self, time_ps, length_ns=20, lead_ns=20):
         self.event(time_ps, EV_MRG_RST, 0)
         self.event(time_ps + length_ns * 1000, EV_MRG_RST, 1)
         release = time_ps + length_ns * 1000
-        return self.flush_window(CAUSE_MRG, time_ps - 20000, release + 80000, release)
+        return self.flush_window(CAUSE_MRG, time_ps - lead_ns * 1000, release + 80000, release)
 
     def host_reset(self, time_ps, length_ns=20):
         self.event(time_ps, EV_HOST_RST, 0)
@@ -446,12 +455,20 @@ class Run:
         self.edges = None
         for lane in self.lanes:
             lane.validate()
+        self.check_host_resets()
         records = []
         for s in range(4):
             records.extend((s, r) for r in self.model_run(s))
         if not self.lossy:
             self.check_fabric(records)
         return records
+
+    def check_host_resets(self):
+        """Packets to partitions only after the last host reset, whose effect on the generation is not given."""
+        resets = [t for t, code, arg, _ in self.events if code == EV_HOST_RST and arg == 0 and t > 0]
+        for time, code, _, data in self.events:
+            if code == EV_CFG and data >> 61 <= 4 and any(time < t for t in resets):
+                raise ModelError("%s: a packet to a partition at %d ps precedes a host reset" % (self.name, time))
 
     def check_fabric(self, records):
         """Lanes offered to the fabric against two a nanosecond, with the FIFOs as the only slack."""
@@ -485,6 +502,7 @@ class Run:
                   if not (e[2] == "config" and any(f[0] == e[0] and f[2] == "config" for f in events[i + 1:]))]
         position = 0
         in_reset = False
+        flushed_at = None
         for cycle in range(self.cycles):
             while position < len(events) and events[position][0] <= cycle:
                 _, _, action, payload = events[position]
@@ -501,13 +519,23 @@ class Run:
                 elif action == "optional":
                     part.optional = payload[0]
                 elif action == "flush":
+                    # A packet that meets the flush on a stopped clock is in the image applied after it
+                    for later in events[position:]:
+                        if later[0] == events[position - 1][0] and later[2] == "config":
+                            part.cfg = later[3][0].copy()
+                            part.generation = later[3][1]
+                    flushed_at = events[position - 1][0]
                     part.flush(payload[0])
                 elif action == "end_window":
                     part.end_window()
                 elif action == "config":
                     if in_reset:
                         continue
-                    part.apply_config(payload[0], payload[1])
+                    if part.window is not None and events[position - 1][0] != flushed_at:
+                        raise ModelError("%s subchannel %d cycle %d: a packet inside a flush window has no "
+                                         "single outcome" % (self.name, s, cycle))
+                    # Its own record may be lost in the flush, since the image after the flush has it
+                    part.apply_config(payload[0], payload[1], optional=part.window is not None)
             if in_reset:
                 continue
             part.cycle(cycle, lane.ca32(cycle), lane.valid[cycle], lane.beat_values(cycle))
@@ -596,6 +624,8 @@ class Run:
                 bursts.append("".join("%02x" % POOL_INDEX[word] for word in reversed(record.burst)))
             elif record.group == "miss":
                 payload = record.ref
+            elif record.slots[0] >> 28 == 2:
+                payload = record.slots[2]
             else:
                 payload = record.row or 0
             lines.append(self.expected_line(s, record, payload))
@@ -610,6 +640,7 @@ class Run:
         flags |= X_ROW if record.row is not None else 0
         flags |= X_FIGURE if record.figure else 0
         flags |= 0 if record.check_ts else X_NO_TS
+        flags |= X_STARTUP if record.startup else 0
         for value, bits in ((record.ident, 16), (record.cycle, 16), (payload, 24)):
             if value >= 1 << bits:
                 raise ModelError("%d does not fit the expected entry" % value)
@@ -779,23 +810,94 @@ def protocol_cases(run, s, c):
     return c + 80
 
 
+def wide_limit_cases(run, s, c):
+    """Limits of 1,023 CK met exactly and one CK short, and times just past the old-time threshold."""
+    lane = run.lanes[s]
+    far = 511
+
+    # tRAS: PRE one CK inside, at the limit, and 1,200 CK after ACT
+    run.activate(s, c, 0, 16)
+    run.activate(s, c + 1, 0, 17)
+    run.activate(s, c + 2, 0, 18)
+    run.precharge(s, c + far, 0, 16)
+    run.precharge(s, c + 1 + far, 1, 17)
+    run.precharge(s, c + 2 + 600, 0, 18)
+
+    # tRP: ACT one CK inside and at the limit
+    run.activate(s, c + 2 * far, 0, 16)
+    run.activate(s, c + 2 + 2 * far, 0, 17)
+
+    # tRCD: RD one CK inside and at the limit, and 1,100 CK after ACT
+    run.activate(s, c + 10, 1, 19)
+    run.activate(s, c + 11, 1, 20)
+    run.activate(s, c + 12, 1, 21)
+    run.read(s, c + 10 + far, 1, 19, burst=False)
+    run.read(s, c + 12 + far, 0, 20, burst=False)
+    run.read(s, c + 12 + 550, 1, 21, burst=False)
+
+    # tWR: PRE one CK inside and at the limit, with a per-bank PRE in bank groups 4 to 7
+    run.activate(s, c + 20, 0, 22)
+    run.activate(s, c + 21, 0, 23)
+    run.activate(s, c + 22, 0, 26)
+    run.read(s, c + 60, 0, 22, burst=False, code=WR)
+    run.read(s, c + 61, 0, 23, burst=False, code=WR)
+    lane.command(c + 60 + far, 0, PRE, bank=22)
+    lane.command(c + 61 + far, 1, PRE, bank=23)
+    lane.command(c + 560, 0, PRE, bank=26)
+    return c + 2 * far + 20
+
+
+def rank_cases(run, s, c):
+    """Two ranks on one tracker entry, each with its own last burst and row-reported bit."""
+    lane = run.lanes[s]
+    run.activate(s, c, 0, 12, rank=1)
+    run.activate(s, c + 2, 0, 12)
+    run.read(s, c + 20, 0, 12, 16, rank=1)
+    run.read(s, c + 24, 0, 12, 16)
+    run.read(s, c + 28, 0, 12, 2, rank=1)
+    run.read(s, c + 32, 0, 12, 2)
+    lane.command(c + 60, 0, PRE, bank=12, rank=1)
+    run.read(s, c + 64, 0, 12, burst=False)
+    c += 90
+
+    # PREM on rank 0, then REF with one bank active and another inside tRP
+    run.activate(s, c, 0, 5)
+    run.activate(s, c + 1, 0, 9)
+    run.activate(s, c + 2, 0, 14)
+    lane.command(c + 40, 0, PRE, scope=SCOPE_SAME, bank=1)
+    run.activate(s, c + 60, 0, 13)
+    lane.command(c + 100, 0, PRE, scope=SCOPE_ALL)
+    run.activate(s, c + 120, 0, 6)
+    run.activate(s, c + 122, 0, 14)
+    lane.command(c + 160, 0, PRE, bank=14)
+    lane.command(c + 164, 0, REF, scope=SCOPE_ALL)
+    lane.command(c + 170, 1, PRE, bank=6)
+    run.activate(s, c + 190, 0, 9)
+    return c + 220
+
+
 def protocol():
     clocks = Clocks(ch_period=(1002, 998, 1003, 997))
-    run = Run("protocol", 3400, clocks=clocks, seed=23)
+    run = Run("protocol", 4700, clocks=clocks, seed=23)
     run.ready(run.sample_time(0, 1200), READY_RANDOM)
     short = 1300
     run.config(run.sample_time(0, short), 4, 1, 2 | 2 << 8)
     run.config(run.sample_time(0, short + 200), 4, 1, 40 | 38 << 8)
     run.config(run.sample_time(2, 1700), 2, 0, 0)
     run.config(run.sample_time(2, 1900), 2, 0, 1)
+    run.config(run.sample_time(0, 2860), 4, 2, 1023 | 1023 << 10 | 1023 << 20)
+    run.config(run.sample_time(0, 2875), 4, 3, 1023 | 1023 << 10 | 590 << 20)
+    wide_end = 3150 + 2 * 511 + 30
+    run.config(run.sample_time(0, wide_end), 4, 2, 32 | 32 << 10 | 64 << 20)
+    run.config(run.sample_time(0, wide_end + 15), 4, 3, 15 | 98 << 10 | 590 << 20)
     for s in range(4):
         lane = run.lanes[s]
         base = TRAFFIC_START + 3 * s
-        # Banks left idle past the time field's range
-        run.activate(s, base, 0, 1, rank=1)
-        run.activate(s, base + 1, 0, 2, rank=1)
-        run.activate(s, base + 2, 0, 3, rank=1)
-        run.precharge(s, base + 40, 0, 3, rank=1)
+        # Banks left idle past the time field's range, on entries that rank 0 leaves alone meanwhile
+        run.activate(s, base, 0, 25, rank=1)
+        run.activate(s, base + 1, 0, 26, rank=1)
+        run.activate(s, base + 2, 0, 27, rank=1)
+        run.precharge(s, base + 40, 0, 27, rank=1)
         end = protocol_cases(run, s, base + 60)
         assert end < short, end
 
@@ -818,9 +920,9 @@ def protocol():
         run.read(s, 2024, 0, 31, 1)
 
         # Times one wrap of the time field after their last use
-        run.read(s, base + 2048 + 5, 0, 1, 16, rank=1)
-        lane.command(base + 1 + 2048 + 10, 0, PRE, rank=1, bank=2)
-        run.activate(s, base + 40 + 2048 + 3, 0, 3, rank=1)
+        run.read(s, base + 2048 + 5, 0, 25, 16, rank=1)
+        lane.command(base + 1 + 2048 + 10, 0, PRE, rank=1, bank=26)
+        run.activate(s, base + 40 + 2048 + 3, 0, 27, rank=1)
 
         # Same-bank and all-bank commands on rank 1
         c = 2400
@@ -836,7 +938,11 @@ def protocol():
         lane.command(c + 400, 0, REF, rank=1, scope=SCOPE_SAME, bank=3)
         lane.command(c + 420, 0, PRE, rank=1, scope=SCOPE_ALL)
         lane.command(c + 440, 0, REF, rank=1, scope=SCOPE_SAME, bank=1)
-        run.filler(s, TRAFFIC_START, 3300, step=7)
+
+        end = wide_limit_cases(run, s, 3150 + s)
+        assert end < wide_end, end
+        rank_cases(run, s, wide_end + 140)
+        run.filler(s, TRAFFIC_START, 4600, step=7)
     return run
 
 
@@ -893,8 +999,15 @@ def mrg_reset():
         run.activate(s, w0 - 60, 0, 13)
         run.read(s, w0 - 10, 0, 13, 2)
         run.read(s, w1 + 21, 0, 13, 2)
-        run.pattern(s, 1000, w0 - 40, changes=3, period=8, banks=range(12))
-        after = run.prime(s, w1 + 50, banks=range(12))
+        # Every entry's row, read back from the tracker in type-2 records after the flush
+        for index, bank in enumerate(range(16, 32)):
+            run.activate(s, w0 - 300 + 2 * index, 1, bank)
+            run.read(s, w1 + 30 + 4 * index, 1, bank, burst=False)
+        for bank in range(12):
+            run.activate(s, w0 - 110 + 2 * bank, 1, bank)
+            run.read(s, w1 + 100 + 4 * bank, 1, bank, burst=False)
+        run.pattern(s, 1000, w0 - 120, changes=3, period=8, banks=range(12))
+        after = run.prime(s, w1 + 160, banks=range(12))
         run.pattern(s, after, 2100, changes=3, period=8, banks=range(12))
         run.filler(s, 1000, 2100, step=9)
     return run
@@ -906,7 +1019,9 @@ def host_reset():
     reset_at = run.sample_time(0, 1100)
     bounds = run.host_reset(reset_at, 20)
     run.ready(reset_at + 20000, READY_HIGH)
-    run.config(reset_at + 20000, 0, 2, 20 | 32 << 10 | 64 << 20)
+    # A packet to the top offered as the reset ends, one to a partition once its flush is over
+    run.config(reset_at + 20000, 7, 0, 6)
+    run.config(run.sample_time(0, bounds[0][1] + 260), 0, 2, 20 | 32 << 10 | 64 << 20)
     for s in range(4):
         run.prime(s, TRAFFIC_START + 4 * s)
         run.pattern(s, 500, 800, changes=2, mpc=False)
@@ -916,11 +1031,23 @@ def host_reset():
     return run
 
 
+def self_refresh(run, s, stop):
+    """Close every bank and enter self-refresh the last allowed cycle before the clock stops."""
+    lane = run.lanes[s]
+    entry = stop - SRE_LEAD
+    lane.command(entry - 8, 0, PRE, scope=SCOPE_ALL)
+    lane.command(entry, 0, SRE)
+    lane.mark(entry + 1, stop + 1, "sleep")
+    return entry
+
+
 def clock_stop():
     run = Run("clock_stop", 3400, seed=47)
     stopped = 2
     first_stop = 700
     second_stop = 1500
+    self_refresh(run, stopped, first_stop)
+    self_refresh(run, stopped, second_stop)
     run.stop(stopped, first_stop, 1100)
     run.stop(stopped, second_stop, 1200)
     # One packet during the first stop
@@ -942,8 +1069,8 @@ def clock_stop():
     for s in range(4):
         w0, w1 = bounds[s]
         if s == stopped:
-            run.pattern(s, 500, first_stop, changes=2, mpc=False)
-            run.pattern(s, first_stop + 150, second_stop - 30, changes=2, act=False, pre=False, mpc=False)
+            run.pattern(s, 500, first_stop - 60, changes=2, mpc=False)
+            run.pattern(s, first_stop + 150, second_stop - 60, changes=2, act=False, pre=False, mpc=False)
             after = run.prime(s, resume + 240)
             run.pattern(s, after, 2300, changes=2, mpc=False)
         else:
@@ -955,16 +1082,39 @@ def clock_stop():
 
 
 def overload():
-    run = Run("overload", 1600, lossy=True, seed=53)
+    run = Run("overload", 2300, lossy=True, seed=53)
     run.ready(run.sample_time(0, 600), READY_RANDOM)
-    lane = run.lanes[0]
-    # Two one-cycle commands a cycle until the command queue fills
-    for cycle in range(1360, 1372):
-        lane.command(cycle, 0, MPC, opcode=cycle & 0xFF)
-        lane.command(cycle, 1, MPC, opcode=(cycle + 1) & 0xFF)
+    run.ready(run.sample_time(0, 1400), READY_HIGH)
     for s in range(4):
         run.prime(s, TRAFFIC_START + 2 * s, spacing=4)
+        # Refreshes among the drops, in place of an MPC: a lost one clears the row-reported bits of every bank it names
+        for k, cycle in enumerate(range(520, 1300, 60)):
+            scope = SCOPE_ALL if k % 2 else SCOPE_SAME
+            run.lanes[s].command(cycle + 3, 0, REF, scope=scope, bank=k % 4)
+        # MPCs whose CA bits spell the bank of the next read: a lost one must leave that bank's row-reported bit alone
+        for group, cycle in enumerate(range(500, 1300, 4)):
+            bank = (group + 1) % 16
+            run.lanes[s].command(cycle + 3, 0, MPC, opcode=(bank >> 2) << 3 | (bank & 3) << 1, soft=True)
         run.pattern(s, 500, 1300, changes=16)
+
+    for s in range(4):
+        lane = run.lanes[s]
+
+        # Open every bank again once the backlog has drained
+        lane.command(1500, 0, PRE, scope=SCOPE_ALL)
+        for bank in range(16):
+            run.activate(s, 1520 + 2 * bank, 0, bank)
+
+        # Two one-cycle commands a cycle until the command queue fills; the dropped MPCs name no bank
+        for cycle in range(1600, 1612):
+            lane.command(cycle, 0, MPC, opcode=cycle & 0xFF)
+            lane.command(cycle, 1, MPC, opcode=(cycle + 1) & 0xFF)
+
+        # Column records after the drops keep their row-reported bits
+        for bank in range(16):
+            run.read(s, 1640 + 4 * bank, 0, bank, 2)
+
+    lossy_traces(run, 1760)
     return run
 
 
@@ -976,7 +1126,8 @@ def stall():
     run.ready(start + 40000000, READY_HIGH)
     run.limit_ns = 60000
     lane = run.lanes[0]
-    for k in range(880):
+    # Two slots a cycle for 980 cycles fill the output FIFO, the stream FIFO and most of the slot queue
+    for k in range(980):
         cycle = busy_start + k
         bank = k % 16
         step = k % 4
@@ -1003,91 +1154,280 @@ def fabric():
     for s in (0, 1):
         run.prime(s, TRAFFIC_START + s)
         run.pattern(s, 600 + s, 4500, changes=2, mpc=False, pre=False, act=False)
+    # Seventeen packets to an idle partition take its generation count past 15
+    for k in range(17):
+        run.config(run.sample_time(3, 400 + 150 * k), 3, 1, 40 | 38 << 8)
     return run
+
+
+def tracker():
+    clocks = Clocks(ch_period=(1001, 999, 1002, 998))
+    run = Run("tracker", 6300, clocks=clocks, seed=67)
+    for s in range(4):
+        end = tracker_sweep(run, s, TRAFFIC_START + 3 * s)
+        assert end < run.cycles, end
+    return run
+
+
+def comparator_cases(run, s, c):
+    """TRTP and TRP at 1, 2, 4 ... 512 CK inside limits of 1,023 CK, and exactly at them."""
+    lane = run.lanes[s]
+    run.config(run.sample_time(s, c), s, 3, 1023 | 98 << 10 | 590 << 20)
+    run.config(run.sample_time(s, c + 15), s, 2, 32 | 1023 << 10 | 64 << 20)
+    inside = [0, 1, 2, 4, 8, 16, 32, 64, 128, 256, 512]
+
+    # RD, PRE this many CK before tRTP ends, ACT as many CK before tRP ends; 40 cycles apart, so no two meet.
+    # Each subchannel takes other entries, since every entry has its own compare.
+    first = c + 130 + 552
+    for index, early in enumerate(inside):
+        bank = (index + 11 * s) % 32
+        precharge = 2 * (first + 40 * index)
+        read = precharge - (1023 - early)
+        again = precharge + 1023 - early
+        lane.command(read // 2 - 20, 0, ACT, bank=bank, row=bank)
+        lane.command(read // 2, read % 2, RD, bank=bank, column=bank)
+        lane.command(precharge // 2, 0, PRE, bank=bank)
+        lane.command(again // 2, again % 2, ACT, bank=bank, row=bank + 1)
+    c = first + 40 * len(inside) + 520
+
+    run.config(run.sample_time(s, c), s, 3, 15 | 98 << 10 | 590 << 20)
+    run.config(run.sample_time(s, c + 15), s, 2, 32 | 32 << 10 | 64 << 20)
+    return c + 130
+
+
+def tracker_sweep(run, s, c):
+    """Every entry once: column command to an idle bank, ACT, early PRE; then limits, ranks and long latencies."""
+    lane = run.lanes[s]
+
+    # Open and close every bank once
+    for bank in range(32):
+        run.activate(s, c + bank, 0, bank)
+    for bank in range(32):
+        run.precharge(s, c + 40 + bank, 0, bank)
+    c += 120
+
+    # A column command to an idle bank leaves pre_ok alone, so the early PRE raises TRAS only
+    for bank in range(32):
+        run.read(s, c + 8 * bank, 0, bank, burst=False, code=WR if bank % 2 else RD)
+        run.activate(s, c + 8 * bank + 2, 0, bank)
+        run.precharge(s, c + 8 * bank + 5, 0, bank)
+    c += 8 * 32 + 40
+
+    # Every entry at tRCD, tRTP and tRP exactly and one CK inside, nine cycles apart so that no two meet.
+    # An ACT in sample 1 puts the one-CK difference in bit 0 alone, where the compare tree decides last.
+    for inside, odd in ((0, 0), (1, 0), (1, 1)):
+        for bank in range(32):
+            act = 2 * (c + 9 * bank) + odd
+            read = act + 32 - inside
+            precharge = read + 15 - inside
+            again = precharge + 32 - inside
+            lane.command(act // 2, odd, ACT, bank=bank, row=run.rng.randrange(1 << 18))
+            lane.command(read // 2, read % 2, RD, bank=bank, column=bank)
+            lane.command(precharge // 2, precharge % 2, PRE, bank=bank)
+            lane.command(again // 2, again % 2, ACT, bank=bank, row=run.rng.randrange(1 << 18))
+        c += 9 * 32 + 50
+
+        # Every entry at tRAS exactly and one CK inside, opened tRP after its PRE
+        for bank in range(32):
+            close = c + 9 * bank
+            act = 2 * (close + 16) + odd
+            precharge = act + 64 - inside
+            lane.command(close, 0, PRE, bank=bank)
+            lane.command(act // 2, odd, ACT, bank=bank, row=run.rng.randrange(1 << 18))
+            lane.command(precharge // 2, precharge % 2, PRE, bank=bank)
+        c += 9 * 32 + 60
+
+    # One CK inside tRCD and tRP at 64 times nine CK apart, so that the limit times take every value modulo 64
+    start = 2 * c
+    for case in range(64):
+        act = start + 9 * case
+        bank = case % 32
+        for offset, code in ((0, ACT), (31, RD), (65, PRE), (96, ACT)):
+            at = act + offset
+            fields = {"row": run.rng.randrange(1 << 18)} if code == ACT else {"column": case} if code == RD else {}
+            lane.command(at // 2, at % 2, code, bank=bank, **fields)
+    c += 9 * 64 // 2 + 80
+
+    c = limit_cases(run, s, c)
+    c = rank_cases(run, s, c + 40)
+    c = comparator_cases(run, s, c + 20)
+
+    # Latencies past 127 CK
+    long_at = c + 20
+    run.config(run.sample_time(s, long_at), s, 1, 200 | 160 << 8)
+    c = long_at + 140
+    run.activate(s, c, 0, 3)
+    run.read(s, c + 20, 0, 3, 16, code=WR)
+    run.read(s, c + 60, 0, 3, 2)
+    run.read(s, c + 64, 0, 3, 2)
+    run.config(run.sample_time(s, c + 240), s, 1, 40 | 38 << 8)
+    return c + 340
 
 
 # Counterexample traces
 
-TRACE_HELP = """Trace lines (one action each, '#' starts a comment):
-  sub N                          following lines drive subchannel N
-  CYCLE[.SAMPLE] CMD key=value   a command: ACT RD WR WRP MRR MRW PRE REF MPC SRE NOP
-                                 keys: bank row col ap mra op scope (bank|same|all) rank cs (both)
-  burst CYCLE [changes=K] [bank=B]   a burst starting in CYCLE
-  reset CYCLE LENGTH             a ch_rst_n reset of the current subchannel
-  stop CYCLE NS                  the current subchannel's clock stops after CYCLE
-  mrg_reset CYCLE [NS]           a merge reset at CYCLE of the current subchannel
-  host_reset CYCLE [NS]          a host reset at CYCLE of the current subchannel
-  config CYCLE TARGET REG VALUE  a configuration packet at CYCLE of the current subchannel
+TRACE_HELP = """Counterexample traces are tests/cases/murphi_NAME.txt, one line a cycle:
+  CYCLE CMD RANK BG BA ARG CMD RANK BG BA ARG VALID EVENT
+with sample 0 and then sample 1, CMD one of ACT RD WR MRR PRE REF SRE, CONT for a second half,
+DES for none, ARG row=, col=[,ap], mra=, pb, sb or ab, VALID the phy_dq_valid of the cycle and
+EVENT ch_rst_n, flush or -. Header lines '# config REG FIELD=VALUE ...' set registers first.
 """
 
-COMMAND_NAMES = {"ACT": ACT, "RD": RD, "WR": WR, "WRP": WRP, "MRR": MRR, "MRW": MRW,
-                 "PRE": PRE, "REF": REF, "MPC": MPC, "SRE": SRE, "NOP": NOP}
-SCOPES = {"bank": SCOPE_BANK, "same": SCOPE_SAME, "all": SCOPE_ALL}
+TRACE_CODES = {"ACT": ACT, "RD": RD, "WR": WR, "MRR": MRR, "PRE": PRE, "REF": REF, "SRE": SRE}
+TRACE_FIELDS = {"LAT": (1, {"RL": 0, "WL": 8}),
+                "TROW": (2, {"tRCD": 0, "tRP": 10, "tRAS": 20}),
+                "TCOL": (3, {"tRTP": 0, "tWR": 10, "tRFC": 20})}
+DEFAULT_REGISTERS = {1: 40 | 38 << 8, 2: 32 | 32 << 10 | 64 << 20, 3: 15 | 98 << 10 | 590 << 20}
+
+# Traces that need drops go to the overload run; the framing after a reset with beats running through it is not
+# given by the specification, so that trace has no expected records
+LOSSY_TRACES = ("dropped_act_row", "dropped_burst")
+UNDEFINED_TRACES = ("reset_mid_burst",)
+FLUSH_CYCLES = range(40, 49)
+LAST_TRACES = ("flush_in_flight", "missing_order")
 
 
-def parse_number(text):
-    return int(text, 0)
-
-
-def trace_run(paths):
-    run = Run("murphi", 200 + 600 * max(1, len(paths)), seed=71)
-    for index, path in enumerate(paths):
-        base = TRAFFIC_START + 600 * index
-        s = 0
+class Trace:
+    def __init__(self, path):
+        self.name = path.name[len("murphi_"):-len(".txt")]
+        self.config = {}
+        self.lines = []
+        self.changes = 16
         for number, raw in enumerate(path.read_text().splitlines(), 1):
-            line = raw.split("#", 1)[0].strip()
-            if not line:
-                continue
-            words = line.split()
             where = "%s:%d" % (path.name, number)
-            head = words[0]
-            if head == "sub":
-                s = parse_number(words[1])
+            if raw.startswith("# config "):
+                words = raw.split()[2:]
+                register, fields = TRACE_FIELDS[words[0]]
+                value = self.config.get(register, DEFAULT_REGISTERS[register])
+                for item in words[1:]:
+                    key, number_text = item.split("=")
+                    shift = fields[key]
+                    width = 0xFF if register == 1 else 0x3FF
+                    value = value & ~(width << shift) | int(number_text) << shift
+                self.config[register] = value
                 continue
-            if head == "burst":
-                cycle = base + parse_number(words[1])
-                keys = dict(w.split("=", 1) for w in words[2:])
-                bank = parse_number(keys.get("bank", "0"))
-                words_out = run.sources[s].next(bank, parse_number(keys.get("changes", "16")))
-                if not run.lanes[s].burst(cycle, words_out):
-                    raise SystemExit("%s: burst does not fit" % where)
-                run.sources[s].commit(bank, words_out)
+            if raw.startswith("# note") and "repeat half the words" in raw:
+                self.changes = None
+            if raw.startswith("#") or not raw.strip():
                 continue
-            if head == "reset":
-                run.ch_reset(s, base + parse_number(words[1]), parse_number(words[2]))
-                continue
-            if head == "stop":
-                run.stop(s, base + parse_number(words[1]), parse_number(words[2]))
-                continue
-            if head in ("mrg_reset", "host_reset"):
-                length = parse_number(words[2]) if len(words) > 2 else 20
-                time = run.sample_time(s, base + parse_number(words[1]))
-                (run.mrg_reset if head == "mrg_reset" else run.host_reset)(time, length)
-                continue
-            if head == "config":
-                time = run.sample_time(s, base + parse_number(words[1]))
-                run.config(time, *[parse_number(w) for w in words[2:5]])
-                continue
-            match = re.fullmatch(r"(\d+)(?:\.([01]))?", head)
-            if not match or len(words) < 2 or words[1] not in COMMAND_NAMES:
+            words = raw.split()
+            if len(words) != 13:
                 raise SystemExit("%s: cannot read '%s'\n%s" % (where, raw, TRACE_HELP))
-            cycle = base + int(match.group(1))
-            sample = int(match.group(2) or 0)
-            keys = dict(w.split("=", 1) for w in words[2:])
-            fields = {}
-            for key, name in (("bank", "bank"), ("row", "row"), ("col", "column"), ("mra", "mra"),
-                              ("op", "op"), ("opcode", "opcode")):
-                if key in keys:
-                    fields[name] = parse_number(keys[key])
-            if "ap" in keys:
-                fields["ap"] = bool(parse_number(keys["ap"]))
-            if "scope" in keys:
-                fields["scope"] = SCOPES[keys["scope"]]
-            rank = parse_number(keys.get("rank", "0"))
-            cs = "both" if keys.get("cs") == "both" else "rank"
-            if not run.lanes[s].command(cycle, sample, COMMAND_NAMES[words[1]], rank=rank, cs=cs, **fields):
-                raise SystemExit("%s: the command collides with another or with a window" % where)
+            self.lines.append((int(words[0]), words[1:6], words[6:11], int(words[11]), words[12]))
+        self.length = self.lines[-1][0] + 1
+
+    def place(self, run, s, base, bank_offset=0, anywhere=False):
+        """Drive the trace on subchannel s from cycle base; returns the cycle after it."""
+        lane = run.lanes[s]
+        for cycle, first, second, _, event in self.lines:
+            for sample, fields in ((0, first), (1, second)):
+                name = fields[0]
+                if name in ("DES", "CONT"):
+                    continue
+                code = TRACE_CODES[name]
+                rank = int(fields[1])
+                bank = 0
+                if fields[2] != "-":
+                    bank = ((int(fields[2]) + bank_offset) % 8) << 2 | int(fields[3])
+                keys = {}
+                for item in fields[4].split(","):
+                    if item.startswith("row="):
+                        keys["row"] = int(item[4:], 16)
+                    elif item.startswith("col="):
+                        keys["column"] = int(item[4:], 16)
+                    elif item.startswith("mra="):
+                        keys["mra"] = int(item[4:], 16)
+                    elif item == "ap":
+                        keys["ap"] = True
+                    elif item == "ab":
+                        keys["scope"] = SCOPE_ALL
+                    elif item == "sb":
+                        keys["scope"] = SCOPE_SAME
+                if not lane.command(base + cycle, sample, code, rank=rank, bank=bank, anywhere=anywhere, **keys):
+                    raise ModelError("%s cycle %d: the command does not fit" % (self.name, cycle))
+        valid = [cycle for cycle, _, _, flag, _ in self.lines if flag]
+        index = 0
+        while index < len(valid):
+            first = valid[index]
+            # Every other burst repeats half the words of the one before, and the rest change all 16
+            changes = self.changes or (8 if index // 4 % 2 else 16)
+            words = run.sources[s].next((s, self.name, bank_offset), changes)
+            if not lane.burst(base + first, words):
+                raise ModelError("%s cycle %d: the burst does not fit" % (self.name, first))
+            run.sources[s].commit((s, self.name, bank_offset), words)
+            index += 4
+        resets = [cycle for cycle, _, _, _, event in self.lines if event == "ch_rst_n"]
+        if resets:
+            run.ch_reset(s, base + resets[0], len(resets))
+        return base + self.length
+
+
+def place_trace(run, s, trace, base, bank_offset=0):
+    """Set the trace's registers, drive it after closing every bank, and restore the registers."""
+    lane = run.lanes[s]
+    for index, (register, value) in enumerate(sorted(trace.config.items())):
+        run.config(run.sample_time(s, base + 15 * index), s, register, value, window_ns=60)
+    base += 15 * len(trace.config) + 80
+    lane.command(base - 20, 0, PRE, scope=SCOPE_ALL)
+    end = trace.place(run, s, base, bank_offset)
+    for index, register in enumerate(sorted(trace.config)):
+        run.config(run.sample_time(s, end + 30 + 15 * index), s, register, DEFAULT_REGISTERS[register], window_ns=60)
+    return end + 30 + 15 * len(trace.config) + 80
+
+
+def traces():
+    found = {}
+    for path in sorted(CASES.glob("murphi_*.txt")):
+        trace = Trace(path)
+        found[trace.name] = trace
+    return found
+
+
+def murphi():
+    found = traces()
+    if not found:
+        return None
+    run = Run("murphi", 5200, seed=71)
+    plain = [t for name, t in found.items()
+             if name not in LOSSY_TRACES + UNDEFINED_TRACES + LAST_TRACES]
+
+    # Long traces alone, the short ones one after another, each on its own bank groups
+    ends = [TRAFFIC_START] * 4
+    for trace in sorted(plain, key=lambda t: -t.length):
+        s = min(range(3), key=lambda x: ends[x])
+        # A refresh in a trace holds every bank for tRFC, so the next trace waits it out
+        wait = 320 if any(f[0] == "REF" for _, a, b, _, _ in trace.lines for f in (a, b)) else 0
+        ends[s] = place_trace(run, s, trace, ends[s], bank_offset=ends[s] // 97) + wait
+
+    # The flush, moved through its window, once the other traces are over
+    base = max(ends)
+    if "flush_in_flight" in found:
+        trace = found["flush_in_flight"]
+        base = max(ends) + 100
+        for at in FLUSH_CYCLES:
+            start = base
+            base = trace.place(run, 3, base, bank_offset=at, anywhere=True)
+            # With the other subchannels idle a record waits for their time marks, so the flush can take
+            # records written up to 100 ns before it
+            bounds = run.mrg_reset(run.sample_time(3, start + at), 20, lead_ns=100)
+            base = max(base, max(b[1] for b in bounds)) + 60
+
+    # Last, so that a failure there hides no other trace
+    if "missing_order" in found:
+        base = place_trace(run, 2, found["missing_order"], base)
+    if max(ends) >= run.cycles or base >= run.cycles:
+        raise ModelError("murphi: the traces need %d cycles" % base)
     return run
+
+
+def lossy_traces(run, start):
+    """The counterexamples that need drops, one on each of two subchannels."""
+    found = traces()
+    for s, name in zip((1, 2), LOSSY_TRACES):
+        if name in found:
+            end = place_trace(run, s, found[name], start)
+            if end >= run.cycles:
+                raise ModelError("overload: trace %s ends at %d" % (name, end))
 
 
 RUNS = {
@@ -1100,6 +1440,8 @@ RUNS = {
     "overload": overload,
     "stall": stall,
     "fabric": fabric,
+    "tracker": tracker,
+    "murphi": murphi,
 }
 
 
@@ -1126,16 +1468,12 @@ def main():
     directory = pathlib.Path(args.out)
     directory.mkdir(parents=True, exist_ok=True)
     write_pool(directory)
-    names = args.runs or list(RUNS) + ["murphi"]
+    names = args.runs or list(RUNS)
     for name in names:
-        if name == "murphi":
-            traces = sorted(CASES.glob("murphi_*.txt"))
-            if not traces:
-                print("murphi     no counterexample traces in tests/cases, run not generated")
-                continue
-            run = trace_run(traces)
-        else:
-            run = RUNS[name]()
+        run = RUNS[name]()
+        if run is None:
+            print("%-10s no counterexample traces in tests/cases, run not generated" % name)
+            continue
         try:
             records = run.write(directory)
         except ModelError as error:

@@ -10,6 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model")
 import sienna_ref as ref  # noqa: E402
 
 RANK0 = 0b10 << 14
+RANK1 = 0b01 << 14
 IDLE = 0xC000
 
 
@@ -17,13 +18,17 @@ def cycle_ca(low=IDLE, high=IDLE):
     return high << 16 | low
 
 
+def chip(bank):
+    return RANK1 if bank >> 5 & 1 else RANK0
+
+
 def act(bank, row):
-    first = RANK0 | (row & 0xF) << 2 | (bank & 3) << 6 | (bank >> 2 & 7) << 8
+    first = chip(bank) | (row & 0xF) << 2 | (bank & 3) << 6 | (bank >> 2 & 7) << 8
     return first, IDLE | (row >> 4 & 0x3FFF)
 
 
 def column(code_bits, bank, col, ap=False):
-    first = RANK0 | code_bits | (bank & 3) << 6 | (bank >> 2 & 7) << 8
+    first = chip(bank) | code_bits | (bank & 3) << 6 | (bank >> 2 & 7) << 8
     return first, IDLE & 0xC000 | col | (0 if ap else 1) << 10
 
 
@@ -32,7 +37,18 @@ def rd(bank, col, ap=False):
 
 
 def pre(bank):
-    return RANK0 | 0b11011 | (bank & 3) << 6 | (bank >> 2 & 7) << 8
+    return chip(bank) | 0b11011 | (bank & 3) << 6 | (bank >> 2 & 7) << 8
+
+
+def prem(rank_chip, same_bank=None):
+    """PREM: all bank with CA10 low, same bank BA with CA10 high."""
+    if same_bank is None:
+        return rank_chip | 0b01011
+    return rank_chip | 0b01011 | 1 << 10 | (same_bank & 3) << 6
+
+
+def ref_all(rank_chip=RANK0):
+    return rank_chip | 0b10011
 
 
 class Stream:
@@ -167,14 +183,94 @@ def test_old_times_after_the_time_field_wraps():
     assert [flags_of(r) for r in records] == [0, 0, 0, 0]
 
 
-def test_ref_with_active_bank_and_idle_bank_inside_trp_is_refused():
-    stream = Stream(40)
+def test_ref_with_an_active_bank_raises_state_only():
+    stream = Stream(80)
     stream.two(0, 0, act(bank=1, row=1))
     stream.two(1, 0, act(bank=2, row=1))
-    stream.one(5, 0, pre(2))
-    stream.one(8, 0, RANK0 | 0b10011)
-    with pytest.raises(ref.ModelError):
-        stream.run()
+    stream.one(40, 0, pre(2))
+    # bank 2 is still inside tRP, bank 1 is active
+    stream.one(42, 0, ref_all())
+    stream.one(60, 0, pre(1))
+    records = group(stream.run(), "cmd")
+    assert flags_of(records[3]) == ref.F_STATE
+    # rows are kept: bank 1 is still active and its PRE is checked against tRAS
+    assert flags_of(records[4]) == 0
+
+
+def test_ref_with_every_bank_idle_flags_trp():
+    stream = Stream(80)
+    stream.two(1, 0, act(bank=2, row=1))
+    stream.one(40, 0, pre(2))
+    stream.one(42, 0, ref_all())
+    stream.one(60, 0, ref_all(RANK1))
+    records = group(stream.run(), "cmd")
+    assert flags_of(records[2]) == ref.F_TRP
+    # rank 1 shares the entries, so its REF sees the tRFC of rank 0's
+    assert flags_of(records[3]) == ref.F_TRP
+
+
+# PRE and PREM
+
+def test_per_bank_pre_reaches_every_bank_group():
+    stream = Stream(120)
+    stream.two(0, 0, act(bank=29, row=3))
+    stream.one(40, 1, pre(29))
+    stream.two(60, 0, act(bank=29, row=4))
+    records = group(stream.run(), "cmd")
+    assert records[1].slots[0] == 0x1 << 28 | ref.PRE << 24 | 1 << 23 | 29 << 17 | ref.SCOPE_BANK
+    assert [flags_of(r) for r in records] == [0, 0, 0]
+
+
+def test_prem_scopes():
+    stream = Stream(200)
+    for index, bank in enumerate((1, 5, 9, 6)):
+        stream.two(2 * index, 0, act(bank=bank, row=index))
+    stream.one(60, 0, prem(RANK0, same_bank=1))
+    stream.two(80, 0, act(bank=13, row=7))
+    stream.one(100, 0, prem(RANK0))
+    stream.two(140, 0, act(bank=6, row=1))
+    records = group(stream.run(), "cmd")
+    same, after, every, last = records[4], records[5], records[6], records[7]
+    # same bank: BA 1 in every group; the recorded bank holds CA[10:8] of the sample
+    assert same.slots[0] == 0x1 << 28 | ref.PRE << 24 | (0b100 << 2 | 1) << 17 | ref.SCOPE_SAME
+    assert flags_of(after) == 0
+    assert every.slots[0] & ~(0x3F << 11) == 0x1 << 28 | ref.PRE << 24 | 0 << 17 | ref.SCOPE_ALL
+    # bank 6 was closed by the all-bank PREM, bank 13 inside tRAS
+    assert flags_of(every) == ref.F_TRAS
+    assert flags_of(last) == 0
+
+
+# Tracked entries
+
+def test_ranks_share_tracker_entries():
+    stream = Stream(120)
+    stream.two(0, 0, act(bank=5, row=0x111))
+    stream.two(2, 0, act(bank=37, row=0x222))
+    stream.two(40, 0, rd(bank=37, col=3))
+    stream.two(44, 0, rd(bank=5, col=4))
+    partition = stream.run()
+    records = group(partition, "cmd")
+    assert records[1].slots[0] >> 17 & 0x3F == 37
+    assert flags_of(records[1]) == ref.F_STATE
+    # the bank of rank 0 reads the row that rank 1 opened in the shared entry
+    assert records[2].row == 0x222
+    assert records[3].row is None
+    assert records[3].slots[0] >> 28 == 1
+
+
+def test_last_values_keep_both_ranks():
+    stream = Stream(160)
+    stream.two(0, 0, act(bank=2, row=1))
+    stream.two(20, 0, rd(bank=2, col=7))
+    stream.burst(40, WORDS_A)
+    stream.two(30, 0, rd(bank=34, col=7))
+    stream.burst(50, WORDS_B)
+    stream.two(40, 0, rd(bank=2, col=8))
+    stream.burst(60, WORDS_B)
+    data = group(stream.run(), "data")
+    assert [d.slots[0] >> 25 & 1 for d in data] == [1, 1, 0]
+    assert data[1].slots[0] >> 19 & 0x3F == 34
+    assert data[2].slots[1] == 1 << 3 | 1 << 9
 
 
 # Burst tags and the delta coder
@@ -209,6 +305,7 @@ def test_mrr_is_raw_and_leaves_the_last_value():
     stream.burst(60, WORDS_B)
     data = group(stream.run(), "data")
     assert (data[1].slots[0] >> 26) & 3 == ref.KIND_MRR
+    assert data[1].slots[0] >> 25 & 1 == 0
     assert data[1].slots[1] == 0xFFFF
     assert data[2].slots[1] == 1 << 3 | 1 << 9
 
@@ -222,6 +319,7 @@ def test_burst_in_the_cycle_its_tag_is_pushed():
     data = group(partition, "data")
     missing = group(partition, "miss")
     assert (data[0].slots[0] >> 26) & 3 == ref.KIND_RAW
+    assert data[0].slots[0] >> 25 & 1 == 0
     assert missing[0].slots[0] == 0x4 << 28 | 1 << 19 | 1 << 10
     assert missing[0].cycle == 12
 
@@ -251,6 +349,7 @@ def test_column_record_carries_the_row_after_a_flush():
     stream = Stream(30)
     stream.two(0, 0, act(bank=2, row=0x155))
     stream.two(20, 0, rd(bank=2, col=1))
+    stream.two(24, 0, rd(bank=2, col=2))
     for cycle in range(10):
         partition.cycle(cycle, cycle_ca(*stream.samples[cycle]))
     partition.flush(ref.CAUSE_MRG)
@@ -259,7 +358,81 @@ def test_column_record_carries_the_row_after_a_flush():
         partition.cycle(cycle, cycle_ca(*stream.samples[cycle]))
     commands = group(partition, "cmd")
     assert commands[1].slots == [0x2 << 28 | ref.RD << 24 | 2 << 17 | 1 << 1, 0, 0x155]
-    assert group(partition, "misc")[0].slots[0] == 0x7 << 28 | 1
+    assert commands[2].slots[0] >> 28 == 1
+
+
+def test_config_record_follows_every_flush():
+    partition = ref.Partition()
+    partition.apply_config(ref.Config(rl=30), 3)
+    partition.flush(ref.CAUSE_HOST)
+    partition.end_window()
+    partition.apply_config(ref.Config(enable=0), 4)
+    partition.apply_config(ref.Config(), 5)
+    misc = [r for r in group(partition, "misc") if not r.optional]
+    assert [r.slots[0] for r in misc] == [
+        0x6 << 28 | 3, 0x7 << 28 | ref.CAUSE_HOST, 0x6 << 28 | 1 << 4 | 3,
+        0x6 << 28 | 4, 0x7 << 28 | ref.CAUSE_ENABLE, 0x6 << 28 | 5]
+
+
+def test_column_record_to_an_idle_bank_has_no_row():
+    partition = ref.Partition()
+    stream = Stream(60)
+    stream.two(2, 0, act(bank=9, row=0x77))
+    stream.two(6, 0, rd(bank=4, col=1))
+    stream.two(30, 0, rd(bank=9, col=3))
+    for cycle in range(4):
+        partition.cycle(cycle, cycle_ca(*stream.samples[cycle]))
+    partition.flush(ref.CAUSE_MRG)
+    partition.end_window()
+    for cycle in range(4, 60):
+        partition.cycle(cycle, cycle_ca(*stream.samples[cycle]))
+    records = group(partition, "cmd")
+    assert [r.slots[0] >> 28 for r in records] == [1, 1, 2]
+    assert flags_of(records[1]) == ref.F_STATE
+    assert records[2].slots[2] == 0x77
+
+
+def test_dropped_prem_clears_the_named_banks():
+    stream = Stream(120)
+    for index, bank in enumerate((1, 5, 2)):
+        stream.two(2 * index, 0, act(bank=bank, row=index))
+    stream.one(40, 0, prem(RANK0, same_bank=1))
+    stream.two(60, 0, act(bank=1, row=9))
+    stream.two(62, 0, act(bank=5, row=9))
+    stream.two(80, 0, rd(bank=1, col=0))
+    stream.two(82, 0, rd(bank=5, col=0))
+    stream.two(84, 0, rd(bank=2, col=0))
+    partition = ref.Partition()
+    partition.dropper = lambda record: record.cycle in (40, 62)
+    stream.run(partition)
+    records = group(partition, "cmd")
+    # bank 5 lost its ACT record; bank 1 got its row from the ACT after the drop
+    assert [r.slots[0] >> 28 for r in records[-3:]] == [1, 2, 1]
+    assert [r.slots[0] for r in group(partition, "misc")] == [0x5 << 28 | 1, 0x5 << 28 | 1]
+
+
+def test_loss_count_survives_a_flush_and_not_a_channel_reset():
+    partition = ref.Partition()
+    partition.loss = 3
+    partition.flush(ref.CAUSE_MRG)
+    partition.end_window()
+    partition.cycle(0, cycle_ca())
+    partition.loss = 2
+    partition.ch_reset()
+    partition.cycle(1, cycle_ca())
+    assert [r.slots[0] for r in group(partition, "misc")] == [
+        0x7 << 28 | ref.CAUSE_MRG, 0x6 << 28 | 1 << 4, 0x5 << 28 | 3, 0x7 << 28 | ref.CAUSE_CH]
+
+
+def test_drops_while_disabled_are_not_counted():
+    partition = ref.Partition()
+    partition.apply_config(ref.Config(enable=0), 1)
+    stream = Stream(20)
+    for k in range(9):
+        stream.two(k, 0, rd(bank=k, col=0))
+    stream.run(partition)
+    assert partition.loss == 0
+    assert group(partition, "cmd") == []
 
 
 # Host decoder
@@ -339,3 +512,12 @@ def test_a_planted_error_is_caught(monkeypatch):
         test_half_cycle_act_to_rd_flags_trcd()
     with pytest.raises(AssertionError):
         test_precharge_limits()
+
+
+# Planted error: a decoder that reads PREM as a per-bank PRE must be caught too
+
+def test_a_planted_prem_error_is_caught(monkeypatch):
+    monkeypatch.setattr(ref.Command, "scope", property(lambda self: ref.SCOPE_ALL if self.code == ref.REF
+                                                       and not (self.first >> 10) & 1 else ref.SCOPE_BANK))
+    with pytest.raises(AssertionError):
+        test_prem_scopes()
