@@ -25,7 +25,7 @@ First review
      - High
      - Every FIFO word carries its own stream time, so busy subchannels merge in
        parallel. Time marks set floors in the landing stage and take no merger cycle.
-     - ``merge``
+     - ``workload``, ``fabric``
    * - R2
      - After a reset every bank's first burst has 16 changed words, 7 to 10 words
        against 4 write slots, with nothing to queue the excess.
@@ -40,7 +40,7 @@ First review
      - High
      - A dropped data record clears the bank's valid bit and a dropped command record
        its row-reported bit. Flushes clear both for every bank.
-     - ``overload``, ``reset_mrg``, ``reset_host``
+     - ``overload``, ``mrg_reset``, ``host_reset``
    * - R4
      - A DIMM in self-refresh stops its ``ch_clk``. The merger waited for it and the
        other subchannels overflowed.
@@ -54,21 +54,21 @@ First review
      - High
      - Tags with due cycles, matched within one cycle. Overdue tags retire as missing,
        untagged bursts are raw, MRR tags are raw, WRP pushes no tag.
-     - ``bursts``, ``reset_ch``
+     - ``protocol``, ``ch_reset``
    * - R6
      - The tracker timed commands with the synchronized timestamp, which can slip a
        count, and a ``mrg_rst_n`` restarted it under stored times.
      - High
      - A local ``ch_clk`` counter reset only by ``ch_rst_n``. Old times satisfy every
        check after wraps and long idle times.
-     - ``tracker``, ``reset_mrg``
+     - ``protocol``, ``tracker``, ``mrg_reset``
    * - R7
      - A configuration request reached a partition during a one-cycle reset and was
        both abandoned and applied.
      - Medium
      - Registers live at the top. Each partition gets an image with a generation count
        and applies it on a change and after its own reset, with a config record.
-     - ``config``, ``clock_stop``
+     - ``ch_reset``, ``clock_stop``
    * - R8
      - The ``mrg_clk`` skew budget was not split between the levels, and the top's hold
        buffers were estimated at 9.7% against 8%.
@@ -96,14 +96,14 @@ Second review
      - High
      - Command times are kept in CK, with the sample number as the lowest bit, and
        limits are given in CK.
-     - ``tracker``
+     - ``protocol``
    * - R10
      - After ``host_rst_n`` a one-word delta waiting in a stream FIFO reached the host,
        which had lost the burst it refers to.
      - High
      - A host flush clears every stage from the slot queue to the output FIFO, and each
        partition starts again with a flush record.
-     - ``reset_host``
+     - ``host_reset``
    * - R11
      - With ``ch_clk`` stopped, an ``mrg_rst_n`` reset left the write pointer at 50
        and 50 old words were sent again, and two configuration packets returned a
@@ -118,18 +118,18 @@ Second review
      - High
      - Each lane header gives the slot where the first record in it starts. An
        unfinished record is discarded at a flush record or at an unexpected start.
-     - ``reset_ch``
+     - ``ch_reset``
    * - R13
      - A 40 us fabric stall let idle subchannels' floors run 40,000 cycles ahead, which
        a 16-bit compare read as earlier.
      - Medium
      - Stream times of 24 bits, correct while held words lie within 8.4 ms of each
        other. The bound is stated for longer stalls.
-     - ``merge``
+     - ``stall``
    * - R14
      - Two subchannels at alternating stream times drained a backlog at one word per
        cycle, its arrival rate, so repeated stalls lost records.
      - High
      - The merger sees two words per subchannel and takes every word at or below the
        least bound, up to four a cycle.
-     - ``merge``
+     - ``fabric``
