@@ -343,6 +343,30 @@ Output FIFO                       128 x 512   eight ``fakeregfile_128x64``
 Timestamp counter                 40 bits     bits [31:0] cross, epoch lanes carry the rest
 ================================  ==========  ================================================
 
+Open protocol decisions
+-----------------------
+
+The protocol models (see Protocol models, Decisions and Counterexamples) found cases
+where this document and the interface document give a tracker that misses a flag or
+raises a false one. The RTL and the testbench follow the text as it stands, and these
+cases are open until both are changed together:
+
+- A RD after a WR to the same bank overwrites ``pre_ok``, so a PRE inside the WR's
+  write recovery gets no ``TRTP``. ``pre_ok`` should keep the later time.
+- Auto precharge sets ``act_ok`` from ``pre_ok`` alone, so an ACT that follows an
+  auto precharge issued before tRAS is not flagged. It should use the later of
+  ``act`` + tRAS and ``pre_ok``.
+- SRE with a bank open raises nothing. It should be checked as an all-bank REF.
+- A PRE after an illegal REF shortens tRFC, and ``pre_ok`` survives an auto
+  precharge, which gives a false ``TRTP`` on a later illegal ACT and PRE.
+- A ``ch_rst_n`` reset released inside a burst lets the burst framer take a middle
+  beat as a first beat. The framer should wait for a cycle without a valid beat.
+
+Tags are pushed at decode, two cycles after the command's first sample, which keeps
+the visibility rule of the interface document. RL and WL below 20 CK are outside the
+design's range: a missing record is then held back until its command record has left,
+and the testbench uses such latencies only to test that hold.
+
 Verification
 ------------
 
