@@ -358,7 +358,7 @@ Reg   Name      Fields                                                        De
 ====  ========  ===========================================================  ==============
 
 tWR here runs from the WR command to the earliest PRE, and so includes WL and the
-burst. RL and WL are meant to be 20 CK or more, which every DDR5 speed grade uses. Top register 0 (``TCTRL``) holds the assembler's idle limit in ``[7:0]``
+burst. Top register 0 (``TCTRL``) holds the assembler's idle limit in ``[7:0]``
 (default 8 ``mrg_clk`` cycles). Other top registers are reserved.
 
 ``pcfg_data`` is ``{TCOL, TROW, LAT, CTRL}`` of that partition. Each packet to a

@@ -363,9 +363,10 @@ cases are open until both are changed together:
   beat as a first beat. The framer should wait for a cycle without a valid beat.
 
 Tags are pushed at decode, two cycles after the command's first sample, which keeps
-the visibility rule of the interface document. RL and WL below 20 CK are outside the
-design's range: a missing record is then held back until its command record has left,
-and the testbench uses such latencies only to test that hold.
+the visibility rule of the interface document at any latency. A command record can
+wait in the command queue for up to eight cycles after its first sample, so with RL or
+WL below 10 CK a tag can retire before its command record has left. The missing record
+is then held back for up to four cycles, so it still follows its command record.
 
 Verification
 ------------

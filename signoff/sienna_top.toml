@@ -36,8 +36,3 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-# Keep the burst staging out of the mutant netlist, whose simulation loses three beats of every burst
-[[mutants.keep]]
-module = "part_burst"
-reason = "tool: Yosys write_verilog gives the staging write a part-select with a negative base, which Verilator evaluates as zero (Icarus gives the right value), so the netlist loses beats 4 to 15 of every burst with no mutant on"

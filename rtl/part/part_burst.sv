@@ -30,13 +30,23 @@ module part_burst (
 
   localparam logic [1:0] KIND_UNTAGGED = 2'd3;
   localparam logic [10:0] ONE_BEHIND = 11'h7FF;
+  localparam logic [10:0] HOLD_AFTER_PUSH = 11'd6;
 
   typedef struct packed {
     logic [1:0]  kind;
     logic [5:0]  bank;
     logic [8:0]  col;
     logic [10:0] offset;
+    logic [2:0]  hold;
   } tag_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  bank;
+    logic [8:0]  col;
+    logic [15:0] ts16;
+    logic [2:0]  hold;
+  } missing_t;
 
   logic [1:0]       beat_count;
   logic             beat_valid;
@@ -44,7 +54,6 @@ module part_burst (
   logic [127:0]     beat_data;
   logic [15:0]      beat_ts16;
   logic             burst_start;
-  logic [511:0]     staging;
 
   tag_t             tags [8];
   logic [7:0]       tag_valid;
@@ -56,6 +65,7 @@ module part_burst (
   logic [9:0]       valid_extended;
   logic [8:0]       filled;
   tag_t             incoming;
+  logic [10:0]      push_age;
   logic             push_accept;
 
   tag_t             head_tag;
@@ -76,16 +86,35 @@ module part_burst (
   logic [1:0]       first_kind;
   logic [5:0]       first_bank;
   logic [8:0]       first_col;
+  logic [2:0]       first_hold;
   logic             held_valid;
   logic [1:0]       held_kind;
   logic [5:0]       held_bank;
   logic [8:0]       held_col;
   logic [15:0]      held_ts16;
+  logic [2:0]       held_hold;
+
+  logic             retired_valid;
+  missing_t         retired;
+  missing_t         waiting [4];
+  missing_t         waiting_next [4];
+  missing_t         waiting_head;
+  missing_t         moving;
+  logic [2:0]       waiting_count;
+  logic [2:0]       count_after_release;
+  logic             release_head;
+  logic             pass_retired;
+  logic             keep_retired;
 
   logic [1:0]       burst_kind;
   logic [5:0]       burst_bank;
   logic [8:0]       burst_col;
   logic [15:0]      burst_ts16;
+
+  // Count a hold down to zero
+  function automatic logic [2:0] count_down(input logic [2:0] value);
+    return value == 3'd0 ? 3'd0 : value - 3'd1;
+  endfunction
 
   // Count beats into bursts
   always_ff @(posedge clk) begin
@@ -116,13 +145,17 @@ module part_burst (
   assign burst_start = beat_valid && beat_index == 2'd0;
 
   // Stage the beats
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      staging[128*beat_index +: 128] <= beat_data;
-    end
-  end
+  for (genvar group = 0; group < 4; group++) begin : g_staging
+    logic [127:0] beats;
 
-  assign brst_data = staging;
+    always_ff @(posedge clk) begin
+      if (beat_valid && beat_index == 2'(group)) begin
+        beats <= beat_data;
+      end
+    end
+
+    assign brst_data[128*group +: 128] = beats;
+  end
 
   // Compare the two oldest tags with this cycle
   // Each tag holds its due cycle minus the current cycle of the burst path, counted down every cycle, so the
@@ -157,17 +190,22 @@ module part_burst (
     for (int index = 0; index < 8; index++) begin
       counting = tags[index];
       counting.offset = counting.offset - 11'd1;
+      counting.hold = count_down(counting.hold);
       counted[index] = counting;
     end
   end
 
   // Shift out the taken and retired tags and append the new one
   // The capture cycle count is one ahead of the burst path, so a new tag starts from its due cycle minus that count.
+  // Its hold ends in cycle first + 7, the first in which its missing record may enter the output register, and is
+  // counted from the next cycle.
   always_comb begin
+    push_age = cap_cycle - tag_first;
     incoming.kind = tag_kind;
     incoming.bank = tag_bank;
     incoming.col = tag_col;
     incoming.offset = tag_due - cap_cycle;
+    incoming.hold = push_age < HOLD_AFTER_PUSH ? 3'(HOLD_AFTER_PUSH - push_age) : 3'd0;
     valid_extended = {2'b00, tag_valid};
     for (int index = 0; index < 8; index++) begin
       if (pop_two) begin
@@ -234,40 +272,114 @@ module part_burst (
     first_kind = retire_head ? head_tag.kind : next_tag.kind;
     first_bank = retire_head ? head_tag.bank : next_tag.bank;
     first_col = retire_head ? head_tag.col : next_tag.col;
+    first_hold = retire_head ? head_tag.hold : next_tag.hold;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      miss_valid <= 1'b0;
       held_valid <= 1'b0;
     end else if (held_valid) begin
-      miss_valid <= 1'b1;
       held_valid <= retire_head || retire_next;
     end else begin
-      miss_valid <= retire_head || retire_next;
       held_valid <= retire_head && retire_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (held_valid) begin
-      miss_kind <= held_kind;
-      miss_bank <= held_bank;
-      miss_col <= held_col;
-      miss_ts16 <= held_ts16;
       held_kind <= first_kind;
       held_bank <= first_bank;
       held_col <= first_col;
+      held_hold <= count_down(first_hold);
     end else begin
-      miss_kind <= first_kind;
-      miss_bank <= first_bank;
-      miss_col <= first_col;
-      miss_ts16 <= beat_ts16;
       held_kind <= next_tag.kind;
       held_bank <= next_tag.bank;
       held_col <= next_tag.col;
+      held_hold <= count_down(next_tag.hold);
     end
     held_ts16 <= beat_ts16;
+  end
+
+  // Take the oldest retired tag
+  always_comb begin
+    retired_valid = held_valid || retire_head || retire_next;
+    if (held_valid) begin
+      retired.kind = held_kind;
+      retired.bank = held_bank;
+      retired.col = held_col;
+      retired.ts16 = held_ts16;
+      retired.hold = held_hold;
+    end else begin
+      retired.kind = first_kind;
+      retired.bank = first_bank;
+      retired.col = first_col;
+      retired.ts16 = beat_ts16;
+      retired.hold = first_hold;
+    end
+  end
+
+  // Hold young missing records until their command records are out
+  // A tagged command's record reaches the packer by cycle first + 8, where first is the cycle of its first sample.
+  // A straddling command completes in first + 1, waits up to three cycles behind the other entries of the command
+  // queue, and the tracker offers its record three cycles after taking it. A tag retired sooner (RL or WL below
+  // 10 CK) would overtake its command, so its missing record is offered no earlier than first + 8, and the
+  // packer takes a command record ahead of a missing record of the same cycle.
+  // At most three queued records are still within their hold, one per first cycle, so four entries never overflow.
+  assign waiting_head = waiting[0];
+
+  always_comb begin
+    release_head = waiting_count != 3'd0 && waiting_head.hold == 3'd0;
+    pass_retired = waiting_count == 3'd0 && retired_valid && retired.hold == 3'd0;
+    keep_retired = retired_valid && !pass_retired;
+    count_after_release = waiting_count - {2'b00, release_head};
+    for (int index = 0; index < 4; index++) begin
+      if (keep_retired && count_after_release == 3'(index)) begin
+        moving = retired;
+      end else if (release_head) begin
+        moving = waiting[index < 3 ? index + 1 : index];
+      end else begin
+        moving = waiting[index];
+      end
+      moving.hold = count_down(moving.hold);
+      waiting_next[index] = moving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_count <= '0;
+    end else begin
+      waiting_count <= count_after_release + {2'b00, keep_retired};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      waiting[index] <= waiting_next[index];
+    end
+  end
+
+  // Offer one missing record per cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_valid <= 1'b0;
+    end else begin
+      miss_valid <= release_head || pass_retired;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_head) begin
+      miss_kind <= waiting_head.kind;
+      miss_bank <= waiting_head.bank;
+      miss_col <= waiting_head.col;
+      miss_ts16 <= waiting_head.ts16;
+    end else begin
+      miss_kind <= retired.kind;
+      miss_bank <= retired.bank;
+      miss_col <= retired.col;
+      miss_ts16 <= retired.ts16;
+    end
   end
 
   // Request the previous burst of a tagged RD or WR with its last beat
