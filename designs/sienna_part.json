@@ -75,6 +75,7 @@
       "+test=stall",
       "+test=fabric",
       "+test=tracker",
+      "+test=long_stop",
       "+test=murphi"
     ],
     "instance": "dut.u_part0"

@@ -115,6 +115,7 @@
       "+test=stall",
       "+test=fabric",
       "+test=tracker",
+      "+test=long_stop",
       "+test=murphi"
     ]
   },

@@ -235,6 +235,16 @@ module sienna_tb;
   // Merge-clock count since the merge reset, the bench's own time base for capture times
   int unsigned mrg_count;
 
+  // Idle limit of the assembler, and the lower of the old and new limits while a change crosses
+  localparam int IDLE_DEFAULT = 8;
+  localparam realtime LIMIT_SETTLE = 100.0;
+  int          idle_limit;
+  int          idle_limit_before;
+  realtime     idle_limit_since;
+  realtime     mrg_release_time;
+  longint      partial_words;
+  int          least_margin;
+
   always @(posedge mrg_clk) begin
     if (!mrg_rst_n) mrg_count <= 0;
     else mrg_count <= mrg_count + 1;
@@ -870,6 +880,48 @@ module sienna_tb;
     end
   endtask
 
+  // Change the idle limit that partial words are checked against
+  task automatic set_idle_limit(input int limit);
+    idle_limit_before = (idle_limit < idle_limit_before || $realtime - idle_limit_since >= LIMIT_SETTLE)
+                        ? idle_limit : idle_limit_before;
+    idle_limit = limit;
+    idle_limit_since = $realtime;
+  endtask
+
+  function automatic int checked_idle_limit();
+    if ($realtime - idle_limit_since < LIMIT_SETTLE && idle_limit_before < idle_limit) return idle_limit_before;
+    return idle_limit;
+  endfunction
+
+  // A word with an empty lane leaves only after the idle limit has passed behind its last lane
+  task automatic check_partial_word(input logic [511:0] word);
+    logic [23:0] latest;
+    bit          partial;
+    bit          any_records;
+    int          waited;
+    partial = 1'b0;
+    any_records = 1'b0;
+    latest = '0;
+    for (int j = 0; j < 4; j++) begin
+      logic [31:0] header;
+      header = word[128 * j +: 32];
+      if (header[27:26] == 2'd3) partial = 1'b1;
+      if (header[27:26] == 2'd0) begin
+        if (!any_records || $signed(header[23:0] - latest) > 0) latest = header[23:0];
+        any_records = 1'b1;
+      end
+    end
+    if (!partial || !any_records) return;
+    waited = int'($signed(24'(mrg_count) - latest));
+    if (trace) $display("%0t partial word, last lane time %0d, waited %0d cycles", $time, latest, waited);
+    partial_words++;
+    if (partial_words == 1 || waited - checked_idle_limit() < least_margin) least_margin = waited - checked_idle_limit();
+    if (waited < checked_idle_limit()) begin
+      fail($sformatf("a partial word with stream time %0d leaves %0d cycles later, inside the idle limit %0d", latest,
+                     waited, checked_idle_limit()));
+    end
+  endtask
+
   // Fabric port: ready pattern, word collection, configuration packets, reset rules
   int          host_hold;
   int          mrg_low;
@@ -903,6 +955,9 @@ module sienna_tb;
     drain_idle = 0;
     drain_figure = -1;
     last_word_time = 0;
+    idle_limit = IDLE_DEFAULT;
+    idle_limit_before = IDLE_DEFAULT;
+    idle_limit_since = 0.0;
   end
 
   always @(posedge host_clk) begin
@@ -931,6 +986,7 @@ module sienna_tb;
       if (rec_valid && rec_ready && !in_reset) begin
         words_taken++;
         last_word_time = longint'($time);
+        if (mrg_low == 0 && $realtime - mrg_release_time >= LIMIT_SETTLE) check_partial_word(rec_data);
         for (int j = 0; j < 4; j++) begin
           parse_lane(rec_data[128 * j +: 128]);
           if (failed) break;
@@ -976,6 +1032,7 @@ module sienna_tb;
       if (cfg_valid && cfg_ready && !in_reset) begin
         packets_taken++;
         cfg_quiet = (cfg_data[63:61] <= 3'd4) ? 8 : 0;
+        if (cfg_data[63:61] == 3'd7 && cfg_data[57:56] == 2'd0) set_idle_limit(int'(cfg_data[7:0]));
         void'(cfg_queue.pop_front());
         cfg_valid <= 1'b0;
       end else begin
@@ -1000,6 +1057,12 @@ module sienna_tb;
 
   always @(negedge host_rst_n) begin
     if (loaded) expect_epoch = 1'b1;
+    if (loaded) set_idle_limit(IDLE_DEFAULT);
+  end
+
+  // The top applies its default limit for a few cycles after a merge reset
+  always @(posedge mrg_rst_n) begin
+    mrg_release_time = $realtime;
   end
 
   // End of the run
@@ -1057,6 +1120,7 @@ module sienna_tb;
     if (!failed) begin
       $display("records %0d, words %0d, packets %0d, cut records %0d, loss counted %0d", records_seen, words_taken,
                packets_taken, cuts, loss_total);
+      $display("partial words %0d, least wait beyond the idle limit %0d cycles", partial_words, least_margin);
       if (figures) begin
         $display("FIGURE cmd_per_kcycle %0d", figure_commands * 1000 / params[P_FIGURE_CYCLES]);
         $display("FIGURE burst_per_kcycle %0d", figure_bursts * 1000 / params[P_FIGURE_CYCLES]);

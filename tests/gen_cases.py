@@ -1010,6 +1010,10 @@ def mrg_reset():
         after = run.prime(s, w1 + 160, banks=range(12))
         run.pattern(s, after, 2100, changes=3, period=8, banks=range(12))
         run.filler(s, 1000, 2100, step=9)
+
+        # Denser writes through the flush window, so that records queued after the flush record move the config
+        # record to other slot columns
+        run.filler(s, w0, w1, step=2 + s % 2)
     return run
 
 
@@ -1082,7 +1086,7 @@ def clock_stop():
 
 
 def overload():
-    run = Run("overload", 2300, lossy=True, seed=53)
+    run = Run("overload", 4000, lossy=True, seed=53)
     run.ready(run.sample_time(0, 600), READY_RANDOM)
     run.ready(run.sample_time(0, 1400), READY_HIGH)
     for s in range(4):
@@ -1114,7 +1118,9 @@ def overload():
         for bank in range(16):
             run.read(s, 1640 + 4 * bank, 0, bank, 2)
 
-    lossy_traces(run, 1760)
+    after = lossy_traces(run, 1760)
+    end = row_drop_phase(run, after + 40)
+    assert end < run.cycles, end
     return run
 
 
@@ -1262,6 +1268,79 @@ def tracker_sweep(run, s, c):
     run.read(s, c + 64, 0, 3, 2)
     run.config(run.sample_time(s, c + 240), s, 1, 40 | 38 << 8)
     return c + 340
+
+
+# Local CK time of the tracker at a stimulus cycle is 2 * (cycle - LOCAL_START) + sample, to within a few CK
+LOCAL_START = 82
+
+
+def local_place(time):
+    """Cycle and sample of a local CK time."""
+    return (time + 2 * LOCAL_START) // 2, (time + 2 * LOCAL_START) % 2
+
+
+def chip_select_blocks(run, s, c):
+    """Commands with both chip selects low on every slot column, an odd-sized data record between two blocks."""
+    lane = run.lanes[s]
+    for block in range(2):
+        for k in range(10):
+            lane.command(c + k, 0, MRW, cs="both", mra=(k * 29 + s) & 0xFF, op=(k * 53 + block) & 0xFF)
+        if block == 0:
+            run.read(s, c + 14, 0, 0, 3)
+        c += 60
+    return c
+
+
+def alignment_cases(run, s, c):
+    """ACTs close to act_ok at local times chosen by their bits, for every entry; returns the next free cycle."""
+    lane = run.lanes[s]
+
+    # An odd tRP of 81 CK keeps the PREs off the samples of the ACTs
+    run.config(run.sample_time(s, c), s, 2, 32 | 81 << 10 | 64 << 20)
+    c += 110
+
+    # Reopen every entry 1 CK after act_ok, with act_ok below 64 modulo 2,048, so that bits 6 to 10 are 0 on both sides
+    start = 2 * (c - LOCAL_START) + 160
+    base = (start + 2047) // 2048 * 2048
+    for entry in range(32):
+        again = base + 2 + 2 * entry
+        lane.command(*local_place(again - 152), ACT, bank=entry, row=run.rng.randrange(1 << 18))
+        lane.command(*local_place(again - 82), PRE, bank=entry)
+        lane.command(*local_place(again), ACT, bank=entry, row=run.rng.randrange(1 << 18))
+    c = local_place(base + 66)[0] + 20
+
+    # Reopen every entry 16 CK inside tRP with act_ok at 24 modulo 32, so that bit 4 alone tells the times apart
+    start = 2 * (c - LOCAL_START) + 160
+    base = (start + 31) // 32 * 32
+    for entry in range(32):
+        ready = base + 32 * entry + 24
+        lane.command(*local_place(ready - 151), ACT, bank=entry, row=run.rng.randrange(1 << 18))
+        lane.command(*local_place(ready - 81), PRE, bank=entry)
+        lane.command(*local_place(ready - 16), ACT, bank=entry, row=run.rng.randrange(1 << 18))
+    c = local_place(base + 32 * 32)[0] + 20
+    run.config(run.sample_time(s, c), s, 2, 32 | 32 << 10 | 64 << 20)
+    return c + 110
+
+
+def long_stop():
+    run = Run("long_stop", 3600, seed=73)
+    # A longer idle limit for the assembler, so that partial words wait for it
+    run.config(run.sample_time(0, 120), 7, 0, 200)
+    stop_at = 1950
+    for s in range(4):
+        c = run.prime(s, TRAFFIC_START + 4 * s)
+        c = chip_select_blocks(run, s, c + 10)
+        c = alignment_cases(run, s, c + 10)
+        assert c < stop_at - SRE_LEAD - 20, c
+        # Every clock stops in self-refresh until the timestamp has passed bit 16
+        self_refresh(run, s, stop_at)
+        run.stop(s, stop_at, 65000)
+        after = run.prime(s, stop_at + 40 + 6 * s)
+        run.pattern(s, after, 2600, changes=2, period=12, mpc=False)
+
+        # One record at a time, so that each leaves in a partial word once the idle limit has passed
+        run.lanes[s].command(2700 + 250 * s, 0, MRW, mra=s, op=0x5A)
+    return run
 
 
 # Counterexample traces
@@ -1421,13 +1500,46 @@ def murphi():
 
 
 def lossy_traces(run, start):
-    """The counterexamples that need drops, one on each of two subchannels."""
+    """The counterexamples that need drops, one after the other on every subchannel."""
     found = traces()
-    for s, name in zip((1, 2), LOSSY_TRACES):
-        if name in found:
+    for name in LOSSY_TRACES:
+        if name not in found:
+            continue
+        ends = []
+        for s in range(4):
             end = place_trace(run, s, found[name], start)
             if end >= run.cycles:
                 raise ModelError("overload: trace %s ends at %d" % (name, end))
+            ends.append(end)
+        start = max(ends) + 20
+    return start
+
+
+def row_drop_phase(run, start):
+    """An ACT and a WR record lost behind a stalled fabric, then a column record to every bank; returns the next cycle."""
+    stall_at = start + 100
+    release_at = start + 520
+    run.ready(max(run.sample_time(s, stall_at) for s in range(4)), READY_LOW)
+    run.ready(max(run.sample_time(s, release_at) for s in range(4)), READY_HIGH)
+    for s in range(4):
+        lane = run.lanes[s]
+
+        # Open every bank of both ranks while the queue has room
+        lane.command(start, 0, PRE, scope=SCOPE_ALL)
+        lane.command(start + 1, 0, PRE, rank=1, scope=SCOPE_ALL)
+        for index in range(64):
+            run.activate(s, start + 20 + index, 0, index % 32, rank=index // 32)
+
+        # Untagged bursts fill the slot queue behind the stall, so the ACT and the WR among them are lost
+        for cycle in range(stall_at, release_at - 20, 4):
+            lane.burst(cycle, run.sources[s].next(("untagged", s), 16))
+        run.activate(s, stall_at + 302, 0, 5 + 6 * s)
+        run.read(s, stall_at + 306, 0, 7 + 6 * s, rank=1, burst=False, code=WR)
+
+        # Every bank's next column record once the backlog has drained, four cycles apart to keep the tag queue short
+        for index in range(64):
+            run.read(s, release_at + 420 + 4 * index, 0, index % 32, rank=index // 32, burst=False)
+    return release_at + 420 + 4 * 64 + 60
 
 
 RUNS = {
@@ -1441,6 +1553,7 @@ RUNS = {
     "stall": stall,
     "fabric": fabric,
     "tracker": tracker,
+    "long_stop": long_stop,
     "murphi": murphi,
 }
 
