@@ -402,5 +402,7 @@ Two config packets while ``ch_clk`` stops    Only the last image is applied.
                                              own clock.
 ``ch_rst_n`` between a RD and its burst      The tag is lost with the reset. The
                                              burst is recorded untagged.
+Tag pushed into a full queue in the cycle    The retired or taken tag makes room, so
+another tag retires or is taken              the new tag is kept.
 Equal stream times in two subchannels        Either order.
 ===========================================  ==========================================

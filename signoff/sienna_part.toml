@@ -51,3 +51,40 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["ts_gray"]
+reason = "timestamp from the top, Gray coded, so one bit changes per mrg_clk cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pcfg_gen"]
+reason = "configuration generation from the top, Gray coded, one step per packet"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_strm_fifo.read_gray[*]_reg", "u_strm_fifo.write_gray[*]_reg"]
+reason = "stream FIFO pointers, Gray coded"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flush_ctl.request_reg", "u_flush_ctl.ack_reg", "u_flush_ctl.request_cause[*]_reg"]
+reason = "four-phase flush handshake; the cause is set with the request and held while it stands"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flush_ctl.activity[1]_reg"]
+reason = "ch_clk activity toggle, which changes every second ch_clk cycle and is watched on mrg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["pcfg_data"]
+reason = "configuration image, copied when the synchronized generation changes and applied after two more stable cycles; the top holds it for 16 ns after each change"
+
+[[crossing]]
+scheme = "reset"
+from = ["ch_rst_n", "mrg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through two-flop reset synchronizers in each domain that uses them"

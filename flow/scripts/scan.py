@@ -85,8 +85,8 @@ for inst in flops:
     # Tie scan inputs low in groups of 16 neighbours by name until the chains are stitched
     replaced = sum(swapped.values())
     if replaced % 16 == 0:
-        tie = odb.dbInst_create(block, tie_master, f"scan_tie_{replaced // 16}")
-        tie_net = odb.dbNet_create(block, f"scan_tie_{replaced // 16}")
+        tie = odb.dbInst_create(block, tie_master, f"scan_tie_cell_{replaced // 16}")
+        tie_net = odb.dbNet_create(block, f"scan_tie_net_{replaced // 16}")
         tie.findITerm(tie_pin).connect(tie_net)
     replacement.findITerm("SI").connect(tie_net)
     swapped[twin.getName()] = swapped.get(twin.getName(), 0) + 1

@@ -38,10 +38,15 @@ estimates.
 | Partition cells | 26,000 planned, 52,000 limit | 39,603 synthesized, 40,014 placed | part-place-1, 5e1a41e | over plan, see below |
 | Top's own cells | 13,000 planned, 26,000 limit | 19,505 synthesized, 20,688 placed | top-place-3, da35ec7 | over plan |
 | Whole block | about 117,000 placed, 24 macros | 180,744 placed (4 x 40,014 + 20,688), 24 macros | | over plan |
-| `cmd_per_kcycle` | >= 1000 | see bench below | | |
-| `burst_per_kcycle` | >= 250 | see bench below | | |
-| `drain_per_kcycle` | >= 1000 | see bench below | | |
-| `lost_records` | 0 | see bench below | | |
+| `cmd_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
+| `burst_per_kcycle` | >= 250 | 250 | bench workload run, c0ed5e1 | met |
+| `drain_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
+| `lost_records` | 0 | 0 | bench workload run, c0ed5e1 | met |
+| Bench | every run passes | 12 of 12 runs at both levels, 18.9 s of simulation | `make bench`, c0ed5e1 | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, c0ed5e1 | met |
+| Mutants, top | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | `signoff --only mutants`, c0ed5e1 | open, listed in `signoff/pending` |
+| Coverage | 90% of lines and branches | not run | | open |
+| Gate-level simulation, equivalence, crossings | pass | not run | | open |
 
 Cell counts include every register kept by name, scan flops and the port and repair
 buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
@@ -49,6 +54,18 @@ gave about 41,500 cells per partition. With `BANKS` at 32, the nearest setting t
 plan's 26,000, the partition still has 39,603, so it stays over the plan. The slot
 queue of the packer (about 12,700 cells) and the per-entry compares that all-bank
 commands need in the tracker are the largest parts.
+
+## Verification
+
+The testbench drives `sienna_top` from cases in `tests/cases`, which a generator
+writes from the Python reference model, decodes the fabric words as a host would, and
+checks every subchannel's records against the model and the global order of stream
+times. It has twelve runs: the sustained workload, the protocol and tracker cases,
+each clock domain's reset alone in mid-traffic, a stopped `ch_clk`, a 65 us self-refresh stop,
+overload beyond the loss-free envelope, a 40 us host stall, repeated fabric stalls,
+and the counterexamples of the Murphi models. The partition is tested where it stands,
+as `dut.u_part0`, by the same bench. The protocol decisions that the models left open
+are listed in the specification, section Open protocol decisions.
 
 ## Tools
 
