@@ -70,3 +70,23 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      -
      -
      - 3,106.5
+   * - part-place-2
+     - sienna_part
+     - 60a0ad7
+     - placement
+     - +66.7 (ch_clk), +315.0 (mrg_clk)
+     - 0
+     -
+     -
+     -
+     - 5,956.3
+   * - top-place-4
+     - sienna_top
+     - 60a0ad7
+     - placement
+     - -0.6 (mrg_clk, 1 endpoint), +610.2 (host_clk)
+     - -0.6
+     -
+     -
+     -
+     - 3,114.8

@@ -36,12 +36,18 @@ over their pins after global placement and legalized with the rest, and
 ==========================  ============  ============  ============
 ``mrg_clk``                 Run 1         Run 2         Run 3
 ==========================  ============  ============  ============
-WNS (ps)                    -217.7        -85.2         see runs.rst
-TNS (ps)                    -14,932.1     -1,971.2
-Failing endpoints           131           62
+WNS (ps)                    -217.7        -85.2         +8.3
+TNS (ps)                    -14,932.1     -1,971.2      0
+Failing endpoints           131           62            0
 ==========================  ============  ============  ============
 
 Placed without regions, global placement put the merger's registers at a median x of
 148 um, west of the middle third of the 508 um band that the plan gives it. A region
 for the merger and assembler left their logic behind and gave -749 ps before repair,
 so it was not kept. The top's floorplan check lists the position as a miss.
+
+Run 3 (commit da35ec7) met every group. Run 4 (commit 60a0ad7) took the partition
+views of the RTL with the missing-record hold and placed ``mrg_clk`` at -0.6 ps on one
+endpoint, ``u_landing3.landed_data[2]_reg`` to ``u_merger.order[50]_reg``, the same
+band-crossing compare as before. That is inside the 5% of the period allowed before
+the clock tree, and the path is the first to look at when the tree is built.

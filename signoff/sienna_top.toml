@@ -36,3 +36,39 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Clock-domain crossings
+# Signals into a partition are synchronized inside it; the partition's own
+# crossings check proves those synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["u_ts_counter.ts_gray[*]_reg", "u_cfg.pcfg_gen[*]_reg", "u_cfg.g_partition[*].column_timing[*]_reg", "u_cfg.g_partition[*].latency[*]_reg", "u_cfg.g_partition[*].row_timing[*]_reg", "u_cfg.enable[*]_reg", "mrg_rst_n", "ch_rst_n*"]
+to = ["u_part*.ts_gray", "u_part*.pcfg_gen", "u_part*.pcfg_data", "u_part*.mrg_rst_n", "u_part*.ch_rst_n"]
+reason = "timestamp, configuration image and generation, and resets into a partition, each synchronized or qualified inside the partition"
+
+[[crossing]]
+scheme = "other"
+from = ["u_part*.scan_out"]
+modes = ["shift"]
+reason = "partition scan chains shift out on scan_clk to the top's scan outputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.read_gray[*]_reg", "u_out_fifo.write_gray[*]_reg"]
+reason = "output FIFO pointers, Gray coded"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.tctrl_gen[*]_reg", "u_cfg.enable[*]_reg"]
+reason = "TCTRL generation, Gray coded, and the partition enables, single bits held between packets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.tctrl[*]_reg"]
+reason = "TCTRL value, copied on mrg_clk when the synchronized generation changes and held for 16 ns after each change"
+
+[[crossing]]
+scheme = "reset"
+from = ["mrg_rst_n", "host_rst_n", "u_out_fifo.write_flushing_reg"]
+modes = ["func"]
+reason = "asynchronous resets, and the output FIFO's write-side flush level that resets its read side, each released through a two-flop reset synchronizer"

@@ -13,7 +13,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[regexp {^scan_(clk|mode|en|in)} [$bterm getName]] && [$net getITermCount]} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
-      -buffer_name test_input$count -net_name test_input$count
+      -buffer_name test_input_buffer$count -net_name test_input_net$count
     incr count
   }
 }

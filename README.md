@@ -21,23 +21,23 @@ estimates.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup, partition, `ch_clk` | WNS >= 0 | +90.1 ps at placement | part-place-1, 5e1a41e | open: no clock tree or routing yet |
-| Setup, partition, `mrg_clk` | WNS >= 0 | +346.2 ps at placement | part-place-1, 5e1a41e | open: as above |
-| Setup, top, `mrg_clk` | WNS >= 0 | +8.3 ps at placement | top-place-3, da35ec7 | open: as above |
-| Setup, top, `host_clk` | WNS >= 0 | +618.8 ps at placement | top-place-3, da35ec7 | open: as above |
+| Setup, partition, `ch_clk` | WNS >= 0 | +66.7 ps at placement | part-place-2, 60a0ad7 | open: no clock tree or routing yet |
+| Setup, partition, `mrg_clk` | WNS >= 0 | +315.0 ps at placement | part-place-2, 60a0ad7 | open: as above |
+| Setup, top, `mrg_clk` | WNS >= 0 | -0.6 ps at placement, one endpoint | top-place-4, 60a0ad7 | open: within the 5% allowed before the clock tree |
+| Setup, top, `host_clk` | WNS >= 0 | +610.2 ps at placement | top-place-4, 60a0ad7 | open: no clock tree or routing yet |
 | Hold at SS and FF | >= 0 | not measured after a clock tree | | open |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
-| SLVT share | <= 25% per level | partition 4.8%, top 0% at placement | part-place-1, top-place-3 | open: own script not written |
+| SLVT share | <= 25% per level | partition 6.9%, top 0% at placement | part-place-2, top-place-4 | open: own script not written |
 | Insertion delay | 350 ps partition, 595 ps `mrg_clk` | not built | | open |
 | Skew of unscheduled sinks | 80 ps partition, 100 ps `mrg_clk` | not built | | open |
 | Scheduled offsets | within 150 ps, 20 ps of plan | not built | | open |
 | Hold-buffer area | <= 10% partition, 8% top | not built | | open |
 | Static IR drop | 1.5% per level, 3% together | not run | | open |
-| Partition utilization | 56% | 53.0% placed, 56.3% projected with 10% growth | part-place-1, 5e1a41e | open until the final database |
-| Channels between partitions | <= 12 um | 3.24 um | top-place-3, da35ec7 | met at placement |
-| Partition cells | 26,000 planned, 52,000 limit | 39,603 synthesized, 40,014 placed | part-place-1, 5e1a41e | over plan, see below |
-| Top's own cells | 13,000 planned, 26,000 limit | 19,505 synthesized, 20,688 placed | top-place-3, da35ec7 | over plan |
-| Whole block | about 117,000 placed, 24 macros | 180,744 placed (4 x 40,014 + 20,688), 24 macros | | over plan |
+| Partition utilization | 56% | 53.1% placed, 56.3% projected with 10% growth, core 118.58 x 153.90 um | part-place-2, 60a0ad7 | open until the final database |
+| Channels between partitions | <= 12 um | 3.24 um | top-place-4, 60a0ad7 | met at placement |
+| Partition cells | 26,000 planned, 52,000 limit | 41,312 synthesized, 41,788 placed | part-place-2, 60a0ad7 | over plan, see below |
+| Top's own cells | 13,000 planned, 26,000 limit | 19,505 synthesized, 20,766 placed | top-place-4, 60a0ad7 | over plan |
+| Whole block | about 117,000 placed, 24 macros | 187,918 placed (4 x 41,788 + 20,766), 24 macros | part-place-2, top-place-4 | over plan |
 | `cmd_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
 | `burst_per_kcycle` | >= 250 | 250 | bench workload run, c0ed5e1 | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
@@ -46,12 +46,14 @@ estimates.
 | Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, c0ed5e1 | met |
 | Mutants, top | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | `signoff --only mutants`, c0ed5e1 | open, listed in `signoff/pending` |
 | Coverage | 90% of lines and branches | not run | | open |
-| Gate-level simulation, equivalence, crossings | pass | not run | | open |
+| Clock-domain crossings | every crossing listed with its scheme | partition 9 of 9, top 10 of 10 items on the placed netlists | `signoff --only crossings`, 60a0ad7 plus the list | passes before routing |
+| Gate-level simulation, equivalence | pass | not run | | open |
 
 Cell counts include every register kept by name, scan flops and the port and repair
 buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
 gave about 41,500 cells per partition. With `BANKS` at 32, the nearest setting to the
-plan's 26,000, the partition still has 39,603, so it stays over the plan. The slot
+plan's 26,000, the partition still has 41,312 (38,273 without buffers and ties), so it
+stays over the plan. The slot
 queue of the packer (about 12,700 cells) and the per-entry compares that all-bank
 commands need in the tracker are the largest parts.
 
