@@ -82,7 +82,7 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 5,956.3
    * - top-place-4
      - sienna_top
-     - 60a0ad7
+     - 58f3f9e
      - placement
      - -0.6 (mrg_clk, 1 endpoint), +610.2 (host_clk)
      - -0.6

@@ -46,7 +46,7 @@ Placed without regions, global placement put the merger's registers at a median 
 for the merger and assembler left their logic behind and gave -749 ps before repair,
 so it was not kept. The top's floorplan check lists the position as a miss.
 
-Run 3 (commit da35ec7) met every group. Run 4 (commit 60a0ad7) took the partition
+Run 3 (commit da35ec7) met every group. Run 4 (commit 58f3f9e) took the partition
 views of the RTL with the missing-record hold and placed ``mrg_clk`` at -0.6 ps on one
 endpoint, ``u_landing3.landed_data[2]_reg`` to ``u_merger.order[50]_reg``, the same
 band-crossing compare as before. That is inside the 5% of the period allowed before

@@ -23,8 +23,8 @@ estimates.
 |---|---|---|---|---|
 | Setup, partition, `ch_clk` | WNS >= 0 | +66.7 ps at placement | part-place-2, 60a0ad7 | open: no clock tree or routing yet |
 | Setup, partition, `mrg_clk` | WNS >= 0 | +315.0 ps at placement | part-place-2, 60a0ad7 | open: as above |
-| Setup, top, `mrg_clk` | WNS >= 0 | -0.6 ps at placement, one endpoint | top-place-4, 60a0ad7 | open: within the 5% allowed before the clock tree |
-| Setup, top, `host_clk` | WNS >= 0 | +610.2 ps at placement | top-place-4, 60a0ad7 | open: no clock tree or routing yet |
+| Setup, top, `mrg_clk` | WNS >= 0 | -0.6 ps at placement, one endpoint | top-place-4, 58f3f9e | open: within the 5% allowed before the clock tree |
+| Setup, top, `host_clk` | WNS >= 0 | +610.2 ps at placement | top-place-4, 58f3f9e | open: no clock tree or routing yet |
 | Hold at SS and FF | >= 0 | not measured after a clock tree | | open |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
 | SLVT share | <= 25% per level | partition 6.9%, top 0% at placement | part-place-2, top-place-4 | open: own script not written |
@@ -34,9 +34,9 @@ estimates.
 | Hold-buffer area | <= 10% partition, 8% top | not built | | open |
 | Static IR drop | 1.5% per level, 3% together | not run | | open |
 | Partition utilization | 56% | 53.1% placed, 56.3% projected with 10% growth, core 118.58 x 153.90 um | part-place-2, 60a0ad7 | open until the final database |
-| Channels between partitions | <= 12 um | 3.24 um | top-place-4, 60a0ad7 | met at placement |
+| Channels between partitions | <= 12 um | 3.24 um | top-place-4, 58f3f9e | met at placement |
 | Partition cells | 26,000 planned, 52,000 limit | 41,312 synthesized, 41,788 placed | part-place-2, 60a0ad7 | over plan, see below |
-| Top's own cells | 13,000 planned, 26,000 limit | 19,505 synthesized, 20,766 placed | top-place-4, 60a0ad7 | over plan |
+| Top's own cells | 13,000 planned, 26,000 limit | 19,505 synthesized, 20,766 placed | top-place-4, 58f3f9e | over plan |
 | Whole block | about 117,000 placed, 24 macros | 187,918 placed (4 x 41,788 + 20,766), 24 macros | part-place-2, top-place-4 | over plan |
 | `cmd_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
 | `burst_per_kcycle` | >= 250 | 250 | bench workload run, c0ed5e1 | met |
@@ -46,7 +46,7 @@ estimates.
 | Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, c0ed5e1 | met |
 | Mutants, top | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | `signoff --only mutants`, c0ed5e1 | open, listed in `signoff/pending` |
 | Coverage | 90% of lines and branches | not run | | open |
-| Clock-domain crossings | every crossing listed with its scheme | partition 9 of 9, top 10 of 10 items on the placed netlists | `signoff --only crossings`, 60a0ad7 plus the list | passes before routing |
+| Clock-domain crossings | every crossing listed with its scheme | partition 9 of 9, top 10 of 10 items on the placed netlists | `signoff --only crossings`, 58f3f9e | passes before routing |
 | Gate-level simulation, equivalence | pass | not run | | open |
 
 Cell counts include every register kept by name, scan flops and the port and repair
