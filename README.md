@@ -57,6 +57,15 @@ stays over the plan. The slot
 queue of the packer (about 12,700 cells) and the per-entry compares that all-bank
 commands need in the tracker are the largest parts.
 
+## Open items
+
+Misses stand in `signoff/pending` with their figures: the top's mutant score, the
+merger's position against the plan's middle third, and one top endpoint 0.6 ps short
+at placement. The protocol decisions that the Murphi models left open are listed in
+the specification, section Open protocol decisions. Coverage, gate-level simulation,
+equivalence, the scan chains, the clock trees, routing, GDS, power, IR drop and the
+full sign-off run at both levels have not been run yet.
+
 ## Verification
 
 The testbench drives `sienna_top` from cases in `tests/cases`, which a generator
