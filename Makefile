@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all test ci bench bench-top bench-part pictures model-test clean
+.PHONY: all test ci bench bench-top bench-part pictures model-test clean signoff signoff-part signoff-top
 
 all: test
 
@@ -20,6 +20,18 @@ bench-top:
 
 bench-part:
 	signoff run signoff/sienna_part.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_part
+
+# Whole sign-off of each level on its final database
+# The top's run reads the partition's, so the partition goes first.
+signoff-part: build/sienna_part/9_final.odb
+	signoff run signoff/sienna_part.toml -j $(THREADS) --out build/signoff/sienna_part
+
+signoff-top: build/sienna_top/8_final.odb signoff-part
+	signoff run signoff/sienna_top.toml -j $(THREADS) --out build/signoff/sienna_top
+
+# Rebuild both levels to GDS, sign them off, and run the project's own checks
+signoff: signoff-part signoff-top
+	$(MAKE) checks
 
 # Layout pictures of the placed levels for runs/
 PICTURE_RUN = $(PYTHON_EXE) flow/scripts/picture.py

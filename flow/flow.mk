@@ -26,6 +26,7 @@ vt_libs = $(foreach vt,$(PART_VT),\
   $(PART_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(PART_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 PART_SLOW_LIBS  := $(call vt_libs,SS)
+PART_FAST_LIBS  := $(call vt_libs,FF)
 PART_MACRO_LIBS := $(PART_LIB_DIR)/fakeram7_64x256.lib $(PART_LIB_DIR)/fakeregfile_128x64.lib
 PART_LEFS := $(PART_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(PART_VT),$(PART_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -57,6 +58,20 @@ PART_CLOCK_MIN_LAYER := M4
 # Placement
 PART_PLACE_DENSITY := 0.62
 
+# Clock tree and timing repair
+# Hold is repaired with 10 ps to spare for the difference between the
+# estimate and the extracted wires, and for hold inside the partition
+# reading a few ps worse when timed flat at the top.
+PART_CLOCK_VT      := $(PART_PRIMARY)
+PART_HOLD_MARGIN_PS := 10
+PART_ECO_HOLD_MARGIN_PS := 5
+PART_LAYER_ADJUSTMENT := 0.25
+
+# Filler and GDS
+PART_FILL_CELLS := $(foreach vt,$(PART_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+PART_GDS_FILES  := $(foreach vt,$(PART_VT),$(PART_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 PART_ENV = \
   DESIGN=$(PART) \
   STAGE_DIR=$(PART_BUILD) \
@@ -84,11 +99,26 @@ PART_ENV = \
   MAX_LAYER=$(PART_MAX_LAYER) \
   CLOCK_MIN_LAYER=$(PART_CLOCK_MIN_LAYER) \
   PLACE_DENSITY=$(PART_PLACE_DENSITY) \
+  FREE_PORTS=scan_en \
   PLATFORM_DIR=$(PART_PLATFORM) \
   SDC_FILE=flow/sdc/$(PART)_func.sdc
 
+# Settings of the stages from the clock tree on
+PART_LATE_ENV = \
+  FAST_LIBS="$(PART_FAST_LIBS)" \
+  CLOCK_VT=$(PART_CLOCK_VT) \
+  HOLD_MARGIN_PS=$(PART_HOLD_MARGIN_PS) \
+  ECO_HOLD_MARGIN_PS=$(PART_ECO_HOLD_MARGIN_PS) \
+  LAYER_ADJUSTMENT=$(PART_LAYER_ADJUSTMENT) \
+  SKEW_SCHEDULE=flow/scripts/skew_schedule.tcl \
+  CLOCK_PORTS="ch_clk mrg_clk" \
+  CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_$(PART_CLOCK_VT) \
+  CLOCK_GATE_LIMIT=64 \
+  FILL_CELLS="$(PART_FILL_CELLS)"
+
 PART_YOSYS    = env $(PART_ENV) taskset -c $(PART_CPUS) yosys -q -c
 PART_OPENROAD = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
+PART_LATE     = env $(PART_ENV) $(PART_LATE_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
 PART_ODB_PY   = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_splash -exit -python
 
 # Run a stage with its log and its run time
@@ -109,39 +139,78 @@ define part_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-PART_SHARED := flow/flow.mk flow/scripts/load.tcl flow/scripts/timing.tcl flow/sdc/$(PART)_func.sdc
+PART_SHARED := flow/scripts/load.tcl flow/scripts/timing.tcl flow/sdc/$(PART)_func.sdc
 
-.PHONY: part-force synth floorplan pdn scan place ci-flow part-clean
+.PHONY: part-force synth floorplan pdn scan place cts groute route eco final ci-flow part-clean
 
 $(PART_BUILD)/1_synth.hash: part-force
-	$(call part_hash,$(PART_RTL) flow/flow.mk flow/scripts/synth.tcl $(PART_SLOW_LIBS) $(PART_MACRO_LIBS),$(PART_RTL) $(PART_VT) $(PART_DONT_USE))
+	$(call part_hash,$(PART_RTL) flow/scripts/synth.tcl $(PART_SLOW_LIBS) $(PART_MACRO_LIBS),$(PART_ENV))
 
 $(PART_BUILD)/1_synth.v: $(PART_BUILD)/1_synth.hash
 	$(call part_run,1_synth,$(PART_YOSYS) flow/scripts/synth.tcl)
 
 $(PART_BUILD)/2_floorplan.hash: $(PART_BUILD)/1_synth.v part-force
-	$(call part_hash,$< $(PART_BUILD)/1_synth.sync $(PART_SHARED) flow/scripts/floorplan.tcl flow/scripts/floorplan.py flow/scripts/tapcell.tcl,$(PART_CORE_WIDTH) $(PART_CORE_HEIGHT))
+	$(call part_hash,$< $(PART_BUILD)/1_synth.sync $(PART_SHARED) flow/scripts/floorplan.tcl flow/scripts/floorplan.py flow/scripts/tapcell.tcl,$(PART_ENV))
 
 $(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/2_floorplan.hash
 	$(call part_run,2_floorplan,$(PART_OPENROAD) flow/scripts/floorplan.tcl && $(PART_ODB_PY) flow/scripts/floorplan.py && $(PART_OPENROAD) flow/scripts/tapcell.tcl)
 
 $(PART_BUILD)/3_pdn.hash: $(PART_BUILD)/2_floorplan.odb part-force
-	$(call part_hash,$< $(PART_SHARED) flow/scripts/pdn.tcl,)
+	$(call part_hash,$< $(PART_SHARED) flow/scripts/pdn.tcl,$(PART_ENV))
 
 $(PART_BUILD)/3_pdn.odb: $(PART_BUILD)/3_pdn.hash
 	$(call part_run,3_pdn,$(PART_OPENROAD) flow/scripts/pdn.tcl)
 
 $(PART_BUILD)/4_scan.hash: $(PART_BUILD)/3_pdn.odb part-force
-	$(call part_hash,$< $(PART_BUILD)/1_synth.sync $(PART_SHARED) flow/scripts/scan.py,)
+	$(call part_hash,$< $(PART_BUILD)/1_synth.sync $(PART_SHARED) flow/scripts/scan.py,$(PART_ENV))
 
 $(PART_BUILD)/4_scan.odb: $(PART_BUILD)/4_scan.hash
 	$(call part_run,4_scan,$(PART_ODB_PY) flow/scripts/scan.py)
 
 $(PART_BUILD)/5_place.hash: $(PART_BUILD)/4_scan.odb part-force
-	$(call part_hash,$< $(PART_SHARED) flow/scripts/place.tcl,$(PART_PLACE_DENSITY))
+	$(call part_hash,$< $(PART_SHARED) flow/scripts/place.tcl,$(PART_ENV))
 
 $(PART_BUILD)/5_place.odb: $(PART_BUILD)/5_place.hash
 	$(call part_run,5_place,$(PART_OPENROAD) flow/scripts/place.tcl)
+
+PART_LATE_SHARED := $(PART_SHARED) flow/scripts/load_corners.tcl $(PART_FAST_LIBS)
+
+$(PART_BUILD)/6_cts.hash: $(PART_BUILD)/5_place.odb part-force
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/cts.tcl flow/scripts/clock_root.tcl flow/scripts/clock_gates.tcl flow/scripts/schedule.tcl flow/scripts/skew_schedule.tcl,$(PART_ENV) $(PART_LATE_ENV))
+
+$(PART_BUILD)/6_cts.odb: $(PART_BUILD)/6_cts.hash
+	$(call part_run,6_cts,env INPUT=5_place OUTPUT=6_cts $(PART_LATE) flow/scripts/cts.tcl)
+
+$(PART_BUILD)/7_1_groute.hash: $(PART_BUILD)/6_cts.odb part-force
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/groute.tcl,$(PART_ENV) $(PART_LATE_ENV))
+
+$(PART_BUILD)/7_1_groute.odb: $(PART_BUILD)/7_1_groute.hash
+	$(call part_run,7_1_groute,env INPUT=6_cts OUTPUT=7_1_groute $(PART_LATE) flow/scripts/groute.tcl)
+
+$(PART_BUILD)/7_2_droute.hash: $(PART_BUILD)/7_1_groute.odb part-force
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/droute.tcl,$(PART_ENV) $(PART_LATE_ENV))
+
+$(PART_BUILD)/7_2_droute.odb: $(PART_BUILD)/7_2_droute.hash
+	$(call part_run,7_2_droute,env INPUT=7_1_groute OUTPUT=7_2_droute $(PART_LATE) flow/scripts/droute.tcl)
+
+$(PART_BUILD)/8_eco.hash: $(PART_BUILD)/7_2_droute.odb part-force
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/eco.tcl,$(PART_ENV) $(PART_LATE_ENV))
+
+$(PART_BUILD)/8_eco.odb: $(PART_BUILD)/8_eco.hash
+	$(call part_run,8_eco,env INPUT=7_2_droute OUTPUT=8_eco $(PART_LATE) flow/scripts/eco.tcl)
+
+$(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_eco.odb part-force
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(PART_GDS_FILES),$(PART_ENV) $(PART_LATE_ENV))
+
+$(PART_BUILD)/9_final.odb: $(PART_BUILD)/9_final.hash
+	$(call part_run,9_final,env INPUT=8_eco OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \
+	  bash flow/scripts/gds.sh $(PART_BUILD)/9_final $(PART) "$(PART_LEFS)" "$(PART_GDS_FILES)")
+
+cts: $(PART_BUILD)/6_cts.odb
+groute: $(PART_BUILD)/7_1_groute.odb
+route: $(PART_BUILD)/7_2_droute.odb
+eco: $(PART_BUILD)/8_eco.odb
+final: $(PART_BUILD)/9_final.odb
 
 synth: $(PART_BUILD)/1_synth.v
 floorplan: $(PART_BUILD)/2_floorplan.odb
@@ -155,3 +224,7 @@ ci-flow: $(PART_BUILD)/5_place.odb
 
 part-clean:
 	rm -rf $(PART_BUILD)
+
+# Open a shell command in the environment of the late stages, for reports by hand
+part-shell:
+	@env $(PART_ENV) $(PART_LATE_ENV) $(PART_SHELL_COMMAND)

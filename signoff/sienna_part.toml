@@ -1,6 +1,11 @@
 include = "signoff/sienna_part.limits.toml"
 design = "designs/sienna_part.json"
 
+[files]
+synth = "build/sienna_part/1_synth.v"
+odb = "build/sienna_part/9_final.odb"
+gds = "build/sienna_part/9_final.gds"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]

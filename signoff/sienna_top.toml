@@ -1,6 +1,11 @@
 include = "signoff/sienna_top.limits.toml"
 design = "designs/sienna_top.json"
 
+[files]
+synth = "build/sienna_top/1_synth.v"
+odb = "build/sienna_top/8_final.odb"
+gds = "build/sienna_top/8_final.gds"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
@@ -12,6 +17,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 # Hardened partition
 [[macro]]
 name = "sienna_part"
+lef = "build/part_views/sienna_part.lef"
+gds = "build/sienna_part/9_final.gds"
+lib = { slow = "build/part_views/sienna_part_slow.lib", typical = "build/part_views/sienna_part_typical.lib", fast = "build/part_views/sienna_part_fast.lib" }
 
 # Modes
 [[mode]]

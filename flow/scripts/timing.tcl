@@ -32,3 +32,10 @@ foreach query $queries {
 if {![check_setup -verbose]} {
   error "check_setup found constraint problems"
 }
+
+# Free the scan enable after the check
+# The functional constraints hold it constant, and repair leaves a constant
+# net unbuffered, here one of 7,900 scan flops.
+foreach port $::env(FREE_PORTS) {
+  unset_case_analysis [get_ports $port]
+}

@@ -19,6 +19,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "place: buffered $count test inputs"
 
+# Free the scan enable for the repair
+# The functional constraints hold it constant, and repair leaves a constant
+# net unbuffered.
+unset_case_analysis [get_ports scan_en]
 repair_design
 
 # Repair setup before legalization

@@ -14,14 +14,16 @@ if {$view ne "lef"} {
 read_db $::env(BLOCK_DB)
 
 if {$view eq "lef"} {
-  # Block every layer below M7 over the whole partition
-  # The placed database has no signal wires yet, so without these the
-  # abstract would leave M2 to M4 open for the top's routes.
-  set block_db [ord::get_db_block]
-  set die [$block_db getDieArea]
-  foreach name {M1 M2 M3 M4 M5 M6} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    odb::dbObstruction_create $block_db $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  # Block every layer below M7 over a partition that is not yet routed
+  # A placed database has no signal wires, so without these the abstract
+  # would leave M2 to M4 open for the top's routes.
+  if {!$::env(BLOCK_CLOCKS)} {
+    set block_db [ord::get_db_block]
+    set die [$block_db getDieArea]
+    foreach name {M1 M2 M3 M4 M5 M6} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      odb::dbObstruction_create $block_db $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
   }
   write_abstract_lef -bloat_occupied_layers $views/$block.lef
   puts "views: wrote $views/$block.lef"
@@ -102,12 +104,14 @@ if {!$::env(BLOCK_CLOCKS)} {
 }
 puts "views: wrote $lib"
 
-# Record the mean ch_clk insertion at the partition's registers
+# Record the mean insertion of each clock at the partition's registers
 if {[info commands mean_clock_arrival] eq ""} {
   source /opt/signoff/sdc.tcl
 }
-set insertion [format %.1f [mean_clock_arrival ch_clk]]
 set file [open $views/${block}_$view.insertion w]
-puts $file $insertion
+foreach clock {ch_clk mrg_clk} {
+  set insertion [format %.1f [mean_clock_arrival $clock]]
+  puts $file "$clock $insertion"
+  puts "views: mean $clock insertion at $view is $insertion ps"
+}
 close $file
-puts "views: mean ch_clk insertion at $view is $insertion ps"

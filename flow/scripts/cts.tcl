@@ -1,0 +1,94 @@
+# Clock tree
+
+source flow/scripts/load_corners.tcl
+read_db $::env(STAGE_DIR)/$::env(INPUT).odb
+source flow/scripts/timing.tcl
+source flow/scripts/schedule.tcl
+source flow/scripts/clock_root.tcl
+source flow/scripts/clock_gates.tcl
+source $::env(SKEW_SCHEDULE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Split the largest clock gates
+clock_gates_clone $::env(CLOCK_GATE_LIMIT)
+
+# Bring each clock's mux to its port and hold it there
+# The tree builder otherwise moves the root's driver to the middle of the sinks.
+set roots {}
+foreach port $::env(CLOCK_PORTS) {
+  lappend roots {*}[clock_root_place $port]
+}
+detailed_placement
+foreach inst $roots {
+  $inst setPlacementStatus FIRM
+  puts "clock_root: [$inst getName] at [lmap value [$inst getLocation] {format %.2f [expr {$value / 1000.0}]}]"
+}
+
+# Take the scheduled clock pins off the tree, each on a net of its own
+# A group's pins can lie 100 um apart, so each gets its own buffer.
+set detached {}
+foreach {group clock offset pins} $skew_schedule {
+  set index 0
+  foreach pin $pins {
+    dict set detached ${group}_$index [schedule_detach ${group}_$index [list $pin]]
+    incr index
+  }
+}
+
+# Build the register trees
+# The buffers are the flops' threshold voltage. Clock wires are estimated on
+# M5, where the tree is routed.
+set vt $::env(CLOCK_VT)
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_$vt \
+  -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Hang each scheduled pin at its group's offset
+foreach {group clock offset pins} $skew_schedule {
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    schedule_attach ${group}_$index $clock $offset [dict get $detached ${group}_$index] BUFx12f_ASAP7_75t_$vt
+  }
+}
+
+# Legalize the tree
+detailed_placement
+
+# Read the constraints again so that port budgets count from the tree's mean arrival
+source flow/scripts/timing.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+schedule_report $skew_schedule
+
+# Repair setup, then hold at both corners
+# Hold keeps a margin for the difference between the placement estimate and
+# the extracted wires.
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement: $message"
+}
+estimate_parasitics -placement
+
+# Report the tree and the slack
+set reports $::env(REPORT_DIR)
+report_clock_skew
+schedule_report $skew_schedule
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/cts_hold_fast.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $reports/cts_hold_slow.rpt
+report_design_area
+
+write_db $::env(STAGE_DIR)/$::env(OUTPUT).odb

@@ -1,0 +1,27 @@
+# Detailed routing
+
+source flow/scripts/load_corners.tcl
+read_db $::env(STAGE_DIR)/$::env(INPUT).odb
+read_guides $::env(STAGE_DIR)/$::env(INPUT).guide
+
+set reports $::env(REPORT_DIR)
+detailed_route \
+  -bottom_routing_layer $::env(MIN_LAYER) \
+  -top_routing_layer $::env(MAX_LAYER) \
+  -output_drc $reports/$::env(OUTPUT)_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# Stop on any marker that the router leaves
+set markers 0
+if {[file exists $reports/$::env(OUTPUT)_drc.rpt]} {
+  set report [open $reports/$::env(OUTPUT)_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "droute: $markers markers left"
+
+write_db $::env(STAGE_DIR)/$::env(OUTPUT).odb
+if {$markers > 0} {
+  error "detailed routing left $markers markers"
+}

@@ -1,0 +1,91 @@
+# Timing ECO on the routed database
+
+source flow/scripts/load_corners.tcl
+read_db $::env(STAGE_DIR)/$::env(INPUT).odb
+source flow/scripts/timing.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+
+# Extract the routed wires for both corners
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(STAGE_DIR)/$::env(OUTPUT).spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+define_process_corner -ext_model_index 0 X
+eco_extract
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
+
+# Record every cell's place and master to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair hold, then setup, and legalize only what moved
+if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS)} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 20
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Take the wires off every net of a new, moved or resized cell
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [dict size $touched] nets to reroute"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_LAYER) \
+    -top_routing_layer $::env(MAX_LAYER) \
+    -output_drc $reports/$::env(OUTPUT)_drc.rpt \
+    -verbose 1
+  eco_extract
+}
+
+# Report the slack on the extracted wires
+puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/$::env(OUTPUT)_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/$::env(OUTPUT)_hold_fast.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $reports/$::env(OUTPUT)_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$::env(OUTPUT)_drv.rpt
+report_clock_skew
+
+write_db $::env(STAGE_DIR)/$::env(OUTPUT).odb

@@ -1,0 +1,40 @@
+# Global routing and repair
+
+source flow/scripts/load_corners.tcl
+read_db $::env(STAGE_DIR)/$::env(INPUT).odb
+source flow/scripts/timing.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# Leave a quarter of each layer's tracks for the detailed router
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+set reports $::env(REPORT_DIR)
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/$::env(OUTPUT)_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on the routed estimate, then reroute what moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement: $message"
+}
+global_route -end_incremental -congestion_report_file $reports/$::env(OUTPUT)_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Report the slack on the routed estimate
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/$::env(OUTPUT)_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/$::env(OUTPUT)_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$::env(OUTPUT)_drv.rpt
+report_design_area
+
+write_guides $::env(STAGE_DIR)/$::env(OUTPUT).guide
+write_db $::env(STAGE_DIR)/$::env(OUTPUT).odb
