@@ -57,6 +57,9 @@ PART_CLOCK_MIN_LAYER := M4
 # Placement
 PART_PLACE_DENSITY := 0.62
 
+# Scan chains, one for each scan_in and scan_out bit
+PART_SCAN_PORTS := 0 1 2 3
+
 PART_ENV = \
   DESIGN=$(PART) \
   STAGE_DIR=$(PART_BUILD) \
@@ -71,6 +74,7 @@ PART_ENV = \
   ABC_LOAD_FF=3.898 \
   TIEHI_CELL="TIEHIx1_ASAP7_75t_$(PART_PRIMARY) H" \
   TIELO_CELL="TIELOx1_ASAP7_75t_$(PART_PRIMARY) L" \
+  LOCKUP_CELL=DLLx1_ASAP7_75t_$(PART_PRIMARY) \
   MIN_BUFFER="BUFx2_ASAP7_75t_$(PART_PRIMARY) A Y" \
   TAP_CELL=TAPCELL_ASAP7_75t_$(PART_PRIMARY) \
   UTILIZATION=$(PART_UTILIZATION) \
@@ -137,8 +141,21 @@ $(PART_BUILD)/4_scan.hash: $(PART_BUILD)/3_pdn.odb part-force
 $(PART_BUILD)/4_scan.odb: $(PART_BUILD)/4_scan.hash
 	$(call part_run,4_scan,$(PART_ODB_PY) flow/scripts/scan.py)
 
-$(PART_BUILD)/5_place.hash: $(PART_BUILD)/4_scan.odb part-force
-	$(call part_hash,$< $(PART_SHARED) flow/scripts/place.tcl,$(PART_PLACE_DENSITY))
+$(PART_BUILD)/5_1_global.hash: $(PART_BUILD)/4_scan.odb part-force
+	$(call part_hash,$< $(PART_SHARED) flow/scripts/global_place.tcl,$(PART_PLACE_DENSITY))
+
+$(PART_BUILD)/5_1_global.odb: $(PART_BUILD)/5_1_global.hash
+	$(call part_run,5_1_global,$(PART_OPENROAD) flow/scripts/global_place.tcl)
+
+# Stitch the scan chains by location once the flops have their places
+$(PART_BUILD)/5_2_chains.hash: $(PART_BUILD)/5_1_global.odb part-force
+	$(call part_hash,$< $(PART_BUILD)/1_synth.sync $(PART_SHARED) flow/scripts/scan_stitch.py,$(PART_SCAN_PORTS))
+
+$(PART_BUILD)/5_2_chains.odb: $(PART_BUILD)/5_2_chains.hash
+	$(call part_run,5_2_chains,env INPUT=5_1_global OUTPUT=5_2_chains SCAN_PORTS="$(PART_SCAN_PORTS)" $(PART_ODB_PY) flow/scripts/scan_stitch.py)
+
+$(PART_BUILD)/5_place.hash: $(PART_BUILD)/5_2_chains.odb part-force
+	$(call part_hash,$< $(PART_SHARED) flow/scripts/place.tcl,)
 
 $(PART_BUILD)/5_place.odb: $(PART_BUILD)/5_place.hash
 	$(call part_run,5_place,$(PART_OPENROAD) flow/scripts/place.tcl)

@@ -52,6 +52,18 @@ load_ff = 4.0
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, from the scan inputs through every scan flop to the scan outputs, which the RTL ties low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the mrg_clk tree to the ch_clk tree; each holds the shifted bit for half a scan_clk cycle against the skew between the trees"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

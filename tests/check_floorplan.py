@@ -7,6 +7,9 @@ import tomllib
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_trace import check_chains, read_listing  # noqa: E402
+
 # Targets
 UTILIZATION_PCT = 56.0
 # Placement leaves the clock tree, hold buffers and repair after routing to
@@ -23,6 +26,7 @@ SOUTH_PORTS = re.compile(r"phy_.*|ch_clk|ch_rst_n")
 SYNCHRONIZER_FLOPS = re.compile(r".*\.(stage1|stage2|q)(\[\d+\])?_reg")
 FLOP = re.compile(r"(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_\w+")
 SCAN_FLOP = re.compile(r"SDF[HL]x\d_ASAP7_75t_\w+")
+SCAN_BITS = [0, 1, 2, 3]
 
 if len(sys.argv) != 2:
     print("usage: check_floorplan.py PLACED.odb", file=sys.stderr)
@@ -237,7 +241,6 @@ if synchronizers is not None:
     scan_enable = block.findBTerm("scan_en")
     plain = []
     unconnected = []
-    floating = []
     scan_count = 0
     kept = 0
     for inst in instances:
@@ -247,13 +250,12 @@ if synchronizers is not None:
         if inst.getName().replace("\\", "") in synchronizers:
             kept += 1
             continue
+        if inst.getName().startswith("scan_lockup_"):
+            continue
         if not SCAN_FLOP.fullmatch(name):
             plain.append(f"{inst.getName()} ({name})")
             continue
         scan_count += 1
-        scan_input = inst.findITerm("SI").getNet()
-        if scan_input is None or not any(iterm.isOutputSignal() for iterm in scan_input.getITerms()):
-            floating.append(inst.getName())
 
         # Trace the scan enable back through its buffer tree
         net = inst.findITerm("SE").getNet()
@@ -270,7 +272,15 @@ if synchronizers is not None:
     check("scan flops", not plain and scan_count > 0,
           f"{scan_count} scan flops, {kept} synchronizer flops, {len(plain)} plain {plain[:3]}")
     check("scan enable", not unconnected, f"{len(unconnected)} scan flops off scan_en {unconnected[:3]}")
-    check("scan inputs", not floating, f"{len(floating)} scan inputs undriven {floating[:3]}")
+
+    # Chains from scan_in to scan_out as the stitching stage listed them
+    try:
+        listing = read_listing(os.path.join(stage_dir, "reports", "scan_chains.rpt"))
+    except (OSError, ValueError) as error:
+        listing = None
+        check("chain listing", False, str(error))
+    if listing is not None:
+        check_chains(block, SCAN_BITS, listing, synchronizers, check)
 
 # Routing layers
 top_layer = limits["routing"]["top_layer"]

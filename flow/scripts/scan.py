@@ -7,8 +7,10 @@ import sys
 import odb
 
 stage_dir = os.environ["STAGE_DIR"]
+source = os.environ.get("INPUT", "3_pdn")
+target = os.environ.get("OUTPUT", "4_scan")
 database = odb.dbDatabase.create()
-odb.read_db(database, f"{stage_dir}/3_pdn.odb")
+odb.read_db(database, f"{stage_dir}/{source}.odb")
 block = database.getChip().getBlock()
 
 
@@ -97,4 +99,4 @@ print(f"scan: {sum(swapped.values())} flops replaced, {kept} synchronizer flops 
 if kept != len(synchronizers):
     fail(f"{len(synchronizers) - kept} listed synchronizer flops are not flops")
 
-odb.write_db(database, f"{stage_dir}/4_scan.odb")
+odb.write_db(database, f"{stage_dir}/{target}.odb")

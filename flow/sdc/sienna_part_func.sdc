@@ -72,6 +72,15 @@ set_false_path -hold -from [get_ports pcfg_data*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {ch_rst_n mrg_rst_n}]
 set_false_path -hold -from [get_ports {ch_rst_n mrg_rst_n}]
 
+# Scan outputs
+# Each scan_out follows the last flop of its chain, which is a functional
+# register, and nothing samples it outside test. Time it on mrg_clk and bound
+# it at one cycle in place of the clock relation, as for the asynchronous
+# inputs, so that it stays a short wire in every mode.
+set_output_delay 0 -clock mrg_clk [get_ports scan_out*]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
 # Crossings between ch_clk and mrg_clk
 # Bound every crossing at one cycle of the 1000 ps clocks, so that a Gray
 # pointer or a synchronized request changes at most one bit in flight.
