@@ -79,6 +79,9 @@ TOP_CLOCK_MIN_LAYER := M4
 # Placement
 TOP_PLACE_DENSITY ?= 0.50
 
+# Scan chains of the top's own flops; the partitions use bits 0 to 15
+TOP_SCAN_PORTS := 16 17 18 19
+
 TOP_ENV = \
   DESIGN=$(TOP) \
   BLOCK=$(TOP_BLOCK) \
@@ -100,6 +103,7 @@ TOP_ENV = \
   ABC_LOAD_FF=3.898 \
   TIEHI_CELL="TIEHIx1_ASAP7_75t_$(TOP_PRIMARY) H" \
   TIELO_CELL="TIELOx1_ASAP7_75t_$(TOP_PRIMARY) L" \
+  LOCKUP_CELL=DLLx1_ASAP7_75t_$(TOP_PRIMARY) \
   MIN_BUFFER="BUFx2_ASAP7_75t_$(TOP_PRIMARY) A Y" \
   TAP_CELL=TAPCELL_ASAP7_75t_$(TOP_PRIMARY) \
   BAND_HEIGHT=$(TOP_BAND_HEIGHT) \
@@ -141,7 +145,7 @@ endef
 
 TOP_SHARED := flow/top.mk flow/top/load.tcl flow/sdc/$(TOP)_func.sdc
 
-.PHONY: top-force part-views top-synth top-floorplan top-pdn top-place top-check top-clean
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-check top-clean
 
 # Partition views, one OpenROAD session a view
 $(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
@@ -188,18 +192,34 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.hash
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 
+# Scan flops in place of the top's own flops
+$(TOP_BUILD)/3_scan.hash: $(TOP_BUILD)/3_pdn.odb top-force
+	$(call top_hash,$< $(TOP_BUILD)/1_synth.sync flow/top.mk flow/scripts/scan.py,)
+
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.hash
+	$(call top_run,3_scan,env INPUT=3_pdn OUTPUT=3_scan $(TOP_ODB_PY) flow/scripts/scan.py)
+
+top-scan: $(TOP_BUILD)/3_scan.odb
+
 # Placement, a database after each step
-$(TOP_BUILD)/4_1_place_gp.hash: $(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl top-force
+$(TOP_BUILD)/4_1_place_gp.hash: $(TOP_BUILD)/3_scan.odb $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl top-force
 	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_gp.tcl,$(TOP_PLACE_DENSITY))
 
 $(TOP_BUILD)/4_1_place_gp.odb: $(TOP_BUILD)/4_1_place_gp.hash
-	$(call top_run,4_1_place_gp,env INPUT=3_pdn $(TOP_OPENROAD) flow/top/place_gp.tcl)
+	$(call top_run,4_1_place_gp,env INPUT=3_scan $(TOP_OPENROAD) flow/top/place_gp.tcl)
 
-$(TOP_BUILD)/4_2_place_rsz.hash: $(TOP_BUILD)/4_1_place_gp.odb top-force
+# Stitch the top's own chains by location
+$(TOP_BUILD)/4_1_chains.hash: $(TOP_BUILD)/4_1_place_gp.odb top-force
+	$(call top_hash,$< $(TOP_BUILD)/1_synth.sync flow/top.mk flow/scripts/scan_stitch.py,$(TOP_SCAN_PORTS))
+
+$(TOP_BUILD)/4_1_chains.odb: $(TOP_BUILD)/4_1_chains.hash
+	$(call top_run,4_1_chains,env INPUT=4_1_place_gp OUTPUT=4_1_chains SCAN_PORTS="$(TOP_SCAN_PORTS)" $(TOP_ODB_PY) flow/scripts/scan_stitch.py)
+
+$(TOP_BUILD)/4_2_place_rsz.hash: $(TOP_BUILD)/4_1_chains.odb top-force
 	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_rsz.tcl,)
 
 $(TOP_BUILD)/4_2_place_rsz.odb: $(TOP_BUILD)/4_2_place_rsz.hash
-	$(call top_run,4_2_place_rsz,env INPUT=4_1_place_gp $(TOP_OPENROAD) flow/top/place_rsz.tcl)
+	$(call top_run,4_2_place_rsz,env INPUT=4_1_chains $(TOP_OPENROAD) flow/top/place_rsz.tcl)
 
 $(TOP_BUILD)/4_3_place_dp.hash: $(TOP_BUILD)/4_2_place_rsz.odb top-force
 	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_dp.tcl flow/top/report.tcl,)

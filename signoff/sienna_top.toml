@@ -37,6 +37,18 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after global placement, from scan_in[19:16] through its scan flops to scan_out[19:16], which the RTL ties low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the host_clk tree to the mrg_clk tree; each holds the shifted bit for half a scan_clk cycle against the skew between the trees"
+
 # Clock-domain crossings
 # Signals into a partition are synchronized inside it; the partition's own
 # crossings check proves those synchronizers.

@@ -1,10 +1,14 @@
 # Floorplan check of the top
 # Run as: openroad -python -exit tests/check_top_floorplan.py [DATABASE]
+import os
 import re
 import sys
 from collections import Counter, deque
 
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_trace import SCAN_FLOP, check_chains, next_elements, plain, read_listing  # noqa: E402
 
 database = sys.argv[1] if len(sys.argv) > 1 else "build/sienna_top/4_3_place_dp.odb"
 settings_file = "flow/top.mk"
@@ -18,6 +22,7 @@ blocked_layers = ["M1", "M2", "M3", "M4", "M5", "M6"]
 top_layer = "M7"
 middle_stages = ["u_merger", "u_assembler"]
 flop = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+own_scan_bits = [16, 17, 18, 19]
 north_ports = re.compile(r"^(rec_|cfg_|scan_|host_clk$|host_rst_n$|mrg_clk$|mrg_rst_n$)")
 
 failures = []
@@ -220,6 +225,57 @@ for owner in middle_stages:
     third = (die.xMax() - die.xMin()) // 3
     check(f"{owner} in the middle", die.xMin() + third <= median <= die.xMax() - third,
           f"median x {um(median):.1f} um of {um(die.xMax()):.1f} um")
+
+# Scan flops in place of the top's own flops, off the synchronizers
+stage_dir = os.path.dirname(database)
+try:
+    with open(os.path.join(stage_dir, "1_synth.sync")) as listing_file:
+        synchronizers = {line.strip() for line in listing_file if line.strip()}
+except OSError as error:
+    synchronizers = None
+    check("synchronizer list", False, str(error))
+if synchronizers is not None:
+    plain_flops = [
+        inst.getName()
+        for inst in block.getInsts()
+        if flop.match(inst.getMaster().getName())
+        and not SCAN_FLOP.fullmatch(inst.getMaster().getName())
+        and plain(inst.getName()) not in synchronizers
+    ]
+    scan_count = sum(1 for inst in block.getInsts() if SCAN_FLOP.fullmatch(inst.getMaster().getName()))
+    check("scan flops", scan_count > 0 and not plain_flops,
+          f"{scan_count} scan flops, {len(synchronizers)} synchronizer flops, {len(plain_flops)} plain"
+          + (f", e.g. {plain_flops[0]}" if plain_flops else ""))
+
+    # Own chains on the last four scan ports
+    try:
+        listing = read_listing(os.path.join(stage_dir, "reports", "scan_chains.rpt"))
+    except (OSError, ValueError) as error:
+        listing = None
+        check("chain listing", False, str(error))
+    if listing is not None:
+        check_chains(block, own_scan_bits, listing, synchronizers, check)
+
+# Partition chains between the top's scan ports and each partition's
+by_name = {inst.getName(): inst for inst in partitions}
+for bit in range(4 * len(partitions)):
+    part = by_name.get(f"u_part{bit // 4}")
+    scan_in = block.findBTerm(f"scan_in[{bit}]")
+    scan_out = block.findBTerm(f"scan_out[{bit}]")
+    if part is None or scan_in is None or scan_out is None:
+        check(f"chain {bit} through u_part{bit // 4}", False, "partition or scan port missing")
+        continue
+    found = next_elements(scan_in.getNet())
+    into = [f"{item.getInst().getName()}/{item.getMTerm().getName()}" if kind == "block" else plain(item.getName())
+            for kind, item, _ in found]
+    leaving = part.findITerm(f"scan_out[{bit % 4}]")
+    found_out = next_elements(leaving.getNet()) if leaving is not None else []
+    out_of = [plain(item.getName()) if kind == "port" else kind for kind, item, _ in found_out]
+    inversions = sum(item[2] for item in found + found_out)
+    check(f"chain {bit} through u_part{bit // 4}",
+          into == [f"u_part{bit // 4}/scan_in[{bit % 4}]"] and out_of == [f"scan_out[{bit}]"] and inversions % 2 == 0,
+          f"scan_in[{bit}] to {' '.join(into) or 'nothing'}, u_part{bit // 4}/scan_out[{bit % 4}] to "
+          f"{' '.join(out_of) or 'nothing'}, {inversions} inversions")
 
 # Every instance placed
 unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]

@@ -75,6 +75,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {ch_rst_n0 ch_rst_n1 c
 # Reset inputs are asynchronous to every clock and have no hold relation.
 set_false_path -hold -from [get_ports {ch_rst_n0 ch_rst_n1 ch_rst_n2 ch_rst_n3 mrg_rst_n host_rst_n}]
 
+# Scan outputs
+# Each scan_out follows the last flop of a chain, a functional register here
+# or in a partition, and nothing samples it outside test. Time it on mrg_clk
+# and bound it at one cycle in place of the clock relation.
+set_output_delay 0 -clock mrg_clk [get_ports scan_out*]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+# scan_out has no hold relation outside test.
+set_false_path -hold -to [get_ports scan_out*]
+
 # Clock-domain crossings
 # ts_gray changes one bit per mrg_clk cycle and enters a two-flop synchronizer in each partition.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks mrg_clk] -to [get_clocks {ch_clk0 ch_clk1 ch_clk2 ch_clk3}]

@@ -1,6 +1,11 @@
 # Global placement of the top
 source flow/top/load.tcl
 
+# Connect the supplies of the scan flops
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Pull each landing register over the partition pin that feeds it

@@ -1,5 +1,11 @@
 # Port buffers and electrical repair of the top
 source flow/top/load.tcl
+
+# Connect the supplies of any lockup latches on the chains
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 estimate_parasitics -placement
 
 # Buffer the fabric ports

@@ -65,8 +65,12 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
 insbuf -buf {*}$::env(MIN_BUFFER)
 
-# List synchronizer flops for scan insertion
-tee -q -o $results/1_synth.sync select -list a:sienna_sync_stage
+# List synchronizer flops for scan insertion, by instance name
+set file [open $results/1_synth.sync w]
+foreach name [split [string trim [tee -q -s result.string select -list a:sienna_sync_stage]] "\n"] {
+  puts $file [string range $name [string length $top/] end]
+}
+close $file
 
 # Drop the partition's parameter, which OpenROAD's netlist reader refuses
 # The partition is instantiated with its defaults, which its own flow hardens.
