@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all test ci bench bench-top bench-part pictures model-test clean
+.PHONY: all test ci bench bench-top bench-part scan-shift part-scan-shift top-scan-shift pictures model-test clean
 
 all: test
 
@@ -20,6 +20,15 @@ bench-top:
 
 bench-part:
 	signoff run signoff/sienna_part.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_part
+
+# Shift a pattern through every scan chain of each placed level
+scan-shift: part-scan-shift top-scan-shift
+
+part-scan-shift: build/sienna_part/5_place.odb
+	taskset -c $(PART_CPUS) $(PYTHON) tests/scan_shift.py part
+
+top-scan-shift: build/sienna_top/4_3_place_dp.odb build/sienna_part/5_place.odb
+	taskset -c $(TOP_CPUS) $(PYTHON) tests/scan_shift.py top
 
 # Layout pictures of the placed levels for runs/
 PICTURE_RUN = $(PYTHON_EXE) flow/scripts/picture.py

@@ -343,6 +343,50 @@ Output FIFO                       128 x 512   eight ``fakeregfile_128x64``
 Timestamp counter                 40 bits     bits [31:0] cross, epoch lanes carry the rest
 ================================  ==========  ================================================
 
+Scan chains
+-----------
+
+Every flop except the synchronizer stages is a scan flop (``SDFHx1``), and the scan
+flops of each level are stitched into chains after global placement. To shift, you set
+``scan_mode`` and ``scan_en`` to 1, hold the resets released and clock ``scan_clk`` at
+up to 100 MHz. Each chain takes a bit from its ``scan_in`` bit at every rising edge of
+``scan_clk`` and shows its last flop on its ``scan_out`` bit, so a bit leaves a chain
+of length L after L edges.
+
+The scan flop has only an inverted output, which feeds the next flop's scan input.
+A chain of odd length therefore shifts its pattern out inverted, and one of even length
+unchanged. At the top, ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` reach partition N's
+chains through buffers only, so those chains keep the partition's length and polarity.
+
+A level's chains are cut to equal lengths from one order of its scan flops, the flops
+of each clock tree in serpentine stripes from north to south, the smaller tree first.
+One chain per level therefore passes from one clock tree to the other. A lockup latch
+(``DLLx1``) on the first tree's clock holds the bit there for half a ``scan_clk``
+cycle, so skew between the trees cannot break the shift. Falling-edge flops would lead
+their chain, but neither level has any.
+
+===========  ==================  ======  =======  ======================================  =========
+Level        Ports               Chains  Length   Lockup latch                            Output
+===========  ==================  ======  =======  ======================================  =========
+sienna_part  ``[3:0]``           4       1,937    chain 0, ``mrg_clk`` to ``ch_clk``      inverted
+sienna_top   ``[19:16]``         4       1,122    chain 17, ``host_clk`` to ``mrg_clk``   unchanged
+===========  ==================  ======  =======  ======================================  =========
+
+A partition holds 7,748 scan flops and the top 4,488 of its own. The longest chain sets
+one load at 1,937 cycles, 19.4 us at 10 ns. These figures come from ``make place`` at
+commit 543484c and ``make top-place`` at commit 5c2e47f. The flow writes each level's
+chains, with their first and last flops, to ``reports/scan_chains.rpt`` in its build
+folder.
+
+The floorplan checks trace every chain in the placed database from ``scan_in`` to
+``scan_out`` and hold it to that listing. ``make scan-shift`` writes each level's
+placed netlist, simulates it in Icarus with the kit's cell models and the macro models,
+shifts a random pattern through every chain and compares what leaves each chain with
+what entered it, one chain length earlier and with the chain's polarity. At the top
+the four partitions are simulated as their own placed netlist. Both levels passed on
+the databases above, the top with all 20 chains. Shift is simulated with no delays, so
+hold on the shift paths is left to the timing sign-off in shift mode.
+
 Open protocol decisions
 -----------------------
 

@@ -39,6 +39,12 @@ modes = ["func"]
 output_ns = [0.0, 0.4]
 load_ff = 4.0
 
+# Scan outputs follow a functional flop outside test and are bounded, not budgeted
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+load_ff = 4.0
+
 # Scan shift at 10 ns
 [[timing.port]]
 name = "*"

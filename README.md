@@ -48,6 +48,7 @@ estimates.
 | Coverage | 90% of lines and branches | not run | | open |
 | Clock-domain crossings | every crossing listed with its scheme | partition 9 of 9, top 10 of 10 items on the placed netlists | `signoff --only crossings`, 58f3f9e | passes before routing |
 | Gate-level simulation, equivalence | pass | not run | | open |
+| Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,937, top's own 4 x 1,122; chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift`, 543484c and 5c2e47f | met at placement |
 
 Cell counts include every register kept by name, scan flops and the port and repair
 buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
@@ -63,7 +64,7 @@ Misses stand in `signoff/pending` with their figures: the top's mutant score, th
 merger's position against the plan's middle third, and one top endpoint 0.6 ps short
 at placement. The protocol decisions that the Murphi models left open are listed in
 the specification, section Open protocol decisions. Coverage, gate-level simulation,
-equivalence, the scan chains, the clock trees, routing, GDS, power, IR drop and the
+equivalence, the clock trees, routing, GDS, power, IR drop and the
 full sign-off run at both levels have not been run yet.
 
 ## Verification
@@ -94,6 +95,7 @@ the protocol models. CI installs pytest itself.
 | `make ci-flow` | Partition from synthesis through placement, then its floorplan check |
 | `make top-place` | Partition views, then the top from synthesis through placement |
 | `make top-check` | The top's floorplan check on the placed database |
+| `make scan-shift` | Shift a pattern through every scan chain of both placed levels in Icarus |
 | `make pictures` | Layout pictures of both placed levels into `runs/` |
 | `make model` | The Murphi models of the bank protocol and the tracker pipeline (outside CI) |
 
