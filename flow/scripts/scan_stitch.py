@@ -88,9 +88,9 @@ flops = sorted((inst for inst in block.getInsts() if SCAN_FLOP.fullmatch(inst.ge
                key=lambda inst: inst.getName())
 if not flops:
     fail("no scan flops")
-stowaways = [inst.getName() for inst in flops if plain(inst.getName()) in synchronizers]
-if stowaways:
-    fail(f"synchronizer flops were made scan flops: {stowaways[:3]}")
+listed = [inst.getName() for inst in flops if plain(inst.getName()) in synchronizers]
+if listed:
+    fail(f"synchronizer flops were made scan flops: {listed[:3]}")
 domain_of = {}
 falling = set()
 for inst in flops:
