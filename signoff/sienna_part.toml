@@ -102,6 +102,13 @@ from = ["pcfg_data"]
 reason = "configuration image, copied when the synchronized generation changes and applied after two more stable cycles; the top holds it for 16 ns after each change"
 
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is read only in shift mode; outside test it follows the last flop of its chain, whichever clock that flop is on, and nothing samples it"
+
+[[crossing]]
 scheme = "reset"
 from = ["ch_rst_n", "mrg_rst_n"]
 modes = ["func"]

@@ -60,9 +60,10 @@ reason = "timestamp, configuration image and generation, and resets into a parti
 
 [[crossing]]
 scheme = "other"
-from = ["u_part*.scan_out"]
-modes = ["shift"]
-reason = "partition scan chains shift out on scan_clk to the top's scan outputs"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is read only in shift mode; outside test it follows the last flop of its chain here or in a partition, whichever clock that flop is on, and nothing samples it"
 
 [[crossing]]
 scheme = "synchroniser"
