@@ -91,6 +91,9 @@ TOP_FILL_CELLS := $(foreach vt,$(TOP_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 TOP_GDS_FILES  := $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_BLOCK_GDS)
 
+# Scan chains of the top's own flops; the partitions use bits 0 to 15
+TOP_SCAN_PORTS := 16 17 18 19
+
 TOP_ENV = \
   DESIGN=$(TOP) \
   BLOCK=$(TOP_BLOCK) \
@@ -112,6 +115,7 @@ TOP_ENV = \
   ABC_LOAD_FF=3.898 \
   TIEHI_CELL="TIEHIx1_ASAP7_75t_$(TOP_PRIMARY) H" \
   TIELO_CELL="TIELOx1_ASAP7_75t_$(TOP_PRIMARY) L" \
+  LOCKUP_CELL=DLLx1_ASAP7_75t_$(TOP_PRIMARY) \
   MIN_BUFFER="BUFx2_ASAP7_75t_$(TOP_PRIMARY) A Y" \
   TAP_CELL=TAPCELL_ASAP7_75t_$(TOP_PRIMARY) \
   BAND_HEIGHT=$(TOP_BAND_HEIGHT) \
@@ -170,7 +174,7 @@ endef
 
 TOP_SHARED := flow/top/load.tcl flow/sdc/$(TOP)_func.sdc
 
-.PHONY: top-force part-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top-check top-clean
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-groute top-route top-eco top-final top-check top-clean
 
 # Partition views, one OpenROAD session a view
 $(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
@@ -218,18 +222,37 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.hash
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 
+# Scan flops in place of the top's own flops
+$(TOP_BUILD)/3_scan.hash: $(TOP_BUILD)/3_pdn.odb top-force
+	$(call top_hash,$< $(TOP_BUILD)/1_synth.sync flow/scripts/scan.py,$(TOP_ENV))
+
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.hash
+	$(call top_run,3_scan,env INPUT=3_pdn OUTPUT=3_scan $(TOP_ODB_PY) flow/scripts/scan.py)
+
+top-scan: $(TOP_BUILD)/3_scan.odb
+
 # Placement, a database after each step
-$(TOP_BUILD)/4_1_place_gp.hash: $(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl top-force
+$(TOP_BUILD)/4_1_place_gp.hash: $(TOP_BUILD)/3_scan.odb $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl top-force
 	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_gp.tcl,$(TOP_ENV))
 
 $(TOP_BUILD)/4_1_place_gp.odb: $(TOP_BUILD)/4_1_place_gp.hash
-	$(call top_run,4_1_place_gp,env INPUT=3_pdn $(TOP_OPENROAD) flow/top/place_gp.tcl)
+	$(call top_run,4_1_place_gp,env INPUT=3_scan $(TOP_OPENROAD) flow/top/place_gp.tcl)
 
 $(TOP_BUILD)/4_2_place_rsz.hash: $(TOP_BUILD)/4_1_place_gp.odb top-force
 	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_rsz.tcl,$(TOP_ENV))
 
+# Stitch the top's own chains by location
+$(TOP_BUILD)/4_1_chains.hash: $(TOP_BUILD)/4_1_place_gp.odb top-force
+	$(call top_hash,$< $(TOP_BUILD)/1_synth.sync flow/scripts/scan_stitch.py,$(TOP_SCAN_PORTS))
+
+$(TOP_BUILD)/4_1_chains.odb: $(TOP_BUILD)/4_1_chains.hash
+	$(call top_run,4_1_chains,env INPUT=4_1_place_gp OUTPUT=4_1_chains SCAN_PORTS="$(TOP_SCAN_PORTS)" $(TOP_ODB_PY) flow/scripts/scan_stitch.py)
+
+$(TOP_BUILD)/4_2_place_rsz.hash: $(TOP_BUILD)/4_1_chains.odb top-force
+	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_rsz.tcl,)
+
 $(TOP_BUILD)/4_2_place_rsz.odb: $(TOP_BUILD)/4_2_place_rsz.hash
-	$(call top_run,4_2_place_rsz,env INPUT=4_1_place_gp $(TOP_OPENROAD) flow/top/place_rsz.tcl)
+	$(call top_run,4_2_place_rsz,env INPUT=4_1_chains $(TOP_OPENROAD) flow/top/place_rsz.tcl)
 
 $(TOP_BUILD)/4_3_place_dp.hash: $(TOP_BUILD)/4_2_place_rsz.odb top-force
 	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_dp.tcl flow/top/report.tcl,$(TOP_ENV))

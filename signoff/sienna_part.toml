@@ -44,6 +44,12 @@ modes = ["func"]
 output_ns = [0.0, 0.4]
 load_ff = 4.0
 
+# Scan outputs follow a functional flop outside test and are bounded, not budgeted
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+load_ff = 4.0
+
 # Scan shift at 10 ns
 [[timing.port]]
 name = "*"
@@ -56,6 +62,18 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, from the scan inputs through every scan flop to the scan outputs, which the RTL ties low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the mrg_clk tree to the ch_clk tree; each holds the shifted bit for half a scan_clk cycle against the skew between the trees"
 
 # Clock-domain crossings
 [[crossing]]
@@ -87,6 +105,13 @@ reason = "ch_clk activity toggle, which changes every second ch_clk cycle and is
 scheme = "qualified"
 from = ["pcfg_data"]
 reason = "configuration image, copied when the synchronized generation changes and applied after two more stable cycles; the top holds it for 16 ns after each change"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is read only in shift mode; outside test it follows the last flop of its chain, whichever clock that flop is on, and nothing samples it"
 
 [[crossing]]
 scheme = "reset"

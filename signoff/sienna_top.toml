@@ -45,6 +45,18 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after global placement, from scan_in[19:16] through its scan flops to scan_out[19:16], which the RTL ties low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the host_clk tree to the mrg_clk tree; each holds the shifted bit for half a scan_clk cycle against the skew between the trees"
+
 # Clock-domain crossings
 # Signals into a partition are synchronized inside it; the partition's own
 # crossings check proves those synchronizers.
@@ -56,9 +68,10 @@ reason = "timestamp, configuration image and generation, and resets into a parti
 
 [[crossing]]
 scheme = "other"
-from = ["u_part*.scan_out"]
-modes = ["shift"]
-reason = "partition scan chains shift out on scan_clk to the top's scan outputs"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is read only in shift mode; outside test it follows the last flop of its chain here or in a partition, whichever clock that flop is on, and nothing samples it"
 
 [[crossing]]
 scheme = "synchroniser"
