@@ -238,9 +238,6 @@ $(TOP_BUILD)/4_1_place_gp.hash: $(TOP_BUILD)/3_scan.odb $(TOP_VIEWS)/$(TOP_BLOCK
 $(TOP_BUILD)/4_1_place_gp.odb: $(TOP_BUILD)/4_1_place_gp.hash
 	$(call top_run,4_1_place_gp,env INPUT=3_scan $(TOP_OPENROAD) flow/top/place_gp.tcl)
 
-$(TOP_BUILD)/4_2_place_rsz.hash: $(TOP_BUILD)/4_1_place_gp.odb top-force
-	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_rsz.tcl,$(TOP_ENV))
-
 # Stitch the top's own chains by location
 $(TOP_BUILD)/4_1_chains.hash: $(TOP_BUILD)/4_1_place_gp.odb top-force
 	$(call top_hash,$< $(TOP_BUILD)/1_synth.sync flow/scripts/scan_stitch.py,$(TOP_SCAN_PORTS))
