@@ -4,6 +4,7 @@ const
   LIMIT_MAX  : 3;
   FUTURE_MAX : 6;
   AGE_FROM   : 4;
+  BOUND_AGE_FROM : 1;
   TIME_SPAN  : 16;
   SWEEP_TICKS : 4;
 
@@ -244,13 +245,15 @@ begin
   return s.live & -offset(s) < limit;
 end;
 
--- Mark a time old once it lies AGE_FROM or more ticks in the past.
-procedure age(var s : stamp_t);
+-- Mark a time old once it lies far enough in the past. An ACT time must stay
+-- live for LIMIT_MAX ticks, while pre_ok and act_ok only bound later commands
+-- and can be marked as soon as they have passed.
+procedure age(var s : stamp_t; from : offset_t);
 var v : offset_t;
 begin
   if s.live then
     v := offset(s);
-    if v <= -AGE_FROM then
+    if v <= -from then
       s := old_stamp();
     endif;
   endif;
@@ -473,9 +476,9 @@ begin
   endfor;
   if now % 2 = 0 then
     alias t : tracker[(now / 2) % 2] do
-      age(t.act);
-      age(t.pre_ok);
-      age(t.act_ok);
+      age(t.act, AGE_FROM);
+      age(t.pre_ok, BOUND_AGE_FROM);
+      age(t.act_ok, BOUND_AGE_FROM);
     endalias;
   endif;
 end;

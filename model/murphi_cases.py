@@ -190,7 +190,9 @@ def reset_mid_burst():
                 "After ch_rst_n the burst framer waits for a cycle without a valid beat.")
     case.command(0, "ACT", BANK0, "row=0x00010")
     for cycle in range(16, 62, 4):
-        case.command(2 * cycle, "WR", BANK0, "col=0x000")
+        # No command in the cycles after the release, whose first cycle is not exact at full size
+        if cycle != 40:
+            case.command(2 * cycle, "WR", BANK0, "col=0x000")
         case.burst(2 * cycle, WL)
     for cycle in (66, 70):
         case.command(2 * cycle, "WR", BANK0, "col=0x000")
@@ -201,6 +203,7 @@ def reset_mid_burst():
     case.expect.append("no burst is recorded from cycle 38 to cycle 82, which have no invalid cycle between them")
     case.expect.append("the bursts at cycles 85 and 89 are recorded as WR to bank 0, whole")
     case.notes.append("ch_rst_n is low in the cycles marked, and the DRAM still drives the WR lost at cycle 36")
+    case.notes.append("the burst at cycle 59 answers no command and keeps DQ busy")
     case.write(96)
 
 

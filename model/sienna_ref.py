@@ -245,6 +245,10 @@ class Tracker:
     def within(now, start, span):
         return start is not None and now - start < span
 
+    @staticmethod
+    def later(stored, new):
+        return new if stored is None or new > stored else stored
+
     def apply(self, command, cfg):
         """Apply one command and return its flags."""
         now = command.time
@@ -266,10 +270,14 @@ class Tracker:
                 return flags | F_STATE
             if self.within(now, self.act[entry], cfg.trcd):
                 flags |= F_TRCD
-            self.pre_ok[entry] = now + (cfg.trtp if code == RD else cfg.twr)
+            pre_ok = self.later(self.pre_ok[entry], now + (cfg.trtp if code == RD else cfg.twr))
+            self.pre_ok[entry] = pre_ok
             if command.auto_precharge:
+                # Precharge starts once both tRAS and the column limit are met
+                start = max(pre_ok, self.act[entry] + cfg.tras)
                 self.active[entry] = False
-                self.act_ok[entry] = self.pre_ok[entry] + cfg.trp
+                self.act_ok[entry] = self.later(self.act_ok[entry], start + cfg.trp)
+                self.pre_ok[entry] = None
         elif code == PRE:
             for entry in self.targets(command):
                 if not self.active[entry]:
@@ -279,15 +287,21 @@ class Tracker:
                 if self.earlier(now, self.pre_ok[entry]):
                     flags |= F_TRTP
                 self.active[entry] = False
-                self.act_ok[entry] = now + cfg.trp
-        elif code == REF:
-            entries = self.targets(command)
+                self.act_ok[entry] = self.later(self.act_ok[entry], now + cfg.trp)
+                self.pre_ok[entry] = None
+        elif code in (REF, SRE):
+            # SRE is checked as an all-bank REF of its rank and changes no bank
+            if code == SRE:
+                entries = sorted({self.entry((command.rank << 5) | index) for index in range(32)})
+            else:
+                entries = self.targets(command)
             if any(self.active[entry] for entry in entries):
                 flags |= F_STATE
             elif any(self.earlier(now, self.act_ok[entry]) for entry in entries):
                 flags |= F_TRP
-            for entry in entries:
-                self.act_ok[entry] = now + cfg.trfc
+            if code == REF:
+                for entry in entries:
+                    self.act_ok[entry] = self.later(self.act_ok[entry], now + cfg.trfc)
         return flags
 
 
@@ -398,6 +412,7 @@ class Partition:
         self.tags = []
         self.beats = []
         self.burst_first = None
+        self.framed = True
         self.clear_banks()
         self.free_banks = set()
 
@@ -440,6 +455,8 @@ class Partition:
         self.decoder.reset()
         self.tracker.reset()
         self.clear_state()
+        # Beats may run through the reset, so the framer waits for a cycle without one
+        self.framed = False
         self.loss = 0
         self.queue_level = 0
         self.enabled = bool(self.cfg.enable)
@@ -498,7 +515,9 @@ class Partition:
         self.check_queue(cycle, commands)
         for command in commands:
             self.command(command)
-        if valid:
+        if not valid:
+            self.framed = True
+        elif self.framed:
             self.beat_cycle(cycle, beats)
         self.retire_due(cycle)
         if self.loss and self.enabled and (not self.lossy or self.dropper is not None):

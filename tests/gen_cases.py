@@ -119,6 +119,7 @@ class Lane:
         self.windows = {}
         self.burst_cycles = set()
         self.anywhere = set()
+        self.unframed = set()
 
     def window(self, cycle):
         return self.windows.get(cycle)
@@ -213,7 +214,7 @@ class Lane:
                 if (kind not in (None, "reset") or start not in (None, "reset")) and not neutral:
                     raise ModelError("subchannel %d cycle %d: %s in a %s window"
                                      % (self.index, cycle, command.name, kind or start))
-            if self.valid[cycle] and kind in ("tail", "enable", "sleep"):
+            if self.valid[cycle] and kind in ("tail", "enable", "sleep") and cycle not in self.unframed:
                 raise ModelError("subchannel %d cycle %d: burst in a %s window" % (self.index, cycle, kind))
 
 
@@ -1168,11 +1169,61 @@ def fabric():
 
 def tracker():
     clocks = Clocks(ch_period=(1001, 999, 1002, 998))
-    run = Run("tracker", 6300, clocks=clocks, seed=67)
+    run = Run("tracker", 6800, clocks=clocks, seed=67)
     for s in range(4):
         end = tracker_sweep(run, s, TRAFFIC_START + 3 * s)
+        end = auto_precharge_cases(run, s, end)
         assert end < run.cycles, end
     return run
+
+
+def auto_precharge_cases(run, s, c):
+    """Auto precharge terms read from the entry and from the command just ahead; returns the next free cycle."""
+    lane = run.lanes[s]
+
+    # Start once the configuration window of the cases before has closed
+    c += 110
+    lane.command(c, 0, PRE, scope=SCOPE_ALL)
+    c += 20
+
+    # ACT and RD with AP in the next cycles, so the ACT time comes from the command ahead: ACT 1 CK before
+    # act + tRAS + tRP and exactly at it
+    run.activate(s, c, 0, 1)
+    run.read(s, c + 1, 0, 1, ap=True, burst=False)
+    run.activate(s, c + 2, 0, 5)
+    run.read(s, c + 3, 0, 5, ap=True, burst=False)
+    run.activate(s, c + 47, 1, 1)
+    run.activate(s, c + 50, 0, 5)
+
+    # WR just ahead of a RD with AP, so tWR + tRP from the WR's registers is the latest term
+    run.activate(s, c + 10, 0, 4)
+    run.activate(s, c + 11, 0, 8)
+    run.read(s, c + 30, 0, 4, burst=False, code=WR)
+    run.read(s, c + 31, 0, 4, ap=True, burst=False)
+    run.read(s, c + 32, 0, 8, burst=False, code=WR)
+    run.read(s, c + 33, 0, 8, ap=True, burst=False)
+    run.activate(s, c + 94, 1, 4)
+    run.activate(s, c + 97, 0, 8)
+
+    # WR, RD and RD with AP apart, so the kept pre_ok of the WR is read from the entry
+    run.activate(s, c + 13, 0, 9)
+    run.read(s, c + 36, 0, 9, burst=False, code=WR)
+    run.read(s, c + 38, 0, 9, burst=False)
+    run.read(s, c + 40, 0, 9, ap=True, burst=False)
+    run.activate(s, c + 100, 1, 9)
+
+    # Same-bank REF with banks 2, 10 and 14 open, then RD with AP just after it and later: tRFC stays the latest
+    run.activate(s, c + 14, 0, 2)
+    run.activate(s, c + 15, 0, 10)
+    run.activate(s, c + 16, 0, 14)
+    lane.command(c + 60, 0, REF, bank=2, scope=SCOPE_SAME)
+    run.read(s, c + 61, 0, 2, ap=True, burst=False)
+    run.read(s, c + 64, 0, 10, ap=True, burst=False)
+    run.read(s, c + 65, 0, 14, ap=True, burst=False)
+    run.activate(s, c + 352, 0, 14)
+    run.activate(s, c + 354, 1, 2)
+    run.activate(s, c + 357, 0, 10)
+    return c + 400
 
 
 def comparator_cases(run, s, c):
@@ -1358,10 +1409,9 @@ TRACE_FIELDS = {"LAT": (1, {"RL": 0, "WL": 8}),
                 "TCOL": (3, {"tRTP": 0, "tWR": 10, "tRFC": 20})}
 DEFAULT_REGISTERS = {1: 40 | 38 << 8, 2: 32 | 32 << 10 | 64 << 20, 3: 15 | 98 << 10 | 590 << 20}
 
-# Traces that need drops go to the overload run; the framing after a reset with beats running through it is not
-# given by the specification, so that trace has no expected records
+# Traces that need drops go to the overload run
 LOSSY_TRACES = ("dropped_act_row", "dropped_burst")
-UNDEFINED_TRACES = ("reset_mid_burst",)
+UNDEFINED_TRACES = ()
 FLUSH_CYCLES = range(40, 49)
 LAST_TRACES = ("flush_in_flight", "missing_order")
 
@@ -1438,6 +1488,11 @@ class Trace:
         resets = [cycle for cycle, _, _, _, event in self.lines if event == "ch_rst_n"]
         if resets:
             run.ch_reset(s, base + resets[0], len(resets))
+            # Beats from the reset up to the first idle cycle are never framed, so they may run through the tail
+            cycle = resets[0]
+            while cycle in valid:
+                lane.unframed.add(base + cycle)
+                cycle += 1
         return base + self.length
 
 

@@ -521,3 +521,84 @@ def test_a_planted_prem_error_is_caught(monkeypatch):
                                                        and not (self.first >> 10) & 1 else ref.SCOPE_BANK))
     with pytest.raises(AssertionError):
         test_prem_scopes()
+
+
+# Limits kept across commands
+
+def wr(bank, col, ap=False):
+    return column(0b01101, bank, col, ap)
+
+
+def test_read_keeps_the_write_recovery():
+    stream = Stream(120)
+    stream.two(0, 0, act(bank=1, row=1))
+    stream.two(16, 0, wr(bank=1, col=0))
+    stream.two(49, 0, rd(bank=1, col=8))
+    # PRE at CK 114, tWR from the WR at CK 32 ends at CK 130
+    stream.one(57, 0, pre(1))
+    records = group(stream.run(), "cmd")
+    assert [flags_of(r) for r in records] == [0, 0, 0, ref.F_TRTP]
+
+
+def test_auto_precharge_waits_for_tras():
+    stream = Stream(120)
+    stream.two(0, 0, act(bank=1, row=1))
+    stream.two(16, 0, rd(bank=1, col=0, ap=True))
+    # Precharge starts at CK 64, so the ACT is legal from CK 96
+    stream.two(40, 0, act(bank=1, row=2))
+    stream.two(50, 0, act(bank=2, row=1))
+    stream.two(66, 0, rd(bank=2, col=0, ap=True))
+    stream.two(98, 0, act(bank=2, row=2))
+    records = group(stream.run(), "cmd")
+    assert [flags_of(r) for r in records] == [0, 0, ref.F_TRP, 0, 0, 0]
+
+
+def test_self_refresh_is_checked_as_an_all_bank_refresh():
+    stream = Stream(80)
+    stream.two(0, 0, act(bank=1, row=1))
+    stream.one(50, 0, RANK0 | 0b10111)
+    stream.one(60, 0, pre(1))
+    stream.one(62, 0, RANK0 | 0b10111)
+    stream.one(78, 0, RANK0 | 0b10111)
+    records = group(stream.run(), "cmd")
+    # Open bank, then inside tRP of the PRE at CK 120, then after it
+    assert [flags_of(r) for r in records] == [0, ref.F_STATE, 0, ref.F_TRP, 0]
+
+
+def test_precharge_keeps_the_refresh_time():
+    stream = Stream(80)
+    stream.two(0, 0, act(bank=1, row=1))
+    stream.one(35, 0, ref_all())
+    stream.one(36, 0, pre(1))
+    # tRFC from the REF at CK 70 ends at CK 660
+    stream.two(55, 0, act(bank=1, row=2))
+    records = group(stream.run(), "cmd")
+    assert [flags_of(r) for r in records] == [0, ref.F_STATE, 0, ref.F_TRP]
+
+
+def test_precharge_retires_pre_ok():
+    stream = Stream(80)
+    stream.two(0, 0, act(bank=1, row=1))
+    stream.two(16, 0, wr(bank=1, col=0, ap=True))
+    stream.two(17, 0, act(bank=1, row=2))
+    # tRAS is met and no column command has been issued since the ACT
+    stream.one(49, 0, pre(1))
+    records = group(stream.run(), "cmd")
+    assert [flags_of(r) for r in records] == [0, 0, ref.F_TRP, 0]
+
+
+def test_framer_waits_for_an_idle_cycle_after_a_reset():
+    partition = ref.Partition()
+    words = list(range(0x100, 0x110))
+    for cycle in range(8):
+        partition.cycle(cycle, cycle_ca(), 1, words[4 * (cycle % 4):4 * (cycle % 4) + 4])
+    partition.ch_reset()
+    for cycle in range(8, 14):
+        partition.cycle(cycle, cycle_ca(), 1, words[4 * (cycle % 4):4 * (cycle % 4) + 4])
+    assert len(group(partition, "data")) == 2
+    partition.cycle(14, cycle_ca(), 0)
+    for cycle in range(15, 19):
+        partition.cycle(cycle, cycle_ca(), 1, words[4 * (cycle - 15):4 * (cycle - 15) + 4])
+    data = group(partition, "data")
+    assert len(data) == 3
+    assert data[-1].burst == words

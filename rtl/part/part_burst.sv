@@ -48,6 +48,8 @@ module part_burst (
     logic [2:0]  hold;
   } missing_t;
 
+  logic             dq_sampled;
+  logic             dq_framed;
   logic [1:0]       beat_count;
   logic             beat_valid;
   logic [1:0]       beat_index;
@@ -116,11 +118,26 @@ module part_burst (
     return value == 3'd0 ? 3'd0 : value - 3'd1;
   endfunction
 
+  // Wait for an idle cycle after reset
+  // A reset can end inside a run of bursts, where the next valid beat need not start a burst, so beats are ignored
+  // until DQ has been idle for a cycle. The first capture after reset is forced idle and does not count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dq_sampled <= 1'b0;
+      dq_framed <= 1'b0;
+    end else begin
+      dq_sampled <= 1'b1;
+      if (dq_sampled && !cap_dq_valid) begin
+        dq_framed <= 1'b1;
+      end
+    end
+  end
+
   // Count beats into bursts
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_count <= '0;
-    end else if (cap_dq_valid) begin
+    end else if (cap_dq_valid && dq_framed) begin
       beat_count <= beat_count + 2'd1;
     end
   end
@@ -132,7 +149,7 @@ module part_burst (
     if (rst) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= cap_dq_valid;
+      beat_valid <= cap_dq_valid && dq_framed;
     end
   end
 
@@ -389,7 +406,7 @@ module part_burst (
       lv_rd <= 1'b0;
       brst_valid <= 1'b0;
     end else begin
-      lv_rd <= cap_dq_valid && beat_count == 2'd3 && !burst_kind[1];
+      lv_rd <= cap_dq_valid && dq_framed && beat_count == 2'd3 && !burst_kind[1];
       brst_valid <= beat_valid && beat_index == 2'd3;
     end
   end

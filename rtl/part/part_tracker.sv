@@ -46,6 +46,7 @@ module part_tracker #(
   localparam logic [3:0] CODE_WRP = 4'd5;
   localparam logic [3:0] CODE_REF = 4'd6;
   localparam logic [3:0] CODE_PRE = 4'd8;
+  localparam logic [3:0] CODE_SRE = 4'd10;
   localparam logic [1:0] SCOPE_SAME = 2'd1;
   localparam logic [1:0] SCOPE_ALL = 2'd2;
   localparam int ENTRY_BITS = (BANKS > 32) ? 6 : 5;
@@ -57,6 +58,8 @@ module part_tracker #(
   logic             is_column;
   logic             is_pre;
   logic             is_ref;
+  logic             is_sre;
+  logic             scoped_all;
   logic             all_bank;
   logic             same_bank;
   logic             has_bank;
@@ -69,6 +72,16 @@ module part_tracker #(
   logic [10:0]      read_close_limit;
   logic [10:0]      write_close_limit;
   logic [10:0]      act_ok_limit;
+  logic [10:0]      ras_close_limit;
+
+  logic             bypass_act;
+  logic [11:0]      close_act;
+  logic             close_act_live;
+  logic [11:0]      close_pre_ok;
+  logic             close_pre_ok_live;
+  logic [11:0]      close_act_ok;
+  logic             close_act_ok_live;
+  logic             bypass_act_ok_live;
 
   logic             command_valid;
   logic [BANKS-1:0] command_select;
@@ -77,8 +90,23 @@ module part_tracker #(
   logic             command_column;
   logic             command_pre;
   logic             command_ref;
+  logic             command_sre;
+  logic             command_auto;
   logic             command_closes;
   logic [11:0]      command_now;
+  logic [11:0]      command_pre_bound;
+  logic [11:0]      command_ok_bound;
+  logic [11:0]      command_ras_term;
+  logic             command_ras_live;
+  logic [11:0]      command_pre_term;
+  logic             command_pre_live;
+  logic [11:0]      command_ok_term;
+  logic             command_ok_live;
+  logic [11:0]      auto_first;
+  logic             auto_first_live;
+  logic [11:0]      auto_second;
+  logic [11:0]      auto_act_ok;
+  logic [11:0]      act_ok_value;
   logic [11:0]      command_act_bound;
   logic [11:0]      command_pre_ok;
   logic [11:0]      command_act_ok;
@@ -105,6 +133,7 @@ module part_tracker #(
   logic [BANKS-1:0] write_pre_ok;
   logic [BANKS-1:0] write_act_ok;
   logic [BANKS-1:0] write_state;
+  logic [BANKS-1:0] retire_pre_ok;
   logic [BANKS-1:0] act_recent;
   logic [BANKS-1:0] pre_pending;
   logic [BANKS-1:0] act_pending;
@@ -134,6 +163,7 @@ module part_tracker #(
   logic                check_column;
   logic                check_pre;
   logic                check_ref;
+  logic                check_sre;
   logic [17:0]         check_row;
   logic [3:0]          check_code;
   logic                check_sample;
@@ -182,9 +212,11 @@ module part_tracker #(
     is_column = cmd_valid && (cmd_code == CODE_WR || cmd_code == CODE_RD || cmd_code == CODE_WRP);
     is_pre = cmd_valid && cmd_code == CODE_PRE;
     is_ref = cmd_valid && cmd_code == CODE_REF;
-    all_bank = (is_pre || is_ref) && cmd_scope == SCOPE_ALL;
+    is_sre = cmd_valid && cmd_code == CODE_SRE;
+    scoped_all = (is_pre || is_ref) && cmd_scope == SCOPE_ALL;
+    all_bank = scoped_all || is_sre;
     same_bank = (is_pre || is_ref) && cmd_scope == SCOPE_SAME;
-    has_bank = is_act || is_column || is_pre || is_ref;
+    has_bank = is_act || is_column || is_pre || is_ref || is_sre;
   end
 
   // Name every bank of the command
@@ -219,6 +251,7 @@ module part_tracker #(
     pre_limit = is_read ? cfg_trtp : cfg_twr;
     read_close_limit = {1'b0, cfg_trtp} + {1'b0, cfg_trp};
     write_close_limit = {1'b0, cfg_twr} + {1'b0, cfg_trp};
+    ras_close_limit = {1'b0, cfg_tras} + {1'b0, cfg_trp};
     if (is_ref) begin
       act_ok_limit = {1'b0, cfg_trfc};
     end else if (is_pre) begin
@@ -239,6 +272,8 @@ module part_tracker #(
       command_column <= 1'b0;
       command_pre <= 1'b0;
       command_ref <= 1'b0;
+      command_sre <= 1'b0;
+      command_auto <= 1'b0;
       command_closes <= 1'b0;
     end else begin
       command_valid <= cmd_valid;
@@ -247,6 +282,8 @@ module part_tracker #(
       command_column <= is_column;
       command_pre <= is_pre;
       command_ref <= is_ref;
+      command_sre <= is_sre;
+      command_auto <= is_column && cmd_ap;
       command_closes <= is_pre || is_column && cmd_ap;
     end
   end
@@ -261,23 +298,85 @@ module part_tracker #(
     command_row <= cmd_row;
   end
 
+  // Choose the bounds of the stored times
+  // A column command compares pre_ok with its own new time and a PRE compares act_ok with its own, so that each
+  // keeps the later time. Every other command compares both with now.
+  always_ff @(posedge clk) begin
+    command_pre_bound <= is_column ? cmd_time + {2'b00, pre_limit} : cmd_time;
+    command_ok_bound <= is_pre ? cmd_time + {2'b00, cfg_trp} : cmd_time;
+  end
+
+  // Read the entry of an auto precharge one cycle early
+  // The command ahead is still being applied, so its ACT time and its new act_ok or pre_ok are taken from its own
+  // registers. A term at or before now cannot be the latest, and dropping it keeps every compare within half the
+  // time field.
+  always_comb begin
+    bypass_act = command_act && command_select[entry_number];
+    close_act = bypass_act ? command_now : entry_act[entry_number];
+    close_act_live = bypass_act || !old_act[entry_number];
+    close_pre_ok = entry_pre_ok[entry_number];
+    close_pre_ok_live = !old_pre_ok[entry_number];
+    close_act_ok = entry_act_ok[entry_number];
+    close_act_ok_live = !old_act_ok[entry_number] && after(close_act_ok, cmd_time);
+    bypass_act_ok_live = command_select[entry_number]
+                         && (command_ref || command_column && !command_auto)
+                         && after(command_act_ok, cmd_time);
+  end
+
+  always_ff @(posedge clk) begin
+    command_ras_term <= close_act + {1'b0, ras_close_limit};
+    command_ras_live <= close_act_live && after(close_act, cmd_time - {1'b0, ras_close_limit});
+    command_pre_term <= close_pre_ok + {2'b00, cfg_trp};
+    command_pre_live <= close_pre_ok_live && after(close_pre_ok, cmd_time - {2'b00, cfg_trp});
+    if (bypass_act_ok_live && !(close_act_ok_live && after(close_act_ok, command_act_ok))) begin
+      command_ok_term <= command_act_ok;
+    end else begin
+      command_ok_term <= close_act_ok;
+    end
+    command_ok_live <= bypass_act_ok_live || close_act_ok_live;
+  end
+
+  // Take the latest of the auto precharge terms
+  always_comb begin
+    if (!command_pre_live || command_ras_live && after(command_ras_term, command_pre_term)) begin
+      auto_first = command_ras_term;
+    end else begin
+      auto_first = command_pre_term;
+    end
+    auto_first_live = command_ras_live || command_pre_live;
+    if (command_ok_live && after(command_ok_term, command_act_ok)) begin
+      auto_second = command_ok_term;
+    end else begin
+      auto_second = command_act_ok;
+    end
+    if (auto_first_live && after(auto_first, auto_second)) begin
+      auto_act_ok = auto_first;
+    end else begin
+      auto_act_ok = auto_second;
+    end
+    act_ok_value = command_auto ? auto_act_ok : command_act_ok;
+  end
+
   // Hold the record fields
   always_ff @(posedge clk) begin
     command_code <= cmd_code;
     command_sample <= cmd_sample;
-    command_bank <= all_bank ? {cmd_rank, 5'd0} : bank_number;
+    command_bank <= scoped_all ? {cmd_rank, 5'd0} : bank_number;
     command_cs <= cmd_cs_both;
     command_arg <= cmd_arg;
     command_arg2 <= cmd_arg2;
     command_ts16 <= cmd_ts16;
-    command_allbank <= all_bank || same_bank;
+    command_allbank <= scoped_all || same_bank;
   end
 
   // Decide the writes of every entry
   always_comb begin
     write_act = command_select & {BANKS{command_act}};
-    write_pre_ok = command_select & entry_active & {BANKS{command_column}};
-    write_act_ok = command_select & ({BANKS{command_ref}} | entry_active & {BANKS{command_closes}});
+    write_pre_ok = command_select & entry_active & ~pre_pending & {BANKS{command_column && !command_auto}};
+    write_act_ok = command_select
+                   & ({BANKS{command_ref}} | entry_active & {BANKS{command_closes}})
+                   & ~(act_pending & {BANKS{command_pre}});
+    retire_pre_ok = command_select & entry_active & {BANKS{command_closes}};
     write_state = command_select & ({BANKS{command_act}} | entry_active & {BANKS{command_closes}});
   end
 
@@ -325,7 +424,7 @@ module part_tracker #(
 
     // Store the earliest ACT
     always_ff @(posedge act_ok_clock) begin
-      act_ok <= command_act_ok;
+      act_ok <= act_ok_value;
     end
 
     assign entry_row[entry] = row;
@@ -335,8 +434,8 @@ module part_tracker #(
 
     // Compare the stored times with the command
     assign act_recent[entry] = !old_act[entry] && after(act, command_act_bound);
-    assign pre_pending[entry] = !old_pre_ok[entry] && after(pre_ok, command_now);
-    assign act_pending[entry] = !old_act_ok[entry] && after(act_ok, command_now);
+    assign pre_pending[entry] = !old_pre_ok[entry] && after(pre_ok, command_pre_bound);
+    assign act_pending[entry] = !old_act_ok[entry] && after(act_ok, command_ok_bound);
 
     assign sweep_select[entry] = sweep_entry == ENTRY_BITS'(entry);
     assign mark_select[entry] = mark_entry == ENTRY_BITS'(entry);
@@ -352,7 +451,7 @@ module part_tracker #(
     end else begin
       entry_active <= entry_active & ~write_state | write_state & {BANKS{command_act}};
       old_act <= ~write_act & (old_act | mark_select & {BANKS{mark_act}});
-      old_pre_ok <= ~write_pre_ok & (old_pre_ok | mark_select & {BANKS{mark_pre_ok}});
+      old_pre_ok <= retire_pre_ok | ~write_pre_ok & (old_pre_ok | mark_select & {BANKS{mark_pre_ok}});
       old_act_ok <= ~write_act_ok & (old_act_ok | mark_select & {BANKS{mark_act_ok}});
     end
   end
@@ -367,8 +466,9 @@ module part_tracker #(
   end
 
   // Age the swept entry in steps of 128 CK
-  // A time is marked old at 10 to 15 steps behind the cycle count (1,153 to 2,047 CK). The lower edge leaves room for
-  // commands still waiting in the queue, and a full sweep takes at most 128 CK, so no past time is ever read as future.
+  // An ACT time is marked old at 10 to 15 steps behind the cycle count (1,153 to 2,047 CK), which leaves room for
+  // commands still waiting in the queue. The earliest PRE and ACT only bound later commands, so they are marked from
+  // 2 steps (129 CK). A full sweep takes at most 128 CK, so no past time is ever read as future.
   always_comb begin
     act_age = cap_cycle[10:6] - entry_act[sweep_entry][11:7];
     pre_ok_age = cap_cycle[10:6] - entry_pre_ok[sweep_entry][11:7];
@@ -384,8 +484,8 @@ module part_tracker #(
       mark_act_ok <= 1'b0;
     end else begin
       mark_act <= act_age >= 5'd10 && act_age <= 5'd15 && !(|(sweep_select & write_act));
-      mark_pre_ok <= pre_ok_age >= 5'd10 && pre_ok_age <= 5'd15 && !(|(sweep_select & write_pre_ok));
-      mark_act_ok <= act_ok_age >= 5'd10 && act_ok_age <= 5'd15 && !(|(sweep_select & write_act_ok));
+      mark_pre_ok <= pre_ok_age >= 5'd2 && pre_ok_age <= 5'd15 && !(|(sweep_select & write_pre_ok));
+      mark_act_ok <= act_ok_age >= 5'd2 && act_ok_age <= 5'd15 && !(|(sweep_select & write_act_ok));
     end
   end
 
@@ -415,12 +515,14 @@ module part_tracker #(
       check_column <= 1'b0;
       check_pre <= 1'b0;
       check_ref <= 1'b0;
+      check_sre <= 1'b0;
     end else begin
       check_valid <= command_valid;
       check_is_act <= command_act;
       check_column <= command_column;
       check_pre <= command_pre;
       check_ref <= command_ref;
+      check_sre <= command_sre;
     end
   end
 
@@ -452,8 +554,8 @@ module part_tracker #(
 
   // Raise the flags
   always_comb begin
-    flag_state = (check_is_act || check_ref) && any_active || check_column && !any_active;
-    flag_trp = (check_is_act || check_ref) && !any_active && act_ok_hit;
+    flag_state = (check_is_act || check_ref || check_sre) && any_active || check_column && !any_active;
+    flag_trp = (check_is_act || check_ref || check_sre) && !any_active && act_ok_hit;
     flag_trcd = check_column && act_hit;
     flag_tras = check_pre && act_hit;
     flag_trtp = check_pre && pre_hit;
