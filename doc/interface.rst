@@ -161,19 +161,32 @@ ACT          idle            ``TRP`` if now < ``act_ok``               active, r
 ACT          active          ``STATE``                                active, new row, ``act`` = now
 RD, WR, WRP  active          ``TRCD`` if now - ``act`` < tRCD          see below
 RD, WR, WRP  idle            ``STATE``                                idle
-PRE (bank)   active          ``TRAS`` if now - ``act`` < tRAS,        idle, ``act_ok`` = now + tRP
-                             ``TRTP`` if now < ``pre_ok``
+PRE (bank)   active          ``TRAS`` if now - ``act`` < tRAS,        idle, ``act_ok`` = later of
+                             ``TRTP`` if now < ``pre_ok``              ``act_ok`` and now + tRP
 PRE (bank)   idle            none                                     unchanged
 REF          all idle        ``TRP`` if now < ``act_ok`` of any bank   ``act_ok`` = now + tRFC
 REF          any active      ``STATE`` only                           as above, rows kept
+SRE          all idle        ``TRP`` if now < ``act_ok`` of any bank   unchanged
+                             of its rank
+SRE          any active      ``STATE`` only                           unchanged
 ===========  ==============  =======================================  ====================
 
-A RD or WR to an active bank sets ``pre_ok`` to now + tRTP (RD) or now + tWR (WR and
-WRP). With AP the bank becomes idle and ``act_ok`` is set to ``pre_ok`` + tRP. A
-flag of an all-bank or same-bank command is the OR over its banks. MRW, MRR, MPC, SRE,
-RFU1 and RFU2 change no bank. ``CS`` is raised on a command whose sample had both chip
+A RD or WR to an active bank sets ``pre_ok`` to the later of ``pre_ok`` and now +
+tRTP (RD) or now + tWR (WR and WRP), so a RD never shortens the write recovery of an
+earlier WR. With AP the bank becomes idle. Its precharge starts once both tRAS and
+``pre_ok`` are met, so ``act_ok`` is set to the later of ``act_ok`` and the later of
+``act`` + tRAS and ``pre_ok``, plus tRP. A PRE or AP makes ``pre_ok`` old, so a PRE
+after the next ACT is timed only against column commands of that activation. An ACT to
+an active bank keeps ``pre_ok``. SRE is checked as an all-bank REF of its rank. A flag
+of an all-bank or same-bank command is the OR over its banks. MRW, MRR, MPC, SRE, RFU1
+and RFU2 change no bank. ``CS`` is raised on a command whose sample had both chip
 selects low. tRCD, tRP, tRAS, tRTP, tWR and tRFC come from the configuration and are
 at most 1,023 CK each.
+
+The REF row sets ``act_ok`` without a compare. Every stored ``act_ok`` is then earlier
+as long as tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. With a setting
+below that, a command that is checked for ``TRP`` after a REF can miss the flag while
+a limit of an earlier command is still running.
 
 Burst tags
 ----------
@@ -184,7 +197,9 @@ or WL (WR) in CK. WRP and every other command push no tag. The tag queue holds 8
 tags. A tag that finds the queue full is lost and counted as a dropped record.
 
 A burst is four ``phy_dq_valid`` cycles. Its first beat is the first valid cycle after
-reset or after the previous burst. The burst takes the head tag when that tag's due
+the previous burst. After ``ch_rst_n`` the first burst starts on the first valid cycle
+that follows a cycle with ``phy_dq_valid`` low, and valid cycles before it are not
+recorded. The burst takes the head tag when that tag's due
 cycle lies within one cycle of the burst's first cycle ``f``. A head tag whose due
 cycle is before ``f - 1`` is retired first as missing data, and the next head is
 tried. A head tag due after ``f + 1`` stays, and the burst is untagged. A tag that no
@@ -402,6 +417,10 @@ Two config packets while ``ch_clk`` stops    Only the last image is applied.
                                              own clock.
 ``ch_rst_n`` between a RD and its burst      The tag is lost with the reset. The
                                              burst is recorded untagged.
+``ch_rst_n`` released inside a run of        No burst is recorded until
+bursts                                       ``phy_dq_valid`` has been low for a
+                                             cycle. Tags pushed meanwhile retire as
+                                             missing.
 Tag pushed into a full queue in the cycle    The retired or taken tag makes room, so
 another tag retires or is taken              the new tag is kept.
 Equal stream times in two subchannels        Either order.

@@ -69,7 +69,9 @@ next state and flag set.
 Time is scaled down. A tick is one CK, every limit is 1 to 3 ticks (``LIMIT_MAX``,
 standing for 1,023 CK), and a time more than 3 ticks in the past is old. Times are kept
 modulo 16 ticks. A sweep visits one bank per ``ch_clk`` cycle, so each bank every 4
-ticks, and marks a time old once it lies 4 ticks or more behind. A live time then lies
+ticks. It marks the ACT time old once it lies 4 ticks or more behind, and ``pre_ok``
+and ``act_ok``, which only bound later commands, once they lie 1 tick or more behind,
+as the tracker does at 129 CK. A live time then lies
 between 7 ticks behind and 6 ticks ahead (auto precharge sets ``act_ok`` up to
 2 x ``LIMIT_MAX`` ahead), which 16 values hold without ambiguity. The full-size field
 needs the same margin. A future time reaches 2,046 CK, a time can stay live 1,152 CK
@@ -91,6 +93,10 @@ Left out of the bank command model:
   time, so its old mark lies exactly one tick beyond ``LIMIT_MAX``. The specification
   marks at 1,153 CK to cover a wait of up to 14 CK, which the model does not show.
 - The other 719 of the 729 combinations of limits from 1 to 3.
+- The tracker's REF, which writes now + tRFC without a compare. The model keeps the
+  later time, which is the same whenever tRFC is at least tRP plus the largest of
+  tRAS, tRTP and tWR. Most of the model's configurations are below that, so they check
+  the rule that the specification states rather than the tracker's shortcut.
 
 Pipeline model
 --------------
@@ -169,8 +175,9 @@ Left out of the pipeline model:
 Decisions
 ---------
 
-The models needed these rules, which the specification did not state or states
-differently. Each is what the clean models check.
+The models needed these rules, which the specification first did not state or stated
+differently. The specification and the interface document now state each of them,
+and each is what the clean models check.
 
 #. ``pre_ok`` and ``act_ok`` keep the later of their stored time and the new one. A RD
    after a WR, or a PRE after a REF, must not shorten a limit that is still running
@@ -217,23 +224,23 @@ model are ``ch_clk`` cycles at the model's latencies. Each names the file in
 ``tests/cases`` that replays it at full size with the default configuration, unless it
 states another.
 
-1. **PRE after WR and RD, interface as written** (``pre_ok`` is set, not kept). With
+1. **PRE after WR and RD, earlier interface text** (``pre_ok`` is set, not kept). With
    tRCD 3, tRAS 1, tRTP 1 and tWR 3: ACT at tick 0, WR at 1, RD at 2, PRE at 3. The
    PRE breaks tWR, which ends at tick 4, but the RD has moved ``pre_ok`` to tick 3, so
    no ``TRTP`` is raised. The WR and RD also raise ``TRCD``, which plays no part. In
    ``murphi_wr_rd_pre.txt`` a legal WR and RD are followed by a PRE at CK 114, before
    tWR ends at CK 130.
-2. **RD with auto precharge, interface as written**. With tRCD 1, tRP 1, tRAS 3 and
+2. **RD with auto precharge, earlier interface text**. With tRCD 1, tRP 1, tRAS 3 and
    tRTP 1: ACT at tick 0, RD with AP at 1, ACT at 3. Precharge cannot start before
    tick 3, so the ACT breaks tRP, but ``act_ok`` is tick 3 and nothing is raised.
    ``murphi_rda_tras.txt``.
-3. **SRE with a bank open, interface as written**. ACT at tick 0, SRE at 1. The
+3. **SRE with a bank open, earlier interface text**. ACT at tick 0, SRE at 1. The
    interface raises no flag. ``murphi_sre_open_bank.txt``.
-4. **PRE after REF, interface as written**. With tRP 1, tRAS 3 and tRFC 3: ACT at tick
+4. **PRE after REF, earlier interface text**. With tRP 1, tRAS 3 and tRFC 3: ACT at tick
    0, same-bank REF at 1 (``STATE``), PRE at 2 (``TRAS``), ACT at 3. The REF's tRFC
    runs to tick 4, but the PRE has set ``act_ok`` to tick 3, so the ACT raises nothing.
    ``murphi_ref_pre_act.txt``.
-5. **PRE after auto precharge and a new ACT, interface as written** (``pre_ok`` is
+5. **PRE after auto precharge and a new ACT, earlier interface text** (``pre_ok`` is
    kept). With tRP 1, tRAS 3 and tWR 3: ACT at tick 0, WR with AP at 1 (``pre_ok`` at
    tick 4), ACT at 2 (``TRP``), PRE at 3. The interface raises ``TRTP`` against a WR
    of the previous activation. ``murphi_wra_act_pre.txt``.

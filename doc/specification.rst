@@ -66,6 +66,8 @@ Reset of one domain alone
 ``ch_rst_n`` of one partition clears its tracker (every bank idle, every time old),
 its local cycle counter, its command and tag queues, its valid and row-reported bits,
 its slot queue and its loss count, and flushes its stream FIFO from both sides. The
+burst framer then ignores ``phy_dq_valid`` until it has been low for a cycle, because a
+reset can end inside a run of bursts where a valid beat need not be a first beat. The
 read side sees the reset through a synchronizer on ``mrg_clk`` and reads empty until
 the write side has released. The partition leaves the merge while it is in reset and
 joins again when it next writes. When the reset ends it applies the top's copy of its
@@ -148,13 +150,35 @@ commands update every named entry in the same cycle. Each entry has its own cloc
 enabled when the entry is written. An entry's fields that are written together
 (row and ACT time, ``pre_ok``, ``act_ok``) share one gate.
 
-Times are compared modulo 4,096 CK. A sweep visits one entry per cycle and marks each
-of its three times old once it lies between 1,153 and 2,047 CK behind the current
-cycle. Commands reach the tracker up to 14 CK after their own time, so a mark at 1,153
-never hides a flag of a limit of 1,023. The sweep reaches every entry within 64 cycles
-(128 CK), before an unmarked time could be mistaken for a future one. Because every limit is at most 1,023 CK and a future time
-lies at most 2,046 CK ahead, an old time always satisfies its check, and a time field
-that has wrapped never raises a flag.
+Times are compared modulo 4,096 CK. A sweep visits one entry per cycle and marks its
+times old. The ACT time is marked once it lies between 1,153 and 2,047 CK behind the
+current cycle. Commands reach the tracker up to 14 CK after their own time, so a mark
+at 1,153 never hides a flag of a limit of 1,023. ``pre_ok`` and ``act_ok`` only bound
+later commands from below, so they are marked from 129 CK behind. The sweep reaches
+every entry within 64 cycles (128 CK), before an unmarked time could be mistaken for a
+future one. Because every limit is at most 1,023 CK and a future time lies at most
+2,046 CK ahead, an old time always satisfies its check, and a time field that has
+wrapped never raises a flag.
+
+A column command and a PRE keep the later of the stored time and their own. Each entry
+compares its ``pre_ok`` with the column command's new time and its ``act_ok`` with the
+PRE's new time, using the comparators that other commands use against the current
+time, and the entry is written only when the new time is later. Because ``pre_ok`` and
+``act_ok`` are marked old early, a live time lies at most about 400 CK behind, and
+these compares stay within half the time field.
+
+An auto precharge needs the ACT time, ``pre_ok`` and ``act_ok`` of its bank, which
+would not fit in the tracker's cycle after the entry select. They are read in the
+cycle before, while the command waits in the tracker's input register. The command
+ahead is still being applied then, so its ACT time, its new ``pre_ok`` and its new
+``act_ok`` are taken from its own registers when it names the same entry. Terms at or
+before the current time are dropped, since now + tRTP or tWR + tRP is already later.
+The tracker's cycle then takes the latest of four terms and writes it.
+
+REF writes ``act_ok`` = now + tRFC without a compare. With tRFC at least tRP plus the
+largest of tRAS, tRTP and tWR, as every DDR5 speed grade has, no stored ``act_ok`` can
+be later, so this equals keeping the later time. SRE selects every entry of its rank as
+an all-bank REF does, for its checks only.
 
 The tracker pushes burst tags for RD, WR and MRR (see Burst tags in the interface
 document) and gives the packer the open row of the addressed bank for every column
@@ -163,12 +187,21 @@ command.
 Burst staging and tags
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Beats are staged into a 512-bit register over the four valid cycles of a burst. On
-the first valid cycle the head tag is matched against the burst's first cycle, after
+Beats are staged into a 512-bit register over the four valid cycles of a burst. After
+``ch_rst_n`` the framer takes no beat until ``phy_dq_valid`` has been low for a cycle,
+so bursts that run back to back through a reset are not recorded, and their tags retire
+as missing. On the first valid cycle the head tag is matched against the burst's first
+cycle, after
 overdue tags have been retired as missing records. The matched tag gives the bank, the
 column and the kind. On the last valid cycle the read of the bank's previous burst is
 issued to both last-value macros, which hold beats 0 to 7 and 8 to 15 of each bank at
 the bank's address.
+
+Tags are pushed at decode, two cycles after the command's first sample, which keeps
+the visibility rule of the interface document at any latency. A command record can
+wait in the command queue for up to eight cycles after its first sample, so with RL or
+WL below 10 CK a tag can retire before its command record has left. The missing record
+is then held back for up to four cycles, so it still follows its command record.
 
 Delta coder
 ~~~~~~~~~~~
@@ -346,27 +379,11 @@ Timestamp counter                 40 bits     bits [31:0] cross, epoch lanes car
 Open protocol decisions
 -----------------------
 
-The protocol models (see Protocol models, Decisions and Counterexamples) found cases
-where this document and the interface document give a tracker that misses a flag or
-raises a false one. The RTL and the testbench follow the text as it stands, and these
-cases are open until both are changed together:
-
-- A RD after a WR to the same bank overwrites ``pre_ok``, so a PRE inside the WR's
-  write recovery gets no ``TRTP``. ``pre_ok`` should keep the later time.
-- Auto precharge sets ``act_ok`` from ``pre_ok`` alone, so an ACT that follows an
-  auto precharge issued before tRAS is not flagged. It should use the later of
-  ``act`` + tRAS and ``pre_ok``.
-- SRE with a bank open raises nothing. It should be checked as an all-bank REF.
-- A PRE after an illegal REF shortens tRFC, and ``pre_ok`` survives an auto
-  precharge, which gives a false ``TRTP`` on a later illegal ACT and PRE.
-- A ``ch_rst_n`` reset released inside a burst lets the burst framer take a middle
-  beat as a first beat. The framer should wait for a cycle without a valid beat.
-
-Tags are pushed at decode, two cycles after the command's first sample, which keeps
-the visibility rule of the interface document at any latency. A command record can
-wait in the command queue for up to eight cycles after its first sample, so with RL or
-WL below 10 CK a tag can retire before its command record has left. The missing record
-is then held back for up to four cycles, so it still follows its command record.
+The bank command model (see Protocol models) keeps the later ``act_ok`` on REF as on
+every other command. The tracker writes now + tRFC instead, which is the same only
+while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. With a TROW and
+TCOL setting below that, an ACT or REF after a REF can miss a ``TRP`` flag. No DDR5
+speed grade has such a setting, and the registers do not refuse it.
 
 Verification
 ------------

@@ -61,8 +61,9 @@ commands need in the tracker are the largest parts.
 
 Misses stand in `signoff/pending` with their figures: the top's mutant score, the
 merger's position against the plan's middle third, and one top endpoint 0.6 ps short
-at placement. The protocol decisions that the Murphi models left open are listed in
-the specification, section Open protocol decisions. Coverage, gate-level simulation,
+at placement. The tracker writes `act_ok` on REF without keeping the later time, which
+is exact only while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. The
+specification lists this under Open protocol decisions. Coverage, gate-level simulation,
 equivalence, the scan chains, the clock trees, routing, GDS, power, IR drop and the
 full sign-off run at both levels have not been run yet.
 
@@ -75,8 +76,7 @@ times. It has twelve runs: the sustained workload, the protocol and tracker case
 each clock domain's reset alone in mid-traffic, a stopped `ch_clk`, a 65 us self-refresh stop,
 overload beyond the loss-free envelope, a 40 us host stall, repeated fabric stalls,
 and the counterexamples of the Murphi models. The partition is tested where it stands,
-as `dut.u_part0`, by the same bench. The protocol decisions that the models left open
-are listed in the specification, section Open protocol decisions.
+as `dut.u_part0`, by the same bench.
 
 ## Tools
 
