@@ -1169,10 +1169,12 @@ def fabric():
 
 def tracker():
     clocks = Clocks(ch_period=(1001, 999, 1002, 998))
-    run = Run("tracker", 6800, clocks=clocks, seed=67)
+    run = Run("tracker", 7800, clocks=clocks, seed=67)
     for s in range(4):
         end = tracker_sweep(run, s, TRAFFIC_START + 3 * s)
         end = auto_precharge_cases(run, s, end)
+        end = neighbour_act_cases(run, s, end)
+        end = kept_refresh_cases(run, s, end)
         assert end < run.cycles, end
     return run
 
@@ -1224,6 +1226,44 @@ def auto_precharge_cases(run, s, c):
     run.activate(s, c + 354, 1, 2)
     run.activate(s, c + 357, 0, 10)
     return c + 400
+
+
+def neighbour_act_cases(run, s, c):
+    """Every entry: RD with AP just after an ACT to another entry, then ACT exactly at tRTP + tRP."""
+    lane = run.lanes[s]
+    lane.command(c, 0, PRE, scope=SCOPE_ALL)
+    c += 20
+
+    # The ACT just ahead must not lend its time to the entry of the RD, whose own ACT lies 82 CK back
+    for half in (0, 16):
+        for index in range(16):
+            bank = half + index
+            other = (bank + 16) % 32
+            start = c + 11 * index
+            run.activate(s, start, 0, bank)
+            run.activate(s, start + 40, 0, other)
+            run.read(s, start + 41, 0, bank, ap=True, burst=False)
+            run.activate(s, start + 64, 1, bank)
+            run.precharge(s, start + 80, 0, other)
+            run.precharge(s, start + 100, 0, bank)
+        c += 11 * 16 + 110
+    return c
+
+
+def kept_refresh_cases(run, s, c):
+    """RD with AP just after a WR, where the act_ok kept from a REF is 10 CK later than the WR's term."""
+    lane = run.lanes[s]
+
+    # Two copies 64 CK apart, so that the kept time has bit 6 set in one of them
+    for shift, bank in ((0, 6), (32, 7)):
+        start = c + shift
+        run.activate(s, start, 0, bank)
+        lane.command(start + 40, 0, REF, bank=bank, scope=SCOPE_SAME)
+        run.read(s, start + 265, 0, bank, burst=False, code=WR)
+        run.read(s, start + 266, 0, bank, ap=True, burst=False)
+        run.activate(s, start + 334, 1, bank)
+    lane.command(c + 420, 0, PRE, scope=SCOPE_ALL)
+    return c + 440
 
 
 def comparator_cases(run, s, c):
