@@ -1169,12 +1169,13 @@ def fabric():
 
 def tracker():
     clocks = Clocks(ch_period=(1001, 999, 1002, 998))
-    run = Run("tracker", 7800, clocks=clocks, seed=67)
+    run = Run("tracker", 8000, clocks=clocks, seed=67)
     for s in range(4):
         end = tracker_sweep(run, s, TRAFFIC_START + 3 * s)
         end = auto_precharge_cases(run, s, end)
         end = neighbour_act_cases(run, s, end)
         end = kept_refresh_cases(run, s, end)
+        end = kept_close_cases(run, s, end)
         assert end < run.cycles, end
     return run
 
@@ -1264,6 +1265,25 @@ def kept_refresh_cases(run, s, c):
         run.activate(s, start + 334, 1, bank)
     lane.command(c + 420, 0, PRE, scope=SCOPE_ALL)
     return c + 440
+
+
+def kept_close_cases(run, s, c):
+    """RD with AP just after a WR, where the act_ok kept from the auto precharge before is 6 CK earlier."""
+    lane = run.lanes[s]
+
+    # Eight copies 48 CK apart, so that in some of them both times share bits 11 to 6, with bit 6 clear
+    for copy in range(8):
+        start = c + 24 * copy
+        bank = 20 + copy
+        run.activate(s, start, 0, bank)
+        run.read(s, start + 1, 0, bank, burst=False, code=WR)
+        run.read(s, start + 2, 0, bank, ap=True, burst=False)
+        run.activate(s, start + 3, 0, bank)
+        run.read(s, start + 4, 0, bank, burst=False, code=WR)
+        run.read(s, start + 5, 0, bank, ap=True, burst=False)
+        run.activate(s, start + 67, 1, bank)
+    lane.command(c + 260, 0, PRE, scope=SCOPE_ALL)
+    return c + 280
 
 
 def comparator_cases(run, s, c):
