@@ -26,7 +26,8 @@ Model                  States        Rules fired     Time      Result
 =====================  ============  ==============  ========  ========
 
 Times were taken with four threads on a shared machine and vary by about 10% with
-its load.
+its load. The bank command model's figures predate its marking of ``pre_ok`` and
+``act_ok`` as old after one tick, and the model has not been run since that change.
 
 Bank command model
 ------------------

@@ -43,7 +43,7 @@ estimates.
 | `drain_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
 | `lost_records` | 0 | 0 | bench workload run, c0ed5e1 | met |
 | Bench | every run passes | 12 of 12 runs at both levels, 18.9 s of simulation | `make bench`, c0ed5e1 | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, c0ed5e1 | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, bf582a5 | met |
 | Mutants, top | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | `signoff --only mutants`, c0ed5e1 | open, listed in `signoff/pending` |
 | Coverage | 90% of lines and branches | not run | | open |
 | Clock-domain crossings | every crossing listed with its scheme | partition 9 of 9, top 10 of 10 items on the placed netlists | `signoff --only crossings`, 58f3f9e | passes before routing |
