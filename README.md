@@ -43,7 +43,7 @@ estimates.
 | `drain_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
 | `lost_records` | 0 | 0 | bench workload run, c0ed5e1 | met |
 | Bench | every run passes | 12 of 12 runs at both levels, 18.9 s of simulation | `make bench`, c0ed5e1 | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, c0ed5e1 | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, bf582a5 | met |
 | Mutants, top | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | `signoff --only mutants`, c0ed5e1 | open, listed in `signoff/pending` |
 | Coverage | 90% of lines and branches | not run | | open |
 | Clock-domain crossings | every crossing listed with its scheme | partition 9 of 9, top 10 of 10 items on the placed netlists | `signoff --only crossings`, 58f3f9e | passes before routing |
@@ -62,8 +62,9 @@ commands need in the tracker are the largest parts.
 
 Misses stand in `signoff/pending` with their figures: the top's mutant score, the
 merger's position against the plan's middle third, and one top endpoint 0.6 ps short
-at placement. The protocol decisions that the Murphi models left open are listed in
-the specification, section Open protocol decisions. Coverage, gate-level simulation,
+at placement. The tracker writes `act_ok` on REF without keeping the later time, which
+is exact only while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. The
+specification lists this under Open protocol decisions. Coverage, gate-level simulation,
 equivalence, the clock trees, routing, GDS, power, IR drop and the
 full sign-off run at both levels have not been run yet.
 
@@ -76,8 +77,7 @@ times. It has twelve runs: the sustained workload, the protocol and tracker case
 each clock domain's reset alone in mid-traffic, a stopped `ch_clk`, a 65 us self-refresh stop,
 overload beyond the loss-free envelope, a 40 us host stall, repeated fabric stalls,
 and the counterexamples of the Murphi models. The partition is tested where it stands,
-as `dut.u_part0`, by the same bench. The protocol decisions that the models left open
-are listed in the specification, section Open protocol decisions.
+as `dut.u_part0`, by the same bench.
 
 ## Tools
 
