@@ -5,9 +5,8 @@ read_db $::env(STAGE_DIR)/$::env(INPUT).odb
 read_guides $::env(STAGE_DIR)/$::env(INPUT).guide
 
 set reports $::env(REPORT_DIR)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 detailed_route \
-  -bottom_routing_layer $::env(MIN_LAYER) \
-  -top_routing_layer $::env(MAX_LAYER) \
   -output_drc $reports/$::env(OUTPUT)_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

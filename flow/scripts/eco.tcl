@@ -2,6 +2,9 @@
 
 source flow/scripts/load_corners.tcl
 read_db $::env(STAGE_DIR)/$::env(INPUT).odb
+
+# Count the port budgets from the built tree's mean arrival
+set ::clock_tree_built 1
 source flow/scripts/timing.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -69,8 +72,6 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS)} {
   }
   global_route -end_incremental
   detailed_route \
-    -bottom_routing_layer $::env(MIN_LAYER) \
-    -top_routing_layer $::env(MAX_LAYER) \
     -output_drc $reports/$::env(OUTPUT)_drc.rpt \
     -verbose 1
   eco_extract

@@ -2,6 +2,9 @@
 
 source flow/scripts/load_corners.tcl
 read_db $::env(STAGE_DIR)/$::env(INPUT).odb
+
+# Count the port budgets from the built tree's mean arrival
+set ::clock_tree_built 1
 source flow/scripts/timing.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]

@@ -8,6 +8,10 @@ proc schedule_detach {group pins} {
   foreach name $pins {
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
+      # The database keeps the netlist's escapes on bus-like instance names
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$iterm eq "NULL"} {
       error "schedule: no pin $name in group $group"
     }
     $iterm disconnect
@@ -21,6 +25,9 @@ proc schedule_arrival {pin_name clock corner} {
   # Bring the arrivals up to date after an edit
   sta::worst_slack_cmd max
   set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    set pin [sta::find_pin [string map {[ \\[ ] \\]} $pin_name]]
+  }
   if {$pin eq "NULL"} {
     error "schedule: no pin $pin_name"
   }

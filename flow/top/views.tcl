@@ -17,7 +17,14 @@ if {$view eq "lef"} {
   # Block every layer below M7 over a partition that is not yet routed
   # A placed database has no signal wires, so without these the abstract
   # would leave M2 to M4 open for the top's routes.
-  if {!$::env(BLOCK_CLOCKS)} {
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
     set block_db [ord::get_db_block]
     set die [$block_db getDieArea]
     foreach name {M1 M2 M3 M4 M5 M6} {
