@@ -1594,5 +1594,77 @@ def main():
         summary(name, records)
 
 
+# Exact-cycle cases on subchannel 1 of the stall run, which is otherwise idle until the stall ends
+
+def image_cycle(run, s, time_ps):
+    """First command cycle that the tracker checks against a packet offered at time_ps."""
+    period, offset = run.clocks.host
+
+    # The bench raises cfg_valid at the next host_clk edge and the top takes the packet at the one after
+    taken = offset + ((time_ps - offset) // period + 2) * period
+    moved = taken + period
+
+    # Two synchronizer edges, the copy and two settling cycles: commands sampled from the fourth edge on see the image
+    if run.edges is None:
+        run.edges = [run.edge_times(x) for x in range(4)]
+    first = next(index for index, edge in enumerate(run.edges[s]) if edge > moved)
+    return first + 2
+
+
+def exact_config(run, s, time_ps, register, value):
+    """A packet to one partition whose image the model applies at its exact cycle; returns that cycle."""
+    run.event(time_ps, EV_CFG, 0, config_packet(s, register, value))
+    run.images[s].write(register, value)
+    run.generations[s] += 1
+    cycle = image_cycle(run, s, time_ps)
+    run.model(s, cycle, "config", run.images[s].copy(), run.generations[s] & 0xF, time_ps)
+    return cycle
+
+
+def queue_wrap_case(run, s, c):
+    """A config, a type-2 command and a missing record placed in one cycle across the end of the slot queue."""
+    lane = run.lanes[s]
+
+    # A read latency of 4 CK retires every tag as missing data three cycles after its read
+    run.config(run.sample_time(s, c), s, 1, 4 | 4 << 8, window_ns=20)
+    c += 40
+    for bank in range(12):
+        run.activate(s, c + 2 * bank, 0, bank)
+    c += 54
+
+    # Repeat the image while reads to the rank-1 twins carry their rows, so that its config record meets a
+    # command record and a missing record in the cycle the queue's tail reaches slot 47
+    run.config(run.sample_time(s, c), s, 1, 4 | 4 << 8, window_ns=20)
+    for k in range(12):
+        lane.command(c + 2 + k, 0, RD, rank=1, bank=k, column=k, anywhere=True)
+    c += 42
+    run.config(run.sample_time(s, c), s, 1, 40 | 38 << 8, window_ns=20)
+    return c + 40
+
+
+def image_timing_case(run, s, c):
+    """Reads exactly tRCD + 8 CK after their ACTs while tRCD moves from 32 to 48 between two of them."""
+    lane = run.lanes[s]
+    for k in range(8):
+        run.activate(s, c + k, 0, 16 + k)
+    for k in range(8):
+        lane.command(c + 20 + k, 0, RD, bank=16 + k, column=k)
+    cycle = exact_config(run, s, run.sample_time(s, c + 14), 2, 48 | 32 << 10 | 64 << 20)
+    assert c + 21 <= cycle <= c + 26, cycle
+    exact_config(run, s, run.sample_time(s, c + 200), 2, 32 | 32 << 10 | 64 << 20)
+    return c + 300
+
+
+def stall_with_timing():
+    run = stall()
+    # After subchannel 0's busy phase has filled the output FIFO, so that these records wait in their own stream FIFO
+    c = queue_wrap_case(run, 1, 1500)
+    image_timing_case(run, 1, c + 100)
+    return run
+
+
+RUNS["stall"] = stall_with_timing
+
+
 if __name__ == "__main__":
     main()
