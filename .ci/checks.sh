@@ -47,11 +47,11 @@ collect() {
   names=()
 }
 
-# Model tests, the partition flow, and the bench with mutants at both levels
+# Model tests, the partition flow, and the bench with mutants and coverage at both levels
 start model_tests python3 -m pytest -q tests
 start part_flow make ci-flow THREADS="$THREADS"
-start part_bench signoff run signoff/sienna_part.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_part
-start top_bench signoff run signoff/sienna_top.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_top
+start part_bench signoff run signoff/sienna_part.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_part
+start top_bench signoff run signoff/sienna_top.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 collect
 
 # Constraints of both levels before routing

@@ -375,6 +375,13 @@ first record after it is enabled again is a flush record with cause 3.
 Changes made while a partition is stopped or in reset take
 effect when it runs again, and only the last image counts.
 
+The cycle in which an image takes effect is fixed. The top moves ``pcfg_gen`` at the
+``host_clk`` edge after the one that takes the packet. The partition applies the image
+at the fifth ``ch_clk`` edge after that: two synchronizer edges, the copy, and two
+cycles in which the generation must hold. While the command queue is empty, the first
+command checked against the new image is the one whose first sample is taken at the
+fourth of these edges. A synchronizer that resolves late can add one edge.
+
 Outcomes where requests meet
 ----------------------------
 
