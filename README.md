@@ -42,10 +42,11 @@ estimates.
 | `burst_per_kcycle` | >= 250 | 250 | bench workload run, c0ed5e1 | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
 | `lost_records` | 0 | 0 | bench workload run, c0ed5e1 | met |
-| Bench | every run passes | 12 of 12 runs at both levels, 18.9 s of simulation | `make bench`, c0ed5e1 | met |
+| Bench | every run passes | 12 of 12 runs at the top, 14.4 s of CPU time | `signoff --only bench`, 55880d4 | met |
 | Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, c0ed5e1 | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | `signoff --only mutants`, c0ed5e1 | open, listed in `signoff/pending` |
-| Coverage | 90% of lines and branches | not run | | open |
+| Mutants, top | 26 of 30, 14 of 20 control | 24 of 30, 17 of 20 | `signoff --only mutants`, 55880d4 | open, listed in `signoff/pending` |
+| Coverage, top | 90% of lines and branches | 98.2% of lines, 97.6% of branches | `signoff --only coverage`, a03910b | met |
+| Coverage, partition | 90% of lines and branches | 98.0% of lines, 97.5% of branches | `signoff --only coverage`, a03910b | met |
 | Clock-domain crossings | every crossing listed with its scheme | partition 9 of 9, top 10 of 10 items on the placed netlists | `signoff --only crossings`, 58f3f9e | passes before routing |
 | Gate-level simulation, equivalence | pass | not run | | open |
 
@@ -62,7 +63,7 @@ commands need in the tracker are the largest parts.
 Misses stand in `signoff/pending` with their figures: the top's mutant score, the
 merger's position against the plan's middle third, and one top endpoint 0.6 ps short
 at placement. The protocol decisions that the Murphi models left open are listed in
-the specification, section Open protocol decisions. Coverage, gate-level simulation,
+the specification, section Open protocol decisions. Gate-level simulation,
 equivalence, the scan chains, the clock trees, routing, GDS, power, IR drop and the
 full sign-off run at both levels have not been run yet.
 
@@ -73,7 +74,8 @@ writes from the Python reference model, decodes the fabric words as a host would
 checks every subchannel's records against the model and the global order of stream
 times. It has twelve runs: the sustained workload, the protocol and tracker cases,
 each clock domain's reset alone in mid-traffic, a stopped `ch_clk`, a 65 us self-refresh stop,
-overload beyond the loss-free envelope, a 40 us host stall, repeated fabric stalls,
+overload beyond the loss-free envelope, a 40 us host stall with exact-cycle configuration
+and slot-queue cases beside it, repeated fabric stalls,
 and the counterexamples of the Murphi models. The partition is tested where it stands,
 as `dut.u_part0`, by the same bench. The protocol decisions that the models left open
 are listed in the specification, section Open protocol decisions.
