@@ -47,16 +47,20 @@ collect() {
   names=()
 }
 
-# Model tests, the partition flow, and the bench with mutants and coverage at both levels
+# Model tests, the partition flow, and the bench with mutants at both levels
 start model_tests python3 -m pytest -q tests
 start part_flow make ci-flow THREADS="$THREADS"
-start part_bench signoff run signoff/sienna_part.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_part
-start top_bench signoff run signoff/sienna_top.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
+start part_bench signoff run signoff/sienna_part.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_part
+start top_bench signoff run signoff/sienna_top.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_top
+collect
+
+# Coverage at both levels beside the top's synthesis, off the mutants' critical path
+start top_synth make top-synth THREADS="$THREADS"
+start part_coverage signoff run signoff/sienna_part.toml -j "$THREADS" --only coverage --out build/signoff/ci_part_coverage
+start top_coverage signoff run signoff/sienna_top.toml -j "$THREADS" --only coverage --out build/signoff/ci_top_coverage
 collect
 
 # Constraints of both levels before routing
-start top_synth make top-synth THREADS="$THREADS"
-collect
 start part_early signoff run signoff/sienna_part.toml -j "$THREADS" --early build/sienna_part/5_place.odb --out build/signoff/ci_part_early
 start top_early signoff run signoff/sienna_top.toml -j "$THREADS" --early build/sienna_top/1_synth.v --out build/signoff/ci_top_early
 collect
