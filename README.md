@@ -43,7 +43,7 @@ estimates.
 | `drain_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
 | `lost_records` | 0 | 0 | bench workload run, c0ed5e1 | met |
 | Bench | every run passes | 12 of 12 runs at the top, 14.4 s of CPU time | `signoff --only bench`, 55880d4 | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, c0ed5e1 | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | `signoff --only mutants`, 9a78396 | met |
 | Mutants, top | 26 of 30, 14 of 20 control | 24 of 30, 17 of 20 | `signoff --only mutants`, 55880d4 | open, listed in `signoff/pending` |
 | Coverage, top | 90% of lines and branches | 98.2% of lines, 97.6% of branches | `signoff --only coverage`, a03910b | met |
 | Coverage, partition | 90% of lines and branches | 98.0% of lines, 97.5% of branches | `signoff --only coverage`, a03910b | met |
