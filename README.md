@@ -42,10 +42,11 @@ estimates.
 | `burst_per_kcycle` | >= 250 | 250 | bench workload run, c0ed5e1 | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | bench workload run, c0ed5e1 | met |
 | `lost_records` | 0 | 0 | bench workload run, c0ed5e1 | met |
-| Bench | every run passes | 12 of 12 runs at both levels, 18.9 s of simulation | `make bench`, c0ed5e1 | met |
+| Bench | every run passes | 12 of 12 runs at the top, 14.4 s of CPU time | `signoff --only bench`, 55880d4 | met |
 | Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, bf582a5 | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 | `signoff --only mutants`, c0ed5e1 | open, listed in `signoff/pending` |
-| Coverage | 90% of lines and branches | not run | | open |
+| Mutants, top | 26 of 30, 14 of 20 control | 24 of 30, 17 of 20 | `signoff --only mutants`, 55880d4 | open, listed in `signoff/pending` |
+| Coverage, top | 90% of lines and branches | 98.2% of lines, 97.6% of branches | `signoff --only coverage`, a03910b | met |
+| Coverage, partition | 90% of lines and branches | 98.0% of lines, 97.5% of branches | `signoff --only coverage`, a03910b | met |
 | Clock-domain crossings | every crossing listed with its scheme | partition 9 of 9, top 10 of 10 items on the placed netlists | `signoff --only crossings`, 58f3f9e | passes before routing |
 | Gate-level simulation, equivalence | pass | not run | | open |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,937, top's own 4 x 1,122; chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift`, 543484c and 5c2e47f | met at placement |
@@ -64,7 +65,7 @@ Misses stand in `signoff/pending` with their figures: the top's mutant score, th
 merger's position against the plan's middle third, and one top endpoint 0.6 ps short
 at placement. The tracker writes `act_ok` on REF without keeping the later time, which
 is exact only while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. The
-specification lists this under Open protocol decisions. Coverage, gate-level simulation,
+specification lists this under Open protocol decisions. Gate-level simulation,
 equivalence, the clock trees, routing, GDS, power, IR drop and the
 full sign-off run at both levels have not been run yet.
 
@@ -75,7 +76,8 @@ writes from the Python reference model, decodes the fabric words as a host would
 checks every subchannel's records against the model and the global order of stream
 times. It has twelve runs: the sustained workload, the protocol and tracker cases,
 each clock domain's reset alone in mid-traffic, a stopped `ch_clk`, a 65 us self-refresh stop,
-overload beyond the loss-free envelope, a 40 us host stall, repeated fabric stalls,
+overload beyond the loss-free envelope, a 40 us host stall with exact-cycle configuration
+and slot-queue cases beside it, repeated fabric stalls,
 and the counterexamples of the Murphi models. The partition is tested where it stands,
 as `dut.u_part0`, by the same bench.
 
