@@ -21,13 +21,15 @@ nothing. The run is outside CI.
 =====================  ============  ==============  ========  ========
 Model                  States        Rules fired     Time      Result
 =====================  ============  ==============  ========  ========
-``bank_commands``      16,760,866    116,848,986     132 s     no error
-``tracker_pipeline``   3,430,942     74,713,194      134 s     no error
+``bank_commands``      2,637,508     15,788,748      53 s      no error
+``tracker_pipeline``   3,430,942     74,713,194      298 s     no error
 =====================  ============  ==============  ========  ========
 
-Times were taken with four threads on a shared machine and vary by about 10% with
-its load. The bank command model's figures predate its marking of ``pre_ok`` and
-``act_ok`` as old after one tick, and the model has not been run since that change.
+The bank command model ran with four threads on three shared cores. The pipeline
+model first ran past 300 s that way, and the figure above is from a second run with
+two threads on two cores of their own, 2 s inside the limit. An earlier run of the
+same pipeline model took 134 s with four threads, so its time follows the cores that
+it gets more than the model.
 
 Bank command model
 ------------------

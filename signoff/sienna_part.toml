@@ -71,6 +71,19 @@ stage = "layout"
 reason = "the chains are stitched after global placement, from the scan inputs through every scan flop to the scan outputs, which the RTL ties low"
 
 [[allow]]
+what = "unread_input"
+names = [
+  "pcfg_data[127]", "pcfg_data[126]", "pcfg_data[95]", "pcfg_data[94]", "pcfg_data[63]", "pcfg_data[62]", "pcfg_data[61]", "pcfg_data[60]",
+  "pcfg_data[59]", "pcfg_data[58]", "pcfg_data[57]", "pcfg_data[56]", "pcfg_data[55]", "pcfg_data[54]", "pcfg_data[53]", "pcfg_data[52]",
+  "pcfg_data[51]", "pcfg_data[50]", "pcfg_data[49]", "pcfg_data[48]", "pcfg_data[31]", "pcfg_data[30]", "pcfg_data[29]", "pcfg_data[28]",
+  "pcfg_data[27]", "pcfg_data[26]", "pcfg_data[25]", "pcfg_data[24]", "pcfg_data[23]", "pcfg_data[22]", "pcfg_data[21]", "pcfg_data[20]",
+  "pcfg_data[19]", "pcfg_data[18]", "pcfg_data[17]", "pcfg_data[16]", "pcfg_data[15]", "pcfg_data[14]", "pcfg_data[13]", "pcfg_data[12]",
+  "pcfg_data[11]", "pcfg_data[10]", "pcfg_data[9]", "pcfg_data[8]", "pcfg_data[7]", "pcfg_data[6]", "pcfg_data[5]", "pcfg_data[4]",
+  "pcfg_data[3]", "pcfg_data[2]", "pcfg_data[1]",
+]
+reason = "reserved bits of the configuration image, which the top drives low and the partition leaves unread"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the mrg_clk tree to the ch_clk tree; each holds the shifted bit for half a scan_clk cycle against the skew between the trees"

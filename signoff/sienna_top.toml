@@ -53,6 +53,16 @@ stage = "layout"
 reason = "the top's own chains are stitched after global placement, from scan_in[19:16] through its scan flops to scan_out[19:16], which the RTL ties low"
 
 [[allow]]
+what = "unread_input"
+names = [
+  "cfg_data[60]", "cfg_data[59]", "cfg_data[58]", "cfg_data[55]", "cfg_data[54]", "cfg_data[53]", "cfg_data[52]", "cfg_data[51]",
+  "cfg_data[50]", "cfg_data[49]", "cfg_data[48]", "cfg_data[47]", "cfg_data[46]", "cfg_data[45]", "cfg_data[44]", "cfg_data[43]",
+  "cfg_data[42]", "cfg_data[41]", "cfg_data[40]", "cfg_data[39]", "cfg_data[38]", "cfg_data[37]", "cfg_data[36]", "cfg_data[35]",
+  "cfg_data[34]", "cfg_data[33]", "cfg_data[32]", "cfg_data[31]", "cfg_data[30]",
+]
+reason = "packet bits 60 to 58 and 55 to 32, which the interface defines as 0, and value bits 31 and 30, which no register holds"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the host_clk tree to the mrg_clk tree; each holds the shifted bit for half a scan_clk cycle against the skew between the trees"

@@ -108,9 +108,10 @@ for index, inst in enumerate(placed):
             fail(f"{inst.getName()} overlaps {other.getName()}")
 
 # Reserve room for hold buffers in front of every macro's pins
-# A strip 5.4 um deep beyond the 1.08 um halo takes placement at 40% density
-# only, which leaves room for at least five buffers at each macro input.
-halo = um(1.08)
+# A strip 5.4 um deep beyond the halo takes placement at 40% density only,
+# which leaves room for at least five buffers at each macro input.
+halo = um(float(os.environ["MACRO_HALO_X"]))
+halo_y = um(float(os.environ["MACRO_HALO_Y"]))
 strip = um(5.4)
 for inst in last_value + stream_fifo:
     box = inst.getBBox()
@@ -121,7 +122,7 @@ for inst in last_value + stream_fifo:
         x_low, x_high = box.xMax() + halo, box.xMax() + halo + strip
     else:
         x_low, x_high = box.xMin() - halo - strip, box.xMin() - halo
-    blockage = odb.dbBlockage_create(block, x_low, box.yMin() - halo, x_high, box.yMax() + halo)
+    blockage = odb.dbBlockage_create(block, x_low, box.yMin() - halo_y, x_high, box.yMax() + halo_y)
     blockage.setMaxDensity(40)
     print(f"floorplan: hold-buffer strip {side} of {inst.getName()} at 40%")
 

@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Strap the macros' M4 supply pins on M5 and join them to the M6 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_128x64} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
