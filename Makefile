@@ -11,6 +11,7 @@ all: test
 include flow/flow.mk
 include flow/top.mk
 -include model/model.mk
+-include flow/checks.mk
 
 # Run the bench and the sign-off front checks at both levels
 bench: bench-top bench-part

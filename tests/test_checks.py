@@ -1,0 +1,142 @@
+# Project checks on small hand-written inputs
+
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+LAYOUT = ["--lef", "tests/cases/layout/cells.lef", "tests/cases/layout/over_budget.def"]
+
+
+def run(command):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout
+
+
+def run_odb(script, *arguments):
+    openroad = shutil.which("openroad")
+    assert openroad, "openroad is not on the path"
+    return run([openroad, "-no_splash", "-exit", "-python", f"scripts/{script}", *arguments])
+
+
+def run_python(script, *arguments):
+    return run([sys.executable, f"scripts/{script}", *arguments])
+
+
+def clock_files(prefix):
+    return ["--part", f"tests/cases/clocks/{prefix}_part_SS.arrivals", f"tests/cases/clocks/{prefix}_part_FF.arrivals",
+            "--flat", f"tests/cases/clocks/{prefix}_flat_SS.arrivals", f"tests/cases/clocks/{prefix}_flat_FF.arrivals"]
+
+
+# Layout databases
+def test_utilization_far_below_target_fails():
+    code, output = run_odb("utilization.py", *LAYOUT)
+    assert code == 1
+    assert "FAIL utilization 31.25%" in output
+
+
+def test_hold_area_over_budget_fails():
+    code, output = run_odb("hold_area.py", "10", *LAYOUT)
+    assert code == 1
+    assert "FAIL hold_area 66.67% (2 buffers" in output
+
+
+def test_slvt_share_over_limit_fails():
+    code, output = run_odb("slvt_share.py", *LAYOUT)
+    assert code == 1
+    assert "FAIL slvt_share 50.00% of 4 cells" in output
+
+
+def test_missing_database_fails():
+    code, output = run_odb("hold_area.py", "8", "tests/cases/layout/absent.odb")
+    assert code == 1
+    assert "FAIL no file" in output
+
+
+# Clock arrivals
+def test_clock_targets_pass_when_met():
+    for target in ("insertion", "skew", "schedule"):
+        code, output = run_python("clock_targets.py", target, *clock_files("met"))
+        assert code == 0, target
+        assert "FAIL" not in output
+
+
+def test_insertion_over_limit_fails():
+    code, output = run_python("clock_targets.py", "insertion", *clock_files("missed"))
+    assert code == 1
+    assert "FAIL insertion sienna_part SS ch_clk: 420.0 ps" in output
+    assert "FAIL insertion sienna_top SS mrg_clk from the top's root to block sinks: 640.0 ps" in output
+
+
+def test_skew_over_limits_fails():
+    code, output = run_python("clock_targets.py", "skew", *clock_files("missed"))
+    assert code == 1
+    assert "FAIL skew sienna_part SS ch_clk unscheduled sinks: 240.0 ps" in output
+    assert "FAIL skew sienna_top SS mrg_clk at the block pins: 40.0 ps" in output
+    assert "FAIL skew sienna_top SS mrg_clk top's sinks -10.0 ps early" in output
+    assert "FAIL skew sienna_top SS mrg_clk across the levels: 140.0 ps" in output
+
+
+def test_schedule_off_plan_or_absent_fails():
+    code, output = run_python("clock_targets.py", "schedule", *clock_files("missed"))
+    assert code == 1
+    assert "FAIL schedule sienna_part SS last_value_macros on ch_clk: planned -100 ps, achieved -125.7 ps" in output
+    assert "FAIL schedule sienna_top SS: no scheduled group at this level" in output
+
+
+def test_arrivals_without_parasitics_fail(tmp_path):
+    with open(os.path.join(CASES, "clocks", "met_part_SS.arrivals")) as stream:
+        text = stream.read().replace("parasitics\tSS.spef", "parasitics\tnone")
+    ideal = tmp_path / "ideal_part_SS.arrivals"
+    ideal.write_text(text)
+    files = clock_files("met")
+    files[1] = str(ideal)
+    code, output = run_python("clock_targets.py", "skew", *files)
+    assert code == 1
+    assert "timed without extracted parasitics" in output
+
+
+# Flat timing
+def test_flat_timing_negative_hold_fails():
+    code, output = run_python("flat_timing.py", "tests/cases/timing/met_func_SS.slack",
+                              "tests/cases/timing/hold_miss_func_FF.slack")
+    assert code == 1
+    assert "FAIL flat_timing: func FF mrg_clk negative hold slack" in output
+
+
+def test_flat_timing_truncated_table_fails():
+    code, output = run_python("flat_timing.py", "tests/cases/timing/truncated_func_SS.slack")
+    assert code == 1
+    assert "unparsed line" in output
+
+
+def test_flat_timing_met_passes():
+    code, output = run_python("flat_timing.py", "tests/cases/timing/met_func_SS.slack")
+    assert code == 0
+    assert "PASS flat_timing" in output
+
+
+# IR drop of both levels
+def test_ir_sum_over_limit_fails():
+    code, output = run_python("ir_sum.py", "tests/cases/ir/part_report.json", "tests/cases/ir/top_report.json")
+    assert code == 1
+    assert "FAIL ir_sum VDD: 1.40% + 1.80% = 3.20%" in output
+    assert "PASS ir_sum VSS" in output
+
+
+def test_ir_sum_without_ir_run_fails():
+    code, output = run_python("ir_sum.py", "tests/cases/ir/part_report.json", "tests/cases/ir/not_run_report.json")
+    assert code == 1
+    assert "the ir check did not run" in output
+
+
+# Four-state simulation
+def test_four_state_unknown_valid_fails(tmp_path):
+    assert shutil.which("iverilog"), "iverilog is not on the path"
+    code, output = run_python("four_state.py", "tests/cases/four_state/unknown_valid.toml", str(tmp_path))
+    assert code == 1
+    assert "FAIL four_state out_valid: unknown" in output
+    assert "PASS four_state out_ready" in output
