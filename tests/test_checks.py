@@ -140,3 +140,41 @@ def test_four_state_unknown_valid_fails(tmp_path):
     assert code == 1
     assert "FAIL four_state out_valid: unknown" in output
     assert "PASS four_state out_ready" in output
+
+
+# Flat timing session on a two-copy case
+def flat_session(tmp_path, **changes):
+    sta = shutil.which("sta")
+    assert sta, "sta is not on the path"
+    libs = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+    settings = {
+        "CHECK_MODE": "func", "CHECK_CORNER": "SS", "CHECK_ROLE": "slow", "CHECK_TOP": "mini_top",
+        "CHECK_SDC": "tests/cases/flat/mini_top.sdc",
+        "CHECK_LIBS": f"{libs}/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz {libs}/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+        "CHECK_NETLISTS": "tests/cases/flat/mini_top.v tests/cases/flat/mini_part.v",
+        "CHECK_SPEF": "tests/cases/flat/mini_top.spef", "CHECK_BLOCK_SPEF": "tests/cases/flat/mini_part.spef",
+        "CHECK_BLOCK_INSTANCES": "u_part0 u_part1", "CHECK_BLOCK_CLOCK_PORTS": "clk",
+        "CHECK_SLACK": str(tmp_path / "flat_func_SS.slack"), "CHECK_ARRIVALS": str(tmp_path / "flat_func_SS.arrivals"),
+    }
+    settings.update(changes)
+    result = subprocess.run([sta, "-no_splash", "-exit", "scripts/timing_session.tcl"], cwd=ROOT,
+                            env={**os.environ, **settings}, capture_output=True, text=True, timeout=300)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_flat_session_negative_setup_fails(tmp_path):
+    code, output = flat_session(tmp_path)
+    assert code == 0
+    arrivals = (tmp_path / "flat_func_SS.arrivals").read_text()
+    assert "sink\tclk\tentry\t" in arrivals and "u_part1/second_reg/CLK" in arrivals
+    code, output = run_python("flat_timing.py", str(tmp_path / "flat_func_SS.slack"))
+    assert code == 1
+    assert "FAIL flat_timing: func SS clk negative setup and hold slack" in output
+
+
+def test_flat_session_missing_spef_fails(tmp_path):
+    code, output = flat_session(tmp_path, CHECK_BLOCK_SPEF="tests/cases/flat/absent.spef")
+    assert code != 0
+    assert "no block SPEF" in output
+    assert not (tmp_path / "flat_func_SS.slack").exists()
