@@ -103,14 +103,16 @@ if {$spef ne "none"} {
 }
 set block_spef [setting CHECK_BLOCK_SPEF]
 set block_instances [setting CHECK_BLOCK_INSTANCES]
-if {[llength $block_instances]} {
+if {[llength $block_instances] && $spef ne "none"} {
   need_file $block_spef "block SPEF"
 }
 foreach instance $block_instances {
   if {[get_cells -quiet $instance] eq ""} {
     error "no instance $instance in $top"
   }
-  read_parasitics $block_spef -path $instance
+  if {$spef ne "none"} {
+    read_parasitics $block_spef -path $instance
+  }
 }
 
 # Constraints

@@ -1,0 +1,107 @@
+Project checks
+==============
+
+The sign-off command judges timing, layout and function at each level. The targets
+that it does not measure are checked by the project's own scripts in ``scripts/``,
+run from ``flow/checks.mk``. Each check prints its figures with ``PASS`` or ``FAIL``
+and exits non-zero on a miss, and also when an input is missing or a report cannot be
+read.
+
+Running the checks
+------------------
+
+You run every check with ``make checks``, which lists the verdicts at the end, or one
+check by its own target. The checks read the final databases and the whole sign-off
+runs of both levels.
+
+=================================  ==========================================================
+Variable                           Default
+=================================  ==========================================================
+``CHECK_PART_DB``                  ``build/sienna_part/8_final.odb``
+``CHECK_TOP_DB``                   ``build/sienna_top/7_final.odb``
+``CHECK_PART_RUN``                 ``build/signoff/sienna_part`` (``report.json``,
+                                   ``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``)
+``CHECK_TOP_RUN``                  ``build/signoff/sienna_top``
+``CHECK_PART_SCHEDULE``            ``flow/scripts/skew_schedule.tcl``
+``CHECK_TOP_SCHEDULE``             ``flow/top/skew_schedule.tcl``, where it exists
+``CHECK_CPUS``                     ``12-15``
+=================================  ==========================================================
+
+Results, logs and timing reports go to ``build/checks``.
+
+Checks
+------
+
+======================  =====================================================  =====================================
+Target                  Measure                                                Limit
+======================  =====================================================  =====================================
+``check-utilization``   Standard cells, taps and macros over the core of the   56% within 2 points
+                        final partition
+``check-insertion``     Latest clock arrival at a partition sink, from the     350 ps in the partition, 595 ps for
+                        partition's pin, and at a partition sink of            ``mrg_clk``
+                        ``mrg_clk`` from the top's root, timed flat
+``check-skew``          Spread of unscheduled sinks: ``ch_clk`` and            80 ps and 30 ps in the partition;
+                        ``mrg_clk`` in the partition; ``mrg_clk`` at the four  15 ps at the pins, 30 ps at the top,
+                        partition pins, at the top's own sinks, the top's      0 to 20 ps early, 100 ps across the
+                        sinks early against the partitions' and across both    levels
+                        levels
+``check-schedule``      Each scheduled group's mean arrival less its level's   within 150 ps of nominal at SS and FF,
+                        mean register arrival, against the schedule            within 20 ps of plan at SS
+``check-hold-area``     Hold buffers (``hold*`` cells of hold repair and the   10% of the partition's standard-cell
+                        kit's ``HB`` delay cells) over standard-cell area      area, 8% of the top's
+``check-slvt``          SLVT cells over all standard cells, by count           25% at each level
+``check-ir``            Static drop of the partition and of the top added up,  3% on each rail
+                        rail by rail
+``check-flat-timing``   Setup and hold WNS and TNS by clock, on the top's and  no negative slack
+                        the partition's netlists and SPEF, in both modes at
+                        SS and FF
+``check-four-state``    Control outputs of the top in Icarus after reset       never X or Z
+======================  =====================================================  =====================================
+
+Standard cells leave out macros, taps, fill and decap cells. Arrivals are the mean of
+the early and late arrival at the active edge, with the SDC's derates, on the extracted
+parasitics of the sign-off run. The offset of a partition group counts from the
+partition's own ``ch_clk`` registers, timed alone. The offset of a top group counts from
+the top's own registers, timed flat.
+
+Flat timing
+-----------
+
+A flat session links the top's final netlist with the partition's, reads the top's SPEF
+and the partition's SPEF under each of ``u_part0`` to ``u_part3``, and reads one mode's
+SDC at one corner. The top's SDC adds the partition's mean ``ch_clk`` insertion from the
+partition's timing views to the PHY budgets. Timed flat, that insertion is in the
+netlist, so the session gives the SDC no views and the budgets count from the
+partition's registers. The kit's clock-gate cells carry a condition on their clock arc
+under which OpenSTA passes no rising edge when an enable is held at 1, as in scan shift.
+The sessions therefore read copies of the SEQ libraries without that condition.
+
+Four-state simulation
+---------------------
+
+The run drives every clock at its period, holds every reset for 40 ns and runs 600 ns
+after release. Data inputs that a valid qualifies (``phy*_dq``, ``cfg_data``) and the
+scan inputs are driven unknown, and the CA samples are deselects with unknown CA bits,
+so that an X reaching control logic from data shows. Outputs are sampled every 100 ps
+between clock edges from the middle of the reset onwards.
+
+==============  ===============================================================
+Output          Reason it counts as control
+==============  ===============================================================
+``rec_valid``   Handshake of the record port, read by the fabric in every cycle
+``cfg_ready``   Handshake of the configuration port, read in every cycle
+==============  ===============================================================
+
+``rec_data`` is read only while ``rec_valid`` is high, and ``scan_out`` only in scan
+shift, so neither counts.
+
+Caveats
+-------
+
+The IR sum takes each rail's drop from a per-rail figure or item of the ``ir`` check in
+``report.json``. Where the report gives no rail, the level's worst-rail ``ir_drop_pct``
+stands for every rail, which can only overstate the sum. This reading has not yet been
+tried on a whole run's report.
+
+``tests/test_checks.py`` runs every script on a small hand-written case under
+``tests/cases`` that must fail.
