@@ -17,8 +17,10 @@ runs of both levels.
 =================================  ==========================================================
 Variable                           Default
 =================================  ==========================================================
-``CHECK_PART_DB``                  ``build/sienna_part/8_final.odb``
-``CHECK_TOP_DB``                   ``build/sienna_top/7_final.odb``
+``CHECK_PART_DB``                  the ``odb`` of ``signoff/sienna_part.toml``, else
+                                   ``build/sienna_part/8_final.odb``
+``CHECK_TOP_DB``                   the ``odb`` of ``signoff/sienna_top.toml``, else
+                                   ``build/sienna_top/7_final.odb``
 ``CHECK_PART_RUN``                 ``build/signoff/sienna_part`` (``report.json``,
                                    ``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``)
 ``CHECK_TOP_RUN``                  ``build/signoff/sienna_top``

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_cells
 
 # Hold repair names its buffers hold*; the kit's HB cells are delay cells.
-HOLD_NAME = re.compile(r"hold\d*|.*[./]hold\d+")
+HOLD_NAME = re.compile(r"(.*/)?hold\d+")
 DELAY_MASTER = re.compile(r"HB\d+x\w+_ASAP7_75t_\w+")
 
 
