@@ -42,6 +42,7 @@ CHECK_LIBS_ALL := $(call check_libs,SS) $(call check_libs,FF)
 
 CHECK_ODB_PY = taskset -c $(CHECK_CPUS) openroad -no_splash -exit -python
 CHECK_STA    = taskset -c $(CHECK_CPUS) sta -no_splash -exit
+CHECK_PYTHON = $(or $(PYTHON),python3)
 CHECK_TIMING_SCRIPTS := scripts/timing_session.tcl scripts/clock_arrivals.tcl
 
 CHECKS := check-utilization check-insertion check-skew check-schedule check-hold-area \
@@ -131,13 +132,13 @@ check-utilization:
 
 # Clock insertion, skew and scheduled offsets on extracted parasitics
 check-insertion: $(CHECK_ARRIVAL_FILES)
-	$(call check_run,python3 scripts/clock_targets.py insertion $(CHECK_ARRIVALS))
+	$(call check_run,$(CHECK_PYTHON) scripts/clock_targets.py insertion $(CHECK_ARRIVALS))
 
 check-skew: $(CHECK_ARRIVAL_FILES)
-	$(call check_run,python3 scripts/clock_targets.py skew $(CHECK_ARRIVALS))
+	$(call check_run,$(CHECK_PYTHON) scripts/clock_targets.py skew $(CHECK_ARRIVALS))
 
 check-schedule: $(CHECK_ARRIVAL_FILES)
-	$(call check_run,python3 scripts/clock_targets.py schedule $(CHECK_ARRIVALS))
+	$(call check_run,$(CHECK_PYTHON) scripts/clock_targets.py schedule $(CHECK_ARRIVALS))
 
 # Hold-buffer area and SLVT share of both levels
 check-hold-area:
@@ -154,12 +155,12 @@ check-slvt:
 
 # Static IR drop of the two levels together
 check-ir:
-	$(call check_run,python3 scripts/ir_sum.py $(CHECK_PART_RUN)/report.json $(CHECK_TOP_RUN)/report.json)
+	$(call check_run,$(CHECK_PYTHON) scripts/ir_sum.py $(CHECK_PART_RUN)/report.json $(CHECK_TOP_RUN)/report.json)
 
 # Flat setup and hold in every mode and corner
 check-flat-timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECK_BUILD)/flat_$(mode)_$(corner).slack))
-	$(call check_run,python3 scripts/flat_timing.py $^)
+	$(call check_run,$(CHECK_PYTHON) scripts/flat_timing.py $^)
 
 # Four-state simulation of the top after reset
 check-four-state:
-	$(call check_run,python3 scripts/four_state.py $(CHECK_FOUR_STATE) $(CHECK_BUILD)/four_state)
+	$(call check_run,$(CHECK_PYTHON) scripts/four_state.py $(CHECK_FOUR_STATE) $(CHECK_BUILD)/four_state)
