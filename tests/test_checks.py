@@ -178,3 +178,17 @@ def test_flat_session_missing_spef_fails(tmp_path):
     assert code != 0
     assert "no block SPEF" in output
     assert not (tmp_path / "flat_func_SS.slack").exists()
+
+
+def test_flat_session_lists_schedule_groups(tmp_path):
+    code, output = flat_session(tmp_path, CHECK_TOP_SCHEDULE="tests/cases/flat/mini_schedule.tcl")
+    assert code == 0
+    arrivals = (tmp_path / "flat_func_SS.arrivals").read_text()
+    assert "group\tlaunch_early\tclk\t-20\tlaunch_reg/CLK" in arrivals
+
+
+def test_flat_session_stale_schedule_fails(tmp_path):
+    code, output = flat_session(tmp_path, CHECK_TOP_SCHEDULE="tests/cases/flat/stale_schedule.tcl")
+    assert code != 0
+    assert "no pin retired_reg/CLK for group launch_early" in output
+    assert not (tmp_path / "flat_func_SS.arrivals").exists()
