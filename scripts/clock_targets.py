@@ -241,8 +241,10 @@ def main():
     arguments = parser.parse_args()
     verdicts = Verdicts(arguments.target)
     try:
-        if not arguments.part or not arguments.flat:
-            raise CheckError("give the partition's sessions (--part) and the flat sessions (--flat)")
+        # Judge what was given, and fail for a level without sessions
+        for option, paths in (("--part", arguments.part), ("--flat", arguments.flat)):
+            if not paths:
+                verdicts.fail(f"no sessions given with {option}")
         parts = [Arrivals(path) for path in arguments.part]
         flats = [Arrivals(path) for path in arguments.flat]
         for session in parts + flats:

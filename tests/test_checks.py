@@ -192,3 +192,11 @@ def test_flat_session_stale_schedule_fails(tmp_path):
     assert code != 0
     assert "no pin retired_reg/CLK for group launch_early" in output
     assert not (tmp_path / "flat_func_SS.arrivals").exists()
+
+
+def test_clock_targets_without_flat_sessions_fail():
+    files = clock_files("met")[:3]
+    code, output = run_python("clock_targets.py", "skew", *files)
+    assert code == 1
+    assert "FAIL skew no sessions given with --flat" in output
+    assert "PASS skew sienna_part SS ch_clk" in output
