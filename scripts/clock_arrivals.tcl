@@ -1,5 +1,10 @@
 # Clock arrival at every sink, with the scheduled groups
 
+# Take the arrival helpers that the SDC files use, where the SDC did not load them
+if {[info commands ::clock_arrival::at_vertex] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
 # Mean of the early and late arrival of one edge at a pin, by clock, in ps
 proc sink_arrivals {pin edge} {
   set found {}
