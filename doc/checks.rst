@@ -26,6 +26,7 @@ Variable                           Default
 ``CHECK_TOP_RUN``                  ``build/signoff/sienna_top``
 ``CHECK_PART_SCHEDULE``            ``flow/scripts/skew_schedule.tcl``
 ``CHECK_TOP_SCHEDULE``             ``flow/top/skew_schedule.tcl``, where it exists
+``CHECK_VIEW_DIR``                 ``build/part_views``, read by the top's schedule
 ``CHECK_CPUS``                     ``12-15``
 =================================  ==========================================================
 
@@ -64,7 +65,9 @@ Standard cells leave out macros, taps, fill and decap cells. Arrivals are the me
 the early and late arrival at the active edge, with the SDC's derates, on the extracted
 parasitics of the sign-off run. The offset of a partition group counts from the
 partition's own ``ch_clk`` registers, timed alone. The offset of a top group counts from
-the top's own registers, timed flat.
+the top's own registers, timed flat. The top's groups of partition ``mrg_clk`` pins set
+the delivery to the partitions, so their offsets are only reported, and the skew check
+judges what they achieve. Their arrival is taken at the cells that each pin feeds.
 
 Flat timing
 -----------

@@ -15,6 +15,7 @@ CHECK_TOP_RUN       ?= build/signoff/sienna_top
 CHECK_PART_SCHEDULE ?= flow/scripts/skew_schedule.tcl
 CHECK_TOP_SCHEDULE  ?= $(wildcard flow/top/skew_schedule.tcl)
 CHECK_BLOCKS        ?= u_part0 u_part1 u_part2 u_part3
+CHECK_VIEW_DIR      ?= $(or $(TOP_VIEWS),build/part_views)
 CHECK_FOUR_STATE    ?= scripts/four_state_top.toml
 
 # Limits by level
@@ -107,7 +108,8 @@ $(CHECK_BUILD)/flat_func_$(1).slack $(CHECK_BUILD)/flat_func_$(1).arrivals &: $(
     $(CHECK_LIBS_ALL)
 	@mkdir -p $(CHECK_BUILD)
 	env $(call check_flat_env,$(1)) CHECK_MODE=func CHECK_SDC=flow/sdc/sienna_top_func.sdc \
-	  CHECK_TOP_SCHEDULE=$(CHECK_TOP_SCHEDULE) CHECK_BLOCK_SCHEDULE=$(CHECK_PART_SCHEDULE) CHECK_BLOCK_CLOCK_PORTS=mrg_clk \
+	  CHECK_TOP_SCHEDULE=$(CHECK_TOP_SCHEDULE) CHECK_SCHEDULE_VIEW_DIR=$(CHECK_VIEW_DIR) \
+	  CHECK_BLOCK_SCHEDULE=$(CHECK_PART_SCHEDULE) CHECK_BLOCK_CLOCK_PORTS=mrg_clk \
 	  CHECK_SLACK=$(CHECK_BUILD)/flat_func_$(1).slack CHECK_ARRIVALS=$(CHECK_BUILD)/flat_func_$(1).arrivals \
 	  $(CHECK_STA) scripts/timing_session.tcl > $(CHECK_BUILD)/flat_func_$(1).log 2>&1 \
 	  || { tail -n 20 $(CHECK_BUILD)/flat_func_$(1).log; exit 1; }

@@ -18,10 +18,22 @@ proc sink_arrivals {pin edge} {
 }
 
 # Read one schedule file and name its groups under a prefix
+# The top's schedule reads the partition's views for the offset of its
+# partition pins, while the flat SDC must see none, so the views folder is
+# given for the schedule alone.
 proc schedule_lines {path prefix} {
   set lines {}
   set skew_schedule {}
-  source $path
+  set saved [array get ::env VIEW_DIR]
+  if {[setting CHECK_SCHEDULE_VIEW_DIR] ne ""} {
+    set ::env(VIEW_DIR) [setting CHECK_SCHEDULE_VIEW_DIR]
+  }
+  set failed [catch {source $path} message]
+  unset -nocomplain ::env(VIEW_DIR)
+  array set ::env $saved
+  if {$failed} {
+    error "$path: $message"
+  }
   if {![llength $skew_schedule] || [llength $skew_schedule] % 4} {
     error "$path gives no skew_schedule list of group, clock, offset and pins"
   }
@@ -31,7 +43,7 @@ proc schedule_lines {path prefix} {
     }
     foreach pin $pins {
       set name [expr {$prefix eq "" ? $pin : "$prefix/$pin"}]
-      if {[get_pins -quiet $name] eq ""} {
+      if {[sta::find_pin $name] eq "NULL"} {
         error "$path: no pin $name for group $group"
       }
       set label [expr {$prefix eq "" ? $group : "$prefix/$group"}]

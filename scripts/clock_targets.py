@@ -198,33 +198,59 @@ def skew(parts, flats, verdicts):
                        f"({len(every)} sinks, {min(every):.1f} to {max(every):.1f} ps)")
 
 
+def block_pin_arrival(session, pin, clock):
+    """Arrival at a block copy's clock pin, taken at the cells that it feeds."""
+    block, _, port = pin.rpartition("/")
+    if block not in session.blocks or "/" in port:
+        return None
+    entries = session.select(clock, level=block, kinds=("entry",))
+    return statistics.fmean(arrival for arrival, _ in entries) if entries else None
+
+
 def group_offsets(session, own_groups):
-    """Achieved offset of each group from its level's mean register arrival."""
+    """Achieved offset of each group from its level's mean register arrival.
+
+    A group of block clock pins sits at the level that holds the blocks, and
+    its arrival is that at the cells behind each pin.
+    """
     results = []
     for name, group in sorted(own_groups.items()):
         clock = group["clock"]
-        arrivals = {pin: arrival for sink_clock, kind, arrival, pin in session.sinks if sink_clock == clock}
+        arrivals = {pin: arrival for sink_clock, kind, arrival, pin in session.sinks
+                    if sink_clock == clock and kind != "entry"}
+        block_pins = all(pin not in arrivals and block_pin_arrival(session, pin, clock) is not None
+                         for pin in group["pins"])
+        if block_pins:
+            arrivals = {pin: block_pin_arrival(session, pin, clock) for pin in group["pins"]}
         missing = [pin for pin in group["pins"] if pin not in arrivals]
         if missing:
             raise CheckError(f"{session.path}: {clock} reaches no rising edge at {missing[0]} of group {name}")
-        level = session.level_of(group["pins"][0])
+        level = "" if block_pins else session.level_of(group["pins"][0])
         registers = need(session.select(clock, level=level, kinds=("register",)), f"{clock} registers", session)
         mean = statistics.fmean(arrival for arrival, _ in registers)
         achieved = statistics.fmean(arrivals[pin] for pin in group["pins"]) - mean
-        results.append((name, clock, group["offset"], achieved, mean))
+        results.append((name, clock, group["offset"], achieved, mean, block_pins))
     return results
 
 
 def schedule(parts, flats, verdicts):
     # Block groups are judged on the block's own sessions, the top's on the flat ones.
+    # Groups of block clock pins set the delivery to the blocks, which the skew
+    # check judges, so they are only reported here.
     sessions = [(part, part.groups) for part in parts]
-    sessions += [(flat, {name: group for name, group in flat.groups.items() if not flat.level_of(group["pins"][0])})
+    sessions += [(flat, {name: group for name, group in flat.groups.items()
+                         if not flat.level_of(group["pins"][0]) or group["pins"][0].count("/") == 1})
                  for flat in flats]
     for session, own_groups in sessions:
-        if not own_groups:
+        offsets = group_offsets(session, own_groups)
+        if not [offset for offset in offsets if not offset[5]]:
             verdicts.fail(f"{session.label()}: no scheduled group at this level")
-            continue
-        for name, clock, plan, achieved, mean in group_offsets(session, own_groups):
+        for name, clock, plan, achieved, mean, block_pins in offsets:
+            if block_pins:
+                print(f"note: schedule {session.label()} {name} on {clock}: planned {plan:+.0f} ps, achieved "
+                      f"{achieved:+.1f} ps at the block pins against the level's registers ({mean:.1f} ps), "
+                      f"judged by the skew check")
+                continue
             slow = session.role == "slow"
             ok = abs(achieved) <= OFFSET_FROM_NOMINAL and (not slow or abs(achieved - plan) <= OFFSET_FROM_PLAN)
             rule = f"within {OFFSET_FROM_PLAN:g} of plan and {OFFSET_FROM_NOMINAL:g} of nominal" if slow \

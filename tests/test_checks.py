@@ -181,10 +181,18 @@ def test_flat_session_missing_spef_fails(tmp_path):
 
 
 def test_flat_session_lists_schedule_groups(tmp_path):
-    code, output = flat_session(tmp_path, CHECK_TOP_SCHEDULE="tests/cases/flat/mini_schedule.tcl")
+    code, output = flat_session(tmp_path, CHECK_TOP_SCHEDULE="tests/cases/flat/mini_schedule.tcl",
+                                CHECK_SCHEDULE_VIEW_DIR="tests/cases/flat/views")
     assert code == 0
     arrivals = (tmp_path / "flat_func_SS.arrivals").read_text()
     assert "group\tlaunch_early\tclk\t-20\tlaunch_reg/CLK" in arrivals
+    assert "group\tblock_pins\tclk\t-20\tu_part1/clk" in arrivals
+
+
+def test_flat_session_schedule_without_views_fails(tmp_path):
+    code, output = flat_session(tmp_path, CHECK_TOP_SCHEDULE="tests/cases/flat/mini_schedule.tcl")
+    assert code != 0
+    assert "mini_part_clock.tcl" in output
 
 
 def test_flat_session_stale_schedule_fails(tmp_path):
