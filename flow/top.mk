@@ -60,8 +60,10 @@ TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 TOP_PERIOD_PS := 1000
 
 # Floorplan
-# The band north of the partitions holds the top's own logic.
-TOP_BAND_HEIGHT   ?= 50.0
+# The band north of the partitions holds the top's own logic. At 50 um its
+# 512-bit buses between the assembler, the output FIFO and the fabric port
+# overflowed global routing.
+TOP_BAND_HEIGHT   ?= 70.0
 TOP_CHANNEL_MIN   ?= 3.0
 TOP_CHANNEL_MAX   := 12.0
 TOP_FIFO_CHANNEL  ?= 10.8
@@ -70,6 +72,8 @@ TOP_STRAP_PITCH   := 5.4
 TOP_FIFO_TOP_MARGIN ?= 4.32
 TOP_LANDING_DEPTH ?= 0
 TOP_PIN_LAYER     := M5
+TOP_MACRO_HALO_X  := 3.24
+TOP_MACRO_HALO_Y  := 2.0
 TOP_PIN_PITCH     ?= 0.288
 
 # Routing
@@ -126,6 +130,8 @@ TOP_ENV = \
   STRAP_PITCH=$(TOP_STRAP_PITCH) \
   FIFO_TOP_MARGIN=$(TOP_FIFO_TOP_MARGIN) \
   LANDING_DEPTH=$(TOP_LANDING_DEPTH) \
+  MACRO_HALO_X=$(TOP_MACRO_HALO_X) \
+  MACRO_HALO_Y=$(TOP_MACRO_HALO_Y) \
   NORTH_PIN_LAYER=$(TOP_PIN_LAYER) \
   NORTH_PIN_PITCH=$(TOP_PIN_PITCH) \
   MIN_LAYER=$(TOP_MIN_LAYER) \
@@ -240,13 +246,13 @@ $(TOP_BUILD)/4_1_place_gp.odb: $(TOP_BUILD)/4_1_place_gp.hash
 
 # Stitch the top's own chains by location
 $(TOP_BUILD)/4_1_chains.hash: $(TOP_BUILD)/4_1_place_gp.odb top-force
-	$(call top_hash,$< $(TOP_BUILD)/1_synth.sync flow/scripts/scan_stitch.py,$(TOP_SCAN_PORTS))
+	$(call top_hash,$< $(TOP_BUILD)/1_synth.sync flow/scripts/scan_stitch.py,$(TOP_ENV) $(TOP_SCAN_PORTS))
 
 $(TOP_BUILD)/4_1_chains.odb: $(TOP_BUILD)/4_1_chains.hash
 	$(call top_run,4_1_chains,env INPUT=4_1_place_gp OUTPUT=4_1_chains SCAN_PORTS="$(TOP_SCAN_PORTS)" $(TOP_ODB_PY) flow/scripts/scan_stitch.py)
 
 $(TOP_BUILD)/4_2_place_rsz.hash: $(TOP_BUILD)/4_1_chains.odb top-force
-	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_rsz.tcl,)
+	$(call top_hash,$< $(TOP_SHARED) $(TOP_VIEWS)/$(TOP_BLOCK)_slow.lib $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl flow/top/place_rsz.tcl,$(TOP_ENV))
 
 $(TOP_BUILD)/4_2_place_rsz.odb: $(TOP_BUILD)/4_2_place_rsz.hash
 	$(call top_run,4_2_place_rsz,env INPUT=4_1_chains $(TOP_OPENROAD) flow/top/place_rsz.tcl)
@@ -306,3 +312,7 @@ top-check: $(TOP_BUILD)/4_3_place_dp.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD) $(TOP_VIEWS)
+
+# Open a shell command in the environment of the late stages, for reports by hand
+top-shell:
+	@env $(TOP_ENV) $(TOP_LATE_ENV) $(TOP_SHELL_COMMAND)

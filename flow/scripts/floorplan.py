@@ -57,9 +57,42 @@ def facing(master, wanted):
     return "R0" if native == wanted else "MY"
 
 
+# Offsets of a placed pin's centre from the nearest tracks of its layer
+def track_error(inst, grid_layer, vertical):
+    grid = block.findTrackGrid(tech.findLayer(grid_layer))
+    if vertical:
+        origin, count, step = grid.getGridPatternX(0)
+    else:
+        origin, count, step = grid.getGridPatternY(0)
+    for iterm in inst.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        box = iterm.getBBox()
+        centre = box.xCenter() if vertical else box.yCenter()
+        return (centre - origin) % step
+    fail(f"{inst.getName()} has no signal pin")
+
+
+# Place a macro on the row and site grid with its pins on the routing tracks
+# The pins sit on every M4 track of the macro's edge, so a macro off the M4
+# tracks leaves pins that the router cannot reach (DRT-0419, then DRT-0255).
+# Rows and tracks come back into step every eight rows and eight sites.
 def place(inst, x, y, orient):
     inst.setOrient(orient)
-    inst.setLocation(x, y)
+    for step in range(8):
+        inst.setLocation(x, y - step * row_height)
+        if track_error(inst, "M4", False) == 0:
+            break
+    else:
+        fail(f"{inst.getName()} cannot put its pins on the M4 tracks")
+    y = y - step * row_height
+    direction = 1 if x == core.xMin() else -1
+    for step in range(8):
+        inst.setLocation(x + direction * step * site_width, y)
+        if track_error(inst, "M5", True) in (0, ):
+            break
+    else:
+        inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
     box = inst.getBBox()
     print(f"floorplan: {inst.getName()} ({inst.getMaster().getName()}) {orient} "

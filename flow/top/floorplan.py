@@ -324,9 +324,10 @@ for inst in partitions:
     )
 
 # Insert taps in the band
+# The halo is wider in x, where the register files' pins sit on every M4 track.
 tcl(
     f"tapcell -distance 25 -tapcell_master {env['TAP_CELL']} -endcap_master {env['TAP_CELL']} "
-    f"-halo_width_x 2 -halo_width_y 2"
+    f"-halo_width_x {env['MACRO_HALO_X']} -halo_width_y {env['MACRO_HALO_Y']}"
 )
 
 # Record the floorplan

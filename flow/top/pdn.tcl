@@ -28,7 +28,8 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(BLOC
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch
 
 # Register files, joined from the M5 straps at their M4 supply pins
-define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
 add_pdn_connect -grid register_files -layers {M4 M5}
 
 pdngen
