@@ -43,15 +43,12 @@ part-scan-shift: build/sienna_part/5_place.odb
 top-scan-shift: build/sienna_top/4_3_place_dp.odb build/sienna_part/5_place.odb
 	taskset -c $(TOP_CPUS) $(PYTHON) tests/scan_shift.py top
 
-# Layout pictures of the placed levels for runs/
+# Layout pictures of the routed levels for runs/
 PICTURE_RUN = $(PYTHON_EXE) flow/scripts/picture.py
 
-pictures: build/sienna_part/5_place.odb build/sienna_top/4_3_place_dp.odb
-	mkdir -p build/pictures
-	echo 'read_db build/sienna_part/5_place.odb; write_def build/pictures/sienna_part.def' | openroad -no_splash -exit
-	echo 'read_db build/sienna_top/4_3_place_dp.odb; write_def build/pictures/sienna_top.def' | openroad -no_splash -exit
-	PICTURE_DEF=build/pictures/sienna_part.def PICTURE_LEFS="$(PART_LEFS)" PICTURE_PNG=runs/sienna_part_place.png PICTURE_PIXELS=400 $(PICTURE_RUN)
-	PICTURE_DEF=build/pictures/sienna_top.def PICTURE_LEFS="$(TOP_LEFS) $(CURDIR)/build/part_views/sienna_part.lef" PICTURE_PNG=runs/sienna_top_place.png PICTURE_PIXELS=800 $(PICTURE_RUN)
+pictures: build/sienna_part/9_final.odb build/sienna_top/8_final.odb
+	PICTURE_LAYERS="OUTLINE M3 M4 M5 M6" PICTURE_DEF=build/sienna_part/9_final.def PICTURE_LEFS="$(PART_LEFS)" PICTURE_PNG=runs/sienna_part_final.png PICTURE_PIXELS=500 $(PICTURE_RUN)
+	PICTURE_LAYERS="OUTLINE M4 M5 M6 M7" PICTURE_DEF=build/sienna_top/8_final.def PICTURE_LEFS="$(TOP_LEFS) $(CURDIR)/build/part_views/sienna_part.lef" PICTURE_PNG=runs/sienna_top_final.png PICTURE_PIXELS=1000 $(PICTURE_RUN)
 
 # Check the reference model
 model-test:

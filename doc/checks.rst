@@ -18,16 +18,16 @@ runs of both levels.
 Variable                           Default
 =================================  ==========================================================
 ``CHECK_PART_DB``                  the ``odb`` of ``signoff/sienna_part.toml``, else
-                                   ``build/sienna_part/8_final.odb``
+                                   ``build/sienna_part/9_final.odb``
 ``CHECK_TOP_DB``                   the ``odb`` of ``signoff/sienna_top.toml``, else
-                                   ``build/sienna_top/7_final.odb``
+                                   ``build/sienna_top/8_final.odb``
 ``CHECK_PART_RUN``                 ``build/signoff/sienna_part`` (``report.json``,
                                    ``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``)
 ``CHECK_TOP_RUN``                  ``build/signoff/sienna_top``
 ``CHECK_PART_SCHEDULE``            ``flow/scripts/skew_schedule.tcl``
 ``CHECK_TOP_SCHEDULE``             ``flow/top/skew_schedule.tcl``, where it exists
 ``CHECK_VIEW_DIR``                 ``build/part_views``, read by the top's schedule
-``CHECK_CPUS``                     ``12-15``
+``CHECK_CPUS``                     ``12-14``
 =================================  ==========================================================
 
 Results, logs and timing reports go to ``build/checks``.

@@ -3,13 +3,13 @@
 SHELL := /bin/bash
 
 CHECK_BUILD ?= build/checks
-CHECK_CPUS  ?= 12-15
+CHECK_CPUS  ?= 12-14
 
 # Inputs
 # The databases are the ones that each level's sign-off configuration names.
 check_signoff_odb = $(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' signoff/$(1).toml 2>/dev/null)
-CHECK_PART_DB       ?= $(or $(call check_signoff_odb,sienna_part),build/sienna_part/8_final.odb)
-CHECK_TOP_DB        ?= $(or $(call check_signoff_odb,sienna_top),build/sienna_top/7_final.odb)
+CHECK_PART_DB       ?= $(or $(call check_signoff_odb,sienna_part),build/sienna_part/9_final.odb)
+CHECK_TOP_DB        ?= $(or $(call check_signoff_odb,sienna_top),build/sienna_top/8_final.odb)
 CHECK_PART_RUN      ?= build/signoff/sienna_part
 CHECK_TOP_RUN       ?= build/signoff/sienna_top
 CHECK_PART_SCHEDULE ?= flow/scripts/skew_schedule.tcl
