@@ -258,8 +258,9 @@ if synchronizers is not None:
         scan_count += 1
 
         # Trace the scan enable back through its buffer tree
+        # Placement repair builds it as chains up to about 20 buffers deep.
         net = inst.findITerm("SE").getNet()
-        for _ in range(16):
+        for _ in range(64):
             if net is None or (scan_enable is not None and net == scan_enable.getNet()):
                 break
             drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
