@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and the setup uncertainties, on ideal clocks before the clock tree.
-Hold is the worst hold slack at the same stage. Area is placed standard-cell area
+100 C) with 5% OCV and the setup uncertainties, on ideal clocks before the clock tree
+and on the flow's propagated estimate after it. Hold is the worst hold slack at the
+same stage, at either corner once two are loaded. Area is placed standard-cell area
 without taps. Overflow and DRC count are blank until global and detailed routing are
 run. Figures on macro paths rest on the typical-only SRAM models and are estimates.
 
@@ -90,3 +91,43 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      -
      -
      - 3,114.8
+   * - part-cts-1
+     - sienna_part
+     - fb46f57 and the uncommitted steps before it
+     - clock tree (four runs)
+     - +2.6 (after repair)
+     - 0
+     - +8.1
+     -
+     -
+     - 10,641 (design area)
+   * - part-route-1
+     - sienna_part
+     - 9124fac, 8fdcca6
+     - detailed route, stopped by DRT-0255
+     - -16.2 (global route, after repair)
+     - -31.6
+     - +4.2
+     - 0
+     -
+     -
+   * - part-route-2
+     - sienna_part
+     - 82fb3cc
+     - detailed route, stopped in its third pass
+     - -22.0 (global route, after repair)
+     - -66.8
+     - +4.1
+     - 0
+     - 1,849 after three passes
+     - 10,622 (design area)
+   * - top-dev-1
+     - sienna_top
+     - 82fb3cc, on views of the partition before routing
+     - global route
+     - -52.7 (global route, before repair)
+     -
+     - +3.1
+     - 0 (band 70 um); overflow at 50 um
+     -
+     -
