@@ -72,6 +72,8 @@ PART_LAYER_ADJUSTMENT := 0.25
 # at 2, where the partition stood at about 2,500 markers and fell by a quarter
 # a pass; the cap comes off once the grid and pin access are reworked.
 PART_DROUTE_END_ITER := 2
+# The ECO's reroute of the nets that it touched takes one pass.
+PART_ECO_DROUTE_END_ITER := 1
 
 # Filler and GDS
 PART_FILL_CELLS := $(foreach vt,$(PART_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -219,10 +221,10 @@ $(PART_BUILD)/7_2_droute.odb: $(PART_BUILD)/7_2_droute.hash
 	$(call part_run,7_2_droute,env INPUT=7_1_groute OUTPUT=7_2_droute DROUTE_END_ITER=$(PART_DROUTE_END_ITER) $(PART_LATE) flow/scripts/droute.tcl)
 
 $(PART_BUILD)/8_eco.hash: $(PART_BUILD)/7_2_droute.odb part-force
-	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/eco.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_DROUTE_END_ITER))
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/eco.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_DROUTE_END_ITER))
 
 $(PART_BUILD)/8_eco.odb: $(PART_BUILD)/8_eco.hash
-	$(call part_run,8_eco,env INPUT=7_2_droute OUTPUT=8_eco DROUTE_END_ITER=$(PART_DROUTE_END_ITER) $(PART_LATE) flow/scripts/eco.tcl)
+	$(call part_run,8_eco,env INPUT=7_2_droute OUTPUT=8_eco ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) $(PART_LATE) flow/scripts/eco.tcl)
 
 $(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_eco.odb part-force
 	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(PART_GDS_FILES),$(PART_ENV) $(PART_LATE_ENV))

@@ -93,6 +93,8 @@ TOP_LAYER_ADJUSTMENT := 0.25
 # at 2, where the partition stood at about 2,500 markers and fell by a quarter
 # a pass; the cap comes off once the grid and pin access are reworked.
 TOP_DROUTE_END_ITER := 2
+# The ECO's reroute of the nets that it touched takes one pass.
+TOP_ECO_DROUTE_END_ITER := 1
 
 # Filler and GDS
 TOP_FILL_CELLS := $(foreach vt,$(TOP_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -292,10 +294,10 @@ $(TOP_BUILD)/6_2_droute.odb: $(TOP_BUILD)/6_2_droute.hash
 	$(call top_run,6_2_droute,env INPUT=6_1_groute OUTPUT=6_2_droute DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_LATE) flow/scripts/droute.tcl)
 
 $(TOP_BUILD)/7_eco.hash: $(TOP_BUILD)/6_2_droute.odb top-force
-	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/eco.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_DROUTE_END_ITER))
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/eco.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_DROUTE_END_ITER))
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
-	$(call top_run,7_eco,env INPUT=6_2_droute OUTPUT=7_eco DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_LATE) flow/scripts/eco.tcl)
+	$(call top_run,7_eco,env INPUT=6_2_droute OUTPUT=7_eco ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) $(TOP_LATE) flow/scripts/eco.tcl)
 
 $(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_eco.odb $(TOP_BLOCK_GDS) top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(TOP_GDS_FILES),$(TOP_ENV) $(TOP_LATE_ENV))

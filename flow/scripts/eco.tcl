@@ -72,7 +72,7 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS)} {
   }
   global_route -end_incremental
   detailed_route \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
+    -droute_end_iter $::env(ECO_DROUTE_END_ITER) \
     -output_drc $reports/$::env(OUTPUT)_drc.rpt \
     -verbose 1
   eco_extract
