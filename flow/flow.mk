@@ -68,11 +68,12 @@ PART_CLOCK_VT      := $(PART_PRIMARY)
 PART_HOLD_MARGIN_PS := 10
 PART_ECO_HOLD_MARGIN_PS := 5
 PART_LAYER_ADJUSTMENT := 0.25
-# Detailed routing stops after this many passes. The first full pass caps it
-# at 2, where the partition stood at about 2,500 markers and fell by a quarter
-# a pass; the cap comes off once the grid and pin access are reworked.
-PART_DROUTE_END_ITER := 2
-# The ECO's reroute of the nets that it touched takes one pass.
+# Detailed routing stops after the pass of this number, counted from 0. The
+# first full pass stops after pass 1, where the partition stood at about 2,500
+# markers and fell by a quarter a pass; the cap comes off once the grid and pin
+# access are reworked.
+PART_DROUTE_END_ITER := 1
+# The ECO's reroute of the nets that it touched stops after its pass 1.
 PART_ECO_DROUTE_END_ITER := 1
 
 # Filler and GDS
