@@ -75,6 +75,11 @@ PART_LAYER_ADJUSTMENT := 0.25
 PART_DROUTE_END_ITER := 1
 # The ECO's reroute of the nets that it touched stops after its pass 1.
 PART_ECO_DROUTE_END_ITER := 1
+# The ECO repairs only when this is 1. On the first full pass its reroute of
+# 221 nets, on a database that still held 2,528 markers, broke the connectivity
+# of thousands of nets and crashed, so the stage reports the extracted slack
+# and passes the database on.
+PART_ECO_REPAIR := 0
 
 # Filler and GDS
 PART_FILL_CELLS := $(foreach vt,$(PART_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -222,10 +227,10 @@ $(PART_BUILD)/7_2_droute.odb: $(PART_BUILD)/7_2_droute.hash
 	$(call part_run,7_2_droute,env INPUT=7_1_groute OUTPUT=7_2_droute DROUTE_END_ITER=$(PART_DROUTE_END_ITER) $(PART_LATE) flow/scripts/droute.tcl)
 
 $(PART_BUILD)/8_eco.hash: $(PART_BUILD)/7_2_droute.odb part-force
-	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/eco.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_DROUTE_END_ITER))
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/eco.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_DROUTE_END_ITER) $(PART_ECO_REPAIR))
 
 $(PART_BUILD)/8_eco.odb: $(PART_BUILD)/8_eco.hash
-	$(call part_run,8_eco,env INPUT=7_2_droute OUTPUT=8_eco ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) $(PART_LATE) flow/scripts/eco.tcl)
+	$(call part_run,8_eco,env INPUT=7_2_droute OUTPUT=8_eco ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) ECO_REPAIR=$(PART_ECO_REPAIR) $(PART_LATE) flow/scripts/eco.tcl)
 
 $(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_eco.odb part-force
 	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(PART_GDS_FILES),$(PART_ENV) $(PART_LATE_ENV))

@@ -96,6 +96,11 @@ TOP_LAYER_ADJUSTMENT := 0.25
 TOP_DROUTE_END_ITER := 1
 # The ECO's reroute of the nets that it touched stops after its pass 1.
 TOP_ECO_DROUTE_END_ITER := 1
+# The ECO repairs only when this is 1. On the first full pass its reroute of
+# 221 nets, on a database that still held 2,528 markers, broke the connectivity
+# of thousands of nets and crashed, so the stage reports the extracted slack
+# and passes the database on.
+TOP_ECO_REPAIR := 0
 
 # Filler and GDS
 TOP_FILL_CELLS := $(foreach vt,$(TOP_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -295,10 +300,10 @@ $(TOP_BUILD)/6_2_droute.odb: $(TOP_BUILD)/6_2_droute.hash
 	$(call top_run,6_2_droute,env INPUT=6_1_groute OUTPUT=6_2_droute DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_LATE) flow/scripts/droute.tcl)
 
 $(TOP_BUILD)/7_eco.hash: $(TOP_BUILD)/6_2_droute.odb top-force
-	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/eco.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_DROUTE_END_ITER))
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/eco.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_DROUTE_END_ITER) $(TOP_ECO_REPAIR))
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
-	$(call top_run,7_eco,env INPUT=6_2_droute OUTPUT=7_eco ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) $(TOP_LATE) flow/scripts/eco.tcl)
+	$(call top_run,7_eco,env INPUT=6_2_droute OUTPUT=7_eco ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REPAIR=$(TOP_ECO_REPAIR) $(TOP_LATE) flow/scripts/eco.tcl)
 
 $(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_eco.odb $(TOP_BLOCK_GDS) top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(TOP_GDS_FILES),$(TOP_ENV) $(TOP_LATE_ENV))

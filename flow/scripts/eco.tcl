@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold, then setup, and legalize only what moved
-if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS)} {
+if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS))} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 20
   repair_timing -setup -repair_tns 100 -skip_last_gasp
