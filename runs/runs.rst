@@ -131,3 +131,23 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0 (band 70 um); overflow at 50 um
      -
      -
+   * - part-route-3
+     - sienna_part
+     - 484357e
+     - GDS and the whole sign-off run
+     - -17.2 (func, SS, extracted)
+     - -77.8
+     - -9.7 (func, FF); -232.3 (shift, SS)
+     - 0
+     - 2,528 after pass 1
+     - 6,889.6
+   * - top-route-1
+     - sienna_top
+     - 484357e, on the views of part-route-3
+     - global route, stopped by GRT-0229
+     - -138.2 (clock tree, after repair); -122.1 (global route, before repair)
+     - -40,090.0 (start of the global route repair)
+     - -8.8
+     - 0
+     -
+     -

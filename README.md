@@ -9,10 +9,14 @@ It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened part
 
 ![Placed top level with its four partitions](runs/sienna_top_place.png)
 
-The design is not signed off. Both levels have scan chains, and the partition has its
-clock tree, global and detailed routing stages. The RTL is frozen at commit 13db364.
-The partition's first full pass and the top's routing are the work in progress; the
-open items below list what has and has not been run.
+The design is not signed off. The partition has been taken through its clock tree,
+routing and GDS, and `signoff run` has been run on it whole (run part-route-3): 22 of
+its checks pass, and routing, DRC, LVS, slack, electrical and the RTL comparison fail,
+each listed in `signoff/pending`. The top has been placed and given its clock tree on
+the routed partition's views, and its global route stops on a router error. The RTL is
+frozen at commit 13db364.
+
+![Routed partition](runs/sienna_part_final.png)
 
 ## Targets and results
 
@@ -24,22 +28,23 @@ the flow's own estimates (placement or global route), not from extracted parasit
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup, partition | WNS >= 0 | +23.8 ps (`ch_clk`), +272.0 ps (`mrg_clk`) at placement; +0.6 ps after the clock tree; -22.0 ps at global route after repair | part-route-2, 82fb3cc | open: no extracted figure yet |
-| Hold, partition | >= 0 at SS and FF | +7.5 ps after the clock tree, +4.1 ps at global route | part-route-2, 82fb3cc | open: no extracted figure yet |
-| Setup, top | WNS >= 0 | -75.5 ps at placement, -52.7 ps at global route before repair, with the partition's views taken before its routing | top-dev-1, 82fb3cc | open: the top has not run on the routed partition's views |
+| Setup, partition | WNS >= 0 | -17.2 ps at SS on extracted wires (8 endpoints, `u_packer.head[5]_reg` to `u_packer.wr_data[55]_reg`); shift mode +4.19 ns | part-route-3, 484357e (`signoff run`) | open, in `signoff/pending` |
+| Hold, partition | >= 0 at SS and FF | functional +9.3 ps at SS, -9.7 ps at FF; shift mode -232.3 ps at SS (not repaired by the flow) | part-route-3, 484357e | open, in `signoff/pending` |
+| Setup, top | WNS >= 0 | +4.3 ps at placement on ideal clocks; -138.2 ps after the clock tree, on the routed partition's views | top-route-1, 484357e | open: global route stopped by GRT-0229 |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
-| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition `ch_clk` mean 347.3 ps at SS on placement estimates; latest sink 425.8 ps at global route | part-route-2, 82fb3cc; `check-insertion` by hand on part-route-1 | open: over the limit at the latest sink |
+| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition mean arrival 327.9 ps (`ch_clk`) and 218.5 ps (`mrg_clk`) at SS, extracted; latest `ch_clk` sink 425.8 ps at an earlier global route | part-route-3, 484357e; `check-insertion` by hand on part-route-1 | open: the latest sink is over the limit |
 | Skew of unscheduled sinks | 80 ps partition, 100 ps `mrg_clk` | partition `ch_clk` 95.8 ps, `mrg_clk` 46.0 ps (30 ps allowed) at global route | `check-skew` by hand on the global route of part-route-1 | open: over the limits |
 | Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -89.7 ps (plan -100), stream FIFO write -38.7 ps (plan -60) at SS, on placement estimates | part-route-2, 82fb3cc | open: the FIFO group is 21 ps short; no extracted figure |
 | SLVT share | <= 25% per level | partition 7.0% of cells at placement | part-route-2, 82fb3cc | met at placement |
+| Power | not limited | partition 45.2 mW, 34.7 mW of it in the macros (typical-only models, an estimate) | part-route-3, 484357e | recorded |
 | Hold-buffer area | <= 10% partition, 8% top | partition 5.28% at global route | `check-hold-area` by hand on part-route-1 | met before extraction |
-| Static IR drop | 1.5% per level, 3% together | not run | | open |
-| Partition utilization | 56% | 56.4% at global route (cells, taps and macros over the core) | `check-utilization` by hand on part-route-1 | open until the final database |
-| Detailed routing | no marker | partition 2,528 markers after two passes | part-route-2, 82fb3cc | open |
+| Static IR drop | 1.5% per level, 3% together | partition 0.59% (4.1 mV); top not run | part-route-3, 484357e | partition met; sum open |
+| Partition utilization | 56% | 56.2% (6,889.6 um2 of cells, 58.1 um2 of taps, 3,674.0 um2 of macros on a core of 120.64 x 156.60 um) | part-route-3, 484357e | met |
+| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 2,528 router markers after pass 1, DRC fails (V1.M2.EN.2 11,096, M3.S.6 885 and others), 105 shorts | part-route-3, 484357e | open, in `signoff/pending` |
 | Channels between partitions | <= 12 um | 3.24 um | top-place-4, 58f3f9e | met at placement |
-| Partition cells | 26,000 planned, 52,000 limit | 46,139 placed with scan chains | part-route-2, 82fb3cc | over plan, see below |
+| Partition cells | 26,000 planned, 52,000 limit | 44,257 synthesized, 50,292 placed at the final database | part-route-3, 484357e | over plan, see below |
 | Top's own cells | 13,000 planned, 26,000 limit | 19,505 synthesized, 20,766 placed | top-place-4, 58f3f9e | over plan |
-| Whole block | about 117,000 placed, 24 macros | about 205,000 (4 x 46,139 + 20,766), 24 macros | part-route-2, top-place-4 | over plan |
+| Whole block | about 117,000 placed, 24 macros | about 222,000 (4 x 50,292 + 20,766 at the top's placement), 24 macros | part-route-3, top-place-4 | over plan |
 | `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
 | `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench`, 35d38ff | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
@@ -52,7 +57,7 @@ the flow's own estimates (placement or global route), not from extracted parasit
 | Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on placed netlists with scan chains | `signoff --only crossings` from the scan work, 49ea337 | passes before routing |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122; chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift`, 543484c and 5c2e47f | met at placement |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state`, 490cecb | met |
-| Gate-level simulation, equivalence | pass | not run | | open |
+| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24 and `equiv` 6 of 6 pass; `rtl` finds 314 of 7,756 registers whose next state differs from the RTL | part-route-3, 484357e | open: `rtl` in `signoff/pending` |
 
 Cell counts include every register kept by name, scan flops and the port and repair
 buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
@@ -64,23 +69,27 @@ commands need in the tracker are the largest parts.
 
 ## Open items
 
-Misses stand in `signoff/pending` with their figures. The first full pass shows these
-open items:
+Misses stand in `signoff/pending` with their figures. The first full pass leaves these
+open:
 
+- Detailed routing of the partition converges slowly and is capped after its pass 1,
+  so routing, DRC and LVS fail on its unfinished work (`runs/part-route-2.rst`). The
+  power grid's strap pitch is the first suspect.
+- The flow repairs hold in the functional mode only, which leaves the shift mode 232 ps
+  short at the slow corner; the shift constraints need to join hold repair.
+- The ECO stage reports without repairing, since its reroute crashed on the database
+  with markers (`runs/part-route-3.rst`).
 - The partition's clock tree puts a chain of delay buffers ahead of its ungated
-  registers to match the branches behind clock gates, which leaves insertion and skew
-  over their limits (see `runs/part-cts-1.rst`).
-- The partition's detailed routing converges slowly and is capped at two passes, so
-  its database keeps markers (see `runs/part-route-2.rst`). The power grid's strap
-  pitch is the first suspect.
-- The top has been placed, given its clock tree and globally routed only on views of
-  the partition taken before its routing; the top's 50 um band overflowed global
-  routing and is now 70 um.
+  registers to match the branches behind clock gates, which leaves the latest sink and
+  the skew over their limits (`runs/part-cts-1.rst`).
+- `rtl` finds 314 burst-tag registers whose next state differs from the RTL, while the
+  netlists pass the bench and the comparison with synthesis; its points list is next.
+- The top's global route stops on GRT-0229 in its repair, and its setup is -138.2 ps
+  after the clock tree (`runs/top-route-1.rst`). The top has not been routed or signed
+  off, so flat timing, the IR sum and the top's own checks have not run.
 - The tracker writes `act_ok` on REF without keeping the later time, which is exact
   only while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. The
   specification lists this under Open protocol decisions.
-- Gate-level simulation, equivalence, power, IR drop and the whole sign-off run of the
-  top have not been run.
 
 ## RTL freeze
 
