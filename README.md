@@ -32,12 +32,12 @@ the flow's own estimates (placement or global route), not from extracted parasit
 | Hold, partition | >= 0 at SS and FF | functional +9.3 ps at SS, -9.7 ps at FF; shift mode -232.3 ps at SS (not repaired by the flow) | part-route-3, 484357e | open, in `signoff/pending` |
 | Setup, top | WNS >= 0 | +4.3 ps at placement on ideal clocks; -138.2 ps after the clock tree, on the routed partition's views | top-route-1, 484357e | open: global route stopped by GRT-0229 |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
-| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition mean arrival 327.9 ps (`ch_clk`) and 218.5 ps (`mrg_clk`) at SS, extracted; latest `ch_clk` sink 425.8 ps at an earlier global route | part-route-3, 484357e; `check-insertion` by hand on part-route-1 | open: the latest sink is over the limit |
-| Skew of unscheduled sinks | 80 ps partition, 100 ps `mrg_clk` | partition `ch_clk` 95.8 ps, `mrg_clk` 46.0 ps (30 ps allowed) at global route | `check-skew` by hand on the global route of part-route-1 | open: over the limits |
-| Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -89.7 ps (plan -100), stream FIFO write -38.7 ps (plan -60) at SS, on placement estimates | part-route-2, 82fb3cc | open: the FIFO group is 21 ps short; no extracted figure |
-| SLVT share | <= 25% per level | partition 7.0% of cells at placement | part-route-2, 82fb3cc | met at placement |
+| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 380.4 ps (`ch_clk`) and 246.2 ps (`mrg_clk`) at SS, extracted; means 327.9 and 218.5 ps; top not measured | `check-insertion` on part-route-3, 484357e | open, in `signoff/pending` |
+| Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 100 ps `mrg_clk` across levels | partition `ch_clk` 90.9 ps at SS, 74.1 ps at FF; `mrg_clk` 42.5 ps at SS, 31.4 ps at FF; across levels not measured | `check-skew` on part-route-3, 484357e | open, in `signoff/pending` |
+| Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -84.8 ps (plan -100), stream FIFO write -37.0 ps (plan -60) at SS, extracted; -47.5 and -15.7 ps at FF | `check-schedule` on part-route-3, 484357e | open: the FIFO group is 23 ps from plan |
+| SLVT share | <= 25% per level | partition 6.92% of cells (5.2% of area) | `check-slvt` on part-route-3, 484357e | met at the partition; top not measured |
 | Power | not limited | partition 45.2 mW, 34.7 mW of it in the macros (typical-only models, an estimate) | part-route-3, 484357e | recorded |
-| Hold-buffer area | <= 10% partition, 8% top | partition 5.28% at global route | `check-hold-area` by hand on part-route-1 | met before extraction |
+| Hold-buffer area | <= 10% partition, 8% top | partition 4.79% (4,524 buffers, 329.8 um2) | `check-hold-area` on part-route-3, 484357e | met at the partition; top not measured |
 | Static IR drop | 1.5% per level, 3% together | partition 0.59% (4.1 mV); top not run | part-route-3, 484357e | partition met; sum open |
 | Partition utilization | 56% | 56.2% (6,889.6 um2 of cells, 58.1 um2 of taps, 3,674.0 um2 of macros on a core of 120.64 x 156.60 um) | part-route-3, 484357e | met |
 | Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 2,528 router markers after pass 1, DRC fails (V1.M2.EN.2 11,096, M3.S.6 885 and others), 105 shorts | part-route-3, 484357e | open, in `signoff/pending` |
