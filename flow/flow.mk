@@ -52,6 +52,12 @@ PART_CORE_MARGIN := 1.08
 PART_MACRO_HALO_X := 3.24
 PART_MACRO_HALO_Y := 1.08
 
+# Test inputs that the functional constraints hold constant and the flow
+# frees after its constraint check: repair leaves a constant net unbuffered,
+# and buffer_ports skips a port under case analysis. Sign-off times them in
+# both modes and wants a buffer at each port.
+PART_FREE_PORTS := scan_en scan_mode scan_clk scan_in*
+
 # Routing
 PART_MIN_LAYER  := M2
 PART_MAX_LAYER  := M6
@@ -68,18 +74,13 @@ PART_CLOCK_VT      := $(PART_PRIMARY)
 PART_HOLD_MARGIN_PS := 10
 PART_ECO_HOLD_MARGIN_PS := 5
 PART_LAYER_ADJUSTMENT := 0.25
-# Detailed routing stops after the pass of this number, counted from 0. The
-# first full pass stops after pass 1, where the partition stood at about 2,500
-# markers and fell by a quarter a pass; the cap comes off once the grid and pin
-# access are reworked.
-PART_DROUTE_END_ITER := 1
-# The ECO's reroute of the nets that it touched stops after its pass 1.
-PART_ECO_DROUTE_END_ITER := 1
-# The ECO repairs only when this is 1. On the first full pass its reroute of
-# 221 nets, on a database that still held 2,528 markers, broke the connectivity
-# of thousands of nets and crashed, so the stage reports the extracted slack
-# and passes the database on.
-PART_ECO_REPAIR := 0
+# Detailed routing runs the router's own number of passes; it stops early
+# when no marker is left.
+PART_DROUTE_END_ITER := 64
+# The ECO's reroute of the nets that it touched runs as many passes.
+PART_ECO_DROUTE_END_ITER := 64
+# The ECO repairs only when this is 1.
+PART_ECO_REPAIR := 1
 
 # Filler and GDS
 PART_FILL_CELLS := $(foreach vt,$(PART_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -119,7 +120,7 @@ PART_ENV = \
   MAX_LAYER=$(PART_MAX_LAYER) \
   CLOCK_MIN_LAYER=$(PART_CLOCK_MIN_LAYER) \
   PLACE_DENSITY=$(PART_PLACE_DENSITY) \
-  FREE_PORTS=scan_en \
+  FREE_PORTS="$(PART_FREE_PORTS)" \
   PLATFORM_DIR=$(PART_PLATFORM) \
   SDC_FILE=flow/sdc/$(PART)_func.sdc
 
@@ -139,6 +140,10 @@ PART_LATE_ENV = \
 PART_YOSYS    = env $(PART_ENV) taskset -c $(PART_CPUS) yosys -q -c
 PART_OPENROAD = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
 PART_LATE     = env $(PART_ENV) $(PART_LATE_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
+# The shift stage's own constraints, with no test input freed
+PART_LATE_SHIFT = env $(PART_ENV) $(PART_LATE_ENV) INPUT=6_cts OUTPUT=6_2_shift \
+  SDC_FILE=flow/sdc/$(PART)_shift.sdc FREE_PORTS= \
+  taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
 PART_ODB_PY   = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_splash -exit -python
 
 # Run a stage with its log and its run time
@@ -161,7 +166,7 @@ endef
 
 PART_SHARED := flow/scripts/load.tcl flow/scripts/timing.tcl flow/sdc/$(PART)_func.sdc
 
-.PHONY: part-force synth floorplan pdn scan place cts groute route eco final ci-flow part-clean
+.PHONY: part-force synth floorplan pdn scan place cts shift-hold groute route eco final ci-flow part-clean
 
 $(PART_BUILD)/1_synth.hash: part-force
 	$(call part_hash,$(PART_RTL) flow/scripts/synth.tcl $(PART_SLOW_LIBS) $(PART_MACRO_LIBS),$(PART_ENV))
@@ -214,11 +219,18 @@ $(PART_BUILD)/6_cts.hash: $(PART_BUILD)/5_place.odb part-force
 $(PART_BUILD)/6_cts.odb: $(PART_BUILD)/6_cts.hash
 	$(call part_run,6_cts,env INPUT=5_place OUTPUT=6_cts $(PART_LATE) flow/scripts/cts.tcl)
 
-$(PART_BUILD)/7_1_groute.hash: $(PART_BUILD)/6_cts.odb part-force
+# Repair hold in the shift mode on its own constraints
+$(PART_BUILD)/6_2_shift.hash: $(PART_BUILD)/6_cts.odb part-force
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/shift_hold.tcl,$(PART_ENV) $(PART_LATE_ENV))
+
+$(PART_BUILD)/6_2_shift.odb: $(PART_BUILD)/6_2_shift.hash
+	$(call part_run,6_2_shift,$(PART_LATE_SHIFT) flow/scripts/shift_hold.tcl)
+
+$(PART_BUILD)/7_1_groute.hash: $(PART_BUILD)/6_2_shift.odb part-force
 	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/groute.tcl,$(PART_ENV) $(PART_LATE_ENV))
 
 $(PART_BUILD)/7_1_groute.odb: $(PART_BUILD)/7_1_groute.hash
-	$(call part_run,7_1_groute,env INPUT=6_cts OUTPUT=7_1_groute $(PART_LATE) flow/scripts/groute.tcl)
+	$(call part_run,7_1_groute,env INPUT=6_2_shift OUTPUT=7_1_groute $(PART_LATE) flow/scripts/groute.tcl)
 
 $(PART_BUILD)/7_2_droute.hash: $(PART_BUILD)/7_1_groute.odb part-force
 	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/droute.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_DROUTE_END_ITER))
@@ -240,6 +252,7 @@ $(PART_BUILD)/9_final.odb: $(PART_BUILD)/9_final.hash
 	  bash flow/scripts/gds.sh $(PART_BUILD)/9_final $(PART) "$(PART_LEFS)" "$(PART_GDS_FILES)")
 
 cts: $(PART_BUILD)/6_cts.odb
+shift-hold: $(PART_BUILD)/6_2_shift.odb
 groute: $(PART_BUILD)/7_1_groute.odb
 route: $(PART_BUILD)/7_2_droute.odb
 eco: $(PART_BUILD)/8_eco.odb

@@ -10,12 +10,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay M1 rails, doubled on M2 as in the kit's own grid, and M5 and M6 straps
-# with the partition's supply pins on the M6 straps
+# with the partition's supply pins on the M6 straps. The straps repeat every
+# 10.8 um: at 5.4 um the M2-to-M5 via stacks under them left the detailed
+# router M3 spacing and supply shorts on every strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -30,6 +30,10 @@ setattr -set keep 1 {t:$*dff*}
 # Keep the test clock muxes as one small block each
 setattr -mod -set keep_hierarchy 1 {sienna_clk_mux$*}
 
+# Map arrays to registers word by word, before synthesis can merge words into
+# wider ones: registers then keep the RTL's names (tags[7][30], not tags[1][123]),
+# which sign-off's comparison with the RTL matches by name.
+memory -nowiden
 synth -top $top -flatten -nofsm -noabc -run :fine
 
 # Keep the registers that arrays become as well

@@ -33,9 +33,11 @@ if {![check_setup -verbose]} {
   error "check_setup found constraint problems"
 }
 
-# Free the scan enable after the check
-# The functional constraints hold it constant, and repair leaves a constant
-# net unbuffered, here one of 7,900 scan flops.
+# Free the test inputs after the check
+# The functional constraints hold them constant. Repair leaves a constant net
+# unbuffered (the scan enable reaches 7,900 scan flops, the inverted scan_mode
+# 36 gates across the partition), and buffer_ports skips a port under case
+# analysis. The shift stage frees none.
 foreach port $::env(FREE_PORTS) {
   unset_case_analysis [get_ports $port]
 }

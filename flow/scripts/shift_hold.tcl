@@ -1,0 +1,37 @@
+# Hold repair in the scan shift mode
+#
+# The functional constraints time no path of the shift mode: in shift every
+# tree hangs from scan_clk, so a synchronizer's first stage (left off the
+# chains) captures from another tree's flop as a same-clock path, and the
+# stream outputs and test inputs have the shift budgets. This stage reads the
+# shift constraints alone and repairs hold at both corners, with the same
+# margin as the functional repair. Its buffers lie on paths that the
+# functional constraints leave with room: clock crossings under a max delay,
+# and ports with over 200 ps of functional setup slack.
+
+source flow/scripts/load_corners.tcl
+read_db $::env(STAGE_DIR)/$::env(INPUT).odb
+
+set ::clock_tree_built 1
+source flow/scripts/timing.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement: $message"
+}
+estimate_parasitics -placement
+
+set reports $::env(REPORT_DIR)
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/shift_hold_fast.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $reports/shift_hold_slow.rpt
+report_design_area
+
+write_db $::env(STAGE_DIR)/$::env(OUTPUT).odb
