@@ -140,9 +140,16 @@ PART_LATE_ENV = \
 PART_YOSYS    = env $(PART_ENV) taskset -c $(PART_CPUS) yosys -q -c
 PART_OPENROAD = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
 PART_LATE     = env $(PART_ENV) $(PART_LATE_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
-# The shift stage's own constraints, with no test input freed
+# The shift stage's own constraints and libraries, with no test input freed
+# The clock gate's clock arc carries a condition on its enables, under which
+# OpenSTA passes no rising edge while scan_en holds SE at 1. The stage reads
+# SEQ libraries without that condition, so that gated registers are timed.
+PART_SHIFT_LIB_DIR := $(PART_BUILD)/liberty
+part_shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(PART_SHIFT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+PART_SHIFT_SEQ_LIBS := $(filter $(PART_SHIFT_LIB_DIR)/%,$(call part_shift_libs,$(PART_SLOW_LIBS) $(PART_FAST_LIBS)))
 PART_LATE_SHIFT = env $(PART_ENV) $(PART_LATE_ENV) INPUT=6_cts OUTPUT=6_2_shift \
   SDC_FILE=flow/sdc/$(PART)_shift.sdc FREE_PORTS= \
+  SLOW_LIBS="$(call part_shift_libs,$(PART_SLOW_LIBS))" FAST_LIBS="$(call part_shift_libs,$(PART_FAST_LIBS))" \
   taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
 PART_ODB_PY   = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_splash -exit -python
 
@@ -220,8 +227,14 @@ $(PART_BUILD)/6_cts.odb: $(PART_BUILD)/6_cts.hash
 	$(call part_run,6_cts,env INPUT=5_place OUTPUT=6_cts $(PART_LATE) flow/scripts/cts.tcl)
 
 # Repair hold in the shift mode on its own constraints
-$(PART_BUILD)/6_2_shift.hash: $(PART_BUILD)/6_cts.odb part-force
-	$(call part_hash,$< $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/shift_hold.tcl,$(PART_ENV) $(PART_LATE_ENV))
+$(PART_SHIFT_SEQ_LIBS): $(PART_SHIFT_LIB_DIR)/%.lib: $(PART_LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@.partial
+	@if cmp -s $< $@.partial; then echo "no clock gate condition found in $<"; rm $@.partial; exit 1; fi
+	mv $@.partial $@
+
+$(PART_BUILD)/6_2_shift.hash: $(PART_BUILD)/6_cts.odb $(PART_SHIFT_SEQ_LIBS) part-force
+	$(call part_hash,$< $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/shift_hold.tcl,$(PART_ENV) $(PART_LATE_ENV))
 
 $(PART_BUILD)/6_2_shift.odb: $(PART_BUILD)/6_2_shift.hash
 	$(call part_run,6_2_shift,$(PART_LATE_SHIFT) flow/scripts/shift_hold.tcl)
