@@ -79,8 +79,11 @@ PART_LAYER_ADJUSTMENT := 0.25
 PART_DROUTE_END_ITER := 64
 # The ECO's reroute of the nets that it touched runs as many passes.
 PART_ECO_DROUTE_END_ITER := 64
-# The ECO repairs only when this is 1.
-PART_ECO_REPAIR := 1
+# The ECO repairs only when this is 1. Its reroute of 18 nets ran the router's
+# full passes over the whole partition (about 16 minutes each, with 615
+# markers from new pin access at 60% of the first), so this pass leaves the
+# extracted slack to the report.
+PART_ECO_REPAIR := 0
 
 # Filler and GDS
 PART_FILL_CELLS := $(foreach vt,$(PART_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -251,8 +254,15 @@ $(PART_BUILD)/7_2_droute.hash: $(PART_BUILD)/7_1_groute.odb part-force
 $(PART_BUILD)/7_2_droute.odb: $(PART_BUILD)/7_2_droute.hash
 	$(call part_run,7_2_droute,env INPUT=7_1_groute OUTPUT=7_2_droute DROUTE_END_ITER=$(PART_DROUTE_END_ITER) $(PART_LATE) flow/scripts/droute.tcl)
 
-$(PART_BUILD)/8_eco.hash: $(PART_BUILD)/7_2_droute.odb part-force
-	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/eco.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_DROUTE_END_ITER) $(PART_ECO_REPAIR))
+# Extract the routed wires in a session of their own
+$(PART_BUILD)/8_1_extract.hash: $(PART_BUILD)/7_2_droute.odb part-force
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/extract.tcl,$(PART_ENV) $(PART_LATE_ENV))
+
+$(PART_BUILD)/7_2_droute.spef: $(PART_BUILD)/8_1_extract.hash
+	$(call part_run,8_1_extract,env INPUT=7_2_droute $(PART_LATE) flow/scripts/extract.tcl)
+
+$(PART_BUILD)/8_eco.hash: $(PART_BUILD)/7_2_droute.odb $(PART_BUILD)/7_2_droute.spef part-force
+	$(call part_hash,$< $(PART_BUILD)/7_2_droute.spef $(PART_LATE_SHARED) flow/scripts/eco.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_DROUTE_END_ITER) $(PART_ECO_REPAIR))
 
 $(PART_BUILD)/8_eco.odb: $(PART_BUILD)/8_eco.hash
 	$(call part_run,8_eco,env INPUT=7_2_droute OUTPUT=8_eco ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) ECO_REPAIR=$(PART_ECO_REPAIR) $(PART_LATE) flow/scripts/eco.tcl)

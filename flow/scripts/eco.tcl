@@ -11,17 +11,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 
-# Extract the routed wires for both corners
-proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef $::env(STAGE_DIR)/$::env(OUTPUT).spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# Read the routed wires' parasitics at both corners
+# They come from a session of their own: extraction reorders the database's
+# wires, and a detailed route after it in the same session read the untouched
+# nets as 722,000 markers.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/$::env(INPUT).spef
 }
-define_process_corner -ext_model_index 0 X
-eco_extract
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
@@ -71,11 +67,36 @@ if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS))} {
     }
   }
   global_route -end_incremental
+
+  # Route only the touched nets
+  # The routed database keeps every net's guides, and the detailed router
+  # routes each net that has guides, over its old wires (722,430 markers at a
+  # third of the first pass). Nets that keep their wires lose their guides.
+  set kept 0
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      incr kept
+    }
+  }
+  puts "eco: $kept routed nets kept as they are"
   detailed_route \
     -droute_end_iter $::env(ECO_DROUTE_END_ITER) \
     -output_drc $reports/$::env(OUTPUT)_drc.rpt \
     -verbose 1
-  eco_extract
+}
+write_db $::env(STAGE_DIR)/$::env(OUTPUT).odb
+
+# Extract the rerouted wires for the report, after the database is written
+if {[info exists touched]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(STAGE_DIR)/$::env(OUTPUT).spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_DIR)/$::env(OUTPUT).spef
+  }
 }
 
 # Report the slack on the extracted wires
@@ -89,5 +110,3 @@ report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $repo
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $reports/$::env(OUTPUT)_hold_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$::env(OUTPUT)_drv.rpt
 report_clock_skew
-
-write_db $::env(STAGE_DIR)/$::env(OUTPUT).odb
