@@ -89,6 +89,9 @@ TOP_CLOCK_VT         := $(TOP_PRIMARY)
 TOP_HOLD_MARGIN_PS   := 10
 TOP_ECO_HOLD_MARGIN_PS := 5
 TOP_LAYER_ADJUSTMENT := 0.25
+# Route the whole top again after the global-route repair, which runs outside
+# an incremental session: inside one, its first move failed with GRT-0229.
+TOP_REPAIR_REROUTE := full
 # Detailed routing stops after the pass of this number, counted from 0. The
 # first full pass stops after pass 1, where the partition stood at about 2,500
 # markers and fell by a quarter a pass; the cap comes off once the grid and pin
@@ -161,6 +164,7 @@ TOP_LATE_ENV = \
   HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
   ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
   LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
+  REPAIR_REROUTE=$(TOP_REPAIR_REROUTE) \
   SKEW_SCHEDULE=flow/top/skew_schedule.tcl \
   CLOCK_PORTS="mrg_clk host_clk" \
   CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_$(TOP_CLOCK_VT) \

@@ -19,7 +19,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on the routed estimate, then reroute what moved
-global_route -start_incremental
+# With REPAIR_REROUTE set to full, the repair runs outside an incremental
+# session and the whole design is routed again after it. At the top, repair
+# inside a session drove an edge's usage below zero at its first move
+# (GRT-0229, usage 65535); outside one it ran through.
+set full_reroute [expr {[info exists ::env(REPAIR_REROUTE)] && $::env(REPAIR_REROUTE) eq "full"}]
+if {!$full_reroute} {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
@@ -27,7 +34,12 @@ detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }
-global_route -end_incremental -congestion_report_file $reports/$::env(OUTPUT)_congestion_repair.rpt
+if {$full_reroute} {
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/$::env(OUTPUT)_congestion_repair.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $reports/$::env(OUTPUT)_congestion_repair.rpt
+}
 estimate_parasitics -global_routing
 
 # Report the slack on the routed estimate
