@@ -257,12 +257,55 @@ by_name = {bterm.getName(): bterm for bterm in north}
 names = sorted(record_ports, key=lambda name: (record_ports[name], natural(name)))
 spread([by_name[name] for name in names], fifo_span[0][0], fifo_span[-1][1])
 
+# Put each partition's scan ports above its scan pins, clear of the record ports
+# A chain that ends in a partition has little of its 1 ns bound left at the
+# partition's scan_out pin, so its port must be close. From the east end of
+# the edge, u_part0's scan_out[3] took 390 ps of wire in the top.
+edge = to_dbu(2.0)
+group_pitch = 4 * pin_pitch
+records = (fifo_span[0][0], fifo_span[-1][1])
+blocked = []
+for inst in partitions:
+    origin_x = inst.getLocation()[0]
+    pins = [
+        iterm
+        for iterm in inst.getITerms()
+        if iterm.getMTerm().getName().startswith(("scan_in", "scan_out")) and iterm.getNet() is not None
+    ]
+    bterms = sorted(
+        (bterm for iterm in pins for bterm in iterm.getNet().getBTerms() if bterm.getName() in by_name),
+        key=lambda b: natural(b.getName()),
+    )
+    if len(bterms) != len(pins):
+        raise SystemExit(f"floorplan: {inst.getName()} has {len(pins)} scan pins but {len(bterms)} scan ports on them")
+    center = origin_x + sum(iterm.getMTerm().getBBox().xCenter() for iterm in pins) // len(pins)
+    half = len(bterms) * group_pitch // 2
+    if records[0] - half < center < records[1] + half:
+        center = records[0] - half - group_pitch if center < sum(records) // 2 else records[1] + half + group_pitch
+    center = min(max(center, edge + half), die_width - edge - half)
+    spread(bterms, center - half, center + half)
+    blocked.append((center - half - group_pitch, center + half + group_pitch))
+    log(f"{inst.getName()}: {len(bterms)} scan ports from x {um(center - half):.3f} to {um(center + half):.3f} um")
+
+
+# Find the widest stretch of the edge between two points that no group holds
+def widest_free(left, right):
+    stretches = []
+    start = left
+    for low, high in sorted(blocked):
+        if high <= start or low >= right:
+            continue
+        stretches.append((start, low))
+        start = max(start, high)
+    stretches.append((start, right))
+    return max(stretches, key=lambda stretch: stretch[1] - stretch[0])
+
+
 rest = [bterm for bterm in north if bterm.getName() not in placed]
 west = sorted((b for b in rest if b.getName().startswith(("cfg_", "rec_", "host_"))), key=lambda b: natural(b.getName()))
 east = sorted((b for b in rest if b not in west), key=lambda b: natural(b.getName()))
-edge = to_dbu(2.0)
-spread(west, edge, fifo_span[0][0])
-spread(east, fifo_span[-1][1], die_width - edge)
+spread(west, *widest_free(edge, records[0]))
+spread(east, *widest_free(records[1], die_width - edge))
 log(f"{len(north)} fabric, clock, reset and scan ports on the north edge")
 
 # Hold each landing register just north of its partition's stream pins
