@@ -76,6 +76,12 @@ TOP_MACRO_HALO_X  := 3.24
 TOP_MACRO_HALO_Y  := 2.0
 TOP_PIN_PITCH     ?= 0.288
 
+# Test inputs that the functional constraints hold constant and the flow
+# frees after its constraint check: repair leaves a constant net unbuffered,
+# and buffer_ports skips a port under case analysis. Sign-off times them in
+# both modes and wants a buffer at each port.
+TOP_FREE_PORTS := scan_en scan_mode scan_clk scan_in*
+
 # Routing
 TOP_MIN_LAYER       := M2
 TOP_MAX_LAYER       := M7
@@ -169,12 +175,24 @@ TOP_LATE_ENV = \
   CLOCK_PORTS="mrg_clk host_clk" \
   CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_$(TOP_CLOCK_VT) \
   CLOCK_GATE_LIMIT=64 \
-  FREE_PORTS=scan_en \
+  FREE_PORTS="$(TOP_FREE_PORTS)" \
   FILL_CELLS="$(TOP_FILL_CELLS)"
 
 TOP_YOSYS    = env $(TOP_ENV) taskset -c $(TOP_CPUS) yosys -q -c
 TOP_OPENROAD = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 TOP_LATE     = env $(TOP_ENV) $(TOP_LATE_ENV) taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
+# The shift stage's own constraints
+# Nearly every register of the top sits behind a clock gate, and OpenSTA
+# passes no clock through a gate whose SE is held at 1, so with scan_en under
+# case analysis the stage would see about 8,100 unconstrained endpoints and
+# repair none of them. It therefore frees scan_en after the constraint check,
+# which also times the data inputs on scan_clk, and keeps only the checks
+# that the partitions' views can meet: their ch_clk pins are parked in this
+# mode and their views carry no scan_clk arcs.
+TOP_LATE_SHIFT = env $(TOP_ENV) $(TOP_LATE_ENV) INPUT=5_cts OUTPUT=5_2_shift \
+  SDC_FILE=flow/sdc/$(TOP)_shift.sdc FREE_PORTS=scan_en \
+  SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
+  taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 TOP_ODB_PY   = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_splash -exit -python
 
 # Run a stage with its log and its run time
@@ -196,7 +214,7 @@ endef
 
 TOP_SHARED := flow/top/load.tcl flow/sdc/$(TOP)_func.sdc
 
-.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-groute top-route top-eco top-final top-check top-clean
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-groute top-route top-eco top-final top-check top-clean
 
 # Partition views, one OpenROAD session a view
 $(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
@@ -291,11 +309,18 @@ $(TOP_BUILD)/5_cts.hash: $(TOP_BUILD)/4_3_place_dp.odb top-force
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.hash
 	$(call top_run,5_cts,env INPUT=4_3_place_dp OUTPUT=5_cts $(TOP_LATE) flow/scripts/cts.tcl)
 
-$(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_cts.odb top-force
+# Repair hold in the shift mode on its own constraints
+$(TOP_BUILD)/5_2_shift.hash: $(TOP_BUILD)/5_cts.odb top-force
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/shift_hold.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
+
+$(TOP_BUILD)/5_2_shift.odb: $(TOP_BUILD)/5_2_shift.hash
+	$(call top_run,5_2_shift,$(TOP_LATE_SHIFT) flow/scripts/shift_hold.tcl)
+
+$(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_2_shift.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/groute.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/6_1_groute.odb: $(TOP_BUILD)/6_1_groute.hash
-	$(call top_run,6_1_groute,env INPUT=5_cts OUTPUT=6_1_groute $(TOP_LATE) flow/scripts/groute.tcl)
+	$(call top_run,6_1_groute,env INPUT=5_2_shift OUTPUT=6_1_groute $(TOP_LATE) flow/scripts/groute.tcl)
 
 $(TOP_BUILD)/6_2_droute.hash: $(TOP_BUILD)/6_1_groute.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/droute.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_DROUTE_END_ITER))
@@ -317,6 +342,7 @@ $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
 	  bash flow/scripts/gds.sh $(TOP_BUILD)/8_final $(TOP) "$(TOP_LEFS) $(CURDIR)/$(TOP_VIEWS)/$(TOP_BLOCK).lef" "$(TOP_GDS_FILES)")
 
 top-cts: $(TOP_BUILD)/5_cts.odb
+top-shift-hold: $(TOP_BUILD)/5_2_shift.odb
 top-groute: $(TOP_BUILD)/6_1_groute.odb
 top-route: $(TOP_BUILD)/6_2_droute.odb
 top-eco: $(TOP_BUILD)/7_eco.odb

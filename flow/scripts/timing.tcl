@@ -29,7 +29,9 @@ foreach query $queries {
 }
 
 # Stop on unconstrained endpoints, unclocked registers and loops
-if {![check_setup -verbose]} {
+# A stage may keep only some of the checks (SETUP_CHECKS, in check_setup's flags).
+set setup_checks [expr {[info exists ::env(SETUP_CHECKS)] ? $::env(SETUP_CHECKS) : ""}]
+if {![check_setup -verbose {*}$setup_checks]} {
   error "check_setup found constraint problems"
 }
 

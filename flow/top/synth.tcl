@@ -32,6 +32,9 @@ setattr -set keep 1 {t:$*dff*}
 # Keep the test clock muxes as one small block each
 setattr -mod -set keep_hierarchy 1 {sienna_clk_mux$*}
 
+# Map arrays to registers word by word, before synthesis can merge words into
+# wider ones, so that registers keep the RTL's names for the comparison with it
+memory -nowiden
 synth -top $top -flatten -nofsm -noabc -run :fine
 setattr -set keep 1 {t:$*dff*} {t:$_DFF*}
 synth -top $top -flatten -nofsm -noabc -run fine:check
