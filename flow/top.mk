@@ -98,18 +98,13 @@ TOP_LAYER_ADJUSTMENT := 0.25
 # Route the whole top again after the global-route repair, which runs outside
 # an incremental session: inside one, its first move failed with GRT-0229.
 TOP_REPAIR_REROUTE := full
-# Detailed routing stops after the pass of this number, counted from 0. The
-# first full pass stops after pass 1, where the partition stood at about 2,500
-# markers and fell by a quarter a pass; the cap comes off once the grid and pin
-# access are reworked.
-TOP_DROUTE_END_ITER := 1
-# The ECO's reroute of the nets that it touched stops after its pass 1.
-TOP_ECO_DROUTE_END_ITER := 1
-# The ECO repairs only when this is 1. On the first full pass its reroute of
-# 221 nets, on a database that still held 2,528 markers, broke the connectivity
-# of thousands of nets and crashed, so the stage reports the extracted slack
-# and passes the database on.
-TOP_ECO_REPAIR := 0
+# Detailed routing runs the router's own number of passes; it stops early
+# when no marker is left.
+TOP_DROUTE_END_ITER := 64
+# The ECO's reroute of the nets that it touched runs as many passes.
+TOP_ECO_DROUTE_END_ITER := 64
+# The ECO repairs only when this is 1.
+TOP_ECO_REPAIR := 1
 
 # Filler and GDS
 TOP_FILL_CELLS := $(foreach vt,$(TOP_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
