@@ -150,8 +150,11 @@ PART_LATE     = env $(PART_ENV) $(PART_LATE_ENV) taskset -c $(PART_CPUS) openroa
 PART_SHIFT_LIB_DIR := $(PART_BUILD)/liberty
 part_shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(PART_SHIFT_LIB_DIR)/$(notdir $(lib)),$(lib)))
 PART_SHIFT_SEQ_LIBS := $(filter $(PART_SHIFT_LIB_DIR)/%,$(call part_shift_libs,$(PART_SLOW_LIBS) $(PART_FAST_LIBS)))
+# Its constraint check leaves out input delays, which the deselected ch_clk and
+# mrg_clk ports carry none of.
 PART_LATE_SHIFT = env $(PART_ENV) $(PART_LATE_ENV) INPUT=6_cts OUTPUT=6_2_shift \
   SDC_FILE=flow/sdc/$(PART)_shift.sdc FREE_PORTS= \
+  SETUP_CHECKS="-unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks" \
   SLOW_LIBS="$(call part_shift_libs,$(PART_SLOW_LIBS))" FAST_LIBS="$(call part_shift_libs,$(PART_FAST_LIBS))" \
   taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_init -no_splash -exit
 PART_ODB_PY   = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -threads $(PART_THREADS) -no_splash -exit -python

@@ -103,8 +103,10 @@ TOP_REPAIR_REROUTE := full
 TOP_DROUTE_END_ITER := 64
 # The ECO's reroute of the nets that it touched runs as many passes.
 TOP_ECO_DROUTE_END_ITER := 64
-# The ECO repairs only when this is 1.
-TOP_ECO_REPAIR := 1
+# The ECO repairs only when this is 1. Its reroute runs the router's full
+# passes over the whole level (16 minutes a pass on the partition), so this
+# pass leaves the extracted slack to the report.
+TOP_ECO_REPAIR := 0
 
 # Filler and GDS
 TOP_FILL_CELLS := $(foreach vt,$(TOP_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -323,8 +325,15 @@ $(TOP_BUILD)/6_2_droute.hash: $(TOP_BUILD)/6_1_groute.odb top-force
 $(TOP_BUILD)/6_2_droute.odb: $(TOP_BUILD)/6_2_droute.hash
 	$(call top_run,6_2_droute,env INPUT=6_1_groute OUTPUT=6_2_droute DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_LATE) flow/scripts/droute.tcl)
 
-$(TOP_BUILD)/7_eco.hash: $(TOP_BUILD)/6_2_droute.odb top-force
-	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/eco.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_DROUTE_END_ITER) $(TOP_ECO_REPAIR))
+# Extract the routed wires in a session of their own
+$(TOP_BUILD)/7_1_extract.hash: $(TOP_BUILD)/6_2_droute.odb top-force
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/extract.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
+
+$(TOP_BUILD)/6_2_droute.spef: $(TOP_BUILD)/7_1_extract.hash
+	$(call top_run,7_1_extract,env INPUT=6_2_droute $(TOP_LATE) flow/scripts/extract.tcl)
+
+$(TOP_BUILD)/7_eco.hash: $(TOP_BUILD)/6_2_droute.odb $(TOP_BUILD)/6_2_droute.spef top-force
+	$(call top_hash,$< $(TOP_BUILD)/6_2_droute.spef $(TOP_LATE_SHARED) flow/scripts/eco.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_DROUTE_END_ITER) $(TOP_ECO_REPAIR))
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
 	$(call top_run,7_eco,env INPUT=6_2_droute OUTPUT=7_eco ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REPAIR=$(TOP_ECO_REPAIR) $(TOP_LATE) flow/scripts/eco.tcl)

@@ -12,16 +12,8 @@
 source flow/scripts/load_corners.tcl
 read_db $::env(STAGE_DIR)/$::env(INPUT).odb
 
-# Check the shift constraints as the functional ones, save for input delays
-# The functional clock ports, deselected in shift, carry none.
 set ::clock_tree_built 1
-rename check_setup flow_check_setup
-proc check_setup {args} {
-  flow_check_setup {*}$args -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-}
 source flow/scripts/timing.tcl
-rename check_setup {}
-rename flow_check_setup check_setup
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
