@@ -151,3 +151,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      -
      -
+   * - part-route-4
+     - sienna_part
+     - fd0a294
+     - GDS and the whole sign-off run
+     - -59.2 (func, SS, extracted)
+     - -886.9
+     - +5.6 (func and shift, FF)
+     - 0
+     - 0 after pass 6
+     - 7,182.5

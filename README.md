@@ -9,12 +9,11 @@ It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened part
 
 ![Placed top level with its four partitions](runs/sienna_top_place.png)
 
-The design is not signed off. The partition has been taken through its clock tree,
-routing and GDS, and `signoff run` has been run on it whole (run part-route-3): 22 of
-its checks pass, and routing, DRC, LVS, slack, electrical and the RTL comparison fail,
-each listed in `signoff/pending`. The top has been placed and given its clock tree on
-the routed partition's views, and its global route stops on a router error. The RTL is
-frozen at commit 13db364.
+The design is not signed off. The partition has been taken to GDS and signed off
+whole (run part-route-4): routing, DRC, LVS and the RTL comparison pass, and its
+functional setup (-59.2 ps at SS), slew on 30 pins and two bare scan ports remain,
+each listed in `signoff/pending`. The top is built on that partition's views. The RTL
+is frozen at commit 13db364.
 
 ![Routed partition](runs/sienna_part_final.png)
 
@@ -28,36 +27,36 @@ the flow's own estimates (placement or global route), not from extracted parasit
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Setup, partition | WNS >= 0 | -17.2 ps at SS on extracted wires (8 endpoints, `u_packer.head[5]_reg` to `u_packer.wr_data[55]_reg`); shift mode +4.19 ns | part-route-3, 484357e (`signoff run`) | open, in `signoff/pending` |
-| Hold, partition | >= 0 at SS and FF | functional +9.3 ps at SS, -9.7 ps at FF; shift mode -232.3 ps at SS (not repaired by the flow) | part-route-3, 484357e | open, in `signoff/pending` |
+| Setup, partition | WNS >= 0 | -59.2 ps at SS on extracted wires (38 endpoints, `u_packer.tail[1]_reg` to `u_packer.g_column[7].g_row[1].stored[12]_reg`); +167.6 ps at TT, +289.4 ps at FF; shift mode +4.17 ns | part-route-4, fd0a294 (`signoff run`) | open, in `signoff/pending`: the ECO's repair is off on this pass |
+| Hold, partition | >= 0 at SS and FF | +22.8 ps at SS, +5.6 ps at FF, the same in both modes | part-route-4, fd0a294 | met |
 | Setup, top | WNS >= 0 | +4.3 ps at placement on ideal clocks; -138.2 ps after the clock tree, on the routed partition's views | top-route-1, 484357e | open: global route stopped by GRT-0229 |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
-| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 380.4 ps (`ch_clk`) and 246.2 ps (`mrg_clk`) at SS, extracted; means 327.9 and 218.5 ps; top not measured | `check-insertion` on part-route-3, 484357e | open, in `signoff/pending` |
-| Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 100 ps `mrg_clk` across levels | partition `ch_clk` 90.9 ps at SS, 74.1 ps at FF; `mrg_clk` 42.5 ps at SS, 31.4 ps at FF; across levels not measured | `check-skew` on part-route-3, 484357e | open, in `signoff/pending` |
-| Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -84.8 ps (plan -100), stream FIFO write -37.0 ps (plan -60) at SS, extracted; -47.5 and -15.7 ps at FF | `check-schedule` on part-route-3, 484357e | open: the FIFO group is 23 ps from plan |
-| SLVT share | <= 25% per level | partition 6.92% of cells (5.2% of area) | `check-slvt` on part-route-3, 484357e | met at the partition; top not measured |
-| Power | not limited | partition 45.2 mW, 34.7 mW of it in the macros (typical-only models, an estimate) | part-route-3, 484357e | recorded |
-| Hold-buffer area | <= 10% partition, 8% top | partition 4.79% (4,524 buffers, 329.8 um2) | `check-hold-area` on part-route-3, 484357e | met at the partition; top not measured |
-| Static IR drop | 1.5% per level, 3% together | partition 0.59% (4.1 mV); top not run | part-route-3, 484357e | partition met; sum open |
-| Partition utilization | 56% | 56.2% (6,889.6 um2 of cells, 58.1 um2 of taps, 3,674.0 um2 of macros on a core of 120.64 x 156.60 um) | part-route-3, 484357e | met |
-| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 2,528 router markers after pass 1, DRC fails (V1.M2.EN.2 11,096, M3.S.6 885 and others), 105 shorts | part-route-3, 484357e | open, in `signoff/pending` |
+| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 342.4 ps (`ch_clk`) and 244.6 ps (`mrg_clk`) at SS, extracted; means 316.1 and 214.6 ps; `mrg_clk` from the top's root not measured | `check-insertion` on part-route-4, fd0a294 | partition met; top open |
+| Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 100 ps `mrg_clk` across levels | partition `ch_clk` 73.2 ps at SS, 49.1 ps at FF; `mrg_clk` 47.5 ps at SS, 35.1 ps at FF; across levels not measured | `check-skew` on part-route-4, fd0a294 | `ch_clk` met; `mrg_clk` open, in `signoff/pending` |
+| Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -84.9 ps (plan -100), stream FIFO write -50.8 ps (plan -60) at SS, extracted; -47.2 and -24.8 ps at FF | `check-schedule` on part-route-4, fd0a294 | partition met; top open |
+| SLVT share | <= 25% per level | partition 5.85% of 54,339 cells | `check-slvt` on part-route-4, fd0a294 | met at the partition; top not measured |
+| Power | not limited | partition 45.3 mW, 34.7 mW of it in the macros (typical-only models, an estimate) | part-route-4, fd0a294 | recorded |
+| Hold-buffer area | <= 10% partition, 8% top | partition 7.93% (7,816 buffers, 569.8 um2) | `check-hold-area` on part-route-4, fd0a294 | met at the partition; top not measured |
+| Static IR drop | 1.5% per level, 3% together | partition 1.29% on VDD (9.05 mV), 1.19% on VSS; top not run | part-route-4, fd0a294 | partition met; sum open |
+| Partition utilization | 56% | 57.4% (7,182.5 um2 of cells, 58.3 um2 of taps, 3,674.0 um2 of macros on a core of 120.96 x 157.14 um); 56% needs a core of 122.49 x 159.12 um at the same aspect | `check-utilization` on part-route-4, fd0a294 | within the check's 2 points |
+| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers after pass 6, routing, DRC (0 judged markers) and LVS pass | part-route-4, fd0a294 | partition met; top open |
 | Channels between partitions | <= 12 um | 3.24 um | top-place-4, 58f3f9e | met at placement |
-| Partition cells | 26,000 planned, 52,000 limit | 44,257 synthesized, 50,292 placed at the final database | part-route-3, 484357e | over plan, see below |
+| Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 54,339 placed at the final database | part-route-4, fd0a294 | over plan, see below |
 | Top's own cells | 13,000 planned, 26,000 limit | 19,505 synthesized, 20,766 placed | top-place-4, 58f3f9e | over plan |
-| Whole block | about 117,000 placed, 24 macros | about 222,000 (4 x 50,292 + 20,766 at the top's placement), 24 macros | part-route-3, top-place-4 | over plan |
+| Whole block | about 117,000 placed, 24 macros | about 238,000 (4 x 54,339 + 20,766 at the top's placement), 24 macros | part-route-4, fd0a294, top-place-4 | over plan |
 | `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
 | `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench`, 35d38ff | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
 | `lost_records` | 0 | 0 | `signoff --only bench`, 35d38ff | met |
 | Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top | `signoff --only bench`, 35d38ff | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants`, bf582a5 | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | part-route-4, fd0a294 | met |
 | Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (2 set aside by the tool's rule and redrawn) | `signoff --only mutants` in a CI dry run, d45659e | met |
 | Coverage, top | 90% of lines and branches | 98.2% of lines, 97.6% of branches | `signoff --only coverage`, a03910b | met |
-| Coverage, partition | 90% of lines and branches | 98.0% of lines, 97.5% of branches | `signoff --only coverage`, a03910b | met |
+| Coverage, partition | 90% of lines and branches | 99.6% of lines, 98.8% of branches | part-route-4, fd0a294 | met |
 | Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on placed netlists with scan chains | `signoff --only crossings` from the scan work, 49ea337 | passes before routing |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122; chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift`, 543484c and 5c2e47f | met at placement |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state`, 490cecb | met |
-| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24 and `equiv` 6 of 6 pass; `rtl` finds 314 of 7,756 registers whose next state differs from the RTL | part-route-3, 484357e | open: `rtl` in `signoff/pending` |
+| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24, `equiv` 6 of 6 and `rtl` pass | part-route-4, fd0a294 | met at the partition |
 
 Cell counts include every register kept by name, scan flops and the port and repair
 buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
