@@ -151,3 +151,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      -
      -
+   * - top-route-2
+     - sienna_top
+     - 6f0ef0b, on the views of part-route-3
+     - detailed route (stopped uncapped in pass 3; capped after pass 1 for the GDS)
+     - +5.6 (clock tree); -25.0 (global route, after repair); -38.9 (extracted, after pass 1)
+     - -132.5 (global route); -498.0 (extracted)
+     - +4.8 (clock tree); -1.7 (extracted, FF); -59.0 (shift, FF)
+     - 0
+     - 11,601, 2,193, 1,900 after passes 0 to 2
+     - 3,870.8 (global route)

@@ -12,8 +12,9 @@ It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened part
 The design is not signed off. The partition has been taken through its clock tree,
 routing and GDS, and `signoff run` has been run on it whole (run part-route-3): 22 of
 its checks pass, and routing, DRC, LVS, slack, electrical and the RTL comparison fail,
-each listed in `signoff/pending`. The top has been placed and given its clock tree on
-the routed partition's views, and its global route stops on a router error. The RTL is
+each listed in `signoff/pending`. The top has been taken to GDS on the routed
+partition's views with its detailed route cut short after pass 1 (run top-route-2), and
+only sign-off's slack check has been run on it. The RTL is
 frozen at commit 13db364.
 
 ![Routed partition](runs/sienna_part_final.png)
@@ -30,7 +31,8 @@ the flow's own estimates (placement or global route), not from extracted parasit
 |---|---|---|---|---|
 | Setup, partition | WNS >= 0 | -17.2 ps at SS on extracted wires (8 endpoints, `u_packer.head[5]_reg` to `u_packer.wr_data[55]_reg`); shift mode +4.19 ns | part-route-3, 484357e (`signoff run`) | open, in `signoff/pending` |
 | Hold, partition | >= 0 at SS and FF | functional +9.3 ps at SS, -9.7 ps at FF; shift mode -232.3 ps at SS (not repaired by the flow) | part-route-3, 484357e | open, in `signoff/pending` |
-| Setup, top | WNS >= 0 | +4.3 ps at placement on ideal clocks; -138.2 ps after the clock tree, on the routed partition's views | top-route-1, 484357e | open: global route stopped by GRT-0229 |
+| Setup, top | WNS >= 0 | +4.8 ps at placement on ideal clocks; +5.6 ps after the clock tree; -38.9 ps at SS on extracted wires after detailed route pass 1 (28 endpoints, clock-gate enables) | top-route-2, 6f0ef0b (`signoff --only slack`) | open, in `signoff/pending` |
+| Hold, top | >= 0 at SS and FF | functional -1.7 ps at FF, +6.2 ps at SS; shift mode -59.0 ps at FF on `cfg_data` | top-route-2, 6f0ef0b (`signoff --only slack`) | open, in `signoff/pending` |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
 | Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 380.4 ps (`ch_clk`) and 246.2 ps (`mrg_clk`) at SS, extracted; means 327.9 and 218.5 ps; top not measured | `check-insertion` on part-route-3, 484357e | open, in `signoff/pending` |
 | Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 100 ps `mrg_clk` across levels | partition `ch_clk` 90.9 ps at SS, 74.1 ps at FF; `mrg_clk` 42.5 ps at SS, 31.4 ps at FF; across levels not measured | `check-skew` on part-route-3, 484357e | open, in `signoff/pending` |
@@ -84,9 +86,10 @@ open:
   the skew over their limits (`runs/part-cts-1.rst`).
 - `rtl` finds 314 burst-tag registers whose next state differs from the RTL, while the
   netlists pass the bench and the comparison with synthesis; its points list is next.
-- The top's global route stops on GRT-0229 in its repair, and its setup is -138.2 ps
-  after the clock tree (`runs/top-route-1.rst`). The top has not been routed or signed
-  off, so flat timing, the IR sum and the top's own checks have not run.
+- The top's detailed route does not converge in the time of a pass: 1,900 markers after
+  pass 2 at 20 to 30 minutes a pass, 241 of them M1 spacing between neighbouring cells'
+  pins (`runs/top-route-2.rst`). Its GDS comes from a route cut after pass 1, so flat
+  timing, the IR sum and the top's own checks have not run on it.
 - The tracker writes `act_ok` on REF without keeping the later time, which is exact
   only while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. The
   specification lists this under Open protocol decisions.
