@@ -171,3 +171,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 11,601, 2,193, 1,900 after passes 0 to 2
      - 3,870.8 (global route)
+   * - part-route-5
+     - sienna_part
+     - 6bf53b9
+     - global route
+     - -11.6 (global route, after repair)
+     - -96.5
+     - +2.7
+     - 0
+     -
+     - 10,698 (design area)
