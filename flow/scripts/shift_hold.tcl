@@ -26,6 +26,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the two trees in shift before repairing hold
+# Both hang from scan_clk in shift, where the mrg_clk tree's sinks come about
+# 100 ps before ch_clk's, so that every path from a mrg_clk flop into a ch_clk
+# flop or synchronizer missed hold. A delay line on the earlier tree's
+# scan_clk mux input closes the gap in shift alone; the functional clocks do
+# not pass it.
+source flow/scripts/scan_clock.tcl
+scan_clock_balance scan_clk $::env(CLOCK_PORTS) BUFx2_ASAP7_75t_$::env(CLOCK_VT)
+
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20

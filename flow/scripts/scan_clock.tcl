@@ -1,0 +1,147 @@
+# Shift clock balance at the test muxes
+
+# Collect the register and macro clock pins below a clock net
+proc scan_clock_sinks {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "scan_clock: no net $net_name"
+  }
+  set sinks {}
+  set frontier [list $net]
+  set seen [dict create]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set gate [string match ICG* [$master getName]]
+        if {[$master isBlock] || ([$master isSequential] && !$gate)} {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+          continue
+        }
+        if {[dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+# Give the mean slow-corner arrival of a list of clock pins, in ps
+proc scan_clock_mean {pins} {
+  set latencies [::clock_arrival::latencies]
+  set sum 0.0
+  set count 0
+  dict for {clock registers} $latencies {
+    dict for {pin corners} $registers {
+      if {[get_full_name $pin] in $pins && [dict exists $corners slow]} {
+        set sum [expr {$sum + [dict get $corners slow]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "scan_clock: no arrival found for [llength $pins] clock pins"
+  }
+  return [expr {$sum / $count * 1e12}]
+}
+
+# Find the pins on the scan clock's net that feed one functional root's mux
+proc scan_clock_mux_pins {scan_port root_buffer} {
+  set block [ord::get_db_block]
+  set cone [dict create]
+  set frontier [list [$block findInst $root_buffer]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          if {![dict exists $cone [$inst getName]]} {
+            dict set cone [$inst getName] $depth
+          }
+          foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+              lappend next [$driver getInst]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set port_net [[$block findBTerm $scan_port] getNet]
+  set nets [list $port_net]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "" } {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  # Take the load nearest the root, which is the mux's own input
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $cone [[$iterm getInst] getName]]} {
+        lappend pins [list $net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [dict get $cone [[$iterm getInst] getName]]]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "scan_clock: no scan clock pin feeds $root_buffer"
+  }
+  set pins [lsort -integer -index 2 $pins]
+  return [lrange [lindex $pins 0] 0 1]
+}
+
+# Delay the earlier tree's scan clock until the two trees' means meet
+proc scan_clock_balance {scan_port roots buffer} {
+  set block [ord::get_db_block]
+  set means {}
+  foreach root $roots {
+    set sinks($root) [scan_clock_sinks ${root}_root]
+    lappend means [list $root [scan_clock_mean $sinks($root)]]
+  }
+  set means [lsort -real -index 1 $means]
+  lassign [lindex $means 0] early early_mean
+  lassign [lindex $means end] late late_mean
+  set gap [expr {$late_mean - $early_mean}]
+  puts [format "scan_clock: %s sinks at %.1f ps, %s sinks at %.1f ps in shift" $late $late_mean $early $early_mean]
+
+  lassign [scan_clock_mux_pins $scan_port ${early}_root_buffer] net pin
+  lassign [split $pin /] mux_name mux_pin
+  set mux [$block findInst $mux_name]
+  lassign [$mux getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+
+  # Add one buffer at a time, and stop within half a buffer of the gap
+  set count 0
+  set step 0.0
+  while {$gap > $step / 2 && $count < 20} {
+    set before $gap
+    insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [list $pin] \
+      -location $location -buffer_name scan_clock_delay -net_name scan_clock_delay
+    set net [[$mux findITerm $mux_pin] getNet]
+    incr count
+    estimate_parasitics -placement
+    set gap [expr {[scan_clock_mean $sinks($late)] - [scan_clock_mean $sinks($early)]}]
+    set step [expr {$before - $gap}]
+    puts [format "scan_clock: %d buffers before %s, gap %.1f ps" $count $pin $gap]
+  }
+  return $count
+}
