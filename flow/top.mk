@@ -76,6 +76,12 @@ TOP_MACRO_HALO_X  := 3.24
 TOP_MACRO_HALO_Y  := 2.0
 TOP_PIN_PITCH     ?= 0.288
 
+# Test inputs that the functional constraints hold constant and the flow
+# frees after its constraint check: repair leaves a constant net unbuffered,
+# and buffer_ports skips a port under case analysis. Sign-off times them in
+# both modes and wants a buffer at each port.
+TOP_FREE_PORTS := scan_en scan_mode scan_clk scan_in*
+
 # Routing
 TOP_MIN_LAYER       := M2
 TOP_MAX_LAYER       := M7
@@ -89,17 +95,17 @@ TOP_CLOCK_VT         := $(TOP_PRIMARY)
 TOP_HOLD_MARGIN_PS   := 10
 TOP_ECO_HOLD_MARGIN_PS := 5
 TOP_LAYER_ADJUSTMENT := 0.25
-# Detailed routing stops after the pass of this number, counted from 0. The
-# first full pass stops after pass 1, where the partition stood at about 2,500
-# markers and fell by a quarter a pass; the cap comes off once the grid and pin
-# access are reworked.
-TOP_DROUTE_END_ITER := 1
-# The ECO's reroute of the nets that it touched stops after its pass 1.
-TOP_ECO_DROUTE_END_ITER := 1
-# The ECO repairs only when this is 1. On the first full pass its reroute of
-# 221 nets, on a database that still held 2,528 markers, broke the connectivity
-# of thousands of nets and crashed, so the stage reports the extracted slack
-# and passes the database on.
+# Route the whole top again after the global-route repair, which runs outside
+# an incremental session: inside one, its first move failed with GRT-0229.
+TOP_REPAIR_REROUTE := full
+# Detailed routing runs the router's own number of passes; it stops early
+# when no marker is left.
+TOP_DROUTE_END_ITER := 64
+# The ECO's reroute of the nets that it touched runs as many passes.
+TOP_ECO_DROUTE_END_ITER := 64
+# The ECO repairs only when this is 1. Its reroute runs the router's full
+# passes over the whole level (16 minutes a pass on the partition), so this
+# pass leaves the extracted slack to the report.
 TOP_ECO_REPAIR := 0
 
 # Filler and GDS
@@ -161,16 +167,29 @@ TOP_LATE_ENV = \
   HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
   ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
   LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
+  REPAIR_REROUTE=$(TOP_REPAIR_REROUTE) \
   SKEW_SCHEDULE=flow/top/skew_schedule.tcl \
   CLOCK_PORTS="mrg_clk host_clk" \
   CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_$(TOP_CLOCK_VT) \
   CLOCK_GATE_LIMIT=64 \
-  FREE_PORTS=scan_en \
+  FREE_PORTS="$(TOP_FREE_PORTS)" \
   FILL_CELLS="$(TOP_FILL_CELLS)"
 
 TOP_YOSYS    = env $(TOP_ENV) taskset -c $(TOP_CPUS) yosys -q -c
 TOP_OPENROAD = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 TOP_LATE     = env $(TOP_ENV) $(TOP_LATE_ENV) taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
+# The shift stage's own constraints
+# Nearly every register of the top sits behind a clock gate, and OpenSTA
+# passes no clock through a gate whose SE is held at 1, so with scan_en under
+# case analysis the stage would see about 8,100 unconstrained endpoints and
+# repair none of them. It therefore frees scan_en after the constraint check,
+# which also times the data inputs on scan_clk, and keeps only the checks
+# that the partitions' views can meet: their ch_clk pins are parked in this
+# mode and their views carry no scan_clk arcs.
+TOP_LATE_SHIFT = env $(TOP_ENV) $(TOP_LATE_ENV) INPUT=5_cts OUTPUT=5_2_shift \
+  SDC_FILE=flow/sdc/$(TOP)_shift.sdc FREE_PORTS=scan_en \
+  SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
+  taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 TOP_ODB_PY   = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_splash -exit -python
 
 # Run a stage with its log and its run time
@@ -192,7 +211,7 @@ endef
 
 TOP_SHARED := flow/top/load.tcl flow/sdc/$(TOP)_func.sdc
 
-.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-groute top-route top-eco top-final top-check top-clean
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-groute top-route top-eco top-final top-check top-clean
 
 # Partition views, one OpenROAD session a view
 $(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
@@ -287,11 +306,18 @@ $(TOP_BUILD)/5_cts.hash: $(TOP_BUILD)/4_3_place_dp.odb top-force
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.hash
 	$(call top_run,5_cts,env INPUT=4_3_place_dp OUTPUT=5_cts $(TOP_LATE) flow/scripts/cts.tcl)
 
-$(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_cts.odb top-force
+# Repair hold in the shift mode on its own constraints
+$(TOP_BUILD)/5_2_shift.hash: $(TOP_BUILD)/5_cts.odb top-force
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/shift_hold.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
+
+$(TOP_BUILD)/5_2_shift.odb: $(TOP_BUILD)/5_2_shift.hash
+	$(call top_run,5_2_shift,$(TOP_LATE_SHIFT) flow/scripts/shift_hold.tcl)
+
+$(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_2_shift.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/groute.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/6_1_groute.odb: $(TOP_BUILD)/6_1_groute.hash
-	$(call top_run,6_1_groute,env INPUT=5_cts OUTPUT=6_1_groute $(TOP_LATE) flow/scripts/groute.tcl)
+	$(call top_run,6_1_groute,env INPUT=5_2_shift OUTPUT=6_1_groute $(TOP_LATE) flow/scripts/groute.tcl)
 
 $(TOP_BUILD)/6_2_droute.hash: $(TOP_BUILD)/6_1_groute.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/droute.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_DROUTE_END_ITER))
@@ -299,8 +325,15 @@ $(TOP_BUILD)/6_2_droute.hash: $(TOP_BUILD)/6_1_groute.odb top-force
 $(TOP_BUILD)/6_2_droute.odb: $(TOP_BUILD)/6_2_droute.hash
 	$(call top_run,6_2_droute,env INPUT=6_1_groute OUTPUT=6_2_droute DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_LATE) flow/scripts/droute.tcl)
 
-$(TOP_BUILD)/7_eco.hash: $(TOP_BUILD)/6_2_droute.odb top-force
-	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/eco.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_DROUTE_END_ITER) $(TOP_ECO_REPAIR))
+# Extract the routed wires in a session of their own
+$(TOP_BUILD)/7_1_extract.hash: $(TOP_BUILD)/6_2_droute.odb top-force
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/extract.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
+
+$(TOP_BUILD)/6_2_droute.spef: $(TOP_BUILD)/7_1_extract.hash
+	$(call top_run,7_1_extract,env INPUT=6_2_droute $(TOP_LATE) flow/scripts/extract.tcl)
+
+$(TOP_BUILD)/7_eco.hash: $(TOP_BUILD)/6_2_droute.odb $(TOP_BUILD)/6_2_droute.spef top-force
+	$(call top_hash,$< $(TOP_BUILD)/6_2_droute.spef $(TOP_LATE_SHARED) flow/scripts/eco.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_DROUTE_END_ITER) $(TOP_ECO_REPAIR))
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
 	$(call top_run,7_eco,env INPUT=6_2_droute OUTPUT=7_eco ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REPAIR=$(TOP_ECO_REPAIR) $(TOP_LATE) flow/scripts/eco.tcl)
@@ -313,6 +346,7 @@ $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
 	  bash flow/scripts/gds.sh $(TOP_BUILD)/8_final $(TOP) "$(TOP_LEFS) $(CURDIR)/$(TOP_VIEWS)/$(TOP_BLOCK).lef" "$(TOP_GDS_FILES)")
 
 top-cts: $(TOP_BUILD)/5_cts.odb
+top-shift-hold: $(TOP_BUILD)/5_2_shift.odb
 top-groute: $(TOP_BUILD)/6_1_groute.odb
 top-route: $(TOP_BUILD)/6_2_droute.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
