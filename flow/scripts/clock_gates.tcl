@@ -1,4 +1,21 @@
-# Clock gate cloning
+# Clock gate sizing and cloning
+
+# Swap every clock gate to one master
+proc clock_gates_resize {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock_gates: no master $master_name"
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "clock_gates: $count gates to $master_name"
+  return $count
+}
 
 # Split each clock gate with more than a limit of registers into clones, one
 # for each cluster of its registers by place. The two 512-bit gates of the

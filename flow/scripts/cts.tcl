@@ -9,6 +9,12 @@ source flow/scripts/clock_gates.tcl
 source $::env(SKEW_SCHEDULE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Give every clock gate a strong drive at the tree's threshold voltage
+# The netlist's ICGx1 at RVT took 30 to 67 ps at SS, and the tree builder
+# delays every free register to the slowest gated branch.
+set vt $::env(CLOCK_VT)
+clock_gates_resize ICGx4_ASAP7_75t_$vt
+
 # Split the largest clock gates
 clock_gates_clone $::env(CLOCK_GATE_LIMIT)
 
@@ -38,7 +44,6 @@ foreach {group clock offset pins} $skew_schedule {
 # Build the register trees
 # The buffers are the flops' threshold voltage. Clock wires are estimated on
 # M5, where the tree is routed.
-set vt $::env(CLOCK_VT)
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
