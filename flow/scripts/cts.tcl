@@ -6,6 +6,7 @@ source flow/scripts/timing.tcl
 source flow/scripts/schedule.tcl
 source flow/scripts/clock_root.tcl
 source flow/scripts/clock_gates.tcl
+source flow/scripts/clock_balance.tcl
 source $::env(SKEW_SCHEDULE)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -43,17 +44,26 @@ foreach {group clock offset pins} $skew_schedule {
 
 # Build the register trees
 # The buffers are the flops' threshold voltage. Clock wires are estimated on
-# M5, where the tree is routed.
+# M5, where the tree is routed. The tree builder takes the clock gates for
+# macros, and grouped them by four within 94 um by default, which gave their
+# tree one level more in places and 25 delay buffers on ch_clk against 14.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 10 \
+  -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# Trim the delay chains that overshoot
+foreach clock [all_clocks] {
+  clock_balance_trim [get_name $clock]
+}
 
 # Hang each scheduled pin at its group's offset
 foreach {group clock offset pins} $skew_schedule {
