@@ -1,7 +1,8 @@
-# Delay buffer trimming
+# Clock branch balancing
 
 # Arrival of a rising clock edge at every register clock pin of a clock at
 # the slow corner, midway between early and late, in ps, by odb pin id
+# The scheduled macro pins are on nets of their own by then and have none.
 proc clock_balance_arrivals {clock} {
   sta::worst_slack_cmd max
   set found {}
@@ -131,4 +132,89 @@ proc clock_balance_trim {clock {margin 2.0}} {
   puts [format "clock_balance: %s %d delay buffers removed, registers %.1f to %.1f ps at slow" \
     $clock $removed $floor $latest]
   return $removed
+}
+
+# Delay the clock gates whose registers arrive more than a window before the
+# clock's latest register by one buffer ahead of the gate's clock pin, where
+# that keeps the gate's registers no later than the latest. The small gates
+# of the tracker and the delta coder have no delay buffer of their own, and
+# trimming left them 40 to 56 ps ahead of the latest register.
+proc clock_balance_pad {clock buffer_master window {margin 2.0}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set arrivals [clock_balance_arrivals $clock]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set floor [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set added 0
+  set index 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    # Put a buffer ahead of every early gate with room for one
+    set padded {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [$inst findITerm CLK]
+      set output [$inst findITerm GCLK]
+      if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set sinks [clock_balance_sinks [$output getNet] $arrivals]
+      if {![llength $sinks]} {
+        continue
+      }
+      set times [lmap sink $sinks {dict get $arrivals $sink}]
+      if {[tcl::mathfunc::min {*}$times] > $latest - $window || [tcl::mathfunc::max {*}$times] > $latest - 20.0 - $margin} {
+        continue
+      }
+      set name clkpad_${index}_$clock
+      incr index
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$input getNet]
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm Y] connect $net
+      lappend padded [list $buffer $inst $sinks]
+      incr added
+    }
+    if {![llength $padded]} {
+      break
+    }
+
+    # Take a buffer out again where its gate's registers now pass the latest
+    estimate_parasitics -placement
+    set arrivals [clock_balance_arrivals $clock]
+    set undone 0
+    foreach entry $padded {
+      lassign $entry buffer inst sinks
+      if {[tcl::mathfunc::max {*}[lmap sink $sinks {dict get $arrivals $sink}]] > $latest} {
+        set source [[$buffer findITerm A] getNet]
+        set net [[$buffer findITerm Y] getNet]
+        set input [$inst findITerm CLK]
+        $input disconnect
+        $input connect $source
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr added -1
+        incr undone
+      }
+    }
+    if {$undone} {
+      estimate_parasitics -placement
+      set arrivals [clock_balance_arrivals $clock]
+    }
+    if {$undone == [llength $padded]} {
+      break
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts [format "clock_balance: %s %d gates delayed, registers %.1f (was %.1f) to %.1f ps at slow" \
+    $clock $added $earliest $floor $latest]
+  return $added
 }

@@ -60,9 +60,13 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# Trim the delay chains that overshoot
+# Trim the delay chains that overshoot, then delay the earliest gates
+# Gates more than 40 ps ahead of the latest register are delayed, half the
+# skew limit, since the extracted spread has come out 19 ps wider than the
+# placement estimate.
 foreach clock [all_clocks] {
   clock_balance_trim [get_name $clock]
+  clock_balance_pad [get_name $clock] BUFx12f_ASAP7_75t_$vt 40.0
 }
 
 # Hang each scheduled pin at its group's offset

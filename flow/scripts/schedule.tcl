@@ -39,9 +39,11 @@ proc schedule_arrival {pin_name clock corner} {
 }
 
 # Hang a detached group on the tree net whose arrival gives its offset
-# The group gets one buffer at the centre of its pins. Each candidate net is
-# tried in turn from the nearest estimate, and the one whose arrival at the
-# pins comes closest to the plan is kept.
+# The group gets one buffer at the centre of its pins, and the ten tree nets
+# nearest the estimate are tried in turn. For the stream FIFO's corner pins
+# the estimate ran 15 to 47 ps early, and the best net was the seventh. A
+# buffer beside the tree net, to keep the long wire off the tree, came out up
+# to 170 ps late, since it then drives that wire into the macro's clock pin.
 proc schedule_attach {group clock offset net buffer_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -88,16 +90,34 @@ proc schedule_attach {group clock offset net buffer_master} {
       set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
       # Allow 25 ps for the buffer and 0.2 ps per um of wire
       set estimate [expr {$arrival + 25.0 + 0.2 * $distance}]
-      lappend ranked [list [expr {abs($estimate - $target)}] [$pin getNet]]
+      lappend ranked [list [expr {abs($estimate - $target)}] [$pin getNet] $estimate]
     }
   }
   if {![llength $ranked]} {
     error "schedule: no tree net of $clock to hang $group on"
   }
 
+  # Take each candidate's other loads and their arrival before the tap
+  set candidates {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
+    lassign $candidate gap source estimate
+    set others {}
+    foreach iterm [$source getITerms] {
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && ![catch {schedule_arrival $pin_name $clock slow} before]} {
+        lappend others $pin_name $before
+      }
+    }
+    lappend candidates [list $source $estimate $others]
+  }
+
+  # Keep the tap with the least error against the plan plus twice the delay
+  # that its wire adds to the tree net's other loads. Without that term both
+  # last-value macros went on the register tree's root net and raised the
+  # register mean by 16 ps.
   set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
-    set source [lindex $candidate 1]
+  foreach candidate $candidates {
+    lassign $candidate source estimate others
     $input connect $source
     estimate_parasitics -placement
     set arrival 0.0
@@ -105,13 +125,19 @@ proc schedule_attach {group clock offset net buffer_master} {
       set arrival [expr {$arrival + [schedule_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $clock slow]}]
     }
     set arrival [expr {$arrival / [llength $loads]}]
-    set error_ps [expr {abs($arrival - $target)}]
-    if {![llength $best] || $error_ps < [lindex $best 0]} {
-      set best [list $error_ps $source $arrival]
+    set shift 0.0
+    foreach {pin_name before} $others {
+      set shift [expr {max($shift, [schedule_arrival $pin_name $clock slow] - $before)}]
+    }
+    set score [expr {abs($arrival - $target) + 2.0 * $shift}]
+    puts [format "schedule: %-18s tries %-40s estimate %+6.1f ps, achieved %+6.1f ps, tree %+5.1f ps" \
+      $group [$source getName] [expr {$estimate - $mean}] [expr {$arrival - $mean}] $shift]
+    if {![llength $best] || $score < [lindex $best 0]} {
+      set best [list $score $source $arrival]
     }
     $input disconnect
   }
-  lassign $best error_ps source arrival
+  lassign $best score source arrival
   $input connect $source
   puts [format "schedule: %-18s %s from %-40s planned %+5.0f ps, achieved %+6.1f ps at slow" \
     $group $clock [$source getName] $offset [expr {$arrival - $mean}]]
