@@ -151,3 +151,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      -
      -
+   * - part-cts-2
+     - sienna_part
+     - e8a1ea3 and the two commits after it, on the placed database of part-route-3
+     - clock tree (seven runs)
+     - +1.6 (after repair)
+     - 0
+     - +8.8
+     -
+     -
+     - 10,556 (design area)
