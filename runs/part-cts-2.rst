@@ -158,6 +158,15 @@ on placement estimates at both corners. Runs marked "tree" stopped before repair
 
 (a) With the hang buffer beside the tree net, which was dropped.
 
+A last run delayed the gates after the schedule instead of before it, so that the
+40 ps window would count from the latest register once the taps are hung. Without the
+two delayed gates ahead of the schedule, every tap then scored best on the register
+tree's root net or first level. Before repair the latest register was at
+355.6 ps and 161 gates were delayed, so that order was dropped. The score of the
+last-value macros' taps is close between a net of the gate tree (11 ps from plan,
+4 ps onto the tree) and the register tree's root net (8 ps from plan, 6 ps onto the
+tree), and a small change of the tree can tip it.
+
 The run that left macros out of trimming kept the five delay buffers ahead of each of
 the FIFO's read clock pins, which then set the ``mrg_clk`` spread. Trimming takes them
 in, since the scheduled macro pins are on nets of their own when it runs.

@@ -154,7 +154,7 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
    * - part-cts-2
      - sienna_part
      - e8a1ea3 and the two commits after it, on the placed database of part-route-3
-     - clock tree (seven runs)
+     - clock tree (eight runs)
      - +1.6 (after repair)
      - 0
      - +8.8

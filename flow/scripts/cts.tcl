@@ -11,7 +11,7 @@ source $::env(SKEW_SCHEDULE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Give every clock gate a strong drive at the tree's threshold voltage
-# The netlist's ICGx1 at RVT took 30 to 67 ps at SS, and the tree builder
+# The netlist's ICGx1 at RVT took 29 to 67 ps at SS, and the tree builder
 # delays every free register to the slowest gated branch.
 set vt $::env(CLOCK_VT)
 clock_gates_resize ICGx4_ASAP7_75t_$vt
