@@ -247,6 +247,54 @@ for inst in list(block.getInsts()):
     odb.dbInst.destroy(inst)
     removed_ties += 1
 
+# Buffer each scan port that the chains left bare
+# The chains take the ports after buffer_ports has run, so a chain's end can
+# meet its port with no buffer between.
+buffer_master = database.findMaster(os.environ["MIN_BUFFER"].split()[0])
+if buffer_master is None:
+    fail(f"no master {os.environ['MIN_BUFFER']}")
+core = block.getCoreArea()
+
+
+def beside(bterm):
+    box = bterm.getBBox()
+    x = min(max((box.xMin() + box.xMax()) // 2, core.xMin()), core.xMax() - buffer_master.getWidth())
+    y = min(max((box.yMin() + box.yMax()) // 2, core.yMin()), core.yMax() - buffer_master.getHeight())
+    return x, y
+
+
+def is_buffer(iterm):
+    return iterm.getInst().getMaster().getName().startswith("BUF")
+
+
+port_buffers = 0
+for bit in port_bits:
+    for direction in ("in", "out"):
+        bterm = block.findBTerm(f"scan_{direction}[{bit}]")
+        net = bterm.getNet()
+        terms = list(net.getITerms())
+        if direction == "in" and terms and all(is_buffer(term) for term in terms):
+            continue
+        if direction == "out" and len(terms) == 1 and is_buffer(terms[0]):
+            continue
+        buffer = odb.dbInst_create(block, buffer_master, f"scan_{direction}_buffer_{bit}")
+        inner = odb.dbNet_create(block, f"scan_{direction}_buffered_{bit}")
+        if direction == "in":
+            for term in terms:
+                term.disconnect()
+                term.connect(inner)
+            buffer.findITerm("A").connect(net)
+            buffer.findITerm("Y").connect(inner)
+        else:
+            bterm.disconnect()
+            bterm.connect(inner)
+            buffer.findITerm("A").connect(net)
+            buffer.findITerm("Y").connect(inner)
+        buffer.setLocation(*beside(bterm))
+        buffer.setPlacementStatus("PLACED")
+        port_buffers += 1
+log(f"{port_buffers} scan ports buffered")
+
 # Write the chain listing
 os.makedirs(reports, exist_ok=True)
 with open(f"{reports}/scan_chains.rpt", "w") as report:

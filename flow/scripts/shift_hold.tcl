@@ -19,9 +19,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance the two trees in shift before repairing hold
-# Both hang from scan_clk in shift, where the mrg_clk tree's sinks come about
-# 100 ps before ch_clk's, so that every path from a mrg_clk flop into a ch_clk
-# flop or synchronizer missed hold. A delay line on the earlier tree's
+# Both hang from scan_clk in shift, and the partition's ch_clk mux sits at the
+# far edge from the scan_clk port, so its sinks came 300 ps after the mrg_clk
+# ones and every path from a mrg_clk flop into a ch_clk flop or synchronizer
+# missed hold. A delay line on the earlier tree's
 # scan_clk mux input closes the gap in shift alone; the functional clocks do
 # not pass it.
 source flow/scripts/scan_clock.tcl
