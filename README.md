@@ -29,7 +29,8 @@ the flow's own estimates (placement or global route), not from extracted parasit
 |---|---|---|---|---|
 | Setup, partition | WNS >= 0 | -59.2 ps at SS on extracted wires (38 endpoints, `u_packer.tail[1]_reg` to `u_packer.g_column[7].g_row[1].stored[12]_reg`); +167.6 ps at TT, +289.4 ps at FF; shift mode +4.17 ns | part-route-4, fd0a294 (`signoff run`) | open, in `signoff/pending`: the ECO's repair is off on this pass |
 | Hold, partition | >= 0 at SS and FF | +22.8 ps at SS, +5.6 ps at FF, the same in both modes | part-route-4, fd0a294 | met |
-| Setup, top | WNS >= 0 | +4.3 ps at placement on ideal clocks; -138.2 ps after the clock tree, on the routed partition's views | top-route-1, 484357e | open: global route stopped by GRT-0229 |
+| Setup, top | WNS >= 0 | +4.8 ps at placement on ideal clocks; +5.6 ps after the clock tree; -38.9 ps at SS on extracted wires after detailed route pass 1 (28 endpoints, clock-gate enables) | top-route-2, 6f0ef0b (`signoff --only slack`) | open, in `signoff/pending` |
+| Hold, top | >= 0 at SS and FF | functional -1.7 ps at FF, +6.2 ps at SS; shift mode -59.0 ps at FF on `cfg_data` | top-route-2, 6f0ef0b (`signoff --only slack`) | open, in `signoff/pending` |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
 | Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 342.4 ps (`ch_clk`) and 244.6 ps (`mrg_clk`) at SS, extracted; means 316.1 and 214.6 ps; `mrg_clk` from the top's root not measured | `check-insertion` on part-route-4, fd0a294 | partition met; top open |
 | Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 100 ps `mrg_clk` across levels | partition `ch_clk` 73.2 ps at SS, 49.1 ps at FF; `mrg_clk` 47.5 ps at SS, 35.1 ps at FF; across levels not measured | `check-skew` on part-route-4, fd0a294 | `ch_clk` met; `mrg_clk` open, in `signoff/pending` |
@@ -83,9 +84,10 @@ open:
   the skew over their limits (`runs/part-cts-1.rst`).
 - `rtl` finds 314 burst-tag registers whose next state differs from the RTL, while the
   netlists pass the bench and the comparison with synthesis; its points list is next.
-- The top's global route stops on GRT-0229 in its repair, and its setup is -138.2 ps
-  after the clock tree (`runs/top-route-1.rst`). The top has not been routed or signed
-  off, so flat timing, the IR sum and the top's own checks have not run.
+- The top's detailed route does not converge in the time of a pass: 1,900 markers after
+  pass 2 at 20 to 30 minutes a pass, 241 of them M1 spacing between neighbouring cells'
+  pins (`runs/top-route-2.rst`). Its GDS comes from a route cut after pass 1, so flat
+  timing, the IR sum and the top's own checks have not run on it.
 - The tracker writes `act_ok` on REF without keeping the later time, which is exact
   only while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. The
   specification lists this under Open protocol decisions.
