@@ -6,8 +6,15 @@ source flow/scripts/timing.tcl
 source flow/scripts/schedule.tcl
 source flow/scripts/clock_root.tcl
 source flow/scripts/clock_gates.tcl
+source flow/scripts/clock_balance.tcl
 source $::env(SKEW_SCHEDULE)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Give every clock gate a strong drive at the tree's threshold voltage
+# The netlist's ICGx1 at RVT took 29 to 67 ps at SS, and the tree builder
+# delays every free register to the slowest gated branch.
+set vt $::env(CLOCK_VT)
+clock_gates_resize ICGx4_ASAP7_75t_$vt
 
 # Split the largest clock gates
 clock_gates_clone $::env(CLOCK_GATE_LIMIT)
@@ -37,18 +44,30 @@ foreach {group clock offset pins} $skew_schedule {
 
 # Build the register trees
 # The buffers are the flops' threshold voltage. Clock wires are estimated on
-# M5, where the tree is routed.
-set vt $::env(CLOCK_VT)
+# M5, where the tree is routed. The tree builder takes the clock gates for
+# macros, and grouped them by four within 94 um by default, which gave their
+# tree one level more in places and 25 delay buffers on ch_clk against 14.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 10 \
+  -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# Trim the delay chains that overshoot, then delay the earliest gates
+# Gates more than 40 ps ahead of the latest register are delayed, half the
+# skew limit, since the extracted spread has come out 19 ps wider than the
+# placement estimate.
+foreach clock [all_clocks] {
+  clock_balance_trim [get_name $clock]
+  clock_balance_pad [get_name $clock] BUFx12f_ASAP7_75t_$vt 40.0
+}
 
 # Hang each scheduled pin at its group's offset
 foreach {group clock offset pins} $skew_schedule {
