@@ -75,7 +75,10 @@ First review
      - Medium
      - 30 ps within the partition, 15 ps to the four pins, 30 ps for the top's sinks
        matched early. Early write-clock groups on the FIFO macros.
-     - Clock and hold-buffer scripts on the routed design (not yet run)
+     - ``check-skew`` and ``check-hold-area`` on the extracted runs: the partition's
+       ``mrg_clk`` share misses (47.5 ps against 30 in part-route-4), its hold buffers
+       pass (7.93%); the split across levels and the top's hold buffers need the top's
+       sign-off run
 
 Second review
 -------------

@@ -16,6 +16,24 @@ foreach net {VDD VSS} {
 }
 report_design_area
 
+# Rename each net that shares its name with an instance
+# insert_buffer numbers a buffer and its net from one counter, so the two can
+# meet, and a Verilog module cannot hold a cell and a wire of one name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL" && [$block findBTerm $name] eq "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 set output $::env(STAGE_DIR)/$::env(OUTPUT)
 write_db $output.odb
 write_def $output.def

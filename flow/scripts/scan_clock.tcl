@@ -135,7 +135,7 @@ proc scan_clock_balance {scan_port roots buffer} {
   while {$gap > $step / 2 && $count < 20} {
     set before $gap
     insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [list $pin] \
-      -location $location -buffer_name scan_clock_delay -net_name scan_clock_delay
+      -location $location -buffer_name scan_clock_delay -net_name scan_clock_delay_net
     set net [[$mux findITerm $mux_pin] getNet]
     incr count
     estimate_parasitics -placement
