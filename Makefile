@@ -48,7 +48,7 @@ PICTURE_RUN = $(PYTHON_EXE) flow/scripts/picture.py
 
 pictures: build/sienna_part/9_final.odb build/sienna_top/8_final.odb
 	PICTURE_LAYERS="M2 M3 M4 M5 M6" PICTURE_DEF=build/sienna_part/9_final.def PICTURE_LEFS="$(PART_LEFS)" PICTURE_PNG=runs/sienna_part_final.png PICTURE_PIXELS=700 $(PICTURE_RUN)
-	PICTURE_LAYERS="OUTLINE M4 M5 M6 M7" PICTURE_DEF=build/sienna_top/8_final.def PICTURE_LEFS="$(TOP_LEFS) $(CURDIR)/build/part_views/sienna_part.lef" PICTURE_PNG=runs/sienna_top_final.png PICTURE_PIXELS=1000 $(PICTURE_RUN)
+	PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_DEF=build/sienna_top/8_final.def PICTURE_LEFS="$(TOP_LEFS) $(CURDIR)/build/part_views/sienna_part.lef" PICTURE_PNG=runs/sienna_top_final.png PICTURE_PIXELS=900 $(PICTURE_RUN)
 
 # Check the reference model
 model-test:

@@ -191,3 +191,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      -
      - 10,698 (design area)
+   * - top-route-3
+     - sienna_top
+     - f0ef987 to 111d85b, on the views of part-route-4
+     - GDS and sign-off run (DRC, bench, coverage and mutants run apart)
+     - -94.3 (func, SS, extracted)
+     - -1,811.0
+     - -10.5 (func, FF); -45.2 (shift, SS)
+     - 0
+     - 59 after pass 3 (capped)
+     - 3,874.8

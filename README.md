@@ -7,13 +7,15 @@ bank, and merges the four record streams in timestamp order onto a 512-bit fabri
 It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened partition,
 `sienna_part`, under the top level `sienna_top`, with 24 SRAM macros in all.
 
-![Placed top level with its four partitions](runs/sienna_top_place.png)
+![Routed top level above its four partitions](runs/sienna_top_final.png)
 
 The design is not signed off. The partition has been taken to GDS and signed off
 whole (run part-route-4): routing, DRC, LVS and the RTL comparison pass, and its
-functional setup (-59.2 ps at SS), slew on 30 pins and two bare scan ports remain,
-each listed in `signoff/pending`. The top is built on that partition's views. The RTL
-is frozen at commit 13db364.
+functional setup (-59.2 ps at SS), slew on 30 pins and two bare scan ports remain.
+The top has been routed and taken to GDS on that partition's views, with its detailed
+route capped after pass 3, and signed off on every check but DRC (run top-route-3):
+13 checks pass, and its misses are listed with the partition's in `signoff/pending`.
+The RTL is frozen at commit 13db364.
 
 ![Routed partition](runs/sienna_part_final.png)
 
@@ -29,22 +31,22 @@ the flow's own estimates (placement or global route), not from extracted parasit
 |---|---|---|---|---|
 | Setup, partition | WNS >= 0 | -59.2 ps at SS on extracted wires (38 endpoints, `u_packer.tail[1]_reg` to `u_packer.g_column[7].g_row[1].stored[12]_reg`); +167.6 ps at TT, +289.4 ps at FF; shift mode +4.17 ns | part-route-4, fd0a294 (`signoff run`) | open, in `signoff/pending`: the ECO's repair is off on this pass |
 | Hold, partition | >= 0 at SS and FF | +22.8 ps at SS, +5.6 ps at FF, the same in both modes | part-route-4, fd0a294 | met |
-| Setup, top | WNS >= 0 | +4.8 ps at placement on ideal clocks; +5.6 ps after the clock tree; -38.9 ps at SS on extracted wires after detailed route pass 1 (28 endpoints, clock-gate enables) | top-route-2, 6f0ef0b (`signoff --only slack`) | open, in `signoff/pending` |
-| Hold, top | >= 0 at SS and FF | functional -1.7 ps at FF, +6.2 ps at SS; shift mode -59.0 ps at FF on `cfg_data` | top-route-2, 6f0ef0b (`signoff --only slack`) | open, in `signoff/pending` |
+| Setup, top | WNS >= 0 | -94.3 ps at SS on extracted wires (51 endpoints, `u_landing3.landed_data[12]_reg` to `u_merger.bounded[0]_reg`), detailed route capped after pass 3 | top-route-3, 111d85b (`signoff run`) | open, in `signoff/pending` |
+| Hold, top | >= 0 at SS and FF | functional +12.0 ps at SS, -10.5 ps at FF; shift mode -45.2 ps at SS (`scan_in[17]` into `u_cfg`) | top-route-3, 111d85b | open, in `signoff/pending` |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
-| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 342.4 ps (`ch_clk`) and 244.6 ps (`mrg_clk`) at SS, extracted; means 316.1 and 214.6 ps; `mrg_clk` from the top's root not measured | `check-insertion` on part-route-4, fd0a294 | partition met; top open |
-| Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 100 ps `mrg_clk` across levels | partition `ch_clk` 73.2 ps at SS, 49.1 ps at FF; `mrg_clk` 47.5 ps at SS, 35.1 ps at FF; across levels not measured | `check-skew` on part-route-4, fd0a294 | `ch_clk` met; `mrg_clk` open, in `signoff/pending` |
-| Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -84.9 ps (plan -100), stream FIFO write -50.8 ps (plan -60) at SS, extracted; -47.2 and -24.8 ps at FF | `check-schedule` on part-route-4, fd0a294 | partition met; top open |
-| SLVT share | <= 25% per level | partition 5.85% of 54,339 cells | `check-slvt` on part-route-4, fd0a294 | met at the partition; top not measured |
-| Power | not limited | partition 45.3 mW, 34.7 mW of it in the macros (typical-only models, an estimate) | part-route-4, fd0a294 | recorded |
-| Hold-buffer area | <= 10% partition, 8% top | partition 7.93% (7,816 buffers, 569.8 um2) | `check-hold-area` on part-route-4, fd0a294 | met at the partition; top not measured |
-| Static IR drop | 1.5% per level, 3% together | partition 1.29% on VDD (9.05 mV), 1.19% on VSS; top not run | part-route-4, fd0a294 | partition met; sum open |
+| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 342.4 ps (`ch_clk`) and 244.6 ps (`mrg_clk`) at SS, extracted; `mrg_clk` from the top's root to the latest block sink 455.2 ps at SS, 299.9 ps at FF | `check-insertion` on part-route-4, fd0a294 and top-route-3, 111d85b | met |
+| Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 15 ps at the block pins, 30 ps the top's own sinks (0 to 20 ps early), 100 ps `mrg_clk` across levels | partition `ch_clk` 73.2 ps, `mrg_clk` 47.5 ps; block pins 35.8 ps; the top's own sinks 82.8 ps, 12.5 ps early; across levels 88.0 ps (all SS) | `check-skew` on part-route-4, fd0a294 and top-route-3, 111d85b | `ch_clk`, early offset and cross-level met; the `mrg_clk` split open, in `signoff/pending` |
+| Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -84.9 ps (plan -100), partition stream FIFO write -50.8 ps, top output FIFO writes -42.4 to -52.3 ps (plan -60) at SS, extracted | `check-schedule` on part-route-4, fd0a294 and top-route-3, 111d85b | met |
+| SLVT share | <= 25% per level | partition 5.85% of 54,339 cells, top 0.00% of 25,488 | `check-slvt` on part-route-4, fd0a294 and top-route-3, 111d85b | met |
+| Power | not limited | block 245.1 mW, each partition 45.3 mW of it, 34.7 mW of that in its macros (typical-only models, an estimate) | part-route-4, fd0a294, top-route-3, 111d85b | recorded |
+| Hold-buffer area | <= 10% partition, 8% top | partition 7.93% (7,816 buffers, 569.8 um2), top 6.56% (3,489 buffers, 254.3 um2) | `check-hold-area` on part-route-4, fd0a294 and top-route-3, 111d85b | met |
+| Static IR drop | 1.5% per level, 3% together | partition 1.29% on VDD, 1.19% on VSS; top 1.32% on VDD, 2.58% on VSS; sums 2.61% and 3.78% | part-route-4, fd0a294, top-route-3, 111d85b, `check-ir` | VDD met; VSS open, in `signoff/pending` |
 | Partition utilization | 56% | 57.4% (7,182.5 um2 of cells, 58.3 um2 of taps, 3,674.0 um2 of macros on a core of 120.96 x 157.14 um); 56% needs a core of 122.49 x 159.12 um at the same aspect | `check-utilization` on part-route-4, fd0a294 | within the check's 2 points |
-| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers after pass 6, routing, DRC (0 judged markers) and LVS pass | part-route-4, fd0a294 | partition met; top open |
+| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers after pass 6, routing, DRC (0 judged markers) and LVS pass; top: 59 router markers after pass 3 (capped), 44 rule markers, 12 shorts, 8 LVS shorts | part-route-4, fd0a294; top-route-3, 111d85b | partition met; top open |
 | Channels between partitions | <= 12 um | 3.24 um | top-place-4, 58f3f9e | met at placement |
 | Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 54,339 placed at the final database | part-route-4, fd0a294 | over plan, see below |
-| Top's own cells | 13,000 planned, 26,000 limit | 19,505 synthesized, 20,766 placed | top-place-4, 58f3f9e | over plan |
-| Whole block | about 117,000 placed, 24 macros | about 238,000 (4 x 54,339 + 20,766 at the top's placement), 24 macros | part-route-4, fd0a294, top-place-4 | over plan |
+| Top's own cells | 13,000 planned, 26,000 limit | 19,792 synthesized, 25,488 placed at the final database | top-route-3, 111d85b | over plan |
+| Whole block | about 117,000 placed, 24 macros | 242,844 (4 x 54,339 + 25,488), 24 macros | part-route-4, fd0a294, top-route-3, 111d85b | over plan |
 | `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
 | `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench`, 35d38ff | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
@@ -69,25 +71,27 @@ commands need in the tracker are the largest parts.
 
 ## Open items
 
-Misses stand in `signoff/pending` with their figures. The first full pass leaves these
-open:
+Misses stand in `signoff/pending` with their figures. These are the main ones:
 
-- Detailed routing of the partition converges slowly and is capped after its pass 1,
-  so routing, DRC and LVS fail on its unfinished work (`runs/part-route-2.rst`). The
-  power grid's strap pitch is the first suspect.
-- The flow repairs hold in the functional mode only, which leaves the shift mode 232 ps
-  short at the slow corner; the shift constraints need to join hold repair.
-- The ECO stage reports without repairing, since its reroute crashed on the database
-  with markers (`runs/part-route-3.rst`).
-- The partition's clock tree puts a chain of delay buffers ahead of its ungated
-  registers to match the branches behind clock gates, which leaves the latest sink and
-  the skew over their limits (`runs/part-cts-1.rst`).
-- `rtl` finds 314 burst-tag registers whose next state differs from the RTL, while the
-  netlists pass the bench and the comparison with synthesis; its points list is next.
-- The top's detailed route does not converge in the time of a pass: 1,900 markers after
-  pass 2 at 20 to 30 minutes a pass, 241 of them M1 spacing between neighbouring cells'
-  pins (`runs/top-route-2.rst`). Its GDS comes from a route cut after pass 1, so flat
-  timing, the IR sum and the top's own checks have not run on it.
+- Setup at SS: -59.2 ps in the partition's packer (a 75-load net and 85 ps of skew
+  between an ungated and a gated register) and -94.3 ps at the top from the landing
+  stages into the merger. The ECO stage reports only, since its reroute still runs the
+  router's full passes (`runs/part-route-4.rst`); it needs a local reroute first.
+- The partition's clock-tree changes of part-cts-2 and the shift-clock balance cut its
+  hold buffers and skew at global route (`runs/part-route-5.rst`), but have not been
+  routed or signed off.
+- The top's detailed route was capped after pass 3 (59 markers), which leaves 12
+  routing and 8 LVS shorts. DRC at the top has not finished in the session.
+- The top's PHY and reset ports run straight onto the partitions' pins at the die
+  edge, with no wire and no buffer, which fails `parasitics`, `port_buffers` and the
+  input budgets at the top (`runs/top-route-3.rst`). The partition's abstract
+  blocks its edges only partly (`top_floorplan_obstructions`).
+- The `mrg_clk` skew split misses at every level: 47.5 ps in the partition, 35.8 ps at
+  the block pins and 82.8 ps among the top's own sinks.
+- The top's VSS drop (2.58%) brings the two levels' sum to 3.78%.
+- Flat timing fails: its session does not carry the partition's crossing exceptions,
+  so each partition's write-pointer synchronizer reads -154.1 ps of hold, and the
+  shift mode misses from `host_rst_n` and `mrg_rst_n` into the top's reset block.
 - The tracker writes `act_ok` on REF without keeping the later time, which is exact
   only while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. The
   specification lists this under Open protocol decisions.
