@@ -75,10 +75,10 @@ First review
      - Medium
      - 30 ps within the partition, 15 ps to the four pins, 30 ps for the top's sinks
        matched early. Early write-clock groups on the FIFO macros.
-     - ``check-skew`` and ``check-hold-area`` on the extracted runs: the partition's
-       ``mrg_clk`` share misses (47.5 ps against 30 in part-route-4), its hold buffers
-       pass (7.93%); the split across levels and the top's hold buffers need the top's
-       sign-off run
+     - ``check-skew`` and ``check-hold-area`` on the extracted runs part-route-4 and
+       top-route-3: hold buffers pass at both levels (7.93% and 6.56%), the top's sinks
+       come 12.5 ps early as planned, and the split misses at every level (47.5 ps in
+       the partition, 35.8 ps at the block pins, 82.8 ps among the top's sinks)
 
 Second review
 -------------

@@ -34,7 +34,9 @@ otherwise (``Cannot add cell \scan_clock_delay7719``), and the delay line's nets
 a name of their own.
 
 ``signoff run`` was run on every check but bench, coverage and mutants, which CI runs
-(all pass on 36948db), and DRC, run on its own. 13 checks pass: lock, placement, size,
+(all pass on 36948db), and DRC, run on its own with four jobs (36 minutes): it passed
+3 of 3 items on 240 of the die's 1,196 windows, with 66,826 markers in 17 rules that
+stock blocks break too and that it does not judge. 13 checks pass: lock, placement, size,
 structure, design, grid, crossings (8 of 8), corners, macros, gatesim (24 of 24),
 power, constrained, exceptions. The misses, each in ``signoff/pending``:
 

@@ -13,8 +13,9 @@ The design is not signed off. The partition has been taken to GDS and signed off
 whole (run part-route-4): routing, DRC, LVS and the RTL comparison pass, and its
 functional setup (-59.2 ps at SS), slew on 30 pins and two bare scan ports remain.
 The top has been routed and taken to GDS on that partition's views, with its detailed
-route capped after pass 3, and signed off on every check but DRC (run top-route-3):
-13 checks pass, and its misses are listed with the partition's in `signoff/pending`.
+route capped after pass 3, and signed off (run top-route-3, with DRC run on its own):
+14 checks pass with DRC, and its misses are listed with the partition's in
+`signoff/pending`.
 The RTL is frozen at commit 13db364.
 
 ![Routed partition](runs/sienna_part_final.png)
@@ -42,7 +43,7 @@ the flow's own estimates (placement or global route), not from extracted parasit
 | Hold-buffer area | <= 10% partition, 8% top | partition 7.93% (7,816 buffers, 569.8 um2), top 6.56% (3,489 buffers, 254.3 um2) | `check-hold-area` on part-route-4, fd0a294 and top-route-3, 111d85b | met |
 | Static IR drop | 1.5% per level, 3% together | partition 1.29% on VDD, 1.19% on VSS; top 1.32% on VDD, 2.58% on VSS; sums 2.61% and 3.78% | part-route-4, fd0a294, top-route-3, 111d85b, `check-ir` | VDD met; VSS open, in `signoff/pending` |
 | Partition utilization | 56% | 57.4% (7,182.5 um2 of cells, 58.3 um2 of taps, 3,674.0 um2 of macros on a core of 120.96 x 157.14 um); 56% needs a core of 122.49 x 159.12 um at the same aspect | `check-utilization` on part-route-4, fd0a294 | within the check's 2 points |
-| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers after pass 6, routing, DRC (0 judged markers) and LVS pass; top: 59 router markers after pass 3 (capped), 44 rule markers, 12 shorts, 8 LVS shorts | part-route-4, fd0a294; top-route-3, 111d85b | partition met; top open |
+| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers after pass 6, routing, DRC (0 judged markers) and LVS pass; top: 59 router markers after pass 3 (capped), 44 rule markers, 12 shorts, 8 LVS shorts; top DRC passes on 240 of its 1,196 windows (`signoff --only drc`) | part-route-4, fd0a294; top-route-3, 111d85b | partition met; top open |
 | Channels between partitions | <= 12 um | 3.24 um | top-place-4, 58f3f9e | met at placement |
 | Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 54,339 placed at the final database | part-route-4, fd0a294 | over plan, see below |
 | Top's own cells | 13,000 planned, 26,000 limit | 19,792 synthesized, 25,488 placed at the final database | top-route-3, 111d85b | over plan |
@@ -81,7 +82,7 @@ Misses stand in `signoff/pending` with their figures. These are the main ones:
   hold buffers and skew at global route (`runs/part-route-5.rst`), but have not been
   routed or signed off.
 - The top's detailed route was capped after pass 3 (59 markers), which leaves 12
-  routing and 8 LVS shorts. DRC at the top has not finished in the session.
+  routing and 8 LVS shorts.
 - The top's PHY and reset ports run straight onto the partitions' pins at the die
   edge, with no wire and no buffer, which fails `parasitics`, `port_buffers` and the
   input budgets at the top (`runs/top-route-3.rst`). The partition's abstract
