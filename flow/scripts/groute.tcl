@@ -9,6 +9,10 @@ source flow/scripts/timing.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
+# Keep the scan clock's path to the test muxes as the shift stage balanced it
+source flow/scripts/scan_clock.tcl
+scan_clock_keep scan_clk
+
 # Leave a quarter of each layer's tracks for the detailed router
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
 set reports $::env(REPORT_DIR)

@@ -145,3 +145,64 @@ proc scan_clock_balance {scan_port roots buffer} {
   }
   return $count
 }
+
+# Collect the scan clock's nets and buffers from its port to the test muxes
+# The walk follows cells with one signal input (the port buffer, the wire
+# buffers and the delay line) and stops at the muxes and the partitions.
+proc scan_clock_path {scan_port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $scan_port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "scan_clock: no net on port $scan_port"
+  }
+  set nets {}
+  set insts {}
+  set frontier [list [$bterm getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set inputs 0
+        set output NULL
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal]} {
+            incr inputs
+          } elseif {[$pin isOutputSignal]} {
+            set output [$pin getNet]
+          }
+        }
+        if {$inputs == 1 && $output ne "NULL" && $inst ni $insts} {
+          lappend insts $inst
+          lappend next $output
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $nets $insts]
+}
+
+# Keep the scan clock's path to the muxes as the shift stage balanced it
+# In functional mode the scan clock is a data net, and the repair at global
+# route buffered its long wire to the ch_clk mux: that took 83 ps off the
+# ch_clk tree in shift after the delay line had been sized, and shift hold
+# went from +1.5 ps at the shift stage to -85.9 ps on the extracted wires
+# (part-route-6).
+proc scan_clock_keep {scan_port} {
+  lassign [scan_clock_path $scan_port] nets insts
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  foreach inst $insts {
+    $inst setDoNotTouch 1
+  }
+  puts "scan_clock: [llength $nets] nets and [llength $insts] cells of $scan_port kept"
+}

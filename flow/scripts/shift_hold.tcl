@@ -25,7 +25,14 @@ estimate_parasitics -placement
 # missed hold. A delay line on the earlier tree's
 # scan_clk mux input closes the gap in shift alone; the functional clocks do
 # not pass it.
+# Buffer the scan clock's long wires first, as the repair at global route
+# would buffer them in functional mode: the balance then sees the routed
+# structure, and later stages keep it (scan_clock_keep). In part-route-6 the
+# ch_clk side's long wire was buffered only at global route, after the delay
+# line was sized, and shift hold missed by 85.9 ps on the extracted wires.
 source flow/scripts/scan_clock.tcl
+repair_clock_nets
+estimate_parasitics -placement
 scan_clock_balance scan_clk $::env(CLOCK_PORTS) BUFx2_ASAP7_75t_$::env(CLOCK_VT)
 
 report_worst_slack -min -digits 1
