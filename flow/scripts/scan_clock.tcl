@@ -146,9 +146,10 @@ proc scan_clock_balance {scan_port roots buffer} {
   return $count
 }
 
-# Collect the scan clock's nets and buffers from its port to the test muxes
-# The walk follows cells with one signal input (the port buffer, the wire
-# buffers and the delay line) and stops at the muxes and the partitions.
+# Collect the scan clock's nets and cells from its port to the clock roots
+# The walk goes through the port buffer, the wire buffers, the delay line and
+# the test muxes, and stops at the root buffers, at registers and clock gates,
+# and at the partitions.
 proc scan_clock_path {scan_port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $scan_port]
@@ -167,19 +168,18 @@ proc scan_clock_path {scan_port} {
           continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]
+            || [string match *_root_buffer [$inst getName]]} {
           continue
         }
-        set inputs 0
         set output NULL
         foreach pin [$inst getITerms] {
-          if {[$pin isInputSignal]} {
-            incr inputs
-          } elseif {[$pin isOutputSignal]} {
+          if {[$pin isOutputSignal]} {
             set output [$pin getNet]
           }
         }
-        if {$inputs == 1 && $output ne "NULL" && $inst ni $insts} {
+        if {$output ne "NULL" && $inst ni $insts} {
           lappend insts $inst
           lappend next $output
         }
