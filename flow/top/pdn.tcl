@@ -59,6 +59,67 @@ add_pdn_connect -grid register_files -layers {M4 M5}
 
 pdngen
 
+# Keep the M5 straps of the south strip off the PHY ports' pins
+# The ports sit on M5 at the die's edge, below their partition pins. Where a
+# strap ran on above a pin, its end stood 7 nm from the pin's (M5.S.2, 40 nm,
+# four markers in top-route-4). Such a strap starts one row higher instead,
+# without its vias to the lowest rail, which the straps beside it still feed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set end_spacing [expr {round(0.048 * $dbu)}]
+set row_pitch [expr {round(0.54 * $dbu)}]
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5" && [$box yMin] == 0} {
+        lappend pins [list [$box xMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set straps {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin px0 px1 py1
+        if {[$box xMax] + $end_spacing > $px0 && [$box xMin] - $end_spacing < $px1
+            && [$box yMin] < $py1 + $end_spacing} {
+          lappend straps $box
+          break
+        }
+      }
+    }
+    foreach box $straps {
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set start [expr {$y0 + $row_pitch}]
+      # Its via stack to the lowest rail goes too; the rails' own via rows,
+      # which run the die's width, stay.
+      foreach piece [$swire getWires] {
+        if {$piece ne $box && [$piece xMin] >= $x0 && [$piece xMax] <= $x1 && [$piece yMax] <= $start} {
+          odb::dbSBox_destroy $piece
+        }
+      }
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x0 $start $x1 $y1 $shape
+      puts [format "pdn: %s M5 strap at x %.3f um starts at y %.3f um, clear of the PHY pins" \
+        $net_name [expr {double($x0) / $dbu}] [expr {double($start) / $dbu}]]
+      incr trimmed
+    }
+  }
+}
+puts "pdn: $trimmed M5 straps moved off the PHY pins"
+
 # Keep the supply pins on M7 only
 # pdngen also pins the rails and M6 straps where they meet the die's east and
 # west edges, which would feed the grid there.
