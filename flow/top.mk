@@ -103,10 +103,11 @@ TOP_PLACE_DENSITY ?= 0.50
 TOP_CLOCK_VT         := $(TOP_PRIMARY)
 # Leaves of the top's trees are balanced into this window around the median
 # register arrival, and a leaf whose registers see a slower clock edge than
-# the slew limit at SS gets a stronger driver. Sign-off holds clock pins to
-# 60 ps at TT, and the routed top read 134 ps there (top-route-3).
+# the slew limit at SS gets a stronger driver, or at the strongest is split.
+# Sign-off holds clock pins to 60 ps at TT; the routed top read 134 ps there
+# in top-route-3 and 72.9 ps in top-route-4, with this limit at 70 ps.
 TOP_CLOCK_LEAF_WINDOW_PS ?= 20
-TOP_CLOCK_LEAF_SLEW_PS   ?= 70
+TOP_CLOCK_LEAF_SLEW_PS   ?= 50
 TOP_HOLD_MARGIN_PS   := 10
 TOP_ECO_HOLD_MARGIN_PS := 5
 # The ECO first swaps threshold voltages on failing paths, in up to this many rounds.
@@ -118,6 +119,8 @@ TOP_LAYER_ADJUSTMENT := 0.25
 # below their limits, for the wires that detailed routing lengthens.
 TOP_ROUTE_SETUP_MARGIN_PS := 40
 TOP_ROUTE_SLEW_MARGIN := 20
+# Longest wire that global route's repair leaves unbuffered, in um
+TOP_ROUTE_MAX_WIRE_UM := 120
 # Route the whole top again after the global-route repair, which runs outside
 # an incremental session: inside one, its first move failed with GRT-0229.
 TOP_REPAIR_REROUTE := full
@@ -193,6 +196,7 @@ TOP_LATE_ENV = \
   LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
   ROUTE_SETUP_MARGIN_PS=$(TOP_ROUTE_SETUP_MARGIN_PS) \
   ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) \
+  ROUTE_MAX_WIRE_UM=$(TOP_ROUTE_MAX_WIRE_UM) \
   REPAIR_REROUTE=$(TOP_REPAIR_REROUTE) \
   SKEW_SCHEDULE=flow/top/skew_schedule.tcl \
   CLOCK_TRUNK=flow/top/clock_trunk.tcl \

@@ -282,6 +282,52 @@ proc clock_balance_stronger {master_name} {
   return ""
 }
 
+# Split a buffered leaf in two across its longer side
+# The far half of the registers moves to a copy of the driver at their
+# centre, fed from the same net. At the top the tree builder left leaves of
+# 20 registers spread over 128 um of the band, whose clock slew reached
+# 72.9 ps at TT after routing with BUFx24 drivers (limit 60 ps, top-route-4).
+proc clock_balance_split {inst sinks name} {
+  set block [ord::get_db_block]
+  set input [clock_balance_leaf_input $inst]
+  set places {}
+  foreach sink $sinks {
+    set iterm [odb::dbITerm_getITerm $block $sink]
+    lassign [[[$iterm getInst] getBBox] xCenter] x
+    set y [[[$iterm getInst] getBBox] yCenter]
+    lappend places [list $sink $x $y]
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide >= $tall ? 1 : 2}]
+  set places [lsort -integer -index $axis $places]
+  lassign [$inst getLocation] driver_x driver_y
+  set low [lrange $places 0 [expr {[llength $places] / 2 - 1}]]
+  set high [lrange $places [expr {[llength $places] / 2}] end]
+  # Move the half that lies farther from the driver
+  set low_centre [expr {([lindex $low 0 $axis] + [lindex $low end $axis]) / 2.0}]
+  set high_centre [expr {([lindex $high 0 $axis] + [lindex $high end $axis]) / 2.0}]
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set moved [expr {abs($high_centre - $driver_at) >= abs($low_centre - $driver_at) ? $high : $low}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap place $moved {lindex $place 1}]] / double([llength $moved]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap place $moved {lindex $place 2}]] / double([llength $moved]))}]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [$input getNet]
+  foreach place $moved {
+    set iterm [odb::dbITerm_getITerm $block [lindex $place 0]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$copy findITerm Y] connect $net
+  return [llength $moved]
+}
+
 # Largest clock slew at a leaf's registers, in ps
 proc clock_balance_leaf_slew {sinks} {
   set block [ord::get_db_block]
@@ -316,6 +362,7 @@ proc clock_balance_leaves {clock buffer_master window slew_limit {passes 8}} {
   set delayed 0
   set undone 0
   set resized 0
+  set split 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set sorted [lsort -real [dict values $arrivals]]
     set centre [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -337,6 +384,13 @@ proc clock_balance_leaves {clock buffer_master window slew_limit {passes 8}} {
         if {$stronger ne ""} {
           $inst swapMaster $stronger
           incr resized
+          incr changes
+          continue
+        }
+        # At the strongest buffer, split the leaf
+        if {[llength $sinks] > 1 && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          clock_balance_split $inst $sinks clksplit_${split}_$clock
+          incr split
           incr changes
           continue
         }
@@ -392,6 +446,6 @@ proc clock_balance_leaves {clock buffer_master window slew_limit {passes 8}} {
     puts [format "clock_balance: %s pass %d, %d changes, window %.1f to %.1f ps, registers %.1f to %.1f ps" \
       $clock $pass $changes $low $high [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
   }
-  puts [format "clock_balance: %s %d leaves delayed, %d undone, %d drivers upsized, registers %.1f to %.1f ps (were %.1f to %.1f) at slow" \
-    $clock $delayed $undone $resized [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] {*}$first]
+  puts [format "clock_balance: %s %d leaves delayed, %d undone, %d drivers upsized, %d leaves split, registers %.1f to %.1f ps (were %.1f to %.1f) at slow" \
+    $clock $delayed $undone $resized $split [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] {*}$first]
 }

@@ -35,7 +35,14 @@ if {!$full_reroute} {
 # setup estimate at global route was -16.4 ps and the extracted slack -59.2 ps,
 # on a 75-load net that the router lengthened; 30 slews went up to 11% over
 # their limit (0.355 ns against 0.32).
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+# A level may also cap the wire length. At the top, single-load nets of
+# 245 um across the band met the slew margin on the routed estimate and
+# reached 0.395 ns on the extracted wires (limit 0.32 ns, top-route-4).
+set wire_args {}
+if {[info exists ::env(ROUTE_MAX_WIRE_UM)] && $::env(ROUTE_MAX_WIRE_UM) ne ""} {
+  set wire_args [list -max_wire_length $::env(ROUTE_MAX_WIRE_UM)]
+}
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) {*}$wire_args
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 detailed_placement
