@@ -109,7 +109,10 @@ TOP_CLOCK_VT         := $(TOP_PRIMARY)
 TOP_CLOCK_LEAF_WINDOW_PS ?= 20
 TOP_CLOCK_LEAF_SLEW_PS   ?= 50
 TOP_HOLD_MARGIN_PS   := 10
-TOP_ECO_HOLD_MARGIN_PS := 5
+# Flat timing reads hold across the partition edge a few ps worse than the
+# views do: -6.3 ps flat from the partitions' stream registers into the
+# landing registers where the top read +0.3 ps (top-route-4).
+TOP_ECO_HOLD_MARGIN_PS := 12
 # The ECO first swaps threshold voltages on failing paths, in up to this many rounds.
 TOP_ECO_VT_ROUNDS := 4
 # The ECO's reroute also takes the nets of every cell within this reach of a changed one.
