@@ -293,8 +293,9 @@ proc clock_balance_split {inst sinks name} {
   set places {}
   foreach sink $sinks {
     set iterm [odb::dbITerm_getITerm $block $sink]
-    lassign [[[$iterm getInst] getBBox] xCenter] x
-    set y [[[$iterm getInst] getBBox] yCenter]
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     lappend places [list $sink $x $y]
   }
   set xs [lmap place $places {lindex $place 1}]
