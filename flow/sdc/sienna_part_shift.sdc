@@ -15,6 +15,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold the scan flops in shift.
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold the resets inactive, as the plan's shift mode does (Architecture,
+# clocks and modes): the tester leaves ch_rst_n and mrg_rst_n high while it
+# shifts, so their synchronizers see no release to time.
+set_case_analysis 1 [get_ports {ch_rst_n mrg_rst_n}]
+
 # Port electrical environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -28,7 +33,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 # Ports on scan_clk
 # The tester drives and samples every port on scan_clk in this mode, with
 # half of the 10 ns cycle outside the partition.
-set test_inputs [get_ports {phy_* ch_rst_n mrg_rst_n strm_ready ts_gray* pcfg_* host_flush scan_in*}]
+set test_inputs [get_ports {phy_* strm_ready ts_gray* pcfg_* host_flush scan_in*}]
 set_input_delay -max 5000 {*}[at_mean_arrival scan_clk] $test_inputs
 set_input_delay -min 0 {*}[at_mean_arrival scan_clk] $test_inputs
 set_output_delay -max 5000 {*}[at_mean_arrival scan_clk] [all_outputs]
