@@ -108,6 +108,8 @@ TOP_CLOCK_VT         := $(TOP_PRIMARY)
 # in top-route-3 and 72.9 ps in top-route-4, with this limit at 70 ps.
 TOP_CLOCK_LEAF_WINDOW_PS ?= 20
 TOP_CLOCK_LEAF_SLEW_PS   ?= 50
+# Longest branch of the partition clock trunk between repeaters, in um
+TOP_TRUNK_REPEAT_UM      ?= 60
 TOP_HOLD_MARGIN_PS   := 10
 # Flat timing reads hold across the partition edge a few ps worse than the
 # views do: -6.3 ps flat from the partitions' stream registers into the
@@ -205,6 +207,7 @@ TOP_LATE_ENV = \
   CLOCK_TRUNK=flow/top/clock_trunk.tcl \
   CLOCK_LEAF_WINDOW_PS=$(TOP_CLOCK_LEAF_WINDOW_PS) \
   CLOCK_LEAF_SLEW_PS=$(TOP_CLOCK_LEAF_SLEW_PS) \
+  TRUNK_REPEAT_UM=$(TOP_TRUNK_REPEAT_UM) \
   CLOCK_PORTS="mrg_clk host_clk" \
   CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_$(TOP_CLOCK_VT) \
   CLOCK_GATE_LIMIT=64 \

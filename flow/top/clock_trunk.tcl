@@ -17,8 +17,12 @@ proc clock_trunk_buffer {name master x y} {
 
 # Build a balanced binary tree over pins in a row, sorted by x
 # Each node sits midway between its outermost pins, so both halves see the
-# same wire. Returns the input pin of the root node.
-proc clock_trunk_node {name pins y master} {
+# same wire. A branch longer than span (in dbu, 0 for none) gets evenly spaced
+# repeaters, the same number on both sides of a node: in top-route-4 the
+# root's two 130 um branches read 76 ps each on the estimate and 120 and 98 ps
+# routed, which left the block pins 18.7 ps apart at SS (limit 15).
+# Returns the input pin of the root node.
+proc clock_trunk_node {name pins y master {span 0}} {
   if {[llength $pins] == 1} {
     return [lindex $pins 0 0]
   }
@@ -27,7 +31,19 @@ proc clock_trunk_node {name pins y master} {
   set buffer [clock_trunk_buffer $name $master $x $y]
   set net [[$buffer findITerm Y] getNet]
   foreach child [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] suffix {0 1} {
-    [clock_trunk_node ${name}_$suffix $child $y $master] connect $net
+    set input [clock_trunk_node ${name}_$suffix $child $y $master $span]
+    set child_x [expr {([lindex $child 0 1] + [lindex $child end 1]) / 2.0}]
+    set source $net
+    if {$span > 0} {
+      set count [expr {int(ceil(abs($child_x - $x) / double($span))) - 1}]
+      for {set index 1} {$index <= $count} {incr index} {
+        set repeater_x [expr {$x + ($child_x - $x) * $index / double($count + 1)}]
+        set repeater [clock_trunk_buffer ${name}_${suffix}_repeat_$index $master $repeater_x $y]
+        [$repeater findITerm A] connect $source
+        set source [[$repeater findITerm Y] getNet]
+      }
+    }
+    $input connect $source
   }
   return [$buffer findITerm A]
 }
@@ -100,7 +116,8 @@ proc clock_trunk_build {clock offset nets node_master chain_masters} {
   # Put the nodes in the first row above the pins
   set row_y [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]
   set row_y [expr {$row_y + 1.5 * $dbu}]
-  set root_input [clock_trunk_node ${clock}_trunk_node $pins $row_y $node_master]
+  set span [expr {[info exists ::env(TRUNK_REPEAT_UM)] ? round($::env(TRUNK_REPEAT_UM) * $dbu) : 0}]
+  set root_input [clock_trunk_node ${clock}_trunk_node $pins $row_y $node_master $span]
   lassign [[$root_input getInst] getLocation] root_x root_y
 
   # Start the chain beside the port
