@@ -82,15 +82,24 @@ proc scan_clock_mux_pins {scan_port root_buffer} {
     }
     set frontier $next
   }
-  set port_net [[$block findBTerm $scan_port] getNet]
-  set nets [list $port_net]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "" } {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+  # The scan clock's own nets: the port's, and those of the buffers after it
+  # (the port buffer, and the wire buffers that the shift stage adds first)
+  set nets {}
+  foreach net [lindex [scan_clock_path $scan_port] 0] {
+    set single 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inputs 0
+        foreach pin [[$iterm getInst] getITerms] {
+          if {[$pin isInputSignal]} {
+            incr inputs
+          }
         }
+        set single [expr {$inputs == 1}]
       }
+    }
+    if {$single} {
+      lappend nets $net
     }
   }
   # Take the load nearest the root, which is the mux's own input
