@@ -210,8 +210,20 @@ proc scan_clock_keep {scan_port} {
   foreach net $nets {
     $net setDoNotTouch 1
   }
+  # Only its one-input cells: a test mux with a dont-touch flag stops repair
+  # on its functional input's net (RSZ-3006 at the top's global route)
+  set kept 0
   foreach inst $insts {
-    $inst setDoNotTouch 1
+    set inputs 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        incr inputs
+      }
+    }
+    if {$inputs == 1} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
   }
-  puts "scan_clock: [llength $nets] nets and [llength $insts] cells of $scan_port kept"
+  puts "scan_clock: [llength $nets] nets and $kept cells of $scan_port kept"
 }
