@@ -7,7 +7,20 @@ read_db $::env(STAGE_DIR)/$::env(INPUT).odb
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# global_connect leaves dont-touch cells alone: lift the flag around it, so
+# that the scan clock's kept buffers get their supplies too (part-route-7's
+# first sign-off found 15 of them on no supply net)
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }

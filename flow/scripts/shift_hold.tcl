@@ -51,4 +51,10 @@ report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $repo
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $reports/shift_hold_slow.rpt
 report_design_area
 
+# Tie the new buffers' supply pins now: global route marks the scan clock's
+# buffers dont-touch, and global_connect then leaves them alone
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $::env(STAGE_DIR)/$::env(OUTPUT).odb
