@@ -75,11 +75,11 @@ First review
      - Medium
      - 30 ps within the partition, 15 ps to the four pins, 30 ps for the top's sinks
        matched early. Early write-clock groups on the FIFO macros.
-     - ``check-skew`` and ``check-hold-area`` on the extracted runs part-route-6 and
-       top-route-4: hold buffers pass at both levels (5.11% and 4.35%), the partition's
-       ``mrg_clk`` sinks pass (23.1 ps), the top's sinks come 2.0 ps early as planned,
-       and the split still misses at the block pins (18.7 ps) and among the top's own
-       sinks (54.1 ps)
+     - ``check-skew`` and ``check-hold-area`` on the extracted runs part-route-7 and
+       top-route-5: hold buffers pass at both levels (4.73% and 3.96%), the partition's
+       ``mrg_clk`` sinks pass (23.3 ps) and the block pins pass (4.1 ps); the top's
+       own sinks (84.9 ps), their early offset (65.4 ps against 0 to 20) and the
+       spread across the levels at SS (127.1 ps against 100) miss
 
 Second review
 -------------

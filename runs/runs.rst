@@ -241,3 +241,33 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 4 (M5.S.2)
      - 3,870.8
+   * - release-1
+     - both
+     - c0d0bfb, fresh clone, ``make signoff`` on six threads
+     - GDS and sign-off run at both levels (partition OPEN, top FAIL)
+     - +21.1 (partition); +1.1 (top)
+     - 0
+     - -85.9 (partition, shift, SS); -32.3 (top, shift output hold, FF)
+     - 0
+     - 0 (partition); 4 (top, M5.S.2)
+     - 6,974.8 (partition); 3,872.1 (top)
+   * - part-route-7
+     - sienna_part
+     - 697d21f from the shift stage on part-route-6's clock tree; final stage 4b94f55
+     - GDS and sign-off run (OPEN); fourth shift ECO stopped (DRT-1231)
+     - +19.2 (func, SS, extracted)
+     - 0
+     - +6.6 (func, FF); -17.5 (shift, SS)
+     - 0
+     - 0
+     - 6,947.5
+   * - top-route-5
+     - sienna_top
+     - 4b94f55, on the views of part-route-7
+     - GDS and sign-off run
+     - +1.5 (func, SS, extracted)
+     - 0
+     - +0.5 (func, FF); -45.5 (shift, SS)
+     - 0
+     - 0
+     - 3,966.6
