@@ -73,6 +73,13 @@ PART_PLACE_DENSITY := 0.62
 PART_CLOCK_VT      := $(PART_PRIMARY)
 PART_HOLD_MARGIN_PS := 10
 PART_ECO_HOLD_MARGIN_PS := 5
+# Shift-mode hold on the global routes: the margin, and what more the paths
+# ask for whose two ends the estimate places apart (flow/scripts/groute_shift.tcl).
+# The clock's own hold uncertainty in the shift constraints is added back,
+# since a pin's uncertainty takes the place of its clock's.
+PART_SHIFT_ROUTE = SHIFT_ROUTE_HOLD_MARGIN_PS=10 SHIFT_ROUTE_CROSS_EXTRA_PS=20 SHIFT_ROUTE_PORT_EXTRA_PS=12 \
+  SHIFT_ROUTE_SCAN_IN_EXTRA_PS=35 \
+  SHIFT_HOLD_UNCERTAINTY_PS=$(shell awk '/set_clock_uncertainty -hold/ {print $$3}' flow/sdc/$(PART)_shift.sdc)
 # The ECO first swaps threshold voltages on failing paths, in up to this many rounds.
 PART_ECO_VT_ROUNDS := 4
 # The ECO's reroute also takes the nets of every cell within this reach of a changed one.
@@ -261,11 +268,20 @@ $(PART_BUILD)/7_1_groute.hash: $(PART_BUILD)/6_2_shift.odb part-force
 $(PART_BUILD)/7_1_groute.odb: $(PART_BUILD)/7_1_groute.hash
 	$(call part_run,7_1_groute,env INPUT=6_2_shift OUTPUT=7_1_groute $(PART_LATE) flow/scripts/groute.tcl)
 
-$(PART_BUILD)/7_2_droute.hash: $(PART_BUILD)/7_1_groute.odb part-force
+# Repair shift-mode hold on the global routes, on the shift stage's constraints
+# and libraries
+$(PART_BUILD)/7_1_groute_shift.hash: $(PART_BUILD)/7_1_groute.odb $(PART_SHIFT_SEQ_LIBS) part-force
+	$(call part_hash,$< $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/groute_shift.tcl flow/scripts/scan_clock.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_SHIFT_ROUTE))
+
+$(PART_BUILD)/7_1_groute_shift.odb: $(PART_BUILD)/7_1_groute_shift.hash
+	$(call part_run,7_1_groute_shift,env $(PART_SHIFT_ROUTE) \
+	  $(subst INPUT=6_cts OUTPUT=6_2_shift,INPUT=7_1_groute OUTPUT=7_1_groute_shift,$(PART_LATE_SHIFT)) flow/scripts/groute_shift.tcl)
+
+$(PART_BUILD)/7_2_droute.hash: $(PART_BUILD)/7_1_groute_shift.odb part-force
 	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/droute.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_DROUTE_END_ITER))
 
 $(PART_BUILD)/7_2_droute.odb: $(PART_BUILD)/7_2_droute.hash
-	$(call part_run,7_2_droute,env INPUT=7_1_groute OUTPUT=7_2_droute DROUTE_END_ITER=$(PART_DROUTE_END_ITER) $(PART_LATE) flow/scripts/droute.tcl)
+	$(call part_run,7_2_droute,env INPUT=7_1_groute_shift OUTPUT=7_2_droute DROUTE_END_ITER=$(PART_DROUTE_END_ITER) $(PART_LATE) flow/scripts/droute.tcl)
 
 # Extract the routed wires in a session of their own
 $(PART_BUILD)/8_1_extract.hash: $(PART_BUILD)/7_2_droute.odb part-force
@@ -305,7 +321,7 @@ $(PART_BUILD)/9_final.odb: $(PART_BUILD)/9_final.hash
 
 cts: $(PART_BUILD)/6_cts.odb
 shift-hold: $(PART_BUILD)/6_2_shift.odb
-groute: $(PART_BUILD)/7_1_groute.odb
+groute: $(PART_BUILD)/7_1_groute_shift.odb
 route: $(PART_BUILD)/7_2_droute.odb
 eco: $(PART_BUILD)/8_eco.odb
 shift-eco: $(PART_BUILD)/8_2_shift_eco.odb

@@ -115,6 +115,10 @@ TOP_HOLD_MARGIN_PS   := 10
 # views do: -6.3 ps flat from the partitions' stream registers into the
 # landing registers where the top read +0.3 ps (top-route-4).
 TOP_ECO_HOLD_MARGIN_PS := 12
+# Shift-mode hold on the global routes (see PART_SHIFT_ROUTE in flow/flow.mk)
+TOP_SHIFT_ROUTE = SHIFT_ROUTE_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SHIFT_ROUTE_CROSS_EXTRA_PS=20 SHIFT_ROUTE_PORT_EXTRA_PS=12 \
+  SHIFT_ROUTE_SCAN_IN_EXTRA_PS=35 \
+  SHIFT_HOLD_UNCERTAINTY_PS=$(shell awk '/set_clock_uncertainty -hold/ {print $$3}' flow/sdc/$(TOP)_shift.sdc)
 # The ECO first swaps threshold voltages on failing paths, in up to this many rounds.
 TOP_ECO_VT_ROUNDS := 4
 # The ECO's reroute also takes the nets of every cell within this reach of a changed one.
@@ -359,11 +363,19 @@ $(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_2_shift.odb top-force
 $(TOP_BUILD)/6_1_groute.odb: $(TOP_BUILD)/6_1_groute.hash
 	$(call top_run,6_1_groute,env INPUT=5_2_shift OUTPUT=6_1_groute $(TOP_LATE) flow/scripts/groute.tcl)
 
-$(TOP_BUILD)/6_2_droute.hash: $(TOP_BUILD)/6_1_groute.odb top-force
+# Repair shift-mode hold on the global routes, on the shift stage's constraints
+$(TOP_BUILD)/6_1_groute_shift.hash: $(TOP_BUILD)/6_1_groute.odb top-force
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/groute_shift.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_SHIFT_ROUTE))
+
+$(TOP_BUILD)/6_1_groute_shift.odb: $(TOP_BUILD)/6_1_groute_shift.hash
+	$(call top_run,6_1_groute_shift,env $(TOP_SHIFT_ROUTE) \
+	  $(subst INPUT=5_cts OUTPUT=5_2_shift,INPUT=6_1_groute OUTPUT=6_1_groute_shift,$(TOP_LATE_SHIFT)) flow/scripts/groute_shift.tcl)
+
+$(TOP_BUILD)/6_2_droute.hash: $(TOP_BUILD)/6_1_groute_shift.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/droute.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_DROUTE_END_ITER))
 
 $(TOP_BUILD)/6_2_droute.odb: $(TOP_BUILD)/6_2_droute.hash
-	$(call top_run,6_2_droute,env INPUT=6_1_groute OUTPUT=6_2_droute DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_LATE) flow/scripts/droute.tcl)
+	$(call top_run,6_2_droute,env INPUT=6_1_groute_shift OUTPUT=6_2_droute DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_LATE) flow/scripts/droute.tcl)
 
 # Extract the routed wires in a session of their own
 $(TOP_BUILD)/7_1_extract.hash: $(TOP_BUILD)/6_2_droute.odb top-force
@@ -387,7 +399,7 @@ $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
 
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-shift-hold: $(TOP_BUILD)/5_2_shift.odb
-top-groute: $(TOP_BUILD)/6_1_groute.odb
+top-groute: $(TOP_BUILD)/6_1_groute_shift.odb
 top-route: $(TOP_BUILD)/6_2_droute.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
 top-final: $(TOP_BUILD)/8_final.odb
