@@ -110,6 +110,17 @@ TOP_CLOCK_LEAF_WINDOW_PS ?= 20
 TOP_CLOCK_LEAF_SLEW_PS   ?= 50
 # Longest branch of the partition clock trunk between repeaters, in um
 TOP_TRUNK_REPEAT_UM      ?= 60
+# The register tree's placement estimate at the clock tree stage runs late
+# against the extracted wires: the top's own mrg_clk registers were estimated
+# at 412.4 ps (SS) and 268.1 ps (FF) and came to 391.4 and 252.3 ps routed
+# (top-route-5). The trunk aims at the routed figure, and where it cannot come
+# early enough the register tree is delayed at its root so that the top's
+# registers lead the partitions' by this much (the plan's band is 0 to 20 ps).
+TOP_CLOCK_TREE_EXCESS_PS ?= slow 21 fast 16
+TOP_CLOCK_TREE_LEAD_PS   ?= 10
+# A register or latch farther than this from its leaf driver gets a buffer of
+# its own beside it (flow/top/clock_trunk.tcl, clock_far_sinks)
+TOP_CLOCK_FAR_SINK_UM    ?= 50
 TOP_HOLD_MARGIN_PS   := 10
 # Flat timing reads hold across the partition edge a few ps worse than the
 # views do: -6.3 ps flat from the partitions' stream registers into the
@@ -129,7 +140,10 @@ TOP_LAYER_ADJUSTMENT := 0.25
 TOP_ROUTE_SETUP_MARGIN_PS := 40
 TOP_ROUTE_SLEW_MARGIN := 20
 # Longest wire that global route's repair leaves unbuffered, in um
-TOP_ROUTE_MAX_WIRE_UM := 120
+# At 120 um, three pins still read 0.323 to 0.340 ns at SS on the extracted
+# wires (limit 0.32), each behind a weak driver (a SDFHx1 flop, an OR3x1) on
+# 87 to 90 um of wire (top-route-5).
+TOP_ROUTE_MAX_WIRE_UM := 80
 # Route the whole top again after the global-route repair, which runs outside
 # an incremental session: inside one, its first move failed with GRT-0229.
 TOP_REPAIR_REROUTE := full
@@ -212,6 +226,9 @@ TOP_LATE_ENV = \
   CLOCK_LEAF_WINDOW_PS=$(TOP_CLOCK_LEAF_WINDOW_PS) \
   CLOCK_LEAF_SLEW_PS=$(TOP_CLOCK_LEAF_SLEW_PS) \
   TRUNK_REPEAT_UM=$(TOP_TRUNK_REPEAT_UM) \
+  CLOCK_TREE_EXCESS_PS="$(TOP_CLOCK_TREE_EXCESS_PS)" \
+  CLOCK_TREE_LEAD_PS=$(TOP_CLOCK_TREE_LEAD_PS) \
+  CLOCK_FAR_SINK_UM=$(TOP_CLOCK_FAR_SINK_UM) \
   CLOCK_PORTS="mrg_clk host_clk" \
   CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_$(TOP_CLOCK_VT) \
   CLOCK_GATE_LIMIT=64 \

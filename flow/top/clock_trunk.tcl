@@ -135,9 +135,12 @@ proc clock_trunk_build {clock offset nets node_master chain_masters} {
   # own insertion comes from its views. The trunk's long wires take the same
   # delay at every corner while the register tree scales with the cells, so
   # the fast corner gets its own target.
+  # The register tree's estimate runs late against its routed wires by
+  # CLOCK_TREE_EXCESS_PS at each corner, so the aim is at the routed mean.
   estimate_parasitics -placement
-  set targets [dict create slow [expr {[mean_clock_arrival $clock slow] + $offset}]]
-  dict set targets fast [expr {[mean_clock_arrival $clock fast] + $offset \
+  set excess [clock_trunk_excess]
+  set targets [dict create slow [expr {[mean_clock_arrival $clock slow] - [dict get $excess slow] + $offset}]]
+  dict set targets fast [expr {[mean_clock_arrival $clock fast] - [dict get $excess fast] + $offset \
     + [dict get $sienna_part_mrg_insertion slow] - [dict get $sienna_part_mrg_insertion fast]}]
 
   # Try chains of each length and drive, and keep the one with the least
@@ -177,4 +180,141 @@ proc clock_trunk_build {clock offset nets node_master chain_masters} {
       [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
       [expr {[clock_trunk_arrival $names $clock $corner] - [dict get $targets $corner]}]]
   }
+  if {[info exists ::env(CLOCK_TREE_LEAD_PS)]} {
+    global view_excess
+    clock_trunk_lag $clock $names $::env(CLOCK_TREE_LEAD_PS) $view_excess $node_master
+  }
+  if {[info exists ::env(CLOCK_FAR_SINK_UM)]} {
+    clock_far_sinks $::env(CLOCK_FAR_SINK_UM) [string map {BUFx12f BUFx4} $node_master]
+    estimate_parasitics -placement
+  }
+}
+
+# The register tree's estimated lateness against the routed wires, in ps, by corner
+proc clock_trunk_excess {} {
+  set excess [dict create slow 0.0 fast 0.0]
+  if {[info exists ::env(CLOCK_TREE_EXCESS_PS)]} {
+    foreach {corner value} $::env(CLOCK_TREE_EXCESS_PS) {
+      dict set excess $corner $value
+    }
+  }
+  return $excess
+}
+
+# Delay the level's own register tree where the trunk cannot come early enough
+# The trunk's fastest chain from the port reaches the partition pins at about
+# 280 ps at SS, and the partitions' sinks a partition insertion later. In
+# top-route-5 that left the top's registers 65.4 ps (SS) and 47.8 ps (FF)
+# ahead of the partitions' on the extracted wires, where the plan asks for 0
+# to 20 ps. Buffers ahead of the tree's root buffer delay every register of
+# the level alike, the scheduled groups with them; the count is the one that
+# brings the predicted routed lead nearest to lead_ps at the worse corner.
+proc clock_trunk_lag {clock pins lead_ps view_excess buffer_master} {
+  global sienna_part_mrg_insertion
+  set block [ord::get_db_block]
+  set excess [clock_trunk_excess]
+  set root [$block findInst ${clock}_root_buffer]
+  if {$root eq "NULL"} {
+    error "clock_trunk: no root buffer ${clock}_root_buffer"
+  }
+  lassign [$root getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set best {}
+  for {set count 0} {$count <= 8} {incr count} {
+    if {$count > 0} {
+      set net [[$root findITerm A] getNet]
+      insert_buffer -buffer_cell $buffer_master -net [$net getName] -load_pins [list ${clock}_root_buffer/A] \
+        -location $location -buffer_name ${clock}_lag -net_name ${clock}_lag_net
+      estimate_parasitics -placement
+    }
+    set worst 0.0
+    set text ""
+    foreach corner {slow fast} {
+      set blocks [expr {[clock_trunk_arrival $pins $clock $corner] + [dict get $sienna_part_mrg_insertion $corner] - $view_excess}]
+      set top [expr {[mean_clock_arrival $clock $corner] - [dict get $excess $corner]}]
+      set gap [expr {$blocks - $top}]
+      set worst [expr {max($worst, abs($gap - $lead_ps))}]
+      append text [format " %s lead %.1f ps" $corner $gap]
+    }
+    puts [format "clock_trunk: %d lag buffers,%s (predicted on the routed wires)" $count $text]
+    if {[llength $best] && $worst >= [lindex $best 0]} {
+      # One buffer too many: take the last one out again
+      set lag [[[$root findITerm A] getNet] getITerms]
+      foreach iterm $lag {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      [$root findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      [$root findITerm A] connect $input
+      estimate_parasitics -placement
+      incr count -1
+      break
+    }
+    set best [list $worst $count]
+  }
+  puts "clock_trunk: $clock register tree delayed by $count buffers"
+  return $count
+}
+
+# Give a clock pin far from its leaf driver a buffer of its own beside it
+# The scan stitch hangs a lockup latch on the clock net of the register that
+# launches into it, and placement puts the latch by its chain. In top-route-5
+# scan_lockup_17_0 sat 95 um from the BUFx12f that drives its leaf, whose other
+# five registers lie within 25 um of it, and its clock edge read 61.5 ps at TT
+# after routing (limit 60 ps). A small buffer beside such a pin leaves the
+# leaf's long wire with one light load and gives the pin a short one.
+proc clock_far_sinks {far_um buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set moved 0
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [$inst isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance <= $far_um} {
+        continue
+      }
+      set name clkfar_${index}
+      incr index
+      set buffer [odb::dbInst_create $block $master $name]
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      $buffer_net setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $iterm connect $buffer_net
+      puts [format "clock_far_sinks: %s/%s %.1f um from %s, now behind %s" \
+        [$inst getName] [[$iterm getMTerm] getName] $distance [$driver getName] $name]
+      incr moved
+    }
+  }
+  puts "clock_far_sinks: $moved clock pins given a buffer of their own"
+  return $moved
 }
