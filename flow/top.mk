@@ -128,7 +128,7 @@ TOP_HOLD_MARGIN_PS   := 10
 TOP_ECO_HOLD_MARGIN_PS := 12
 # Shift-mode hold on the global routes (see PART_SHIFT_ROUTE in flow/flow.mk)
 TOP_SHIFT_ROUTE = SHIFT_ROUTE_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SHIFT_ROUTE_CROSS_EXTRA_PS=20 SHIFT_ROUTE_PORT_EXTRA_PS=12 \
-  SHIFT_ROUTE_SCAN_IN_EXTRA_PS=35 \
+  SHIFT_ROUTE_SCAN_IN_EXTRA_PS=35 SHIFT_ROUTE_REREAD=1 \
   SHIFT_HOLD_UNCERTAINTY_PS=$(shell awk '/set_clock_uncertainty -hold/ {print $$3}' flow/sdc/$(TOP)_shift.sdc)
 # The ECO first swaps threshold voltages on failing paths, in up to this many rounds.
 TOP_ECO_VT_ROUNDS := 4

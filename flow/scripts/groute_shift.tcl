@@ -28,6 +28,19 @@ set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(L
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/$::env(OUTPUT)_congestion.rpt
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed estimate where the level asks
+# The ports' budgets count from the register nearest the mean arrival, which
+# the constraints choose when they are read. Read before any parasitics, the
+# top chose a register that the routed estimate puts well before the mean:
+# its 512 rec_data outputs read -46.2 ps of hold, and the repair inserted
+# 2,581 buffers, which took hold buffers to 9.31% of the cell area (limit 8%).
+# Read again here, the worst endpoint is a synchronizer at -21.9 ps and the
+# outputs pass. The partition's run (part-route-8) did not read them again.
+if {[info exists ::env(SHIFT_ROUTE_REREAD)] && $::env(SHIFT_ROUTE_REREAD)} {
+  source flow/scripts/timing.tcl
+  set_propagated_clock [all_clocks]
+}
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "groute_shift: shift hold WNS %.1f ps on the routed estimate" $before]
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $reports/$::env(OUTPUT)_hold_slow_before.rpt
