@@ -129,26 +129,36 @@ set extra_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "groute_shift: shift hold WNS %.1f ps with the extra margins" $extra_wns]
 
 # Repair inside an incremental session where the level allows it (see groute.tcl)
+# Where the level routes everything again after the repair, the new routes can
+# undo it: at the top, 38 cfg_data inputs read -13 ps without the extra margin
+# after the first round (the first top-route-6 attempt). A round follows while
+# the worst endpoint misses its margin, up to three; the partition's first
+# round ended at +3.0 ps and took no second.
 set full_reroute [expr {[info exists ::env(REPAIR_REROUTE)] && $::env(REPAIR_REROUTE) eq "full"}]
-if {!$full_reroute} {
-  global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+  if {!$full_reroute} {
+    global_route -start_incremental
+  }
+  repair_timing -hold -hold_margin $::env(SHIFT_ROUTE_HOLD_MARGIN_PS) -max_buffer_percent 20
+  detailed_placement
+  optimize_mirroring
+  if {[catch {check_placement -verbose} message]} {
+    error "illegal placement: $message"
+  }
+  if {$full_reroute} {
+    global_route -congestion_iterations 50 -verbose \
+      -congestion_report_file $reports/$::env(OUTPUT)_congestion_repair.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $reports/$::env(OUTPUT)_congestion_repair.rpt
+  }
+  estimate_parasitics -global_routing
+  set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "groute_shift: shift hold WNS %.1f ps after repair round %d" $after $round]
+  if {$after >= 0} {
+    break
+  }
 }
-repair_timing -hold -hold_margin $::env(SHIFT_ROUTE_HOLD_MARGIN_PS) -max_buffer_percent 20
-detailed_placement
-optimize_mirroring
-if {[catch {check_placement -verbose} message]} {
-  error "illegal placement: $message"
-}
-if {$full_reroute} {
-  global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $reports/$::env(OUTPUT)_congestion_repair.rpt
-} else {
-  global_route -end_incremental -congestion_report_file $reports/$::env(OUTPUT)_congestion_repair.rpt
-}
-estimate_parasitics -global_routing
 
-set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "groute_shift: shift hold WNS %.1f ps after the repair" $after]
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/$::env(OUTPUT)_hold_fast.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $reports/$::env(OUTPUT)_hold_slow.rpt
