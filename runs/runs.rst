@@ -271,3 +271,23 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 0
      - 3,966.6
+   * - part-route-8
+     - sienna_part
+     - 00704a9, ``make final`` from the clock tree stage on eight threads
+     - GDS and sign-off run (OPEN): shift hold repaired at global route
+     - +6.0 (func, SS, extracted)
+     - 0
+     - +3.9 (func, FF); -14.2 (shift, SS)
+     - 0
+     - 0
+     - 6,980.9
+   * - top-dev-2
+     - sienna_top
+     - 4043aab, on part-route-7's views, in a folder of its own
+     - global route and its shift pass; stopped at detailed routing
+     - +26.1 (func, SS, routed estimate)
+     - 0
+     - -46.2 (shift outputs, estimate) before the constraints were read again
+     - 0
+     -
+     - 4,315.2
