@@ -291,3 +291,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      -
      - 4,315.2
+   * - top-route-6
+     - sienna_top
+     - 0f5de21 to detailed route, on part-route-8's views; extraction, ECO and final at 9a8245b
+     - GDS and sign-off run (FAIL on four stale pending rows; shift hold, sdc and levels open)
+     - +10.2 (func, SS, extracted)
+     - 0
+     - +1.8 (func, FF); -16.2 (shift, SS)
+     - 0
+     - 0
+     - 4,119.0

@@ -13,18 +13,15 @@ The design is not signed off. Both levels have been taken to GDS and signed off
 whole. The partition (run part-route-8) ends SIGNOFF OPEN: 27 checks pass, among them
 functional setup and hold, routing, DRC, LVS, the RTL comparison and IR, and its only
 misses are hold in scan shift at SS and TT (-14.2 ps and -3.3 ps on 7 endpoints into
-one synchronizer; FF passes). The latest signed-off top (run top-route-5) was built on
-the views of the previous partition run, part-route-7; it routes clean and passes 23
-checks, among them functional setup and hold, routing, DRC, LVS, parasitics, IR,
-`equiv` and `rtl`. Its misses are hold in scan shift on 38 configuration inputs
-(-45.5 ps), 3 slew misses, one clock pin at 61.5 ps against 60 ps at TT, the PHY
-budgets (a 'tool:' row) and the partition's verdict. The top's flow has changed since
-(a shift-mode hold pass at global route, a delay on its register tree, buffers for
-far clock pins, an 80 um wire cap); its first run on part-route-8's views
-(top-route-6) was stopped in detailed routing, so those changes have no extracted
-figures yet. Every miss is listed in `signoff/pending` with its figure. A
-clean-checkout `make signoff` at c0d0bfb (`runs/release-1.rst`) rebuilt the partition
-to the same figures as part-route-6; none has been run on the current head.
+one synchronizer; FF passes). The top (run top-route-6, on part-route-8's views) routes
+clean and passes 24 checks, among them functional setup and hold, slew, clock slew,
+routing, DRC, LVS, IR, `equiv` and `rtl`. Its misses are hold in scan shift on
+`cfg_data` inputs (-16.2 ps at SS, -21.8 ps at FF), the PHY budgets (a 'tool:' row)
+and the partition's verdict; its sign-off run read FAIL only because four pending
+rows (the slews that now pass) had not yet been removed. Every miss is listed in
+`signoff/pending` with its figure. A clean-checkout `make signoff` at c0d0bfb
+(`runs/release-1.rst`) rebuilt the partition to the same figures as part-route-6;
+none has been run on the current head.
 The RTL is frozen at commit 13db364.
 
 ![Routed partition](runs/sienna_part_final.png)
@@ -41,35 +38,35 @@ the flow's own estimates (placement or global route), not from extracted parasit
 |---|---|---|---|---|
 | Setup, partition | WNS >= 0 | +6.0 ps at SS on extracted wires, no ECO swap needed; +234.0 ps at TT, +347.1 ps at FF; shift mode +4.51 ns | part-route-8, 00704a9 (`signoff run`) | met |
 | Hold, partition | >= 0 at SS and FF | func +20.0 ps at SS, +3.9 ps at FF; shift -14.2 ps at SS and -3.3 ps at TT (7 endpoints, `u_strm_fifo` write-pointer synchronizer), +1.2 ps at FF; part-route-7 read -17.5 ps at SS on 11 endpoints and -5.5 ps at FF | part-route-8, 00704a9 | functional met; shift open at SS and TT, in `signoff/pending` |
-| Setup, top | WNS >= 0 | +1.5 ps at SS on extracted wires after 7 swaps (-12.4 ps before them); +266.9 ps at TT, +408.0 ps at FF | top-route-5, 4b94f55 (`signoff run`) | met |
-| Hold, top | >= 0 at SS and FF | functional +18.9 ps at SS, +0.5 ps at FF after 1 hold swap; output hold in shift passes (top-route-4 read -60.7 ps); shift hold -45.5 ps at SS and -38.7 ps at FF on 38 `cfg_data` inputs into `u_cfg` | top-route-5, 4b94f55 | functional met; shift open, in `signoff/pending` |
+| Setup, top | WNS >= 0 | +10.2 ps at SS on extracted wires; +283.6 ps at TT, +403.0 ps at FF | top-route-6, 0f5de21 (`signoff run`) | met |
+| Hold, top | >= 0 at SS and FF | functional +18.6 ps at SS, +1.8 ps at FF after 1 hold swap; shift hold -16.2 ps at SS (5 endpoints), -21.8 ps at FF (37) on `cfg_data` inputs into `u_cfg` (top-route-5: -45.5 ps on 38) | top-route-6, 0f5de21 | functional met; shift open, in `signoff/pending` |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
-| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 300.3 ps (`ch_clk`) and 193.6 ps (`mrg_clk`) at SS, extracted (part-route-8); `mrg_clk` from the top's root to the latest block sink 488.7 ps at SS, 324.3 ps at FF (top-route-5 on part-route-7) | `check-insertion` on part-route-8 and top-route-5 | met |
-| Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 15 ps at the block pins, 30 ps the top's own sinks (0 to 20 ps early), 100 ps `mrg_clk` across levels | partition `ch_clk` 44.9 ps, `mrg_clk` 21.8 ps (part-route-8); block pins 4.1 ps; the top's own sinks 84.9 ps, 65.4 ps early; across levels 127.1 ps (all SS; 92.5 ps at FF; top-route-5 on part-route-7) | `check-skew` on part-route-8 and on part-route-7 with top-route-5 | partition and block pins met; the top's own sinks, the early offset and the cross-level figure open, in `signoff/pending` |
+| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 300.3 ps (`ch_clk`) and 193.6 ps (`mrg_clk`) at SS; `mrg_clk` from the top's root to the latest block sink 467.0 ps at SS, 302.0 ps at FF (the top's own sinks 485.8 ps at most), extracted | `check-insertion` on part-route-8 and top-route-6 | met |
+| Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 15 ps at the block pins, 30 ps the top's own sinks (0 to 20 ps early), 100 ps `mrg_clk` across levels | partition `ch_clk` 44.9 ps, `mrg_clk` 21.8 ps; block pins 1.5 ps; the top's sinks 9.8 ps early at SS, 6.9 ps at FF (top-route-5: 65.4 ps); across levels 81.7 ps (top-route-5: 127.1 ps); the top's own sinks 81.7 ps at SS, 58.1 ps at FF | `check-skew` on part-route-8 and top-route-6 | met except the top's own sinks, in `signoff/pending` |
 | Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -88.8 ps (plan -100), partition stream FIFO write -46.7 ps (plan -60; part-route-8), top output FIFO writes -51.2 to -75.6 ps (plan -60; top-route-5) at SS, extracted | `check-schedule` on part-route-8 and top-route-5 | met |
-| SLVT share | <= 25% per level | partition 6.17% of 51,497 cells (part-route-8), top 10.39% of 25,959 (top-route-5) | `check-slvt` on part-route-8 and top-route-5 | met |
-| Power | not limited | partition 44.9 mW, 34.7 mW of it in its macros (typical-only models, an estimate; part-route-8); the top's own 64.3 mW: `signoff` counts the partitions' power only through the `levels` link, which it did not make in top-route-5 (top-route-4, where it did, read 243.5 mW for the block) | part-route-8, 00704a9, top-route-5, 4b94f55 | recorded |
-| Hold-buffer area | <= 10% partition, 8% top | partition 5.19% (4,966 buffers, 362.0 um2; part-route-8), top 3.96% (2,155 buffers, 157.1 um2; top-route-5) | `check-hold-area` on part-route-8 and top-route-5 | met |
-| Static IR drop | 1.5% per level, 3% together | partition 1.33% on VDD, 1.20% on VSS (part-route-8); top 1.45% on VDD, 1.32% on VSS (top-route-5); sums 2.78% and 2.51% | part-route-8, top-route-5, `check-ir` | met |
+| SLVT share | <= 25% per level | partition 6.17% of 51,497 cells, top 9.98% of 27,053 | `check-slvt` on part-route-8 and top-route-6 | met |
+| Power | not limited | 244.2 mW for the whole block, the partitions counted through the `levels` link; partition 44.9 mW, 34.7 mW of it in its macros (typical-only SRAM models: an estimate) | top-route-6, part-route-8 | recorded |
+| Hold-buffer area | <= 10% partition, 8% top | partition 5.19% (4,966 buffers, 362.0 um2), top 4.58% (2,589 buffers, 188.7 um2) | `check-hold-area` on part-route-8 and top-route-6 | met |
+| Static IR drop | 1.5% per level, 3% together | partition 1.33% on VDD, 1.20% on VSS; top 1.45% on VDD, 1.32% on VSS; sums 2.78% and 2.51% | part-route-8, top-route-6, `check-ir` | met |
 | Partition utilization | 56% | 56.36% (6,980.9 um2 of cells, 58.3 um2 of taps, 3,674.0 um2 of macros on a core of 120.96 x 157.14 um); 56% needs a core of 121.35 x 157.65 um at the same aspect | `check-utilization` on part-route-8 | met within the check's 2 points |
-| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers after pass 5, routing, DRC and LVS pass (part-route-8); top: 0 router markers after pass 6, routing, DRC (the four M5.S.2 markers of top-route-4 are gone; 250 of 1,248 windows) and LVS pass (top-route-5) | part-route-8, 00704a9; top-route-5, 4b94f55 | met |
+| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers after pass 5, routing, DRC and LVS pass (part-route-8); top: 0 router markers, routing, DRC (250 of 1,248 windows) and LVS pass (top-route-6) | part-route-8, 00704a9; top-route-6, 0f5de21 | met |
 | Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1, 22ac5ea | met at placement |
 | Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 51,497 placed at the final database | part-route-8, 00704a9 | over plan, see below |
-| Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 25,959 placed at the final database | top-route-5, 4b94f55 | over plan |
-| Whole block | about 117,000 placed, 24 macros | 231,947 (4 x 51,497 of part-route-8 + 25,959 of top-route-5), 24 macros | part-route-8, top-route-5 | over plan |
+| Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 27,053 placed at the final database | top-route-6, 0f5de21 | over plan |
+| Whole block | about 117,000 placed, 24 macros | 233,041 (4 x 51,497 + 27,053), 24 macros | part-route-8, top-route-6 | over plan |
 | `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
 | `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench`, 35d38ff | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
 | `lost_records` | 0 | 0 | `signoff --only bench`, 35d38ff | met |
 | Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top | `signoff --only bench`, 35d38ff | met |
 | Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | part-route-8, 00704a9 | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (2 set aside by the tool's rule and redrawn) | top-route-5, 4b94f55 | met |
-| Coverage, top | 90% of lines and branches | 99.5% of lines, 98.6% of branches | top-route-5, 4b94f55 | met |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (2 set aside by the tool's rule and redrawn) | top-route-6, 0f5de21 | met |
+| Coverage, top | 90% of lines and branches | 99.5% of lines, 98.6% of branches | top-route-6, 0f5de21 | met |
 | Coverage, partition | 90% of lines and branches | 99.6% of lines, 98.8% of branches | part-route-8, 00704a9 | met |
-| Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-8, top-route-5 | met |
+| Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-8, top-route-6 | met |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122; chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift`, 543484c and 5c2e47f | met at placement |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state`, 490cecb | met |
-| Gate-level simulation, equivalence | pass | `gatesim` 24 of 24 at both levels; `equiv` and `rtl` pass at both levels | part-route-8, top-route-5 | met |
+| Gate-level simulation, equivalence | pass | `gatesim` 24 of 24 at both levels; `equiv` and `rtl` pass at both levels | part-route-8, top-route-6 | met |
 
 Cell counts include every register kept by name, scan flops and the port and repair
 buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
@@ -92,26 +89,19 @@ Misses stand in `signoff/pending` with their figures. These are the main ones:
   faster routed than in part-route-7, and the shift balance rests on it. The shift ECO
   on the routed wires stopped with DRT-1231 in four runs. The top's `levels` check
   stays open until the partition passes.
-- Shift-mode hold at the top: 38 `cfg_data` inputs into `u_cfg` miss by up to
-  45.5 ps in top-route-5: global route's wire-length repair buffered these long input
-  nets after the shift stage had repaired them. The shift pass at global route now
-  repairs them on the routed estimate (`runs/top-route-6.rst`); no top run has been
-  signed off with it yet.
-- The top's `mrg_clk` split (top-route-5): the block pins pass (4.1 ps), but the
-  partitions' sinks came 65.4 ps after the top's own (limit 0 to 20 ps early), the
-  top's own sinks spread 84.9 ps (limit 30) after the leaf pass split and upsized its
-  slow leaves, and the spread across the levels is 127.1 ps at SS (limit 100). The
-  trunk's fastest chain cannot come earlier, so the clock tree stage now delays the
-  top's register tree at its root instead (`runs/top-route-6.rst`); its own spread
-  has no fix yet.
-- 3 slew misses at the top (worst 0.34 ns against 0.32 ns, behind weak drivers on
-  87 to 90 um of wire) and one lockup latch's clock pin at 61.5 ps against 60 ps at
-  TT, 95 um from its leaf driver (top-route-5). Global route now caps wires at 80 um
-  and far clock pins get a buffer of their own; not yet signed off.
-- Flat timing (`make checks` on part-route-8 with top-route-5) passes in the
-  functional mode (hold +0.5 ps at FF, setup +1.5 ps at SS), and in shift reads the
-  partitions' scan clock well ahead of the top's landing registers (-259.3 ps at SS):
-  the top's shift balance does not count the partitions' own scan-clock insertion.
+- Shift-mode hold at the top: `cfg_data` inputs into `u_cfg` miss by up to 16.2 ps
+  at SS and 21.8 ps at FF (top-route-6; -45.5 ps in top-route-5). The routed top
+  carries one round of the shift pass at global route; the three-round pass
+  (9a8245b) reached +2.0 ps on the routed estimate but has not been routed
+  (`runs/top-route-6.rst`).
+- The top's own `mrg_clk` sinks spread 81.7 ps at SS (limit 30). The delay on the
+  register tree brought the top's sinks to 9.8 ps before the partitions' (65.4 ps in
+  top-route-5) and the spread across the levels to 81.7 ps, both within their limits;
+  the top's own spread has no fix yet.
+- Flat timing (`make checks` on part-route-8 and top-route-6) misses functional hold
+  by 1.1 ps at FF on `mrg_clk`, and in shift reads the partitions' scan clock well
+  ahead of the top's landing registers (-258.8 ps at SS): the top's shift balance
+  does not count the partitions' own scan-clock insertion.
 - `signoff`'s sdc check reads the top's PHY budgets against the `ch_clk` port, since
   the top has no `ch_clk` register of its own; the budgets carry the partition's mean
   insertion as the plan asks. The pending row starts with 'tool:' (tried again with
