@@ -76,8 +76,12 @@ PART_ECO_HOLD_MARGIN_PS := 5
 # Shift-mode hold on the global routes: the margin, and what more the paths
 # ask for whose two ends the estimate places apart (flow/scripts/groute_shift.tcl).
 # The clock's own hold uncertainty in the shift constraints is added back,
-# since a pin's uncertainty takes the place of its clock's.
-PART_SHIFT_ROUTE = SHIFT_ROUTE_HOLD_MARGIN_PS=10 SHIFT_ROUTE_CROSS_EXTRA_PS=20 SHIFT_ROUTE_PORT_EXTRA_PS=12 \
+# since a pin's uncertainty takes the place of its clock's. Between the
+# routed estimate and the extracted wires the write pointer's synchronizers
+# lost 21 ps in part-route-7 and 45.5 ps in part-route-8, where the scan
+# clock's wire to the ch_clk mux routed 24 ps faster, so endpoints across
+# the trees get 50 ps.
+PART_SHIFT_ROUTE = SHIFT_ROUTE_HOLD_MARGIN_PS=10 SHIFT_ROUTE_CROSS_EXTRA_PS=50 SHIFT_ROUTE_PORT_EXTRA_PS=12 \
   SHIFT_ROUTE_SCAN_IN_EXTRA_PS=35 \
   SHIFT_HOLD_UNCERTAINTY_PS=$(shell awk '/set_clock_uncertainty -hold/ {print $$3}' flow/sdc/$(PART)_shift.sdc)
 # The ECO first swaps threshold voltages on failing paths, in up to this many rounds.
@@ -297,26 +301,29 @@ $(PART_BUILD)/8_eco.odb: $(PART_BUILD)/8_eco.hash
 	$(call part_run,8_eco,env INPUT=7_2_droute OUTPUT=8_eco ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) ECO_REPAIR=$(PART_ECO_REPAIR) ECO_VT_ROUNDS=$(PART_ECO_VT_ROUNDS) ECO_NEIGHBOUR_UM=$(PART_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=0 $(PART_LATE) flow/scripts/eco.tcl)
 
 # Repair hold in the shift mode on the routed wires
-# The shift stage repairs on placement estimates. In part-route-6 the routed
-# shift mode then missed hold by 85.9 ps at the write pointer's synchronizer
-# and removal by 69.7 ps at the reset synchronizers, all on the ungated
-# mrg_clk registers, which come last on scan_clk. This ECO reads the shift
-# constraints, repairs hold and reroutes what it touched. Its reroute stopped
-# with DRT-1231 on scan-input pins beside the new buffers in three runs
-# (part-route-6), so the final stage does not read it yet: run it with
-# 'make shift-eco'.
+# The shift stage and the pass at global route repair on estimates, and the
+# routed wires can still take a few ps more: in part-route-8 seven paths into
+# the write pointer's synchronizer missed by up to 14.2 ps at SS. This ECO
+# reads the shift constraints on the extracted wires, repairs hold where it
+# misses the ECO margin and reroutes what it touched; with nothing to repair it
+# passes the database on. Its reroute stopped with DRT-1231 on a pin beside a
+# new buffer in part-route-6 and part-route-7, so each such stop starts the
+# session again with that pin's net rerouted as well.
+PART_ECO_ATTEMPTS := 4
+
 $(PART_BUILD)/8_2_shift_eco.hash: $(PART_BUILD)/8_eco.odb $(PART_SHIFT_SEQ_LIBS) part-force
-	$(call part_hash,$< $(PART_BUILD)/8_eco.spef $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/eco.tcl flow/scripts/vt_swap.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_DROUTE_END_ITER) $(PART_ECO_NEIGHBOUR_UM))
+	$(call part_hash,$< $(PART_BUILD)/8_eco.spef $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/eco.tcl flow/scripts/eco_retry.sh flow/scripts/vt_swap.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_DROUTE_END_ITER) $(PART_ECO_NEIGHBOUR_UM) $(PART_ECO_ATTEMPTS))
 
 $(PART_BUILD)/8_2_shift_eco.odb: $(PART_BUILD)/8_2_shift_eco.hash
-	$(call part_run,8_2_shift_eco,env ECO_REPAIR=1 ECO_VT_ROUNDS=0 ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) ECO_NEIGHBOUR_UM=$(PART_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=1 \
+	$(call part_run,8_2_shift_eco,bash flow/scripts/eco_retry.sh $(PART_ECO_ATTEMPTS) $(PART_BUILD)/logs/8_2_shift_eco \
+	  env ECO_REPAIR=1 ECO_VT_ROUNDS=0 ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) ECO_NEIGHBOUR_UM=$(PART_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=1 \
 	  $(subst INPUT=6_cts OUTPUT=6_2_shift,INPUT=8_eco OUTPUT=8_2_shift_eco,$(PART_LATE_SHIFT)) flow/scripts/eco.tcl)
 
-$(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_eco.odb part-force
+$(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_2_shift_eco.odb part-force
 	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(PART_GDS_FILES),$(PART_ENV) $(PART_LATE_ENV))
 
 $(PART_BUILD)/9_final.odb: $(PART_BUILD)/9_final.hash
-	$(call part_run,9_final,env INPUT=8_eco OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \
+	$(call part_run,9_final,env INPUT=8_2_shift_eco OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \
 	  bash flow/scripts/gds.sh $(PART_BUILD)/9_final $(PART) "$(PART_LEFS)" "$(PART_GDS_FILES)")
 
 cts: $(PART_BUILD)/6_cts.odb

@@ -114,6 +114,30 @@ if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS))} {
     }
   }
   puts "eco: [dict size $touched] nets to reroute, $neighbours of them beside a changed cell"
+
+  # Reroute the nets of pins that an earlier attempt's router could not reach
+  # The router stops with DRT-1231 on a kept net whose pin lost its access
+  # point to a new cell (part-route-6, part-route-7). The names come from that
+  # attempt's log, escaped as the database spells them.
+  if {[info exists ::env(ECO_EXTRA_PINS)]} {
+    foreach name [split [string trim $::env(ECO_EXTRA_PINS)] " "] {
+      if {$name eq "" || ![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "eco: no pin $name to reroute"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        puts "eco: [$net getName] rerouted for $name"
+      }
+    }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
