@@ -302,13 +302,14 @@ $(PART_BUILD)/8_eco.odb: $(PART_BUILD)/8_eco.hash
 
 # Repair hold in the shift mode on the routed wires
 # The shift stage and the pass at global route repair on estimates, and the
-# routed wires can still take a few ps more: in part-route-8 seven paths into
-# the write pointer's synchronizer missed by up to 14.2 ps at SS. This ECO
-# reads the shift constraints on the extracted wires, repairs hold where it
-# misses the ECO margin and reroutes what it touched; with nothing to repair it
-# passes the database on. Its reroute stopped with DRT-1231 on a pin beside a
-# new buffer in part-route-6 and part-route-7, so each such stop starts the
-# session again with that pin's net rerouted as well.
+# routed wires can still take a few ps more: in part-route-9 three inputs on
+# scan_clk missed by up to 15.0 ps at SS. This ECO reads the shift constraints
+# on the extracted wires, repairs hold where it misses the ECO margin and
+# reroutes what it touched. Its reroute stops with DRT-1231 on pins of nets
+# that it did not touch, so each such stop starts the session again with that
+# pin's net rerouted as well. In part-route-9 the fourth attempt routed but
+# did not converge (about 700 markers after six passes), so the final stage
+# does not read it yet: run it with 'make shift-eco'.
 PART_ECO_ATTEMPTS := 4
 
 $(PART_BUILD)/8_2_shift_eco.hash: $(PART_BUILD)/8_eco.odb $(PART_SHIFT_SEQ_LIBS) part-force
@@ -319,11 +320,11 @@ $(PART_BUILD)/8_2_shift_eco.odb: $(PART_BUILD)/8_2_shift_eco.hash
 	  env ECO_REPAIR=1 ECO_VT_ROUNDS=0 ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) ECO_NEIGHBOUR_UM=$(PART_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=1 \
 	  $(subst INPUT=6_cts OUTPUT=6_2_shift,INPUT=8_eco OUTPUT=8_2_shift_eco,$(PART_LATE_SHIFT)) flow/scripts/eco.tcl)
 
-$(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_2_shift_eco.odb part-force
+$(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_eco.odb part-force
 	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(PART_GDS_FILES),$(PART_ENV) $(PART_LATE_ENV))
 
 $(PART_BUILD)/9_final.odb: $(PART_BUILD)/9_final.hash
-	$(call part_run,9_final,env INPUT=8_2_shift_eco OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \
+	$(call part_run,9_final,env INPUT=8_eco OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \
 	  bash flow/scripts/gds.sh $(PART_BUILD)/9_final $(PART) "$(PART_LEFS)" "$(PART_GDS_FILES)")
 
 cts: $(PART_BUILD)/6_cts.odb

@@ -44,10 +44,10 @@ TOP_LEFS := $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef \
 # Its libraries are all three threshold voltages, whichever it uses.
 TOP_BLOCK_DB      ?= build/$(TOP_BLOCK)/9_final.odb
 TOP_BLOCK_GDS     ?= build/$(TOP_BLOCK)/9_final.gds
-# The views are timed on the partition's extracted wires, which its shift ECO
-# stage writes beside its database. Left empty, they are timed on placement
+# The views are timed on the partition's extracted wires, which its ECO stage
+# writes beside its database. Left empty, they are timed on placement
 # estimates.
-TOP_BLOCK_SPEF    ?= $(dir $(TOP_BLOCK_DB))8_2_shift_eco.spef
+TOP_BLOCK_SPEF    ?= $(dir $(TOP_BLOCK_DB))8_eco.spef
 TOP_BLOCK_SDC     ?= flow/sdc/$(TOP_BLOCK)_func.sdc
 TOP_BLOCK_CLOCKS  ?= 1
 TOP_BLOCK_CORNERS := slow typical fast
@@ -408,7 +408,8 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
 	$(call top_run,7_eco,env INPUT=6_2_droute OUTPUT=7_eco ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_VT_ROUNDS=$(TOP_ECO_VT_ROUNDS) ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=0 $(TOP_LATE) flow/scripts/eco.tcl)
 
 # Repair hold in the shift mode on the routed wires (see the partition's
-# shift ECO in flow/flow.mk); with nothing to repair it passes the database on
+# shift ECO in flow/flow.mk), outside the final stage's inputs:
+# 'make top-shift-eco'
 # It repairs to the partition's 5 ps. The functional ECO's 12 ps allows for
 # flat timing across the partition edge, which the shift mode's views, with
 # no scan_clk arcs, do not time.
@@ -423,11 +424,11 @@ $(TOP_BUILD)/7_2_shift_eco.odb: $(TOP_BUILD)/7_2_shift_eco.hash
 	  env ECO_REPAIR=1 ECO_VT_ROUNDS=0 ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=1 \
 	  $(subst INPUT=5_cts OUTPUT=5_2_shift,INPUT=7_eco OUTPUT=7_2_shift_eco ECO_HOLD_MARGIN_PS=$(TOP_SHIFT_ECO_HOLD_MARGIN_PS),$(TOP_LATE_SHIFT)) flow/scripts/eco.tcl)
 
-$(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_2_shift_eco.odb $(TOP_BLOCK_GDS) top-force
+$(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_eco.odb $(TOP_BLOCK_GDS) top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(TOP_GDS_FILES),$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
-	$(call top_run,8_final,env INPUT=7_2_shift_eco OUTPUT=8_final $(TOP_LATE) flow/scripts/final.tcl && \
+	$(call top_run,8_final,env INPUT=7_eco OUTPUT=8_final $(TOP_LATE) flow/scripts/final.tcl && \
 	  bash flow/scripts/gds.sh $(TOP_BUILD)/8_final $(TOP) "$(TOP_LEFS) $(CURDIR)/$(TOP_VIEWS)/$(TOP_BLOCK).lef" "$(TOP_GDS_FILES)")
 
 top-cts: $(TOP_BUILD)/5_cts.odb
