@@ -311,13 +311,17 @@ $(PART_BUILD)/8_eco.odb: $(PART_BUILD)/8_eco.hash
 # did not converge (about 700 markers after six passes), so the final stage
 # does not read it yet: run it with 'make shift-eco'.
 PART_ECO_ATTEMPTS := 4
+# It reroutes only the nets of the cells that it changed: with the nets of
+# every cell within 2 um as well (118 nets, some of them scan-enable nets
+# across the partition), the router ripped up kept nets 90 um away.
+PART_SHIFT_ECO_NEIGHBOUR_UM := 0
 
 $(PART_BUILD)/8_2_shift_eco.hash: $(PART_BUILD)/8_eco.odb $(PART_SHIFT_SEQ_LIBS) part-force
-	$(call part_hash,$< $(PART_BUILD)/8_eco.spef $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/eco.tcl flow/scripts/eco_retry.sh flow/scripts/vt_swap.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_DROUTE_END_ITER) $(PART_ECO_NEIGHBOUR_UM) $(PART_ECO_ATTEMPTS))
+	$(call part_hash,$< $(PART_BUILD)/8_eco.spef $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/eco.tcl flow/scripts/eco_retry.sh flow/scripts/vt_swap.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_DROUTE_END_ITER) $(PART_SHIFT_ECO_NEIGHBOUR_UM) $(PART_ECO_ATTEMPTS))
 
 $(PART_BUILD)/8_2_shift_eco.odb: $(PART_BUILD)/8_2_shift_eco.hash
 	$(call part_run,8_2_shift_eco,bash flow/scripts/eco_retry.sh $(PART_ECO_ATTEMPTS) $(PART_BUILD)/logs/8_2_shift_eco \
-	  env ECO_REPAIR=1 ECO_VT_ROUNDS=0 ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) ECO_NEIGHBOUR_UM=$(PART_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=1 \
+	  env ECO_REPAIR=1 ECO_VT_ROUNDS=0 ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) ECO_NEIGHBOUR_UM=$(PART_SHIFT_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=1 \
 	  $(subst INPUT=6_cts OUTPUT=6_2_shift,INPUT=8_eco OUTPUT=8_2_shift_eco,$(PART_LATE_SHIFT)) flow/scripts/eco.tcl)
 
 $(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_eco.odb part-force

@@ -4,13 +4,14 @@
 # Usage: eco_retry.sh ATTEMPTS LOG COMMAND...
 # Each attempt that stops with DRT-1231 names a pin without an access point;
 # the next attempt starts again from the same database and reroutes that
-# pin's net as well (ECO_EXTRA_PINS).
+# pin's net as well (ECO_EXTRA_PINS, which can also name pins from the
+# start).
 set -o pipefail
 attempts=$1
 log=$2
 shift 2
 
-pins=""
+pins="${ECO_EXTRA_PINS:-}"
 for attempt in $(seq 1 "$attempts"); do
   echo "eco_retry: attempt $attempt of $attempts, extra pins: ${pins:-none}"
   if env ECO_EXTRA_PINS="$pins" "$@" 2>&1 | tee "$log.attempt"; then
