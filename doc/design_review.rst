@@ -75,12 +75,11 @@ First review
      - Medium
      - 30 ps within the partition, 15 ps to the four pins, 30 ps for the top's sinks
        matched early. Early write-clock groups on the FIFO macros.
-     - ``check-skew`` and ``check-hold-area`` on the extracted runs part-route-8 and
-       top-route-5 (built on part-route-7's views): hold buffers pass at both levels
-       (5.19% and 3.96%), the partition's ``mrg_clk`` sinks pass (21.8 ps) and the
-       block pins pass (4.1 ps); the top's own sinks (84.9 ps), their early offset
-       (64.8 ps against 0 to 20) and the spread across the levels at SS (125.5 ps
-       against 100) miss
+     - ``check-skew`` and ``check-hold-area`` on the extracted runs part-route-9 and
+       top-route-7: hold buffers pass at both levels (5.24% and 5.51%), the
+       partition's ``mrg_clk`` sinks pass (21.9 ps), the block pins pass (4.1 ps) and
+       the top's sinks sit 0.6 ps early (0 to 20 asked); the top's own sinks (101.4 ps
+       against 30) and the spread across the levels at SS (101.4 ps against 100) miss
 
 Second review
 -------------

@@ -301,3 +301,33 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 0
      - 4,119.0
+   * - part-route-9
+     - sienna_part
+     - 4928790, ``make final`` from synthesis on eight threads; final stage at e377242
+     - GDS and sign-off run (OPEN): 50 ps across the trees at global route; shift ECO did not converge
+     - +31.3 (func, SS, extracted)
+     - 0
+     - +5.2 (func, FF); -9.6 (shift, SS)
+     - 0
+     - 0
+     - 6,984.7
+   * - top-dev-3
+     - sienna_top
+     - 4928790, on views of part-route-9's clock tree database, in a folder of its own
+     - ECO stage: the top's own mrg_clk spread read from the estimate and the extracted wires
+     - +20.8 (func, SS, extracted)
+     - 0
+     - +0.9 (func); -2.2 (shift outputs, FF)
+     - 0
+     - 0
+     -
+   * - top-route-7
+     - sienna_top
+     - 4928790 to the ECO, on part-route-9's views; final stage at e377242
+     - GDS and sign-off run (OPEN): shift hold, sdc and levels open
+     - +2.0 (func, SS, flow's extraction)
+     - 0
+     - +0.3 (func, flow's extraction); -15.1 (shift, SS)
+     - 0
+     - 0
+     - 4,169.2

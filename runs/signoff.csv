@@ -3,33 +3,33 @@ sienna_part,bench_burst_per_kcycle,250
 sienna_part,bench_cmd_per_kcycle,1000
 sienna_part,bench_drain_per_kcycle,1000
 sienna_part,bench_lost_records,0
-sienna_part,cell_area_um2,6980.86
+sienna_part,cell_area_um2,6984.65
 sienna_part,core_area_um2,19007.7
 sienna_part,die_area_um2,19613
 sienna_part,excepted_endpoints,528
 sienna_part,exceptions,18
-sienna_part,hold_slack_ns,-0.014178
+sienna_part,hold_slack_ns,-0.009599
 sienna_part,max_delays_ns,1.6
 sienna_part,period_ns,1
-sienna_part,power_mw,44.8813
-sienna_part,setup_slack_ns,0.00601
+sienna_part,power_mw,44.8841
+sienna_part,setup_slack_ns,0.031251
 sienna_part,synth_cells,44854
 sienna_part,timed_endpoints,33456
-sienna_part,wire_length_um,352150
+sienna_part,wire_length_um,352252
 sienna_top,bench_burst_per_kcycle,250
 sienna_top,bench_cmd_per_kcycle,1000
 sienna_top,bench_drain_per_kcycle,1000
 sienna_top,bench_lost_records,0
-sienna_top,cell_area_um2,4118.97
+sienna_top,cell_area_um2,4169.24
 sienna_top,core_area_um2,118591
 sienna_top,die_area_um2,118591
 sienna_top,excepted_endpoints,1050
 sienna_top,exceptions,19
-sienna_top,hold_slack_ns,-0.021828
+sienna_top,hold_slack_ns,-0.015052
 sienna_top,max_delays_ns,1
 sienna_top,period_ns,1
-sienna_top,power_mw,244.216
-sienna_top,setup_slack_ns,0.010183
+sienna_top,power_mw,244.403
+sienna_top,setup_slack_ns,0.001989
 sienna_top,synth_cells,19789
 sienna_top,timed_endpoints,21123
-sienna_top,wire_length_um,340391
+sienna_top,wire_length_um,341291
