@@ -38,6 +38,7 @@ estimate_parasitics -global_routing
 # Read again here, the worst endpoint is a synchronizer at -21.9 ps and the
 # outputs pass. The partition's run (part-route-8) did not read them again.
 if {[info exists ::env(SHIFT_ROUTE_REREAD)] && $::env(SHIFT_ROUTE_REREAD)} {
+  array unset ::clock_arrival::chosen
   source flow/scripts/timing.tcl
   set_propagated_clock [all_clocks]
 }
@@ -73,12 +74,35 @@ foreach root $::env(CLOCK_PORTS) {
   lappend sinks $root [scan_clock_sinks ${root}_root]
 }
 set tree [shift_route_tree_of $sinks]
+
+# Trees of the registers that the port budgets count from
+# A data input whose capture register hangs from another tree than its
+# budget's reference register crosses the trees as a register path does. In
+# part-route-9 strm_ready counted from a ch_clk register (398.6 ps at SS in
+# shift) and was captured on the mrg_clk tree (508.1 ps): with the 12 ps of a
+# port it read +8.1 ps here and -9.6 ps on the extracted wires. At the top,
+# cfg_valid counted from a mrg_clk register and was captured on the host_clk
+# tree (-11.9 ps at FF in top-route-7).
+set reference_trees {}
+foreach key [array names ::clock_arrival::chosen] {
+  if {[regexp {^[^,]*,(.*)$} $key -> label] && [dict exists $tree $label]} {
+    set root [dict get $tree $label]
+    if {$root ni $reference_trees} {
+      lappend reference_trees $root
+    }
+    puts "groute_shift: port budgets count from $label on the $root tree"
+  }
+}
+if {![llength $reference_trees]} {
+  error "groute_shift: no port budget's reference register lies on a tree of $::env(CLOCK_PORTS)"
+}
 set cross_extra $::env(SHIFT_ROUTE_CROSS_EXTRA_PS)
 set port_extra $::env(SHIFT_ROUTE_PORT_EXTRA_PS)
 set scan_in_extra $::env(SHIFT_ROUTE_SCAN_IN_EXTRA_PS)
 set window [expr {$::env(SHIFT_ROUTE_HOLD_MARGIN_PS) + max($cross_extra, $port_extra, $scan_in_extra)}]
 set cross 0
 set ports 0
+set cross_ports 0
 set marked [dict create]
 # Read every path first: a new uncertainty frees the timer's paths
 set found {}
@@ -100,6 +124,10 @@ foreach item $found {
   if {[string first / $start] < 0} {
     # A scan input runs one long wire to its chain's first register
     set extra [expr {[string match scan_in* $start] ? $scan_in_extra : $port_extra}]
+    if {[dict get $tree $capture_clk] ni $reference_trees} {
+      set extra [expr {max($extra, $cross_extra)}]
+      incr cross_ports
+    }
     incr ports
   } elseif {[regexp {^(.*)/[^/]+$} $start -> launch_inst] && [dict exists $tree $launch_inst/CLK]
             && [dict get $tree $launch_inst/CLK] ne [dict get $tree $capture_clk]} {
@@ -124,7 +152,7 @@ if {[llength $probe]} {
     error "groute_shift: the extra margin moved $end from $before to $after ps, not by $extra"
   }
 }
-puts "groute_shift: extra hold margin on $cross endpoints across trees (+$cross_extra ps) and $ports from ports (+$port_extra ps, scan inputs +$scan_in_extra ps)"
+puts "groute_shift: extra hold margin on $cross endpoints across trees (+$cross_extra ps) and $ports from ports (+$port_extra ps, scan inputs +$scan_in_extra ps, +$cross_extra ps for $cross_ports of them on another tree than their budget's reference)"
 set extra_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "groute_shift: shift hold WNS %.1f ps with the extra margins" $extra_wns]
 
