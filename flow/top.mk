@@ -119,15 +119,24 @@ TOP_TRUNK_REPEAT_UM      ?= 60
 TOP_CLOCK_TREE_EXCESS_PS ?= slow 21 fast 16
 TOP_CLOCK_TREE_LEAD_PS   ?= 10
 # A register or latch farther than this from its leaf driver gets a buffer of
-# its own beside it (flow/top/clock_trunk.tcl, clock_far_sinks)
-TOP_CLOCK_FAR_SINK_UM    ?= 50
+# its own beside it (flow/top/clock_trunk.tcl, clock_far_sinks). The buffer
+# was meant for the scan lockup latch 91 to 95 um from its leaf, whose clock
+# slew missed 60 ps at TT without it (top-route-5). At 50 um it also took 12
+# mrg_clk registers and gates 53 to 76 um out, which then arrived 15 to 49 ps
+# after the next latest register on the extracted wires and made the top's
+# own spread 101.4 ps at SS, where the rest spread 52.5 ps (top-route-7).
+TOP_CLOCK_FAR_SINK_UM    ?= 85
 TOP_HOLD_MARGIN_PS   := 10
 # Flat timing reads hold across the partition edge a few ps worse than the
 # views do: -6.3 ps flat from the partitions' stream registers into the
 # landing registers where the top read +0.3 ps (top-route-4).
 TOP_ECO_HOLD_MARGIN_PS := 12
 # Shift-mode hold on the global routes (see PART_SHIFT_ROUTE in flow/flow.mk)
-TOP_SHIFT_ROUTE = SHIFT_ROUTE_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SHIFT_ROUTE_CROSS_EXTRA_PS=20 SHIFT_ROUTE_PORT_EXTRA_PS=12 \
+# Endpoints across the trees, and data inputs captured on another tree than
+# their budget's reference register, get 50 ps, as in the partition: with 20
+# ps the output FIFO's write-pointer synchronizer missed by 15.1 ps at SS and
+# cfg_valid by 11.9 ps at FF on the extracted wires (top-route-7).
+TOP_SHIFT_ROUTE = SHIFT_ROUTE_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SHIFT_ROUTE_CROSS_EXTRA_PS=50 SHIFT_ROUTE_PORT_EXTRA_PS=12 \
   SHIFT_ROUTE_SCAN_IN_EXTRA_PS=35 SHIFT_ROUTE_REREAD=1 \
   SHIFT_HOLD_UNCERTAINTY_PS=$(shell awk '/set_clock_uncertainty -hold/ {print $$3}' flow/sdc/$(TOP)_shift.sdc)
 # The ECO first swaps threshold voltages on failing paths, in up to this many rounds.
