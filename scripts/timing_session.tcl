@@ -49,6 +49,59 @@ proc read_parasitics {path args} {
   sta::set_path_divider "/"
 }
 
+# Copy a level's SPEF without the nets that a block drives
+# A net across a block's edge has two parasitic networks: the level's, from
+# the block's pin outwards, and the block's, from its driver to its pin. Read
+# flat, the one read last stands for the whole net, and only the network that
+# holds the net's driver times it. Read after the blocks, the level's network
+# left u_part1/output362 driving 0.6 fF in place of 8.6 fF, so flat hold read
+# -1.6 ps where it is +16.8 ps (top-route-7, FF). The copy keeps the nets that
+# the level drives, into a block or not, so that they are read again over the
+# blocks' networks of their input ports. The level's own wire beyond a block's
+# output pin is left out, as the block's network ends at that pin.
+proc spef_without_block_drivers {path masters copy} {
+  set source [open $path]
+  set target [open $copy w]
+  set section {}
+  set dropped 0
+  set kept 0
+  set in_net 0
+  while {[gets $source line] >= 0} {
+    if {!$in_net} {
+      if {[string match {\*D_NET *} $line]} {
+        set in_net 1
+        set section [list $line]
+        set block_driven 0
+      } else {
+        puts $target $line
+      }
+      continue
+    }
+    lappend section $line
+    if {[regexp {^\*I\s+\S+\s+O\s+\*D\s+(\S+)} $line -> master] && $master in $masters} {
+      set block_driven 1
+    }
+    if {[string match {\*END*} $line]} {
+      if {$block_driven} {
+        incr dropped
+      } else {
+        puts $target [join $section "\n"]
+        incr kept
+      }
+      set in_net 0
+    }
+  }
+  close $source
+  close $target
+  if {$in_net} {
+    error "$path ends inside a net"
+  }
+  if {!$dropped} {
+    error "$path names no net driven by a block of [join $masters {, }]; its boundary nets would keep the level's wires only"
+  }
+  puts "timing: $dropped nets driven by a block left out of the level's SPEF, $kept kept"
+}
+
 # Worst and total negative slack of one path group, in ps
 # Each search frees the paths of the one before, so take the worst slack
 # before searching again.
@@ -106,13 +159,28 @@ set block_instances [setting CHECK_BLOCK_INSTANCES]
 if {[llength $block_instances] && $spef ne "none"} {
   need_file $block_spef "block SPEF"
 }
+set block_masters {}
 foreach instance $block_instances {
   if {[get_cells -quiet $instance] eq ""} {
     error "no instance $instance in $top"
   }
+  set master [get_property [get_cells $instance] ref_name]
+  if {$master ni $block_masters} {
+    lappend block_masters $master
+  }
   if {$spef ne "none"} {
     read_parasitics $block_spef -path $instance
   }
+}
+
+# Read the level's nets again over the blocks' input-port networks
+set level_spef $spef
+if {[llength $block_instances] && $spef ne "none"} {
+  set level_spef [file join [file dirname [setting CHECK_SLACK [setting CHECK_ARRIVALS]]] \
+    [file rootname [file tail [setting CHECK_SLACK [setting CHECK_ARRIVALS]]]].level.spef]
+  file mkdir [file dirname $level_spef]
+  spef_without_block_drivers $spef $block_masters $level_spef
+  read_parasitics $level_spef
 }
 
 # Constraints
@@ -141,9 +209,11 @@ foreach extra [setting CHECK_FLAT_SDC] {
 }
 
 # Read the level's SPEF again, because a load that the SDC sets after the
-# parasitics is not timed until they are read once more.
+# parasitics is not timed until they are read once more. With blocks, only
+# the nets that the level drives are read again.
 if {$spef ne "none"} {
-  read_parasitics $spef
+  read_parasitics $level_spef
+  report_parasitic_annotation
 }
 
 # Slack by clock

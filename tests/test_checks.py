@@ -173,6 +173,18 @@ def test_flat_session_negative_setup_fails(tmp_path):
     assert "FAIL flat_timing: func SS clk negative setup and hold slack" in output
 
 
+def test_flat_session_reads_block_driven_nets_from_the_block(tmp_path):
+    code, output = flat_session(tmp_path)
+    assert "timing: 2 nets driven by a block left out of the level's SPEF, 2 kept" in output
+
+
+def test_flat_session_level_spef_without_block_driven_nets_fails(tmp_path):
+    code, output = flat_session(tmp_path, CHECK_SPEF="tests/cases/flat/mini_top_inner.spef")
+    assert code != 0
+    assert "names no net driven by a block of mini_part" in output
+    assert not (tmp_path / "flat_func_SS.slack").exists()
+
+
 def test_flat_session_missing_spef_fails(tmp_path):
     code, output = flat_session(tmp_path, CHECK_BLOCK_SPEF="tests/cases/flat/absent.spef")
     assert code != 0
