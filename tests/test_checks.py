@@ -185,6 +185,24 @@ def test_flat_session_level_spef_without_block_driven_nets_fails(tmp_path):
     assert not (tmp_path / "flat_func_SS.slack").exists()
 
 
+def test_flat_session_joins_block_inputs(tmp_path):
+    code, output = flat_session(tmp_path)
+    assert "timing: 1 nets that the level drives into a block joined with the block's input wires at 2 pins; 0 pins" in output
+    joined = (tmp_path / "flat_func_SS.level.joined.spef").read_text()
+    assert "u_part0/first_reg:D" in joined and "u_part1/first_reg:D" in joined
+    assert "u_part0:d" not in joined
+    assert "launch:1000000000" in joined and "launch:2000000002" in joined
+    assert "Warning" not in output
+    assert "stage" not in joined
+
+
+def test_flat_session_block_spef_without_input_port_fails(tmp_path):
+    code, output = flat_session(tmp_path, CHECK_BLOCK_SPEF="tests/cases/flat/mini_part_outputs.spef")
+    assert code != 0
+    assert "has no input port net for any of 2 pins, such as u_part0/d" in output
+    assert not (tmp_path / "flat_func_SS.slack").exists()
+
+
 def test_flat_session_missing_spef_fails(tmp_path):
     code, output = flat_session(tmp_path, CHECK_BLOCK_SPEF="tests/cases/flat/absent.spef")
     assert code != 0
