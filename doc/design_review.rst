@@ -75,11 +75,11 @@ First review
      - Medium
      - 30 ps within the partition, 15 ps to the four pins, 30 ps for the top's sinks
        matched early. Early write-clock groups on the FIFO macros.
-     - ``check-skew`` and ``check-hold-area`` on the extracted runs part-route-9 and
-       top-route-7: hold buffers pass at both levels (5.24% and 5.51%), the
-       partition's ``mrg_clk`` sinks pass (21.9 ps), the block pins pass (4.1 ps) and
-       the top's sinks sit 0.6 ps early (0 to 20 asked); the top's own sinks (101.4 ps
-       against 30) and the spread across the levels at SS (101.4 ps against 100) miss
+     - ``check-skew`` and ``check-hold-area`` on the extracted runs part-route-10 and
+       top-route-8: hold buffers pass at both levels (5.27% and 5.30%), the
+       partition's ``mrg_clk`` sinks pass (21.6 ps), the block pins pass (5.0 ps), the
+       top's sinks sit 19.3 ps early (0 to 20 asked) and the spread across the levels
+       passes (82.7 ps against 100); the top's own sinks miss (73.9 ps against 30)
 
 Second review
 -------------

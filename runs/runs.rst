@@ -331,3 +331,23 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 0
      - 4,169.2
+   * - part-route-10
+     - sienna_part
+     - 1cdf535, ``make final`` from the shift pass at global route on eight threads; pending rows at 845545d
+     - GDS and sign-off run (SIGNOFF PASS): a data input captured on another tree than its budget's reference gets the cross-tree margin
+     - +33.4 (func, SS, extracted)
+     - 0
+     - +6.1 (func and shift, FF)
+     - 0
+     - 0
+     - 6,987.4
+   * - top-route-8
+     - sienna_top
+     - 174331f, ``make top-final`` on part-route-10's views, seven threads; pending rows at c4a153d
+     - GDS and sign-off run (OPEN on the sdc 'tool:' row only): 50 ps across the trees in shift, far-sink buffers beyond 85 um
+     - +31.4 (func, SS, extracted)
+     - 0
+     - +0.7 (func and shift, FF)
+     - 0
+     - 0
+     - 4,135.4
