@@ -351,3 +351,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 0
      - 4,135.4
+   * - release-2
+     - both
+     - clean clone of 174331f, ``make signoff`` (partition eight threads, top seven); pulled to c1b522c and c4a153d, which change no stage's input
+     - partition rebuilt to SIGNOFF PASS (same netlist as part-route-10); top rebuilt to GDS, its sign-off run unfinished at the end of the session
+     - +33.0 (partition, func, SS); +14.8 (top, flow's extraction)
+     - 0
+     - +6.2 (partition, FF); +2.9 (top, flow's extraction)
+     - 0
+     - 0
+     - 6,987.4

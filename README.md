@@ -19,7 +19,8 @@ open item is the PHY budgets' sdc row, a 'tool:' row in `signoff/pending`. The p
 own checks miss the top's own `mrg_clk` skew (73.9 ps against 30), one scheduled group
 at the top (26.3 ps from plan against 20) and flat timing in shift mode; these stand in
 `signoff/pending` too. A clean-checkout `make signoff` (`runs/release-2.rst`) rebuilt the
-partition to SIGNOFF PASS with the same netlist.
+partition to SIGNOFF PASS with the same netlist, and the top to GDS with every slack item
+met; its top sign-off had not finished when the session ended.
 The RTL is frozen at commit 13db364.
 
 ![Routed partition](runs/sienna_part_final.png)
