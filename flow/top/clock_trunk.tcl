@@ -262,33 +262,72 @@ proc clock_trunk_lag {clock pins lead_ps view_excess buffer_master} {
   return $count
 }
 
-# Give a clock pin far from its leaf driver a buffer of its own beside it
-# The scan stitch hangs a lockup latch on the clock net of the register that
-# launches into it, and placement puts the latch by its chain. In top-route-5
-# scan_lockup_17_0 sat 95 um from the BUFx12f that drives its leaf, whose other
-# five registers lie within 25 um of it, and its clock edge read 61.5 ps at TT
-# after routing (limit 60 ps). A small buffer beside such a pin leaves the
-# leaf's long wire with one light load and gives the pin a short one.
-proc clock_far_sinks {far_um buffer_master} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $buffer_master]
-  set moved 0
-  set index 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
+# The cell at the head of a clock net's buffer chain: the first cell upstream
+# that is not a buffer or an inverter (a clock gate, a test mux), or an empty
+# string at a port. Registers behind the same head see the same gating.
+proc clock_far_head {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  error "clock_trunk: no end to the buffer chain above [$net getName]"
+}
+
+# Move a clock pin far from its leaf driver to the nearest other leaf of the
+# same head, else give it a buffer of its own beside it
+# The scan stitch hangs a lockup latch on the clock net of the register that
+# launches into it, and placement puts the latch by its chain. In top-route-5
+# scan_lockup_17_0 sat 95 um from the BUFx12f that drives its leaf, whose other
+# five registers lie within 25 um of it, and its clock edge read 61.5 ps at TT
+# after routing (limit 60 ps). A small buffer beside such a pin leaves the
+# leaf's long wire with one light load and gives the pin a short one. But a
+# register behind such a buffer comes late by the buffer and the long wire:
+# u_landing0.landed_valid_reg, 94.7 um from its leaf, arrived at 465.5 ps at
+# SS on the extracted wires, 25.4 ps after the next latest of the top's own
+# mrg_clk registers (top-route-8). A leaf of the same head within reach takes
+# such a pin instead, and arrives with the rest.
+proc clock_far_sinks {far_um buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+
+  # Leaves: clock nets driven by a buffer or a clock gate that reach a register
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    lassign [$driver getLocation] driver_x driver_y
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![[$iterm getInst] isBlock]} {
+        incr registers
+      }
+    }
+    if {$driver ne "" && $registers && [regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      lassign [$driver getLocation] x y
+      lappend leaves [list $net $driver $x $y]
+    }
+  }
+
+  set moved 0
+  set buffered 0
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf net driver driver_x driver_y
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [$inst isBlock]} {
@@ -297,6 +336,30 @@ proc clock_far_sinks {far_um buffer_master} {
       lassign [$inst getLocation] x y
       set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
       if {$distance <= $far_um} {
+        continue
+      }
+      # The nearest other leaf of the same head within reach
+      set head [clock_far_head $net]
+      set best ""
+      set best_distance $far_um
+      foreach other $leaves {
+        lassign $other other_net other_driver other_x other_y
+        if {$other_net eq $net} {
+          continue
+        }
+        set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+        if {$other_distance < $best_distance && [clock_far_head $other_net] eq $head} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne ""} {
+        lassign $best other_net other_driver
+        $iterm disconnect
+        $iterm connect $other_net
+        puts [format "clock_far_sinks: %s/%s %.1f um from %s, now on %s at %.1f um" \
+          [$inst getName] [[$iterm getMTerm] getName] $distance [$driver getName] [$other_driver getName] $best_distance]
+        incr moved
         continue
       }
       set name clkfar_${index}
@@ -312,9 +375,9 @@ proc clock_far_sinks {far_um buffer_master} {
       $iterm connect $buffer_net
       puts [format "clock_far_sinks: %s/%s %.1f um from %s, now behind %s" \
         [$inst getName] [[$iterm getMTerm] getName] $distance [$driver getName] $name]
-      incr moved
+      incr buffered
     }
   }
-  puts "clock_far_sinks: $moved clock pins given a buffer of their own"
-  return $moved
+  puts "clock_far_sinks: $moved clock pins moved to a nearer leaf, $buffered given a buffer of their own"
+  return [expr {$moved + $buffered}]
 }
