@@ -126,6 +126,9 @@ TOP_CLOCK_TREE_LEAD_PS   ?= 10
 # after the next latest register on the extracted wires and made the top's
 # own spread 101.4 ps at SS, where the rest spread 52.5 ps (top-route-7).
 TOP_CLOCK_FAR_SINK_UM    ?= 85
+# A scheduled pin further than this from its offset at SS once the tree is
+# finished is hung again (flow/top/clock_trunk.tcl, clock_trunk_retap).
+TOP_SCHEDULE_RETAP_PS    ?= 5
 TOP_HOLD_MARGIN_PS   := 10
 # Flat timing reads hold across the partition edge a few ps worse than the
 # views do: -6.3 ps flat from the partitions' stream registers into the
@@ -238,6 +241,7 @@ TOP_LATE_ENV = \
   CLOCK_TREE_EXCESS_PS="$(TOP_CLOCK_TREE_EXCESS_PS)" \
   CLOCK_TREE_LEAD_PS=$(TOP_CLOCK_TREE_LEAD_PS) \
   CLOCK_FAR_SINK_UM=$(TOP_CLOCK_FAR_SINK_UM) \
+  SCHEDULE_RETAP_PS=$(TOP_SCHEDULE_RETAP_PS) \
   CLOCK_PORTS="mrg_clk host_clk" \
   CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_$(TOP_CLOCK_VT) \
   CLOCK_GATE_LIMIT=64 \

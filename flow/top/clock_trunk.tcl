@@ -185,9 +185,56 @@ proc clock_trunk_build {clock offset nets node_master chain_masters} {
     clock_trunk_lag $clock $names $::env(CLOCK_TREE_LEAD_PS) $view_excess $node_master
   }
   if {[info exists ::env(CLOCK_FAR_SINK_UM)]} {
-    clock_far_sinks $::env(CLOCK_FAR_SINK_UM) [string map {BUFx12f BUFx4} $node_master]
+    clock_far_sinks $::env(CLOCK_FAR_SINK_UM) [string map {BUFx12f BUFx4} $node_master] $::env(CLOCK_LEAF_SLEW_PS)
     estimate_parasitics -placement
   }
+  if {[info exists ::env(SCHEDULE_RETAP_PS)]} {
+    # Legalize first: the balance's buffers sit on their drivers until then,
+    # and legalizing them moved the third pair from -64.7 ps to -78.6 ps at
+    # SS after it had been hung again (top-route-9's second clock tree).
+    detailed_placement
+    clock_trunk_retap $clock $::env(SCHEDULE_RETAP_PS) $node_master
+  }
+}
+
+# Hang a scheduled pin again where the finished tree has moved it off its offset
+# Each scheduled pin is hung before the leaves are balanced, and the balance
+# moves the register mean under it: the output FIFO's third pair read -77.0 ps
+# at SS at the end of the clock tree stage against its plan of -60 (run
+# top-route-9's first clock tree), and -86.3 ps on the extracted wires in
+# top-route-8. A pin more than window ps off its group's offset at SS loses
+# its buffer and is hung again on the finished tree.
+proc clock_trunk_retap {clock window buffer_master} {
+  global skew_schedule clock_trunk_groups
+  set block [ord::get_db_block]
+  set retapped 0
+  foreach {group group_clock offset pins} $skew_schedule {
+    if {$group_clock ne $clock || $group in $clock_trunk_groups} {
+      continue
+    }
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+      set name ${group}_$index
+      set buffer [$block findInst schedule_${name}_buffer]
+      if {$buffer eq "NULL"} {
+        error "clock_trunk: no buffer schedule_${name}_buffer"
+      }
+      estimate_parasitics -placement
+      set error [expr {[schedule_arrival [lindex $pins $index] $clock slow] - [mean_clock_arrival $clock slow] - $offset}]
+      if {abs($error) <= $window} {
+        puts [format "clock_trunk: %s %+.1f ps from its offset at SS, kept" $name $error]
+        continue
+      }
+      puts [format "clock_trunk: %s %+.1f ps from its offset at SS, hung again" $name $error]
+      set net [[$buffer findITerm Y] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      schedule_attach $name $clock $offset $net $buffer_master
+      incr retapped
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock_trunk: $retapped scheduled pins hung again"
 }
 
 # The register tree's estimated lateness against the routed wires, in ps, by corner
@@ -296,13 +343,21 @@ proc clock_far_head {net} {
 # u_landing0.landed_valid_reg, 94.7 um from its leaf, arrived at 465.5 ps at
 # SS on the extracted wires, 25.4 ps after the next latest of the top's own
 # mrg_clk registers (top-route-8). A leaf of the same head within reach takes
-# such a pin instead, and arrives with the rest.
-proc clock_far_sinks {far_um buffer_master} {
+# such a pin instead, and arrives with the rest. Where there is none, a pin
+# whose clock slew is within the leaf limit stays on its leaf, and only the
+# rest get a buffer. Hanging that buffer from the net above the leaf driver
+# instead slowed the whole subtree below that net by about 30 ps on the
+# estimate (top-route-9's second clock tree).
+proc clock_far_sinks {far_um buffer_master slew_limit} {
+  estimate_parasitics -placement
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
 
   # Leaves: clock nets driven by a buffer or a clock gate that reach a register
+  # directly. A net that feeds only clock gates lies above their leaves: in the
+  # first try, u_landing0.landed_valid_reg went to the pad buffer ahead of a
+  # clock gate, 13.6 um away.
   set leaves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -313,7 +368,8 @@ proc clock_far_sinks {far_um buffer_master} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![[$iterm getInst] isBlock]} {
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![[$iterm getInst] isBlock]
+                && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         incr registers
       }
     }
@@ -325,6 +381,7 @@ proc clock_far_sinks {far_um buffer_master} {
 
   set moved 0
   set buffered 0
+  set kept 0
   set index 0
   foreach leaf $leaves {
     lassign $leaf net driver driver_x driver_y
@@ -362,6 +419,15 @@ proc clock_far_sinks {far_um buffer_master} {
         incr moved
         continue
       }
+      # Else a flop whose clock edge is within the leaf slew limit stays on
+      # its leaf, which is later only by the long wire's own delay; a latch
+      # keeps its buffer, as above.
+      if {![regexp {^D[HL]L} [[$inst getMaster] getName]] && [clock_balance_leaf_slew [list [$iterm getId]]] <= $slew_limit} {
+        puts [format "clock_far_sinks: %s/%s %.1f um from %s, kept on it (clock slew %.1f ps at SS)" \
+          [$inst getName] [[$iterm getMTerm] getName] $distance [$driver getName] [clock_balance_leaf_slew [list [$iterm getId]]]]
+        incr kept
+        continue
+      }
       set name clkfar_${index}
       incr index
       set buffer [odb::dbInst_create $block $master $name]
@@ -378,6 +444,6 @@ proc clock_far_sinks {far_um buffer_master} {
       incr buffered
     }
   }
-  puts "clock_far_sinks: $moved clock pins moved to a nearer leaf, $buffered given a buffer of their own"
+  puts "clock_far_sinks: $moved clock pins moved to a nearer leaf, $kept kept on their leaf, $buffered given a buffer of their own"
   return [expr {$moved + $buffered}]
 }
