@@ -75,11 +75,12 @@ First review
      - Medium
      - 30 ps within the partition, 15 ps to the four pins, 30 ps for the top's sinks
        matched early. Early write-clock groups on the FIFO macros.
-     - ``check-skew`` and ``check-hold-area`` on the extracted runs part-route-10 and
-       top-route-8: hold buffers pass at both levels (5.27% and 5.30%), the
-       partition's ``mrg_clk`` sinks pass (21.6 ps), the block pins pass (5.0 ps), the
-       top's sinks sit 19.3 ps early (0 to 20 asked) and the spread across the levels
-       passes (82.7 ps against 100); the top's own sinks miss (73.9 ps against 30)
+     - ``check-skew``, ``check-schedule`` and ``check-hold-area`` on the extracted runs
+       part-route-10 and top-route-9: hold buffers pass at both levels (5.27% and
+       4.87%), the partition's ``mrg_clk`` sinks pass (21.6 ps), the block pins pass
+       (5.0 ps), the top's sinks sit 10.6 ps early (0 to 20 asked), the spread across
+       the levels passes (86.2 ps against 100) and every write-clock group is within
+       20 ps of plan at SS; the top's own sinks miss (78.3 ps against 30)
 
 Second review
 -------------

@@ -361,3 +361,23 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 0
      - 6,987.4
+   * - top-route-9
+     - sienna_top
+     - 70c7046, ``make top-final`` on part-route-10's views, seven threads
+     - GDS and sign-off run (OPEN on the sdc 'tool:' row only): partitions' scan clock delayed to the top's in shift, scheduled pins hung again; flat shift hold -26.0 ps (was -237.7)
+     - +27.9 (func, SS, extracted)
+     - 0
+     - +2.0 (func and shift, FF)
+     - 0
+     - 0
+     - 4,123.0
+   * - release-3
+     - both
+     - clean clone of 10d80d2, ``make signoff`` (partition eight threads, top seven); pulled to 4ccf2c2 and 70c7046, which change no partition stage's input
+     - partition rebuilt to SIGNOFF PASS; top rebuilt to GDS, SIGNOFF FAIL on one M4 spacing marker after the ECO (routing, drc) besides the sdc row
+     - +33.4 (partition, func, SS); +21.9 (top)
+     - 0
+     - +3.1 (top)
+     - 0
+     - 1 (top)
+     - 6,987.4 (partition)

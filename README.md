@@ -12,15 +12,16 @@ It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened part
 The partition is signed off: run part-route-10 (commit 1cdf535 for its flow, pending
 rows at 845545d) ends SIGNOFF PASS with 28 checks, among them setup and hold in both
 modes at SS, TT and FF, routing, DRC, LVS, the RTL comparison, gate-level simulation,
-coverage, mutants and IR. The top is not signed off. Its run top-route-8 (174331f, on
+coverage, mutants and IR. The top is not signed off. Its run top-route-9 (70c7046, on
 part-route-10's views) ends SIGNOFF OPEN with 28 checks passed, among them setup and hold
 in both modes, slew, clock slew, routing, DRC, LVS, `equiv`, `rtl` and `levels`; its one
 open item is the PHY budgets' sdc row, a 'tool:' row in `signoff/pending`. The project's
-own checks miss the top's own `mrg_clk` skew (73.9 ps against 30), one scheduled group
-at the top (26.3 ps from plan against 20) and flat timing in shift mode; these stand in
-`signoff/pending` too. A clean-checkout `make signoff` (`runs/release-2.rst`) rebuilt the
-partition to SIGNOFF PASS with the same netlist, and the top to GDS with every slack item
-met; its top sign-off had not finished when the session ended.
+own checks miss the top's own `mrg_clk` skew (78.3 ps against 30) and flat timing in
+shift mode (-26.0 ps of hold at SS, -237.7 ps before the partitions' scan clock was
+delayed to the top's); these stand in `signoff/pending` too. A clean-checkout
+`make signoff` of 70c7046 (`runs/release-3.rst`) rebuilt the partition to SIGNOFF PASS
+with part-route-10's figures, and the top to GDS with every slack item met, but its top
+sign-off failed on one M4 spacing marker left after the ECO, not yet diagnosed.
 The RTL is frozen at commit 13db364.
 
 ![Routed partition](runs/sienna_part_final.png)
@@ -37,36 +38,36 @@ the flow's own estimates (placement or global route), not from extracted parasit
 |---|---|---|---|---|
 | Setup, partition | WNS >= 0 | +33.4 ps at SS on extracted wires after 26 threshold-voltage swaps in the ECO (-8.7 ps before them); +239.9 ps at TT, +325.1 ps at FF; shift mode +4.46 ns | part-route-10, 1cdf535 (`signoff run --record`, SIGNOFF PASS) | met |
 | Hold, partition | >= 0 at SS and FF | func +19.0 ps at SS, +12.1 ps at TT, +6.1 ps at FF; shift the same (+19.0, +12.1, +6.1 ps), `strm_ready` into `u_strm_fifo.macro_valid_reg` no longer among the worst five (part-route-9: -9.6 ps at SS) | part-route-10 | met |
-| Setup, top | WNS >= 0 | +31.4 ps at SS on extracted wires; +287.8 ps at TT, +403.5 ps at FF; shift mode +4.36 ns | top-route-8, 174331f (`signoff run --record`) | met |
-| Hold, top | >= 0 at SS and FF | functional +20.3 ps at SS, +9.3 ps at TT, +0.7 ps at FF; shift +11.3 ps at SS, +9.3 ps at TT, +0.7 ps at FF (top-route-7: -15.1, -12.7 and -11.9 ps) | top-route-8 | met |
+| Setup, top | WNS >= 0 | +27.9 ps at SS on extracted wires; +290.9 ps at TT, +403.5 ps at FF; shift mode +4.33 ns | top-route-9, 70c7046 (`signoff run --record`) | met |
+| Hold, top | >= 0 at SS and FF | functional and shift +17.3 ps at SS, +6.8 ps at TT, +2.0 ps at FF | top-route-9 | met |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
-| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 299.0 ps (`ch_clk`) and 193.6 ps (`mrg_clk`) at SS; `mrg_clk` from the top's root to the latest block sink 474.3 ps at SS, 310.0 ps at FF (the top's own sinks 465.5 ps at most), extracted | `check-insertion` on part-route-10 and top-route-8 | met |
-| Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 15 ps at the block pins, 30 ps the top's own sinks (0 to 20 ps early), 100 ps `mrg_clk` across levels | partition `ch_clk` 43.1 ps, `mrg_clk` 21.6 ps at SS (24.9 and 13.9 ps at FF); block pins 5.0 ps; the top's sinks 19.3 ps early at SS, 15.1 ps at FF; the top's own sinks 73.9 ps at SS, 63.9 ps at FF (top-route-7: 101.4 ps; 48.5 ps at SS without the one pin behind a far-sink buffer); across levels 82.7 ps at SS, 63.9 ps at FF | `check-skew` on part-route-10 and top-route-8 | met except the top's own sinks, in `signoff/pending` |
-| Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -88.9 ps (plan -100), partition stream FIFO write -47.2 ps (plan -60), top output FIFO writes -48.6 to -75.4 ps for three groups and -86.3 ps for `output_fifo_write_2` (plan -60) at SS, extracted | `check-schedule` on part-route-10 and top-route-8 | met except `output_fifo_write_2` at SS (26.3 ps from plan), in `signoff/pending` |
-| SLVT share | <= 25% per level | partition 6.18% of 51,587 cells, top 9.80% of 27,528 | `check-slvt` on part-route-10 and top-route-8 | met |
-| Power | not limited | 244.0 mW for the whole block, the partitions counted through the `levels` link; partition 44.9 mW, 34.7 mW of it in its macros (typical-only SRAM models: an estimate) | top-route-8, part-route-10 | recorded |
-| Hold-buffer area | <= 10% partition, 8% top | partition 5.27% (5,056 buffers, 368.6 um2), top 5.30% (3,006 buffers, 219.1 um2) | `check-hold-area` on part-route-10 and top-route-8 | met |
-| Static IR drop | 1.5% per level, 3% together | partition 1.33% on VDD, 1.20% on VSS; top 1.45% on VDD, 1.32% on VSS; sums 2.78% and 2.51% | part-route-10, top-route-8, `check-ir` | met |
+| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 299.0 ps (`ch_clk`) and 193.6 ps (`mrg_clk`) at SS; `mrg_clk` from the top's root to the latest block sink 464.5 ps at SS, 300.9 ps at FF (the top's own sinks 456.6 ps at most), extracted | `check-insertion` on part-route-10 and top-route-9 | met |
+| Skew of unscheduled sinks | 80 ps partition, 30 ps partition `mrg_clk`, 15 ps at the block pins, 30 ps the top's own sinks (0 to 20 ps early), 100 ps `mrg_clk` across levels | partition `ch_clk` 43.1 ps, `mrg_clk` 21.6 ps at SS (24.9 and 13.9 ps at FF); block pins 5.0 ps; the top's sinks 10.6 ps early at SS, 7.3 ps at FF; the top's own sinks 78.3 ps at SS, 67.6 ps at FF (top-route-8: 73.9 ps); across levels 86.2 ps at SS, 67.6 ps at FF | `check-skew` on part-route-10 and top-route-9 | met except the top's own sinks, in `signoff/pending` |
+| Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -88.9 ps (plan -100), partition stream FIFO write -47.2 ps (plan -60), top output FIFO writes -75.7, -57.2, -56.5 and -54.1 ps (plan -60) at SS, extracted (top-route-8: -86.3 ps for the third pair) | `check-schedule` on part-route-10 and top-route-9 | met |
+| SLVT share | <= 25% per level | partition 6.18% of 51,587 cells, top 9.87% of 27,343 | `check-slvt` on part-route-10 and top-route-9 | met |
+| Power | not limited | 244.0 mW for the whole block, the partitions counted through the `levels` link; partition 44.9 mW, 34.7 mW of it in its macros (typical-only SRAM models: an estimate) | top-route-9, part-route-10 | recorded |
+| Hold-buffer area | <= 10% partition, 8% top | partition 5.27% (5,056 buffers, 368.6 um2), top 4.87% (2,754 buffers, 200.8 um2) | `check-hold-area` on part-route-10 and top-route-9 | met |
+| Static IR drop | 1.5% per level, 3% together | partition 1.33% on VDD, 1.20% on VSS; top 1.45% on VDD, 1.32% on VSS; sums 2.78% and 2.51% | part-route-10, top-route-9, `check-ir` | met |
 | Partition utilization | 56% | 56.40% (6,987.4 um2 of cells, 58.3 um2 of taps, 3,674.0 um2 of macros on a core of 120.96 x 157.14 um); 56% needs a core of 121.39 x 157.70 um at the same aspect | `check-utilization` on part-route-10 | met within the check's 2 points |
-| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers after pass 7, routing, DRC and LVS pass (part-route-10); top: 0 router markers after pass 7, routing, DRC and LVS pass (top-route-8) | part-route-10, top-route-8 | met |
+| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers after pass 7, routing, DRC and LVS pass (part-route-10); top: 0 router markers after pass 7, routing, DRC and LVS pass (top-route-9); release-3's top failed routing and DRC on one M4 spacing marker after its ECO | part-route-10, top-route-9, release-3 | met in top-route-9; release-3 open |
 | Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1, 22ac5ea | met at placement |
 | Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 51,587 placed at the final database | part-route-10 | over plan, see below |
-| Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 27,528 placed at the final database | top-route-8 | over plan |
-| Whole block | about 117,000 placed, 24 macros | 233,876 (4 x 51,587 + 27,528), 24 macros | part-route-10, top-route-8 | over plan |
+| Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 27,343 placed at the final database | top-route-9 | over plan |
+| Whole block | about 117,000 placed, 24 macros | 233,691 (4 x 51,587 + 27,343), 24 macros | part-route-10, top-route-9 | over plan |
 | `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
 | `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench`, 35d38ff | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
 | `lost_records` | 0 | 0 | `signoff --only bench`, 35d38ff | met |
 | Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top | `signoff --only bench`, 35d38ff | met |
 | Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | part-route-10 | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | top-route-8 | met |
-| Coverage, top | 90% of lines and branches | 99.5% of lines, 98.6% of branches | top-route-8 | met |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | top-route-9 | met |
+| Coverage, top | 90% of lines and branches | 99.5% of lines, 98.6% of branches | top-route-9 | met |
 | Coverage, partition | 90% of lines and branches | 99.6% of lines, 98.8% of branches | part-route-10 | met |
-| Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-10, top-route-8 | met |
+| Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-10, top-route-9 | met |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122; chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift`, 543484c and 5c2e47f | met at placement |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state`, 490cecb | met |
-| Gate-level simulation, equivalence | pass | `gatesim` 24 of 24 at both levels; `equiv` and `rtl` pass at both levels | part-route-10, top-route-8 | met |
-| Flat timing across the levels | every mode and corner met | functional setup +31.4 ps at SS and +354.6 ps at FF, hold +19.0 ps at SS and +0.7 ps at FF; shift hold -237.7 ps at SS and -217.4 ps at FF on the landing registers' data inputs | `check-flat-timing` on part-route-10 and top-route-8 (nets across the partition edge read with their driver's parasitics, partition inputs joined, 4a51710) | functional met; shift open, in `signoff/pending` |
+| Gate-level simulation, equivalence | pass | `gatesim` 24 of 24 at both levels; `equiv` and `rtl` pass at both levels | part-route-10, top-route-9 | met |
+| Flat timing across the levels | every mode and corner met | functional setup +27.9 ps at SS and +354.6 ps at FF, hold +17.3 ps at SS and +2.0 ps at FF; shift hold -26.0 ps at SS (PHY inputs into the partitions' capture registers) and -20.1 ps at FF (partition stream registers into the landing registers), -237.7 and -217.4 ps in top-route-8 before the partitions' scan clock was delayed to the top's | `check-flat-timing` on part-route-10 and top-route-9 | functional met; shift open, in `signoff/pending` |
 
 Cell counts include every register kept by name, scan flops and the port and repair
 buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
@@ -83,25 +84,31 @@ Misses stand in `signoff/pending` with their figures. These are the main ones:
 - `signoff`'s sdc check reads the top's PHY budgets against the `ch_clk` port, since
   the top has no `ch_clk` register of its own; the budgets carry the partition's mean
   insertion as the plan asks. The pending row starts with 'tool:' (tried again with
-  signoff 1.6d on top-route-8, same reading), and flat timing (`check-flat-timing`)
+  signoff 1.6d on top-route-9, same reading), and flat timing (`check-flat-timing`)
   times these inputs from the partitions' registers instead. It is the top's only
   open `signoff` item.
-- The top's own `mrg_clk` sinks spread 73.9 ps at SS (limit 30). One register, 94.7 um
-  from its leaf, still sits behind a far-sink buffer (465.5 ps); the others spread
-  48.5 ps, and their 1st to 99th percentiles 34.8 ps. The early end is the assembler's
-  registers (391.6 ps). The spread across the levels now passes (82.7 ps).
-- One scheduled group at the top, `output_fifo_write_2`, came out at -86.3 ps at SS
-  against its plan of -60 ps (20 ps allowed); the other groups pass.
-- Flat timing in shift mode reads -237.7 ps of hold at SS on functional data inputs of
-  the top's landing registers: the partitions' scan clock reaches their stream
-  registers well before the top's scan clock reaches its own, because the top's shift
-  balance does not count the partitions' scan-clock insertion. No scan chain crosses
-  the levels, and these inputs are not selected while `scan_en` is high, but the check
-  counts them as the levels' own shift modes do. Flat functional timing passes at SS
-  and FF, now that nets across the partition edge keep the parasitics of their driver's
-  side and the partitions' input wires are joined to the top's.
+- The top's own `mrg_clk` sinks spread 78.3 ps at SS (limit 30) in top-route-9. One
+  register, `u_landing0.landed_valid_reg`, 94.7 um from its leaf, has no nearer leaf of
+  its clock head and keeps a buffer of its own (456.6 ps); the early end is the
+  assembler's `wrap_high` and `reset_high` registers (378.3 ps). The leaf balance of
+  the clock tree stage ends with its registers 45 ps apart on the estimate without
+  converging, and needs finer steps than one buffer.
+- Flat timing in shift mode reads -26.0 ps of hold at SS and -20.1 ps at FF in
+  top-route-9 (-237.7 and -217.4 ps in top-route-8). The stage `5_3_block_scan` now
+  delays each partition's `scan_clk` pin until its registers meet the top's at SS.
+  At SS three PHY inputs miss into the partitions' capture registers, whose scan clock
+  now comes after the flat mean that the inputs' budget counts from; at FF the landing
+  registers miss again, as the delay line, all cells, speeds up more than the top's
+  wire-heavy scan path. The line needs an aim at both corners, and the top's shift
+  stages need the partition's shift timing (its views carry no `scan_clk` arcs). No
+  scan chain crosses the levels, and these inputs are not selected while `scan_en` is
+  high, but the check counts them as the levels' own shift modes do. Flat functional
+  timing passes at SS and FF.
+- release-3's top (a clean-checkout `make signoff` of 70c7046) failed routing and DRC on
+  one M4 spacing marker between VDD and `net2937` at (275.94, 178.45) um, which came after
+  the ECO's reroute; top-route-9 from the same commit has none. The cause is not yet read.
 - The shift ECO stages (`make shift-eco`, `make top-shift-eco`) are not read by the
-  final stages; part-route-10 and top-route-8 do not need them, and their reroute did
+  final stages; part-route-10 and top-route-9 do not need them, and their reroute did
   not converge in part-route-9.
 - The tracker writes `act_ok` on REF without keeping the later time, which is exact
   only while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. The
