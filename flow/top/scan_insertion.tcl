@@ -62,3 +62,18 @@ set file [open $views/${block}_$corner.scan_insertion w]
 puts $file [format "scan_clk %.1f" $insertion]
 close $file
 puts [format "scan_insertion: mean scan_clk insertion of %s at %s is %.1f ps" $block $corner $insertion]
+
+# Write the partition's timing view of this corner in the shift mode
+# The functional views have no scan_clk arcs, so the top's shift stages saw
+# nothing across the partition's edge: flat timing in shift (top-route-9)
+# missed hold by 20.1 ps at FF from the partitions' stream registers into the
+# top's landing registers, and by 26.0 ps at SS from the PHY inputs into the
+# partitions' capture registers. This view times both, for the top's shift
+# stages. As in the top's shift stages, scan_en is freed once the insertion
+# is read: OpenSTA passes no clock through a clock gate whose SE is held at 1,
+# and the capture cycle, with scan_en low, uses the data pins on this clock.
+unset_case_analysis [get_ports scan_en]
+set_clock_latency -source 0 [all_clocks]
+set lib $views/${block}_${corner}_shift.lib
+write_timing_model -library_name ${block}_${corner}_shift -cell_name $block $lib
+puts "scan_insertion: wrote $lib"
