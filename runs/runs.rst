@@ -381,3 +381,43 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 1 (top)
      - 6,987.4 (partition)
+   * - top-route-check-1
+     - sienna_top
+     - release-3's databases at 70c7046; repair stage attempts not committed
+     - read only: the M4 marker is in the detailed route's output; five reroute attempts stopped on DRT-1231 or did not converge
+     -
+     -
+     -
+     -
+     - 1
+     -
+   * - top-shift-views-1
+     - sienna_top
+     - c9731a2 (views), on top-route-9's databases
+     - shift views read both flat shift misses (-42.6 at SS, -1.5 at FF); global-route shift pass with them: 3,665 buffers (not kept); shift ECO with them: reroute stopped at 208 markers
+     -
+     -
+     - -42.6 (shift, SS, views)
+     -
+     -
+     -
+   * - top-skew-read-1
+     - sienna_top
+     - top-route-9's database at 70c7046, read only
+     - the top's own mrg_clk sinks by clock driver: ends on a split buffer (378.3 ps) and the far-sink buffer (456.6 ps), 51.7 ps without them
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-4
+     - both
+     - clean clone of 6aee8a7, ``make signoff-part``, then pulled to c9731a2 (top files only) and ``make -j2 signoff`` (partition eight threads, top seven)
+     - partition SIGNOFF PASS (netlist equal to part-route-10's); top to GDS, SIGNOFF FAIL: shift hold -1.6 ps at SS, four scan-enable pins over slew at FF, cell area 2.3% over the recorded figure; routing, DRC and LVS pass
+     - +33.4 (partition, func, SS); +29.1 (top, func, SS)
+     - 0
+     - +6.1 (partition, FF); -1.6 (top, shift, SS)
+     - 0
+     - 0
+     - 6,987.4 (partition); 4,216.6 (top)
