@@ -117,7 +117,7 @@ schedule_report $skew_schedule
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+mirror_cells
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }

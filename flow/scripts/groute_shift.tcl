@@ -169,7 +169,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   repair_timing -hold -hold_margin $::env(SHIFT_ROUTE_HOLD_MARGIN_PS) -max_buffer_percent 20
   detailed_placement
-  optimize_mirroring
+  mirror_cells
   if {[catch {check_placement -verbose} message]} {
     error "illegal placement: $message"
   }

@@ -11,3 +11,5 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) [expr {[info exists ::e
 foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) [expr {[info exists ::env(BLOCK_FAST_LIB)] ? $::env(BLOCK_FAST_LIB) : ""}]] {
   read_liberty -corner fast $lib
 }
+
+source flow/scripts/mirror.tcl

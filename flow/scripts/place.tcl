@@ -22,7 +22,7 @@ repair_design
 
 # Legalize
 detailed_placement
-optimize_mirroring
+mirror_cells
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }

@@ -39,7 +39,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+mirror_cells
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }

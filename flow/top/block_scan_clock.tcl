@@ -99,7 +99,7 @@ if {!$partitions} {
 }
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }

@@ -12,3 +12,5 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLO
 
 # Keep repair to the cells that synthesis may use
 set_dont_use $::env(DONT_USE_CELLS)
+
+source flow/scripts/mirror.tcl

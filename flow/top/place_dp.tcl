@@ -2,7 +2,7 @@
 source flow/top/load.tcl
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 
 # Drop the landing regions once their cells are legal
 # check_placement fails on a region when the rows do not start at the core's
