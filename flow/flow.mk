@@ -6,9 +6,11 @@ PART_RTL     ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv
 
 SHELL := /bin/bash
 
-# Run on four pinned cores
-PART_CPUS    ?= 8-11
-PART_THREADS ?= $(or $(THREADS),4)
+# Run on eight pinned cores
+# The thread count is fixed here, not on make's command line, so that a
+# stage gives the same database from the same inputs.
+PART_CPUS    ?= 0-7
+override PART_THREADS := 8
 
 PART_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
 PART_PLATFORM  := $(PART_FLOW_HOME)/platforms/asap7
@@ -38,16 +40,18 @@ PART_LEFS := $(PART_LEF_DIR)/asap7_tech_1x_201209.lef \
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan
-# The core is sized from synthesis for 56% at the final database. Placement
+# The core was sized from synthesis for 56% at the final database. Placement
 # has come out at 1.11 times the synthesized cell area (scan flops, port and
 # repair buffers), and the clock tree, hold buffers and repair after routing
-# are allowed 10% more. Set the core width and height to freeze the outline.
+# are allowed 10% more. With the RTL frozen, the outline is held at what that
+# sizing gave (part-route-10), so that the top's floorplan and the views do
+# not move from run to run. Left empty, the width and height are sized again.
 PART_UTILIZATION := 56
 PART_PLACE_GROWTH := 1.11
 PART_FINAL_GROWTH := 1.10
 PART_ASPECT      := 1.3
-PART_CORE_WIDTH  ?=
-PART_CORE_HEIGHT ?=
+PART_CORE_WIDTH  := 120.96
+PART_CORE_HEIGHT := 157.14
 PART_CORE_MARGIN := 1.08
 PART_MACRO_HALO_X := 3.24
 PART_MACRO_HALO_Y := 1.08
@@ -198,9 +202,9 @@ define part_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-PART_SHARED := flow/scripts/load.tcl flow/scripts/timing.tcl flow/sdc/$(PART)_func.sdc
+PART_SHARED := flow/scripts/load.tcl flow/scripts/mirror.tcl flow/scripts/timing.tcl flow/sdc/$(PART)_func.sdc
 
-.PHONY: part-force synth floorplan pdn scan place cts shift-hold groute route eco shift-eco final ci-flow part-clean
+.PHONY: part-force synth floorplan pdn scan place cts shift-hold groute route eco swap shift-eco final ci-flow part-clean
 
 $(PART_BUILD)/1_synth.hash: part-force
 	$(call part_hash,$(PART_RTL) flow/scripts/synth.tcl $(PART_SLOW_LIBS) $(PART_MACRO_LIBS),$(PART_ENV))
@@ -324,11 +328,27 @@ $(PART_BUILD)/8_2_shift_eco.odb: $(PART_BUILD)/8_2_shift_eco.hash
 	  env ECO_REPAIR=1 ECO_VT_ROUNDS=0 ECO_DROUTE_END_ITER=$(PART_ECO_DROUTE_END_ITER) ECO_NEIGHBOUR_UM=$(PART_SHIFT_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=1 \
 	  $(subst INPUT=6_cts OUTPUT=6_2_shift,INPUT=8_eco OUTPUT=8_2_shift_eco,$(PART_LATE_SHIFT)) flow/scripts/eco.tcl)
 
-$(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_eco.odb part-force
+# Threshold-voltage swaps for hold and slew in each mode, on the ECO's wires
+# Hold is kept 5 ps above zero at SS and FF, and slew 10 ps under the 320 ps
+# limit. The routed database's extraction has read the same slack as
+# sign-off's on this level (part-route-10 and release-4: setup +33.4 ps, hold
+# +6.1 ps in both). Swaps keep every wire, so the extracted parasitics stay
+# valid for the views.
+PART_SWAP = ECO_VT_ROUNDS=4 ECO_HOLD_MARGIN_PS=5 ECO_SETUP_MARGIN_PS=20 ECO_SLEW_LIMIT_PS=310
+
+$(PART_BUILD)/8_3_swap.hash: $(PART_BUILD)/8_eco.odb $(PART_SHIFT_SEQ_LIBS) part-force
+	$(call part_hash,$< $(PART_BUILD)/8_eco.spef $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/swap_eco.tcl flow/scripts/vt_swap.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_SWAP))
+
+$(PART_BUILD)/8_3_swap.odb: $(PART_BUILD)/8_3_swap.hash
+	$(call part_run,8_3_swap,env INPUT=8_eco OUTPUT=8_3_swap_func SPEF=8_eco ECO_MODE=func $(PART_SWAP) $(PART_LATE) flow/scripts/swap_eco.tcl && \
+	  env SPEF=8_eco ECO_MODE=shift ECO_GUARD=8_3_swap_func $(PART_SWAP) $(subst INPUT=6_cts OUTPUT=6_2_shift,INPUT=8_3_swap_func OUTPUT=8_3_swap,$(PART_LATE_SHIFT)) flow/scripts/swap_eco.tcl && \
+	  cp $(PART_BUILD)/8_eco.spef $(PART_BUILD)/8_3_swap.spef)
+
+$(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_3_swap.odb part-force
 	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(PART_GDS_FILES),$(PART_ENV) $(PART_LATE_ENV))
 
 $(PART_BUILD)/9_final.odb: $(PART_BUILD)/9_final.hash
-	$(call part_run,9_final,env INPUT=8_eco OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \
+	$(call part_run,9_final,env INPUT=8_3_swap OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \
 	  bash flow/scripts/gds.sh $(PART_BUILD)/9_final $(PART) "$(PART_LEFS)" "$(PART_GDS_FILES)")
 
 cts: $(PART_BUILD)/6_cts.odb
@@ -336,6 +356,7 @@ shift-hold: $(PART_BUILD)/6_2_shift.odb
 groute: $(PART_BUILD)/7_1_groute_shift.odb
 route: $(PART_BUILD)/7_2_droute.odb
 eco: $(PART_BUILD)/8_eco.odb
+swap: $(PART_BUILD)/8_3_swap.odb
 shift-eco: $(PART_BUILD)/8_2_shift_eco.odb
 final: $(PART_BUILD)/9_final.odb
 

@@ -9,9 +9,10 @@ TOP_BLOCK_RTL ?= $(sort $(wildcard rtl/part/*.sv))
 
 SHELL := /bin/bash
 
-# Run on four pinned cores
-TOP_CPUS    ?= 4-7
-TOP_THREADS ?= $(or $(THREADS),4)
+# Run on seven pinned cores
+# The thread count is fixed here, as in the partition's flow.
+TOP_CPUS    ?= 8-14
+override TOP_THREADS := 7
 
 TOP_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
 TOP_PLATFORM  := $(TOP_FLOW_HOME)/platforms/asap7
@@ -47,7 +48,7 @@ TOP_BLOCK_GDS     ?= build/$(TOP_BLOCK)/9_final.gds
 # The views are timed on the partition's extracted wires, which its ECO stage
 # writes beside its database. Left empty, they are timed on placement
 # estimates.
-TOP_BLOCK_SPEF    ?= $(dir $(TOP_BLOCK_DB))8_eco.spef
+TOP_BLOCK_SPEF    ?= $(dir $(TOP_BLOCK_DB))8_3_swap.spef
 TOP_BLOCK_SDC     ?= flow/sdc/$(TOP_BLOCK)_func.sdc
 TOP_BLOCK_CLOCKS  ?= 1
 TOP_BLOCK_CORNERS := slow typical fast
@@ -139,7 +140,10 @@ TOP_ECO_HOLD_MARGIN_PS := 12
 # their budget's reference register, get 50 ps, as in the partition: with 20
 # ps the output FIFO's write-pointer synchronizer missed by 15.1 ps at SS and
 # cfg_valid by 11.9 ps at FF on the extracted wires (top-route-7).
-TOP_SHIFT_ROUTE = SHIFT_ROUTE_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SHIFT_ROUTE_CROSS_EXTRA_PS=50 SHIFT_ROUTE_PORT_EXTRA_PS=12 \
+# Port inputs get 20 ps: with 12, rec_ready read -1.6 ps at SS in sign-off's
+# shift mode (release-4), whose inputs count from a register 5.8 ps earlier
+# than this stage's, since it frees scan_en.
+TOP_SHIFT_ROUTE = SHIFT_ROUTE_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) SHIFT_ROUTE_CROSS_EXTRA_PS=50 SHIFT_ROUTE_PORT_EXTRA_PS=20 \
   SHIFT_ROUTE_SCAN_IN_EXTRA_PS=35 SHIFT_ROUTE_REREAD=1 \
   SHIFT_HOLD_UNCERTAINTY_PS=$(shell awk '/set_clock_uncertainty -hold/ {print $$3}' flow/sdc/$(TOP)_shift.sdc)
 # The ECO first swaps threshold voltages on failing paths, in up to this many rounds.
@@ -148,9 +152,12 @@ TOP_ECO_VT_ROUNDS := 4
 TOP_ECO_NEIGHBOUR_UM := 2.0
 TOP_LAYER_ADJUSTMENT := 0.25
 # Global route repairs setup to this margin and slew and load to this percentage
-# below their limits, for the wires that detailed routing lengthens.
+# below their limits, for the wires that detailed routing lengthens. At 20%
+# the landing registers' scan-enable net, 52 pins on 39 um behind a BUFx16f,
+# read 323 ps at FF on the extracted wires against the 320 ps limit, with
+# 107 ps of it in the wire, which no swap of its driver can mend (release-4).
 TOP_ROUTE_SETUP_MARGIN_PS := 40
-TOP_ROUTE_SLEW_MARGIN := 20
+TOP_ROUTE_SLEW_MARGIN := 30
 # Longest wire that global route's repair leaves unbuffered, in um
 # At 120 um, three pins still read 0.323 to 0.340 ns at SS on the extracted
 # wires (limit 0.32), each behind a weak driver (a SDFHx1 flop, an OR3x1) on
@@ -282,9 +289,9 @@ define top_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-TOP_SHARED := flow/top/load.tcl flow/sdc/$(TOP)_func.sdc
+TOP_SHARED := flow/top/load.tcl flow/scripts/mirror.tcl flow/sdc/$(TOP)_func.sdc
 
-.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-block-scan top-groute top-route top-eco top-shift-eco top-final top-check top-clean
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-block-scan top-groute top-route top-eco top-swap top-shift-eco top-final top-check top-clean
 
 # Partition views, one OpenROAD session a view
 $(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
@@ -390,7 +397,7 @@ $(TOP_BUILD)/4_3_place_dp.odb: $(TOP_BUILD)/4_3_place_dp.hash
 top-place: $(TOP_BUILD)/4_3_place_dp.odb
 
 # Clock tree, routing, ECO and the final views, on the flow's shared scripts
-TOP_LATE_SHARED := flow/scripts/load_corners.tcl flow/scripts/timing.tcl flow/sdc/$(TOP)_func.sdc \
+TOP_LATE_SHARED := flow/scripts/load_corners.tcl flow/scripts/mirror.tcl flow/scripts/timing.tcl flow/sdc/$(TOP)_func.sdc \
   $(TOP_FAST_LIBS) $(foreach corner,slow fast,$(TOP_VIEWS)/$(TOP_BLOCK)_$(corner).lib) $(TOP_VIEWS)/$(TOP_BLOCK)_clock.tcl
 
 $(TOP_BUILD)/5_cts.hash: $(TOP_BUILD)/4_3_place_dp.odb top-force
@@ -488,11 +495,35 @@ $(TOP_BUILD)/7_2_shift_eco.odb: $(TOP_BUILD)/7_2_shift_eco.hash
 	  env ECO_REPAIR=1 ECO_VT_ROUNDS=0 ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) ECO_KEEP_SCAN_NETS=1 \
 	  INPUT=7_eco OUTPUT=7_2_shift_eco ECO_HOLD_MARGIN_PS=$(TOP_SHIFT_ECO_HOLD_MARGIN_PS) $(TOP_LATE_SHIFT_VIEWS) flow/scripts/eco.tcl)
 
-$(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_eco.odb $(TOP_BLOCK_GDS) top-force
+# Threshold-voltage swaps for hold and slew in each mode (see the partition's
+# in flow/flow.mk). The shift session times the partitions on their
+# functional views, as sign-off does. The routed database's extraction read
+# the same slack as sign-off's at this level in release-4 (setup +29.1 ps,
+# hold +0.3 ps).
+TOP_SWAP = ECO_VT_ROUNDS=4 ECO_HOLD_MARGIN_PS=5 ECO_SETUP_MARGIN_PS=20 ECO_SLEW_LIMIT_PS=310
+# The shift session holds scan_en at 1 and reads the SEQ libraries without the
+# clock gate's condition (see PART_LATE_SHIFT), as sign-off times the mode:
+# with scan_en freed, the inputs' reference register read 5.8 ps later than
+# sign-off's, and rec_ready's hold +4.2 ps where sign-off read -1.6 ps
+# (release-4).
+TOP_SWAP_SHIFT = env $(TOP_ENV) $(TOP_LATE_ENV) SDC_FILE=flow/sdc/$(TOP)_shift.sdc FREE_PORTS= \
+  SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
+  SLOW_LIBS="$(call part_shift_libs,$(TOP_SLOW_LIBS))" FAST_LIBS="$(call part_shift_libs,$(TOP_FAST_LIBS))" \
+  taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
+
+$(TOP_BUILD)/7_3_swap.hash: $(TOP_BUILD)/7_eco.odb $(PART_SHIFT_SEQ_LIBS) top-force
+	$(call top_hash,$< $(TOP_BUILD)/7_eco.spef $(PART_SHIFT_SEQ_LIBS) $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/swap_eco.tcl flow/scripts/vt_swap.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_SWAP))
+
+$(TOP_BUILD)/7_3_swap.odb: $(TOP_BUILD)/7_3_swap.hash
+	$(call top_run,7_3_swap,env INPUT=7_eco OUTPUT=7_3_swap_func SPEF=7_eco ECO_MODE=func $(TOP_SWAP) $(TOP_LATE) flow/scripts/swap_eco.tcl && \
+	  env INPUT=7_3_swap_func OUTPUT=7_3_swap SPEF=7_eco ECO_MODE=shift ECO_GUARD=7_3_swap_func $(TOP_SWAP) $(TOP_SWAP_SHIFT) flow/scripts/swap_eco.tcl && \
+	  cp $(TOP_BUILD)/7_eco.spef $(TOP_BUILD)/7_3_swap.spef)
+
+$(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_3_swap.odb $(TOP_BLOCK_GDS) top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(TOP_GDS_FILES),$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
-	$(call top_run,8_final,env INPUT=7_eco OUTPUT=8_final $(TOP_LATE) flow/scripts/final.tcl && \
+	$(call top_run,8_final,env INPUT=7_3_swap OUTPUT=8_final $(TOP_LATE) flow/scripts/final.tcl && \
 	  bash flow/scripts/gds.sh $(TOP_BUILD)/8_final $(TOP) "$(TOP_LEFS) $(CURDIR)/$(TOP_VIEWS)/$(TOP_BLOCK).lef" "$(TOP_GDS_FILES)")
 
 top-cts: $(TOP_BUILD)/5_cts.odb
@@ -501,6 +532,7 @@ top-block-scan: $(TOP_BUILD)/5_3_block_scan.odb
 top-groute: $(TOP_BUILD)/6_1_groute_shift.odb
 top-route: $(TOP_BUILD)/6_2_droute.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
+top-swap: $(TOP_BUILD)/7_3_swap.odb
 top-shift-eco: $(TOP_BUILD)/7_2_shift_eco.odb
 top-final: $(TOP_BUILD)/8_final.odb
 

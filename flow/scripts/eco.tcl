@@ -39,8 +39,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold, then setup, and legalize only what moved
-if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS))} {
+# Count the pins near their slew limit
+set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT_PS)] ? $::env(ECO_SLEW_LIMIT_PS) : ""}]
+set slew_pins [expr {$slew_limit eq "" ? 0 : [llength [vt_slew_pins $slew_limit]]}]
+puts "eco: $slew_pins pins over [expr {$slew_limit eq "" ? "no" : $slew_limit}] ps of slew"
+
+# Repair slew, hold, then setup, and legalize only what moved
+if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS) || $slew_pins)} {
   global_route -start_incremental
 
   # Keep the scan-input nets as they are where asked
@@ -50,6 +55,11 @@ if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS))} {
     set scan_nets [get_nets -quiet -of_objects [get_pins -quiet -hierarchical */SI]]
     set_dont_touch $scan_nets
     puts "eco: [llength $scan_nets] scan-input nets kept"
+  }
+  if {$slew_pins} {
+    set_max_transition $slew_limit [current_design]
+    repair_design
+    set_max_transition 1e6 [current_design]
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 20
   repair_timing -setup -repair_tns 100 -skip_last_gasp
