@@ -43,11 +43,9 @@ Target                  Measure                                                L
 ``check-insertion``     Latest clock arrival at a partition sink, from the     350 ps in the partition, 595 ps for
                         partition's pin, and at a partition sink of            ``mrg_clk``
                         ``mrg_clk`` from the top's root, timed flat
-``check-skew``          Spread of unscheduled sinks: ``ch_clk`` and            80 ps and 30 ps in the partition;
-                        ``mrg_clk`` in the partition; ``mrg_clk`` at the four  15 ps at the pins, 30 ps at the top,
-                        partition pins, at the top's own sinks, the top's      0 to 20 ps early, 100 ps across the
-                        sinks early against the partitions' and across both    levels
-                        levels
+``check-skew``          Spread of unscheduled sinks: ``ch_clk`` in the         80 ps in the partition, 100 ps for
+                        partition, timed alone, and ``mrg_clk`` of the top     ``mrg_clk`` at SS and at FF
+                        and the four partitions together, timed flat
 ``check-schedule``      Each scheduled group's mean arrival less its level's   within 150 ps of nominal at SS and FF,
                         mean register arrival, against the schedule            within 20 ps of plan at SS
 ``check-hold-area``     Hold buffers (``hold*`` cells of hold repair and the   10% of the partition's standard-cell
@@ -67,7 +65,34 @@ parasitics of the sign-off run. The offset of a partition group counts from the
 partition's own ``ch_clk`` registers, timed alone. The offset of a top group counts from
 the top's own registers, timed flat. The top's groups of partition ``mrg_clk`` pins set
 the delivery to the partitions, so their offsets are only reported, and the skew check
-judges what they achieve. Their arrival is taken at the cells that each pin feeds.
+judges what they achieve through the spread across the levels. Their arrival is taken
+at the cells that each pin feeds.
+
+Skew of mrg_clk
+---------------
+
+The ``mrg_clk`` limit is the spread of every unscheduled ``mrg_clk`` sink of the top and
+of the four partitions together, 100 ps at SS and at FF, as the architecture plan sets it
+in its section on clock trees and the skew schedule. It is measured on the flat sessions,
+because a timing view's clock latency can be 25 to 40 ps off, and the check fails when
+the flat session of either corner is missing. Sinks of the scheduled groups stay out of
+the spread.
+
+The plan shares the 100 ps out to guide the design of the trees, and the check prints
+each share on a ``note:`` line beside the limit, marked within or over. A share never
+fails the check, because hold across the levels is judged directly by
+``check-flat-timing``.
+
+==========  ===========================================================
+Allocation  Share of the spread
+==========  ===========================================================
+30 ps       The partition's own sinks, in each copy timed flat and in
+            the partition timed alone
+15 ps       Delivery to the four partition ``mrg_clk`` pins
+30 ps       The top's own sinks
+0 to 20 ps  The top's sinks ahead of the partitions' sinks, by mean
+            arrival
+==========  ===========================================================
 
 Clock checks before sign-off
 ----------------------------
@@ -127,6 +152,12 @@ The IR sum takes each rail's drop from a per-rail figure or item of the ``ir`` c
 ``report.json``. Where the report gives no rail, the level's worst-rail ``ir_drop_pct``
 stands for every rail, which can only overstate the sum. This reading has not yet been
 tried on a whole run's report.
+
+The partition's scan lockup latch (``scan_lockup_0_0``) is open while ``mrg_clk`` is low,
+so its arrival is that of the falling edge. Timed flat, the falling edge comes through
+the top's tree 15 to 17 ps later than the rising edge, and the latch alone widens each
+copy's own spread. On release-4's arrivals the widest copy reads 36.5 ps at SS, where
+the partition timed alone reads 21.6 ps.
 
 ``tests/test_checks.py`` runs every script on a small hand-written case under
 ``tests/cases`` that must fail.

@@ -2,20 +2,27 @@
 # Clock insertion, skew and scheduled offsets
 
 import argparse
+import math
 import statistics
 import sys
 
 # Limits in ps
+PART_CLOCKS = ("ch_clk", "mrg_clk")
 PART_INSERTION = 350.0
 MERGE_INSERTION = 595.0
-PART_SKEW = {"ch_clk": 80.0, "mrg_clk": 30.0}
-MERGE_PIN_SPREAD = 15.0
-MERGE_TOP_SKEW = 30.0
-MERGE_TOP_EARLY = (0.0, 20.0)
+PART_SKEW = {"ch_clk": 80.0}
 MERGE_SKEW = 100.0
 OFFSET_FROM_NOMINAL = 150.0
 OFFSET_FROM_PLAN = 20.0
 MERGE_CLOCK = "mrg_clk"
+
+# Allocation of the mrg_clk limit in ps
+# These guide the tree design and are reported beside the limit, never judged.
+# Hold across the levels is judged by the flat timing check.
+MERGE_PART_SKEW = 30.0
+MERGE_PIN_SPREAD = 15.0
+MERGE_TOP_SKEW = 30.0
+MERGE_TOP_EARLY = (0.0, 20.0)
 
 
 class CheckError(Exception):
@@ -70,7 +77,7 @@ class Arrivals:
             group["pins"].append(pin)
         elif kind == "sink" and len(fields) == 5:
             clock, sink_kind, arrival, pin = fields[1:]
-            if sink_kind not in ("register", "macro", "entry"):
+            if sink_kind not in ("register", "macro", "entry") or not math.isfinite(float(arrival)):
                 raise ValueError(sink_kind)
             self.sinks.append((clock, sink_kind, float(arrival), pin))
         else:
@@ -101,6 +108,7 @@ class Verdicts:
         self.name = name
         self.passed = 0
         self.failed = 0
+        self.reported = 0
 
     def judge(self, ok, text):
         if ok:
@@ -112,8 +120,13 @@ class Verdicts:
     def fail(self, text):
         self.judge(False, text)
 
+    def note(self, text):
+        self.reported += 1
+        print(f"note: {self.name} {text}")
+
     def finish(self):
-        print(f"clock_targets: {self.name}: {self.passed} passed, {self.failed} failed")
+        reported = f", {self.reported} reported only" if self.reported else ""
+        print(f"clock_targets: {self.name}: {self.passed} passed, {self.failed} failed{reported}")
         return 0 if self.passed and not self.failed else 1
 
 
@@ -132,9 +145,13 @@ def need(sinks, what, session):
     return sinks
 
 
+def against(value, allocated):
+    return f"allocated {allocated:g}, {'within' if value <= allocated else 'over'}"
+
+
 def insertion(parts, flats, verdicts):
     for part in parts:
-        for clock in sorted(PART_SKEW):
+        for clock in PART_CLOCKS:
             sinks = need(part.select(clock), f"{clock} sinks", part)
             latest = max(arrival for arrival, _ in sinks)
             verdicts.judge(latest <= PART_INSERTION,
@@ -161,41 +178,61 @@ def skew(parts, flats, verdicts):
                            f"{part.label()} {clock} unscheduled sinks: {spread(arrivals):.1f} ps, limit {limit:g} "
                            f"({len(sinks)} sinks, {min(arrivals):.1f} to {max(arrivals):.1f} ps, "
                            f"earliest {worst_pin(sinks, False)}, latest {worst_pin(sinks)})")
+        sinks = need(part.select(MERGE_CLOCK, unscheduled=True), f"unscheduled {MERGE_CLOCK} sinks", part)
+        arrivals = [arrival for arrival, _ in sinks]
+        verdicts.note(f"{part.label()} {MERGE_CLOCK} unscheduled sinks: {spread(arrivals):.1f} ps, "
+                      f"{against(spread(arrivals), MERGE_PART_SKEW)} ({len(sinks)} sinks, "
+                      f"{min(arrivals):.1f} to {max(arrivals):.1f} ps)")
+
+    # Fail for a corner without a flat session
+    for role in ("slow", "fast") if flats else ():
+        if not any(flat.role == role for flat in flats):
+            verdicts.fail(f"no flat session at the {role} corner")
+
     for flat in flats:
         need(flat.blocks, "block copies", flat)
 
-        # Delivery to each copy's clock pin
+        # Every unscheduled sink across the levels
+        own = need(flat.select(MERGE_CLOCK, level="", unscheduled=True),
+                   f"unscheduled {MERGE_CLOCK} sinks at the top", flat)
+        copies = {block: need(flat.select(MERGE_CLOCK, level=block, unscheduled=True),
+                              f"unscheduled {MERGE_CLOCK} sinks in {block}", flat)
+                  for block in flat.blocks}
+        every = own + [sink for sinks in copies.values() for sink in sinks]
+        arrivals = [arrival for arrival, _ in every]
+        verdicts.judge(spread(arrivals) <= MERGE_SKEW,
+                       f"{flat.label()} {MERGE_CLOCK} across the levels: {spread(arrivals):.1f} ps, limit {MERGE_SKEW:g} "
+                       f"({len(every)} sinks, {min(arrivals):.1f} to {max(arrivals):.1f} ps, "
+                       f"earliest {worst_pin(every, False)}, latest {worst_pin(every)})")
+
+        # Allocation within the spread
+        spreads = {block: spread([arrival for arrival, _ in sinks]) for block, sinks in copies.items()}
+        widest = max(spreads, key=spreads.get)
+        listing = ", ".join(f"{block} {value:.1f}" for block, value in spreads.items())
+        verdicts.note(f"{flat.label()} {MERGE_CLOCK} partitions' own unscheduled sinks: {spreads[widest]:.1f} ps "
+                      f"at most, {against(spreads[widest], MERGE_PART_SKEW)} ({listing} ps; {widest} from "
+                      f"{worst_pin(copies[widest], False)} to {worst_pin(copies[widest])})")
+
         entries = {}
         for block in flat.blocks:
             sinks = need(flat.select(MERGE_CLOCK, level=block, kinds=("entry",)),
                          f"{MERGE_CLOCK} entry cell in {block}", flat)
             entries[block] = statistics.fmean(arrival for arrival, _ in sinks)
         listing = ", ".join(f"{block} {arrival:.1f}" for block, arrival in entries.items())
-        verdicts.judge(spread(entries.values()) <= MERGE_PIN_SPREAD,
-                       f"{flat.label()} {MERGE_CLOCK} at the block pins: {spread(entries.values()):.1f} ps, "
-                       f"limit {MERGE_PIN_SPREAD:g} ({listing} ps)")
+        verdicts.note(f"{flat.label()} {MERGE_CLOCK} at the block pins: {spread(entries.values()):.1f} ps, "
+                      f"{against(spread(entries.values()), MERGE_PIN_SPREAD)} ({listing} ps)")
 
-        # The top's own sinks, and their match to the blocks' sinks
-        own = need(flat.select(MERGE_CLOCK, level="", unscheduled=True), f"unscheduled {MERGE_CLOCK} sinks at the top", flat)
         own_arrivals = [arrival for arrival, _ in own]
-        verdicts.judge(spread(own_arrivals) <= MERGE_TOP_SKEW,
-                       f"{flat.label()} {MERGE_CLOCK} top's own unscheduled sinks: {spread(own_arrivals):.1f} ps, "
-                       f"limit {MERGE_TOP_SKEW:g} ({len(own)} sinks, {min(own_arrivals):.1f} to {max(own_arrivals):.1f} ps)")
-        block_sinks = [sink for block in flat.blocks for sink in flat.select(MERGE_CLOCK, level=block, unscheduled=True)]
-        need(block_sinks, f"unscheduled {MERGE_CLOCK} sinks in the blocks", flat)
-        block_arrivals = [arrival for arrival, _ in block_sinks]
+        verdicts.note(f"{flat.label()} {MERGE_CLOCK} top's own unscheduled sinks: {spread(own_arrivals):.1f} ps, "
+                      f"{against(spread(own_arrivals), MERGE_TOP_SKEW)} ({len(own)} sinks, "
+                      f"{min(own_arrivals):.1f} to {max(own_arrivals):.1f} ps)")
+
+        block_arrivals = [arrival for sinks in copies.values() for arrival, _ in sinks]
         early = statistics.fmean(block_arrivals) - statistics.fmean(own_arrivals)
         low, high = MERGE_TOP_EARLY
-        verdicts.judge(low <= early <= high,
-                       f"{flat.label()} {MERGE_CLOCK} top's sinks {early:.1f} ps early against the blocks' sinks "
-                       f"(means {statistics.fmean(own_arrivals):.1f} and {statistics.fmean(block_arrivals):.1f} ps), "
-                       f"limit {low:g} to {high:g}")
-
-        # Every unscheduled sink across the levels
-        every = own_arrivals + block_arrivals
-        verdicts.judge(spread(every) <= MERGE_SKEW,
-                       f"{flat.label()} {MERGE_CLOCK} across the levels: {spread(every):.1f} ps, limit {MERGE_SKEW:g} "
-                       f"({len(every)} sinks, {min(every):.1f} to {max(every):.1f} ps)")
+        verdicts.note(f"{flat.label()} {MERGE_CLOCK} top's sinks {early:.1f} ps early against the blocks' sinks, "
+                      f"allocated {low:g} to {high:g}, {'within' if low <= early <= high else 'outside'} "
+                      f"(means {statistics.fmean(own_arrivals):.1f} and {statistics.fmean(block_arrivals):.1f} ps)")
 
 
 def block_pin_arrival(session, pin, clock):
@@ -236,7 +273,7 @@ def group_offsets(session, own_groups):
 def schedule(parts, flats, verdicts):
     # Block groups are judged on the block's own sessions, the top's on the flat ones.
     # Groups of block clock pins set the delivery to the blocks, which the skew
-    # check judges, so they are only reported here.
+    # check judges in the spread across the levels, so they are only reported here.
     sessions = [(part, part.groups) for part in parts]
     sessions += [(flat, {name: group for name, group in flat.groups.items()
                          if not flat.level_of(group["pins"][0]) or group["pins"][0].count("/") == 1})
@@ -247,9 +284,9 @@ def schedule(parts, flats, verdicts):
             verdicts.fail(f"{session.label()}: no scheduled group at this level")
         for name, clock, plan, achieved, mean, block_pins in offsets:
             if block_pins:
-                print(f"note: schedule {session.label()} {name} on {clock}: planned {plan:+.0f} ps, achieved "
-                      f"{achieved:+.1f} ps at the block pins against the level's registers ({mean:.1f} ps), "
-                      f"judged by the skew check")
+                verdicts.note(f"{session.label()} {name} on {clock}: planned {plan:+.0f} ps, achieved "
+                              f"{achieved:+.1f} ps at the block pins against the level's registers ({mean:.1f} ps), "
+                              f"judged by the skew check")
                 continue
             slow = session.role == "slow"
             ok = abs(achieved) <= OFFSET_FROM_NOMINAL and (not slow or abs(achieved - plan) <= OFFSET_FROM_PLAN)

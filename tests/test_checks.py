@@ -5,6 +5,8 @@ import shutil
 import subprocess
 import sys
 
+import pytest
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 LAYOUT = ["--lef", "tests/cases/layout/cells.lef", "tests/cases/layout/over_budget.def"]
@@ -75,9 +77,55 @@ def test_skew_over_limits_fails():
     code, output = run_python("clock_targets.py", "skew", *clock_files("missed"))
     assert code == 1
     assert "FAIL skew sienna_part SS ch_clk unscheduled sinks: 240.0 ps" in output
-    assert "FAIL skew sienna_top SS mrg_clk at the block pins: 40.0 ps" in output
-    assert "FAIL skew sienna_top SS mrg_clk top's sinks -10.0 ps early" in output
-    assert "FAIL skew sienna_top SS mrg_clk across the levels: 140.0 ps" in output
+    assert "FAIL skew sienna_top SS mrg_clk across the levels: 140.0 ps, limit 100" in output
+    assert "PASS skew sienna_top FF mrg_clk across the levels: 9.0 ps" in output
+    assert "note: skew sienna_top SS mrg_clk at the block pins: 40.0 ps, allocated 15, over" in output
+    assert "note: skew sienna_top SS mrg_clk top's sinks -10.0 ps early against the blocks' sinks, " \
+           "allocated 0 to 20, outside" in output
+    assert "clock_targets: skew: 2 passed, 2 failed" in output
+
+
+def test_skew_allocation_over_passes_within_limit():
+    code, output = run_python("clock_targets.py", "skew", *clock_files("split"))
+    assert code == 0
+    assert "FAIL" not in output
+    assert "PASS skew sienna_top SS mrg_clk across the levels: 79.0 ps, limit 100 (7 sinks" in output
+    assert "PASS skew sienna_top FF mrg_clk across the levels: 60.0 ps, limit 100" in output
+    assert "note: skew sienna_part SS mrg_clk unscheduled sinks: 40.0 ps, allocated 30, over" in output
+    assert "note: skew sienna_top SS mrg_clk partitions' own unscheduled sinks: 40.0 ps at most, allocated 30, over" in output
+    assert "note: skew sienna_top SS mrg_clk at the block pins: 30.0 ps, allocated 15, over" in output
+    assert "note: skew sienna_top SS mrg_clk top's own unscheduled sinks: 79.0 ps, allocated 30, over" in output
+    assert "note: skew sienna_top SS mrg_clk top's sinks -1.3 ps early" in output
+    assert "clock_targets: skew: 4 passed, 0 failed, 10 reported only" in output
+
+
+@pytest.mark.parametrize("arrival", ["539.0 ps", "nan", ""])
+def test_skew_unparsed_arrival_fails(tmp_path, arrival):
+    with open(os.path.join(CASES, "clocks", "split_flat_SS.arrivals")) as stream:
+        text = stream.read().replace("539.0\tu_assemble_reg", f"{arrival}\tu_assemble_reg")
+    broken = tmp_path / "broken_flat_SS.arrivals"
+    broken.write_text(text)
+    files = clock_files("split")
+    files[4] = str(broken)
+    code, output = run_python("clock_targets.py", "skew", *files)
+    assert code == 1
+    assert "broken_flat_SS.arrivals:18: unparsed line" in output
+    assert "PASS skew sienna_top" not in output
+
+
+def test_skew_missing_arrivals_fail():
+    files = clock_files("split")
+    files[5] = "tests/cases/clocks/absent_flat_FF.arrivals"
+    code, output = run_python("clock_targets.py", "skew", *files)
+    assert code == 1
+    assert "FAIL skew cannot read tests/cases/clocks/absent_flat_FF.arrivals" in output
+
+
+def test_skew_without_fast_corner_fails():
+    code, output = run_python("clock_targets.py", "skew", *clock_files("split")[:5])
+    assert code == 1
+    assert "FAIL skew no flat session at the fast corner" in output
+    assert "PASS skew sienna_top SS mrg_clk across the levels: 79.0 ps" in output
 
 
 def test_schedule_off_plan_or_absent_fails():
