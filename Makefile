@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all test ci bench bench-top bench-part signoff signoff-part signoff-top scan-shift part-scan-shift top-scan-shift pictures model-test clean handoff handoff-excerpts doc-pins
+.PHONY: all test ci bench bench-top bench-part signoff signoff-part signoff-top scan-shift part-scan-shift top-scan-shift pictures model-test clean handoff handoff-excerpts doc-pins doc-skew doc-hold
 
 all: test
 
@@ -14,6 +14,7 @@ include flow/top.mk
 -include flow/checks.mk
 include flow/handoff.mk
 include flow/pins.mk
+include flow/docs.mk
 
 # Run the bench and the sign-off front checks at both levels
 bench: bench-top bench-part

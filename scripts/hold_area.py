@@ -50,4 +50,5 @@ def main(arguments):
     return passed
 
 
-layout_cells.run(main)
+if __name__ == "__main__":
+    layout_cells.run(main)
