@@ -73,14 +73,17 @@ First review
      - The ``mrg_clk`` skew budget was not split between the levels, and the top's hold
        buffers were estimated at 9.7% against 8%.
      - Medium
-     - 30 ps within the partition, 15 ps to the four pins, 30 ps for the top's sinks
-       matched early. Early write-clock groups on the FIFO macros.
-     - ``check-skew``, ``check-schedule`` and ``check-hold-area`` on the extracted runs
-       part-route-10 and top-route-9: hold buffers pass at both levels (5.27% and
-       4.87%), the partition's ``mrg_clk`` sinks pass (21.6 ps), the block pins pass
-       (5.0 ps), the top's sinks sit 10.6 ps early (0 to 20 asked), the spread across
-       the levels passes (86.2 ps against 100) and every write-clock group is within
-       20 ps of plan at SS; the top's own sinks miss (78.3 ps against 30)
+     - The limit is the 100 ps spread of every unscheduled ``mrg_clk`` sink across
+       both levels on flat extracted latency, with hold checked directly in every mode
+       and corner. The 30 ps within the partition, 15 ps to the four pins and 30 ps
+       for the top's sinks matched 0 to 20 ps early are an allocation that guides the
+       tree design. Early write-clock groups on the FIFO macros.
+     - ``check-skew``, ``check-schedule`` and ``check-hold-area`` on the extracted
+       runs, and ``check-flat-timing`` for hold. On release-4 (c9731a2) the spread
+       across the levels passes (84.7 ps at SS, 73.8 ps at FF, against 100), hold
+       buffers pass at both levels (5.27% and 7.02%) and every write-clock group is
+       within 20 ps of plan at SS. Of the allocation, the top's own sinks take 83.9 ps
+       (30 allocated). Flat hold in the shift mode misses (-30.9 ps at SS)
 
 Second review
 -------------

@@ -172,16 +172,23 @@ the protocol models. CI installs pytest itself.
 | `make top-check` | The top's floorplan check on the placed database |
 | `make scan-shift` | Shift a pattern through every scan chain of both placed levels in Icarus |
 | `make pictures` | Layout pictures of both routed levels into `runs/` |
-| `make final` | Partition through clock tree, routing, ECO, filler and GDS |
+| `make final` | Partition through clock tree, routing, ECO, threshold-voltage swaps of each mode, filler and GDS |
 | `make shift-eco` | The partition's shift-mode hold ECO on its routed database, outside the final stage's inputs |
 | `make top-shift-eco` | The top's shift-mode hold ECO on its routed database, timed on the partition's shift views, outside the final stage's inputs |
 | `make top-final` | Partition views from its final database, then the top through GDS |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the project's checks |
 | `make checks` | The project's own checks of the targets that `signoff` does not measure (`doc/checks.rst`) |
+| `make handoff` | From the final databases and sign-off runs, the integration views into `build/handoff`: GDS, LEF, Liberty of each mode at SS, TT and FF, netlists with and without supply pins, SPEF of each corner, the SDC of each mode, timing and IR reports, a README and checksums |
+| `make handoff-excerpts RUN=NAME` | Short excerpts of the hand-off's timing and IR reports into `runs/NAME-handoff.rst` |
+| `make doc-skew DOC_RUN=NAME DOC_COMMIT=SHA` | `doc/skew_schedule.rst` from the build's databases and sign-off parasitics |
+| `make doc-hold DOC_RUN=NAME DOC_COMMIT=SHA` | `doc/hold_buffers.rst`, hold buffers by level, mode and stage |
+| `make doc-pins` | Both levels' pin orders into `doc/pins/` from their floorplan databases |
 | `make model` | The Murphi models of the bank protocol and the tracker pipeline (outside CI) |
 
 Build results go to `build/`, which can be a link to a cache folder. Stages rerun when
-the content of their inputs changes.
+the content of their inputs changes. The flow's thread counts are fixed in the makefiles
+(8 for the partition, 7 for the top), so that a stage gives the same database from the
+same inputs; `PART_CPUS` and `TOP_CPUS` choose the cores (defaults 0-7 and 8-14).
 
 ## Layout of the repository
 
