@@ -421,3 +421,33 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 0
      - 6,987.4 (partition); 4,216.6 (top)
+   * - part-repeat-1
+     - sienna_part
+     - part-route-10 and release-4's databases, read only; fix in 67e6122
+     - first difference at the clock tree stage: optimize_mirroring mirrored 21,160 and 21,159 cells from equal databases; replaced by a mirroring pass that repeats
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-eco-swap-1
+     - sienna_top
+     - release-4's routed top at c9731a2, scratch copies; swap stage in 962744d
+     - threshold-voltage swaps mend shift hold (-9.2 to +17.5 ps at SS as sign-off times it) and functional hold at FF (+0.3 to +5.1 ps), not the wire-bound slew; a one-buffer reroute stopped on DRT-1231 with 1,671 markers in its first pass
+     - +29.1 (func, SS)
+     -
+     - +5.1 (func and shift, FF)
+     -
+     - 1,671 (first pass, stopped)
+     -
+   * - flat-shift-read-1
+     - both
+     - release-4's sign-off parasitics at c9731a2, read only
+     - every flat shift hold miss listed: 126 PHY inputs into the capture registers, 13 configuration and 11 stream paths; the partitions' scan clock 71 ps after the top's at SS and level with it at FF
+     -
+     -
+     - -30.9 (shift, SS); -19.0 (shift, FF)
+     -
+     -
+     -
