@@ -451,3 +451,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      -
      -
      -
+   * - top-repeat-1
+     - sienna_top
+     - 962744d, top-route-10's placed database, second run in another folder
+     - the clock tree, shift pass, block scan, global route and shift pass on the global routes give equal databases in both runs
+     - +8.7 (func, SS, estimate after the tree)
+     -
+     - +7.7 (estimate after the tree)
+     -
+     -
+     -
