@@ -461,3 +461,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      -
      -
      -
+   * - part-route-11
+     - sienna_part
+     - 962744d, ``make final`` (eight threads), ``signoff run --record``
+     - GDS and SIGNOFF PASS (28): mirroring pass that repeats, swap stage of each mode; die 19,613 um2 against the 19,751 goal
+     - +9.4 (func, SS, extracted)
+     - 0
+     - +5.3 (func and shift, FF)
+     - 0
+     - 0
+     - 7,023.3
