@@ -64,8 +64,19 @@ Sign-off
    * - Die (um2), goal 19,751
      - 19,613
      - 19,613
+   * - Utilization (``check-utilization``)
+     - 56.40%
+     - 56.59%
+   * - Hold buffers (``check-hold-area``, limit 10%)
+     - 5,056, 5.27%
+     - 5,514, 402.0 um2, 5.72%
+   * - SLVT share (``check-slvt``, limit 25%)
+     - 6.18% of 51,587 cells
+     - 6.22% of 52,091 cells
 
 Setup at SS came out 24 ps lower than part-route-10's: its worst path
 (``u_packer.tail[1]_reg`` into a slot-queue register) was not swapped, since the ECO
-swaps for setup only below zero. The top in this session (top-route-10) was built on
+swaps for setup only below zero. Of the project's checks, only these three, which read
+the partition's database alone, were run on part-route-11; the checks that read both
+levels were run on top-route-10 with part-route-10. The top in this session (top-route-10) was built on
 part-route-10's database, not on this one.

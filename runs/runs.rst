@@ -471,3 +471,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 0
      - 7,023.3
+   * - top-route-10
+     - sienna_top
+     - 962744d, ``make top-final`` (seven threads) on part-route-10's database, ``signoff run --record`` in a scratch checkout
+     - GDS; SIGNOFF FAIL on clock-pin slew at TT (68.4 ps, six pins) besides the sdc 'tool:' row; setup, hold and slew pass in both modes; flat shift hold -29.1 ps at SS
+     - +40.7 (func, SS, extracted)
+     - 0
+     - +4.7 (func and shift, FF)
+     - 0
+     - 0
+     - 4,202.6
