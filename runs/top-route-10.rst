@@ -98,3 +98,14 @@ Functional flat timing passes (hold +19.0 ps at SS and +4.7 ps at FF). The shift
 are the classes read in runs/flat-shift-read-1.rst. Of the skew allocation, the top's
 own sinks take 78.5 ps at SS (30 allocated) and the partitions' own sinks, timed flat,
 36.1 ps (30).
+
+Hand-off
+--------
+
+``make handoff`` in the same checkout wrote 139 files (654 MB) into ``build/handoff``
+from this run and part-route-10, the partition that it was built on. The partition's
+flow SPEF was named on the command line (``HANDOFF_FLOW_SPEF_sienna_part``), since
+part-route-10 predates the swap stage and its final path ends at ``8_eco.spef``; the
+hand-off took the sign-off's SPEF of each corner. ``make handoff-excerpts
+RUN=top-route-10`` wrote ``runs/top-route-10-handoff.rst``; its ``sienna_part`` section
+is part-route-10's sign-off.
