@@ -80,7 +80,20 @@ release-3's finished route when it only checked it (runs/top-route-check-1.rst),
 the partition's shift ECO stalled at about 700 markers whatever it rerouted
 (part-route-9). Read together, these suggest that the router sees its own finished
 wiring as violations once it reads it back, and then works on them across the die, so
-that an ECO's few nets are not what keeps it from finishing. That cause is inferred
-from these runs and was not confirmed by reading the markers one by one. No reroute stage is in the final path. An ECO
+that an ECO's few nets are not what keeps it from finishing. A control run on top-route-10's routed database (``7_3_swap.odb``, commit 962744d)
+changed no cell: it took the wire off one two-pin net (``_00308_``), kept its guides,
+and left every other net its wires without guides, as the ECO does. The router's first
+pass again reported violations across the die and stopped on a pin that no change
+touched:
+
+.. code-block:: text
+
+   Completing 20% with 53 violations.
+   Completing 40% with 175 violations.
+   [ERROR DRT-1231] Pin u_landing2.g_entry\[2\].stored_data\[90\]_reg/SE does not have access point
+
+So the failure does not come from the ECO's cells or from how many nets it reroutes:
+the router does not take a finished route back as a clean start. The markers were not
+read one by one. No reroute stage is in the final path. An ECO
 that needs new cells has to reroute the level from its global routes, or to route
 its nets outside the router's read-back; neither was tried here.
