@@ -110,8 +110,9 @@ Misses stand in `signoff/pending` with their figures. These are the main ones:
 - The final path repairs hold and slew after routing by threshold-voltage swaps only
   (`8_3_swap`, `7_3_swap`). An ECO that adds cells needs an incremental route, and the
   router stopped on DRT-1231 with 1,671 markers across the die after one buffer on
-  release-4's top (`runs/top-eco-swap-1.rst`), as the partition's shift ECO had stalled
-  before. The shift ECO targets (`make shift-eco`, `make top-shift-eco`) stay outside
+  release-4's top, and the same with no new cell at all when one untouched net was
+  rerouted on top-route-10 (`runs/top-eco-swap-1.rst`): the router does not take a
+  finished route back as a clean start. The shift ECO targets (`make shift-eco`, `make top-shift-eco`) stay outside
   the final path for that reason.
 - The plan's port registers within 40 ps of their clock's mean are not checked by a
   project script.
