@@ -109,6 +109,12 @@ TOP_CLOCK_VT         := $(TOP_PRIMARY)
 # in top-route-3 and 72.9 ps in top-route-4, with this limit at 70 ps.
 TOP_CLOCK_LEAF_WINDOW_PS ?= 20
 TOP_CLOCK_LEAF_SLEW_PS   ?= 50
+# Registers on one leaf at most (flow/top/clock_leaves.tcl). The leaves are
+# routed on M2 and M3, where the estimate reads their far registers' slew low:
+# the top's worst leaves had 19 registers and read 72.5 ps at SS extracted,
+# 68.4 ps at TT, against 60 (top-route-10). The limit is derived in the
+# specification's clock tree section.
+TOP_CLOCK_LEAF_SINKS     ?= 12
 # Longest branch of the partition clock trunk between repeaters, in um
 TOP_TRUNK_REPEAT_UM      ?= 60
 # The register tree's placement estimate at the clock tree stage runs late
@@ -244,6 +250,7 @@ TOP_LATE_ENV = \
   CLOCK_TRUNK=flow/top/clock_trunk.tcl \
   CLOCK_LEAF_WINDOW_PS=$(TOP_CLOCK_LEAF_WINDOW_PS) \
   CLOCK_LEAF_SLEW_PS=$(TOP_CLOCK_LEAF_SLEW_PS) \
+  CLOCK_LEAF_SINKS=$(TOP_CLOCK_LEAF_SINKS) \
   TRUNK_REPEAT_UM=$(TOP_TRUNK_REPEAT_UM) \
   CLOCK_TREE_EXCESS_PS="$(TOP_CLOCK_TREE_EXCESS_PS)" \
   CLOCK_TREE_LEAD_PS=$(TOP_CLOCK_TREE_LEAD_PS) \
@@ -402,7 +409,7 @@ TOP_LATE_SHARED := flow/scripts/load_corners.tcl flow/scripts/mirror.tcl flow/sc
 
 $(TOP_BUILD)/5_cts.hash: $(TOP_BUILD)/4_3_place_dp.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/cts.tcl flow/scripts/clock_root.tcl flow/scripts/clock_gates.tcl flow/scripts/clock_balance.tcl \
-    flow/scripts/schedule.tcl flow/top/skew_schedule.tcl flow/top/clock_trunk.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
+    flow/scripts/schedule.tcl flow/top/skew_schedule.tcl flow/top/clock_trunk.tcl flow/top/clock_leaves.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.hash
 	$(call top_run,5_cts,env INPUT=4_3_place_dp OUTPUT=5_cts $(TOP_LATE) flow/scripts/cts.tcl)
@@ -414,19 +421,40 @@ $(TOP_BUILD)/5_2_shift.hash: $(TOP_BUILD)/5_cts.odb top-force
 $(TOP_BUILD)/5_2_shift.odb: $(TOP_BUILD)/5_2_shift.hash
 	$(call top_run,5_2_shift,$(TOP_LATE_SHIFT) flow/scripts/shift_hold.tcl)
 
-# Delay each partition's scan_clk pin to the top's registers in shift
-# The top's scan path estimate ran late against the extracted wires: its
-# registers read 922.5 ps at SS in the shift stage, and the landing registers
-# 860 ps in flat timing (top-route-8). The partitions' side is mostly the
-# delay line's cells and their own extracted insertion, so it aims this far
-# before the top's estimate.
-TOP_BLOCK_SCAN_LEAD_PS ?= 30
+# The partitions' shift views carry the scan_clk arcs across the partition's
+# edge (flow/top/scan_insertion.tcl). The block scan stage and the shift ECO
+# time on them and on flow/top/shift_stage.sdc, which gives the registers that
+# capture a partition output this much more hold margin: the view read those
+# paths 18.6 ps later than flat timing at FF on top-route-9
+# (runs/top-shift-views-1.rst). The shift stage on the global routes keeps
+# the functional views: there the estimate read the landing registers' paths
+# so far off that the shift views asked for 3,665 hold buffers where 664 had
+# served.
+TOP_BLOCK_SHIFT_EXTRA_PS := 20
+TOP_SHIFT_VIEWS := $(foreach corner,slow fast,$(TOP_VIEWS)/$(TOP_BLOCK)_$(corner)_shift.lib)
+TOP_LATE_SHIFT_VIEWS = env $(TOP_ENV) $(TOP_LATE_ENV) \
+  BLOCK_SLOW_LIB=$(TOP_VIEWS)/$(TOP_BLOCK)_slow_shift.lib BLOCK_FAST_LIB=$(TOP_VIEWS)/$(TOP_BLOCK)_fast_shift.lib \
+  SDC_FILE=flow/top/shift_stage.sdc BLOCK_SHIFT_EXTRA_PS=$(TOP_BLOCK_SHIFT_EXTRA_PS) \
+  SHIFT_HOLD_UNCERTAINTY_PS=$(shell awk '/set_clock_uncertainty -hold/ {print $$3}' flow/sdc/$(TOP)_shift.sdc) \
+  FREE_PORTS=scan_en SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
+  taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 
-$(TOP_BUILD)/5_3_block_scan.hash: $(TOP_BUILD)/5_2_shift.odb $(TOP_VIEWS)/$(TOP_BLOCK)_scan.tcl top-force
-	$(call top_hash,$< $(TOP_VIEWS)/$(TOP_BLOCK)_scan.tcl $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/top/block_scan_clock.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_BLOCK_SCAN_LEAD_PS))
+# Build the partitions' scan_clk pins a trunk like their mrg_clk pins', then
+# repair shift hold across the levels on the partitions' shift views
+# (flow/top/block_scan_clock.tcl). The partitions' registers are aimed this
+# far ahead of the top's mean scan_clk arrival, which the trunk takes as the
+# routed figure (TOP_CLOCK_TREE_EXCESS_PS). Paths run both ways across the
+# edge in shift (stream outputs into the landing registers, configuration
+# into the partitions), so the two levels are aimed level.
+TOP_BLOCK_SCAN_LEAD_PS ?= 0
+TOP_BLOCK_SCAN = env INPUT=5_2_shift OUTPUT=5_3_block_scan BLOCK_SCAN_LEAD_PS=$(TOP_BLOCK_SCAN_LEAD_PS) $(TOP_LATE_SHIFT_VIEWS)
+
+$(TOP_BUILD)/5_3_block_scan.hash: $(TOP_BUILD)/5_2_shift.odb $(TOP_VIEWS)/$(TOP_BLOCK)_scan.tcl $(TOP_SHIFT_VIEWS) top-force
+	$(call top_hash,$< $(TOP_VIEWS)/$(TOP_BLOCK)_scan.tcl $(TOP_SHIFT_VIEWS) $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/top/shift_stage.sdc \
+    flow/top/block_scan_clock.tcl flow/top/clock_trunk.tcl flow/top/clock_leaves.tcl flow/scripts/clock_balance.tcl flow/scripts/schedule.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_BLOCK_SCAN_LEAD_PS) $(TOP_BLOCK_SHIFT_EXTRA_PS))
 
 $(TOP_BUILD)/5_3_block_scan.odb: $(TOP_BUILD)/5_3_block_scan.hash
-	$(call top_run,5_3_block_scan,$(subst INPUT=5_cts OUTPUT=5_2_shift,INPUT=5_2_shift OUTPUT=5_3_block_scan BLOCK_SCAN_LEAD_PS=$(TOP_BLOCK_SCAN_LEAD_PS),$(TOP_LATE_SHIFT)) flow/top/block_scan_clock.tcl)
+	$(call top_run,5_3_block_scan,$(TOP_BLOCK_SCAN) flow/top/block_scan_clock.tcl)
 
 $(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_3_block_scan.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/groute.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
@@ -469,23 +497,6 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.hash
 # scan_clk arcs, do not time in shift.
 TOP_ECO_ATTEMPTS := 4
 TOP_SHIFT_ECO_HOLD_MARGIN_PS := 5
-
-# The shift ECO times the partitions on their shift views, which carry the
-# scan_clk arcs across the partition's edge (flow/top/scan_insertion.tcl),
-# and on flow/top/shift_stage.sdc, which gives the registers that capture a
-# partition output this much more hold margin: the view read those paths
-# 18.6 ps later than flat timing at FF on top-route-9 (runs/top-shift-views-1.rst).
-# The shift stage on the global routes keeps the functional views: there the
-# estimate read the landing registers' paths so far off that the shift views
-# asked for 3,665 hold buffers where 664 had served.
-TOP_BLOCK_SHIFT_EXTRA_PS := 20
-TOP_SHIFT_VIEWS := $(foreach corner,slow fast,$(TOP_VIEWS)/$(TOP_BLOCK)_$(corner)_shift.lib)
-TOP_LATE_SHIFT_VIEWS = env $(TOP_ENV) $(TOP_LATE_ENV) \
-  BLOCK_SLOW_LIB=$(TOP_VIEWS)/$(TOP_BLOCK)_slow_shift.lib BLOCK_FAST_LIB=$(TOP_VIEWS)/$(TOP_BLOCK)_fast_shift.lib \
-  SDC_FILE=flow/top/shift_stage.sdc BLOCK_SHIFT_EXTRA_PS=$(TOP_BLOCK_SHIFT_EXTRA_PS) \
-  SHIFT_HOLD_UNCERTAINTY_PS=$(shell awk '/set_clock_uncertainty -hold/ {print $$3}' flow/sdc/$(TOP)_shift.sdc) \
-  FREE_PORTS=scan_en SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
-  taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 
 $(TOP_BUILD)/7_2_shift_eco.hash: $(TOP_BUILD)/7_eco.odb $(TOP_SHIFT_VIEWS) top-force
 	$(call top_hash,$< $(TOP_BUILD)/7_eco.spef $(TOP_LATE_SHARED) $(TOP_SHIFT_VIEWS) flow/sdc/$(TOP)_shift.sdc flow/top/shift_stage.sdc flow/scripts/eco.tcl flow/scripts/eco_retry.sh flow/scripts/vt_swap.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_DROUTE_END_ITER) $(TOP_ECO_NEIGHBOUR_UM) $(TOP_ECO_ATTEMPTS) $(TOP_SHIFT_ECO_HOLD_MARGIN_PS) $(TOP_BLOCK_SHIFT_EXTRA_PS))

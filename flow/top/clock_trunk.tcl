@@ -1,5 +1,7 @@
 # Partition clock trunk
 
+source flow/top/clock_leaves.tcl
+
 # Groups of the skew schedule that the trunk carries
 set clock_trunk_groups {partition_0 partition_1 partition_2 partition_3}
 
@@ -95,9 +97,24 @@ proc clock_trunk_remove {buffers root_input} {
 # node per pair of pins along the row above them, and a chain from the port
 # whose length and drive set the arrival at the group's offset from the mean
 # arrival at the top's registers.
-proc clock_trunk_build {clock offset nets node_master chain_masters} {
+# The partitions' scan_clk pins take the same trunk in the shift stage, with
+# the partition's scan insertion and without the functional tree's lag, far
+# sinks and retaps.
+proc clock_trunk_build {clock offset nets node_master chain_masters {insertion ""} {functional 1}} {
   global sienna_part_mrg_insertion
+  if {$insertion eq ""} {
+    set insertion $sienna_part_mrg_insertion
+  }
   set block [ord::get_db_block]
+
+  # Split the large leaves, then balance again
+  if {$functional && [info exists ::env(CLOCK_LEAF_SINKS)]} {
+    foreach leaf_clock [all_clocks] {
+      clock_leaves_limit [get_name $leaf_clock] $::env(CLOCK_LEAF_SINKS)
+      clock_balance_leaves [get_name $leaf_clock] BUFx2_ASAP7_75t_$::env(CLOCK_VT) \
+        $::env(CLOCK_LEAF_WINDOW_PS) $::env(CLOCK_LEAF_SLEW_PS)
+    }
+  }
   set dbu [$block getDbUnitsPerMicron]
 
   # Collect the pins, each now alone on its detached net
@@ -141,7 +158,7 @@ proc clock_trunk_build {clock offset nets node_master chain_masters} {
   set excess [clock_trunk_excess]
   set targets [dict create slow [expr {[mean_clock_arrival $clock slow] - [dict get $excess slow] + $offset}]]
   dict set targets fast [expr {[mean_clock_arrival $clock fast] - [dict get $excess fast] + $offset \
-    + [dict get $sienna_part_mrg_insertion slow] - [dict get $sienna_part_mrg_insertion fast]}]
+    + [dict get $insertion slow] - [dict get $insertion fast]}]
 
   # Try chains of each length and drive, and keep the one with the least
   # error at the worse corner
@@ -179,6 +196,9 @@ proc clock_trunk_build {clock offset nets node_master chain_masters} {
       $clock $corner $count $master [join [lmap value $arrivals {format %.1f $value}] " "] \
       [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
       [expr {[clock_trunk_arrival $names $clock $corner] - [dict get $targets $corner]}]]
+  }
+  if {!$functional} {
+    return
   }
   if {[info exists ::env(CLOCK_TREE_LEAD_PS)]} {
     global view_excess

@@ -1,0 +1,48 @@
+# Leaf size limit of the top's register trees
+
+# Span of a group of sinks, in dbu
+proc clock_leaves_span {sinks} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[odb::dbITerm_getITerm $block $sink] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Split every buffered leaf that has more than max_sinks registers
+# The global router takes a net that reaches register clock pins as a signal
+# net, so the leaves are routed on M2 and M3, and where the registers are
+# packed they detour. The placement estimate misses both: a leaf of 19
+# registers in a 24 x 12 um box read 39.3 ps at its far register at SS, and
+# 72.5 ps on the extracted wires (top-route-10). Each split moves the half of
+# the registers that lies farther from the driver to a copy of it.
+proc clock_leaves_limit {clock max_sinks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changes 0
+    dict for {inst sinks} [clock_balance_leaf_groups [clock_balance_arrivals $clock]] {
+      if {[llength $sinks] <= $max_sinks || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set span [expr {[clock_leaves_span $sinks] / double($dbu)}]
+      set moved [clock_balance_split $inst $sinks clkleafsplit_${split}_$clock]
+      puts [format "clock_leaves: %s, %d registers over %.1f um, %d moved to a copy" \
+        [$inst getName] [llength $sinks] $span $moved]
+      incr split
+      incr changes
+    }
+    if {!$changes} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts "clock_leaves: $clock, $split leaves split at $max_sinks registers"
+  return $split
+}
