@@ -46,3 +46,20 @@ proc clock_leaves_limit {clock max_sinks} {
   puts "clock_leaves: $clock, $split leaves split at $max_sinks registers"
   return $split
 }
+
+# Rename the leaf balance's buffers and nets before it runs again
+# The balance names them by count from zero, and a second run would create
+# names that exist (dbInst_create then returns NULL).
+proc clock_leaves_rename {round} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clkleaf|clksplit)_(.*)$} [$inst getName] -> kind rest]} {
+      $inst rename ${kind}${round}_$rest
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^(clkleaf|clksplit)_(.*)$} [$net getName] -> kind rest]} {
+      $net rename ${kind}${round}_$rest
+    }
+  }
+}
