@@ -126,6 +126,47 @@ partition's registers. The kit's clock-gate cells carry a condition on their clo
 under which OpenSTA passes no rising edge when an enable is held at 1, as in scan shift.
 The sessions therefore read copies of the SEQ libraries without that condition.
 
+In shift mode the top's SDC counts every port from the register nearest the mean
+``scan_clk`` arrival of the whole die. Timed flat, that is one of the top's own
+registers, on a branch of the scan clock that shares only the ``scan_clk`` port with
+the partitions' capture registers, while the PHY budgets are defined at those capture
+registers. The shift sessions therefore also read
+``flow/sdc/sienna_top_flat_shift.sdc``, which sets the same PHY budgets again for each
+partition (each hierarchical instance of the top). Partition N's inputs are the top's
+``phy*`` inputs whose fan-out reaches ``u_partN``, and its capture registers are the
+``scan_clk`` registers in ``u_partN`` whose data or scan input those inputs reach. The
+inputs count from the mean arrival of those capture registers, as a number with the
+network latency included, and the session prints that mean against the die's. The
+session stops with an error when an input reaches no partition or more than one, when
+a partition has no input, or when no input of a partition reaches a ``scan_clk``
+register in it. The top's sign-off SDC is left as it is.
+
+.. code-block:: text
+
+   timing: u_part2: 161 PHY inputs to 161 capture registers in u_part2/u_capture,
+     scan_clk mean 521.0 ps at FF (521.0 ps over all registers)
+
+A reference pin (the register nearest the partition's mean, as the sign-off SDC's
+helper picks one) was tried first. OpenSTA gives an input delay's reference pin no
+clock reconvergence credit, so the 5% derating still fell in full on the reference's
+clock path and on the capture register's. The mean as a number takes the derating off
+the budget's own reference, as the functional PHY budgets, which add the partition's
+mean insertion as a number, already do. On top-route-10 with part-route-10 the shift
+sessions read:
+
+======  ======================  ======================  ======================
+Corner  From the die's mean     From a capture register From the capture mean
+                                in partition N          of partition N
+======  ======================  ======================  ======================
+SS      -29.1 ps, TNS -139.1    -9.4 ps, TNS -31.0      -4.4 ps, TNS -6.5
+FF      -17.8 ps, TNS -488.6    -14.2 ps, TNS -397.5    -7.4 ps, TNS -114.1
+======  ======================  ======================  ======================
+
+With the capture mean no PHY input fails. What remains is three configuration paths
+from the top's ``host_clk`` tree into the partitions at SS (worst -4.4 ps) and the
+stream paths from the partitions into the top's landing registers at FF (worst
+-7.4 ps), which are real hold misses on those runs.
+
 Four-state simulation
 ---------------------
 

@@ -201,8 +201,8 @@ mux beside their pin, and a ``BUFx12f`` root buffer drives each tree. ``mrg_clk`
 of buffers runs from the port to a balanced tree above the four partitions' ``mrg_clk``
 pins, taken from the port ahead of the top's test clock mux. The top's own sinks hang on
 a second tree behind that mux. ``host_clk`` drives the top's own tree through its test
-clock mux. ``scan_clk`` reaches the top's two test clock muxes and, through a delay line
-of its own, each partition's ``scan_clk`` pin.
+clock mux. ``scan_clk`` reaches the top's two test clock muxes and, through a trunk built
+like ``mrg_clk``'s from the ``scan_clk`` port, each partition's ``scan_clk`` pin.
 
 Test clock muxes
 ~~~~~~~~~~~~~~~~

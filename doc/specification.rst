@@ -54,6 +54,46 @@ other. A test clock mux in front of each functional clock root selects ``scan_cl
 when ``scan_mode`` is 1. The partition muxes its own ``ch_clk`` and ``mrg_clk``, and
 the top muxes ``mrg_clk`` and ``host_clk`` for its own sinks only.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each level builds its register trees with leaves of at most 20 registers within
+40 um. At the top, ``mrg_clk`` reaches the four partitions' ``mrg_clk`` pins through a
+trunk of its own: a chain of buffers from the port to a balanced tree along the row
+above the pins, taken ahead of the top's test clock mux. The chain's length and drive
+are chosen so that the partitions' registers, at the pin's arrival plus the partition's
+mean insertion, come 10 ps after the mean of the top's own ``mrg_clk`` registers at
+both SS and FF. The trunk's wire takes the same delay at every corner while the trees
+scale with their cells, so the chain is chosen against both corners at once.
+
+``scan_clk`` reaches the partitions' ``scan_clk`` pins through a second trunk, built
+by the same procedure from the ``scan_clk`` port, which lies beside the ``mrg_clk``
+port, after the top's own shift balance. Its target is the mean arrival of the top's
+registers in shift, less the partition's mean ``scan_clk`` insertion, at SS and at FF.
+The top's registers take ``scan_clk`` through their test clock muxes and the
+functional trees, so both levels' shift clocks then pass the same kind of trunk and
+tree and move together from SS to FF. A line of ``BUFx2`` cells on each pin, used
+before, set the partitions 71 ps after the top's ``mrg_clk`` registers at SS and level
+with them at FF (top-route-10), because the cells speed up more from SS to FF than the
+top's wire-heavy path. The partition's ports and test clock muxes are unchanged.
+
+The global router takes any clock net that reaches a register's clock pin as a signal
+net, so the leaves are routed on M2 and M3 (80% of the top's leaf wire and 87% of the
+partition's in top-route-10 and part-route-11), and in packed regions they detour. The
+placement estimate sees neither. The top's worst leaves, 19 registers in a 24 by 12 um
+box behind a ``BUFx12f``, read 39.3 ps at the far register at SS on the estimate and
+72.5 ps extracted (68.4 ps at TT against the 60 ps limit). The slew added along the
+wire (65 ps of the 72.5 ps, as the root of the difference of squares with the driver's
+31.5 ps) grows with the far register's wire resistance times the wire and pin
+capacitance. The capacitance scales with the register count of a packed leaf. The
+resistance on the way to the far register scales with it too where the leaf is one
+snaking route, only with its square root where the leaf is a compact tree, and hardly
+at all where a detour around a congested spot sets it. A leaf of 12 registers therefore
+adds between 26 and 41 ps, and its far register reads between 41 and 52 ps at SS, or
+39 to 49 ps at TT against the limit of 60. The top splits every buffered leaf of more
+than 12 registers after the tree is built and balances the leaves again. The partition keeps the builder's leaves,
+whose worst clock pin reads 34.3 ps at TT (part-route-11).
+
 Every domain has an active-low reset input that is asserted asynchronously and
 released through a two-flop reset synchronizer on its own clock. The synchronizers'
 flops are the only flops with an asynchronous reset. Every other flop uses the
@@ -445,6 +485,14 @@ what entered it, one chain length earlier and with the chain's polarity. At the 
 the four partitions are simulated as their own placed netlist. Both levels passed on
 the databases above, the top with all 20 chains. Shift is simulated with no delays, so
 hold on the shift paths is left to the timing sign-off in shift mode.
+
+The port budgets in shift mode are those of the Sienna-MCC integration guide, section
+Port budgets. When you time the top flat with its partitions, the inputs of PHY N count
+from the mean ``scan_clk`` arrival at partition N's capture registers, and not from
+the register nearest the mean of the whole die.
+The PHY budgets are defined at those registers, and the die's mean register is one of
+the top's own, on a branch of the scan clock that shares only the ``scan_clk`` port
+with them.
 
 Open protocol decisions
 -----------------------

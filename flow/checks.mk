@@ -118,9 +118,11 @@ $(CHECK_BUILD)/flat_func_$(1).slack $(CHECK_BUILD)/flat_func_$(1).arrivals &: $(
 
 $(CHECK_BUILD)/flat_shift_$(1).slack: $(CHECK_TIMING_SCRIPTS) \
     $(CHECK_TOP_RUN)/layout/final.v $(CHECK_PART_RUN)/layout/final.v $(CHECK_TOP_RUN)/parasitics/$(1).spef \
-    $(CHECK_PART_RUN)/parasitics/$(1).spef flow/sdc/sienna_top_shift.sdc $(CHECK_LIBS_ALL)
+    $(CHECK_PART_RUN)/parasitics/$(1).spef flow/sdc/sienna_top_shift.sdc flow/sdc/sienna_top_flat_shift.sdc \
+    $(CHECK_LIBS_ALL)
 	@mkdir -p $(CHECK_BUILD)
-	env $(call check_flat_env,$(1)) CHECK_MODE=shift CHECK_SDC=flow/sdc/sienna_top_shift.sdc CHECK_SLACK=$$@ \
+	env $(call check_flat_env,$(1)) CHECK_MODE=shift CHECK_SDC=flow/sdc/sienna_top_shift.sdc \
+	  CHECK_FLAT_SDC=flow/sdc/sienna_top_flat_shift.sdc CHECK_SLACK=$$@ \
 	  $(CHECK_STA) scripts/timing_session.tcl > $(CHECK_BUILD)/flat_shift_$(1).log 2>&1 \
 	  || { tail -n 20 $(CHECK_BUILD)/flat_shift_$(1).log; exit 1; }
 endef

@@ -478,8 +478,9 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Add the constraints that only a flat session needs
-# The partitions' own crossing exceptions are not in the top's SDC, whose
-# sign-off reads the partitions as timing views.
+# The partitions' own crossing exceptions, and in shift mode the PHY inputs'
+# count from their partition's capture registers, are not in the top's SDC,
+# whose sign-off reads the partitions as timing views.
 foreach extra [setting CHECK_FLAT_SDC] {
   need_file $extra "flat SDC"
   read_sdc $extra

@@ -280,6 +280,45 @@ def test_flat_session_stale_schedule_fails(tmp_path):
     assert not (tmp_path / "flat_func_SS.arrivals").exists()
 
 
+# Flat scan shift session on the two-copy case
+def shift_session(tmp_path, netlist, **changes):
+    settings = {
+        "CHECK_MODE": "shift", "CHECK_TOP": "shift_top", "CHECK_SDC": "tests/cases/flat/shift_top.sdc",
+        "CHECK_FLAT_SDC": "flow/sdc/sienna_top_flat_shift.sdc",
+        "CHECK_NETLISTS": f"tests/cases/flat/{netlist} tests/cases/flat/mini_part.v",
+        "CHECK_SPEF": "none", "CHECK_BLOCK_CLOCK_PORTS": "", "CHECK_ARRIVALS": "",
+        "CHECK_SLACK": str(tmp_path / "flat_shift_SS.slack"),
+    }
+    settings.update(changes)
+    return flat_session(tmp_path, **settings)
+
+
+def hold_wns(path):
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if fields[:3] == ["shift", "SS", "all"]:
+            return float(fields[5])
+    raise AssertionError(f"no hold figure in {path}")
+
+
+def test_flat_shift_session_counts_phy_inputs_from_their_partition(tmp_path):
+    code, output = shift_session(tmp_path / "die", "shift_top.v", CHECK_FLAT_SDC="")
+    assert code == 0
+    code, output = shift_session(tmp_path / "partition", "shift_top.v")
+    assert code == 0
+    assert "timing: u_part0: 1 PHY inputs to 1 capture registers in u_part0/first_reg, scan_clk mean" in output
+    assert "timing: u_part1: 1 PHY inputs to 1 capture registers in u_part1/first_reg, scan_clk mean" in output
+    # The die's mean register is top_reg, which runs ahead of the partitions
+    assert hold_wns(tmp_path / "partition" / "flat_shift_SS.slack") > hold_wns(tmp_path / "die" / "flat_shift_SS.slack")
+
+
+def test_flat_shift_session_without_capture_registers_fails(tmp_path):
+    code, output = shift_session(tmp_path, "shift_top_uncaptured.v")
+    assert code != 0
+    assert "none of the 1 phy* inputs of u_part1 reaches a scan_clk register in it" in output
+    assert not (tmp_path / "flat_shift_SS.slack").exists()
+
+
 def test_clock_targets_without_flat_sessions_fail():
     files = clock_files("met")[:3]
     code, output = run_python("clock_targets.py", "skew", *files)
