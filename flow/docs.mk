@@ -86,12 +86,12 @@ $(DOC_WORK)/skew/part_$(1)_$(2).data: $(DOC_SKEW_SCRIPTS) $(DOC_PART_RUN)/layout
 
 $(DOC_WORK)/skew/flat_$(1)_$(2).data: $(DOC_SKEW_SCRIPTS) $(DOC_TOP_RUN)/layout/final.v $(DOC_PART_RUN)/layout/final.v \
     $(DOC_TOP_RUN)/parasitics/$(2).spef $(DOC_PART_RUN)/parasitics/$(2).spef flow/sdc/sienna_top_$(1).sdc \
-    flow/sdc/sienna_top_flat.sdc $(DOC_PART_SCHEDULE) $(DOC_TOP_SCHEDULE) \
+    flow/sdc/sienna_top_flat.sdc flow/sdc/sienna_top_flat_shift.sdc $(DOC_PART_SCHEDULE) $(DOC_TOP_SCHEDULE) \
     $(call doc_libs,$(2)) $(call doc_reference,$(1),flat,$(2))
 	@mkdir -p $(DOC_WORK)/skew
 	@echo "== doc top $(1) $(2)"
 	env CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_ROLE=$(call doc_role,$(2)) CHECK_TOP=sienna_top \
-	  CHECK_SDC=flow/sdc/sienna_top_$(1).sdc $(if $(filter func,$(1)),CHECK_FLAT_SDC=flow/sdc/sienna_top_flat.sdc CHECK_BLOCK_CLOCK_PORTS=mrg_clk) \
+	  CHECK_SDC=flow/sdc/sienna_top_$(1).sdc $(if $(filter func,$(1)),CHECK_FLAT_SDC=flow/sdc/sienna_top_flat.sdc CHECK_BLOCK_CLOCK_PORTS=mrg_clk,CHECK_FLAT_SDC=flow/sdc/sienna_top_flat_shift.sdc) \
 	  CHECK_LIBS="$(call doc_libs,$(2))" CHECK_MACROS="$(DOC_MACROS)" \
 	  CHECK_NETLISTS="$(DOC_TOP_RUN)/layout/final.v $(DOC_PART_RUN)/layout/final.v" \
 	  CHECK_SPEF=$(DOC_TOP_RUN)/parasitics/$(2).spef CHECK_BLOCK_SPEF=$(DOC_PART_RUN)/parasitics/$(2).spef \
