@@ -273,7 +273,7 @@ TOP_LATE     = env $(TOP_ENV) $(TOP_LATE_ENV) taskset -c $(TOP_CPUS) openroad -t
 # which also times the data inputs on scan_clk, and keeps only the checks
 # that the partitions' views can meet: their ch_clk pins are parked in this
 # mode and their views carry no scan_clk arcs.
-TOP_LATE_SHIFT = env $(TOP_ENV) $(TOP_LATE_ENV) INPUT=5_cts OUTPUT=5_2_shift \
+TOP_LATE_SHIFT = env $(TOP_ENV) $(TOP_LATE_ENV) INPUT=5_1_scan_root OUTPUT=5_2_shift \
   SDC_FILE=flow/sdc/$(TOP)_shift.sdc FREE_PORTS=scan_en \
   SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
   taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
@@ -414,8 +414,15 @@ $(TOP_BUILD)/5_cts.hash: $(TOP_BUILD)/4_3_place_dp.odb top-force
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.hash
 	$(call top_run,5_cts,env INPUT=4_3_place_dp OUTPUT=5_cts $(TOP_LATE) flow/scripts/cts.tcl)
 
+# Bring the test clock muxes' scan-side gates to their muxes
+$(TOP_BUILD)/5_1_scan_root.hash: $(TOP_BUILD)/5_cts.odb top-force
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/top/scan_root.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
+
+$(TOP_BUILD)/5_1_scan_root.odb: $(TOP_BUILD)/5_1_scan_root.hash
+	$(call top_run,5_1_scan_root,env INPUT=5_cts OUTPUT=5_1_scan_root $(TOP_LATE) flow/top/scan_root.tcl)
+
 # Repair hold in the shift mode on its own constraints
-$(TOP_BUILD)/5_2_shift.hash: $(TOP_BUILD)/5_cts.odb top-force
+$(TOP_BUILD)/5_2_shift.hash: $(TOP_BUILD)/5_1_scan_root.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/shift_hold.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/5_2_shift.odb: $(TOP_BUILD)/5_2_shift.hash
@@ -468,7 +475,7 @@ $(TOP_BUILD)/6_1_groute_shift.hash: $(TOP_BUILD)/6_1_groute.odb top-force
 
 $(TOP_BUILD)/6_1_groute_shift.odb: $(TOP_BUILD)/6_1_groute_shift.hash
 	$(call top_run,6_1_groute_shift,env $(TOP_SHIFT_ROUTE) \
-	  $(subst INPUT=5_cts OUTPUT=5_2_shift,INPUT=6_1_groute OUTPUT=6_1_groute_shift,$(TOP_LATE_SHIFT)) flow/scripts/groute_shift.tcl)
+	  $(subst INPUT=5_1_scan_root OUTPUT=5_2_shift,INPUT=6_1_groute OUTPUT=6_1_groute_shift,$(TOP_LATE_SHIFT)) flow/scripts/groute_shift.tcl)
 
 $(TOP_BUILD)/6_2_droute.hash: $(TOP_BUILD)/6_1_groute_shift.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/droute.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_DROUTE_END_ITER))
