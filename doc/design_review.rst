@@ -141,3 +141,95 @@ Second review
      - The merger sees two words per subchannel and takes every word at or below the
        least bound, up to four a cycle.
      - ``fabric``
+
+Clock distribution review
+-------------------------
+
+The clock distribution subsection of the specification was reviewed against the
+requirements after the partitions' scan clock was moved from a delay line to a trunk
+and the top's leaves were limited to 12 registers. Findings without a run are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The trunk aims the partitions' mean shift arrival at the top's, but hold across
+       the edge is set by the two registers of each path, and the two levels share
+       only the ``scan_clk`` port, so 5% derating acts on both insertions.
+     - High
+     - The block scan stage repairs shift hold across the edge on the partitions'
+       shift views, with 20 ps more hold margin at the registers that capture a
+       partition output. No scan chain crosses the edge: the top's ports reach the
+       partitions' chains through buffers only, so no lockup latch is needed there.
+     - ``check-flat-timing`` in the shift mode at SS and FF, top-route-11
+   * - C2
+     - The claim that the levels' shift clocks move together from SS to FF rested on no
+       figure, and the top's own shift path was not like the trunk: it ran 600 um
+       through 12 buffers to the ``mrg_clk`` mux.
+     - Medium
+     - The top's test clock muxes' scan-side gates are placed beside the muxes
+       (``5_1_scan_root``), and the block scan stage prints both levels' arrival at
+       SS and FF. Feeding the partitions' pins from behind the top's mux was not
+       taken, since it puts a second mux on the partitions' functional ``mrg_clk``.
+     - top-route-11, block scan stage log, and the flat arrivals of
+       ``check-flat-timing``
+   * - C3
+     - The trunk's targets need the partition's shift insertion, which a functional
+       view does not carry, and the top's mean moves when leaves are split.
+     - Medium
+     - The partition's mean ``scan_clk`` insertion comes from its routed database
+       and shift constraints, one corner a session. The order is: tree, leaf split,
+       leaf balance and ``mrg_clk`` trunk (``5_cts``), scan-side gates, the top's
+       shift balance and hold, then the ``scan_clk`` trunk and the hold across the
+       edge. A partition change rebuilds the views and every top stage after them.
+     - top-route-11 stage logs. The views' arrivals were not compared with flat
+       arrivals.
+   * - C4
+     - Both ``mrg_clk`` trees share only the port, so the full insertion carries
+       derating on the paths across the edge at 1 GHz.
+     - Medium
+     - No change. These paths are timed flat with 5% derating and the extracted
+       wires of both levels.
+     - ``check-flat-timing`` in the functional mode at SS and FF, top-route-11
+   * - C5
+     - The partitions' ``mrg_clk`` trunk, taken ahead of the top's mux, runs beside the
+       ``scan_clk`` trunk and toggles in shift if ``mrg_clk`` runs.
+     - Medium
+     - The integration guide asks you to hold the functional clocks low in shift, as
+       the shift constraints time them. Coupling between the trunks is not analysed:
+       the flow has no signal-integrity analysis.
+     - Open (coupling)
+   * - C6
+     - A plain-gate test clock mux glitches when ``scan_mode`` changes with a clock
+       high, and a gated register would not shift unless its gate's test enable is
+       held.
+     - Medium
+     - The integration guide's rule: change ``scan_mode`` only with both clocks low,
+       or reset every domain after the change. Every clock gate's ``SE`` is on
+       ``scan_en``. No simulation of the mode change with running clocks was made.
+     - ``make scan-shift`` (every chain shifts); mode change open
+   * - C7
+     - The leaf limit of 12 registers rested on one leaf and on scaling both the
+       resistance and the capacitance with the register count.
+     - Medium
+     - The specification gives the range from a compact tree to a detour-bound leaf
+       (41 to 52 ps at SS for 12 registers).
+     - sign-off ``clocks`` at TT on top-route-11
+   * - C8
+     - The partition keeps leaves of 20 registers, whose wires are also on M2 and M3.
+     - Low
+     - No change: its worst clock pin reads 34.3 ps at TT, and its scheduled groups are
+       held to their offsets.
+     - sign-off ``clocks`` and ``check-schedule`` on part-route-11
+   * - C9
+     - Every register of both levels takes the same ``scan_clk`` edge, and the IR
+       analysis uses functional activity only.
+     - Low
+     - None.
+     - Open

@@ -309,8 +309,10 @@ Scan chains
 -----------
 
 To shift, you set ``scan_mode`` and ``scan_en`` to 1, hold every reset high and clock
-``scan_clk`` at up to 100 MHz. The functional clocks are deselected at the test clock
-muxes, and the shift constraints time them held low. Outside test you hold
+``scan_clk`` at up to 100 MHz. You also hold every functional clock low while you
+shift. The test clock muxes deselect them, but the partitions' ``mrg_clk`` pins take
+``mrg_clk`` ahead of the top's mux, beside the ``scan_clk`` trunk, and the shift
+constraints time every functional clock held low. Outside test you hold
 ``scan_clk``, ``scan_in``, ``scan_mode`` and ``scan_en`` low. Each chain takes a bit
 from its ``scan_in`` bit at every rising edge of ``scan_clk`` and shows its last flop on
 its ``scan_out`` bit. Bits 4N to 4N+3 of ``scan_in`` and ``scan_out`` reach partition
