@@ -265,7 +265,7 @@ $(PART_SHIFT_SEQ_LIBS): $(PART_SHIFT_LIB_DIR)/%.lib: $(PART_LIB_DIR)/%.lib
 	mv $@.partial $@
 
 $(PART_BUILD)/6_2_shift.hash: $(PART_BUILD)/6_cts.odb $(PART_SHIFT_SEQ_LIBS) part-force
-	$(call part_hash,$< $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/shift_hold.tcl,$(PART_ENV) $(PART_LATE_ENV))
+	$(call part_hash,$< $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/shift_hold.tcl flow/scripts/scan_clock.tcl,$(PART_ENV) $(PART_LATE_ENV))
 
 $(PART_BUILD)/6_2_shift.odb: $(PART_BUILD)/6_2_shift.hash
 	$(call part_run,6_2_shift,$(PART_LATE_SHIFT) flow/scripts/shift_hold.tcl)

@@ -423,7 +423,7 @@ $(TOP_BUILD)/5_1_scan_root.odb: $(TOP_BUILD)/5_1_scan_root.hash
 
 # Repair hold in the shift mode on its own constraints
 $(TOP_BUILD)/5_2_shift.hash: $(TOP_BUILD)/5_1_scan_root.odb top-force
-	$(call top_hash,$< $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/shift_hold.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/shift_hold.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/5_2_shift.odb: $(TOP_BUILD)/5_2_shift.hash
 	$(call top_run,5_2_shift,$(TOP_LATE_SHIFT) flow/scripts/shift_hold.tcl)

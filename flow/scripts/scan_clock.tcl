@@ -83,24 +83,38 @@ proc scan_clock_mux_pins {scan_port root_buffer} {
     set frontier $next
   }
   # The scan clock's own nets: the port's, and those of the buffers after it
-  # (the port buffer, and the wire buffers that the shift stage adds first)
+  # (the port buffer, and the wire buffers that the shift stage adds first),
+  # up to the muxes. A buffer behind a mux, such as the top's lag buffers
+  # ahead of its mrg_clk root buffer, carries the functional clock too.
   set nets {}
-  foreach net [lindex [scan_clock_path $scan_port] 0] {
-    set single 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+  set frontier [list [[$block findBTerm $scan_port] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+          continue
+        }
         set inputs 0
-        foreach pin [[$iterm getInst] getITerms] {
+        set output NULL
+        foreach pin [$inst getITerms] {
           if {[$pin isInputSignal]} {
             incr inputs
+          } elseif {[$pin isOutputSignal]} {
+            set output [$pin getNet]
           }
         }
-        set single [expr {$inputs == 1}]
+        if {$inputs == 1 && $output ne "NULL"} {
+          lappend next $output
+        }
       }
     }
-    if {$single} {
-      lappend nets $net
-    }
+    set frontier $next
   }
   # Take the load nearest the root, which is the mux's own input
   set pins {}
