@@ -429,14 +429,15 @@ $(TOP_BUILD)/5_2_shift.odb: $(TOP_BUILD)/5_2_shift.hash
 	$(call top_run,5_2_shift,$(TOP_LATE_SHIFT) flow/scripts/shift_hold.tcl)
 
 # The partitions' shift views carry the scan_clk arcs across the partition's
-# edge (flow/top/scan_insertion.tcl). The block scan stage and the shift ECO
+# edge (flow/top/scan_insertion.tcl). The shift stage on the global routes and the shift ECO
 # time on them and on flow/top/shift_stage.sdc, which gives the registers that
 # capture a partition output this much more hold margin: the view read those
 # paths 18.6 ps later than flat timing at FF on top-route-9
-# (runs/top-shift-views-1.rst). The shift stage on the global routes keeps
-# the functional views: there the estimate read the landing registers' paths
-# so far off that the shift views asked for 3,665 hold buffers where 664 had
-# served.
+# (runs/top-shift-views-1.rst). The shift stage on the global routes times on
+# them too. With the partitions' scan clock on a delay line it asked for 3,665
+# hold buffers where 664 had served (top-route-9); with the scan trunk it took
+# 1,074 in one round where the functional views took 928 and 667 in two
+# (top-route-11).
 TOP_BLOCK_SHIFT_EXTRA_PS := 20
 TOP_SHIFT_VIEWS := $(foreach corner,slow fast,$(TOP_VIEWS)/$(TOP_BLOCK)_$(corner)_shift.lib)
 TOP_LATE_SHIFT_VIEWS = env $(TOP_ENV) $(TOP_LATE_ENV) \
@@ -446,8 +447,7 @@ TOP_LATE_SHIFT_VIEWS = env $(TOP_ENV) $(TOP_LATE_ENV) \
   FREE_PORTS=scan_en SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
   taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 
-# Build the partitions' scan_clk pins a trunk like their mrg_clk pins', then
-# repair shift hold across the levels on the partitions' shift views
+# Build the partitions' scan_clk pins a trunk like their mrg_clk pins'
 # (flow/top/block_scan_clock.tcl). The partitions' registers are aimed this
 # far ahead of the top's mean scan_clk arrival, which the trunk takes as the
 # routed figure (TOP_CLOCK_TREE_EXCESS_PS). Paths run both ways across the
@@ -470,12 +470,12 @@ $(TOP_BUILD)/6_1_groute.odb: $(TOP_BUILD)/6_1_groute.hash
 	$(call top_run,6_1_groute,env INPUT=5_3_block_scan OUTPUT=6_1_groute $(TOP_LATE) flow/scripts/groute.tcl)
 
 # Repair shift-mode hold on the global routes, on the shift stage's constraints
-$(TOP_BUILD)/6_1_groute_shift.hash: $(TOP_BUILD)/6_1_groute.odb top-force
-	$(call top_hash,$< $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/groute_shift.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_SHIFT_ROUTE))
+$(TOP_BUILD)/6_1_groute_shift.hash: $(TOP_BUILD)/6_1_groute.odb $(TOP_SHIFT_VIEWS) top-force
+	$(call top_hash,$< $(TOP_SHIFT_VIEWS) $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/top/shift_stage.sdc flow/scripts/groute_shift.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_SHIFT_ROUTE) $(TOP_BLOCK_SHIFT_EXTRA_PS))
 
 $(TOP_BUILD)/6_1_groute_shift.odb: $(TOP_BUILD)/6_1_groute_shift.hash
 	$(call top_run,6_1_groute_shift,env $(TOP_SHIFT_ROUTE) \
-	  $(subst INPUT=5_1_scan_root OUTPUT=5_2_shift,INPUT=6_1_groute OUTPUT=6_1_groute_shift,$(TOP_LATE_SHIFT)) flow/scripts/groute_shift.tcl)
+	  INPUT=6_1_groute OUTPUT=6_1_groute_shift $(TOP_LATE_SHIFT_VIEWS) flow/scripts/groute_shift.tcl)
 
 $(TOP_BUILD)/6_2_droute.hash: $(TOP_BUILD)/6_1_groute_shift.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/droute.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_DROUTE_END_ITER))

@@ -10,7 +10,9 @@
 # sits beside mrg_clk's, so this stage builds the partitions' scan_clk pins
 # the same trunk as their mrg_clk pins: a balanced tree along the row above
 # the pins and a chain from the port, chosen against both corners' targets.
-# Flat shift hold then sees both levels move together across corners.
+# Flat shift hold then sees both levels move together across corners. The
+# shift pass on the global routes repairs what remains across the edge, on
+# the partitions' shift views.
 
 source flow/scripts/load_corners.tcl
 read_db $::env(STAGE_DIR)/$::env(INPUT).odb
@@ -78,20 +80,6 @@ foreach corner {slow fast} {
   }
 }
 
-# Repair hold across the levels on the partitions' shift views
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
-detailed_placement
-mirror_cells
-if {[catch {check_placement -verbose} message]} {
-  error "illegal placement: $message"
-}
-estimate_parasitics -placement
-report_worst_slack -min -digits 1
-set reports $::env(REPORT_DIR)
-report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/block_scan_hold_fast.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $reports/block_scan_hold_slow.rpt
 report_design_area
 
 # Tie the new cells' supply pins, as the shift stage does
