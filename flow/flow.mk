@@ -204,7 +204,7 @@ endef
 
 PART_SHARED := flow/scripts/load.tcl flow/scripts/mirror.tcl flow/scripts/timing.tcl flow/sdc/$(PART)_func.sdc
 
-.PHONY: part-force synth floorplan pdn scan place cts shift-hold groute route eco swap shift-eco final ci-flow part-clean
+.PHONY: part-force synth floorplan pdn scan place cts shift-hold groute route eco swap eco-route shift-eco final ci-flow part-clean
 
 $(PART_BUILD)/1_synth.hash: part-force
 	$(call part_hash,$(PART_RTL) flow/scripts/synth.tcl $(PART_SLOW_LIBS) $(PART_MACRO_LIBS),$(PART_ENV))
@@ -344,11 +344,23 @@ $(PART_BUILD)/8_3_swap.odb: $(PART_BUILD)/8_3_swap.hash
 	  env SPEF=8_eco ECO_MODE=shift ECO_GUARD=8_3_swap_func $(PART_SWAP) $(subst INPUT=6_cts OUTPUT=6_2_shift,INPUT=8_3_swap_func OUTPUT=8_3_swap,$(PART_LATE_SHIFT)) flow/scripts/swap_eco.tcl && \
 	  cp $(PART_BUILD)/8_eco.spef $(PART_BUILD)/8_3_swap.spef)
 
-$(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_3_swap.odb part-force
+# Buffer what the swaps leave under the margins, and route the change, as at
+# the top (flow/top.mk, TOP_ECO_ROUTE)
+PART_ECO_ROUTE = ECO_ROUTE_HOLD_MARGIN_PS=2 ECO_ROUTE_SETUP_MARGIN_PS=20 ECO_ROUTE_HOLD_ROUNDS=4 \
+  ECO_ROUTE_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_ROUTE_SLEW_LIMIT_PS=310 ECO_ROUTE_DROUTE_END_ITER=64
+
+$(PART_BUILD)/8_4_eco_route.hash: $(PART_BUILD)/8_3_swap.odb $(PART_SHIFT_SEQ_LIBS) part-force
+	$(call part_hash,$< $(PART_BUILD)/8_3_swap.spef $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_ROUTE))
+
+$(PART_BUILD)/8_4_eco_route.odb: $(PART_BUILD)/8_4_eco_route.hash
+	$(call part_run,8_4_eco_route,env INPUT=8_3_swap OUTPUT=8_4_eco_route_func SPEF=8_3_swap $(PART_ECO_ROUTE) $(PART_LATE) flow/scripts/eco_route.tcl && \
+	  env SPEF=8_4_eco_route_func ECO_ROUTE_GUARD=8_4_eco_route_func $(PART_ECO_ROUTE) $(subst INPUT=6_cts OUTPUT=6_2_shift,INPUT=8_4_eco_route_func OUTPUT=8_4_eco_route,$(PART_LATE_SHIFT)) flow/scripts/eco_route.tcl)
+
+$(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_4_eco_route.odb part-force
 	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(PART_GDS_FILES),$(PART_ENV) $(PART_LATE_ENV))
 
 $(PART_BUILD)/9_final.odb: $(PART_BUILD)/9_final.hash
-	$(call part_run,9_final,env INPUT=8_3_swap OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \
+	$(call part_run,9_final,env INPUT=8_4_eco_route OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \
 	  bash flow/scripts/gds.sh $(PART_BUILD)/9_final $(PART) "$(PART_LEFS)" "$(PART_GDS_FILES)")
 
 cts: $(PART_BUILD)/6_cts.odb
@@ -357,6 +369,7 @@ groute: $(PART_BUILD)/7_1_groute_shift.odb
 route: $(PART_BUILD)/7_2_droute.odb
 eco: $(PART_BUILD)/8_eco.odb
 swap: $(PART_BUILD)/8_3_swap.odb
+eco-route: $(PART_BUILD)/8_4_eco_route.odb
 shift-eco: $(PART_BUILD)/8_2_shift_eco.odb
 final: $(PART_BUILD)/9_final.odb
 

@@ -28,8 +28,8 @@ HANDOFF_ROLE_FF := fast
 # Sources of each level
 HANDOFF_STEM_$(PART)      := $(HANDOFF_BUILD)/$(PART)/9_final
 HANDOFF_STEM_$(TOP)       := $(HANDOFF_BUILD)/$(TOP)/8_final
-HANDOFF_FLOW_SPEF_$(PART) := $(HANDOFF_BUILD)/$(PART)/8_3_swap.spef
-HANDOFF_FLOW_SPEF_$(TOP)  := $(HANDOFF_BUILD)/$(TOP)/7_3_swap.spef
+HANDOFF_FLOW_SPEF_$(PART) := $(HANDOFF_BUILD)/$(PART)/8_4_eco_route.spef
+HANDOFF_FLOW_SPEF_$(TOP)  := $(HANDOFF_BUILD)/$(TOP)/7_4_eco_route.spef
 HANDOFF_VIEWS             := $(HANDOFF_BUILD)/part_views
 handoff_layers = $(wordlist 1,$(patsubst M%,%,$(1)),M1 M2 M3 M4 M5 M6 M7 M8 M9)
 HANDOFF_LAYERS_$(PART)    := $(call handoff_layers,$(PART_MAX_LAYER))

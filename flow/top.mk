@@ -48,7 +48,7 @@ TOP_BLOCK_GDS     ?= build/$(TOP_BLOCK)/9_final.gds
 # The views are timed on the partition's extracted wires, which its ECO stage
 # writes beside its database. Left empty, they are timed on placement
 # estimates.
-TOP_BLOCK_SPEF    ?= $(dir $(TOP_BLOCK_DB))8_3_swap.spef
+TOP_BLOCK_SPEF    ?= $(dir $(TOP_BLOCK_DB))8_4_eco_route.spef
 TOP_BLOCK_SDC     ?= flow/sdc/$(TOP_BLOCK)_func.sdc
 TOP_BLOCK_CLOCKS  ?= 1
 TOP_BLOCK_CORNERS := slow typical fast
@@ -298,7 +298,7 @@ endef
 
 TOP_SHARED := flow/top/load.tcl flow/scripts/mirror.tcl flow/sdc/$(TOP)_func.sdc
 
-.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-block-scan top-groute top-route top-eco top-swap top-shift-eco top-final top-check top-clean
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-block-scan top-groute top-route top-eco top-swap top-eco-route top-shift-eco top-final top-check top-clean
 
 # Partition views, one OpenROAD session a view
 $(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
@@ -537,11 +537,29 @@ $(TOP_BUILD)/7_3_swap.odb: $(TOP_BUILD)/7_3_swap.hash
 	  env INPUT=7_3_swap_func OUTPUT=7_3_swap SPEF=7_eco ECO_MODE=shift ECO_GUARD=7_3_swap_func $(TOP_SWAP) $(TOP_SWAP_SHIFT) flow/scripts/swap_eco.tcl && \
 	  cp $(TOP_BUILD)/7_eco.spef $(TOP_BUILD)/7_3_swap.spef)
 
-$(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_3_swap.odb $(TOP_BLOCK_GDS) top-force
+# Buffer what the swaps leave under the margins, and route the change
+# A pin under 2 ps of hold after the swaps, which aim at 5 ps, or over 310 ps
+# of slew gets a buffer in front of it, and detailed_route finishes the
+# changed nets (flow/scripts/eco_route.tcl, runs/top-eco-route-1.rst). The
+# margins count against the routed database's own extraction. Each mode has
+# a session, and the shift session buffers no endpoint within 80 ps of the
+# functional setup. With nothing under the margins the stage leaves the
+# database as it is; a reroute of the top took an hour on four threads.
+TOP_ECO_ROUTE = ECO_ROUTE_HOLD_MARGIN_PS=2 ECO_ROUTE_SETUP_MARGIN_PS=20 ECO_ROUTE_HOLD_ROUNDS=4 \
+  ECO_ROUTE_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_ROUTE_SLEW_LIMIT_PS=310 ECO_ROUTE_DROUTE_END_ITER=64
+
+$(TOP_BUILD)/7_4_eco_route.hash: $(TOP_BUILD)/7_3_swap.odb $(PART_SHIFT_SEQ_LIBS) top-force
+	$(call top_hash,$< $(TOP_BUILD)/7_3_swap.spef $(PART_SHIFT_SEQ_LIBS) $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_ROUTE))
+
+$(TOP_BUILD)/7_4_eco_route.odb: $(TOP_BUILD)/7_4_eco_route.hash
+	$(call top_run,7_4_eco_route,env INPUT=7_3_swap OUTPUT=7_4_eco_route_func SPEF=7_3_swap $(TOP_ECO_ROUTE) $(TOP_LATE) flow/scripts/eco_route.tcl && \
+	  env INPUT=7_4_eco_route_func OUTPUT=7_4_eco_route SPEF=7_4_eco_route_func ECO_ROUTE_GUARD=7_4_eco_route_func $(TOP_ECO_ROUTE) $(TOP_SWAP_SHIFT) flow/scripts/eco_route.tcl)
+
+$(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_4_eco_route.odb $(TOP_BLOCK_GDS) top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(TOP_GDS_FILES),$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
-	$(call top_run,8_final,env INPUT=7_3_swap OUTPUT=8_final $(TOP_LATE) flow/scripts/final.tcl && \
+	$(call top_run,8_final,env INPUT=7_4_eco_route OUTPUT=8_final $(TOP_LATE) flow/scripts/final.tcl && \
 	  bash flow/scripts/gds.sh $(TOP_BUILD)/8_final $(TOP) "$(TOP_LEFS) $(CURDIR)/$(TOP_VIEWS)/$(TOP_BLOCK).lef" "$(TOP_GDS_FILES)")
 
 top-cts: $(TOP_BUILD)/5_cts.odb
@@ -551,6 +569,7 @@ top-groute: $(TOP_BUILD)/6_1_groute_shift.odb
 top-route: $(TOP_BUILD)/6_2_droute.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
 top-swap: $(TOP_BUILD)/7_3_swap.odb
+top-eco-route: $(TOP_BUILD)/7_4_eco_route.odb
 top-shift-eco: $(TOP_BUILD)/7_2_shift_eco.odb
 top-final: $(TOP_BUILD)/8_final.odb
 
