@@ -450,10 +450,14 @@ TOP_LATE_SHIFT_VIEWS = env $(TOP_ENV) $(TOP_LATE_ENV) \
 # Build the partitions' scan_clk pins a trunk like their mrg_clk pins'
 # (flow/top/block_scan_clock.tcl). The partitions' registers are aimed this
 # far ahead of the top's mean scan_clk arrival, which the trunk takes as the
-# routed figure (TOP_CLOCK_TREE_EXCESS_PS). Paths run both ways across the
-# edge in shift (stream outputs into the landing registers, configuration
-# into the partitions), so the two levels are aimed level.
-TOP_BLOCK_SCAN_LEAD_PS ?= 0
+# routed figure (TOP_CLOCK_TREE_EXCESS_PS, 21 ps at SS). Most paths across the
+# edge in shift run from the partitions' stream registers into the landing
+# registers, and few the other way (configuration, stream ready). Aimed level
+# on the routed figure, the partitions read 29.6 ps early on the global-route
+# estimate, and the shift repair there took 2,697 hold buffers in its first
+# round (top-route-11). The partitions are therefore aimed 15 ps after the
+# top's estimate, as the functional trunk aims them 10 ps after.
+TOP_BLOCK_SCAN_LEAD_PS ?= -36
 TOP_BLOCK_SCAN = env INPUT=5_2_shift OUTPUT=5_3_block_scan BLOCK_SCAN_LEAD_PS=$(TOP_BLOCK_SCAN_LEAD_PS) $(TOP_LATE_SHIFT_VIEWS)
 
 $(TOP_BUILD)/5_3_block_scan.hash: $(TOP_BUILD)/5_2_shift.odb $(TOP_VIEWS)/$(TOP_BLOCK)_scan.tcl $(TOP_SHIFT_VIEWS) top-force
