@@ -163,10 +163,12 @@ and the top's leaves were limited to 12 registers. Findings without a run are op
        the edge is set by the two registers of each path, and the two levels share
        only the ``scan_clk`` port, so 5% derating acts on both insertions.
      - High
-     - The block scan stage repairs shift hold across the edge on the partitions'
-       shift views, with 20 ps more hold margin at the registers that capture a
-       partition output. No scan chain crosses the edge: the top's ports reach the
-       partitions' chains through buffers only, so no lockup latch is needed there.
+     - The shift stage on the global routes repairs shift hold across the edge on
+       the partitions' shift views, with 20 ps more hold margin at the registers that
+       capture a partition output, and the trunk aims the partitions 15 ps after the
+       top, since most paths across the edge run into the top's landing registers.
+       No scan chain crosses the edge: the top's ports reach the partitions' chains
+       through buffers only, so no lockup latch is needed there.
      - ``check-flat-timing`` in the shift mode at SS and FF, top-route-11
    * - C2
      - The claim that the levels' shift clocks move together from SS to FF rested on no
@@ -186,8 +188,9 @@ and the top's leaves were limited to 12 registers. Findings without a run are op
      - The partition's mean ``scan_clk`` insertion comes from its routed database
        and shift constraints, one corner a session. The order is: tree, leaf split,
        leaf balance and ``mrg_clk`` trunk (``5_cts``), scan-side gates, the top's
-       shift balance and hold, then the ``scan_clk`` trunk and the hold across the
-       edge. A partition change rebuilds the views and every top stage after them.
+       shift balance and hold, the ``scan_clk`` trunk, then the hold across the edge
+       on the global routes. A partition change rebuilds the views and every top
+       stage after them.
      - top-route-11 stage logs. The views' arrivals were not compared with flat
        arrivals.
    * - C4

@@ -68,11 +68,13 @@ scale with their cells, so the chain is chosen against both corners at once.
 
 ``scan_clk`` reaches the partitions' ``scan_clk`` pins through a second trunk, built
 by the same procedure from the ``scan_clk`` port, which lies beside the ``mrg_clk``
-port, after the top's own shift balance. Its target is the mean arrival of the top's
-registers in shift, less the partition's mean ``scan_clk`` insertion, at SS and at FF.
-The top's registers take ``scan_clk`` through their test clock muxes and the
-functional trees, so both levels' shift clocks then pass the same kind of trunk and
-tree and move together from SS to FF. A line of ``BUFx2`` cells on each pin, used
+port, after the top's own shift balance. It aims the partitions' registers 15 ps after
+the mean arrival of the top's registers in shift, at SS and at FF, because most paths
+across the edge in shift run from the partitions' stream registers into the top's
+landing registers. The top's registers take ``scan_clk`` through their test clock
+muxes, whose scan-side gates are placed beside the muxes at the ports, and then the
+functional trees. Both levels' shift clocks therefore pass a trunk or tree of the same
+kind from neighbouring ports and move together from SS to FF. A line of ``BUFx2`` cells on each pin, used
 before, set the partitions 71 ps after the top's ``mrg_clk`` registers at SS and level
 with them at FF (top-route-10), because the cells speed up more from SS to FF than the
 top's wire-heavy path. The partition's ports and test clock muxes are unchanged.
@@ -91,8 +93,12 @@ snaking route, only with its square root where the leaf is a compact tree, and h
 at all where a detour around a congested spot sets it. A leaf of 12 registers therefore
 adds between 26 and 41 ps, and its far register reads between 41 and 52 ps at SS, or
 39 to 49 ps at TT against the limit of 60. The top splits every buffered leaf of more
-than 12 registers after the tree is built and balances the leaves again. The partition keeps the builder's leaves,
-whose worst clock pin reads 34.3 ps at TT (part-route-11).
+than 12 registers after the tree is built and balances the leaves again. The builder's
+40 um diameter stays, since the worst leaves were packed far inside it, and so does the
+balance's slew target of 50 ps on the estimate, which upsizes or splits a leaf whose
+driver is weak but cannot see the wire's share. The partition keeps the builder's
+leaves, whose worst clock pin reads 44.3 ps at SS, 34.3 ps at TT and 29.7 ps at FF
+(part-route-11).
 
 Every domain has an active-low reset input that is asserted asynchronously and
 released through a two-flop reset synchronizer on its own clock. The synchronizers'
