@@ -48,8 +48,9 @@ Target                  Measure                                                L
                         and the four partitions together, timed flat
 ``check-schedule``      Each scheduled group's mean arrival less its level's   within 150 ps of nominal at SS and FF,
                         mean register arrival, against the schedule            within 20 ps of plan at SS
-``check-hold-area``     Hold buffers (``hold*`` cells of hold repair and the   10% of the partition's standard-cell
-                        kit's ``HB`` delay cells) over standard-cell area      area, 8% of the top's
+``check-hold-area``     Hold buffers (``hold*`` cells of hold repair,          10% of the partition's standard-cell
+                        ``eco_hold_buffer*`` of the routed ECO and the kit's   area, 8% of the top's
+                        ``HB`` delay cells) over standard-cell area
 ``check-slvt``          SLVT cells over all standard cells, by count           25% at each level
 ``check-ir``            Static drop of the partition and of the top added up,  3% on each rail
                         rail by rail

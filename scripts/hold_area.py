@@ -7,8 +7,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_cells
 
-# Hold repair names its buffers hold*; the kit's HB cells are delay cells.
-HOLD_NAME = re.compile(r"(.*/)?hold\d+")
+# Hold repair names its buffers hold*, the routed buffer ECO eco_hold_buffer*;
+# the kit's HB cells are delay cells.
+HOLD_NAME = re.compile(r"(.*/)?(hold|eco_hold_buffer)\d+")
 DELAY_MASTER = re.compile(r"HB\d+x\w+_ASAP7_75t_\w+")
 
 
