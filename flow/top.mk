@@ -115,6 +115,9 @@ TOP_CLOCK_LEAF_SLEW_PS   ?= 50
 # 68.4 ps at TT, against 60 (top-route-10). The limit is derived in the
 # specification's clock tree section.
 TOP_CLOCK_LEAF_SINKS     ?= 12
+# and spans at most this half-perimeter, in um: a leaf of 10 registers over
+# 65 um read 74.2 ps at TT in top-route-11
+TOP_CLOCK_LEAF_SPAN_UM   ?= 40
 # Longest branch of the partition clock trunk between repeaters, in um
 TOP_TRUNK_REPEAT_UM      ?= 60
 # The register tree's placement estimate at the clock tree stage runs late
@@ -251,6 +254,7 @@ TOP_LATE_ENV = \
   CLOCK_LEAF_WINDOW_PS=$(TOP_CLOCK_LEAF_WINDOW_PS) \
   CLOCK_LEAF_SLEW_PS=$(TOP_CLOCK_LEAF_SLEW_PS) \
   CLOCK_LEAF_SINKS=$(TOP_CLOCK_LEAF_SINKS) \
+  CLOCK_LEAF_SPAN_UM=$(TOP_CLOCK_LEAF_SPAN_UM) \
   TRUNK_REPEAT_UM=$(TOP_TRUNK_REPEAT_UM) \
   CLOCK_TREE_EXCESS_PS="$(TOP_CLOCK_TREE_EXCESS_PS)" \
   CLOCK_TREE_LEAD_PS=$(TOP_CLOCK_TREE_LEAD_PS) \

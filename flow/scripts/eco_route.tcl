@@ -265,9 +265,11 @@ if {$markers} {
   error "eco_route: detailed routing left $markers markers ($reports/${output}_drc.rpt)"
 }
 
-# Extract the new wires for the next session and the views
+# Write the database, then extract the new wires for the next session
+# extract_parasitics drops the router's patches from the database, so it
+# comes after write_db: written after it, top-route-11's database lost its
+# patches and sign-off found 14,837 M2 minimum-area markers.
+write_db $::env(STAGE_DIR)/$output.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/$output.spef
-
-write_db $::env(STAGE_DIR)/$output.odb

@@ -14,24 +14,29 @@ proc clock_leaves_span {sinks} {
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Split every buffered leaf that has more than max_sinks registers
+# Split every buffered leaf of more than max_sinks registers or max_span_um
+# A leaf of 10 registers over 65 um (half-perimeter) read 74.2 ps at TT in
+# top-route-11, with the count alone limited.
 # The global router takes a net that reaches register clock pins as a signal
 # net, so the leaves are routed on M2 and M3, and where the registers are
 # packed they detour. The placement estimate misses both: a leaf of 19
 # registers in a 24 x 12 um box read 39.3 ps at its far register at SS, and
 # 72.5 ps on the extracted wires (top-route-10). Each split moves the half of
 # the registers that lies farther from the driver to a copy of it.
-proc clock_leaves_limit {clock max_sinks} {
+proc clock_leaves_limit {clock max_sinks max_span_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
   for {set pass 0} {$pass < 4} {incr pass} {
     set changes 0
     dict for {inst sinks} [clock_balance_leaf_groups [clock_balance_arrivals $clock]] {
-      if {[llength $sinks] <= $max_sinks || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {[llength $sinks] < 2 || ![regexp {^BUF} [[$inst getMaster] getName]]} {
         continue
       }
       set span [expr {[clock_leaves_span $sinks] / double($dbu)}]
+      if {[llength $sinks] <= $max_sinks && $span <= $max_span_um} {
+        continue
+      }
       set moved [clock_balance_split $inst $sinks clkleafsplit_${split}_$clock]
       puts [format "clock_leaves: %s, %d registers over %.1f um, %d moved to a copy" \
         [$inst getName] [llength $sinks] $span $moved]
@@ -43,7 +48,7 @@ proc clock_leaves_limit {clock max_sinks} {
     }
     estimate_parasitics -placement
   }
-  puts "clock_leaves: $clock, $split leaves split at $max_sinks registers"
+  puts "clock_leaves: $clock, $split leaves split at $max_sinks registers or $max_span_um um"
   return $split
 }
 
