@@ -116,7 +116,7 @@ TOP_CLOCK_LEAF_SLEW_PS   ?= 50
 # specification's clock tree section.
 TOP_CLOCK_LEAF_SINKS     ?= 12
 # and spans at most this half-perimeter, in um: a leaf of 10 registers over
-# 65 um read 74.2 ps at TT in top-route-11
+# 76 um read 74.2 ps at TT in top-route-11
 TOP_CLOCK_LEAF_SPAN_UM   ?= 40
 # Longest branch of the partition clock trunk between repeaters, in um
 TOP_TRUNK_REPEAT_UM      ?= 60

@@ -481,3 +481,13 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 0
      - 4,202.6
+   * - top-route-11
+     - sienna_top
+     - b3ba148, ``make top-final`` (seven threads) on part-route-11's database, ``signoff run --record``
+     - GDS; SIGNOFF FAIL: the buffer ECO's database lost its patches (routing, drc, lvs; fixed in 71f6815), the partition's GDS time stamp (levels), clock-pin slew 74.2 ps at TT on a 76 um leaf; flat shift hold -26.4 ps at SS, -33.3 ps at FF
+     - +21.6 (func, SS, extracted)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0 (router); 14,837 M2 minimum-area at sign-off
+     - 4,243.3

@@ -15,7 +15,7 @@ proc clock_leaves_span {sinks} {
 }
 
 # Split every buffered leaf of more than max_sinks registers or max_span_um
-# A leaf of 10 registers over 65 um (half-perimeter) read 74.2 ps at TT in
+# A leaf of 10 registers over 76 um (half-perimeter) read 74.2 ps at TT in
 # top-route-11, with the count alone limited.
 # The global router takes a net that reaches register clock pins as a signal
 # net, so the leaves are routed on M2 and M3, and where the registers are

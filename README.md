@@ -12,20 +12,21 @@ It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened part
 The partition is signed off: run part-route-11 (commit 962744d) ends SIGNOFF PASS with
 28 checks, among them setup and hold in both modes at SS, TT and FF, routing, DRC, LVS,
 the RTL comparison, gate-level simulation, coverage, mutants, IR and the die-area goal
-of the frozen outline. It is the first partition run whose stages repeat from run to
-run: the stock cell-mirroring step gave different results from equal databases, which
-is why release-4 did not repeat top-route-9 (`runs/part-repeat-1.rst`). The top is not
-signed off. Its run top-route-10 (962744d, on part-route-10's database, seven fixed
-threads) gives equal databases when its clock tree and shift passes run twice
-(`runs/top-repeat-1.rst`). Its setup, hold and slew checks pass in both modes, where
-release-4 missed shift hold and slew. Its sign-off misses the clock-pin slew limit at TT
-on six of 4,543 clock pins (68.4 ps against 60 at
-`u_landing0.g_entry[1].stored_data[46]_reg/CLK`), besides the PHY budgets' sdc row, a
-'tool:' row. The project's own
-checks still miss flat timing in the shift mode (-29.1 ps of hold at SS, -17.8 ps at
-FF), whose causes are read in `runs/flat-shift-read-1.rst`. The latest clean-checkout
-`make signoff`, release-4 (c9731a2, `runs/release-4.rst`), predates these changes. Every
-miss stands in `signoff/pending` with its figure.
+of the frozen outline. The partition's flow at the current commits rebuilds the same
+database, netlist, DEF and SPEF by content (its shift passes and the new buffer ECO
+stage ran again), but writes a GDS with a new time stamp. The top is not signed off.
+Its latest run, top-route-11 (b3ba148, on part-route-11), adds a leaf limit at the
+clock tree, a trunk for the partitions' scan clock, the test muxes' scan-side gates at
+their ports and a buffer-and-reroute ECO stage (`runs/top-route-11.rst`,
+`runs/top-eco-route-1.rst`). It ends SIGNOFF FAIL: the ECO stage wrote its database
+after extraction and lost the router's patches (routing, DRC, LVS; fixed in 71f6815,
+not run again), the partition's GDS time stamp (levels), and the clock-pin slew limit
+at TT (74.2 ps against 60 on a leaf of ten registers over 76 um; the span limit of
+71f6815 is not yet routed), besides the PHY budgets' sdc 'tool:' row. The project's
+flat timing passes the functional mode and misses the shift mode (-26.4 ps at SS,
+-33.3 ps at FF). The latest clean-checkout `make signoff`, release-4 (c9731a2,
+`runs/release-4.rst`), predates this flow. Every miss stands in `signoff/pending` with
+its figure or in the run records.
 The RTL is frozen at commit 13db364.
 
 ![Routed partition](runs/sienna_part_final.png)
@@ -42,23 +43,24 @@ the flow's own estimates (placement or global route), not from extracted parasit
 |---|---|---|---|---|
 | Setup, partition | WNS >= 0 | +9.4 ps at SS on extracted wires; +206.3 ps at TT, +302.2 ps at FF; shift mode +4.42 ns (part-route-10: +33.4 ps at SS) | part-route-11, 962744d (`signoff run --record`, SIGNOFF PASS) | met |
 | Hold, partition | >= 0 at SS and FF | func and shift +19.7 ps at SS, +10.4 ps at TT, +5.3 ps at FF, after eight hold swaps in the ECO (+1.4 ps before them) | part-route-11 | met |
-| Setup, top | WNS >= 0 | +40.7 ps at SS on extracted wires; +286.5 ps at TT, +403.5 ps at FF; shift mode +4.35 ns | top-route-10, 962744d (`signoff run --record`) | met |
-| Hold, top | >= 0 at SS and FF | functional and shift +29.0 ps at SS, +18.6 ps at TT, +4.7 ps at FF after the ECO's and the swap stage's hold swaps (-4.1 ps at FF before them); release-4: shift -1.6 ps at SS from `rec_ready` | top-route-10; release-4, c9731a2 | met in top-route-10 |
+| Setup, top | WNS >= 0 | +21.6 ps at SS on extracted wires in top-route-11; top-route-10: +40.7 ps at SS, +286.5 ps at TT, +403.5 ps at FF, shift mode +4.35 ns | top-route-11, b3ba148; top-route-10, 962744d (`signoff run --record`) | met |
+| Hold, top | >= 0 at SS and FF | top-route-11: +3.6 ps (sign-off) after the swaps and 54 shift hold buffers of the buffer ECO stage (shift -9.3 ps at SS before it); top-route-10: +29.0 ps at SS, +4.7 ps at FF in both modes | top-route-11; top-route-10 | met |
 | Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
 | Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 299.0 ps (`ch_clk`) and 193.6 ps (`mrg_clk`) at SS (part-route-10); `mrg_clk` from the top's root to the latest block sink 474.6 ps at SS, 308.9 ps at FF, the top's own sinks 478.4 ps at most, extracted | `check-insertion` on top-route-10 with part-route-10 | met |
-| Skew of unscheduled sinks | 80 ps partition `ch_clk`; `mrg_clk` 100 ps across both levels on flat extracted latency, with 30 ps for the partition's own sinks, 15 ps at the block pins and 30 ps for the top's own sinks (0 to 20 ps early) as an allocation, reported and not judged | partition `ch_clk` 43.1 ps at SS, 24.9 ps at FF; `mrg_clk` across the levels 78.5 ps at SS, 68.4 ps at FF (release-4: 84.7 and 73.8 ps). Allocation: the top's own sinks 78.5 ps (over 30), the partitions' own sinks 21.6 ps alone and 36.1 ps timed flat (30), the block pins 5.4 ps (15), the top's sinks 11.3 ps early (0 to 20) | `check-skew` on top-route-10 with part-route-10 | met |
+| Skew of unscheduled sinks | 80 ps partition `ch_clk`; `mrg_clk` 100 ps across both levels on flat extracted latency, with 30 ps for the partition's own sinks, 15 ps at the block pins and 30 ps for the top's own sinks (0 to 20 ps early) as an allocation, reported and not judged | partition `ch_clk` 51.1 ps at SS, 33.5 ps at FF; `mrg_clk` across the levels 75.7 ps at SS, 64.1 ps at FF (top-route-10: 78.5 and 68.4 ps) | `check-skew` on top-route-11 with part-route-11 | met |
+| Port-register skew | plan: within 40 ps of the clock's mean, an allocation inside sign-off's own check | sign-off `clocks` port_skew at the top: `host_clk` 39.5 ps at SS, 25.4 ps at TT, 17.2 ps at FF (limit 100 ps); `scan_clk` 91.4 ps at SS (limit 500 ps) | top-route-11 | sign-off passes; the 40 ps allocation is not judged by a project script |
 | Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -88.9 ps (plan -100), partition stream FIFO write -47.2 ps (plan -60) (part-route-10); top output FIFO writes -63.9, -73.3, -54.9 and -63.3 ps (plan -60) at SS, extracted (`doc/skew_schedule.rst` gives each group's paths from release-4) | `check-schedule` on top-route-10 with part-route-10 | met |
-| SLVT share | <= 25% per level | partition 6.22% of 52,091 cells (part-route-11), top 9.58% of 28,231 (top-route-10) | `check-slvt` | met |
+| SLVT share | <= 25% per level | partition 6.22% of 52,091 cells (part-route-11), top 9.43% of 28,647 (top-route-11) | `check-slvt` | met |
 | Power | not limited | 244.2 mW for the whole block, the partitions counted through the `levels` link (top-route-10); partition 44.87 mW (part-route-11), 34.7 mW of it in its macros in part-route-10 (typical-only SRAM models: an estimate) | top-route-10, part-route-11 | recorded |
-| Hold-buffer area | <= 10% partition, 8% top | partition 5.72% (5,514 buffers, 402.0 um2, part-route-11), top 6.35% (3,660 buffers, 266.8 um2, top-route-10; release-4 7.02%) | `check-hold-area` | met |
-| Static IR drop | 1.5% per level, 3% together | partition 1.38% on VDD, 1.19% on VSS (part-route-11); top 1.45% on VDD, 1.32% on VSS (top-route-10); sums with part-route-10 2.78% and 2.51% | part-route-11, top-route-10, `check-ir` | met |
+| Hold-buffer area | <= 10% partition, 8% top | partition 5.72% (5,514 buffers, 402.0 um2, part-route-11), top 6.63% (3,860 buffers with the ECO's 54, 281.4 um2, top-route-11; top-route-10 6.35%); a pass that repaired shift hold both in the block scan stage and on the global routes reached 8.87% | `check-hold-area` | met |
+| Static IR drop | 1.5% per level, 3% together | partition 1.38% on VDD, 1.19% on VSS (part-route-11); top 1.45% on VDD, 1.32% on VSS; sums 2.83% and 2.50% | part-route-11, top-route-11, `check-ir` | met |
 | Partition utilization | 56% | 56.59% on the frozen core of 120.96 x 157.14 um (part-route-11; 56.40% in part-route-10); die 19,613 um2 against the 19,751 um2 goal | `check-utilization`, `signoff` goals on part-route-11 | met within the check's 2 points |
-| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: 0 router markers, routing, DRC and LVS pass (part-route-11); top: 0 router markers, routing, DRC and LVS pass (top-route-10); release-3's top failed on one M4 marker that its detailed route left | part-route-11, top-route-10, release-3 | met |
+| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: pass (part-route-11); top-route-11: 0 router markers, but sign-off fails routing (14,837 M2 minimum-area and corner-spacing markers), DRC and LVS (five wires missing from the GDS) because the buffer ECO stage wrote its database after extraction, which drops the router's patches (fixed in 71f6815, not run again); top-route-10 passed | part-route-11, top-route-11, top-route-10 | open at the top |
 | Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1, 22ac5ea | met at placement |
 | Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 52,091 placed at the final database | part-route-11 | over plan, see below |
 | Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 28,231 placed at the final database | top-route-10 | over plan |
 | Whole block | about 117,000 placed, 24 macros | 236,595 (4 x 52,091 + 28,231), 24 macros | part-route-11, top-route-10 | over plan |
-| Clock-pin slew | 60 ps at TT | top-route-10: 68.4 ps at six of 4,543 clock pins, worst `u_landing0.g_entry[1].stored_data[46]_reg/CLK` (a 20-sink leaf behind a BUFx12f); partition part-route-11 passes | top-route-10, part-route-11 | open at the top, in `signoff/pending` |
+| Clock-pin slew | 60 ps at TT | top-route-11: 74.2 ps at TT (76.1 at SS, 74.2 at FF) on five pins of a ten-register leaf over 76 um, worst `u_landing3.waiting_reg/CLK`; top-route-10: 68.4 ps at TT (72.5 at SS, 68.1 at FF) on 19-register leaves, which the 12-register limit now splits; partition 34.3 ps at TT (44.3 at SS, 29.7 at FF) | top-route-11, top-route-10, part-route-11 | open at the top, in `signoff/pending`; the 40 um span limit (71f6815) is not yet routed |
 | `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
 | `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench`, 35d38ff | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
@@ -72,7 +74,7 @@ the flow's own estimates (placement or global route), not from extracted parasit
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122; chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift`, 543484c and 5c2e47f | met at placement |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state`, 490cecb | met |
 | Gate-level simulation, equivalence | pass | `gatesim` 24 of 24 at both levels; `equiv` and `rtl` pass at both levels | part-route-11, top-route-10 | met |
-| Flat timing across the levels | every mode and corner met | functional setup +33.4 ps at SS, hold +19.0 ps at SS and +4.7 ps at FF; shift hold -29.1 ps at SS and -17.8 ps at FF (PHY inputs into the partitions' capture registers, configuration and stream paths across the levels, `runs/flat-shift-read-1.rst`); release-4: -30.9 and -19.0 ps | `check-flat-timing` on top-route-10 with part-route-10; release-4, c9731a2 | functional met; shift open, in `signoff/pending` |
+| Flat timing across the levels | every mode and corner met | top-route-11: functional setup +9.3 ps at SS, hold +19.7 ps at SS and +3.6 ps at FF; shift hold -26.4 ps at SS and -33.3 ps at FF, from configuration paths out of the top's `host_clk` tree (whose scan path is wire while its `mrg_clk` side is balanced with cells) and the fabric port outputs counted from a partition register; PHY inputs, counted from their capture registers' mean, and the stream paths pass (top-route-10: -29.1 and -17.8 ps, -4.4 and -7.4 ps with the new PHY rule) | `check-flat-timing` on top-route-11 with part-route-11 | functional met; shift open, in `signoff/pending` |
 
 Cell counts include every register kept by name, scan flops and the port and repair
 buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
@@ -88,32 +90,28 @@ Misses stand in `signoff/pending` with their figures. These are the main ones:
 
 - No release run has been made at the current flow. release-4 (c9731a2) is the latest
   clean-checkout `make signoff`; the figures of this flow come from the development runs
-  part-route-11 and top-route-10, and top-route-10 was built on part-route-10's
-  database, not on part-route-11's. Release 1.0 is not made.
+  part-route-11 and top-route-11. Release 1.0 is not made.
 - `signoff`'s sdc check reads the top's PHY budgets against the `ch_clk` port, since
   the top has no `ch_clk` register of its own; the budgets carry the partition's mean
   insertion as the plan asks. The pending row starts with 'tool:' (signoff 1.6d, same
-  reading in top-route-10), and flat timing (`check-flat-timing`) times these inputs
+  reading in top-route-11), and flat timing (`check-flat-timing`) times these inputs
   from the partitions' registers instead.
-- top-route-10 misses the clock-pin slew limit at TT on six clock pins, worst
-  `u_landing0.g_entry[1].stored_data[46]_reg/CLK` at 68.4 ps against 60. The leaf net has
-  20 sinks behind a BUFx12f and reads 72.5 ps at SS on the extracted wires, where the
-  clock tree stage held leaves to 50 ps on its estimate. Taking the driver to SLVT
-  brought it to 70.2 ps only, so the swap stage cannot mend it.
-- Flat timing in the shift mode misses hold: -29.1 ps at SS and -17.8 ps at FF in
-  top-route-10, -30.9 and -19.0 ps in release-4. Every PHY input counts from the one
-  register nearest the die's mean scan clock, so derating acts on two unrelated clock
-  paths in full, and the partitions' scan clock, delayed by a line of cells, arrives
-  71 ps after the top's registers at SS and level with them at FF
-  (`runs/flat-shift-read-1.rst`). A scan clock whose partition branches are built like
-  the top's own, and hold buffers for the residue, are not done.
-- The final path repairs hold and slew after routing by threshold-voltage swaps only
-  (`8_3_swap`, `7_3_swap`). An ECO that adds cells needs an incremental route, and the
-  router stopped on DRT-1231 with 1,671 markers across the die after one buffer on
-  release-4's top, and the same with no new cell at all when one untouched net was
-  rerouted on top-route-10 (`runs/top-eco-swap-1.rst`): the router does not take a
-  finished route back as a clean start. The shift ECO targets (`make shift-eco`, `make top-shift-eco`) stay outside
-  the final path for that reason.
+- The top's clock-pin slew at TT: 74.2 ps against 60 in top-route-11 on a leaf of ten
+  registers over 76 um. Leaves are routed as signal nets on M2 and M3, where the
+  clock tree's estimate misses the wire's share of the slew. The top now splits leaves
+  above 12 registers or a 40 um span; the span limit has not been routed yet.
+- Flat timing in the shift mode: -26.4 ps at SS and -33.3 ps at FF in top-route-11.
+  The PHY inputs and the stream paths now pass. The top's `host_clk` registers take
+  `scan_clk` through 320 um of wire while its `mrg_clk` side is balanced to them with
+  cells, so configuration paths into the partitions fail at FF, and the fabric port's
+  output budgets count from the die's mean register, which flat is now a partition
+  register.
+- The buffer ECO stage (`8_4_eco_route`, `7_4_eco_route`) routed 54 shift hold buffers
+  on top-route-11 to zero router markers, but wrote its database after extraction, so
+  sign-off's routing, DRC and LVS failed on missing patches. Fixed in 71f6815 and not
+  yet run again.
+- `flow/scripts/gds.sh` writes a time stamp into the GDS, so a partition's final stage
+  run again gives a GDS that its sign-off has not judged (`levels` at the top).
 - The plan's port registers within 40 ps of their clock's mean are not checked by a
   project script.
 - release-3's top failed routing and DRC on one M4 spacing marker that its detailed
