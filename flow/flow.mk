@@ -357,7 +357,7 @@ $(PART_BUILD)/8_4_eco_route.odb: $(PART_BUILD)/8_4_eco_route.hash
 	  env SPEF=8_4_eco_route_func ECO_ROUTE_GUARD=8_4_eco_route_func $(PART_ECO_ROUTE) $(subst INPUT=6_cts OUTPUT=6_2_shift,INPUT=8_4_eco_route_func OUTPUT=8_4_eco_route,$(PART_LATE_SHIFT)) flow/scripts/eco_route.tcl)
 
 $(PART_BUILD)/9_final.hash: $(PART_BUILD)/8_4_eco_route.odb part-force
-	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(PART_GDS_FILES),$(PART_ENV) $(PART_LATE_ENV))
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh flow/scripts/gds_dates.py $(PART_GDS_FILES),$(PART_ENV) $(PART_LATE_ENV))
 
 $(PART_BUILD)/9_final.odb: $(PART_BUILD)/9_final.hash
 	$(call part_run,9_final,env INPUT=8_4_eco_route OUTPUT=9_final $(PART_LATE) flow/scripts/final.tcl && \

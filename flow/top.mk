@@ -564,7 +564,7 @@ $(TOP_BUILD)/7_4_eco_route.odb: $(TOP_BUILD)/7_4_eco_route.hash
 	  env INPUT=7_4_eco_route_func OUTPUT=7_4_eco_route SPEF=7_4_eco_route_func ECO_ROUTE_GUARD=7_4_eco_route_func $(TOP_ECO_ROUTE) $(TOP_SWAP_SHIFT) flow/scripts/eco_route.tcl)
 
 $(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_4_eco_route.odb $(TOP_BLOCK_GDS) top-force
-	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh $(TOP_GDS_FILES),$(TOP_ENV) $(TOP_LATE_ENV))
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh flow/scripts/gds_dates.py $(TOP_GDS_FILES),$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
 	$(call top_run,8_final,env INPUT=7_4_eco_route OUTPUT=8_final $(TOP_LATE) flow/scripts/final.tcl && \

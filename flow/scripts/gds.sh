@@ -31,3 +31,8 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz \
 
 # Stop on an empty stream
 test -s "$stem.gds"
+
+# Write it again with zero dates, so that the same database gives the same file
+klayout -zz -rd gds_file="$stem.gds" -r "$(dirname "$0")/gds_dates.py"
+test -s "$stem.gds.tmp"
+mv "$stem.gds.tmp" "$stem.gds"

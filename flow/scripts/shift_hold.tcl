@@ -30,10 +30,16 @@ estimate_parasitics -placement
 # structure, and later stages keep it (scan_clock_keep). In part-route-6 the
 # ch_clk side's long wire was buffered only at global route, after the delay
 # line was sized, and shift hold missed by 85.9 ps on the extracted wires.
+# The top builds its whole scan clock distribution, balanced, in the stage
+# before this one (flow/top/scan_root.tcl) and sets SCAN_CLOCK_BUILT.
 source flow/scripts/scan_clock.tcl
-repair_clock_nets
-estimate_parasitics -placement
-scan_clock_balance scan_clk $::env(CLOCK_PORTS) BUFx2_ASAP7_75t_$::env(CLOCK_VT)
+if {[info exists ::env(SCAN_CLOCK_BUILT)] && $::env(SCAN_CLOCK_BUILT)} {
+  puts "shift_hold: scan_clk distribution built by an earlier stage, left as it is"
+} else {
+  repair_clock_nets
+  estimate_parasitics -placement
+  scan_clock_balance scan_clk $::env(CLOCK_PORTS) BUFx2_ASAP7_75t_$::env(CLOCK_VT)
+}
 
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
