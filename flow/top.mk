@@ -278,7 +278,7 @@ TOP_LATE     = env $(TOP_ENV) $(TOP_LATE_ENV) taskset -c $(TOP_CPUS) openroad -t
 # that the partitions' views can meet: their ch_clk pins are parked in this
 # mode and their views carry no scan_clk arcs.
 TOP_LATE_SHIFT = env $(TOP_ENV) $(TOP_LATE_ENV) INPUT=5_1_scan_root OUTPUT=5_2_shift \
-  SDC_FILE=flow/sdc/$(TOP)_shift.sdc FREE_PORTS=scan_en \
+  SDC_FILE=flow/sdc/$(TOP)_shift.sdc FREE_PORTS=scan_en SCAN_CLOCK_BUILT=1 \
   SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
   taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 TOP_ODB_PY   = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_splash -exit -python
@@ -302,7 +302,7 @@ endef
 
 TOP_SHARED := flow/top/load.tcl flow/scripts/mirror.tcl flow/sdc/$(TOP)_func.sdc
 
-.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-block-scan top-groute top-route top-eco top-swap top-eco-route top-shift-eco top-final top-check top-clean
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-groute top-route top-eco top-swap top-eco-route top-shift-eco top-final top-check top-clean
 
 # Partition views, one OpenROAD session a view
 $(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
@@ -418,20 +418,6 @@ $(TOP_BUILD)/5_cts.hash: $(TOP_BUILD)/4_3_place_dp.odb top-force
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.hash
 	$(call top_run,5_cts,env INPUT=4_3_place_dp OUTPUT=5_cts $(TOP_LATE) flow/scripts/cts.tcl)
 
-# Bring the test clock muxes' scan-side gates to their muxes
-$(TOP_BUILD)/5_1_scan_root.hash: $(TOP_BUILD)/5_cts.odb top-force
-	$(call top_hash,$< $(TOP_LATE_SHARED) flow/top/scan_root.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
-
-$(TOP_BUILD)/5_1_scan_root.odb: $(TOP_BUILD)/5_1_scan_root.hash
-	$(call top_run,5_1_scan_root,env INPUT=5_cts OUTPUT=5_1_scan_root $(TOP_LATE) flow/top/scan_root.tcl)
-
-# Repair hold in the shift mode on its own constraints
-$(TOP_BUILD)/5_2_shift.hash: $(TOP_BUILD)/5_1_scan_root.odb top-force
-	$(call top_hash,$< $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/shift_hold.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
-
-$(TOP_BUILD)/5_2_shift.odb: $(TOP_BUILD)/5_2_shift.hash
-	$(call top_run,5_2_shift,$(TOP_LATE_SHIFT) flow/scripts/shift_hold.tcl)
-
 # The partitions' shift views carry the scan_clk arcs across the partition's
 # edge (flow/top/scan_insertion.tcl). The shift stage on the global routes and the shift ECO
 # time on them and on flow/top/shift_stage.sdc, which gives the registers that
@@ -451,31 +437,42 @@ TOP_LATE_SHIFT_VIEWS = env $(TOP_ENV) $(TOP_LATE_ENV) \
   FREE_PORTS=scan_en SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
   taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 
-# Build the partitions' scan_clk pins a trunk like their mrg_clk pins'
-# (flow/top/block_scan_clock.tcl). The partitions' registers are aimed this
-# far ahead of the top's mean scan_clk arrival, which the trunk takes as the
-# routed figure (TOP_CLOCK_TREE_EXCESS_PS, 21 ps at SS). Most paths across the
-# edge in shift run from the partitions' stream registers into the landing
-# registers, and few the other way (configuration, stream ready). Aimed level
-# on the routed figure, the partitions read 29.6 ps early on the global-route
-# estimate, and the shift repair there took 2,697 hold buffers in its first
-# round (top-route-11). The partitions are therefore aimed 15 ps after the
-# top's estimate, as the functional trunk aims them 10 ps after.
-TOP_BLOCK_SCAN_LEAD_PS ?= -36
-TOP_BLOCK_SCAN = env INPUT=5_2_shift OUTPUT=5_3_block_scan BLOCK_SCAN_LEAD_PS=$(TOP_BLOCK_SCAN_LEAD_PS) $(TOP_LATE_SHIFT_VIEWS)
+# Scan clock distribution (flow/top/scan_root.tcl)
+# One buffer cell and one stage length throughout, so that every branch keeps
+# the same ratio of cell to wire delay from SS to FF. The partitions'
+# registers are aimed TOP_SCAN_PART_LAG_PS after the top's on the placement
+# estimate. Most paths across the edge in shift run from the partitions'
+# stream registers into the landing registers, and few the other way
+# (configuration, stream ready). Aimed level on the routed figure, the
+# partitions read 29.6 ps early on the global-route estimate, and the shift
+# repair there took 2,697 hold buffers in its first round (top-route-11).
+TOP_SCAN_CLOCK_CELL     := BUFx12f_ASAP7_75t_$(TOP_CLOCK_VT)
+TOP_SCAN_CLOCK_STAGE_UM ?= 45
+TOP_SCAN_PART_LAG_PS    ?= 15
+TOP_SCAN_ROOT = env INPUT=5_cts OUTPUT=5_1_scan_root SCAN_CLOCK_CELL=$(TOP_SCAN_CLOCK_CELL) \
+  SCAN_CLOCK_STAGE_UM=$(TOP_SCAN_CLOCK_STAGE_UM) SCAN_PART_LAG_PS=$(TOP_SCAN_PART_LAG_PS) $(TOP_LATE_SHIFT_VIEWS)
 
-$(TOP_BUILD)/5_3_block_scan.hash: $(TOP_BUILD)/5_2_shift.odb $(TOP_VIEWS)/$(TOP_BLOCK)_scan.tcl $(TOP_SHIFT_VIEWS) top-force
+$(TOP_BUILD)/5_1_scan_root.hash: $(TOP_BUILD)/5_cts.odb $(TOP_VIEWS)/$(TOP_BLOCK)_scan.tcl $(TOP_SHIFT_VIEWS) top-force
 	$(call top_hash,$< $(TOP_VIEWS)/$(TOP_BLOCK)_scan.tcl $(TOP_SHIFT_VIEWS) $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/top/shift_stage.sdc \
-    flow/top/block_scan_clock.tcl flow/top/clock_trunk.tcl flow/top/clock_leaves.tcl flow/scripts/clock_balance.tcl flow/scripts/schedule.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_BLOCK_SCAN_LEAD_PS) $(TOP_BLOCK_SHIFT_EXTRA_PS))
+    flow/top/scan_root.tcl flow/top/clock_trunk.tcl flow/top/clock_leaves.tcl flow/scripts/schedule.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV) \
+    $(TOP_SCAN_CLOCK_CELL) $(TOP_SCAN_CLOCK_STAGE_UM) $(TOP_SCAN_PART_LAG_PS) $(TOP_BLOCK_SHIFT_EXTRA_PS))
 
-$(TOP_BUILD)/5_3_block_scan.odb: $(TOP_BUILD)/5_3_block_scan.hash
-	$(call top_run,5_3_block_scan,$(TOP_BLOCK_SCAN) flow/top/block_scan_clock.tcl)
+$(TOP_BUILD)/5_1_scan_root.odb: $(TOP_BUILD)/5_1_scan_root.hash
+	$(call top_run,5_1_scan_root,$(TOP_SCAN_ROOT) flow/top/scan_root.tcl)
 
-$(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_3_block_scan.odb top-force
+# Repair hold in the shift mode on its own constraints
+$(TOP_BUILD)/5_2_shift.hash: $(TOP_BUILD)/5_1_scan_root.odb top-force
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/shift_hold.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
+
+$(TOP_BUILD)/5_2_shift.odb: $(TOP_BUILD)/5_2_shift.hash
+	$(call top_run,5_2_shift,$(TOP_LATE_SHIFT) flow/scripts/shift_hold.tcl)
+
+
+$(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_2_shift.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/groute.tcl,$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/6_1_groute.odb: $(TOP_BUILD)/6_1_groute.hash
-	$(call top_run,6_1_groute,env INPUT=5_3_block_scan OUTPUT=6_1_groute $(TOP_LATE) flow/scripts/groute.tcl)
+	$(call top_run,6_1_groute,env INPUT=5_2_shift OUTPUT=6_1_groute $(TOP_LATE) flow/scripts/groute.tcl)
 
 # Repair shift-mode hold on the global routes, on the shift stage's constraints
 $(TOP_BUILD)/6_1_groute_shift.hash: $(TOP_BUILD)/6_1_groute.odb $(TOP_SHIFT_VIEWS) top-force
@@ -572,7 +569,6 @@ $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
 
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-shift-hold: $(TOP_BUILD)/5_2_shift.odb
-top-block-scan: $(TOP_BUILD)/5_3_block_scan.odb
 top-groute: $(TOP_BUILD)/6_1_groute_shift.odb
 top-route: $(TOP_BUILD)/6_2_droute.odb
 top-eco: $(TOP_BUILD)/7_eco.odb

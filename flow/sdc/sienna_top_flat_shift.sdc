@@ -3,111 +3,100 @@
 
 source /opt/signoff/sdc.tcl
 
-# Capture registers of every partition's PHY inputs
-# The top's hierarchical instances are its partitions. Returns the partition,
-# the mean arrival at its capture registers and its PHY inputs, for each
-# partition in turn. A
-# session reads this file at global level, so the work is kept inside a proc
-# to leave the session's variables alone.
-proc phy_capture_references {clock_name} {
+# Levels of the budgeted ports
+# A level is a partition (a hierarchical instance of the top) or the top's
+# own logic. An input belongs to the level of the registers that its fan-out
+# reaches, an output to the level of the registers that launch it. Returns
+# the level, the mean arrival at all of its registers and its inputs and
+# outputs, for each level in turn. A session reads this file at global level,
+# so the work is kept inside a proc to leave the session's variables alone.
+proc port_levels {clock_name inputs outputs} {
   set partitions [lmap instance [get_cells -filter "is_hierarchical == 1" *] {get_full_name $instance}]
   if {![llength $partitions]} {
     error "flat shift constraints: the top holds no partition"
   }
-  set phy_inputs [get_ports -quiet -filter "direction == input" phy*]
-  if {![llength $phy_inputs]} {
-    error "flat shift constraints: no phy* input port"
-  }
 
-  # Take the arrival of every register
+  # Take the level and the arrival of every register
   lassign [::clock_arrival::measure $clock_name] clock sinks die_means
-  if {![dict size $die_means]} {
-    error "flat shift constraints: $clock reaches no register through a propagated tree"
+  if {[dict size $die_means] != 1} {
+    error "flat shift constraints: $clock_name reaches no register through a propagated tree, or the session has more than one corner"
   }
-  set clock_pins_of [dict create]
+  set corner [lindex [dict keys $die_means] 0]
+  set level_of [dict create]
+  set times [dict create]
   dict for {pin corners} $sinks {
-    dict lappend clock_pins_of [sta::get_full_name [$pin instance]] $pin
+    set register [sta::get_full_name [$pin instance]]
+    set level top
+    foreach partition $partitions {
+      if {[string match $partition/* $register]} {
+        set level $partition
+      }
+    }
+    dict set level_of $register $level
+    dict lappend times $level [dict get $corners $corner]
   }
 
-  # Give each PHY input to the one partition that it reaches
+  # Give each port to the one level that it reaches
   set ports_of [dict create]
-  set captures_of [dict create]
-  foreach port $phy_inputs {
+  foreach port [concat $inputs $outputs] {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -flat -endpoints_only]
+    } else {
+      set pins [get_fanin -to $port -flat -startpoints_only]
+    }
     set reached {}
-    foreach pin [get_fanout -from $port -flat] {
-      foreach partition $partitions {
-        if {[string match $partition/* [get_full_name $pin]] && $partition ni $reached} {
-          lappend reached $partition
-        }
+    foreach pin $pins {
+      set register [sta::get_full_name [$pin instance]]
+      if {[dict exists $level_of $register] && [dict get $level_of $register] ni $reached} {
+        lappend reached [dict get $level_of $register]
       }
     }
     if {[llength $reached] != 1} {
-      error "flat shift constraints: [get_full_name $port] reaches [expr {[llength $reached] ? "each of $reached" : "none of $partitions"}], where it must reach exactly one partition"
+      error "flat shift constraints: [get_full_name $port] reaches [expr {[llength $reached] ? "registers of each of [join $reached {, }]" : "no $clock register"}], where it must reach the registers of exactly one level"
     }
-    set partition [lindex $reached 0]
-    dict lappend ports_of $partition $port
-    foreach pin [get_fanout -from $port -flat -endpoints_only] {
-      set register [sta::get_full_name [$pin instance]]
-      if {[string match $partition/* $register] && [dict exists $clock_pins_of $register]} {
-        dict set captures_of $partition $register 1
-      }
-    }
+    dict lappend ports_of [lindex $reached 0] $port
   }
 
+  # Mean arrival of each level's registers
+  set corner_name [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : $corner}]
   set found {}
-  foreach partition $partitions {
-    if {![dict exists $ports_of $partition]} {
-      error "flat shift constraints: no phy* input reaches $partition"
-    }
-    set ports [dict get $ports_of $partition]
-    if {![dict exists $captures_of $partition]} {
-      error "flat shift constraints: none of the [llength $ports] phy* inputs of $partition reaches a $clock register in it"
-    }
-    set registers [dict keys [dict get $captures_of $partition]]
-
-    # Mean arrival of the capture registers at each corner
-    set times {}
-    set clock_pins {}
-    foreach register $registers {
-      foreach pin [dict get $clock_pins_of $register] {
-        lappend clock_pins $pin
-        dict for {corner time} [dict get $sinks $pin] {
-          dict lappend times $corner $time
-        }
+  foreach level [lsort [dict keys $ports_of]] {
+    set values [dict get $times $level]
+    set mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    set level_inputs {}
+    set level_outputs {}
+    foreach port [dict get $ports_of $level] {
+      if {[get_property $port direction] eq "input"} {
+        lappend level_inputs $port
+      } else {
+        lappend level_outputs $port
       }
     }
-    set means [dict map {corner values} $times {
-      expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-    }]
-
-    # Report the mean against the die's
-    set units [lsort -unique [lmap register $registers {
-      lindex [split [string range $register [string length $partition/] end] .] 0
-    }]]
-    if {[dict size $means] != 1} {
-      error "flat shift constraints: one corner a session, found [dict keys $means]"
-    }
-    set corner [lindex [dict keys $means] 0]
-    set corner_name [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : $corner}]
-    puts [format "timing: %s: %d PHY inputs to %d capture registers in %s, %s mean %.1f ps at %s (%.1f ps over all registers)" \
-      $partition [llength $ports] [llength $registers] [join [lmap unit $units {string cat $partition/ $unit}] {, }] \
-      $clock [sta::time_sta_ui [dict get $means $corner]] $corner_name [sta::time_sta_ui [dict get $die_means $corner]]]
-    lappend found $partition [sta::time_sta_ui [dict get $means $corner]] $ports
+    puts [format "timing: %s: %d inputs and %d outputs, %s mean %.1f ps at %s over its %d registers (%.1f ps over all registers)" \
+      $level [llength $level_inputs] [llength $level_outputs] $clock $mean $corner_name [llength $values] \
+      [sta::time_sta_ui [dict get $die_means $corner]]]
+    lappend found $level $mean $level_inputs $level_outputs
   }
   return $found
 }
 
-# PHY inputs of each partition
-# The top's shift SDC counts every input from the register nearest the mean
-# scan_clk arrival of the whole die. Timed flat, that is one of the top's own
-# registers, on a branch that shares only the scan_clk port with the
-# partitions, so 5% derating acted in full on two unrelated clock paths. A
-# PHY budget is defined at its partition's capture registers, as the
-# functional budgets carry the partition's mean insertion. Count the inputs
-# of PHY N again, with the same budgets, from the mean scan_clk arrival at
-# partition N's capture registers. Stop when an input or a capture register
-# can't be found, so that no PHY input is left counted from the die's mean.
-foreach {phy_partition phy_mean phy_ports} [phy_capture_references scan_clk] {
-  set_input_delay -clock scan_clk -network_latency_included -max [expr {$phy_mean + 5000}] $phy_ports
-  set_input_delay -clock scan_clk -network_latency_included -min $phy_mean $phy_ports
+# Ports on scan_clk, counted at their own level
+# The top's shift SDC counts every port from the register nearest the mean
+# scan_clk arrival of the whole die. Timed flat, that is a partition register,
+# as the partitions hold most registers, while each level's own sign-off
+# counts its ports from the mean of its own registers. Set the same budgets
+# again from the mean arrival at the registers of each port's level, as a
+# number, because OpenSTA gives a reference pin's clock path no reconvergence
+# credit and 5% derating would act on it in full. Stop when a port reaches no
+# level or more than one, so that no port is left counted from the die's mean.
+set shift_inputs [get_ports {phy* cfg_data* cfg_valid rec_ready scan_in*}]
+foreach {port_level level_mean level_inputs level_outputs} [port_levels scan_clk $shift_inputs [all_outputs]] {
+  if {[llength $level_inputs]} {
+    set_input_delay -clock scan_clk -network_latency_included -max [expr {$level_mean + 5000}] $level_inputs
+    set_input_delay -clock scan_clk -network_latency_included -min $level_mean $level_inputs
+  }
+  if {[llength $level_outputs]} {
+    set_output_delay -clock scan_clk -network_latency_included -max [expr {5000 - $level_mean}] $level_outputs
+    set_output_delay -clock scan_clk -network_latency_included -min [expr {-$level_mean}] $level_outputs
+  }
 }

@@ -97,18 +97,13 @@ proc clock_trunk_remove {buffers root_input} {
 # node per pair of pins along the row above them, and a chain from the port
 # whose length and drive set the arrival at the group's offset from the mean
 # arrival at the top's registers.
-# The partitions' scan_clk pins take the same trunk in the shift stage, with
-# the partition's scan insertion and without the functional tree's lag, far
-# sinks and retaps.
-proc clock_trunk_build {clock offset nets node_master chain_masters {insertion ""} {functional 1}} {
+proc clock_trunk_build {clock offset nets node_master chain_masters} {
   global sienna_part_mrg_insertion
-  if {$insertion eq ""} {
-    set insertion $sienna_part_mrg_insertion
-  }
+  set insertion $sienna_part_mrg_insertion
   set block [ord::get_db_block]
 
   # Split the large leaves, then balance again
-  if {$functional && [info exists ::env(CLOCK_LEAF_SINKS)]} {
+  if {[info exists ::env(CLOCK_LEAF_SINKS)]} {
     clock_leaves_rename 0
     foreach leaf_clock [all_clocks] {
       clock_leaves_limit [get_name $leaf_clock] $::env(CLOCK_LEAF_SINKS) $::env(CLOCK_LEAF_SPAN_UM)
@@ -197,9 +192,6 @@ proc clock_trunk_build {clock offset nets node_master chain_masters {insertion "
       $clock $corner $count $master [join [lmap value $arrivals {format %.1f $value}] " "] \
       [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
       [expr {[clock_trunk_arrival $names $clock $corner] - [dict get $targets $corner]}]]
-  }
-  if {!$functional} {
-    return
   }
   if {[info exists ::env(CLOCK_TREE_LEAD_PS)]} {
     global view_excess

@@ -5,7 +5,7 @@
 # captured them in the top's landing registers at 860 ps, since the top's own
 # scan clock runs through its test muxes and its mrg_clk tree while the
 # partition's scan_clk pin hangs near the port. The top delays each
-# partition's scan_clk pin by what it needs (flow/top/block_scan_clock.tcl),
+# partition's scan_clk pin by what it needs (flow/top/scan_root.tcl),
 # and this gives the part behind the pin: the mean arrival of scan_clk at the
 # partition's registers, counted from the pin, on its extracted wires.
 set block $::env(BLOCK)
