@@ -198,6 +198,12 @@ if {!$changed && [llength [$block getInsts]] == $cells_before} {
   puts "eco_route: nothing under the margins, $output written unchanged"
   file copy -force $::env(STAGE_DIR)/$::env(SPEF).spef $::env(STAGE_DIR)/$output.spef
   file copy -force $::env(STAGE_DIR)/$::env(INPUT).odb $::env(STAGE_DIR)/$output.odb
+
+  # Date the copies now: file copy keeps the input's time, and make would run
+  # the stage again on every call
+  foreach suffix {spef odb} {
+    file mtime $::env(STAGE_DIR)/$output.$suffix [clock seconds]
+  }
   exit
 }
 eco_route_report repaired
