@@ -118,6 +118,9 @@ TOP_CLOCK_LEAF_SINKS     ?= 12
 # and spans at most this half-perimeter, in um: a leaf of 10 registers over
 # 76 um read 74.2 ps at TT in top-route-11
 TOP_CLOCK_LEAF_SPAN_UM   ?= 40
+# Leaf buffers more than this far from their registers' centre, in um, are
+# moved there before the leaf balance
+TOP_CLOCK_LEAF_CENTRE_UM ?= 5
 # Longest branch of the partition clock trunk between repeaters, in um
 TOP_TRUNK_REPEAT_UM      ?= 60
 # The register tree's placement estimate at the clock tree stage runs late
@@ -255,6 +258,7 @@ TOP_LATE_ENV = \
   CLOCK_LEAF_SLEW_PS=$(TOP_CLOCK_LEAF_SLEW_PS) \
   CLOCK_LEAF_SINKS=$(TOP_CLOCK_LEAF_SINKS) \
   CLOCK_LEAF_SPAN_UM=$(TOP_CLOCK_LEAF_SPAN_UM) \
+  CLOCK_LEAF_CENTRE_UM=$(TOP_CLOCK_LEAF_CENTRE_UM) \
   TRUNK_REPEAT_UM=$(TOP_TRUNK_REPEAT_UM) \
   CLOCK_TREE_EXCESS_PS="$(TOP_CLOCK_TREE_EXCESS_PS)" \
   CLOCK_TREE_LEAD_PS=$(TOP_CLOCK_TREE_LEAD_PS) \

@@ -68,3 +68,46 @@ proc clock_leaves_rename {round} {
     }
   }
 }
+
+# Move each leaf's buffer to the centre of its registers
+# Leaf wires are routed as signal wires on M2 and M3, and a buffer left
+# where the tree builder put it drives a cluster that may sit 14 to 28 um
+# off (20 of top-route-11's 30 worst leaves). u_cfg.packet_clk's six
+# registers lie within 4.4 um but 41 um from their buffer, and the worst
+# leaf was fed from one end. A buffer with one load, such as a FIFO macro's
+# clock tap, goes to that pin. The balance runs afterwards and absorbs the
+# change in arrival.
+proc clock_leaves_centre {clock min_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set total 0.0
+  dict for {inst sinks} [clock_balance_leaf_groups [clock_balance_arrivals $clock]] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lassign [[odb::dbITerm_getITerm $block $sink] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [[$inst findITerm Y] getAvgXY] found output_x output_y
+    set shift [expr {(abs($centre_x - $output_x) + abs($centre_y - $output_y)) / double($dbu)}]
+    if {$shift < $min_um} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {round($x + $centre_x - $output_x)}] [expr {round($y + $centre_y - $output_y)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+    set total [expr {$total + $shift}]
+  }
+  estimate_parasitics -placement
+  puts [format "clock_leaves: %s, %d leaf buffers moved to their registers' centre, %.1f um on average" \
+    $clock $moved [expr {$moved ? $total / $moved : 0.0}]]
+  return $moved
+}

@@ -107,6 +107,7 @@ proc clock_trunk_build {clock offset nets node_master chain_masters} {
     clock_leaves_rename 0
     foreach leaf_clock [all_clocks] {
       clock_leaves_limit [get_name $leaf_clock] $::env(CLOCK_LEAF_SINKS) $::env(CLOCK_LEAF_SPAN_UM)
+      clock_leaves_centre [get_name $leaf_clock] $::env(CLOCK_LEAF_CENTRE_UM)
       clock_balance_leaves [get_name $leaf_clock] BUFx2_ASAP7_75t_$::env(CLOCK_VT) \
         $::env(CLOCK_LEAF_WINDOW_PS) $::env(CLOCK_LEAF_SLEW_PS)
     }
