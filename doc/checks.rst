@@ -127,46 +127,59 @@ partition's registers. The kit's clock-gate cells carry a condition on their clo
 under which OpenSTA passes no rising edge when an enable is held at 1, as in scan shift.
 The sessions therefore read copies of the SEQ libraries without that condition.
 
-In shift mode the top's SDC counts every port from the register nearest the mean
-``scan_clk`` arrival of the whole die. Timed flat, that is one of the top's own
-registers, on a branch of the scan clock that shares only the ``scan_clk`` port with
-the partitions' capture registers, while the PHY budgets are defined at those capture
-registers. The shift sessions therefore also read
-``flow/sdc/sienna_top_flat_shift.sdc``, which sets the same PHY budgets again for each
-partition (each hierarchical instance of the top). Partition N's inputs are the top's
-``phy*`` inputs whose fan-out reaches ``u_partN``, and its capture registers are the
-``scan_clk`` registers in ``u_partN`` whose data or scan input those inputs reach. The
-inputs count from the mean arrival of those capture registers, as a number with the
-network latency included, and the session prints that mean against the die's. The
-session stops with an error when an input reaches no partition or more than one, when
-a partition has no input, or when no input of a partition reaches a ``scan_clk``
-register in it. The top's sign-off SDC is left as it is.
+Each port budget counts from the mean arrival of its clock at the registers of the
+port's own interface, as the Sienna-MCC specification sets it in its section Port
+budgets. The interfaces are the PHY bus of each partition, the fabric inputs, the
+fabric outputs, and in shift mode each ``scan_in`` and ``scan_out`` bit. An interface's
+registers are those that its inputs reach (their fan-out) and those that launch its
+outputs (their fan-in). The top's SDC counts from the register nearest the mean of all
+registers of the clock instead. Timed flat in shift mode, that is a partition register,
+and the top's fabric registers take ``scan_clk`` 137 ps before the die's mean at SS and
+73 ps before it at FF (top-route-11). The sessions therefore also read ``flow/sdc/sienna_top_flat.sdc`` (functional) or
+``flow/sdc/sienna_top_flat_shift.sdc`` (shift), which set the same budgets again from
+each interface's mean, given as a number with the network latency included. The top's
+sign-off SDC is left as it is.
+
+A reference pin (the register nearest the mean, as the sign-off SDC's helper picks one)
+was tried first for the PHY inputs. OpenSTA gives an input delay's reference pin no
+clock reconvergence credit, so the 5% derating fell in full on the reference's clock
+path and on the capture register's. The mean as a number takes the derating off the
+budget's reference.
+
+The session prints each interface's mean and its number of registers, and lists the
+ports that have no path at all (29 unused bits of ``cfg_data``). It stops with an error
+when an interface reaches no register of the clock.
 
 .. code-block:: text
 
-   timing: u_part2: 161 PHY inputs to 161 capture registers in u_part2/u_capture,
-     scan_clk mean 521.0 ps at FF (521.0 ps over all registers)
+   timing: rec_data[511], rec_data[510], rec_data[509] and 511 more: 515 registers,
+     scan_clk mean 607.9 ps (744.9 ps over all registers)
 
-A reference pin (the register nearest the partition's mean, as the sign-off SDC's
-helper picks one) was tried first. OpenSTA gives an input delay's reference pin no
-clock reconvergence credit, so the 5% derating still fell in full on the reference's
-clock path and on the capture register's. The mean as a number takes the derating off
-the budget's own reference, as the functional PHY budgets, which add the partition's
-mean insertion as a number, already do. On top-route-10 with part-route-10 the shift
-sessions read:
+The table gives the worst hold slack in ps of each class of path in shift mode, with
+the number of failing endpoints, on top-route-11 with part-route-11. Before, the PHY
+inputs count from their capture registers and every other port from the die's mean
+register. After, every port counts from its interface. The check itself reports the
+worst slack by clock. The classes were read with ``find_timing_paths -from`` and ``-to``
+in the same sessions, a query that is not part of the check.
 
-======  ======================  ======================  ======================
-Corner  From the die's mean     From a capture register From the capture mean
-                                in partition N          of partition N
-======  ======================  ======================  ======================
-SS      -29.1 ps, TNS -139.1    -9.4 ps, TNS -31.0      -4.4 ps, TNS -6.5
-FF      -17.8 ps, TNS -488.6    -14.2 ps, TNS -397.5    -7.4 ps, TNS -114.1
-======  ======================  ======================  ======================
+=========================================================  ==================  ==================
+Class (shift hold)                                         Before, SS / FF     After, SS / FF
+=========================================================  ==================  ==================
+PHY inputs into the partitions' capture registers          +112.5 / +46.9      +112.5 / +46.9
+Fabric inputs                                              +188.2 / +86.1      +122.0 / +58.9
+Fabric outputs                                             -26.4 (449) /       +53.6 / +16.0
+                                                           -23.3 (506)
+``scan_in``                                                +75.2 / +49.6       +108.4 / +64.7
+``scan_out``                                               +213.6 / +109.0     +154.9 / +74.4
+Top's registers into the partitions (configuration)        -13.6 (5) /         -13.6 (5) /
+                                                           -33.3 (200)         -33.3 (200)
+Partitions' registers into the top's (landing registers)   +98.5 / +39.6       +98.5 / +39.6
+=========================================================  ==================  ==================
 
-With the capture mean no PHY input fails. What remains is three configuration paths
-from the top's ``host_clk`` tree into the partitions at SS (worst -4.4 ps) and the
-stream paths from the partitions into the top's landing registers at FF (worst
--7.4 ps), which are real hold misses on those runs.
+Setup in shift mode is at least +4.17 ns in every class before and +4.35 ns after. The
+functional sessions pass, with setup +9.3 ps and hold +19.7 ps at SS and setup
++353.3 ps and hold +3.6 ps at FF. What remains in shift mode is the configuration
+paths from the top's ``host_clk`` registers into the partitions, which involve no port.
 
 Four-state simulation
 ---------------------

@@ -147,7 +147,9 @@ Clock distribution review
 
 The clock distribution subsection of the specification was reviewed against the
 requirements after the partitions' scan clock was moved from a delay line to a trunk
-and the top's leaves were limited to 12 registers. Findings without a run are open.
+and the top's leaves were limited to 12 registers (C1 to C9), and again after the top's
+whole scan clock was rebuilt as one distribution of one cell (C10 to C14). Findings
+without a run are open.
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +177,12 @@ and the top's leaves were limited to 12 registers. Findings without a run are op
        figure, and the top's own shift path was not like the trunk: it ran 600 um
        through 12 buffers to the ``mrg_clk`` mux.
      - Medium
-     - The top's test clock muxes' scan-side gates are placed beside the muxes
-       (``5_1_scan_root``), and the block scan stage prints both levels' arrival at
-       SS and FF. Feeding the partitions' pins from behind the top's mux was not
-       taken, since it puts a second mux on the partitions' functional ``mrg_clk``.
-     - top-route-11, block scan stage log, and the flat arrivals of
+     - The top's test clock muxes' scan-side gates are placed beside the muxes, and
+       one distribution of one cell feeds them and the partitions' pins (C10). The
+       stage ``5_1_scan_root`` prints every branch's arrival at SS and FF. Feeding
+       the partitions' pins from behind the top's mux was not taken, since it puts a
+       second mux on the partitions' functional ``mrg_clk``.
+     - top-route-12, ``5_1_scan_root`` log, and the flat arrivals of
        ``check-flat-timing``
    * - C3
      - The trunk's targets need the partition's shift insertion, which a functional
@@ -236,3 +239,47 @@ and the top's leaves were limited to 12 registers. Findings without a run are op
      - Low
      - None.
      - Open
+   * - C10
+     - The top's ``host_clk`` mux took ``scan_clk`` through 320 um of bare wire, its
+       ``mrg_clk`` mux through twelve ``BUFx2`` and the partitions through a
+       ``BUFx12f`` trunk. Wire and cells scale differently from SS to FF, so paths
+       from the top's ``host_clk`` registers into the partitions missed flat shift hold
+       by 33.3 ps at FF (top-route-11).
+     - High
+     - One distribution from the port buffer to all six loads, of ``BUFx12f`` in
+       stages of at most 45 um. A branch that must come later takes extra stages of
+       the same cell and about the same length, not a delay cell.
+     - top-route-12, ``5_1_scan_root`` log at SS and FF, and ``check-flat-timing`` in
+       the shift mode
+   * - C11
+     - The branches are balanced at SS only. Below the muxes the top's functional
+       trees and the partitions' own trees keep their own ratio of cell to wire delay,
+       which the distribution cannot match.
+     - Medium
+     - The stage prints each branch's mean at FF as well. On the placement estimate
+       the ``mrg_clk`` and ``host_clk`` branches moved 8 ps apart from SS to FF, and the
+       partitions stayed within 8 ps of their SS place against both.
+     - top-route-12, ``5_1_scan_root`` log, and the flat arrivals of
+       ``check-flat-timing``
+   * - C12
+     - The top's registers now take ``scan_clk`` about 700 ps after the port at SS, and
+       the branches share only the port buffer, so 5% derating acts on the whole
+       insertion of every path between branches.
+     - Medium
+     - The target is the latest branch's shortest build (the partitions'), and nothing
+       is added above it. The hold repair on the global routes and the buffer ECO
+       repair what derating leaves.
+     - ``check-hold-area`` and ``check-flat-timing`` in the shift mode, top-route-12
+   * - C13
+     - The extra stages zigzag over up to 45 um beside the ``scan_clk`` port and above
+       the partitions' tree root, and add routing demand there.
+     - Low
+     - None. The global route's overflow is checked before detailed routing.
+     - top-route-12, global route
+   * - C14
+     - In the functional mode ``scan_clk`` is a data net, and repair could buffer the
+       distribution and unbalance it.
+     - Low
+     - The global route stages mark its nets and one-input cells dont-touch, from the
+       port to the muxes and the partitions' pins.
+     - top-route-12, ``6_1_groute`` log

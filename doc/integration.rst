@@ -404,10 +404,12 @@ the shifted pattern, so you repeat the whole sequence before functional use.
 Port budgets
 ------------
 
-Every budget counts from the mean arrival of its clock at the registers behind the
-port, with the register nearest that mean as the reference. Minimum delays are 0 on
-every budgeted port. The budgets of the top's own ports are what your PHY, fabric and
-tester must meet. Those at the partition's north edge are internal to the block.
+Every budget counts from the mean arrival of its clock at the registers of the port's
+own interface, which are the registers that the interface's inputs reach or that launch
+its outputs (Sienna-MCC specification, section Port budgets). Reference arrivals below
+gives that mean for each interface and mode. Minimum delays are 0 on every budgeted
+port. The budgets of the top's own ports are what your PHY, fabric and tester must meet.
+Those at the partition's north edge are internal to the block.
 
 .. list-table::
    :header-rows: 1
@@ -420,15 +422,15 @@ tester must meet. Those at the partition's north edge are internal to the block.
    * - PHY to top: ``phyN_dq``, ``phyN_dq_valid``, ``phyN_ca``
      - ``ch_clkN``
      - input 450 ps after the edge, minimum 0
-     - partition N's ``ch_clk`` registers
+     - partition N's capture registers
    * - Fabric to top: ``cfg_data``, ``cfg_valid``, ``rec_ready``
      - ``host_clk``
      - input 0.9 ns after the edge, minimum 0
-     - the top's ``host_clk`` registers
+     - the top's registers that capture them
    * - Top to fabric: ``rec_data``, ``rec_valid``, ``cfg_ready``
      - ``host_clk``
      - output 1.0 ns before the next edge, minimum 0
-     - the top's ``host_clk`` registers
+     - the top's registers that launch them
    * - Resets: ``ch_rst_nN``, ``mrg_rst_n``, ``host_rst_n``
      - none
      - 1 ns of wire to the synchronizers, no hold
@@ -436,7 +438,8 @@ tester must meet. Those at the partition's north edge are internal to the block.
    * - Data and scan ports in shift mode
      - ``scan_clk``
      - 5 ns in and out, minimum 0
-     - each level's ``scan_clk`` registers
+     - the same interfaces' registers, and for each ``scan_in`` or ``scan_out`` bit the
+       first or last register of its chain
    * - ``scan_out`` outside test
      - none
      - 1 ns, no hold
@@ -454,18 +457,47 @@ tester must meet. Those at the partition's north edge are internal to the block.
      - 1 ns, no hold
      - 
 
+Reference arrivals
+~~~~~~~~~~~~~~~~~~
+
+The table gives each interface's mean clock arrival, counted from the clock's pin at the
+top, with the SDC's 5% derates and midway between the early and the late arrival. You
+add it to your clock at the pin to place the edge that a budget counts from. The figures
+come from flat timing of top-route-11 (commit b3ba148) with part-route-11 (962744d), on
+sign-off's extracted parasitics. Typical-corner figures were not measured.
+
+===================================  ============  =================  =================
+Interface                            Clock         SS                 FF
+===================================  ============  =================  =================
+PHY bus of partition N (``phyN_*``)  ``ch_clkN``   299.7 ps           185.6 ps
+Fabric inputs                        ``host_clk``  329.5 ps           207.6 ps
+Fabric outputs                       ``host_clk``  315.8 ps           195.6 ps
+PHY bus of partition N, in shift     ``scan_clk``  749.1 to 755.4 ps  472.0 to 476.4 ps
+Fabric inputs, in shift              ``scan_clk``  621.7 ps           407.7 ps
+Fabric outputs, in shift             ``scan_clk``  607.9 ps           395.7 ps
+``scan_in`` bits 0 to 15             ``scan_clk``  742.4 to 805.9 ps  466.4 to 487.2 ps
+``scan_out`` bits 0 to 15            ``scan_clk``  735.7 to 758.1 ps  466.5 to 479.1 ps
+``scan_in`` bits 16 to 19            ``scan_clk``  609.7 to 729.4 ps  399.8 to 449.2 ps
+``scan_out`` bits 16 to 19           ``scan_clk``  609.7 to 738.3 ps  401.3 to 467.9 ps
+===================================  ============  =================  =================
+
+In shift the fabric registers take ``scan_clk`` through the top's ``host_clk`` tree,
+130 to 145 ps at SS and 65 to 80 ps at FF ahead of the PHY capture registers. The top's
+own sign-off SDC counts every shift budget from its register nearest the mean of all the
+top's registers, so these figures, and not that register, give the edge of each
+interface.
+
 PHY budget
 ~~~~~~~~~~
 
 The PHY's data must arrive at the top's ``phyN`` pins within 450 ps after the
-``ch_clkN`` edge reaches partition N's registers, and must not change before that
-edge. The capture registers lie within 16.2 ps of the partition's mean at SS
-(release-4, c9731a2). Seen from the top's ``ch_clkN`` pin, that edge comes 295.4 ps
-later at SS and 183.7 ps at FF (release-4, c9731a2, timed flat). Measured at the top's
-pins, the data window therefore runs from about 295 ps to 745 ps after the ``ch_clkN``
-edge at SS, and opens at about 184 ps at FF. Note that the data must not change before
-the window opens, so a PHY that launches data and clock together must delay its data by
-about that much.
+``ch_clkN`` edge reaches partition N's capture registers, and must not change before
+that edge. The capture registers lie within 16.2 ps of the partition's mean at SS
+(release-4, c9731a2). Seen from the top's ``ch_clkN`` pin, that edge comes after the
+reference arrival in the table above, so at the top's pins the data window runs from
+about 300 ps to 750 ps after the ``ch_clkN`` edge at SS, and opens at about 186 ps at
+FF. Note that the data must not change before the window opens, so a PHY that launches
+data and clock together must delay its data by about that much.
 
 The capture registers lie inside the partition, behind its timing view. The top's
 constraints therefore move both the maximum and the minimum input delay by the
@@ -489,11 +521,12 @@ gives setup +33.4 ps and hold +19.0 ps at SS, and setup at least +354.5 ps and h
 Fabric budget
 ~~~~~~~~~~~~~
 
-``host_clk`` reaches the top's registers 311.3 ps after its pin at SS and 193.9 ps at
-FF (release-4, c9731a2). You balance the fabric's clock against that insertion. The
-top keeps 1.1 ns of the 2 ns cycle for inputs and 1.0 ns for outputs, and the fabric
-the rest. Flat timing of ``host_clk`` gives setup +527.7 ps and hold +24.1 ps at SS,
-and hold +1.3 ps at FF (release-4, c9731a2).
+``host_clk`` reaches the fabric port's registers after the reference arrivals in the
+table above, which differ by 14 ps at SS between the inputs' and the outputs' registers.
+You balance the fabric's clock against them. The top keeps 1.1 ns of the 2 ns cycle for
+inputs and 1.0 ns for outputs, and the fabric the rest. Flat timing of ``host_clk``
+gives setup +527.7 ps and hold +24.1 ps at SS, and hold +1.3 ps at FF (release-4,
+c9731a2).
 
 Bandwidth envelope
 ------------------

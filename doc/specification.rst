@@ -66,18 +66,26 @@ mean insertion, come 10 ps after the mean of the top's own ``mrg_clk`` registers
 both SS and FF. The trunk's wire takes the same delay at every corner while the trees
 scale with their cells, so the chain is chosen against both corners at once.
 
-``scan_clk`` reaches the partitions' ``scan_clk`` pins through a second trunk, built
-by the same procedure from the ``scan_clk`` port, which lies beside the ``mrg_clk``
-port, after the top's own shift balance. It aims the partitions' registers 15 ps after
-the mean arrival of the top's registers in shift, at SS and at FF, because most paths
-across the edge in shift run from the partitions' stream registers into the top's
-landing registers. The top's registers take ``scan_clk`` through their test clock
-muxes, whose scan-side gates are placed beside the muxes at the ports, and then the
-functional trees. Both levels' shift clocks therefore pass a trunk or tree of the same
-kind from neighbouring ports and move together from SS to FF. A line of ``BUFx2`` cells on each pin, used
-before, set the partitions 71 ps after the top's ``mrg_clk`` registers at SS and level
-with them at FF (top-route-10), because the cells speed up more from SS to FF than the
-top's wire-heavy path. The partition's ports and test clock muxes are unchanged.
+In shift every register of both levels hangs from ``scan_clk``. One distribution
+carries it from the port buffer to six loads: the scan-side gates of the top's test
+clock muxes at the ``mrg_clk`` and ``host_clk`` ports, and the four partitions'
+``scan_clk`` pins. It is built of one cell (``BUFx12f``) in stages of at most 45 um,
+with no bare long wire and no delay cell of another kind. Each branch starts beside the
+port buffer. The ``host_clk`` branch runs 337 um along the die's top edge with a
+repeater every stage, and the partitions' branch runs to a balanced tree along the row
+above their pins. A branch that must arrive later takes extra stages of the same cell
+in a zigzag near its start, all shortened together to land on its target. Every branch
+thus has about the same share of cell and wire delay and keeps its place from SS to
+FF. The branches are balanced at SS on the placement estimate, the top's two muxes on
+the mean arrival at their registers, and the partitions on their pins' arrival plus
+the partition's mean shift insertion, which is aimed 15 ps after the top's, because
+most paths across the edge in shift run from the partitions' stream registers into the
+top's landing registers. The stage prints each branch's mean at SS and FF.
+
+Built piecewise, the same clock had taken the ``host_clk`` mux through 320 um of bare
+wire and padded the ``mrg_clk`` mux with twelve ``BUFx2``, and the two scaled
+differently from SS to FF. Configuration paths from the top's ``host_clk`` registers
+into the partitions then missed flat shift hold by 33.3 ps at FF (top-route-11).
 
 The global router takes any clock net that reaches a register's clock pin as a signal
 net, so the leaves are routed on M2 and M3 (80% of the top's leaf wire and 87% of the
@@ -155,6 +163,36 @@ After 8 ``mrg_clk`` cycles without a toggle, the partition leaves the merge once
 stream FIFO is empty, and ``stat_live`` falls. It joins again when its stream FIFO next
 holds a word. Leaving and joining change only which subchannels bound the merge, never
 the words.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets of the top's ports, in functional and in shift mode, are given in the
+Sienna-MCC integration guide, section Port budgets. Each budget counts from the mean
+arrival of its clock at the registers of the port's own interface, which are the
+registers that the interface's inputs reach or that launch its outputs. The interfaces
+are the PHY bus of each partition (``phyN_*``), the fabric inputs (``cfg_data``,
+``cfg_valid``, ``rec_ready``) and the fabric outputs (``rec_data``, ``rec_valid``,
+``cfg_ready``), and in shift mode also each bit of ``scan_in`` and ``scan_out`` on its
+own, since each reaches or leaves one chain. The clock is the port's own in functional
+mode and ``scan_clk`` in shift mode.
+
+The hand-off's timing views count the ports in the same way, because their arcs run
+from the clock pin through the insertion of the registers behind each port. The
+sign-off SDC counts from the register nearest the mean of all of a level's registers of
+the clock. In functional mode the two lie close, since sign-off holds the registers on
+port paths near their clock's mean: the PHY interfaces' means lie 2.0 ps from partition
+N's ``ch_clk`` mean and the fabric's within 9.3 ps of the ``host_clk`` mean at SS
+(top-route-11). In shift mode the top's fabric registers take ``scan_clk`` through the
+``host_clk`` tree, ahead of the top's other registers. When you time the top flat with
+its partitions, you give each budget its interface's mean as a number, with the network
+latency included. A reference pin at a register gets no clock reconvergence credit in
+OpenSTA, so the 5% derating would act on that pin's clock path in full.
+
+Counted from the register nearest the mean of the whole die, which in shift mode is a
+partition's, the fabric outputs missed flat shift hold by up to 26.4 ps at SS and
+23.3 ps at FF, 506 of them at FF. Counted from their own registers they pass with
++53.6 ps at SS and +16.0 ps at FF (top-route-11).
 
 Partition pipeline
 ------------------
@@ -491,14 +529,6 @@ what entered it, one chain length earlier and with the chain's polarity. At the 
 the four partitions are simulated as their own placed netlist. Both levels passed on
 the databases above, the top with all 20 chains. Shift is simulated with no delays, so
 hold on the shift paths is left to the timing sign-off in shift mode.
-
-The port budgets in shift mode are those of the Sienna-MCC integration guide, section
-Port budgets. When you time the top flat with its partitions, the inputs of PHY N count
-from the mean ``scan_clk`` arrival at partition N's capture registers, and not from
-the register nearest the mean of the whole die.
-The PHY budgets are defined at those registers, and the die's mean register is one of
-the top's own, on a branch of the scan clock that shares only the ``scan_clk`` port
-with them.
 
 Open protocol decisions
 -----------------------

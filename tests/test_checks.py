@@ -301,21 +301,31 @@ def hold_wns(path):
     raise AssertionError(f"no hold figure in {path}")
 
 
-def test_flat_shift_session_counts_phy_inputs_from_their_partition(tmp_path):
+def worst_hold_endpoint(path):
+    for line in path.read_text().splitlines():
+        if line.startswith("Endpoint:"):
+            return line.split()[1]
+    raise AssertionError(f"no endpoint in {path}")
+
+
+def test_flat_shift_session_counts_ports_at_their_own_interface(tmp_path):
+    # The die's mean register is a partition's, behind the trunk, so the top's scan_out misses hold
     code, output = shift_session(tmp_path / "die", "shift_top.v", CHECK_FLAT_SDC="")
     assert code == 0
-    code, output = shift_session(tmp_path / "partition", "shift_top.v")
+    assert hold_wns(tmp_path / "die" / "flat_shift_SS.slack") < 0
+    assert worst_hold_endpoint(tmp_path / "die" / "flat_shift_SS.hold.rpt") == "scan_out"
+    code, output = shift_session(tmp_path / "interface", "shift_top.v")
     assert code == 0
-    assert "timing: u_part0: 1 PHY inputs to 1 capture registers in u_part0/first_reg, scan_clk mean" in output
-    assert "timing: u_part1: 1 PHY inputs to 1 capture registers in u_part1/first_reg, scan_clk mean" in output
-    # The die's mean register is top_reg, which runs ahead of the partitions
-    assert hold_wns(tmp_path / "partition" / "flat_shift_SS.slack") > hold_wns(tmp_path / "die" / "flat_shift_SS.slack")
+    for interface in ("phy0_d", "phy1_d", "cfg_data, cfg_valid", "scan_in", "scan_out"):
+        assert f"timing: {interface}: 1 registers, scan_clk mean" in output
+    assert "timing: 1 ports without a path: cfg_data" in output
+    assert hold_wns(tmp_path / "interface" / "flat_shift_SS.slack") > 0
 
 
-def test_flat_shift_session_without_capture_registers_fails(tmp_path):
+def test_flat_shift_session_interface_without_registers_fails(tmp_path):
     code, output = shift_session(tmp_path, "shift_top_uncaptured.v")
     assert code != 0
-    assert "none of the 1 phy* inputs of u_part1 reaches a scan_clk register in it" in output
+    assert "flat constraints: no scan_clk register on the paths of phy1_d" in output
     assert not (tmp_path / "flat_shift_SS.slack").exists()
 
 
