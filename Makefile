@@ -49,9 +49,10 @@ top-scan-shift: build/sienna_top/4_3_place_dp.odb build/sienna_part/5_place.odb
 # Layout pictures of the routed levels for runs/
 PICTURE_RUN = $(PYTHON_EXE) flow/scripts/picture.py
 
+# The top's picture draws the partition's own cells and macros inside each instance
 pictures: build/sienna_part/9_final.odb build/sienna_top/8_final.odb
-	PICTURE_LAYERS="M2 M3 M4 M5 M6" PICTURE_DEF=build/sienna_part/9_final.def PICTURE_LEFS="$(PART_LEFS)" PICTURE_PNG=runs/sienna_part_final.png PICTURE_PIXELS=700 $(PICTURE_RUN)
-	PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_DEF=build/sienna_top/8_final.def PICTURE_LEFS="$(TOP_LEFS) $(CURDIR)/build/part_views/sienna_part.lef" PICTURE_PNG=runs/sienna_top_final.png PICTURE_PIXELS=900 $(PICTURE_RUN)
+	PICTURE_DEF=build/sienna_part/9_final.def PICTURE_LEFS="$(PART_LEFS)" PICTURE_PNG=runs/sienna_part_final.png PICTURE_PIXELS=700 $(PICTURE_RUN)
+	PICTURE_DEF=build/sienna_top/8_final.def PICTURE_BLOCK_DEF=build/sienna_part/9_final.def PICTURE_LEFS="$(TOP_LEFS) $(filter-out $(TOP_LEFS),$(PART_LEFS)) $(CURDIR)/build/part_views/sienna_part.lef" PICTURE_PNG=runs/sienna_top_final.png PICTURE_PIXELS=900 $(PICTURE_RUN)
 
 # Check the reference model
 model-test:
