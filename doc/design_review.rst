@@ -186,16 +186,24 @@ without a run are open.
        ``check-flat-timing``
    * - C3
      - The trunk's targets need the partition's shift insertion, which a functional
-       view does not carry, and the top's mean moves when leaves are split.
-     - Medium
+       view does not carry, and the top's mean moves when leaves are split. The
+       shift views that the repair across the edge times on read hold 15 to 38 ps
+       optimistic against flat timing on top-route-11, because the model drops the
+       partition's derates from its checks and keeps only the late arrival at its
+       outputs, and the PHY inputs 57 to 85 ps pessimistic, counted from a top
+       register.
+     - High
      - The partition's mean ``scan_clk`` insertion comes from its routed database
-       and shift constraints, one corner a session. The order is: tree, leaf split,
-       leaf balance and ``mrg_clk`` trunk (``5_cts``), scan-side gates, the top's
-       shift balance and hold, the ``scan_clk`` trunk, then the hold across the edge
-       on the global routes. A partition change rebuilds the views and every top
-       stage after them.
-     - top-route-11 stage logs. The views' arrivals were not compared with flat
-       arrivals.
+       and shift constraints, one corner a session, within 5.1 ps of flat timing's.
+       The same session times every check of the shift view again with the derates
+       and moves each output arc to the early arrival. The repair counts each
+       partition's PHY inputs from the mean arrival at its registers and keeps 5 ps
+       at the registers on a partition output's net. The buffer ECO's shift session
+       times on the shift views too. A partition change rebuilds the views and every
+       top stage after them.
+     - top-shift-views-2 on top-route-11 (ten paths within 3.7 ps at SS and FF, PHY
+       inputs 6 to 11 ps pessimistic), and ``check-flat-timing`` in the shift mode on
+       top-route-12
    * - C4
      - Both ``mrg_clk`` trees share only the port, so the full insertion carries
        derating on the paths across the edge at 1 GHz.

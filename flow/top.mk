@@ -425,14 +425,15 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.hash
 # The partitions' shift views carry the scan_clk arcs across the partition's
 # edge (flow/top/scan_insertion.tcl). The shift stage on the global routes and the shift ECO
 # time on them and on flow/top/shift_stage.sdc, which gives the registers that
-# capture a partition output this much more hold margin: the view read those
-# paths 18.6 ps later than flat timing at FF on top-route-9
-# (runs/top-shift-views-1.rst). The shift stage on the global routes times on
-# them too. With the partitions' scan clock on a delay line it asked for 3,665
-# hold buffers where 664 had served (top-route-9); with the scan trunk it took
-# 1,074 in one round where the functional views took 928 and 667 in two
-# (top-route-11).
-TOP_BLOCK_SHIFT_EXTRA_PS := 20
+# capture a partition output this much more hold margin for the views' own
+# error. Written with the partition's derates and its outputs' early arrival,
+# the views read a sample of paths across the edge within 3.7 ps of flat timing
+# at SS and FF on top-route-11, where the views written before read them 15 to
+# 38 ps optimistic and took 20 ps here. With the partitions' scan clock on a
+# delay line it asked for 3,665 hold buffers where 664 had served
+# (top-route-9); with the scan trunk it took 1,074 in one round where the
+# functional views took 928 and 667 in two (top-route-11).
+TOP_BLOCK_SHIFT_EXTRA_PS := 5
 TOP_SHIFT_VIEWS := $(foreach corner,slow fast,$(TOP_VIEWS)/$(TOP_BLOCK)_$(corner)_shift.lib)
 TOP_LATE_SHIFT_VIEWS = env $(TOP_ENV) $(TOP_LATE_ENV) \
   BLOCK_SLOW_LIB=$(TOP_VIEWS)/$(TOP_BLOCK)_slow_shift.lib BLOCK_FAST_LIB=$(TOP_VIEWS)/$(TOP_BLOCK)_fast_shift.lib \
@@ -557,12 +558,25 @@ $(TOP_BUILD)/7_3_swap.odb: $(TOP_BUILD)/7_3_swap.hash
 TOP_ECO_ROUTE = ECO_ROUTE_HOLD_MARGIN_PS=2 ECO_ROUTE_SETUP_MARGIN_PS=20 ECO_ROUTE_HOLD_ROUNDS=4 \
   ECO_ROUTE_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_ROUTE_SLEW_LIMIT_PS=310 ECO_ROUTE_DROUTE_END_ITER=64
 
-$(TOP_BUILD)/7_4_eco_route.hash: $(TOP_BUILD)/7_3_swap.odb $(PART_SHIFT_SEQ_LIBS) top-force
-	$(call top_hash,$< $(TOP_BUILD)/7_3_swap.spef $(PART_SHIFT_SEQ_LIBS) $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_ROUTE))
+# Its shift session times the partitions on their shift views, as the shift
+# pass on the global routes does. On the functional views it saw no path
+# across the edge in shift, and the configuration paths into the partitions
+# read -15.1 ps at FF on the views after it (runs/top-shift-views-2.rst).
+TOP_ECO_ROUTE_SHIFT = env $(TOP_ENV) $(TOP_LATE_ENV) \
+  BLOCK_SLOW_LIB=$(TOP_VIEWS)/$(TOP_BLOCK)_slow_shift.lib BLOCK_FAST_LIB=$(TOP_VIEWS)/$(TOP_BLOCK)_fast_shift.lib \
+  SDC_FILE=flow/top/shift_stage.sdc BLOCK_SHIFT_EXTRA_PS=$(TOP_BLOCK_SHIFT_EXTRA_PS) \
+  SHIFT_HOLD_UNCERTAINTY_PS=$(shell awk '/set_clock_uncertainty -hold/ {print $$3}' flow/sdc/$(TOP)_shift.sdc) FREE_PORTS= \
+  SETUP_CHECKS="-loops -generated_clocks -multiple_clock" \
+  SLOW_LIBS="$(call part_shift_libs,$(TOP_SLOW_LIBS))" FAST_LIBS="$(call part_shift_libs,$(TOP_FAST_LIBS))" \
+  taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
+
+$(TOP_BUILD)/7_4_eco_route.hash: $(TOP_BUILD)/7_3_swap.odb $(PART_SHIFT_SEQ_LIBS) $(TOP_SHIFT_VIEWS) top-force
+	$(call top_hash,$< $(TOP_BUILD)/7_3_swap.spef $(PART_SHIFT_SEQ_LIBS) $(TOP_SHIFT_VIEWS) $(TOP_VIEWS)/$(TOP_BLOCK)_scan.tcl $(TOP_LATE_SHARED) \
+    flow/sdc/$(TOP)_shift.sdc flow/top/shift_stage.sdc flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_ECO_ROUTE) $(TOP_BLOCK_SHIFT_EXTRA_PS))
 
 $(TOP_BUILD)/7_4_eco_route.odb: $(TOP_BUILD)/7_4_eco_route.hash
 	$(call top_run,7_4_eco_route,env INPUT=7_3_swap OUTPUT=7_4_eco_route_func SPEF=7_3_swap $(TOP_ECO_ROUTE) $(TOP_LATE) flow/scripts/eco_route.tcl && \
-	  env INPUT=7_4_eco_route_func OUTPUT=7_4_eco_route SPEF=7_4_eco_route_func ECO_ROUTE_GUARD=7_4_eco_route_func $(TOP_ECO_ROUTE) $(TOP_SWAP_SHIFT) flow/scripts/eco_route.tcl)
+	  env INPUT=7_4_eco_route_func OUTPUT=7_4_eco_route SPEF=7_4_eco_route_func ECO_ROUTE_GUARD=7_4_eco_route_func $(TOP_ECO_ROUTE) $(TOP_ECO_ROUTE_SHIFT) flow/scripts/eco_route.tcl)
 
 $(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_4_eco_route.odb $(TOP_BLOCK_GDS) top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh flow/scripts/gds_dates.py $(TOP_GDS_FILES),$(TOP_ENV) $(TOP_LATE_ENV))
