@@ -480,12 +480,21 @@ $(TOP_BUILD)/6_1_groute.odb: $(TOP_BUILD)/6_1_groute.hash
 	$(call top_run,6_1_groute,env INPUT=5_2_shift OUTPUT=6_1_groute $(TOP_LATE) flow/scripts/groute.tcl)
 
 # Repair shift-mode hold on the global routes, on the shift stage's constraints
-$(TOP_BUILD)/6_1_groute_shift.hash: $(TOP_BUILD)/6_1_groute.odb $(TOP_SHIFT_VIEWS) top-force
+# Repair setup again on the full route of the repaired design
+TOP_SETUP_ROUNDS := 3
+
+$(TOP_BUILD)/6_1_groute_setup.hash: $(TOP_BUILD)/6_1_groute.odb top-force
+	$(call top_hash,$< $(TOP_LATE_SHARED) flow/top/groute_setup.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_SETUP_ROUNDS))
+
+$(TOP_BUILD)/6_1_groute_setup.odb: $(TOP_BUILD)/6_1_groute_setup.hash
+	$(call top_run,6_1_groute_setup,env INPUT=6_1_groute OUTPUT=6_1_groute_setup SETUP_ROUNDS=$(TOP_SETUP_ROUNDS) $(TOP_LATE) flow/top/groute_setup.tcl)
+
+$(TOP_BUILD)/6_1_groute_shift.hash: $(TOP_BUILD)/6_1_groute_setup.odb $(TOP_SHIFT_VIEWS) top-force
 	$(call top_hash,$< $(TOP_SHIFT_VIEWS) $(TOP_LATE_SHARED) flow/sdc/$(TOP)_shift.sdc flow/top/shift_stage.sdc flow/scripts/groute_shift.tcl flow/scripts/scan_clock.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_SHIFT_ROUTE) $(TOP_BLOCK_SHIFT_EXTRA_PS))
 
 $(TOP_BUILD)/6_1_groute_shift.odb: $(TOP_BUILD)/6_1_groute_shift.hash
 	$(call top_run,6_1_groute_shift,env $(TOP_SHIFT_ROUTE) \
-	  INPUT=6_1_groute OUTPUT=6_1_groute_shift $(TOP_LATE_SHIFT_VIEWS) flow/scripts/groute_shift.tcl)
+	  INPUT=6_1_groute_setup OUTPUT=6_1_groute_shift $(TOP_LATE_SHIFT_VIEWS) flow/scripts/groute_shift.tcl)
 
 $(TOP_BUILD)/6_2_droute.hash: $(TOP_BUILD)/6_1_groute_shift.odb top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/droute.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_DROUTE_END_ITER))
