@@ -148,7 +148,8 @@ Clock distribution review
 The clock distribution subsection of the specification was reviewed against the
 requirements after the partitions' scan clock was moved from a delay line to a trunk
 and the top's leaves were limited to 12 registers (C1 to C9), and again after the top's
-whole scan clock was rebuilt as one distribution of one cell (C10 to C14). Findings
+whole scan clock was rebuilt as one distribution of one cell and the top's leaf buffers
+were moved to their registers (C10 to C15). Findings
 without a run are open.
 
 .. list-table::
@@ -291,3 +292,13 @@ without a run are open.
      - The global route stages mark its nets and one-input cells dont-touch, from the
        port to the muxes and the partitions' pins.
      - top-route-12, ``6_1_groute`` log
+   * - C15
+     - The 40 um span limit measures the registers alone, so a tight cluster far from
+       its buffer keeps a long leaf wire (``u_cfg.packet_clk``: six registers in
+       4.4 um, 41 um from their buffer, 33 ps extracted in top-route-11). The global
+       router applies the clock layer range only to clock nets without register pins,
+       so a leaf cannot be sent above M3 by that setting.
+     - Medium
+     - Leaf buffers move to their registers' centre before the leaf balance. The
+       leaves are judged on the global routes with a calibrated estimate.
+     - top-route-12, ``leaf_slew.tcl`` on the global routes and sign-off ``clocks``

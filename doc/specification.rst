@@ -101,10 +101,22 @@ snaking route, only with its square root where the leaf is a compact tree, and h
 at all where a detour around a congested spot sets it. A leaf of 12 registers therefore
 adds between 26 and 41 ps, and its far register reads between 41 and 52 ps at SS, or
 39 to 49 ps at TT against the limit of 60. The top splits every buffered leaf of more
-than 12 registers after the tree is built and balances the leaves again. The builder's
-40 um diameter stays, since the worst leaves were packed far inside it, and so does the
-balance's slew target of 50 ps on the estimate, which upsizes or splits a leaf whose
-driver is weak but cannot see the wire's share. The partition keeps the builder's
+than 12 registers, or of registers spread over more than 40 um (half-perimeter), after
+the tree is built. A leaf of ten registers over 76 um had read 74.2 ps at TT
+(top-route-11). It then moves every leaf buffer that lies more than 5 um from the
+centre of its registers' box to that centre, and a buffer with one load beside that
+load, and balances the leaves again, which absorbs the change in arrival. The tree
+builder had left 20 of the 30 worst leaves' buffers 14 to 28 um off their registers,
+and fed the worst leaf from one end. The builder's 40 um diameter stays, and so does
+the balance's slew target of 50 ps on the estimate, which upsizes or splits a leaf whose
+driver is weak but cannot see the wire's share.
+
+The leaves are judged on the global routes, where the estimate reads their slew within
+2.2 ps (one sigma) of the extracted figure at SS, slightly high on M2 and M3 and low
+above. ``flow/top/leaf_slew.tcl`` scales the estimate by 1.042 less 0.109 times the
+share of the leaf's wire on M2 and M3, and reports a leaf within 6 ps of the limit as
+near, since the calibration read one leaf 6.1 ps low (211 leaves of top-route-11 over
+20 ps). The partition keeps the builder's
 leaves, whose worst clock pin reads 44.3 ps at SS, 34.3 ps at TT and 29.7 ps at FF
 (part-route-11).
 
