@@ -149,7 +149,7 @@ The clock distribution subsection of the specification was reviewed against the
 requirements after the partitions' scan clock was moved from a delay line to a trunk
 and the top's leaves were limited to 12 registers (C1 to C9), and again after the top's
 whole scan clock was rebuilt as one distribution of one cell and the top's leaf buffers
-were moved to their registers (C10 to C15). Findings
+were moved to their registers (C10 to C20). Findings
 without a run are open.
 
 .. list-table::
@@ -266,8 +266,9 @@ without a run are open.
        which the distribution cannot match.
      - Medium
      - The stage prints each branch's mean at FF as well. On the placement estimate
-       the ``mrg_clk`` and ``host_clk`` branches moved 8 ps apart from SS to FF, and the
-       partitions stayed within 8 ps of their SS place against both.
+       of top-route-12 the ``mrg_clk`` and ``host_clk`` branches moved 17.0 ps apart
+       from SS to FF, and the partitions 10.9 ps against ``mrg_clk`` and 6.1 ps against
+       ``host_clk`` (C18).
      - top-route-12, ``5_1_scan_root`` log, and the flat arrivals of
        ``check-flat-timing``
    * - C12
@@ -302,3 +303,49 @@ without a run are open.
      - Leaf buffers move to their registers' centre before the leaf balance. The
        leaves are judged on the global routes with a calibrated estimate.
      - top-route-12, ``leaf_slew.tcl`` on the global routes and sign-off ``clocks``
+   * - C16
+     - The split copies and moved buffers kept their leaves' input nets, which behind
+       the first leaf balance are ``BUFx2`` delay buffers. The second balance can take
+       out only its own buffers, so the top's ``mrg_clk`` registers spread from 419.2
+       to 457.2 ps to 425.8 to 525.6 ps at SS (top-route-12's clock tree), against a
+       20 ps window and the plan's 30 ps allocation for the top's own sinks.
+     - High
+     - Open. Taking the first balance's delay buffers out before the split, so that
+       the second balance pads the leaves again, was tried on the clock tree stage
+       alone: ``host_clk`` ended at 339.5 to 384.6 ps, but ``mrg_clk`` at 426.3 to
+       545.5 ps, since the 71 copies and 169 upsized drivers load the tree's upper
+       nets, which the balance can only delay. The fix at the cause is a tree built
+       with the leaf limits rather than split after it.
+     - The clock tree stage's register range, and ``check-skew`` on top-route-12
+   * - C17
+     - The output FIFO's write clock groups were hung at -50.2 to -70.5 ps and hung
+       again after the split at -23.5 to -44.8 ps, since the registers' mean had moved
+       late, and their groups end at -35.2, -19.8, -32.6 and -22.8 ps at SS against
+       -60 ps within 20 (top-route-12's clock tree).
+     - High
+     - Open, with C16.
+     - ``check-schedule`` on top-route-12
+   * - C18
+     - The distribution balances its branches at SS only. Below the muxes the
+       ``host_clk`` and ``mrg_clk`` trees moved from 2.6 ps apart at SS to 19.6 ps at
+       FF, and the partitions from +14.1 to +3.2 ps against the top's ``mrg_clk``
+       registers and from +16.7 to +22.8 ps against its ``host_clk`` registers.
+     - Medium
+     - None yet. Choosing each branch's extra stages against both corners, as the
+       functional trunk does, is open.
+     - ``5_1_scan_root`` log and ``check-flat-timing`` in the shift mode at FF
+   * - C19
+     - The leaf judge on the global routes passed leaves within its margin of the
+       limit, and its margin (6 ps) was under the calibration's worst miss (6.1 ps).
+       Its fit comes from top-route-11's leaves, before the split and the moves.
+     - Medium
+     - ``make top-leaf-slew`` fails on a leaf over the limit or within 7 ps of it. Its
+       refit on top-route-12's extraction is open.
+     - top-route-12, ``leaf_slew.tcl`` against sign-off ``clocks``
+   * - C20
+     - The specification said a buffer with one load such as a FIFO macro's clock tap
+       goes to its pin, but the scheduled macro pins are on nets of their own and have
+       no arrival in the balance, so they stay.
+     - Low
+     - The text is corrected.
+     - None needed

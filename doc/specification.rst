@@ -104,8 +104,9 @@ adds between 26 and 41 ps, and its far register reads between 41 and 52 ps at SS
 than 12 registers, or of registers spread over more than 40 um (half-perimeter), after
 the tree is built. A leaf of ten registers over 76 um had read 74.2 ps at TT
 (top-route-11). It then moves every leaf buffer that lies more than 5 um from the
-centre of its registers' box to that centre, and a buffer with one load beside that
-load, and balances the leaves again, which absorbs the change in arrival. The tree
+centre of its registers' box to that centre, and a buffer with one register beside
+it, and balances the leaves again. The scheduled macro clock pins are on nets of their
+own and are not moved. The tree
 builder had left 20 of the 30 worst leaves' buffers 14 to 28 um off their registers,
 and fed the worst leaf from one end. The builder's 40 um diameter stays, and so does
 the balance's slew target of 50 ps on the estimate, which upsizes or splits a leaf whose

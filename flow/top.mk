@@ -306,7 +306,7 @@ endef
 
 TOP_SHARED := flow/top/load.tcl flow/scripts/mirror.tcl flow/sdc/$(TOP)_func.sdc
 
-.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-groute top-route top-eco top-swap top-eco-route top-shift-eco top-final top-check top-clean
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-leaf-slew top-groute top-route top-eco top-swap top-eco-route top-shift-eco top-final top-check top-clean
 
 # Partition views, one OpenROAD session a view
 $(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
@@ -610,6 +610,10 @@ top-check: $(TOP_BUILD)/4_3_place_dp.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD) $(TOP_VIEWS)
+
+# Judge the leaves' clock slew on the global routes (flow/top/leaf_slew.tcl)
+top-leaf-slew: $(TOP_BUILD)/6_1_groute_shift.odb
+	$(TOP_LATE) flow/top/leaf_slew.tcl
 
 # Open a shell command in the environment of the late stages, for reports by hand
 top-shell:

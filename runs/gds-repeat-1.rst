@@ -41,3 +41,11 @@ partition's sign-off was run again on it at f9db93b, and the top takes it from i
 run. The rewrite
 adds about 10 s to the partition's final stage. The top's GDS takes the same step;
 it was not written twice.
+
+The partition's sign-off was then run on the new GDS (``signoff run --record`` at
+f9db93b, signoff 1.6d, eight jobs, 825 s), with part-route-11's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS sienna_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.00935 hold_slack_ns=0.005343 timed_endpoints=33456 ...

@@ -56,14 +56,14 @@ proc leaf_slew_at {pin} {
 # the worst leaf, 22.8 against 27.8 ps on a trunk branch on M4. The ratio is
 # therefore taken to fall with the share of the leaf's wire on M2 and M3,
 # which leaves 1.9 ps (one sigma). The leaf that the calibrated figure read
-# lowest came out 6.1 ps over it, and that is the margin.
+# lowest came out 6.1 ps over it, so the margin is 7 ps.
 # Sign-off judges clock pins at the typical corner, which read 1.9 ps under
 # the slow corner at the worst leaf. The flow has no typical corner, so the
 # slow one is judged.
 set ratio_m4 1.042
 set ratio_m23 0.109
-set margin_ps 6.0
-set limit_ps 60.0
+set margin_ps 7.0
+set limit_ps [expr {[info exists ::env(LEAF_SLEW_LIMIT_PS)] ? $::env(LEAF_SLEW_LIMIT_PS) : 60.0}]
 
 # Measure every leaf
 set block [ord::get_db_block]
@@ -134,4 +134,9 @@ set over [llength [lsearch -all -exact -index 8 $rows over]]
 set near [llength [lsearch -all -exact -index 8 $rows near]]
 lassign [lindex $rows 0] calibrated slew name driver sinks span wire share verdict worst_pin
 puts [format "leaf_slew: worst %.1f ps calibrated (%.1f ps estimated) at %s, %d leaves over %.0f ps, %d within %.0f ps of it: %s" \
-  $calibrated $slew $worst_pin $over $limit_ps $near $margin_ps [expr {$over ? "FAIL" : "PASS"}]]
+  $calibrated $slew $worst_pin $over $limit_ps $near $margin_ps [expr {$over || $near ? "FAIL" : "PASS"}]]
+
+# Fail on a leaf over the limit, or too near it for the calibration to decide
+if {$over || $near} {
+  exit 1
+}
