@@ -132,7 +132,11 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
-global_route -start_incremental
+# Keep the incremental route's congestion passes few, and leave what they do
+# not clear to the detailed router: with 296 hold buffers in the packed landing
+# registers, the top's shift session spent over an hour in the global router's
+# maze passes (top-route-12).
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
 
 # Repair slew with buffers
 # The margins of this stage count against the routed database's extraction.
@@ -247,7 +251,7 @@ puts "eco_route: [dict size $rerouted] nets to route"
 
 # Route the changed nets globally, then every unrouted net in detail
 # Every other net keeps its wires and its guides.
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 dict for {name net} $rerouted {
   if {![llength [$net getGuides]]} {
     error "eco_route: net $name has no guides to route"
