@@ -74,9 +74,9 @@ proc clock_leaves_rename {round} {
 # where the tree builder put it drives a cluster that may sit 14 to 28 um
 # off (20 of top-route-11's 30 worst leaves). u_cfg.packet_clk's six
 # registers lie within 4.4 um but 41 um from their buffer, and the worst
-# leaf was fed from one end. A buffer with one register goes beside it. The
-# scheduled macro clock pins are on nets of their own and stay where the
-# schedule hung them. The balance runs afterwards.
+# leaf was fed from one end. A buffer with one load, such as a FIFO macro's
+# clock tap, goes to that pin. The balance runs afterwards and absorbs the
+# change in arrival.
 proc clock_leaves_centre {clock min_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
