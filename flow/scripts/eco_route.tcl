@@ -175,10 +175,21 @@ for {set round 1} {$round <= $::env(ECO_ROUTE_HOLD_ROUNDS)} {incr round} {
     }
   }
   foreach pin $chosen {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    # Put a buffer for a partition's pin at the pin, not at the block's corner
+    # At the corner of u_part1, 160 um below its configuration pins, the
+    # top's 296 shift buffers ran their wires up the channels and left the
+    # detailed router 33,493 markers (top-route-12).
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    } else {
+      set box [$inst getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
     insert_buffer -buffer_cell $::env(ECO_ROUTE_HOLD_BUFFER) -load_pins $pin \
       -buffer_name eco_hold_buffer -net_name eco_hold_net \
-      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   incr buffers [llength $chosen]
   eco_route_read_spef
