@@ -8,6 +8,9 @@ same stage, at either corner once two are loaded. Area is placed standard-cell a
 without taps. Overflow and DRC count are blank until global and detailed routing are
 run. Figures on macro paths rest on the typical-only SRAM models and are estimates.
 
+The README's earlier figures and the long form of its open items are kept in
+`Status and results history <history.rst>`_.
+
 .. list-table::
    :header-rows: 1
 
@@ -491,3 +494,43 @@ run. Figures on macro paths rest on the typical-only SRAM models and are estimat
      - 0
      - 0 (router); 14,837 M2 minimum-area at sign-off
      - 4,243.3
+   * - gds-repeat-1
+     - sienna_part
+     - f9db93b, ``make final`` on part-route-11's database and ``gds.sh`` again by hand, ``signoff run --record``
+     - three GDS writes with zero dates agree by content; SIGNOFF PASS (28) on the new GDS
+     - +9.4 (func, SS, extracted)
+     - 0
+     - +5.3 (func and shift, FF)
+     - 0
+     - 0
+     - 7,023.3
+   * - top-shift-views-2
+     - sienna_top
+     - f9db93b scripts on copies of top-route-11's inputs
+     - the shift views read hold across the edge 15 to 38 ps optimistic and the PHY inputs 57 to 85 ps pessimistic against flat timing; views and repair constraints corrected, ten paths within 3.7 ps
+     - 
+     - 
+     - -33.3 (flat, shift, FF)
+     - 
+     - 
+     - 
+   * - top-route-12
+     - sienna_top
+     - b25754a to 8929754, ``make top-final`` (seven threads) on part-route-11's database with its new GDS
+     - stopped in the buffer ECO's incremental global route (75 min), rerun with five congestion passes; worst leaf 52.4 ps calibrated on the global routes; no sign-off
+     - +14.6 (func, SS, flow's extraction after the swaps)
+     - 0
+     - +1.5 (func); -25.8 (shift views, FF, before the buffer ECO)
+     - 0
+     - 0 (router)
+     - 
+   * - release-5 (partition half)
+     - sienna_part
+     - d415714 in a fresh clone, ``make signoff-part``; pulled to a later commit with every partition stage up to date
+     - equal by content to part-route-11 with the new GDS; SIGNOFF PASS (28)
+     - +9.4 (func, SS, extracted)
+     - 0
+     - +5.3 (func and shift, FF)
+     - 0
+     - 0
+     - 7,023.3

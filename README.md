@@ -5,148 +5,90 @@ four 32-bit DDR5-4000 subchannels from their PHYs, timestamps every cycle, track
 state of every bank, delta-codes each data burst against the previous burst of the same
 bank, and merges the four record streams in timestamp order onto a 512-bit fabric port.
 It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened partition,
-`sienna_part`, under the top level `sienna_top`, with 24 SRAM macros in all.
+`sienna_part`, under the top level `sienna_top`, with 24 SRAM macros in all. The RTL is
+frozen at commit 13db364. From there on, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
-![Routed top level above its four partitions](runs/sienna_top_final.png)
+![The top level of top-route-11 with its four partitions u_part0 to u_part3 on the south edge and the eight output FIFO macros above them](runs/sienna_top_final.png)
 
-The partition is signed off: run part-route-11 (commit 962744d) ends SIGNOFF PASS with
-28 checks, among them setup and hold in both modes at SS, TT and FF, routing, DRC, LVS,
-the RTL comparison, gate-level simulation, coverage, mutants, IR and the die-area goal
-of the frozen outline. The partition's flow at the current commits rebuilds the same
-database, netlist, DEF and SPEF by content (its shift passes and the new buffer ECO
-stage ran again), but writes a GDS with a new time stamp. The top is not signed off.
-Its latest run, top-route-11 (b3ba148, on part-route-11), adds a leaf limit at the
-clock tree, a trunk for the partitions' scan clock, the test muxes' scan-side gates at
-their ports and a buffer-and-reroute ECO stage (`runs/top-route-11.rst`,
-`runs/top-eco-route-1.rst`). It ends SIGNOFF FAIL: the ECO stage wrote its database
-after extraction and lost the router's patches (routing, DRC, LVS; fixed in 71f6815,
-not run again), the partition's GDS time stamp (levels), and the clock-pin slew limit
-at TT (74.2 ps against 60 on a leaf of ten registers over 76 um; the span limit of
-71f6815 is not yet routed), besides the PHY budgets' sdc 'tool:' row. The project's
-flat timing passes the functional mode and misses the shift mode (-26.4 ps at SS,
--33.3 ps at FF). The latest clean-checkout `make signoff`, release-4 (c9731a2,
-`runs/release-4.rst`), predates this flow. Every miss stands in `signoff/pending` with
-its figure or in the run records.
-The RTL is frozen at commit 13db364.
-
-![Routed partition](runs/sienna_part_final.png)
+The partition is signed off: part-route-11 (commit 962744d) and its GDS written again
+with zero dates at f9db93b both end SIGNOFF PASS, and the release run's partition half
+(release-5, d415714) rebuilt it equal by content and ended SIGNOFF PASS. The top is not
+signed off, and the Release 1.0 section below lists what is open.
 
 ## Targets and results
 
-Figures come from the run and commit named beside them; `runs/runs.rst` lists the runs
-and `runs/` holds a record of each. Slack is at the slow corner (SS, 0.63 V, 100 C)
-with 5% OCV and the setup uncertainties. Figures on macro paths rest on the
-typical-only SRAM models and are estimates. Figures before the sign-off run come from
-the flow's own estimates (placement or global route), not from extracted parasitics.
+Each figure comes from the run and commit named beside it. The table of runs is
+[Runs](runs/runs.rst), and `runs/` holds a record of each run. Earlier figures and the
+long form of the open items are kept in [Status and results history](runs/history.rst).
+Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the setup
+uncertainties. Figures on macro paths rest on the typical-only SRAM models and are
+estimates. Figures before the sign-off run come from the flow's own estimates
+(placement or global route), not from extracted parasitics.
 
-| Target | Limit | Measured | Run, commit | Status |
-|---|---|---|---|---|
-| Setup, partition | WNS >= 0 | +9.4 ps at SS on extracted wires; +206.3 ps at TT, +302.2 ps at FF; shift mode +4.42 ns (part-route-10: +33.4 ps at SS) | part-route-11, 962744d (`signoff run --record`, SIGNOFF PASS) | met |
-| Hold, partition | >= 0 at SS and FF | func and shift +19.7 ps at SS, +10.4 ps at TT, +5.3 ps at FF, after eight hold swaps in the ECO (+1.4 ps before them) | part-route-11 | met |
-| Setup, top | WNS >= 0 | +21.6 ps at SS on extracted wires in top-route-11; top-route-10: +40.7 ps at SS, +286.5 ps at TT, +403.5 ps at FF, shift mode +4.35 ns | top-route-11, b3ba148; top-route-10, 962744d (`signoff run --record`) | met |
-| Hold, top | >= 0 at SS and FF | top-route-11: +3.6 ps (sign-off) after the swaps and 54 shift hold buffers of the buffer ECO stage (shift -9.3 ps at SS before it); top-route-10: +29.0 ps at SS, +4.7 ps at FF in both modes | top-route-11; top-route-10 | met |
-| Uncertainty | 30 ps setup (1.0 GHz), 60 ps (`host_clk`), 8 ps hold | in both levels' SDC; `signoff --early` sdc check passes | CI | closed in constraints |
-| Insertion delay | 350 ps partition, 595 ps `mrg_clk` | partition latest sink 299.0 ps (`ch_clk`) and 193.6 ps (`mrg_clk`) at SS (part-route-10); `mrg_clk` from the top's root to the latest block sink 474.6 ps at SS, 308.9 ps at FF, the top's own sinks 478.4 ps at most, extracted | `check-insertion` on top-route-10 with part-route-10 | met |
-| Skew of unscheduled sinks | 80 ps partition `ch_clk`; `mrg_clk` 100 ps across both levels on flat extracted latency, with 30 ps for the partition's own sinks, 15 ps at the block pins and 30 ps for the top's own sinks (0 to 20 ps early) as an allocation, reported and not judged | partition `ch_clk` 51.1 ps at SS, 33.5 ps at FF; `mrg_clk` across the levels 75.7 ps at SS, 64.1 ps at FF (top-route-10: 78.5 and 68.4 ps) | `check-skew` on top-route-11 with part-route-11 | met |
-| Port-register skew | plan: within 40 ps of the clock's mean, an allocation inside sign-off's own check | sign-off `clocks` port_skew at the top: `host_clk` 39.5 ps at SS, 25.4 ps at TT, 17.2 ps at FF (limit 100 ps); `scan_clk` 91.4 ps at SS (limit 500 ps) | top-route-11 | sign-off passes; the 40 ps allocation is not judged by a project script |
-| Scheduled offsets | within 150 ps of nominal, 20 ps of plan at SS | last-value macros -88.9 ps (plan -100), partition stream FIFO write -47.2 ps (plan -60) (part-route-10); top output FIFO writes -63.9, -73.3, -54.9 and -63.3 ps (plan -60) at SS, extracted (`doc/skew_schedule.rst` gives each group's paths from release-4) | `check-schedule` on top-route-10 with part-route-10 | met |
-| SLVT share | <= 25% per level | partition 6.22% of 52,091 cells (part-route-11), top 9.43% of 28,647 (top-route-11) | `check-slvt` | met |
-| Power | not limited | 244.2 mW for the whole block, the partitions counted through the `levels` link (top-route-10); partition 44.87 mW (part-route-11), 34.7 mW of it in its macros in part-route-10 (typical-only SRAM models: an estimate) | top-route-10, part-route-11 | recorded |
-| Hold-buffer area | <= 10% partition, 8% top | partition 5.72% (5,514 buffers, 402.0 um2, part-route-11), top 6.63% (3,860 buffers with the ECO's 54, 281.4 um2, top-route-11; top-route-10 6.35%); a pass that repaired shift hold both in the block scan stage and on the global routes reached 8.87% | `check-hold-area` | met |
-| Static IR drop | 1.5% per level, 3% together | partition 1.38% on VDD, 1.19% on VSS (part-route-11); top 1.45% on VDD, 1.32% on VSS; sums 2.83% and 2.50% | part-route-11, top-route-11, `check-ir` | met |
-| Partition utilization | 56% | 56.59% on the frozen core of 120.96 x 157.14 um (part-route-11; 56.40% in part-route-10); die 19,613 um2 against the 19,751 um2 goal | `check-utilization`, `signoff` goals on part-route-11 | met within the check's 2 points |
-| Routing, DRC, LVS | no marker, DRC and LVS clean | partition: pass (part-route-11); top-route-11: 0 router markers, but sign-off fails routing (14,837 M2 minimum-area and corner-spacing markers), DRC and LVS (five wires missing from the GDS) because the buffer ECO stage wrote its database after extraction, which drops the router's patches (fixed in 71f6815, not run again); top-route-10 passed | part-route-11, top-route-11, top-route-10 | open at the top |
-| Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1, 22ac5ea | met at placement |
-| Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 52,091 placed at the final database | part-route-11 | over plan, see below |
-| Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 28,231 placed at the final database | top-route-10 | over plan |
-| Whole block | about 117,000 placed, 24 macros | 236,595 (4 x 52,091 + 28,231), 24 macros | part-route-11, top-route-10 | over plan |
-| Clock-pin slew | 60 ps at TT | top-route-11: 74.2 ps at TT (76.1 at SS, 74.2 at FF) on five pins of a ten-register leaf over 76 um, worst `u_landing3.waiting_reg/CLK`; top-route-10: 68.4 ps at TT (72.5 at SS, 68.1 at FF) on 19-register leaves, which the 12-register limit now splits; partition 34.3 ps at TT (44.3 at SS, 29.7 at FF) | top-route-11, top-route-10, part-route-11 | open at the top, in `signoff/pending`; the 40 um span limit (71f6815) is not yet routed |
-| `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
-| `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench`, 35d38ff | met |
-| `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench`, 35d38ff | met |
-| `lost_records` | 0 | 0 | `signoff --only bench`, 35d38ff | met |
-| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top | `signoff --only bench`, 35d38ff | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | part-route-11 | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | top-route-10 | met |
-| Coverage, top | 90% of lines and branches | 99.5% of lines, 98.6% of branches | top-route-10 | met |
-| Coverage, partition | 90% of lines and branches | 99.6% of lines, 98.8% of branches | part-route-11 | met |
-| Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-11, top-route-10 | met |
-| Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122; chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift`, 543484c and 5c2e47f | met at placement |
-| Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state`, 490cecb | met |
-| Gate-level simulation, equivalence | pass | `gatesim` 24 of 24 at both levels; `equiv` and `rtl` pass at both levels | part-route-11, top-route-10 | met |
-| Flat timing across the levels | every mode and corner met | top-route-11: functional setup +9.3 ps at SS, hold +19.7 ps at SS and +3.6 ps at FF; shift hold -26.4 ps at SS and -33.3 ps at FF, from configuration paths out of the top's `host_clk` tree (whose scan path is wire while its `mrg_clk` side is balanced with cells) and the fabric port outputs counted from a partition register; PHY inputs, counted from their capture registers' mean, and the stream paths pass (top-route-10: -29.1 and -17.8 ps, -4.4 and -7.4 ps with the new PHY rule) | `check-flat-timing` on top-route-11 with part-route-11 | functional met; shift open, in `signoff/pending` |
+| Target | Limit | Measured | Run | Commit | Status |
+|---|---|---|---|---|---|
+| Setup, partition | WNS >= 0 | +9.4 ps at SS on extracted wires, +206.3 ps at TT, +302.2 ps at FF, +4.42 ns in the shift mode | part-route-11 (`signoff run --record`, SIGNOFF PASS) | 962744d | met |
+| Hold, partition | >= 0 at SS and FF | +19.7 ps at SS, +10.4 ps at TT and +5.3 ps at FF in both modes | part-route-11 | 962744d | met |
+| Setup, top, SS | WNS >= 0 | +21.6 ps at SS on extracted wires | top-route-11 | b3ba148 | met |
+| Setup, top, TT, FF and shift mode | WNS >= 0 | +286.5 ps at TT, +403.5 ps at FF, +4.35 ns in the shift mode | top-route-10 (`signoff run --record`) | 962744d | met |
+| Hold, top | >= 0 at SS and FF | +3.6 ps as sign-off times it, with the 54 shift hold buffers of the buffer ECO stage | top-route-11 | b3ba148 | met |
+| Uncertainty | 30 ps setup on the 1.0 GHz clocks, 60 ps on `host_clk`, 8 ps hold | in both levels' SDC, and the `signoff --early` sdc check passes | CI | | closed in constraints |
+| Insertion delay, partition | 350 ps | latest sink 299.0 ps on `ch_clk` and 193.6 ps on `mrg_clk` at SS | `check-insertion` on part-route-10 | 1cdf535 | met |
+| Insertion delay, `mrg_clk` | 595 ps | 474.6 ps at SS and 308.9 ps at FF from the top's root to the latest block sink, the top's own sinks 478.4 ps at most, extracted | `check-insertion` on top-route-10 with part-route-10 | 962744d | met |
+| Skew of unscheduled sinks | 80 ps for the partition's `ch_clk`, 100 ps for `mrg_clk` across both levels on flat extracted latency | partition `ch_clk` 51.1 ps at SS and 33.5 ps at FF, `mrg_clk` across the levels 75.7 ps at SS and 64.1 ps at FF | `check-skew` on top-route-11 with part-route-11 | b3ba148 | met |
+| Port-register skew | within 40 ps of the clock's mean (plan), an allocation inside sign-off's own check | sign-off `clocks` port_skew at the top: `host_clk` 39.5 ps at SS, 25.4 ps at TT, 17.2 ps at FF (limit 100 ps), `scan_clk` 91.4 ps at SS (limit 500 ps) | top-route-11 | b3ba148 | sign-off passes, the 40 ps allocation is not judged by a project script |
+| Scheduled offsets, partition | within 150 ps of nominal and 20 ps of plan at SS | last-value macros -88.9 ps (plan -100), stream FIFO write -47.2 ps (plan -60) | `check-schedule` on part-route-10 | 1cdf535 | met |
+| Scheduled offsets, top | within 150 ps of nominal and 20 ps of plan at SS | output FIFO writes -63.9, -73.3, -54.9 and -63.3 ps (plan -60) at SS, extracted | `check-schedule` on top-route-10 with part-route-10 | 962744d | met |
+| SLVT share, partition | <= 25% | 6.22% of 52,091 cells | `check-slvt` on part-route-11 | 962744d | met |
+| SLVT share, top | <= 25% | 9.43% of 28,647 cells | `check-slvt` on top-route-11 | b3ba148 | met |
+| Power, whole block | not limited | 244.2 mW, the partitions counted through the `levels` link | top-route-10 | 962744d | recorded |
+| Power, partition | not limited | 44.87 mW | part-route-11 | 962744d | recorded |
+| Power, partition macros | not limited | 34.7 mW (typical-only SRAM models, an estimate) | part-route-10 | 1cdf535 | recorded |
+| Hold-buffer area, partition | <= 10% | 5.72% (5,514 buffers, 402.0 um2) | `check-hold-area` on part-route-11 | 962744d | met |
+| Hold-buffer area, top | <= 8% | 6.63% (3,860 buffers with the ECO's 54, 281.4 um2) | `check-hold-area` on top-route-11 | b3ba148 | met |
+| Static IR drop | 1.5% per level, 3% together | partition 1.38% on VDD and 1.19% on VSS, top 1.45% on VDD and 1.32% on VSS, sums 2.83% and 2.50% | `check-ir` on part-route-11 and top-route-11 | 962744d, b3ba148 | met |
+| Partition utilization | 56% | 56.59% on the frozen core of 120.96 x 157.14 um, die 19,613 um2 against the 19,751 um2 goal | `check-utilization` and `signoff` goals on part-route-11 | 962744d | met within the check's 2 points |
+| Routing, DRC, LVS, partition | no marker, DRC and LVS clean | pass | part-route-11 | 962744d | met |
+| Routing, DRC, LVS, top | no marker, DRC and LVS clean | top-route-11 failed sign-off's routing, DRC and LVS because the buffer ECO wrote its database after extraction (fixed in 71f6815); top-route-12 routed to 0 markers but stopped in its buffer ECO before sign-off | top-route-11, top-route-12 | b3ba148, b25754a | open |
+| Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1 | 22ac5ea | met at placement |
+| Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 52,091 placed at the final database | part-route-11 | 962744d | over plan |
+| Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 28,231 placed at the final database | top-route-10 | 962744d | over plan |
+| Whole block | about 117,000 placed, 24 macros | 236,595 (4 x 52,091 + 28,231), 24 macros | part-route-11, top-route-10 | 962744d | over plan |
+| Clock-pin slew, partition | 60 ps at TT | 34.3 ps at TT (44.3 ps at SS, 29.7 ps at FF) | part-route-11 | 962744d | met |
+| Clock-pin slew, top | 60 ps at TT | 74.2 ps at TT (76.1 ps at SS, 74.2 ps at FF) extracted on top-route-11. top-route-12 splits leaves over 40 um and moves leaf buffers to their registers; its worst leaf reads 52.4 ps at SS on the calibrated global-route estimate, not yet extracted | top-route-11, top-route-12 | b3ba148, b25754a | open, in `signoff/pending` |
+| `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench` | 35d38ff | met |
+| `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench` | 35d38ff | met |
+| `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench` | 35d38ff | met |
+| `lost_records` | 0 | 0 | `signoff --only bench` | 35d38ff | met |
+| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top | `signoff --only bench` | 35d38ff | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | part-route-11 | 962744d | met |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | top-route-10 | 962744d | met |
+| Coverage, partition | 90% of lines and branches | 99.6% of lines, 98.8% of branches | part-route-11 | 962744d | met |
+| Coverage, top | 90% of lines and branches | 99.5% of lines, 98.6% of branches | top-route-10 | 962744d | met |
+| Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-11, top-route-10 | 962744d | met |
+| Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122, chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift` | 543484c, 5c2e47f | met at placement |
+| Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state` | 490cecb | met |
+| Gate-level simulation, equivalence | pass | `gatesim` 24 of 24 at both levels, `equiv` and `rtl` pass at both levels | part-route-11, top-route-10 | 962744d | met |
+| Flat timing, functional mode | every mode and corner met | setup +9.3 ps at SS, hold +19.7 ps at SS and +3.6 ps at FF | `check-flat-timing` on top-route-11 with part-route-11 | b3ba148 | met |
+| Flat timing, shift mode | every mode and corner met | hold -13.6 ps at SS and -33.3 ps at FF, on configuration paths out of the top's `host_clk` tree only, with every port counted from its own interface's registers (the fabric outputs now +53.6 ps at SS and +16.0 ps at FF) | `check-flat-timing` on top-route-11 with part-route-11, rules of 21bb80c | b3ba148 | open, in `signoff/pending` |
+
+For `mrg_clk` the plan allocates 30 ps to the partition's own sinks, 15 ps to the
+block pins and 30 ps to the top's own sinks (0 to 20 ps early). The allocation is
+reported and not judged. The [Skew schedule](doc/skew_schedule.rst) gives the paths of
+each scheduled group from release-4.
 
 Cell counts include every register kept by name, scan flops and the port and repair
-buffers of placement, and leave out taps. The first synthesis with 64 tracked banks
-gave about 41,500 cells per partition. With `BANKS` at 32, the nearest setting to the
-plan's 26,000, the partition still has 41,312 (38,273 without buffers and ties), so it
-stays over the plan. The slot
-queue of the packer (about 12,700 cells) and the per-entry compares that all-bank
-commands need in the tracker are the largest parts.
+buffers of placement, and leave out taps. The slot queue of the packer (about 12,700
+cells) and the per-entry compares that all-bank commands need in the tracker are the
+largest parts, and they keep the partition over the plan's 26,000 cells.
 
-## Open items
+## Build and test
 
-Misses stand in `signoff/pending` with their figures. These are the main ones:
-
-- No release run has been made at the current flow. release-4 (c9731a2) is the latest
-  clean-checkout `make signoff`; the figures of this flow come from the development runs
-  part-route-11 and top-route-11. Release 1.0 is not made.
-- `signoff`'s sdc check reads the top's PHY budgets against the `ch_clk` port, since
-  the top has no `ch_clk` register of its own; the budgets carry the partition's mean
-  insertion as the plan asks. The pending row starts with 'tool:' (signoff 1.6d, same
-  reading in top-route-11), and flat timing (`check-flat-timing`) times these inputs
-  from the partitions' registers instead.
-- The top's clock-pin slew at TT: 74.2 ps against 60 in top-route-11 on a leaf of ten
-  registers over 76 um. Leaves are routed as signal nets on M2 and M3, where the
-  clock tree's estimate misses the wire's share of the slew. The top now splits leaves
-  above 12 registers or a 40 um span; the span limit has not been routed yet.
-- Flat timing in the shift mode: -26.4 ps at SS and -33.3 ps at FF in top-route-11.
-  The PHY inputs and the stream paths now pass. The top's `host_clk` registers take
-  `scan_clk` through 320 um of wire while its `mrg_clk` side is balanced to them with
-  cells, so configuration paths into the partitions fail at FF, and the fabric port's
-  output budgets count from the die's mean register, which flat is now a partition
-  register.
-- The buffer ECO stage (`8_4_eco_route`, `7_4_eco_route`) routed 54 shift hold buffers
-  on top-route-11 to zero router markers, but wrote its database after extraction, so
-  sign-off's routing, DRC and LVS failed on missing patches. Fixed in 71f6815 and not
-  yet run again.
-- `flow/scripts/gds.sh` writes a time stamp into the GDS, so a partition's final stage
-  run again gives a GDS that its sign-off has not judged (`levels` at the top).
-- The plan's port registers within 40 ps of their clock's mean are not checked by a
-  project script.
-- release-3's top failed routing and DRC on one M4 spacing marker that its detailed
-  route left (`runs/top-route-check-1.rst`); later runs have none.
-- The tracker writes `act_ok` on REF without keeping the later time, which is exact
-  only while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR. The
-  specification lists this under Open protocol decisions.
-
-## RTL freeze
-
-The RTL is frozen at commit 13db364, the last change to `rtl/`, which settled the
-tracker's protocol decisions. The clock tree and routing runs since then have called
-for no RTL change. From here on, an RTL change needs a reason from a report, a review
-or a failing test, named in its commit message.
-
-## Verification
-
-The testbench drives `sienna_top` from cases in `tests/cases`, which a generator
-writes from the Python reference model, decodes the fabric words as a host would, and
-checks every subchannel's records against the model and the global order of stream
-times. It has twelve runs: the sustained workload, the protocol and tracker cases,
-each clock domain's reset alone in mid-traffic, a stopped `ch_clk`, a 65 us self-refresh stop,
-overload beyond the loss-free envelope, a 40 us host stall with exact-cycle configuration
-and slot-queue cases beside it, repeated fabric stalls,
-and the counterexamples of the Murphi models. The partition is tested where it stands,
-as `dut.u_part0`, by the same bench.
-
-## Tools
-
-The project needs the tools installed on an ASAP7 design machine: `signoff` (the
-project's sign-off command), Yosys with `read_slang`, OpenROAD with its Python, OpenSTA,
-Verilator, Icarus Verilog, KLayout's Python module, Python 3 with pytest, and rumur for
-the protocol models. CI installs pytest itself.
-
-## Use
+CI runs `.ci/run` on every landing. It installs pytest and calls `make test THREADS=4`,
+which runs `.ci/checks.sh`. That script runs the model tests, the partition flow through
+placement with its floorplan check, the bench with mutants and coverage at both levels,
+the top's synthesis, and `signoff run --early` at both levels.
 
 | Command | What it does |
 |---|---|
@@ -162,7 +104,7 @@ the protocol models. CI installs pytest itself.
 | `make top-shift-eco` | The top's shift-mode hold ECO on its routed database, timed on the partition's shift views, outside the final stage's inputs |
 | `make top-final` | Partition views from its final database, then the top through GDS |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the project's checks |
-| `make checks` | The project's own checks of the targets that `signoff` does not measure (`doc/checks.rst`) |
+| `make checks` | The project's own checks of the targets that `signoff` does not measure ([Project checks](doc/checks.rst)) |
 | `make handoff` | From the final databases and sign-off runs, the integration views into `build/handoff`: GDS, LEF, Liberty of each mode at SS, TT and FF, netlists with and without supply pins, SPEF of each corner, the SDC of each mode, timing and IR reports, a README and checksums |
 | `make handoff-excerpts RUN=NAME` | Short excerpts of the hand-off's timing and IR reports into `runs/NAME-handoff.rst` |
 | `make doc-skew DOC_RUN=NAME DOC_COMMIT=SHA` | `doc/skew_schedule.rst` from the build's databases and sign-off parasitics |
@@ -173,9 +115,17 @@ the protocol models. CI installs pytest itself.
 Build results go to `build/`, which can be a link to a cache folder. Stages rerun when
 the content of their inputs changes. The flow's thread counts are fixed in the makefiles
 (8 for the partition, 7 for the top), so that a stage gives the same database from the
-same inputs; `PART_CPUS` and `TOP_CPUS` choose the cores (defaults 0-7 and 8-14).
+same inputs. `PART_CPUS` and `TOP_CPUS` choose the cores (defaults 0-7 and 8-14).
 
-## Layout of the repository
+The testbench drives `sienna_top` from cases in `tests/cases`, which a generator writes
+from the Python reference model. It decodes the fabric words as a host would, and
+checks every subchannel's records against the model and the global order of stream
+times. It has twelve runs: the sustained workload, the protocol and tracker cases, each
+clock domain's reset alone in mid-traffic, a stopped `ch_clk`, a 65 us self-refresh
+stop, overload beyond the loss-free envelope, a 40 us host stall with exact-cycle
+configuration and slot-queue cases beside it, repeated fabric stalls, and the
+counterexamples of the Murphi models. The partition is tested where it stands, as
+`dut.u_part0`, by the same bench.
 
 | Folder | Contents |
 |---|---|
@@ -187,3 +137,57 @@ same inputs; `PART_CPUS` and `TOP_CPUS` choose the cores (defaults 0-7 and 8-14)
 | `signoff/` | Sign-off configuration of each level, with the specification's limits |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Run table, run records and layout pictures |
+
+## Tools
+
+You need the tools installed on an ASAP7 design machine:
+
+- `signoff`, the machine's sign-off command, is required. It is the project's
+  sign-off, configured in `signoff/` for each level, and only SIGNOFF PASS is signed
+  off. The runs recorded here used signoff 1.6d.
+- Yosys with `read_slang`
+- OpenROAD with its Python, and OpenSTA
+- Verilator and Icarus Verilog
+- KLayout's Python module
+- Python 3 with pytest (CI installs pytest itself)
+- rumur for the protocol models
+
+## Release 1.0
+
+Release 1.0 is not made yet. Its run, release-5, is made in two halves with `build/`
+kept. The partition half ran on a fresh clone of d415714: it rebuilt the partition equal
+by content to part-route-11 with its GDS written with zero dates, and ended SIGNOFF
+PASS. The top half waits for a top run that passes routing, DRC, LVS, levels and slack.
+The latest, top-route-12 (b25754a), routed to 0 markers and stopped in its buffer ECO
+before sign-off.
+
+| Item | Release 1.0 |
+|---|---|
+| Commit | not yet fixed; the partition half was built at d415714, and every partition stage is up to date by content at the landed commit |
+| Signed off | `sienna_part` (release-5 partition half, part-route-11, f9db93b) |
+| Not signed off | `sienna_top`, and the project checks of both levels together |
+
+Each miss stands in `signoff/pending` with its figure, or in the run records. These
+rows are open.
+
+| Row | Figure | Run, commit | Cause |
+|---|---|---|---|
+| `check_flat_timing` | shift hold -13.6 ps at SS and -33.3 ps at FF | top-route-11 with part-route-11, b3ba148, rules of 21bb80c | Configuration paths from the top's `host_clk` registers into the partitions. The top's `host_clk` scan path was 320 um of wire, balanced against cells, and the shift views read these paths 18 to 32 ps optimistic. Both are changed in top-route-12 (one `scan_clk` distribution of `BUFx12f`, views timed with the partition's derates), which has no flat figure yet. |
+| `check_skew` | 75.7 ps at SS and 64.1 ps at FF against 100 ps, which passes | top-route-11 with part-route-11, b3ba148 | The row stays while flat hold misses in the shift mode, because the allocation's limit is judged with hold in every mode and corner. The top's own sinks exceed their 30 ps allocation (78.5 ps at SS in top-route-10). |
+| `sienna_top:sdc:input_delay/func` | budgets read as [0.2675, 0.7175] ns from the `ch_clk` port | top-route-11, b3ba148, signoff 1.6d | A 'tool:' row. The PHY ports feed only the partitions' capture registers, which `signoff` leaves out of the mean `ch_clk` arrival at a top. Flat timing times these inputs from the partitions' registers instead. |
+| `sienna_top:clocks:slew/func/TT`, `sienna_top:clocks:slew/shift/TT` | 74.2 ps at TT against 60 ps on 5 of 4,543 clock pins (top-route-11); 52.4 ps at SS on top-route-12's calibrated global-route estimate | top-route-11, b3ba148; top-route-12, b25754a | Leaves are routed as signal nets on M2 and M3. The leaf split at 40 um and the moves of leaf buffers to their registers answer it on the estimate, and have not been extracted. |
+| Routing, DRC and LVS at the top | top-route-11: 14,837 M2 markers at sign-off; top-route-12: 0 router markers, no sign-off | top-route-11, b3ba148; top-route-12, b25754a | The fix of 71f6815 (database written before extraction) has not reached sign-off: top-route-12's buffer ECO spent 75 min in the incremental global route with 296 shift hold buffers in the landing registers, and then 33,000 detailed-route markers that cleared slowly. |
+
+The GDS time stamp that failed `levels` on top-route-11 is gone: both levels write the
+GDS with zero dates, and a repeated final stage gives the same file (runs/gds-repeat-1.rst).
+
+These weaknesses are known. The split and moved leaves left the top's `mrg_clk`
+registers spread from 425.8 to 525.6 ps at SS on top-route-12's clock tree estimate, and
+the output FIFO's write clock groups 20 to 40 ps short of their -60 ps offset, which
+`check-skew` and `check-schedule` will judge on the next sign-off (review rows C16 and
+C17). The scan clock distribution is balanced at SS only (C18). Two weaknesses are not
+covered by a check. The plan's port registers within
+40 ps of their clock's mean are not checked by a project script. The tracker writes
+`act_ok` on REF without keeping the later time, which is exact only while tRFC is at
+least tRP plus the largest of tRAS, tRTP and tWR, and the specification lists this
+under Open protocol decisions.
