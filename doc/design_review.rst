@@ -149,7 +149,7 @@ The clock distribution subsection of the specification was reviewed against the
 requirements after the partitions' scan clock was moved from a delay line to a trunk
 and the top's leaves were limited to 12 registers (C1 to C9), and again after the top's
 whole scan clock was rebuilt as one distribution of one cell and the top's leaf buffers
-were moved to their registers (C10 to C20). Findings
+were moved to their registers (C10 to C21). Findings
 without a run are open.
 
 .. list-table::
@@ -349,3 +349,12 @@ without a run are open.
      - Low
      - The text is corrected.
      - None needed
+   * - C21
+     - A scheduled pin that the clock tree stage hangs again may land on a tree net
+       behind a clock gate, which gates the pin. Three of the output FIFO's write
+       clocks went onto the landing registers' gated clocks, and sign-off's
+       equivalence and gate-level simulation failed on top-route-12.
+     - High
+     - A pin hung again keeps its old net when the new one lies behind another clock
+       gate than the old.
+     - Sign-off ``equiv`` and ``gatesim`` on the next run

@@ -240,10 +240,25 @@ proc clock_trunk_retap {clock window buffer_master} {
       }
       puts [format "clock_trunk: %s %+.1f ps from its offset at SS, hung again" $name $error]
       set net [[$buffer findITerm Y] getNet]
+      set source [[$buffer findITerm A] getNet]
+      set head [clock_far_head $source]
       [$buffer findITerm A] disconnect
       [$buffer findITerm Y] disconnect
       odb::dbInst_destroy $buffer
       schedule_attach $name $clock $offset $net $buffer_master
+
+      # Keep the pin ungated: a tree net behind a clock gate gates the pin too
+      # The second hang put three of the output FIFO's write clocks on the
+      # landing registers' gated clocks, and sign-off's equivalence check
+      # failed on their wclk pins (top-route-12).
+      set tap [[[$block findInst schedule_${name}_buffer] findITerm A] getNet]
+      if {[clock_far_head $tap] ne $head} {
+        puts "clock_trunk: $name kept on [$source getName], since [$tap getName] lies behind [clock_far_head $tap]"
+        set input [[$block findInst schedule_${name}_buffer] findITerm A]
+        $input disconnect
+        $input connect $source
+        continue
+      }
       incr retapped
     }
   }
