@@ -9,7 +9,7 @@ It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened part
 frozen at commit 13db364. From there on, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
-![The top level of top-route-11 with its four partitions u_part0 to u_part3 on the south edge and the eight output FIFO macros above them](runs/sienna_top_final.png)
+![The top level of top-route-12 with its four partitions u_part0 to u_part3 on the south edge and the eight output FIFO macros above them](runs/sienna_top_final.png)
 
 The partition is signed off: part-route-11 (commit 962744d) and its GDS written again
 with zero dates at f9db93b both end SIGNOFF PASS, and the release run's partition half
