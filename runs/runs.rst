@@ -516,14 +516,14 @@ The README's earlier figures and the long form of its open items are kept in
      - 
    * - top-route-12
      - sienna_top
-     - b25754a to 8929754, ``make top-final`` (seven threads) on part-route-11's database with its new GDS
-     - stopped in the buffer ECO's incremental global route (75 min), rerun with five congestion passes; worst leaf 52.4 ps calibrated on the global routes; no sign-off
-     - +14.6 (func, SS, flow's extraction after the swaps)
+     - b25754a, buffer ECO and final at d6f3df8, ``make top-final`` (seven threads) on part-route-11's database with its new GDS, ``signoff run --record``
+     - GDS; SIGNOFF FAIL: routing, drc, lvs, levels, slack and clock-pin slew pass; equiv, gatesim, rtl, power, ir fail on three FIFO write clocks hung on gated nets (fix 33aacf9, not run); flat shift hold -2.2 ps at FF; hold area 9.34%
+     - +18.9 (func, SS, extracted)
      - 0
-     - +1.5 (func); -25.8 (shift views, FF, before the buffer ECO)
+     - +4.3 (sign-off)
      - 0
-     - 0 (router)
-     - 
+     - 0
+     - 4,395.9
    * - release-5 (partition half)
      - sienna_part
      - d415714 in a fresh clone, ``make signoff-part``; pulled to a later commit with every partition stage up to date

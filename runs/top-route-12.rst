@@ -1,16 +1,19 @@
 Top twelfth pass: one scan clock distribution, leaf buffers at their registers, shift views with derates
 =======================================================================================================
 
-top-route-12 builds the top at commit b25754a (``make top-final`` on seven fixed
-threads, in a worktree of that commit whose ``build/`` is the development build) on the
+top-route-12 builds the top at b25754a, and from the buffer ECO on at d6f3df8
+(``make top-final`` on seven fixed threads, in a worktree of the commit whose ``build/``
+is the development build) on the
 partition database that the same commit builds. At f9db93b the partition's flow wrote
 its GDS with zero dates and reran its shift stage and buffer ECO, which gave databases
 equal by content to part-route-11's, so the partition is part-route-11's with the new
 GDS (runs/gds-repeat-1.rst), signed off again at f9db93b (SIGNOFF PASS, 28 passed).
 Two earlier starts at this session's commits stopped and are described at the end.
 
-It has not reached sign-off: the buffer ECO stage is the last one that ran, and it is
-described under After routing. Its figures up to there, against top-route-11:
+Sign-off (``signoff run --record``, signoff 1.6d, 14 jobs, 1,155 s) passed routing,
+DRC, LVS, levels and slack, and the clock-pin slew that top-route-11 failed. It failed
+the final netlist's function: the clock tree stage had hung three of the output FIFO's
+write clocks again onto gated clock nets (below). Against top-route-11:
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +45,30 @@ described under After routing. Its figures up to there, against top-route-11:
    * - Shift hold across the edge after the swaps, on the shift views at FF (ps)
      - not read (functional views)
      - -25.8, 296 buffers to +2.0
+   * - Sign-off verdict
+     - FAIL, 23 passed (routing, drc, lvs, levels failed; clocks, sdc open)
+     - FAIL, 22 passed (gatesim, equiv, rtl, power, ir, clocks failed; sdc open)
+   * - Setup / hold at sign-off (ps)
+     - +21.6 / +3.6
+     - +18.9 / +4.3
+   * - Clock-pin slew at TT, sign-off
+     - 74.2 ps, 5 pins over 60
+     - no pin over 60 (the pending rows are stale)
+   * - Routing, DRC, LVS, levels
+     - fail, fail, fail, fail
+     - pass, pass, pass, pass
+   * - Flat shift hold, SS / FF (ps)
+     - -13.6 / -33.3 (with the port rule of 21bb80c)
+     - +19.7 / -2.2 (TNS -28.9 ps at FF)
+   * - ``mrg_clk`` skew across the levels, SS / FF (ps, limit 100)
+     - 75.7 / 64.1
+     - 116.7 / 74.5
+   * - Output FIFO write groups at SS (ps, plan -60 within 20)
+     - met
+     - -48.3, -31.8, -41.9, -33.9
+   * - Hold-buffer area (limit 8%)
+     - 6.63% (3,860)
+     - 9.34% (5,632)
 
 One scan clock distribution
 ---------------------------
@@ -173,7 +200,43 @@ it was stopped too. The buffers were on the configuration nets (``pcfg_data``) i
 partitions, and the stage put a buffer for a block's pin at the block's lower-left
 corner: for ``u_part1`` at (129.6, 2.2) um, 160 um below the pins on its north edge, so
 every wire ran up the 6.5 um channels. The buffer for a partition's pin now goes beside
-the pin (d6f3df8).
+the pin (d6f3df8). Run again, the stage routed the same 296 buffers from 643 markers to
+0 in 2,623 s, and the final stage followed.
+
+Sign-off and the project's checks
+---------------------------------
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 308 s
+           fail macros: 3 of 2528 macro inputs differ from the synthesised netlist: u_out_fifo.g_ram[5].u_ram.u_rf/wclk, u_out_fifo.g_ram[4].u_ram.u_rf/wclk, u_out_fifo.g_ram[2].u_ram.u_rf/wclk
+   FAIL  gatesim      12 of 24 items passed, 139 s
+           fail final/test=protocol: fails from seed1, seed2, seed3, ones: BENCH FAIL empty lane 0000000000000000837925e7ee162d4b has other bits set
+   FAIL  clocks       10 of 12 items passed, 301 s
+           fail pending/slew/func/TT: nothing fails under the pending row sienna_top:clocks:slew/func/TT: remove the row
+   PASS  routing      6 of 6 items passed, 357 s
+   PASS  lvs          7 of 7 items passed, 504 s
+   PASS  drc          3 of 3 items passed, 1155 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL sienna_top (not signed off): 22 passed; failed: gatesim, equiv, rtl, power, ir, clocks; open: sdc
+
+The clock tree stage hangs a scheduled pin again when the tree has moved it more than
+5 ps off its offset. After the split, three of the output FIFO's write clocks went onto
+``clknet_0_u_landing0.g_entry[0].entry_clk``, ``u_landing0.g_entry[0].entry_clk`` and
+``clknet_1_0_0_mrg_clk_root_regs``; the first two lie behind the landing registers'
+clock gate, so the macros write only when that entry loads. Equivalence, RTL
+comparison and gate-level simulation fail on it, and power and IR drop have no
+activity, since their workload run fails too. The schedule's candidates are any tree
+buffers of the clock; a pin hung again now keeps its old net when the new one lies
+behind another clock gate (33aacf9, review row C21). That has not been run. The
+clock-pin slew rows were taken out of ``signoff/pending``.
+
+``make checks``: utilization, insertion, SLVT and four-state pass. Flat timing fails at
+FF in the shift mode by 2.2 ps, on configuration paths from ``u_cfg`` into
+``u_cfg_shadow`` (top-route-11: 33.3 ps at FF and 13.6 ps at SS). The skew check fails
+at SS (116.7 ps), the schedule check on two write groups, and the hold-buffer area
+(9.34% against 8%). ``check-ir`` could not read sign-off's report, since sign-off's IR
+check did not run. Each miss stands in ``signoff/pending``.
 
 Starts that stopped
 -------------------
@@ -190,7 +253,5 @@ again; the file is back to the text that this run was built with (8929754).
 What was not run
 ----------------
 
-Sign-off, ``make checks`` and the extraction of the clock leaves were not run on this
-pass, so the extracted clock-pin slew, the flat timing in the shift mode with the new
-scan clock and views, ``check-skew`` with the spread above and ``check-schedule`` with
-the write clock groups above have no figures.
+The retap guard of 33aacf9, the hand-off and the release's top half. The SS and FF
+figures of the worst clock pin were not taken; sign-off judges TT.

@@ -30,33 +30,33 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 |---|---|---|---|---|---|
 | Setup, partition | WNS >= 0 | +9.4 ps at SS on extracted wires, +206.3 ps at TT, +302.2 ps at FF, +4.42 ns in the shift mode | part-route-11 (`signoff run --record`, SIGNOFF PASS) | 962744d | met |
 | Hold, partition | >= 0 at SS and FF | +19.7 ps at SS, +10.4 ps at TT and +5.3 ps at FF in both modes | part-route-11 | 962744d | met |
-| Setup, top, SS | WNS >= 0 | +21.6 ps at SS on extracted wires | top-route-11 | b3ba148 | met |
+| Setup, top, SS | WNS >= 0 | +18.9 ps at SS on extracted wires | top-route-12 | d6f3df8 | met |
 | Setup, top, TT, FF and shift mode | WNS >= 0 | +286.5 ps at TT, +403.5 ps at FF, +4.35 ns in the shift mode | top-route-10 (`signoff run --record`) | 962744d | met |
-| Hold, top | >= 0 at SS and FF | +3.6 ps as sign-off times it, with the 54 shift hold buffers of the buffer ECO stage | top-route-11 | b3ba148 | met |
+| Hold, top | >= 0 at SS and FF | +4.3 ps as sign-off times it, with the 296 shift hold buffers of the buffer ECO | top-route-12 | d6f3df8 | met |
 | Uncertainty | 30 ps setup on the 1.0 GHz clocks, 60 ps on `host_clk`, 8 ps hold | in both levels' SDC, and the `signoff --early` sdc check passes | CI | | closed in constraints |
 | Insertion delay, partition | 350 ps | latest sink 299.0 ps on `ch_clk` and 193.6 ps on `mrg_clk` at SS | `check-insertion` on part-route-10 | 1cdf535 | met |
 | Insertion delay, `mrg_clk` | 595 ps | 474.6 ps at SS and 308.9 ps at FF from the top's root to the latest block sink, the top's own sinks 478.4 ps at most, extracted | `check-insertion` on top-route-10 with part-route-10 | 962744d | met |
-| Skew of unscheduled sinks | 80 ps for the partition's `ch_clk`, 100 ps for `mrg_clk` across both levels on flat extracted latency | partition `ch_clk` 51.1 ps at SS and 33.5 ps at FF, `mrg_clk` across the levels 75.7 ps at SS and 64.1 ps at FF | `check-skew` on top-route-11 with part-route-11 | b3ba148 | met |
+| Skew of unscheduled sinks | 80 ps for the partition's `ch_clk`, 100 ps for `mrg_clk` across both levels on flat extracted latency | partition `ch_clk` 51.1 ps at SS and 33.5 ps at FF, `mrg_clk` across the levels 116.7 ps at SS and 74.5 ps at FF | `check-skew` on top-route-12 with part-route-11 | d6f3df8 | open, in `signoff/pending` (75.7 ps at SS on top-route-11) |
 | Port-register skew | within 40 ps of the clock's mean (plan), an allocation inside sign-off's own check | sign-off `clocks` port_skew at the top: `host_clk` 39.5 ps at SS, 25.4 ps at TT, 17.2 ps at FF (limit 100 ps), `scan_clk` 91.4 ps at SS (limit 500 ps) | top-route-11 | b3ba148 | sign-off passes, the 40 ps allocation is not judged by a project script |
 | Scheduled offsets, partition | within 150 ps of nominal and 20 ps of plan at SS | last-value macros -88.9 ps (plan -100), stream FIFO write -47.2 ps (plan -60) | `check-schedule` on part-route-10 | 1cdf535 | met |
-| Scheduled offsets, top | within 150 ps of nominal and 20 ps of plan at SS | output FIFO writes -63.9, -73.3, -54.9 and -63.3 ps (plan -60) at SS, extracted | `check-schedule` on top-route-10 with part-route-10 | 962744d | met |
+| Scheduled offsets, top | within 150 ps of nominal and 20 ps of plan at SS | output FIFO writes -48.3, -31.8, -41.9 and -33.9 ps (plan -60) at SS, extracted | `check-schedule` on top-route-12 with part-route-11 | d6f3df8 | open, in `signoff/pending` (met on top-route-10) |
 | SLVT share, partition | <= 25% | 6.22% of 52,091 cells | `check-slvt` on part-route-11 | 962744d | met |
 | SLVT share, top | <= 25% | 9.43% of 28,647 cells | `check-slvt` on top-route-11 | b3ba148 | met |
 | Power, whole block | not limited | 244.2 mW, the partitions counted through the `levels` link | top-route-10 | 962744d | recorded |
 | Power, partition | not limited | 44.87 mW | part-route-11 | 962744d | recorded |
 | Power, partition macros | not limited | 34.7 mW (typical-only SRAM models, an estimate) | part-route-10 | 1cdf535 | recorded |
 | Hold-buffer area, partition | <= 10% | 5.72% (5,514 buffers, 402.0 um2) | `check-hold-area` on part-route-11 | 962744d | met |
-| Hold-buffer area, top | <= 8% | 6.63% (3,860 buffers with the ECO's 54, 281.4 um2) | `check-hold-area` on top-route-11 | b3ba148 | met |
+| Hold-buffer area, top | <= 8% | 9.34% (5,632 buffers, 410.6 um2) | `check-hold-area` on top-route-12 | d6f3df8 | open, in `signoff/pending` (6.63% on top-route-11) |
 | Static IR drop | 1.5% per level, 3% together | partition 1.38% on VDD and 1.19% on VSS, top 1.45% on VDD and 1.32% on VSS, sums 2.83% and 2.50% | `check-ir` on part-route-11 and top-route-11 | 962744d, b3ba148 | met |
 | Partition utilization | 56% | 56.59% on the frozen core of 120.96 x 157.14 um, die 19,613 um2 against the 19,751 um2 goal | `check-utilization` and `signoff` goals on part-route-11 | 962744d | met within the check's 2 points |
 | Routing, DRC, LVS, partition | no marker, DRC and LVS clean | pass | part-route-11 | 962744d | met |
-| Routing, DRC, LVS, top | no marker, DRC and LVS clean | top-route-11 failed sign-off's routing, DRC and LVS because the buffer ECO wrote its database after extraction (fixed in 71f6815); top-route-12 routed to 0 markers but stopped in its buffer ECO before sign-off | top-route-11, top-route-12 | b3ba148, b25754a | open |
+| Routing, DRC, LVS, top | no marker, DRC and LVS clean | pass, and `levels` passes on the partition's GDS written with zero dates | top-route-12 | d6f3df8 | met |
 | Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1 | 22ac5ea | met at placement |
 | Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 52,091 placed at the final database | part-route-11 | 962744d | over plan |
 | Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 28,231 placed at the final database | top-route-10 | 962744d | over plan |
 | Whole block | about 117,000 placed, 24 macros | 236,595 (4 x 52,091 + 28,231), 24 macros | part-route-11, top-route-10 | 962744d | over plan |
 | Clock-pin slew, partition | 60 ps at TT | 34.3 ps at TT (44.3 ps at SS, 29.7 ps at FF) | part-route-11 | 962744d | met |
-| Clock-pin slew, top | 60 ps at TT | 74.2 ps at TT (76.1 ps at SS, 74.2 ps at FF) extracted on top-route-11. top-route-12 splits leaves over 40 um and moves leaf buffers to their registers; its worst leaf reads 52.4 ps at SS on the calibrated global-route estimate, not yet extracted | top-route-11, top-route-12 | b3ba148, b25754a | open, in `signoff/pending` |
+| Clock-pin slew, top | 60 ps at TT | no clock pin over 60 ps at TT at sign-off (top-route-11: 74.2 ps); 52.4 ps at SS on the calibrated global-route estimate | top-route-12 | d6f3df8 | met |
 | `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench` | 35d38ff | met |
 | `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench` | 35d38ff | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench` | 35d38ff | met |
@@ -69,9 +69,9 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 | Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-11, top-route-10 | 962744d | met |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122, chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift` | 543484c, 5c2e47f | met at placement |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state` | 490cecb | met |
-| Gate-level simulation, equivalence | pass | `gatesim` 24 of 24 at both levels, `equiv` and `rtl` pass at both levels | part-route-11, top-route-10 | 962744d | met |
+| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24, `equiv` and `rtl` pass (part-route-11). Top: fail on top-route-12, three output FIFO write clocks hung again on gated clock nets by the clock tree stage (fix 33aacf9, not run); top-route-10 passed | part-route-11, top-route-12 | 962744d, d6f3df8 | open at the top |
 | Flat timing, functional mode | every mode and corner met | setup +9.3 ps at SS, hold +19.7 ps at SS and +3.6 ps at FF | `check-flat-timing` on top-route-11 with part-route-11 | b3ba148 | met |
-| Flat timing, shift mode | every mode and corner met | hold -13.6 ps at SS and -33.3 ps at FF, on configuration paths out of the top's `host_clk` tree only, with every port counted from its own interface's registers (the fabric outputs now +53.6 ps at SS and +16.0 ps at FF) | `check-flat-timing` on top-route-11 with part-route-11, rules of 21bb80c | b3ba148 | open, in `signoff/pending` |
+| Flat timing, shift mode | every mode and corner met | hold +19.7 ps at SS and -2.2 ps at FF (TNS -28.9 ps), on configuration paths from `u_cfg` into the partitions only; every port counted from its own interface's registers | `check-flat-timing` on top-route-12 with part-route-11 | d6f3df8 | open, in `signoff/pending` (-13.6 and -33.3 ps on top-route-11) |
 
 For `mrg_clk` the plan allocates 30 ps to the partition's own sinks, 15 ps to the
 block pins and 30 ps to the top's own sinks (0 to 20 ps early). The allocation is
@@ -158,8 +158,9 @@ Release 1.0 is not made yet. Its run, release-5, is made in two halves with `bui
 kept. The partition half ran on a fresh clone of d415714: it rebuilt the partition equal
 by content to part-route-11 with its GDS written with zero dates, and ended SIGNOFF
 PASS. The top half waits for a top run that passes routing, DRC, LVS, levels and slack.
-The latest, top-route-12 (b25754a), routed to 0 markers and stopped in its buffer ECO
-before sign-off.
+The latest, top-route-12 (d6f3df8), passes routing, DRC, LVS, levels and slack, but its
+final netlist fails equivalence and gate-level simulation, so the top half waits for a
+run with the fix of 33aacf9.
 
 | Item | Release 1.0 |
 |---|---|
@@ -172,11 +173,12 @@ rows are open.
 
 | Row | Figure | Run, commit | Cause |
 |---|---|---|---|
-| `check_flat_timing` | shift hold -13.6 ps at SS and -33.3 ps at FF | top-route-11 with part-route-11, b3ba148, rules of 21bb80c | Configuration paths from the top's `host_clk` registers into the partitions. The top's `host_clk` scan path was 320 um of wire, balanced against cells, and the shift views read these paths 18 to 32 ps optimistic. Both are changed in top-route-12 (one `scan_clk` distribution of `BUFx12f`, views timed with the partition's derates), which has no flat figure yet. |
-| `check_skew` | 75.7 ps at SS and 64.1 ps at FF against 100 ps, which passes | top-route-11 with part-route-11, b3ba148 | The row stays while flat hold misses in the shift mode, because the allocation's limit is judged with hold in every mode and corner. The top's own sinks exceed their 30 ps allocation (78.5 ps at SS in top-route-10). |
-| `sienna_top:sdc:input_delay/func` | budgets read as [0.2675, 0.7175] ns from the `ch_clk` port | top-route-11, b3ba148, signoff 1.6d | A 'tool:' row. The PHY ports feed only the partitions' capture registers, which `signoff` leaves out of the mean `ch_clk` arrival at a top. Flat timing times these inputs from the partitions' registers instead. |
-| `sienna_top:clocks:slew/func/TT`, `sienna_top:clocks:slew/shift/TT` | 74.2 ps at TT against 60 ps on 5 of 4,543 clock pins (top-route-11); 52.4 ps at SS on top-route-12's calibrated global-route estimate | top-route-11, b3ba148; top-route-12, b25754a | Leaves are routed as signal nets on M2 and M3. The leaf split at 40 um and the moves of leaf buffers to their registers answer it on the estimate, and have not been extracted. |
-| Routing, DRC and LVS at the top | top-route-11: 14,837 M2 markers at sign-off; top-route-12: 0 router markers, no sign-off | top-route-11, b3ba148; top-route-12, b25754a | The fix of 71f6815 (database written before extraction) has not reached sign-off: top-route-12's buffer ECO spent 75 min in the incremental global route with 296 shift hold buffers in the landing registers, and then 33,000 detailed-route markers that cleared slowly. |
+| `check_flat_timing` | shift hold +19.7 ps at SS and -2.2 ps at FF | top-route-12 with part-route-11, d6f3df8 | Configuration paths from `u_cfg` into the partitions. The one scan clock distribution and the corrected shift views took it from -33.3 ps at FF; the trees below the test muxes still move about 20 ps apart from SS to FF (review row C18). |
+| `check_skew` | 116.7 ps at SS, 74.5 ps at FF, against 100 ps | top-route-12 with part-route-11, d6f3df8 | The leaf split and the moves of leaf buffers left leaves behind the first balance's delay buffers late, and the balance can only delay (review row C16). |
+| `sienna_top:sdc:input_delay/func` | budgets read as [0.2675, 0.7175] ns from the `ch_clk` port | top-route-11 (b3ba148) and top-route-12 (d6f3df8), signoff 1.6d | A 'tool:' row. The PHY ports feed only the partitions' capture registers, which `signoff` leaves out of the mean `ch_clk` arrival at a top. Flat timing times these inputs from the partitions' registers instead. |
+| `check_schedule` | output FIFO write groups 1 and 3 at -31.8 and -33.9 ps at SS against -60 within 20 | top-route-12, d6f3df8 | Hung again after the split moved the register mean late (review rows C16 and C17). |
+| `check_hold_area` | 9.34% against 8% | top-route-12, d6f3df8 | The shift repairs with the new scan clock and the corrected views: 577, 1,169 and 296 buffers; the shift pass's extra margins were set for the old scan clock. |
+| Equivalence, gate-level simulation, power and IR at the top | `equiv` and `rtl` fail on three `wclk` pins, `gatesim` 12 of 24 | top-route-12, d6f3df8 | The clock tree stage hung three write clocks of the output FIFO again onto gated clock nets. Fixed in 33aacf9, not yet run. |
 
 The GDS time stamp that failed `levels` on top-route-11 is gone: both levels write the
 GDS with zero dates, and a repeated final stage gives the same file (runs/gds-repeat-1.rst).
