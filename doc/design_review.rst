@@ -204,7 +204,7 @@ without a run are open.
        top stage after them.
      - top-shift-views-2 on top-route-11 (ten paths within 3.7 ps at SS and FF, PHY
        inputs 6 to 11 ps pessimistic), and ``check-flat-timing`` in the shift mode on
-       top-route-12
+       top-route-12 (-2.2 ps at FF on configuration paths)
    * - C4
      - Both ``mrg_clk`` trees share only the port, so the full insertion carries
        derating on the paths across the edge at 1 GHz.
@@ -258,8 +258,9 @@ without a run are open.
      - One distribution from the port buffer to all six loads, of ``BUFx12f`` in
        stages of at most 45 um. A branch that must come later takes extra stages of
        the same cell and about the same length, not a delay cell.
-     - top-route-12, ``5_1_scan_root`` log at SS and FF, and ``check-flat-timing`` in
-       the shift mode
+     - top-route-12: ``5_1_scan_root`` log at SS and FF, and ``check-flat-timing`` in
+       the shift mode (+19.7 ps at SS, -2.2 ps at FF, where top-route-11 read -13.6
+       and -33.3 ps)
    * - C11
      - The branches are balanced at SS only. Below the muxes the top's functional
        trees and the partitions' own trees keep their own ratio of cell to wire delay,

@@ -463,26 +463,26 @@ Reference arrivals
 The table gives each interface's mean clock arrival, counted from the clock's pin at the
 top, with the SDC's 5% derates and midway between the early and the late arrival. You
 add it to your clock at the pin to place the edge that a budget counts from. The figures
-come from flat timing of top-route-11 (commit b3ba148) with part-route-11 (962744d), on
+come from flat timing of top-route-12 (commit d6f3df8) with part-route-11 (962744d), on
 sign-off's extracted parasitics. Typical-corner figures were not measured.
 
 ===================================  ============  =================  =================
 Interface                            Clock         SS                 FF
 ===================================  ============  =================  =================
 PHY bus of partition N (``phyN_*``)  ``ch_clkN``   299.7 ps           185.6 ps
-Fabric inputs                        ``host_clk``  329.5 ps           207.6 ps
-Fabric outputs                       ``host_clk``  315.8 ps           195.6 ps
-PHY bus of partition N, in shift     ``scan_clk``  749.1 to 755.4 ps  472.0 to 476.4 ps
-Fabric inputs, in shift              ``scan_clk``  621.7 ps           407.7 ps
-Fabric outputs, in shift             ``scan_clk``  607.9 ps           395.7 ps
-``scan_in`` bits 0 to 15             ``scan_clk``  742.4 to 805.9 ps  466.4 to 487.2 ps
-``scan_out`` bits 0 to 15            ``scan_clk``  735.7 to 758.1 ps  466.5 to 479.1 ps
-``scan_in`` bits 16 to 19            ``scan_clk``  609.7 to 729.4 ps  399.8 to 449.2 ps
-``scan_out`` bits 16 to 19           ``scan_clk``  609.7 to 738.3 ps  401.3 to 467.9 ps
+Fabric inputs                        ``host_clk``  330.1 ps           206.0 ps
+Fabric outputs                       ``host_clk``  316.1 ps           196.1 ps
+PHY bus of partition N, in shift     ``scan_clk``  718.6 to 720.7 ps  454.5 to 454.9 ps
+Fabric inputs, in shift              ``scan_clk``  613.0 ps           386.7 ps
+Fabric outputs, in shift             ``scan_clk``  598.8 ps           376.8 ps
+``scan_in`` bits 0 to 15             ``scan_clk``  711.8 to 771.2 ps  448.8 to 465.7 ps
+``scan_out`` bits 0 to 15            ``scan_clk``  705.1 to 723.4 ps  449.0 to 457.6 ps
+``scan_in`` bits 16 to 19            ``scan_clk``  593.7 to 637.5 ps  376.1 to 410.3 ps
+``scan_out`` bits 16 to 19           ``scan_clk``  593.6 to 634.7 ps  376.1 to 420.9 ps
 ===================================  ============  =================  =================
 
 In shift the fabric registers take ``scan_clk`` through the top's ``host_clk`` tree,
-130 to 145 ps at SS and 65 to 80 ps at FF ahead of the PHY capture registers. The top's
+105 to 122 ps at SS and 68 to 78 ps at FF ahead of the PHY capture registers. The top's
 own sign-off SDC counts every shift budget from its register nearest the mean of all the
 top's registers, so these figures, and not that register, give the edge of each
 interface.
