@@ -183,11 +183,9 @@ rows are open.
 The GDS time stamp that failed `levels` on top-route-11 is gone: both levels write the
 GDS with zero dates, and a repeated final stage gives the same file (runs/gds-repeat-1.rst).
 
-These weaknesses are known. The split and moved leaves left the top's `mrg_clk`
-registers spread from 425.8 to 525.6 ps at SS on top-route-12's clock tree estimate, and
-the output FIFO's write clock groups 20 to 40 ps short of their -60 ps offset, which
-`check-skew` and `check-schedule` will judge on the next sign-off (review rows C16 and
-C17). The scan clock distribution is balanced at SS only (C18). Two weaknesses are not
+The scan clock distribution is balanced at SS only, and its branches below the test
+muxes move about 20 ps apart at FF (review row C18). The guard of 33aacf9 against a
+scheduled pin hung on a gated clock net has not been run. Two weaknesses are not
 covered by a check. The plan's port registers within
 40 ps of their clock's mean are not checked by a project script. The tracker writes
 `act_ok` on REF without keeping the later time, which is exact only while tRFC is at
