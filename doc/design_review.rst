@@ -357,5 +357,5 @@ without a run are open.
        equivalence and gate-level simulation failed on top-route-12.
      - High
      - A pin hung again keeps its old net when the new one lies behind another clock
-       gate than the old.
+       gate than the old. On the clock tree stage alone it kept four of eight pins.
      - Sign-off ``equiv`` and ``gatesim`` on the next run

@@ -228,7 +228,17 @@ clock gate, so the macros write only when that entry loads. Equivalence, RTL
 comparison and gate-level simulation fail on it, and power and IR drop have no
 activity, since their workload run fails too. The schedule's candidates are any tree
 buffers of the clock; a pin hung again now keeps its old net when the new one lies
-behind another clock gate (33aacf9, review row C21). That has not been run. The
+behind another clock gate (33aacf9, review row C21). On the clock tree stage alone,
+run at a80a873 in a scratch folder, it kept four of the eight write clock pins on
+their old nets, each with the gated net it refused:
+
+.. code-block:: text
+
+   clock_trunk: output_fifo_write_1_0 kept on clknet_0_mrg_clk_root_regs, since clknet_0_u_landing0.g_entry\[0\].entry_clk lies behind u_landing0.g_entry\[0\].u_gate.u_icg
+   clock_trunk: output_fifo_write_2_1 kept on delaynet_1_mrg_clk, since u_assembler.g_lane\[2\].lane_clk lies behind u_assembler.g_lane\[2\].u_gate.u_icg
+   clock_trunk: 4 scheduled pins hung again
+
+The rest of that run, and sign-off's equivalence on it, were not run. The
 clock-pin slew rows were taken out of ``signoff/pending``.
 
 ``make checks``: utilization, insertion, SLVT and four-state pass. Flat timing fails at
@@ -253,5 +263,6 @@ again; the file is back to the text that this run was built with (8929754).
 What was not run
 ----------------
 
-The retap guard of 33aacf9, the hand-off and the release's top half. The SS and FF
+The retap guard of 33aacf9 beyond the clock tree stage, the hand-off and the release's
+top half. The SS and FF
 figures of the worst clock pin were not taken; sign-off judges TT.
