@@ -351,11 +351,12 @@ without a run are open.
      - The text is corrected.
      - None needed
    * - C21
-     - A scheduled pin that the clock tree stage hangs again may land on a tree net
-       behind a clock gate, which gates the pin. Three of the output FIFO's write
-       clocks went onto the landing registers' gated clocks, and sign-off's
+     - A scheduled pin that the clock tree stage hangs, first or again, may land on a
+       tree net behind a clock gate, which gates the pin. Three of the output FIFO's
+       write clocks went onto the landing registers' gated clocks, and sign-off's
        equivalence and gate-level simulation failed on top-route-12.
      - High
-     - A pin hung again keeps its old net when the new one lies behind another clock
-       gate than the old. On the clock tree stage alone it kept four of eight pins.
-     - Sign-off ``equiv`` and ``gatesim`` on the next run
+     - The hang tries only tree nets behind the pin's own head in the netlist (the
+       first cell above it that is not a buffer or an inverter), at both levels, and
+       the clock tree stage fails if a scheduled pin ends behind another head.
+     - Sign-off ``equiv`` and ``gatesim`` on the next run at both levels

@@ -103,6 +103,7 @@ if {[llength $trunk_nets]} {
 
 # Legalize the tree
 detailed_placement
+schedule_check_heads $skew_schedule
 
 # Read the constraints again so that port budgets count from the tree's mean arrival
 source flow/scripts/timing.tcl
@@ -134,5 +135,6 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $reports/cts_hold_fast.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner slow > $reports/cts_hold_slow.rpt
 report_design_area
+schedule_check_heads $skew_schedule
 
 write_db $::env(STAGE_DIR)/$::env(OUTPUT).odb

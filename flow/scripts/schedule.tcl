@@ -1,8 +1,31 @@
 # Scheduled clock groups
 
+# The cell at the head of a clock net's buffer chain: the first cell upstream
+# that is not a buffer or an inverter (a clock gate, a test mux), or an empty
+# string at a port. Registers behind the same head see the same gating.
+proc clock_far_head {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  error "schedule: no end to the buffer chain above [$net getName]"
+}
+
 # Move a group's clock pins to a net of their own before the tree is built,
 # so that the tree builder balances the registers alone.
 proc schedule_detach {group pins} {
+  global schedule_heads
   set block [ord::get_db_block]
   set net [odb::dbNet_create $block schedule_${group}_clock]
   foreach name $pins {
@@ -14,6 +37,13 @@ proc schedule_detach {group pins} {
     if {$iterm eq "NULL"} {
       error "schedule: no pin $name in group $group"
     }
+
+    # Note the gate or mux that clocks the pin in the netlist
+    set head [clock_far_head [$iterm getNet]]
+    if {[info exists schedule_heads($group)] && $schedule_heads($group) ne $head} {
+      error "schedule: the pins of $group lie behind $schedule_heads($group) and $head"
+    }
+    set schedule_heads($group) $head
     $iterm disconnect
     $iterm connect $net
   }
@@ -45,7 +75,12 @@ proc schedule_arrival {pin_name clock corner} {
 # buffer beside the tree net, to keep the long wire off the tree, came out up
 # to 170 ps late, since it then drives that wire into the macro's clock pin.
 proc schedule_attach {group clock offset net buffer_master} {
+  global schedule_heads
   set block [ord::get_db_block]
+  if {![info exists schedule_heads($group)]} {
+    error "schedule: $group was not detached"
+  }
+  set head $schedule_heads($group)
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
 
@@ -82,6 +117,11 @@ proc schedule_attach {group clock offset net buffer_master} {
       if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [dict exists $seen [[$pin getNet] getName]]} {
         continue
       }
+
+      # Skip the trees behind other clock gates, which would gate the pin too
+      if {[clock_far_head [$pin getNet]] ne $head} {
+        continue
+      }
       if {[catch {schedule_arrival [$inst getName]/$pin_name $clock slow} arrival]} {
         continue
       }
@@ -94,7 +134,7 @@ proc schedule_attach {group clock offset net buffer_master} {
     }
   }
   if {![llength $ranked]} {
-    error "schedule: no tree net of $clock to hang $group on"
+    error "schedule: no tree net of $clock behind [expr {$head eq "" ? "its port" : $head}] to hang $group on"
   }
 
   # Take each candidate's other loads and their arrival before the tap
@@ -157,4 +197,33 @@ proc schedule_report {schedule} {
         $group $corner $offset $achieved $mean]
     }
   }
+}
+
+# Fail where a scheduled pin's clock no longer comes from its head in the netlist
+proc schedule_check_heads {schedule} {
+  global schedule_heads
+  set block [ord::get_db_block]
+  set checked 0
+  foreach {group clock offset pins} $schedule {
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+      set name [lindex $pins $index]
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "schedule: no clock net on $name"
+      }
+      if {![info exists schedule_heads(${group}_$index)]} {
+        error "schedule: no head noted for $name"
+      }
+      set expected $schedule_heads(${group}_$index)
+      set found [clock_far_head [$iterm getNet]]
+      if {$found ne $expected} {
+        error "schedule: $name is clocked behind [expr {$found eq "" ? "the port" : $found}], and the netlist clocks it behind [expr {$expected eq "" ? "the port" : $expected}]"
+      }
+      incr checked
+    }
+  }
+  puts "schedule: $checked scheduled clock pins behind their own heads"
 }

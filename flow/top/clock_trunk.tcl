@@ -240,25 +240,10 @@ proc clock_trunk_retap {clock window buffer_master} {
       }
       puts [format "clock_trunk: %s %+.1f ps from its offset at SS, hung again" $name $error]
       set net [[$buffer findITerm Y] getNet]
-      set source [[$buffer findITerm A] getNet]
-      set head [clock_far_head $source]
       [$buffer findITerm A] disconnect
       [$buffer findITerm Y] disconnect
       odb::dbInst_destroy $buffer
       schedule_attach $name $clock $offset $net $buffer_master
-
-      # Keep the pin ungated: a tree net behind a clock gate gates the pin too
-      # The second hang put three of the output FIFO's write clocks on the
-      # landing registers' gated clocks, and sign-off's equivalence check
-      # failed on their wclk pins (top-route-12).
-      set tap [[[$block findInst schedule_${name}_buffer] findITerm A] getNet]
-      if {[clock_far_head $tap] ne $head} {
-        puts "clock_trunk: $name kept on [$source getName], since [$tap getName] lies behind [clock_far_head $tap]"
-        set input [[$block findInst schedule_${name}_buffer] findITerm A]
-        $input disconnect
-        $input connect $source
-        continue
-      }
       incr retapped
     }
   }
@@ -336,28 +321,6 @@ proc clock_trunk_lag {clock pins lead_ps view_excess buffer_master} {
   }
   puts "clock_trunk: $clock register tree delayed by $count buffers"
   return $count
-}
-
-# The cell at the head of a clock net's buffer chain: the first cell upstream
-# that is not a buffer or an inverter (a clock gate, a test mux), or an empty
-# string at a port. Registers behind the same head see the same gating.
-proc clock_far_head {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return [expr {$driver eq "" ? "" : [$driver getName]}]
-    }
-    set net [[$driver findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  error "clock_trunk: no end to the buffer chain above [$net getName]"
 }
 
 # Move a clock pin far from its leaf driver to the nearest other leaf of the
