@@ -45,6 +45,10 @@ Port               Dir    Width   Function
 ``scan_out``       out    4       Scan chain outputs
 =================  =====  ======  ====================================================
 
+Outside a reset, ``stat_live`` is 1 while ``ch_clk`` runs or the stream FIFO holds
+words. A disabled partition keeps it at 1, and the top takes it out of the merge by its
+enable bit.
+
 A word leaves the partition in every ``mrg_clk`` cycle in which ``strm_valid`` and
 ``strm_ready`` are both 1. ``strm_valid`` never falls without a transfer, except at a
 reset or flush, when the word is discarded.
@@ -251,13 +255,18 @@ Slot       Bits      Field
 0          [31:28]   Type
 0          [27:24]   Command code
 0          [23]      CA sample of the first half (0 or 1)
-0          [22:17]   Bank ``{rank, BG, BA}``; for all-bank commands ``{rank, 5'b0}``
+0          [22:17]   Bank ``{rank, BG, BA}``; for all-bank commands ``{rank, 5'b0}``;
+                     for other commands ``{rank, CA[10:8], CA[7:6]}`` of the first
+                     sample
 0          [16:11]   Flags ``{CS, TRTP, TRAS, TRCD, TRP, STATE}``
 0          [10:0]    Argument, by command (below)
 1          [31:16]   ``ts16`` of the first sample's cycle
 1          [15:0]    Second argument, by command (below)
 2          [17:0]    Open row of the bank (type 2 only)
 =========  ========  =========================================================
+
+With ``BANKS`` 32 the two ranks share tracker entries, so the open row of a type-2
+record is exact only for a single-rank DIMM.
 
 =========  ==================================  ================================
 Command    Argument ``[10:0]``                  Second argument ``[15:0]``
@@ -278,6 +287,7 @@ command to an idle bank has no row to report and is of type 1, with the flag
 ``STATE``. The bit is set when an ACT
 record or a type-2 record of the bank is accepted. It is cleared when a command record
 that names the bank is dropped, at every flush and while the partition is disabled.
+A command dropped at the full command queue leaves the row-reported bits as they are.
 
 Data record, type 3, two header slots and one slot for each word in the mask:
 
@@ -288,7 +298,7 @@ Slot       Bits      Field
 0          [27:26]   Kind: 0 RD, 1 WR, 2 MRR (raw), 3 untagged (raw)
 0          [25]      Whole: a tagged RD or WR burst whose bank had no valid
                      previous burst (0 on raw kinds)
-0          [24:19]   Bank (0 for untagged)
+0          [24:19]   Bank (0 for untagged; MRR: the MRR's bank field)
 0          [18:10]   ``C[10:2]`` (0 for MRR and untagged)
 0          [9:0]     0
 1          [31:16]   ``ts16`` of the burst's first cycle
@@ -306,8 +316,9 @@ Other records, two slots each, ``ts16`` in ``[31:16]`` of slot 1:
 ======  ========  ================================================================
 Type    Name      Fields
 ======  ========  ================================================================
-4       Missing   Slot 0: kind ``[27:26]``, bank ``[24:19]``, column ``[18:10]``.
-                  ``ts16`` of the cycle in which the tag is retired
+4       Missing   Slot 0: kind ``[27:26]``, bank ``[24:19]`` (MRR: the MRR's bank
+                  field), column ``[18:10]``. ``ts16`` of the cycle in which the tag
+                  is retired
 5       Loss      Slot 0 ``[15:0]``: records dropped since the last loss record,
                   saturating at 65,535
 6       Config    Slot 0 ``[3:0]``: generation applied, as a binary count of packets
@@ -323,8 +334,11 @@ Within one subchannel, command records appear in command order, data records in 
 order, and loss, config and flush records in the order of their events. The order
 between these three groups is free. A missing record follows the command record that
 pushed its tag, and precedes every command record captured 8 or more cycles after the
-tag was retired. A flush record is the first record of its subchannel after every
-reset or flush, and precedes every record of that subchannel captured after it. A loss
+tag was retired. Missing records of tags retired in one cycle come in queue order. A
+flush record is the first record of its subchannel after every reset or flush, and
+precedes every record of that subchannel captured after it. Two flushes close together
+can give one flush record, because the second discards the first's flush record while
+it is still queued. A loss
 record follows every record that it counts. Drops while the partition is disabled or
 flushing are not counted. The loss count survives a ``mrg_rst_n`` or host flush and is
 cleared by ``ch_rst_n``. When a flush overlaps a ``ch_rst_n`` reset, the flush record
@@ -377,25 +391,31 @@ burst. Top register 0 (``TCTRL``) holds the assembler's idle limit in ``[7:0]``
 (default 8 ``mrg_clk`` cycles). Other top registers are reserved.
 
 ``pcfg_data`` is ``{TCOL, TROW, LAT, CTRL}`` of that partition. Each packet to a
-partition advances that partition's ``pcfg_gen`` by one Gray step. After every packet
-that reaches a partition, ``cfg_ready`` stays low for 8 ``host_clk`` cycles, so the
-image is stable for 16 ns after each change. The partition applies an image when its
+partition advances that partition's ``pcfg_gen`` by one Gray step, and ``host_rst_n``
+restarts every generation count at 0. ``cfg_ready`` stays low for 8 ``host_clk`` cycles
+after a packet to a partition or to ``TCTRL``, and not after a packet that is ignored,
+so the image is stable for 16 ns after each change. The partition applies an image when its
 synchronized generation changes and once after each ``ch_rst_n`` reset, and writes a
 config record with the generation that it applied. It also applies the image again
 after every flush, so a config record follows every flush record. Until the first
 image is applied, about three cycles after a reset, the defaults are in effect. A
 disabled partition still tracks its banks and writes config records, but records
 nothing else, and leaves the merge once its stream FIFO is empty. Its valid and row-reported bits are cleared while it is disabled, and its
-first record after it is enabled again is a flush record with cause 3.
-Changes made while a partition is stopped or in reset take
-effect when it runs again, and only the last image counts.
+first record after it is enabled again is a flush record with cause 3. An enable
+discards nothing that was queued before it. The config record behind its flush record
+carries the enabling packet's generation, with bit 4 clear. A disabled partition writes
+no flush record for a merge reset or host flush, and its next flush record comes at the
+enable, with cause 3. A host reset of a disabled partition gives one flush record, with
+cause 3. Changes made while a partition is stopped or in reset take effect when it runs
+again, and only the last image counts.
 
 The cycle in which an image takes effect is fixed. The top moves ``pcfg_gen`` at the
 ``host_clk`` edge after the one that takes the packet. The partition applies the image
 at the fifth ``ch_clk`` edge after that: two synchronizer edges, the copy, and two
 cycles in which the generation must hold. While the command queue is empty, the first
 command checked against the new image is the one whose first sample is taken at the
-fourth of these edges. A synchronizer that resolves late can add one edge.
+fourth of these edges. Tags use the new RL and WL from the command whose first sample
+is taken at the fifth edge. A synchronizer that resolves late can add one edge.
 
 Outcomes where requests meet
 ----------------------------
@@ -408,9 +428,8 @@ Two commands to one bank in one cycle        Applied in sample order. The second
 All-bank command behind a queued             The single-bank command is applied first,
 single-bank command                          then every bank of the rank.
 Two commands in one cycle, queue full        The later command is dropped and counted.
-Burst in the cycle its tag is pushed         The burst is untagged and the tag is
-                                             recorded missing (tags are visible from
-                                             two cycles after their command).
+Burst that starts less than two cycles       Untagged, and the tag is recorded
+after its command's first sample             missing.
 Burst to a bank while its previous burst     The previous burst is written first, so
 is still being written back                  the new burst is coded against it.
 Record while the slot queue lacks room       The record is dropped whole and counted.

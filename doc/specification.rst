@@ -30,8 +30,8 @@ whole block   about 117,000      24
 The partition parameter ``BANKS`` sets the number of tracked banks, from 32 to 64. The
 first synthesis at 64 gave about 41,500 cells per partition against the plan's 26,000,
 so ``BANKS`` is set to 32, which comes nearest. With fewer than 64, a bank's entry is its
-bank number modulo ``BANKS``, so with 32 the two ranks share entries and the tracker's
-flags are exact for a single-rank DIMM. Records still carry the full bank number, and
+bank number modulo ``BANKS``. With 32 the two ranks share entries, so the tracker's
+flags and the open rows of type-2 records are exact only for a single-rank DIMM. Records still carry the full bank number, and
 the last-value store, the valid bits and the row-reported bits keep all 64 banks.
 
 Clocks and resets
@@ -232,8 +232,9 @@ can therefore complete two commands, for example a one-cycle command in sample 0
 followed by another in sample 1, or the end of a straddling command and a one-cycle
 command. Completed commands enter a queue of four entries, the earlier sample first,
 and the tracker takes one per cycle. A command that finds the queue full is dropped and
-counted as a lost record. With legal DDR5 traffic the queue never fills, because two
-one-cycle commands in a cycle are followed by at most one in the next.
+counted as a lost record. The entry that the tracker takes in a cycle is free for that
+cycle's commands. A NOP takes no entry. With legal DDR5 traffic the queue never fills,
+because two one-cycle commands in a cycle are followed by at most one in the next.
 
 Bank-state tracker
 ~~~~~~~~~~~~~~~~~~
@@ -323,7 +324,8 @@ record is accepted only when the queue has room for all of its slots in the cycl
 is offered; otherwise it is dropped whole and counted. When both a data record and a
 command record are offered in one cycle, the command record is taken first. A loss
 record is queued once the queue has room for it after one or more drops, ahead of any
-other new record.
+other new record. A flush or config record that finds no room waits for it, and
+carries the time at which it is queued.
 
 The packer writes at most one FIFO word per cycle. It writes a word when the queue
 holds three slots or more, or when the oldest queued slot has waited four cycles, in
