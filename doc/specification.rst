@@ -136,8 +136,9 @@ its slot queue and its loss count, and flushes its stream FIFO from both sides. 
 burst framer then ignores ``phy_dq_valid`` until it has been low for a cycle, because a
 reset can end inside a run of bursts where a valid beat need not be a first beat. The
 read side sees the reset through a synchronizer on ``mrg_clk`` and reads empty until
-the write side has released. The partition leaves the merge while it is in reset and
-joins again when it next writes. When the reset ends it applies the top's copy of its
+the write side has released. The partition leaves the merge once the words in its
+landing stage have left, stays out while it is in reset, and joins again when it next
+writes. When the reset ends it applies the top's copy of its
 configuration again, and its first records are a flush record with cause 0 and a
 config record.
 
@@ -384,17 +385,21 @@ Each partition has a landing stage on ``mrg_clk`` just north of its ``strm_*`` p
 first register takes the partition's word as it leaves the pin and holds it while the
 stage is full, and the stage then holds up to three words of that subchannel. The merger sees the two oldest, so it sees
 the head word and the one behind it, and the third entry covers the round trip of the
-registered ``strm_ready``. A time mark never enters the landing stage: it sets that subchannel's floor,
-the stream time below which the subchannel can send no more words. A word that leaves
-the landing stage also raises the floor to its stream time.
+registered ``strm_ready``. A time mark is not stored in an entry: it sets that
+subchannel's floor, the stream time below which the subchannel can send no more words.
+A word stored in an entry also raises the floor to its stream time.
 
 Merger
 ~~~~~~
 
-A subchannel takes part in the merge while its ``stat_live`` is 1, its
-``stat_flushing`` is 0, and it is enabled or still holds words. A subchannel that is
-disabled therefore drains before it stops bounding the merge. For each such subchannel the bound is the stream time of
-the last word that it holds in its landing stage, or its floor when it holds none.
+A subchannel takes part in the merge while its landing stage holds a word, and
+otherwise while its ``stat_live`` is 1, its ``stat_flushing`` is 0, and it is enabled
+or offers a word. A subchannel that is disabled, reset or stopped therefore keeps
+bounding the merge until the words that it holds have left. For each such subchannel
+the bound is its floor, the stream time of the last word or time mark that reached its
+landing stage. A time mark that arrives while all three entries are held waits in the
+first register until an entry is free, so the bound never passes the third entry,
+which the merger cannot see.
 Every held word whose stream time is at or below the least bound can leave, because no
 word that can still arrive is earlier. Each cycle the merger takes up to as many of
 these words as the assembler has free lanes, in order of stream time, with ties in any

@@ -67,13 +67,15 @@ module top_landing (
     landed_data <= strm_data;
   end
 
-  // Classify the landed word and move it on when the tail entry is free
+  // Classify the landed word and move it on when the tail entry is free.
+  // A time mark waits like a word while all three entries are held, because the floor
+  // must not pass the third entry, which the merger cannot see yet.
   assign present = (landed_valid & offered) | waiting;
   assign time_mark = landed_data[27:26] == 2'b01;
   assign tail_free = ~&held;
   assign arrival_word = present & ~time_mark & tail_free;
-  assign arrival_any = present & (time_mark | tail_free);
-  assign waiting_next = present & ~time_mark & ~tail_free;
+  assign arrival_any = present & tail_free;
+  assign waiting_next = present & ~tail_free;
   assign arrival_time = landed_data[23:0];
   assign arrival_entry = tail;
   assign entry_write = {3{arrival_word}} & tail;
@@ -115,8 +117,9 @@ module top_landing (
     end
   end
 
-  // Keep the subchannel in the merge until its stream drains after a disable
-  assign participate_next = ~flush & live_seen & ~flushing_seen & (enable | (held != 3'b000) | landed_valid);
+  // Keep the subchannel in the merge while it holds a word, even once it is disabled,
+  // reset or stopped, so that its words leave in order with the others
+  assign participate_next = ~flush & ((live_seen & ~flushing_seen & (enable | landed_valid)) | present | (held != 3'b000));
 
   always_ff @(posedge clk) begin
     participate <= participate_next;
