@@ -197,19 +197,23 @@ Burst tags
 
 RD, WR and MRR push a tag with a due cycle: the local cycle number
 ``(t + L) >> 1``, where ``t`` is the command's CK time and ``L`` is RL (RD and MRR)
-or WL (WR) in CK. WRP and every other command push no tag. The tag queue holds 8
-tags. A tag that finds the queue full is lost and counted as a dropped record.
+or WL (WR) in CK. WRP and every other command push no tag. A tag is pushed two cycles
+after the command's first sample. The tag queue holds 8 tags. A tag that finds the
+queue full is lost and counted as a dropped record.
 
 A burst is four ``phy_dq_valid`` cycles. Its first beat is the first valid cycle after
 the previous burst. After ``ch_rst_n`` the first burst starts on the first valid cycle
 that follows a cycle with ``phy_dq_valid`` low, and valid cycles before it are not
-recorded. The burst takes the head tag when that tag's due
-cycle lies within one cycle of the burst's first cycle ``f``. A head tag whose due
+recorded. Tags leave the queue in order. The burst takes the head tag when that tag's
+due cycle lies within one cycle of the burst's first cycle ``f``. A head tag whose due
 cycle is before ``f - 1`` is retired first as missing data, and the next head is
-tried. A head tag due after ``f + 1`` stays, and the burst is untagged. A tag that no
-burst has taken by the end of cycle ``due + 1`` is retired as missing data. A tag is
-visible to bursts whose first cycle is at least two cycles after the command's
-first sample, so a burst due sooner is untagged and its tag is recorded missing.
+tried. A head tag due after ``f + 1`` stays, and the burst is untagged. A head tag
+that no burst has taken by the end of cycle ``due + 1`` is retired as missing data.
+In the cycle that a head leaves, every following head due before that cycle is
+retired as well, however many there are, so a tag queued behind a tag due later
+retires when that tag leaves. Missing records of tags retired in one cycle come in
+queue order. A tag is visible to bursts from the cycle of its push, so a burst due
+sooner is untagged and its tag is recorded missing.
 
 Fabric words
 ------------

@@ -296,6 +296,26 @@ column and the kind. On the last valid cycle the read of the bank's previous bur
 issued to both last-value macros, which hold beats 0 to 7 and 8 to 15 of each bank at
 the bank's address.
 
+The tag queue is a shift register of nine entries in queue order. The burst path runs
+one cycle behind capture, so a tag pushed in cycle ``c`` is written at the same edge as
+the entries that leave in cycle ``c - 1``. When the queue already holds 8 tags, the new
+tag waits in the ninth entry and is dropped at the end of cycle ``c`` unless a tag
+leaves in that cycle. In every cycle the head leaves if it is taken or overdue, and
+with it every overdue tag behind it up to the first that is not. The run is a prefix
+AND over the sign bits of the nine due offsets, and all nine entries can leave at once
+(a WR at a WL of 255 CK, seven RDs at a RL of 2 CK behind it, and an eighth RD pushed
+in the cycle in which the WR retires). A head due before ``f - 1`` can only be a tag
+pushed in the cycle in which the queue emptied, so a burst compares the head alone.
+
+Retired tags stay in their entries with the ``ts16`` of their cycle, and a taken tag
+behind them leaves an empty entry. The front entry moves out one per cycle, so missing
+records leave in queue order, one a cycle. It stays only while every entry holds a
+queued tag, and at most one tag is pushed per cycle, so nine entries always suffice. A
+missing record therefore leaves the queue at most eight cycles after it was retired
+and reaches the packer within 10 cycles. A command record takes at least 4 cycles from
+its first sample to the packer, so every command captured 8 cycles after the
+retirement still follows the missing record.
+
 Tags are pushed at decode, two cycles after the command's first sample, which keeps
 the visibility rule of the interface document at any latency. A command record can
 wait in the command queue for up to eight cycles after its first sample, so with RL or
@@ -471,7 +491,8 @@ Tracker entry                     58 bits     state 1, row 18, three times of 12
                                               bits
 Tracker state, 32 banks           1,856       flops, in three clock-gated groups per entry
 Command queue                     4           two commands a cycle against one taken
-Tag queue                         8           RL of 40 CK is 20 cycles, at most 5 bursts
+Tag queue                         8           RL of 40 CK is 20 cycles, at most 5 bursts;
+                                              a ninth entry takes a push into a full queue
 Slot queue                        48 slots    18 + 13 x 2 + 2 + 2 (data, commands, loss,
                                               padding)
 Stream FIFO                       128 x 128   two ``fakeregfile_128x64``

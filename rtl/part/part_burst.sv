@@ -31,12 +31,15 @@ module part_burst (
   localparam logic [1:0] KIND_UNTAGGED = 2'd3;
   localparam logic [10:0] ONE_BEHIND = 11'h7FF;
   localparam logic [10:0] HOLD_AFTER_PUSH = 11'd6;
+  localparam int DEPTH = 9;
 
+  // While a tag is queued, stamp holds its due cycle minus the current cycle in [10:0]. Once it is retired in
+  // place, stamp holds the ts16 of its missing record.
   typedef struct packed {
     logic [1:0]  kind;
     logic [5:0]  bank;
     logic [8:0]  col;
-    logic [10:0] offset;
+    logic [15:0] stamp;
     logic [2:0]  hold;
   } tag_t;
 
@@ -57,44 +60,42 @@ module part_burst (
   logic [15:0]      beat_ts16;
   logic             burst_start;
 
-  tag_t             tags [8];
-  logic [7:0]       tag_valid;
-  tag_t             tags_next [8];
-  logic [7:0]       tag_valid_next;
-  tag_t             counted [8];
-  tag_t             shifted [8];
-  logic [7:0]       shifted_valid;
-  logic [9:0]       valid_extended;
-  logic [8:0]       filled;
+  tag_t             tags [DEPTH];
+  logic [DEPTH-1:0] tag_used;
+  logic [DEPTH-1:0] tag_live;
+  logic [DEPTH-1:0] tag_owed;
+  tag_t             tags_next [DEPTH];
+  logic [DEPTH-1:0] used_next;
+  logic [DEPTH-1:0] live_next;
+  logic [DEPTH-1:0] owed_next;
+  logic [DEPTH:0]   used_extended;
+  logic [DEPTH:0]   live_extended;
+  logic [DEPTH:0]   owed_extended;
+  logic [DEPTH:0]   retiring_extended;
+  logic [DEPTH:0]   popped_extended;
+  tag_t             updated [DEPTH+1];
+  tag_t             updating;
   tag_t             incoming;
   logic [10:0]      push_age;
-  logic             push_accept;
+  logic [DEPTH-1:0] append;
 
-  tag_t             head_tag;
-  tag_t             next_tag;
-  tag_t             counting;
-  logic             head_near;
-  logic             head_late;
-  logic             head_stale;
-  logic             next_near;
-  logic             next_late;
-  logic             take_head;
-  logic             take_next;
-  logic             retire_head;
-  logic             retire_next;
-  logic             pop_one;
-  logic             pop_two;
-
-  logic [1:0]       first_kind;
-  logic [5:0]       first_bank;
-  logic [8:0]       first_col;
-  logic [2:0]       first_hold;
-  logic             held_valid;
-  logic [1:0]       held_kind;
-  logic [5:0]       held_bank;
-  logic [8:0]       held_col;
-  logic [15:0]      held_ts16;
-  logic [2:0]       held_hold;
+  tag_t             examined;
+  logic [10:0]      offset;
+  tag_t             selected;
+  tag_t             front;
+  logic [DEPTH-1:0] tag_head;
+  logic [DEPTH-1:0] tag_near;
+  logic [DEPTH-1:0] tag_late;
+  logic [DEPTH-1:0] tag_passes;
+  logic [DEPTH-1:0] tag_popped;
+  logic [DEPTH-1:0] tag_retiring;
+  logic             take;
+  logic             front_leaves;
+  logic             drop;
+  logic             run;
+  logic [1:0]       head_kind;
+  logic [5:0]       head_bank;
+  logic [8:0]       head_col;
 
   logic             retired_valid;
   missing_t         retired;
@@ -174,93 +175,128 @@ module part_burst (
     assign brst_data[128*group +: 128] = beats;
   end
 
-  // Compare the two oldest tags with this cycle
+  // Classify every queued tag against this cycle
   // Each tag holds its due cycle minus the current cycle of the burst path, counted down every cycle, so the
-  // match needs no subtraction in the loop.
-  assign head_tag = tags[0];
-  assign next_tag = tags[1];
-
+  // match needs no subtraction. Queued tags follow the retired ones that still owe a missing record.
   always_comb begin
-    head_near = head_tag.offset == 11'd0 || head_tag.offset == 11'd1 || head_tag.offset == ONE_BEHIND;
-    head_late = head_tag.offset[10];
-    head_stale = head_late && head_tag.offset != ONE_BEHIND;
-    next_near = next_tag.offset == 11'd0 || next_tag.offset == 11'd1 || next_tag.offset == ONE_BEHIND;
-    next_late = next_tag.offset[10];
-  end
-
-  // Take or retire the two oldest tags
-  // A burst takes a head due within one cycle of its first cycle, after retiring a head due earlier still. Without
-  // a burst, a head due in the previous cycle or earlier is retired. Two tags can share a due cycle, so the next tag
-  // is retired in the same cycle and its missing record waits in the held register, or a cycle later if that is busy.
-  always_comb begin
-    take_head = burst_start && tag_valid[0] && head_near;
-    retire_head = tag_valid[0] && (burst_start ? head_stale : head_late);
-    take_next = burst_start && retire_head && tag_valid[1] && next_near;
-    retire_next = tag_valid[1] && next_late && !take_next && (take_head || retire_head)
-                  && !(held_valid && retire_head);
-    pop_two = take_next || retire_next;
-    pop_one = !pop_two && (take_head || retire_head);
-  end
-
-  // Count every tag down by one cycle
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      counting = tags[index];
-      counting.offset = counting.offset - 11'd1;
-      counting.hold = count_down(counting.hold);
-      counted[index] = counting;
+    for (int index = 0; index < DEPTH; index++) begin
+      examined = tags[index];
+      offset = examined.stamp[10:0];
+      tag_near[index] = offset == 11'd0 || offset == 11'd1 || offset == ONE_BEHIND;
+      tag_late[index] = offset[10];
     end
   end
 
-  // Shift out the taken and retired tags and append the new one
+  assign tag_head = tag_live & ~{tag_live[DEPTH-2:0], 1'b0};
+
+  // Take the head and retire every overdue tag up to the first that waits
+  // A burst takes a head due within one cycle of its first cycle. A tag that becomes the head after the cycle of
+  // its push was due no earlier than the previous cycle, so a head due earlier still is alone and is retired.
+  // Overdue tags behind a leaving head leave in the same cycle, however many there are.
+  always_comb begin
+    take = burst_start && |(tag_head & tag_near);
+    run = 1'b1;
+    for (int index = 0; index < DEPTH; index++) begin
+      tag_passes[index] = !tag_live[index] || tag_late[index] || (tag_head[index] && burst_start && tag_near[index]);
+      run = run && tag_passes[index];
+      tag_popped[index] = tag_live[index] && run;
+      tag_retiring[index] = tag_popped[index] && !(tag_head[index] && take);
+    end
+  end
+
+  // Select the head for the burst
+  always_comb begin
+    head_kind = '0;
+    head_bank = '0;
+    head_col = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      selected = tags[index];
+      head_kind = head_kind | ({2{tag_head[index]}} & selected.kind);
+      head_bank = head_bank | ({6{tag_head[index]}} & selected.bank);
+      head_col = head_col | ({9{tag_head[index]}} & selected.col);
+    end
+  end
+
+  // Shift out the front entry once it is no longer queued
+  // A retired or taken tag behind an entry that still owes its missing record stays in place, retired with this
+  // cycle's ts16 or empty, and reaches the front one cycle at a time. With nine tags queued and none leaving, the
+  // one pushed last has found the queue full and is dropped.
+  always_comb begin
+    front_leaves = tag_used[0] && (!tag_live[0] || tag_popped[0]);
+    drop = tag_live[0] && tag_used[DEPTH-1] && !tag_popped[0];
+    used_extended = {1'b0, tag_used};
+    live_extended = {1'b0, tag_live};
+    owed_extended = {1'b0, tag_owed};
+    retiring_extended = {1'b0, tag_retiring};
+    popped_extended = {1'b0, tag_popped};
+    for (int index = 0; index < DEPTH; index++) begin
+      updating = tags[index];
+      updating.hold = count_down(updating.hold);
+      if (tag_retiring[index]) begin
+        updating.stamp = beat_ts16;
+      end else if (tag_live[index]) begin
+        updating.stamp = {updating.stamp[15:11], updating.stamp[10:0] - 11'd1};
+      end
+      updated[index] = updating;
+    end
+    updated[DEPTH] = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (front_leaves) begin
+        tags_next[index] = updated[index + 1];
+        used_next[index] = used_extended[index + 1];
+        live_next[index] = live_extended[index + 1] && !popped_extended[index + 1];
+        owed_next[index] = owed_extended[index + 1] || retiring_extended[index + 1];
+      end else begin
+        tags_next[index] = updated[index];
+        used_next[index] = used_extended[index];
+        live_next[index] = live_extended[index] && !popped_extended[index];
+        owed_next[index] = owed_extended[index] || retiring_extended[index];
+      end
+    end
+    if (drop) begin
+      used_next[DEPTH-1] = 1'b0;
+      live_next[DEPTH-1] = 1'b0;
+    end
+  end
+
+  // Append the new tag
   // The capture cycle count is one ahead of the burst path, so a new tag starts from its due cycle minus that count.
   // Its hold ends in cycle first + 7, the first in which its missing record may enter the output register, and is
-  // counted from the next cycle.
+  // counted from the next cycle. The push is taken in the same cycle as the leaving entries of the previous
+  // burst-path cycle, so a tag pushed into a full queue waits one cycle in the ninth entry for room.
   always_comb begin
     push_age = cap_cycle - tag_first;
     incoming.kind = tag_kind;
     incoming.bank = tag_bank;
     incoming.col = tag_col;
-    incoming.offset = tag_due - cap_cycle;
+    incoming.stamp = {5'd0, tag_due - cap_cycle};
     incoming.hold = push_age < HOLD_AFTER_PUSH ? 3'(HOLD_AFTER_PUSH - push_age) : 3'd0;
-    valid_extended = {2'b00, tag_valid};
-    for (int index = 0; index < 8; index++) begin
-      if (pop_two) begin
-        shifted[index] = counted[index < 6 ? index + 2 : index];
-        shifted_valid[index] = valid_extended[index + 2];
-      end else if (pop_one) begin
-        shifted[index] = counted[index < 7 ? index + 1 : index];
-        shifted_valid[index] = valid_extended[index + 1];
-      end else begin
-        shifted[index] = counted[index];
-        shifted_valid[index] = valid_extended[index];
-      end
-    end
-    filled = {shifted_valid, 1'b1};
-    push_accept = tag_push && !shifted_valid[7];
-    for (int index = 0; index < 8; index++) begin
-      tags_next[index] = shifted[index];
-      tag_valid_next[index] = shifted_valid[index];
-      if (push_accept && filled[index] && !filled[index + 1]) begin
-        tags_next[index] = incoming;
-        tag_valid_next[index] = 1'b1;
-      end
-    end
+    append = {DEPTH{tag_push}} & ~used_next & {used_next[DEPTH-2:0], 1'b1};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_valid <= '0;
+      tag_used <= '0;
+      tag_live <= '0;
+      tag_owed <= '0;
       tag_drop <= 1'b0;
     end else begin
-      tag_valid <= tag_valid_next;
-      tag_drop <= tag_push && !push_accept;
+      for (int index = 0; index < DEPTH; index++) begin
+        tag_used[index] <= used_next[index] || append[index];
+        tag_live[index] <= live_next[index] || append[index];
+        tag_owed[index] <= owed_next[index];
+      end
+      tag_drop <= drop;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 8; index++) begin
-      tags[index] <= tags_next[index];
+    for (int index = 0; index < DEPTH; index++) begin
+      if (append[index]) begin
+        tags[index] <= incoming;
+      end else begin
+        tags[index] <= tags_next[index];
+      end
     end
   end
 
@@ -268,14 +304,10 @@ module part_burst (
   always_ff @(posedge clk) begin
     if (burst_start) begin
       burst_ts16 <= beat_ts16;
-      if (take_head) begin
-        burst_kind <= head_tag.kind;
-        burst_bank <= head_tag.bank;
-        burst_col <= head_tag.col;
-      end else if (take_next) begin
-        burst_kind <= next_tag.kind;
-        burst_bank <= next_tag.bank;
-        burst_col <= next_tag.col;
+      if (take) begin
+        burst_kind <= head_kind;
+        burst_bank <= head_bank;
+        burst_col <= head_col;
       end else begin
         burst_kind <= KIND_UNTAGGED;
         burst_bank <= 6'd0;
@@ -284,55 +316,15 @@ module part_burst (
     end
   end
 
-  // Report the retired tags in order
+  // Pass on the front entry's missing record
   always_comb begin
-    first_kind = retire_head ? head_tag.kind : next_tag.kind;
-    first_bank = retire_head ? head_tag.bank : next_tag.bank;
-    first_col = retire_head ? head_tag.col : next_tag.col;
-    first_hold = retire_head ? head_tag.hold : next_tag.hold;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      held_valid <= 1'b0;
-    end else if (held_valid) begin
-      held_valid <= retire_head || retire_next;
-    end else begin
-      held_valid <= retire_head && retire_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (held_valid) begin
-      held_kind <= first_kind;
-      held_bank <= first_bank;
-      held_col <= first_col;
-      held_hold <= count_down(first_hold);
-    end else begin
-      held_kind <= next_tag.kind;
-      held_bank <= next_tag.bank;
-      held_col <= next_tag.col;
-      held_hold <= count_down(next_tag.hold);
-    end
-    held_ts16 <= beat_ts16;
-  end
-
-  // Take the oldest retired tag
-  always_comb begin
-    retired_valid = held_valid || retire_head || retire_next;
-    if (held_valid) begin
-      retired.kind = held_kind;
-      retired.bank = held_bank;
-      retired.col = held_col;
-      retired.ts16 = held_ts16;
-      retired.hold = held_hold;
-    end else begin
-      retired.kind = first_kind;
-      retired.bank = first_bank;
-      retired.col = first_col;
-      retired.ts16 = beat_ts16;
-      retired.hold = first_hold;
-    end
+    front = tags[0];
+    retired_valid = tag_used[0] && (tag_owed[0] || tag_retiring[0]);
+    retired.kind = front.kind;
+    retired.bank = front.bank;
+    retired.col = front.col;
+    retired.ts16 = tag_owed[0] ? front.stamp : beat_ts16;
+    retired.hold = front.hold;
   end
 
   // Hold young missing records until their command records are out
