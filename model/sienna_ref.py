@@ -450,7 +450,8 @@ class Partition:
 
     # events
 
-    def ch_reset(self):
+    def ch_reset(self, cause=CAUSE_CH):
+        """A flush that overlaps the reset gives its own cause to the flush record."""
         self.segment += 1
         self.decoder.reset()
         self.tracker.reset()
@@ -460,22 +461,33 @@ class Partition:
         self.loss = 0
         self.queue_level = 0
         self.enabled = bool(self.cfg.enable)
-        self.emit("misc", flush_slots(CAUSE_CH), 0, check_ts=False)
+        self.emit("misc", flush_slots(cause), 0, check_ts=False)
 
-    def config_after_reset(self, cfg, generation):
+    def config_after_reset(self, cfg, generation, flushing=False):
         self.cfg = cfg.copy()
         self.generation = generation
         self.enabled = bool(self.cfg.enable)
         self.emit("misc", config_slots(generation, True), 0, check_ts=False)
+        if flushing:
+            # The image applied at the release and its application again after the flush can give one record or two
+            self.emit_misc_plain(config_slots(generation, True), optional=True)
 
-    def flush(self, cause):
-        """A flush whose point is not known to the cycle: call end_window once it has surely passed."""
+    def flush(self, cause, generation=None):
+        """A flush whose point is not known to the cycle: call end_window once it has surely passed.
+
+        A generation given here is that of a packet applied while the flush runs. Its own record may be
+        discarded in the flush or follow the flush record, and the image applied after the flush carries it.
+        """
         self.window = self.segment
         self.segment += 1
         self.clear_banks()
         self.emit_misc_plain(flush_slots(cause))
+        if generation is not None:
+            self.emit_misc_plain(config_slots(generation, False), optional=True)
+        else:
+            generation = self.generation
         # The image is applied again after every flush
-        self.emit_misc_plain(config_slots(self.generation, True))
+        self.emit_misc_plain(config_slots(generation, True))
 
     def end_window(self):
         self.window = None

@@ -27,6 +27,7 @@ module sienna_tb;
   localparam int P_FIGURE_CYCLES = 13;
   localparam int P_LIMIT_NS = 14;
   localparam int P_CUTS = 15;
+  localparam int P_HELD = 16;
   localparam int OP_DRIVE = 1;
   localparam int OP_STOP = 2;
 
@@ -938,6 +939,11 @@ module sienna_tb;
   longint      drain_figure;
   longint      last_word_time;
 
+  // Word offered as a merge reset begins: it stays until taken and leaves ahead of the reset's epoch lane
+  bit          carrying;
+  bit          epoch_before_reset;
+  int          held_resets;
+
   initial begin
     rec_ready = 1'b0;
     cfg_valid = 1'b0;
@@ -955,6 +961,9 @@ module sienna_tb;
     drain_idle = 0;
     drain_figure = -1;
     last_word_time = 0;
+    carrying = 1'b0;
+    epoch_before_reset = 1'b0;
+    held_resets = 0;
     idle_limit = IDLE_DEFAULT;
     idle_limit_before = IDLE_DEFAULT;
     idle_limit_since = 0.0;
@@ -972,24 +981,42 @@ module sienna_tb;
         fail($sformatf("rec_valid %b, cfg_ready %b during the host reset", rec_valid, cfg_ready));
       end
       mrg_low = mrg_rst_n ? 0 : mrg_low + 1;
-      if (mrg_low > 8 && rec_valid && rec_ready) fail("a word leaves during the merge reset");
+
+      // Keep the word offered at the first edge of a merge reset; only the host reset withdraws it
+      if (in_reset) carrying = 1'b0;
+      if (mrg_low == 1 && rec_valid && !in_reset && !carrying) begin
+        carrying = 1'b1;
+        held_resets++;
+      end
+      if (mrg_low > 8 && rec_valid && rec_ready && !carrying) fail("a word leaves during the merge reset");
 
       // Held words stay until taken
-      if (last_valid && !last_ready && host_rst_n && mrg_rst_n && mrg_low == 0 && !in_reset) begin
-        if (!rec_valid || rec_data != last_data) fail("rec_data changed or rec_valid fell before the transfer");
+      if (last_valid && !last_ready && !in_reset && (!rec_valid || rec_data != last_data)) begin
+        if (mrg_low != 0 || carrying) begin
+          fail("rec_valid fell or rec_data changed in a merge reset, before the transfer");
+        end else begin
+          fail("rec_data changed or rec_valid fell before the transfer");
+        end
       end
       last_valid = rec_valid && !in_reset;
       last_ready = rec_ready;
       last_data = rec_data;
 
-      // Take a word
+      // Take a word; the carried word belongs to the stream before the merge reset
       if (rec_valid && rec_ready && !in_reset) begin
+        bit carried;
+        carried = carrying;
         words_taken++;
         last_word_time = longint'($time);
-        if (mrg_low == 0 && $realtime - mrg_release_time >= LIMIT_SETTLE) check_partial_word(rec_data);
+        if (carried) expect_epoch = epoch_before_reset;
+        if (!carried && mrg_low == 0 && $realtime - mrg_release_time >= LIMIT_SETTLE) check_partial_word(rec_data);
         for (int j = 0; j < 4; j++) begin
           parse_lane(rec_data[128 * j +: 128]);
           if (failed) break;
+        end
+        if (carried) begin
+          carrying = 1'b0;
+          expect_epoch = 1'b1;
         end
         for (int j = 1; j < 4; j++) begin
           if (rec_data[128 * j + 27 -: 2] != 2'd3 && rec_data[128 * (j - 1) + 27 -: 2] == 2'd3) begin
@@ -1052,6 +1079,7 @@ module sienna_tb;
 
   // Merge and host resets restart the fabric stream behind an epoch lane
   always @(negedge mrg_rst_n) begin
+    if (loaded && !carrying) epoch_before_reset = expect_epoch;
     if (loaded) expect_epoch = 1'b1;
   end
 
@@ -1116,6 +1144,10 @@ module sienna_tb;
       end
     end
     if (!failed && cuts < int'(params[P_CUTS])) fail("no reset cut a record in flight, so the case did not arise");
+    if (!failed && held_resets < int'(params[P_HELD])) begin
+      fail($sformatf("a word was offered as %0d merge resets began, not %0d, so the case did not arise", held_resets,
+                     params[P_HELD]));
+    end
     if (!failed && lossy && loss_total == 0) fail("the overload run dropped nothing");
     if (!failed) begin
       $display("records %0d, words %0d, packets %0d, cut records %0d, loss counted %0d", records_seen, words_taken,

@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from sienna_ref import (  # noqa: E402
     Decoder, ACT, WR, RD, MRW, MRR, WRP, REF, PRE, MPC, SRE, RFU1, RFU2, NOP, NEUTRAL_CODES,
     CA_LOW_BITS, PREM_BITS, BANKS, DESELECT, SCOPE_BANK, SCOPE_SAME, SCOPE_ALL,
-    CAUSE_MRG, CAUSE_HOST, Config, Partition, ModelError, config_packet,
+    CAUSE_CH, CAUSE_MRG, CAUSE_HOST, Config, Partition, ModelError, config_packet,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -28,6 +28,7 @@ READY_LOW, READY_HIGH, READY_DRAIN, READY_RANDOM = 0, 1, 2, 3
 # Parameter slots shared with the testbench
 P_CH_PERIOD, P_CH_OFFSET, P_MRG_PERIOD, P_MRG_OFFSET = 0, 4, 8, 9
 P_HOST_PERIOD, P_HOST_OFFSET, P_MODE, P_FIGURE_CYCLES, P_LIMIT_NS, P_CUTS = 10, 11, 12, 13, 14, 15
+P_HELD = 16
 MODE_LOSSY, MODE_FIGURES = 1, 2
 
 # Expected entry flags
@@ -259,6 +260,7 @@ class Run:
         self.figure_ranges = [[] for _ in range(4)]
         self.mode = MODE_LOSSY if lossy else 0
         self.cuts = 0
+        self.held = 0
         self.limit_ns = None
         self.edges = None
         self.soft = False
@@ -316,22 +318,26 @@ class Run:
     def model(self, s, cycle, action, *payload):
         self.model_events[s].append((cycle, len(self.model_events[s]), action, payload))
 
-    def ch_reset(self, s, cycle, length, startup=False):
+    def ch_reset(self, s, cycle, length, startup=False, cause=CAUSE_CH, flushing=False):
+        """A reset inside a flush takes the flush's cause, and the partition flushes again once released."""
         lane = self.lanes[s]
         for c in range(cycle, min(cycle + length, self.cycles)):
             lane.reset[c] = 1
         lane.mark(cycle, cycle + length, "reset")
         lane.mark(cycle + length, cycle + length + RELEASE_TAIL, "tail")
-        self.model(s, cycle, "ch_reset", startup)
-        self.model(s, cycle + length, "after_reset")
+        self.model(s, cycle, "ch_reset", startup, cause)
+        self.model(s, cycle + length, "after_reset", flushing)
         self.model(s, cycle + length, "optional", True)
         self.model(s, cycle + length + RELEASE_TAIL, "optional", False)
         if not startup:
             self.event(self.sample_time(s, cycle), EV_REJOIN, 1 << s)
 
-    def flush_window(self, cause, start_ps, end_ps, release_ps):
+    def flush_window(self, cause, start_ps, end_ps, release_ps, subchannels=range(4)):
         bounds = []
         for s in range(4):
+            if s not in subchannels:
+                bounds.append(None)
+                continue
             w0 = self.cycle_at(s, start_ps)
             w1 = max(self.cycle_at(s, end_ps), w0 + 40)
             self.lanes[s].mark(w0, w1, "flush")
@@ -347,11 +353,11 @@ class Run:
         release = time_ps + length_ns * 1000
         return self.flush_window(CAUSE_MRG, time_ps - lead_ns * 1000, release + 80000, release)
 
-    def host_reset(self, time_ps, length_ns=20):
+    def host_reset(self, time_ps, length_ns=20, subchannels=range(4)):
         self.event(time_ps, EV_HOST_RST, 0)
         self.event(time_ps + length_ns * 1000, EV_HOST_RST, 1)
         release = time_ps + length_ns * 1000
-        return self.flush_window(CAUSE_HOST, time_ps - 20000, release + 100000, release)
+        return self.flush_window(CAUSE_HOST, time_ps - 20000, release + 100000, release, subchannels)
 
     def config(self, time_ps, target, register, value, window_ns=100):
         self.event(time_ps, EV_CFG, 0, config_packet(target, register, value))
@@ -406,6 +412,8 @@ class Run:
                 break
             if action == "config":
                 image = payload[0]
+            elif action == "after_reset":
+                image = self.image_before(s, self.sample_time(s, c))[0]
         return image
 
     def activate(self, s, cycle, sample, bank, row=None, rank=0, cs="rank"):
@@ -510,12 +518,12 @@ class Run:
                 position += 1
                 if action == "ch_reset":
                     part.startup = payload[0]
-                    part.ch_reset()
+                    part.ch_reset(payload[1])
                     in_reset = True
                 elif action == "after_reset":
                     in_reset = False
                     image = self.image_before(s, self.sample_time(s, cycle))
-                    part.config_after_reset(image[0], image[1])
+                    part.config_after_reset(image[0], image[1], payload[0])
                     part.startup = False
                 elif action == "optional":
                     part.optional = payload[0]
@@ -525,14 +533,27 @@ class Run:
                         if later[0] == events[position - 1][0] and later[2] == "config":
                             part.cfg = later[3][0].copy()
                             part.generation = later[3][1]
+                    # So is one applied while the flush runs, and the records after the flush carry its generation
+                    generation = None
+                    for later in events[position:]:
+                        if later[2] == "end_window":
+                            break
+                        if later[2] == "config" and (later[0] == events[position - 1][0]
+                                                     or later[3][3:] == ("flushing",)):
+                            generation = later[3][1]
                     flushed_at = events[position - 1][0]
-                    part.flush(payload[0])
+                    part.flush(payload[0], generation)
                 elif action == "end_window":
                     part.end_window()
                 elif action == "config":
                     if in_reset:
                         continue
-                    if part.window is not None and events[position - 1][0] != flushed_at:
+                    meets_flush = part.window is not None and events[position - 1][0] == flushed_at
+                    if payload[3:] == ("flushing",) or (meets_flush and payload[0].enable == part.enabled):
+                        part.cfg = payload[0].copy()
+                        part.generation = payload[1]
+                        continue
+                    if part.window is not None and not meets_flush:
                         raise ModelError("%s subchannel %d cycle %d: a packet inside a flush window has no "
                                          "single outcome" % (self.name, s, cycle))
                     # Its own record may be lost in the flush, since the image after the flush has it
@@ -661,6 +682,8 @@ class Run:
         end_ps = max(self.sample_time(s, self.cycles - 1) for s in range(4))
         params[P_LIMIT_NS] = self.limit_ns or (end_ps // 1000 + 20000)
         params[P_CUTS] = self.cuts
+        if self.held:
+            params[P_HELD] = self.held
         lines = [HEADER, "// code arg time_ps data"]
         for index, value in sorted(params.items()):
             lines.append("%02x%02x%012x%016x" % (EV_PARAM, index, 0, value))
@@ -984,7 +1007,7 @@ def ch_reset():
 
 
 def mrg_reset():
-    run = Run("mrg_reset", 2200, seed=41)
+    run = Run("mrg_reset", 2640, seed=41)
     run.config(60000, 4, 2, 600 | 32 << 10 | 64 << 20)
     reset_at = run.sample_time(0, 1400)
     bounds = run.mrg_reset(reset_at, 20)
@@ -1015,6 +1038,7 @@ def mrg_reset():
         # Denser writes through the flush window, so that records queued after the flush record move the config
         # record to other slot columns
         run.filler(s, w0, w1, step=2 + s % 2)
+    held_word_resets(run, 2180, 2380)
     return run
 
 
@@ -1022,11 +1046,12 @@ def host_reset():
     run = Run("host_reset", 2100, seed=43)
     run.ready(run.sample_time(0, 700), READY_LOW)
     reset_at = run.sample_time(0, 1100)
-    bounds = run.host_reset(reset_at, 20)
+    bounds = run.host_reset(reset_at, 20, subchannels=range(3))
     run.ready(reset_at + 20000, READY_HIGH)
     # A packet to the top offered as the reset ends, one to a partition once its flush is over
     run.config(reset_at + 20000, 7, 0, 6)
     run.config(run.sample_time(0, bounds[0][1] + 260), 0, 2, 20 | 32 << 10 | 64 << 20)
+    bounds[3] = reset_in_host_flush(run, 3, reset_at)
     for s in range(4):
         run.prime(s, TRAFFIC_START + 4 * s)
         run.pattern(s, 500, 800, changes=2, mpc=False)
@@ -1062,6 +1087,7 @@ def clock_stop():
     stop_time = run.stop_time(stopped, second_stop)
     run.config(stop_time + 200000, stopped, 2, 24 | 32 << 10 | 64 << 20)
     bounds = run.mrg_reset(stop_time + 400000, 20)
+    image_in_merge_flush(run, 1, stop_time + 420000)
     run.config(stop_time + 700000, stopped, 2, 48 | 32 << 10 | 64 << 20)
     for s in range(4):
         run.prime(s, TRAFFIC_START + 4 * s)
@@ -1446,6 +1472,9 @@ def long_stop():
         # Every clock stops in self-refresh until the timestamp has passed bit 16
         self_refresh(run, s, stop_at)
         run.stop(s, stop_at, 65000)
+        if s == 3:
+            # Sixteen packets in self-refresh, the last changing RL from 40 to 24 CK for the bursts after the stop
+            sixteen_packets(run, s, run.stop_time(s, stop_at) + 1000000, 1, 24 | 38 << 8)
         after = run.prime(s, stop_at + 40 + 6 * s)
         run.pattern(s, after, 2600, changes=2, period=12, mpc=False)
 
@@ -1775,10 +1804,110 @@ def stall_with_timing():
     # After subchannel 0's busy phase has filled the output FIFO, so that these records wait in their own stream FIFO
     c = queue_wrap_case(run, 1, 1500)
     image_timing_case(run, 1, c + 100)
+    tras_after_sixteen_packets(run, 3, 900)
     return run
 
 
 RUNS["stall"] = stall_with_timing
+
+
+# Images across stops, resets and flushes
+
+def register_value(image, register):
+    if register == 1:
+        return image.rl | image.wl << 8
+    if register == 2:
+        return image.trcd | image.trp << 10 | image.tras << 20
+    return image.trtp | image.twr << 10 | image.trfc << 20
+
+
+def sixteen_packets(run, s, time_ps, register, value):
+    """Fifteen packets that repeat the image and a last one that changes it, all while ch_clk is stopped.
+
+    The generation count then comes back to where it was, and only the last image counts.
+    """
+    for k in range(15):
+        repeated = 1 + k % 3
+        run.config(time_ps, s, repeated, register_value(run.images[s], repeated))
+    run.config(time_ps, s, register, value)
+
+
+def tras_after_sixteen_packets(run, s, stop):
+    """tRAS 4 CK before a stop and 60 CK from the sixteenth packet in it, then ACT and PRE 10 CK apart."""
+    run.config(run.sample_time(s, stop - 170), s, 2, 32 | 32 << 10 | 4 << 20)
+    self_refresh(run, s, stop)
+    run.stop(s, stop, 450)
+    sixteen_packets(run, s, run.stop_time(s, stop) + 20000, 2, 32 | 32 << 10 | 60 << 20)
+    run.activate(s, stop + 40, 0, 3)
+    run.precharge(s, stop + 45, 0, 3)
+
+
+def reset_in_host_flush(run, s, reset_at):
+    """ch_rst_n inside a host reset, with RL, WL and tRAS changed during it; returns the bounds of its window.
+
+    Once released the partition flushes again, for about 14 cycles, because the host flush is still pending.
+    """
+    lane = run.lanes[s]
+    start = run.cycle_at(s, reset_at + 8000)
+    length = run.cycle_at(s, reset_at + 90000) - start
+    run.ch_reset(s, start, length, cause=CAUSE_HOST, flushing=True)
+    run.config(reset_at + 20000, s, 1, 24 | 24 << 8)
+    run.config(reset_at + 20000, s, 2, 32 | 32 << 10 | 16 << 20)
+    release = start + length
+
+    # Records that reach the packer in the flush after the release are discarded. Commands up to 24 cycles after
+    # the release and the first burst are left optional, since the flush's end can move by a few cycles.
+    run.model(s, release + RELEASE_TAIL, "optional", True)
+    run.model(s, release + 24, "optional", False)
+
+    # PRE 18 CK after ACT, legal at tRAS 16 CK, and RDs 6, 10 and 14 cycles after the release with bursts at RL 24 CK
+    run.activate(s, release + 4, 0, 1, row=0x2A5)
+    run.precharge(s, release + 13, 0, 1)
+    source = BurstSource(random.Random(s))
+    for k in (6, 10, 14):
+        lane.command(release + k, 0, RD, bank=8 + k // 4, column=k)
+        lane.burst(release + k + 12, source.next(k, 16))
+    return start, release + 40
+
+
+def image_in_merge_flush(run, s, release_ps):
+    """RL from 40 to 24 CK in a packet whose generation moves three cycles into the flush after a merge reset.
+
+    The image takes effect at its fixed cycle, and RDs 6, 10 and 14 edges after the generation moved use it.
+    Their command records may fall in the flush, but their bursts come after it.
+    """
+    lane = run.lanes[s]
+    offered = release_ps + 4000
+    run.event(offered, EV_CFG, 0, config_packet(s, 1, 24 | 38 << 8))
+    run.images[s].write(1, 24 | 38 << 8)
+    run.generations[s] += 1
+    cycle = image_cycle(run, s, offered)
+    run.model(s, cycle, "config", run.images[s].copy(), run.generations[s] & 0xF, offered, "flushing")
+
+    # The flush has ended about 6 cycles before this, so every later record follows the flush record
+    run.model(s, run.cycle_at(s, release_ps + 26000), "end_window")
+
+    # The tracker checks commands against the image from the fourth edge, which samples cycle. The edge from which a
+    # tag takes the new latency is not given, so the first RD comes two edges later.
+    source = BurstSource(random.Random(s))
+    for edge in (6, 10, 14):
+        read = cycle + edge - 4
+        lane.command(read, 0, RD, bank=20, column=edge, anywhere=True)
+        lane.burst(read + 12, source.next(edge, 16))
+
+
+# Fabric word held across a merge reset
+
+def held_word_resets(run, *starts):
+    """Merge resets of 3 and 22 ns while the fabric holds off with a word offered, once the traffic has drained."""
+    for start, length_ns in zip(starts, (3, 22)):
+        stall = run.sample_time(0, start)
+        run.ready(stall, READY_LOW)
+        for s in range(4):
+            run.filler(s, start + 2, start + 14, step=4)
+        run.mrg_reset(stall + 80000, length_ns)
+        run.ready(stall + 180000, READY_HIGH)
+        run.held += 1
 
 
 if __name__ == "__main__":

@@ -374,6 +374,26 @@ def test_config_record_follows_every_flush():
         0x6 << 28 | 4, 0x7 << 28 | ref.CAUSE_ENABLE, 0x6 << 28 | 5]
 
 
+def test_packet_applied_inside_a_flush_is_reported_after_it():
+    partition = ref.Partition()
+    partition.apply_config(ref.Config(), 3)
+    partition.flush(ref.CAUSE_MRG, generation=4)
+    partition.end_window()
+    misc = group(partition, "misc")
+    assert [(r.slots[0], r.optional) for r in misc[1:]] == [
+        (0x7 << 28 | ref.CAUSE_MRG, False), (0x6 << 28 | 4, True), (0x6 << 28 | 1 << 4 | 4, False)]
+
+
+def test_reset_inside_a_flush_takes_the_flush_cause():
+    partition = ref.Partition()
+    partition.ch_reset(ref.CAUSE_HOST)
+    partition.config_after_reset(ref.Config(rl=24), 2, flushing=True)
+    misc = group(partition, "misc")
+    assert [(r.slots[0], r.optional) for r in misc] == [
+        (0x7 << 28 | ref.CAUSE_HOST, False), (0x6 << 28 | 1 << 4 | 2, False), (0x6 << 28 | 1 << 4 | 2, True)]
+    assert partition.cfg.rl == 24
+
+
 def test_column_record_to_an_idle_bank_has_no_row():
     partition = ref.Partition()
     stream = Stream(60)
