@@ -378,6 +378,12 @@ class Tag:
     due: int
     first: int
     ident: int
+    pushed: bool = False
+
+    @property
+    def push(self):
+        """Cycle in which the tag enters the queue, two cycles after its command's first sample."""
+        return self.first + 2
 
 
 # One partition
@@ -532,6 +538,7 @@ class Partition:
         elif self.framed:
             self.beat_cycle(cycle, beats)
         self.retire_due(cycle)
+        self.push_tags(cycle)
         if self.loss and self.enabled and (not self.lossy or self.dropper is not None):
             self.emit("misc", loss_slots(self.loss), cycle, check_ts=False)
             self.loss = 0
@@ -573,13 +580,8 @@ class Partition:
             tag = Tag(kind=kind, bank=command.bank, column=column,
                       due=(command.time + latency) >> 1, first=command.cycle,
                       ident=record.ident if record is not None else 0)
-            if len(self.tags) >= self.TAG_DEPTH:
-                if not self.lossy and self.tags[0].due + 1 <= command.cycle + 1:
-                    raise ModelError("cycle %d: a tag is pushed into a full queue as the head retires" % command.cycle)
-                if self.enabled:
-                    self.loss += 1
-            else:
-                self.tags.append(tag)
+            # The queue decides at the push, after the takes and retirements of that cycle
+            self.tags.append(tag)
 
     def beat_cycle(self, cycle, beats):
         if not self.beats:
@@ -602,8 +604,21 @@ class Partition:
         self.emit("miss", missing_slots(tag.kind, tag.bank, tag.column), cycle, ref=tag.ident)
 
     def retire_due(self, cycle):
-        while self.tags and self.tags[0].due + 1 <= cycle:
-            self.retire(self.tags.pop(0), cycle)
+        """Retire every queued tag that no burst has taken by the end of cycle due + 1, in queue order."""
+        for tag in [t for t in self.tags if t.pushed and t.due + 1 <= cycle]:
+            self.tags.remove(tag)
+            self.retire(tag, cycle)
+
+    def push_tags(self, cycle):
+        """Push the tags of this cycle into the room left after its takes and retirements."""
+        for tag in [t for t in self.tags if not t.pushed and t.push <= cycle]:
+            if sum(t.pushed for t in self.tags) >= self.TAG_DEPTH:
+                self.tags.remove(tag)
+                if self.enabled:
+                    self.loss += 1
+            else:
+                tag.pushed = True
+        self.retire_due(cycle)
 
     def finish_burst(self):
         words = list(self.beats)

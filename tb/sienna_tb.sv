@@ -53,6 +53,11 @@ module sienna_tb;
   // Stream times may fall this far below the highest one sent when a subchannel joins again
   localparam int JOIN_TOLERANCE = 16;
 
+  // A word written after a leave can carry a stream time this far below the bench's count when the leave was noted:
+  // three counts of timestamp synchronizer, two by which the count leads the timestamp counter, and one because a
+  // clock stop is noted a cycle before it begins
+  localparam int LEAVE_MARGIN = 6;
+
   // Power-up records arrive before this time, ahead of any traffic of the cases
   localparam realtime STARTUP_END = 200.0;
 
@@ -251,6 +256,22 @@ module sienna_tb;
     else mrg_count <= mrg_count + 1;
   end
 
+  // Words written before a subchannel leaves the merge by ch_rst_n or a clock stop carry stream times below its leave
+  // time. Only the words that it writes after it joins again may fall behind the highest time sent.
+  logic [23:0] leave_time [4];
+  bit [3:0]    left;
+  bit [3:0]    stopping;
+
+  initial begin
+    left = 4'h0;
+    stopping = 4'h0;
+  end
+
+  task automatic note_leave(input int s);
+    leave_time[s] = 24'(mrg_count - LEAVE_MARGIN);
+    left[s] = 1'b1;
+  endtask
+
   // Drive each subchannel from its stimulus
   int      stim_ptr [4];
   int      stim_left [4];
@@ -298,6 +319,16 @@ module sienna_tb;
         end
         cycle_count[s] = cycle_count[s] + 1;
       end
+    end
+
+    // Note each leave as it begins
+    always @(negedge rst_n) begin
+      if (loaded && $realtime > 0) note_leave(s);
+    end
+
+    always @(posedge mrg_clk) begin
+      if (stop_ps[s] != 0 && !stopping[s]) note_leave(s);
+      stopping[s] = stop_ps[s] != 0;
     end
   end
 
@@ -825,6 +856,7 @@ module sienna_tb;
       expect_epoch = 1'b0;
       have_highest = 1'b0;
       rejoin = 4'hF;
+      left = 4'h0;
       for (int x = 0; x < 4; x++) sub_has_time[x] = 1'b0;
       return;
     end
@@ -843,7 +875,10 @@ module sienna_tb;
     sub_has_time[s] = 1'b1;
     if (have_highest) begin
       diff = int'($signed(header[23:0] - highest_time));
-      if (diff < 0 && !(rejoin[s] && diff >= -JOIN_TOLERANCE)) begin
+      if (diff < 0 && left[s] && $signed(header[23:0] - leave_time[s]) < 0) begin
+        fail($sformatf("subchannel %0d: stream time %0d, written before the subchannel left the merge, sent after %0d",
+                       s, header[23:0], highest_time));
+      end else if (diff < 0 && !(rejoin[s] && diff >= -JOIN_TOLERANCE)) begin
         fail($sformatf("subchannel %0d: stream time %0d sent after %0d", s, header[23:0], highest_time));
       end
       if (diff >= 0) begin
@@ -855,6 +890,7 @@ module sienna_tb;
       have_highest = 1'b1;
       rejoin[s] = 1'b0;
     end
+    if (left[s] && $signed(header[23:0] - leave_time[s]) >= 0) left[s] = 1'b0;
 
     // Continue the record in progress, or find that a reset cut it
     continuation = (first == 3) ? 3 : first;

@@ -902,7 +902,7 @@ def rank_cases(run, s, c):
 
 def protocol():
     clocks = Clocks(ch_period=(1002, 998, 1003, 997))
-    run = Run("protocol", 4700, clocks=clocks, seed=23)
+    run = Run("protocol", 5100, clocks=clocks, seed=23)
     run.ready(run.sample_time(0, 1200), READY_RANDOM)
     short = 1300
     run.config(run.sample_time(0, short), 4, 1, 2 | 2 << 8)
@@ -967,11 +967,53 @@ def protocol():
         assert end < wide_end, end
         rank_cases(run, s, wide_end + 140)
         run.filler(s, TRAFFIC_START, 4600, step=7)
+    full_queue_cases(run, 4640)
     return run
 
 
+def open_for_tags(run, s, c, latency, banks):
+    """Set RL and WL, then close every bank and open the given ones; returns the first cycle after."""
+    lane = run.lanes[s]
+    run.config(run.sample_time(s, c), s, 1, latency)
+    lane.command(c + 110, 0, PRE, scope=SCOPE_ALL)
+    for index, bank in enumerate(banks):
+        run.activate(s, c + 130 + index, 0, bank)
+    return c + 160
+
+
+def full_queue_cases(run, c):
+    """Eight reads fill the tag queue at a latency of 200 CK, and the ninth tag is pushed as the head leaves.
+
+    The head's burst starts in the cycle of the push (even subchannels), or the head retires without a burst at
+    the end of it (odd subchannels). Either makes room, so the ninth tag is kept and takes its burst. Subchannels 2
+    and 3 put the ninth read in sample 1.
+    """
+    for s in range(4):
+        start = open_for_tags(run, s, c, 200 | 200 << 8, list(range(8)) + [31])
+        for k in range(8):
+            run.read(s, start + k, 0, k, column=k, burst=(s % 2 == 0 and k == 0))
+        run.read(s, start + 98 + s % 2, s // 2, 31, 16, column=0x1FF)
+
+
+def overdue_behind_head_cases(run, c):
+    """Tags behind a head that is due later retire on their own due cycles, and a burst then takes its tag.
+
+    A write due 32 cycles on heads the queue, and three reads behind it are due within 7 cycles and have no burst.
+    A read 28 cycles after the write is due with it, so the two retire in one cycle, and a read 30 cycles after the
+    write has its burst on its due cycle, one cycle after they retire.
+    """
+    for s in range(4):
+        sample = s % 2
+        start = open_for_tags(run, s, c, 8 | 64 << 8, range(6))
+        run.read(s, start, sample, 0, column=1, burst=False, code=WR)
+        for k in range(1, 4):
+            run.read(s, start + k, sample, k, column=k, burst=False)
+        run.read(s, start + 28, sample, 5, column=5, burst=False)
+        run.read(s, start + 30, sample, 4, 16, column=4)
+
+
 def ch_reset():
-    run = Run("ch_reset", 2500, seed=31)
+    run = Run("ch_reset", 3900, seed=31)
     # A read, then a reset before its burst
     run.ch_reset(1, 1203, 4)
     # A long reset with a configuration packet in it
@@ -1003,7 +1045,46 @@ def ch_reset():
     for s in range(4):
         run.filler(s, 1000, 2400, step=9)
     run.cuts = 1
+    held_leave_phase(run, 2560, 3360)
     return run
+
+
+def held_leave_phase(run, stall, end):
+    """Subchannel 2 stops its clock and subchannel 3 enters a reset, each with three words in its landing stage and
+    a fourth in the landing register.
+
+    The words wait behind a stall, so the drain comes to them while their subchannels are out of the merge.
+    """
+    run.ready(run.sample_time(0, stall), READY_LOW)
+    run.ready(run.sample_time(0, end), READY_HIGH)
+
+    # Subchannel 0 fills the output FIFO, and subchannel 1 writes a word every five cycles behind it
+    run.pattern(0, stall, stall + 500, changes=8, mpc=False, pre=False, act=False)
+    for cycle in range(stall + 102, end + 100, 5):
+        run.lanes[1].command(cycle, 0, MRW, mra=cycle & 0xFF, op=1)
+
+    # Self-refresh behind four words, three held and one in the landing register, and the clock stop 12 cycles
+    # later, before a time mark would follow them
+    lane = run.lanes[2]
+    entry = end - 90
+    lane.command(entry - 8, 0, PRE, scope=SCOPE_ALL)
+    for k in range(3):
+        lane.command(entry - 3 + k, 0, MRW, mra=2, op=k)
+    lane.command(entry, 0, SRE)
+    lane.mark(entry + 1, entry + 13, "sleep")
+    run.stop(2, entry + 12, 600)
+
+    # Six mode-register writes, four words, and a long reset once they have reached the landing stage
+    lane = run.lanes[3]
+    start = end - 45
+    for k in range(6):
+        lane.command(start + k, 0, MRW, mra=3, op=k)
+    run.ch_reset(3, start + 30, 400)
+
+    # Words written after each subchannel joins again
+    for s, cycle in ((2, entry + 40), (3, start + 440)):
+        for k in range(8):
+            run.lanes[s].command(cycle + 6 * k, 0, MRW, mra=s, op=0x80 + k)
 
 
 def mrg_reset():
@@ -1179,7 +1260,7 @@ def stall():
 
 
 def fabric():
-    run = Run("fabric", 4700, seed=61)
+    run = Run("fabric", 5000, seed=61)
     for k in range(3):
         start = run.sample_time(0, 800 + 1400 * k)
         run.ready(start, READY_LOW)
@@ -1190,12 +1271,38 @@ def fabric():
     # Seventeen packets to an idle partition take its generation count past 15
     for k in range(17):
         run.config(run.sample_time(3, 400 + 150 * k), 3, 1, 40 | 38 << 8)
+    held_mark_phase(run, 4400, 4900)
     return run
+
+
+def held_mark_phase(run, stall, end):
+    """A fourth stall behind the busy phase, with a word every five cycles on subchannel 1 and groups of three words
+    on subchannels 2 and 3.
+
+    Each group is followed by 16 idle cycles, so a time mark reaches the landing stage while the drain has not yet
+    come to the three words held there.
+    """
+    start = stall + 130
+    run.ready(run.sample_time(0, stall), READY_LOW)
+    run.ready(run.sample_time(0, end), READY_HIGH)
+    run.prime(3, start - 440)
+    lane = run.lanes[1]
+    for cycle in range(start, end, 5):
+        lane.command(cycle, 0, MRW, mra=cycle & 0xFF, op=(cycle >> 8) & 0xFF)
+
+    # A command word, then a data record of three words
+    for index, cycle in enumerate(range(start, end - 30, 44)):
+        run.read(3, cycle, 0, index % 16, 7)
+
+    # Four mode-register writes, three words, between the groups of subchannel 3
+    for cycle in range(start + 30, end - 30, 44):
+        for k in range(4):
+            run.lanes[2].command(cycle + k, 0, MRW, mra=k, op=cycle & 0xFF)
 
 
 def tracker():
     clocks = Clocks(ch_period=(1001, 999, 1002, 998))
-    run = Run("tracker", 8000, clocks=clocks, seed=67)
+    run = Run("tracker", 8200, clocks=clocks, seed=67)
     for s in range(4):
         end = tracker_sweep(run, s, TRAFFIC_START + 3 * s)
         end = auto_precharge_cases(run, s, end)
@@ -1203,6 +1310,7 @@ def tracker():
         end = kept_refresh_cases(run, s, end)
         end = kept_close_cases(run, s, end)
         assert end < run.cycles, end
+    overdue_behind_head_cases(run, 7900)
     return run
 
 

@@ -344,6 +344,54 @@ def test_ninth_tag_is_counted_lost():
     assert [r.slots[0] for r in misc] == [0x5 << 28 | 1]
 
 
+def full_queue(ninth, head_burst):
+    """Eight reads at RL 200 CK and a ninth to bank 31, column 0x1ff, with its burst on its due cycle."""
+    stream = Stream(320)
+    for k in range(8):
+        stream.two(k, 0, rd(bank=k, col=k))
+    if head_burst:
+        stream.burst(100, WORDS_A)
+    stream.two(ninth, 0, rd(bank=31, col=0x1FF))
+    stream.burst(ninth + 100, WORDS_B)
+    return stream.run(cfg=ref.Config(rl=200, wl=200))
+
+
+def test_ninth_tag_kept_when_the_head_is_taken_in_its_push_cycle():
+    partition = full_queue(98, head_burst=True)
+    data = group(partition, "data")
+    assert group(partition, "misc") == []
+    assert data[1].slots[0] == 0x3 << 28 | 1 << 25 | 31 << 19 | 0x1FF << 10
+    assert [r.cycle for r in group(partition, "miss")] == list(range(102, 109))
+
+
+def test_ninth_tag_kept_when_the_head_retires_in_its_push_cycle():
+    partition = full_queue(99, head_burst=False)
+    assert group(partition, "misc") == []
+    assert group(partition, "data")[0].slots[0] >> 19 == 0x3 << 9 | 1 << 6 | 31
+    assert [r.cycle for r in group(partition, "miss")] == list(range(101, 109))
+
+
+def test_ninth_tag_lost_while_the_head_stays():
+    partition = full_queue(97, head_burst=True)
+    assert [r.slots[0] for r in group(partition, "misc")] == [0x5 << 28 | 1]
+    assert group(partition, "data")[1].slots[0] >> 26 & 3 == ref.KIND_RAW
+
+
+def test_overdue_tags_behind_the_head_retire_on_their_own_due_cycles():
+    stream = Stream(120)
+    stream.two(10, 0, wr(bank=0, col=1))
+    for k in range(1, 4):
+        stream.two(10 + k, 0, rd(bank=k, col=k))
+    stream.two(38, 0, rd(bank=5, col=5))
+    stream.two(40, 0, rd(bank=4, col=4))
+    stream.burst(44, WORDS_A)
+    partition = stream.run(cfg=ref.Config(rl=8, wl=64))
+    missing = group(partition, "miss")
+    assert [r.cycle for r in missing] == [16, 17, 18, 43, 43]
+    assert [r.slots[0] >> 19 & 0x3F for r in missing] == [1, 2, 3, 0, 5]
+    assert group(partition, "data")[0].slots[0] >> 19 == 0x3 << 9 | 1 << 6 | 4
+
+
 def test_column_record_carries_the_row_after_a_flush():
     partition = ref.Partition()
     stream = Stream(30)
