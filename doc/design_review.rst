@@ -118,7 +118,9 @@ Second review
        one-bit toggle to its old value.
      - High
      - Flush requests stay pending until acknowledged on ``ch_clk`` and hold the read
-       side empty. The generation is a Gray count, so any change is seen.
+       side empty. A watcher on ``mrg_clk`` sees every generation step and keeps a
+       request to the ``ch_clk`` side, so any number of packets is applied once the
+       clock returns.
      - ``clock_stop``
    * - R12
      - A reset cut a data record after two of its six words, and the host parsed the

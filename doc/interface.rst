@@ -398,20 +398,28 @@ burst. Top register 0 (``TCTRL``) holds the assembler's idle limit in ``[7:0]``
 partition advances that partition's ``pcfg_gen`` by one Gray step, and ``host_rst_n``
 restarts every generation count at 0. ``cfg_ready`` stays low for 8 ``host_clk`` cycles
 after a packet to a partition or to ``TCTRL``, and not after a packet that is ignored,
-so the image is stable for 16 ns after each change. The partition applies an image when its
-synchronized generation changes and once after each ``ch_rst_n`` reset, and writes a
-config record with the generation that it applied. It also applies the image again
-after every flush, so a config record follows every flush record. Until the first
-image is applied, about three cycles after a reset, the defaults are in effect. A
-disabled partition still tracks its banks and writes config records, but records
-nothing else, and leaves the merge once its stream FIFO is empty. Its valid and row-reported bits are cleared while it is disabled, and its
-first record after it is enabled again is a flush record with cause 3. An enable
-discards nothing that was queued before it. The config record behind its flush record
-carries the enabling packet's generation, with bit 4 clear. A disabled partition writes
-no flush record for a merge reset or host flush, and its next flush record comes at the
-enable, with cause 3. A host reset of a disabled partition gives one flush record, with
-cause 3. Changes made while a partition is stopped or in reset take effect when it runs
-again, and only the last image counts.
+so the image is stable for 16 ns after each change. The partition applies an image when
+its synchronized generation changes and once after each ``ch_rst_n`` reset, whether or
+not a flush is in progress, and writes a config record with the generation that it
+applied. A config record that would fall inside a flush is not written. The partition
+applies the image again when the flush ends instead, so a config record follows every
+flush record. Until the first image is applied, about three cycles after a reset, the
+defaults are in effect. A disabled partition still tracks its banks and writes config
+records, but records nothing else, and leaves the merge once its stream FIFO is empty.
+Its valid and row-reported bits are cleared while it is disabled, and its first record
+after it is enabled again is a flush record with cause 3. An enable discards nothing
+that was queued before it. The config record behind its flush record carries the
+enabling packet's generation, with bit 4 clear. A disabled partition writes no flush
+record for a merge reset or host flush, and its next flush record comes at the enable,
+with cause 3. A host reset of a disabled partition gives one flush record, with cause 3.
+
+Changes made while a partition is stopped or in reset take effect when it runs again,
+whatever their number. Only the last image counts, and it is in effect within 16
+cycles of the clock's return (about three after a reset ends), with one config record
+of its generation. The exception is a packet that was still settling when ``ch_clk``
+stopped, between the third and the fifth edge after its generation moved. Its image
+takes effect at the first edge after the clock returns, with its own config record,
+before the last image.
 
 The cycle in which an image takes effect is fixed. The top moves ``pcfg_gen`` at the
 ``host_clk`` edge after the one that takes the packet. The partition applies the image

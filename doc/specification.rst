@@ -386,7 +386,33 @@ register, and it applies the staging register if the synchronized generation has
 changed over the next two cycles; otherwise it copies again. A change of ``pcfg_data``
 comes with a change of ``pcfg_gen`` and is at least 16 ns from the next, so the staged
 image is never one that was changing when it was copied. The qualified crossing needs
-no handshake and nothing at the top waits for it.
+no handshake and nothing at the top waits for it. A flush does not hold the image
+back. The config record of an image applied during a flush is left out, and the
+image is applied and reported again when the flush ends.
+
+The generation returns to the same code after 16 packets, so a ``ch_clk`` stopped
+through a multiple of 16 packets would see no change. The partition therefore also
+watches ``pcfg_gen`` on ``mrg_clk``, which keeps running, and raises a request to the
+``ch_clk`` side for each step that it sees, as a toggle with an acknowledge. Steps
+that arrive while a request stands raise one more request once it is acknowledged.
+Each request carries the generation count at which it was raised, and a flag when
+three or more steps have been seen since the ``ch_clk`` side last copied, which the
+watcher learns from a two-bit Gray count of copies. The ``ch_clk`` side copies the
+image again when its latest copy is older than the request's count, or, for a flagged
+request, when it has copied nothing since the previous request. A request for a step
+that the running partition has already copied through its own synchronizer is dropped
+this way, and after a stop the last image is copied once, whatever the number of
+packets.
+
+The watcher is reset by ``ch_rst_n``, through its synchronizer on ``mrg_clk``, and
+not by ``mrg_rst_n``, because the state that it follows belongs to the ``ch_clk``
+side. A merge reset during a stop therefore neither loses nor invents a step, and the
+flush that the merge reset leaves pending applies the image again once the clock
+returns. Requests seen while the ``ch_clk`` side is in reset are acknowledged at once,
+because the copy after the reset answers them. The bounds of the count comparison
+rest on packets 16 ns apart and both clocks near 1 GHz. Metastable resolution can
+reorder the copy count and the acknowledge by a cycle, so the watcher raises a request
+one cycle after it sees the acknowledge.
 
 Top
 ---

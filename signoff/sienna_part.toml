@@ -115,9 +115,19 @@ from = ["u_flush_ctl.activity[1]_reg"]
 reason = "ch_clk activity toggle, which changes every second ch_clk cycle and is watched on mrg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_shadow.request_reg", "u_cfg_shadow.acknowledge_reg", "u_cfg_shadow.copies[*]_reg"]
+reason = "configuration watcher: its request toggle to ch_clk and the acknowledge back, and the Gray count of image copies that it follows on mrg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_shadow.request_count[*]_reg", "u_cfg_shadow.request_many_reg"]
+reason = "set with each watcher request and held until its acknowledge returns; taken on ch_clk at the first edge after the synchronized request changes"
+
+[[crossing]]
 scheme = "qualified"
 from = ["pcfg_data"]
-reason = "configuration image, copied when the synchronized generation changes and applied after two more stable cycles; the top holds it for 16 ns after each change"
+reason = "configuration image, copied when the synchronized generation changes or a synchronized watcher request finds the copy old, and applied after two more stable cycles; the top holds it for 16 ns after each change"
 
 [[crossing]]
 scheme = "other"

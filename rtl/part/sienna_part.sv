@@ -397,6 +397,8 @@ module sienna_part #(
     .clk          (ch_clk_muxed),
     .rst          (ch_rst),
     .flush        (flush),
+    .mrg_clk      (mrg_clk_muxed),
+    .ch_rst_seen  (ch_rst_seen),
     .pcfg_data    (pcfg_data),
     .pcfg_gen     (pcfg_gen),
     .cfg_enable   (cfg_enable),
