@@ -322,6 +322,8 @@ class Record:
     figure: bool = False
     check_ts: bool = True
     startup: bool = False
+    droppable: bool = False
+    drops_behind: int = 0
 
 
 
@@ -412,6 +414,9 @@ class Partition:
         self.queue_level = 0
         self.dropper = None
         self.generation = 0
+        self.droppable = False
+        self.flushable = False
+        self.drops_behind = 0
         self.clear_state()
 
     def clear_state(self):
@@ -439,8 +444,9 @@ class Partition:
             return None
         # Power-up records are optional: the order of the three resets at power-up is not specified
         record = Record(group=group, slots=slots, cycle=cycle, segment=self.segment,
-                        ident=self.ident(group), optional=self.optional or self.startup,
-                        figure=self.figure, startup=self.startup, **extra)
+                        ident=self.ident(group),
+                        optional=self.optional or self.startup or (self.flushable and group != "misc"),
+                        figure=self.figure, startup=self.startup, droppable=self.droppable, **extra)
         if self.dropper is not None and group != "misc" and self.dropper(record):
             self.loss += 1
             return None
@@ -487,13 +493,15 @@ class Partition:
         self.window = self.segment
         self.segment += 1
         self.clear_banks()
-        self.emit_misc_plain(flush_slots(cause))
+        behind = self.flush_record(cause)
         if generation is not None:
             self.emit_misc_plain(config_slots(generation, False), optional=True)
         else:
             generation = self.generation
         # The image is applied again after every flush
         self.emit_misc_plain(config_slots(generation, True))
+        if behind:
+            self.free_loss()
 
     def end_window(self):
         self.window = None
@@ -505,6 +513,29 @@ class Partition:
         if record is not None and optional:
             record.optional = True
         self.window = window
+        return record
+
+    def flush_record(self, cause):
+        """The flush record; with drops counted before it, their loss record follows ahead of any other new record."""
+        record = self.emit_misc_plain(flush_slots(cause))
+        behind = self.drops_behind
+        self.drops_behind = 0
+        if record is None:
+            return False
+        record.droppable = False
+        if not behind:
+            return False
+        record.drops_behind = behind
+        self.free_loss()
+        return True
+
+    def free_loss(self):
+        """A loss record whose count the model leaves open, where the partition may write one."""
+        record = self.emit_misc_plain(loss_slots(0))
+        if record is not None:
+            record.optional = True
+            record.free = True
+            record.droppable = False
 
     def apply_config(self, cfg, generation, optional=False):
         was_enabled = self.enabled
@@ -519,10 +550,12 @@ class Partition:
             self.enabled = True
             self.segment += 1
             self.clear_banks()
-            self.emit_misc_plain(flush_slots(CAUSE_ENABLE))
+            behind = self.flush_record(CAUSE_ENABLE)
             self.emit_misc_plain(config_slots(generation, False))
             # The enabling image and its application after the enable flush can give one record or two
             self.emit_misc_plain(config_slots(generation, False), optional=True)
+            if behind:
+                self.free_loss()
             return
         self.emit_misc_plain(config_slots(generation, False), optional=optional)
 

@@ -37,8 +37,14 @@ module sienna_tb;
   localparam int X_ROW = 2;
   localparam int X_FIGURE = 3;
   localparam int X_NO_TS = 4;
+  localparam int X_DROPPABLE = 5;
   localparam int X_STARTUP = 6;
   localparam int X_PRESENT = 7;
+
+  // Payload bits of a flush entry: drops wait behind the flush record for their loss record, and what they count may
+  // also have gone in the flush
+  localparam int L_DROPS_BEHIND = 0;
+  localparam int L_DROPS_FLUSHED = 1;
 
   // Expected record groups
   localparam int G_CMD = 0;
@@ -312,7 +318,7 @@ module sienna_tb;
         if (stim_left[s] == 0) begin
           stim_ptr[s] = stim_ptr[s] + 1;
           while (int'(stim[stim_ptr[s]][91:88]) == OP_STOP && int'(stim[stim_ptr[s]][95:92]) == s) begin
-            stop_ps[s] = longint'(stim[stim_ptr[s]][87:72]) * 1000;
+            stop_ps[s] = stop_ps[s] + longint'(stim[stim_ptr[s]][87:72]) * 1000;
             stim_ptr[s] = stim_ptr[s] + 1;
           end
           stim_left[s] = int'(stim[stim_ptr[s]][87:72]);
@@ -398,6 +404,11 @@ module sienna_tb;
   int          startup_generation [4];
   longint      lost [4];
   longint      loss_counted [4];
+  longint      free_counted [4];
+  longint      lost_config [4];
+  longint      maybe_lost [4];
+  int          loss_due [4];
+  bit          loss_reported [4];
   int          cuts;
   longint      records_seen;
   longint      figure_commands;
@@ -428,6 +439,11 @@ module sienna_tb;
       startup[s] = 1'b1;
       lost[s] = 0;
       loss_counted[s] = 0;
+      free_counted[s] = 0;
+      lost_config[s] = 0;
+      maybe_lost[s] = 0;
+      loss_due[s] = 0;
+      loss_reported[s] = 1'b0;
       sub_has_time[s] = 1'b0;
       for (int b = 0; b < 64; b++) begin
         host_valid[s][b] = 1'b0;
@@ -556,6 +572,8 @@ module sienna_tb;
     logic [31:0] got;
     want = entry_slot0(e);
     got = record[0];
+    // A free loss entry takes any count
+    if (entry_flag(e, X_FREE) && want[31:28] == 4'd5 && got[31:28] == 4'd5) want[15:0] = got[15:0];
     // Under loss a column record to an active bank carries its row exactly when a lost record cleared the bank's
     // bit since it was set
     if (lossy && want[27:24] inside {4'd1, 4'd2, 4'd5} && !want[11] && row_cleared[s][got[22:17]]) want[31:28] = 4'd2;
@@ -583,6 +601,13 @@ module sienna_tb;
     if (!(lossy || entry_flag(e, X_FREE)) && record[1][15:0] != entry_slot1(e)) return 1'b0;
     return 1'b1;
   endfunction
+
+  // A droppable record that did not arrive must be counted in a loss record
+  task automatic count_dropped(input int s, input int g, input logic [127:0] e);
+    lost[s]++;
+    if (g == G_MISC) lost_config[s]++;
+    if (g == G_CMD) clear_rows(s, e);
+  endtask
 
   // Find the record among the expected entries of its group
   task automatic match(input int s, input int g, input logic [31:0] words [16], input bit decodable,
@@ -620,6 +645,12 @@ module sienna_tb;
       if (hit && lossy && g != G_MISC) hit = time_ok(s, e);
       if (hit) break;
       if (entry_flag(e, X_OPTIONAL)) begin
+        if (entry_flag(e, X_DROPPABLE)) maybe_lost[s]++;
+        p++;
+        continue;
+      end
+      if (entry_flag(e, X_DROPPABLE)) begin
+        count_dropped(s, g, e);
         p++;
         continue;
       end
@@ -668,8 +699,15 @@ module sienna_tb;
   task automatic start_segment(input int s);
     segment[s]++;
     for (int g = 0; g < 4; g++) begin
-      while (expect_ptr[s][g] < expect_end[s][g] && entry_segment(expect_mem[expect_ptr[s][g]]) < segment[s])
+      while (expect_ptr[s][g] < expect_end[s][g] && entry_segment(expect_mem[expect_ptr[s][g]]) < segment[s]) begin
+        logic [127:0] e;
+        e = expect_mem[expect_ptr[s][g]];
+        if (entry_flag(e, X_DROPPABLE) && entry_ident(e) > last_ident[s][g]) begin
+          if (entry_flag(e, X_OPTIONAL)) maybe_lost[s]++;
+          else count_dropped(s, g, e);
+        end
         expect_ptr[s][g]++;
+      end
     end
     host_clear(s);
   endtask
@@ -682,6 +720,7 @@ module sienna_tb;
     bit          decodable;
     int          bank;
     int          next;
+    bit          flushed_drops;
     kind = record[0][31:28];
     records_seen++;
     if (trace) $display("%0t sub %0d lane time %0d: %s", $time, s, record_time, record_text());
@@ -699,12 +738,37 @@ module sienna_tb;
         return;
       end
       start_segment(s);
+
+      // Of flushes that meet, only the last one writes its flush record
+      if (expect_ptr[s][G_MISC] < expect_end[s][G_MISC]) begin
+        e = expect_mem[expect_ptr[s][G_MISC]];
+        if (entry_segment(e) == segment[s] && entry_slot0(e)[31:28] == 4'd7
+            && entry_slot0(e)[1:0] != record[0][1:0]) begin
+          fail($sformatf("subchannel %0d: flush record %sof cause %0d, but the last flush has cause %0d", s,
+                         record_text(), record[0][1:0], entry_slot0(e)[1:0]));
+          return;
+        end
+      end
       match(s, G_MISC, words, 1'b1, e);
+      if (!failed && entry_payload(e)[L_DROPS_BEHIND] && !loss_reported[s]) begin
+        loss_due[s] = entry_payload(e)[L_DROPS_FLUSHED] ? 2 : 1;
+      end
       return;
     end
+    flushed_drops = 1'b0;
     if (kind == 4'd5) begin
       loss_total += longint'(record[0][15:0]);
       loss_counted[s] += longint'(record[0][15:0]);
+      loss_reported[s] = 1'b1;
+
+      // Take the loss record that a flush record announced
+      if (loss_due[s] != 0) begin
+        if (record[0][15:0] == 0) fail($sformatf("subchannel %0d: the loss record %safter the flush counts nothing", s,
+                                                 record_text()));
+        flushed_drops = loss_due[s] == 2;
+        if (flushed_drops) loss_counted[s] -= longint'(record[0][15:0]);
+        loss_due[s] = 0;
+      end
       if (lossy) return;
     end
     // The three resets at power-up meet in any order, each with its flush and config records
@@ -716,6 +780,20 @@ module sienna_tb;
       return;
     end
     if (kind != 4'd5) startup[s] = 1'b0;
+
+    // Drops before a flush record are reported ahead of every other new record
+    if (kind inside {4'd1, 4'd2, 4'd3, 4'd4}) loss_reported[s] = 1'b0;
+    if (loss_due[s] != 0 && kind inside {4'd1, 4'd2, 4'd3, 4'd4}) begin
+      if (loss_due[s] == 1) begin
+        fail($sformatf("subchannel %0d: %sarrives between a flush record and the loss record of the drops before it",
+                       s, record_text()));
+      end else begin
+        fail({$sformatf("subchannel %0d: %sarrives after a flush record, ", s, record_text()),
+              "but no loss record reports the drops before the flush"});
+      end
+      loss_due[s] = 0;
+      if (failed) return;
+    end
     case (kind)
       4'd1, 4'd2: begin
         match(s, G_CMD, words, 1'b1, e);
@@ -793,7 +871,10 @@ module sienna_tb;
         check_cross_order(s, G_MISS, e);
         check_time(s, e);
       end
-      4'd5, 4'd6: match(s, G_MISC, words, 1'b1, e);
+      4'd5, 4'd6: begin
+        match(s, G_MISC, words, 1'b1, e);
+        if (kind == 4'd5 && entry_flag(e, X_FREE) && !flushed_drops) free_counted[s] += longint'(record[0][15:0]);
+      end
       default: fail($sformatf("subchannel %0d: record type %0d", s, kind));
     endcase
   endtask
@@ -866,6 +947,13 @@ module sienna_tb;
     end
     s = int'(header[31:30]);
     first = int'(header[29:28]);
+
+    // Every word after the epoch lane was written after the merge reset, so its stream time is behind the merge clock
+    if (!expect_epoch && $signed(header[23:0] - 24'(mrg_count)) > 0) begin
+      fail($sformatf("subchannel %0d: stream time %0d, %0d cycles after the merge reset: a word from before the reset",
+                     s, header[23:0], mrg_count));
+      return;
+    end
 
     // Stream time order, across subchannels and within one
     if (sub_has_time[s] && $signed(header[23:0] - sub_last_time[s]) < 0) begin
@@ -1138,7 +1226,21 @@ module sienna_tb;
       logic [127:0] e;
       e = expect_mem[p];
       if (entry_segment(e) < segment[s] || entry_flag(e, X_OPTIONAL) || entry_ident(e) <= last_ident[s][g]) continue;
+      if (entry_flag(e, X_DROPPABLE)) continue;
       if (count == 0) first = e;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int unmatched_droppable(input int s, input int g, input bit optional);
+    int count;
+    count = 0;
+    for (int p = expect_ptr[s][g]; p < expect_end[s][g]; p++) begin
+      logic [127:0] e;
+      e = expect_mem[p];
+      if (entry_segment(e) < segment[s] || !entry_flag(e, X_DROPPABLE) || entry_flag(e, X_OPTIONAL) != optional
+          || entry_ident(e) <= last_ident[s][g]) continue;
       count++;
     end
     return count;
@@ -1170,6 +1272,26 @@ module sienna_tb;
             fail($sformatf("subchannel %0d: %0d expected records never arrived, first %s", s, left, entry_text(first)));
           end
           if (lossy && g != G_MISC) lost[s] += longint'(left);
+          lost[s] += longint'(unmatched_droppable(s, g, 1'b0));
+          maybe_lost[s] += longint'(unmatched_droppable(s, g, 1'b1));
+          if (g == G_MISC) lost_config[s] += longint'(unmatched_droppable(s, g, 1'b0));
+        end
+        if (loss_due[s] != 0 && !failed) begin
+          fail($sformatf("subchannel %0d: no loss record follows the flush record with drops behind it", s));
+        end
+        if (lossy && lost_config[s] != 0 && lost[s] != loss_counted[s] && !failed) begin
+          fail({$sformatf("subchannel %0d: %0d records lost, %0d of them config records replaced before they were queued, ",
+                          s, lost[s], lost_config[s]), $sformatf("but %0d counted", loss_counted[s])});
+        end
+
+        // Droppable records of a run without loss: each one missing is counted, and some more may be
+        if (!lossy && !failed && (lost[s] != 0 || free_counted[s] != 0)) begin
+          $display("subchannel %0d: %0d records dropped or expired, %0d more perhaps, %0d counted in loss records", s,
+                   lost[s], maybe_lost[s], free_counted[s]);
+          if (free_counted[s] < lost[s] || free_counted[s] > lost[s] + maybe_lost[s]) begin
+            fail($sformatf("subchannel %0d: %0d records dropped or expired, %0d more perhaps, but %0d counted", s,
+                           lost[s], maybe_lost[s], free_counted[s]));
+          end
         end
         if (lossy && !failed) begin
           $display("subchannel %0d: %0d records lost, %0d counted in loss records", s, lost[s], loss_counted[s]);

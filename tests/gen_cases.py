@@ -33,6 +33,11 @@ MODE_LOSSY, MODE_FIGURES = 1, 2
 
 # Expected entry flags
 X_OPTIONAL, X_FREE, X_ROW, X_FIGURE, X_NO_TS, X_STARTUP, X_PRESENT = 1, 2, 4, 8, 16, 64, 128
+X_DROPPABLE = 32
+
+# Payload bits of a flush record's entry: drops wait behind it for their loss record, and the records they count may
+# also have been discarded by the flush, so that their count is not balanced against the records that never arrived
+L_DROPS_BEHIND, L_DROPS_FLUSHED = 1, 2
 
 # Stimulus operations
 OP_DRIVE, OP_STOP, OP_END = 1, 2, 3
@@ -359,6 +364,18 @@ class Run:
         release = time_ps + length_ns * 1000
         return self.flush_window(CAUSE_HOST, time_ps - 20000, release + 100000, release, subchannels)
 
+    def meeting_resets(self, resets):
+        """Resets close enough to meet in one partition flush, (code, time_ps, length_ps) in time order.
+
+        The later request takes over the flush, so the partition writes one flush record, with the last cause.
+        """
+        causes = {EV_MRG_RST: CAUSE_MRG, EV_HOST_RST: CAUSE_HOST}
+        for code, time_ps, length_ps in resets:
+            self.event(time_ps, code, 0)
+            self.event(time_ps + length_ps, code, 1)
+        release = max(time_ps + length_ps for _, time_ps, length_ps in resets)
+        return self.flush_window(causes[resets[-1][0]], resets[0][1] - 20000, release + 80000, release)
+
     def config(self, time_ps, target, register, value, window_ns=100):
         self.event(time_ps, EV_CFG, 0, config_packet(target, register, value))
         if target == 7 or target in (5, 6):
@@ -484,7 +501,8 @@ class Run:
         lanes = {}
         counted = set()
         for s, record in records:
-            if (s, record.group, record.ident) in counted:
+            # A droppable record is offered beyond what the FIFOs hold on purpose
+            if (s, record.group, record.ident) in counted or record.droppable:
                 continue
             counted.add((s, record.group, record.ident))
             at = self.sample_time(s, record.cycle) // 1000
@@ -505,6 +523,7 @@ class Run:
         part = Partition(banks=self.banks, lossy=self.lossy)
         part.enabled = False
         priority = {"ch_reset": 0, "after_reset": 1, "flush": 2, "end_window": 3, "config": 4, "optional": 5}
+        priority.update(droppable=1.5, flushable=1.5, drops_behind=1.5, free_loss=6)
         events = sorted(self.model_events[s], key=lambda e: (e[0], priority[e[2]], e[1]))
         # Packets that meet at one cycle (a stopped clock) are applied once, with the last image
         events = [e for i, e in enumerate(events)
@@ -527,6 +546,14 @@ class Run:
                     part.startup = False
                 elif action == "optional":
                     part.optional = payload[0]
+                elif action == "droppable":
+                    part.droppable = payload[0]
+                elif action == "flushable":
+                    part.flushable = payload[0]
+                elif action == "drops_behind":
+                    part.drops_behind = payload[0]
+                elif action == "free_loss":
+                    part.free_loss()
                 elif action == "flush":
                     # A packet that meets the flush on a stopped clock is in the image applied after it
                     for later in events[position:]:
@@ -574,7 +601,7 @@ class Run:
         offered = {}
         counted = set()
         for record in records:
-            if record.group == "misc" or (record.group, record.ident) in counted:
+            if record.group == "misc" or (record.group, record.ident) in counted or record.droppable:
                 continue
             counted.add((record.group, record.ident))
             offered[record.cycle] = offered.get(record.cycle, 0) + len(record.slots)
@@ -619,7 +646,11 @@ class Run:
                 else:
                     items.append([value, 1, cycle])
                 if cycle in lane.stops:
-                    items.append([("stop", lane.stops[cycle]), 1, cycle])
+                    # Write a stop longer than the count field in parts, which the testbench adds up
+                    left = lane.stops[cycle]
+                    while left > 0:
+                        items.append([("stop", min(left, 0xFFFF)), 1, cycle])
+                        left -= min(left, 0xFFFF)
             for value, count, _ in items:
                 if value[0] == "stop":
                     lines.append(self.stim_line(s, OP_STOP, value[1], 0, 0, (0, 0, 0, 0)))
@@ -650,6 +681,8 @@ class Run:
                 payload = record.slots[2]
             else:
                 payload = record.row or 0
+            if record.group == "misc":
+                payload |= record.drops_behind
             lines.append(self.expected_line(s, record, payload))
         path.write_text("\n".join(lines) + "\n")
         path.with_name(self.name + ".burst.hex").write_text("\n".join(bursts) + "\n")
@@ -663,6 +696,7 @@ class Run:
         flags |= X_FIGURE if record.figure else 0
         flags |= 0 if record.check_ts else X_NO_TS
         flags |= X_STARTUP if record.startup else 0
+        flags |= X_DROPPABLE if record.droppable else 0
         for value, bits in ((record.ident, 16), (record.cycle, 16), (payload, 24)):
             if value >= 1 << bits:
                 raise ModelError("%d does not fit the expected entry" % value)
@@ -1025,6 +1059,7 @@ def ch_reset():
         run.ch_reset(s, 1344 + delay, 3)
     for s in range(4):
         run.prime(s, TRAFFIC_START + 5 * s)
+    host_then_merge_reset(run, 600)
     run.activate(1, 1180, 0, 20)
     run.read(1, 1198, 0, 20, 16)
     run.filler(1, 1207, 1207 + RELEASE_TAIL, step=1)
@@ -1092,8 +1127,10 @@ def mrg_reset():
     run.config(60000, 4, 2, 600 | 32 << 10 | 64 << 20)
     reset_at = run.sample_time(0, 1400)
     bounds = run.mrg_reset(reset_at, 20)
+    free = merge_resets_apart(run, 600)
     for s in range(4):
         run.prime(s, TRAFFIC_START + 4 * s)
+        run.prime(s, free[s])
         w0, w1 = bounds[s]
         # Tracker times across the reset: ACT before, column commands after
         run.activate(s, w0 - 30, 0, 14)
@@ -1124,7 +1161,7 @@ def mrg_reset():
 
 
 def host_reset():
-    run = Run("host_reset", 2100, seed=43)
+    run = Run("host_reset", 3200, seed=43)
     run.ready(run.sample_time(0, 700), READY_LOW)
     reset_at = run.sample_time(0, 1100)
     bounds = run.host_reset(reset_at, 20, subchannels=range(3))
@@ -1139,7 +1176,35 @@ def host_reset():
         after = run.prime(s, bounds[s][1] + 10)
         run.pattern(s, after, 2000, changes=2, period=8)
         run.filler(s, 850, 1400, step=4)
+    end = disabled_in_stall(run, 2400)
+    assert end < run.cycles, end
     return run
+
+
+def busy_flush(run, cycle, resets, prime=True):
+    """Resets that meet in one flush, with a mode-register write every cycle so that words are written between them.
+
+    The stream FIFOs have wrapped by then, so that any word read from before the last flush is a real record. Every
+    bank can get a whole burst again afterwards, so that the traffic that follows stays inside the envelope.
+    """
+    start = run.sample_time(0, cycle)
+    bounds = run.meeting_resets([(code, start + at, length) for code, at, length in resets])
+    for s in range(4):
+        run.filler(s, cycle - 180, bounds[s][1], step=1)
+        if prime:
+            run.prime(s, bounds[s][1] + 10)
+    return [end + 10 for _, end in bounds]
+
+
+def merge_resets_apart(run, cycle):
+    """Two short merge resets, the second 10 ns after the first ends, as the first flush ends; returns the cycles
+    from which each subchannel is free again."""
+    return busy_flush(run, cycle, [(EV_MRG_RST, 0, 2000), (EV_MRG_RST, 12000, 2000)], prime=False)
+
+
+def host_then_merge_reset(run, cycle):
+    """A host reset of two host_clk cycles, and a merge reset 10.5 ns after it falls, as the host flush ends."""
+    busy_flush(run, cycle, [(EV_HOST_RST, 0, 4000), (EV_MRG_RST, 10500, 2000)])
 
 
 def self_refresh(run, s, stop):
@@ -1229,7 +1294,78 @@ def overload():
     after = lossy_traces(run, 1760)
     end = row_drop_phase(run, after + 40)
     assert end < run.cycles, end
+
+    # Three packets while the stall of that phase holds every queue full, once its ACT and WR have been sent
+    replaced_configs(run, 0, after + 40 + 420)
     return run
+
+
+def full_stall(run, start, release, until=None):
+    """Hold rec_ready low while every subchannel writes a mode register each cycle, until every queue is full.
+
+    The output FIFO fills in about 190 cycles and the stream FIFOs and slot queues in about 230 more, so the records
+    from 250 cycles on may be dropped, and each is counted in the loss record written once the stall ends. until:
+    the cycle to which each subchannel goes on writing, 40 cycles before the release unless given.
+    """
+    until = until or [release - 40] * 4
+    run.ready(run.sample_time(0, start), READY_LOW)
+    run.ready(run.sample_time(0, release), READY_HIGH)
+    for s in range(4):
+        run.model(s, start + 250, "droppable", True)
+        run.model(s, until[s] + 1, "droppable", False)
+        for k, cycle in enumerate(range(start + 10, until[s])):
+            run.lanes[s].command(cycle, 0, MRW, mra=k & 0xFF, op=(k >> 8) | 0x80, soft=True)
+
+
+def disabled_in_stall(run, start):
+    """Subchannel 1 disabled while its queue is full and drops are counted, and enabled again once the queue has
+    drained, with a record offered in every cycle. The loss record of those drops is written while the partition is
+    disabled or comes right after the flush record of the enable, ahead of any other new record."""
+    release = start + 500
+    enable = release + 100
+    full_stall(run, start, release, until=[release - 40, enable + 20, release - 40, release - 40])
+    for s in (0, 2, 3):
+        run.model(s, release, "free_loss")
+    run.config(run.sample_time(1, start + 450), 1, 0, 0)
+    enable_at = run.sample_time(1, enable)
+    applied = run.cycle_at(1, enable_at - 5000)
+
+    # The loss record may come on either side of the config record of the disabling image
+    run.model(1, release, "free_loss")
+    run.model(1, applied - 1, "free_loss")
+    run.model(1, applied, "drops_behind", L_DROPS_BEHIND)
+    run.config(enable_at, 1, 0, 1)
+    return enable + 150
+
+
+def flushed_drops(run, start):
+    """A merge reset 50 ns after a full stall ends, while the loss record of its drops is still in the partition.
+
+    The flush may discard any record of the stall, so they are all optional, but the count of the drops must survive
+    it: a loss record follows the flush record ahead of the records written after the flush.
+    """
+    release = start + 500
+    full_stall(run, start, release)
+    bounds = run.mrg_reset(run.sample_time(0, release) + 50000, 3)
+    for s in range(4):
+        w0, w1 = bounds[s]
+        run.model(s, start, "flushable", True)
+        run.model(s, w0, "drops_behind", L_DROPS_BEHIND | L_DROPS_FLUSHED)
+        run.model(s, w1, "flushable", False)
+        run.filler(s, w1, w1 + 40, step=2)
+    return max(w1 for _, w1 in bounds) + 100
+
+
+def replaced_configs(run, s, cycle):
+    """Three packets 16 ns apart to a partition whose slot queue is full, which leave the registers as they are.
+
+    The config records of the first two may be replaced before they are queued, but then they are counted as lost.
+    """
+    run.model(s, run.cycle_at(s, run.sample_time(0, cycle) - 5000), "droppable", True)
+    for index in range(3):
+        if index == 2:
+            run.model(s, run.cycle_at(s, run.sample_time(0, cycle) + 16000 * index - 5000), "droppable", False)
+        run.config(run.sample_time(0, cycle) + 16000 * index, s, 3, DEFAULT_REGISTERS[3])
 
 
 def stall():
@@ -1260,7 +1396,7 @@ def stall():
 
 
 def fabric():
-    run = Run("fabric", 5000, seed=61)
+    run = Run("fabric", 6000, seed=61)
     for k in range(3):
         start = run.sample_time(0, 800 + 1400 * k)
         run.ready(start, READY_LOW)
@@ -1272,6 +1408,8 @@ def fabric():
     for k in range(17):
         run.config(run.sample_time(3, 400 + 150 * k), 3, 1, 40 | 38 << 8)
     held_mark_phase(run, 4400, 4900)
+    end = flushed_drops(run, 5250)
+    assert end < run.cycles, end
     return run
 
 
@@ -1567,6 +1705,20 @@ def alignment_cases(run, s, c):
     return c + 110
 
 
+def records_at_stop(run, s, stop):
+    """Mode-register writes just before a clock stop without SRE, one in the slot queue and one still in the pipeline.
+
+    They wait through the stop, longer than their ts16 can span, so each arrives with its own capture time or is
+    dropped and counted in a loss record after the clock returns.
+    """
+    for offset in (6, 2):
+        cycle = stop - offset
+        run.model(s, cycle, "droppable", True)
+        run.lanes[s].command(cycle, 0, MRW, mra=0xA0 + offset, op=0x5A)
+        run.model(s, cycle + 1, "droppable", False)
+    run.model(s, stop + 1, "free_loss")
+
+
 def long_stop():
     run = Run("long_stop", 3600, seed=73)
     # A longer idle limit for the assembler, so that partial words wait for it
@@ -1577,9 +1729,13 @@ def long_stop():
         c = chip_select_blocks(run, s, c + 10)
         c = alignment_cases(run, s, c + 10)
         assert c < stop_at - SRE_LEAD - 20, c
-        # Every clock stops in self-refresh until the timestamp has passed bit 16
-        self_refresh(run, s, stop_at)
-        run.stop(s, stop_at, 65000)
+        # Every clock stops until the timestamp has passed bit 16, and longer than ts16 spans; subchannel 2 stops
+        # without self-refresh, with records still queued
+        if s == 2:
+            records_at_stop(run, s, stop_at)
+        else:
+            self_refresh(run, s, stop_at)
+        run.stop(s, stop_at, 66000)
         if s == 3:
             # Sixteen packets in self-refresh, the last changing RL from 40 to 24 CK for the bursts after the stop
             sixteen_packets(run, s, run.stop_time(s, stop_at) + 1000000, 1, 24 | 38 << 8)
