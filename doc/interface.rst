@@ -204,16 +204,15 @@ queue full is lost and counted as a dropped record.
 A burst is four ``phy_dq_valid`` cycles. Its first beat is the first valid cycle after
 the previous burst. After ``ch_rst_n`` the first burst starts on the first valid cycle
 that follows a cycle with ``phy_dq_valid`` low, and valid cycles before it are not
-recorded. Tags leave the queue in order. The burst takes the head tag when that tag's
-due cycle lies within one cycle of the burst's first cycle ``f``. A head tag whose due
-cycle is before ``f - 1`` is retired first as missing data, and the next head is
-tried. A head tag due after ``f + 1`` stays, and the burst is untagged. A head tag
-that no burst has taken by the end of cycle ``due + 1`` is retired as missing data.
-In the cycle that a head leaves, every following head due before that cycle is
-retired as well, however many there are, so a tag queued behind a tag due later
-retires when that tag leaves. Missing records of tags retired in one cycle come in
-queue order. A tag is visible to bursts from the cycle of its push, so a burst due
-sooner is untagged and its tag is recorded missing.
+recorded. The burst takes the head tag, the oldest in the queue, when its due cycle
+lies within one cycle of the burst's first cycle ``f``. A head tag due after ``f + 1``
+stays, and the burst is untagged. Every tag that no burst has taken by the end of
+cycle ``due + 1`` is retired as missing data in that cycle, wherever it stands in the
+queue, so a tag behind a tag due later still retires on time. A tag pushed after its
+cycle ``due + 1``, at a latency below 2 CK, is retired in its push cycle. Missing
+records come in the order in which their tags were retired. A tag is visible to bursts
+from the cycle of its push, so a burst due sooner is untagged and its tag is recorded
+missing.
 
 Fabric words
 ------------
@@ -337,8 +336,8 @@ Order of records
 Within one subchannel, command records appear in command order, data records in burst
 order, and loss, config and flush records in the order of their events. The order
 between these three groups is free. A missing record follows the command record that
-pushed its tag, and precedes every command record captured 8 or more cycles after the
-tag was retired. Missing records of tags retired in one cycle come in queue order. A
+pushed its tag, and, with RL and WL of at least 8 CK, precedes every command record
+captured 8 or more cycles after the tag was retired. Missing records of tags retired in one cycle come in queue order. A
 flush record is the first record of its subchannel after every reset or flush, and
 precedes every record of that subchannel captured after it. Two flushes close together
 can give one flush record, because the second discards the first's flush record while

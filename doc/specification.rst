@@ -290,37 +290,57 @@ Beats are staged into a 512-bit register over the four valid cycles of a burst. 
 ``ch_rst_n`` the framer takes no beat until ``phy_dq_valid`` has been low for a cycle,
 so bursts that run back to back through a reset are not recorded, and their tags retire
 as missing. On the first valid cycle the head tag is matched against the burst's first
-cycle, after
-overdue tags have been retired as missing records. The matched tag gives the bank, the
-column and the kind. On the last valid cycle the read of the bank's previous burst is
-issued to both last-value macros, which hold beats 0 to 7 and 8 to 15 of each bank at
-the bank's address.
+cycle. The matched tag gives the bank, the column and the kind. On the last valid cycle
+the read of the bank's previous burst is issued to both last-value macros, which hold
+beats 0 to 7 and 8 to 15 of each bank at the bank's address.
 
-The tag queue is a shift register of nine entries in queue order. The burst path runs
-one cycle behind capture, so a tag pushed in cycle ``c`` is written at the same edge as
-the entries that leave in cycle ``c - 1``. When the queue already holds 8 tags, the new
-tag waits in the ninth entry and is dropped at the end of cycle ``c`` unless a tag
-leaves in that cycle. In every cycle the head leaves if it is taken or overdue, and
-with it every overdue tag behind it up to the first that is not. The run is a prefix
-AND over the sign bits of the nine due offsets, and all nine entries can leave at once
-(a WR at a WL of 255 CK, seven RDs at a RL of 2 CK behind it, and an eighth RD pushed
-in the cycle in which the WR retires). A head due before ``f - 1`` can only be a tag
-pushed in the cycle in which the queue emptied, so a burst compares the head alone.
+The tag queue has nine entries in queue order. An entry holds a queued tag, a retired
+tag whose missing record has not yet left, or the place of a taken tag. A queued tag
+keeps its due cycle minus the current cycle, counted down every cycle, so each entry
+compares its own offset with -1, 0 and 1 and tests its sign without a subtraction.
+The burst path runs one cycle behind capture, so a tag pushed in cycle ``c`` is
+written at the same edge as the entries that leave in cycle ``c - 1`` and is queued
+during cycle ``c``. When all nine entries hold queued tags, the ninth is the tag
+pushed into a full queue, and it is dropped at the end of cycle ``c`` unless one of
+the other eight is taken or retires.
 
-Retired tags stay in their entries with the ``ts16`` of their cycle, and a taken tag
-behind them leaves an empty entry. The front entry moves out one per cycle, so missing
-records leave in queue order, one a cycle. It stays only while every entry holds a
-queued tag, and at most one tag is pushed per cycle, so nine entries always suffice. A
-missing record therefore leaves the queue at most eight cycles after it was retired
-and reaches the packer within 10 cycles. A command record takes at least 4 cycles from
-its first sample to the packer, so every command captured 8 cycles after the
-retirement still follows the missing record.
+In each cycle the first beat of a burst takes the head, the first queued tag, when its
+offset is -1, 0 or 1. Every other queued tag with a negative offset retires in that
+cycle wherever it stands, and its entry takes the cycle's ``ts16``. A head due before
+``f - 1`` can only be a tag pushed after its cycle ``due + 1``, at a latency below
+2 CK, and it retires in its push cycle.
+
+One entry leaves the queue per cycle: a retired tag first, then the taken head, then
+the place of an earlier taken head. Retired tags leave in the order of their
+retirement cycles, and tags retired in one cycle in queue order. Each retired tag
+keeps a rank, the number of earlier retirement cycles whose tags are still queued. The
+first tag of rank 0 leaves, or the first tag retired in the current cycle when none is
+waiting. An entry leaves in every cycle in which the queue holds anything but queued
+tags or holds nine of them, so with one push per cycle an entry is always free for the
+next push. A retired tag and every tag that leaves before it are all in the nine
+entries in its retirement cycle, so it leaves at most eight cycles after it retired.
+With RL and WL of at least 8 CK no tag retires in its push cycle, the ninth entry is
+then never among them, and the bound is seven cycles.
 
 Tags are pushed at decode, two cycles after the command's first sample, which keeps
 the visibility rule of the interface document at any latency. A command record can
 wait in the command queue for up to eight cycles after its first sample, so with RL or
 WL below 10 CK a tag can retire before its command record has left. The missing record
-is then held back for up to four cycles, so it still follows its command record.
+is then held back until it reaches the packer no earlier than 8 cycles after that first
+sample, and records that leave the queue behind it wait in order in a stage of four
+entries.
+
+A missing record reaches the packer two cycles after its retirement cycle at the
+earliest. With RL and WL of at least 8 CK a hold ends at most one cycle after its tag
+retired, so a missing record reaches the packer at most 10 cycles after its retirement
+cycle. A command record takes at least 4 cycles from its first sample to the packer,
+and the packer takes a command record ahead of a missing record of the same cycle, so
+every command captured 8 or more cycles after the retirement follows the missing
+record. Below 8 CK a hold of up to four cycles also delays the records behind it, and a
+missing record can take up to 14 cycles. A command captured 8 cycles after the
+retirement can then come first, when short-latency tags are held while other tags
+retire one per cycle (eight WRs at a WL of 80 CK retiring on consecutive cycles while
+RDs at a RL of 2 CK retire as they are pushed).
 
 Delta coder
 ~~~~~~~~~~~

@@ -33,14 +33,17 @@ module part_burst (
   localparam logic [10:0] HOLD_AFTER_PUSH = 11'd6;
   localparam int DEPTH = 9;
 
-  // While a tag is queued, stamp holds its due cycle minus the current cycle in [10:0]. Once it is retired in
-  // place, stamp holds the ts16 of its missing record.
+  // While a tag is queued, stamp holds its due cycle minus the current cycle in [10:0]. Once it is retired, stamp
+  // holds the ts16 of its missing record and rank the number of earlier retirement cycles with records still queued.
+  // Rank never reaches 8: eight such cycles fill eight entries, so the oldest is a single tag that leaves in the cycle
+  // the ninth is ranked.
   typedef struct packed {
     logic [1:0]  kind;
     logic [5:0]  bank;
     logic [8:0]  col;
     logic [15:0] stamp;
     logic [2:0]  hold;
+    logic [2:0]  rank;
   } tag_t;
 
   typedef struct packed {
@@ -64,38 +67,55 @@ module part_burst (
   logic [DEPTH-1:0] tag_used;
   logic [DEPTH-1:0] tag_live;
   logic [DEPTH-1:0] tag_owed;
+  logic [3:0]       cohort_count;
   tag_t             tags_next [DEPTH];
   logic [DEPTH-1:0] used_next;
   logic [DEPTH-1:0] live_next;
   logic [DEPTH-1:0] owed_next;
-  logic [DEPTH:0]   used_extended;
-  logic [DEPTH:0]   live_extended;
-  logic [DEPTH:0]   owed_extended;
-  logic [DEPTH:0]   retiring_extended;
-  logic [DEPTH:0]   popped_extended;
   tag_t             updated [DEPTH+1];
+  logic [DEPTH:0]   live_after;
+  logic [DEPTH:0]   owed_after;
   tag_t             updating;
   tag_t             incoming;
+  logic [10:0]      offset;
+  logic [10:0]      current;
   logic [10:0]      push_age;
+  logic [10:0]      push_offset;
   logic [DEPTH-1:0] append;
 
   tag_t             examined;
-  logic [10:0]      offset;
   tag_t             selected;
-  tag_t             front;
-  logic [DEPTH-1:0] tag_head;
   logic [DEPTH-1:0] tag_near;
   logic [DEPTH-1:0] tag_late;
-  logic [DEPTH-1:0] tag_passes;
-  logic [DEPTH-1:0] tag_popped;
+  logic [DEPTH-1:0] tag_oldest;
+  logic [DEPTH-1:0] tag_head;
+  logic [DEPTH-1:0] tag_taken;
   logic [DEPTH-1:0] tag_retiring;
+  logic [DEPTH-1:0] pick_old;
+  logic [DEPTH-1:0] pick_new;
+  logic [DEPTH-1:0] tag_moved;
+  logic [DEPTH-1:0] tag_hole;
+  logic [DEPTH-1:0] tag_gap;
+  logic [DEPTH:0]   tail;
+  logic             removing;
+  logic             any_retiring;
+  logic [DEPTH-1:0] tag_removed;
+  logic             seen;
+  logic             gap_seen;
+  logic             shift;
   logic             take;
-  logic             front_leaves;
   logic             drop;
-  logic             run;
+  logic             any_old;
+  logic             cohort_done;
+  logic [2:0]       new_rank;
   logic [1:0]       head_kind;
   logic [5:0]       head_bank;
   logic [8:0]       head_col;
+  logic [1:0]       moved_kind;
+  logic [5:0]       moved_bank;
+  logic [8:0]       moved_col;
+  logic [15:0]      moved_stamp;
+  logic [2:0]       moved_hold;
 
   logic             retired_valid;
   missing_t         retired;
@@ -117,6 +137,11 @@ module part_burst (
   // Count a hold down to zero
   function automatic logic [2:0] count_down(input logic [2:0] value);
     return value == 3'd0 ? 3'd0 : value - 3'd1;
+  endfunction
+
+  // Classify an offset for the cycle in which it is current
+  function automatic logic is_near(input logic [10:0] value);
+    return value == 11'd0 || value == 11'd1 || value == ONE_BEHIND;
   endfunction
 
   // Wait for an idle cycle after reset
@@ -175,87 +200,144 @@ module part_burst (
     assign brst_data[128*group +: 128] = beats;
   end
 
-  // Classify every queued tag against this cycle
-  // Each tag holds its due cycle minus the current cycle of the burst path, counted down every cycle, so the
-  // match needs no subtraction. Queued tags follow the retired ones that still owe a missing record.
+  // Find the head, the oldest retired tags and the empty places
+  // Entries stay in queue order, queued and retired tags mixed. The head is the first queued tag. An entry that is
+  // neither is the place of a taken tag that could not leave in its cycle.
   always_comb begin
+    seen = 1'b0;
+    gap_seen = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
       examined = tags[index];
-      offset = examined.stamp[10:0];
-      tag_near[index] = offset == 11'd0 || offset == 11'd1 || offset == ONE_BEHIND;
-      tag_late[index] = offset[10];
+      current = examined.stamp[10:0];
+      tag_near[index] = is_near(current);
+      tag_late[index] = current[10];
+      tag_oldest[index] = tag_owed[index] && examined.rank == 3'd0;
+      tag_head[index] = tag_live[index] && !seen;
+      seen = seen || tag_live[index];
+      tag_hole[index] = tag_used[index] && !tag_live[index] && !tag_owed[index];
+      tag_gap[index] = tag_hole[index] && !gap_seen;
+      gap_seen = gap_seen || tag_hole[index];
     end
   end
 
-  assign tag_head = tag_live & ~{tag_live[DEPTH-2:0], 1'b0};
-
-  // Take the head and retire every overdue tag up to the first that waits
-  // A burst takes a head due within one cycle of its first cycle. A tag that becomes the head after the cycle of
-  // its push was due no earlier than the previous cycle, so a head due earlier still is alone and is retired.
-  // Overdue tags behind a leaving head leave in the same cycle, however many there are.
+  // Take the head and retire every overdue tag
+  // A burst takes the head when it is due within one cycle of the burst's first cycle. Every other queued tag that
+  // is past its due cycle retires in this cycle, wherever it stands. With nine tags queued, the ninth was pushed
+  // into a full queue and is dropped unless one of the other eight leaves.
   always_comb begin
     take = burst_start && |(tag_head & tag_near);
-    run = 1'b1;
-    for (int index = 0; index < DEPTH; index++) begin
-      tag_passes[index] = !tag_live[index] || tag_late[index] || (tag_head[index] && burst_start && tag_near[index]);
-      run = run && tag_passes[index];
-      tag_popped[index] = tag_live[index] && run;
-      tag_retiring[index] = tag_popped[index] && !(tag_head[index] && take);
-    end
+    tag_taken = {DEPTH{take}} & tag_head;
+    drop = &tag_live && !take && !(|tag_late[DEPTH-2:0]);
+    tag_retiring = tag_live & tag_late & ~tag_taken & ~{drop, {(DEPTH-1){1'b0}}};
   end
 
-  // Select the head for the burst
+  // Pick one retired tag to leave the queue
+  // Records leave in order of retirement cycle, and within one cycle in queue order. Tags of the oldest cycle still
+  // queued have rank 0. With none waiting, the first tag retired in this cycle leaves at once.
+  always_comb begin
+    any_old = |tag_owed;
+    pick_old = '0;
+    pick_new = '0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      if (tag_oldest[index]) begin
+        pick_old = DEPTH'(1) << index;
+      end
+      if (tag_retiring[index]) begin
+        pick_new = DEPTH'(1) << index;
+      end
+    end
+    tag_moved = any_old ? pick_old : pick_new;
+    cohort_done = any_old && !(|(tag_oldest & ~pick_old));
+    new_rank = 3'(cohort_count - {3'd0, cohort_done});
+  end
+
+  // Remove one entry per cycle
+  // A retired tag goes first, then the taken head, then an empty place. One entry leaves whenever the queue holds
+  // anything but queued tags or all nine are queued, so an entry is always free for the next push. The same test
+  // without the picks gives the append position early.
+  always_comb begin
+    removing = |(tag_used & ~tag_live) || |(tag_live & tag_late) || take || &tag_live;
+    if (|tag_moved) begin
+      tag_removed = tag_moved;
+    end else if (take) begin
+      tag_removed = tag_head;
+    end else begin
+      tag_removed = tag_gap;
+    end
+    tag_removed = tag_removed | {drop, {(DEPTH-1){1'b0}}};
+  end
+
+  // Select the head for the burst and the leaving retired tag
   always_comb begin
     head_kind = '0;
     head_bank = '0;
     head_col = '0;
+    moved_kind = '0;
+    moved_bank = '0;
+    moved_col = '0;
+    moved_stamp = '0;
+    moved_hold = '0;
     for (int index = 0; index < DEPTH; index++) begin
       selected = tags[index];
       head_kind = head_kind | ({2{tag_head[index]}} & selected.kind);
       head_bank = head_bank | ({6{tag_head[index]}} & selected.bank);
       head_col = head_col | ({9{tag_head[index]}} & selected.col);
+      moved_kind = moved_kind | ({2{tag_moved[index]}} & selected.kind);
+      moved_bank = moved_bank | ({6{tag_moved[index]}} & selected.bank);
+      moved_col = moved_col | ({9{tag_moved[index]}} & selected.col);
+      moved_stamp = moved_stamp | ({16{tag_moved[index]}} & selected.stamp);
+      moved_hold = moved_hold | ({3{tag_moved[index]}} & selected.hold);
     end
   end
 
-  // Shift out the front entry once it is no longer queued
-  // A retired or taken tag behind an entry that still owes its missing record stays in place, retired with this
-  // cycle's ts16 or empty, and reaches the front one cycle at a time. With nine tags queued and none leaving, the
-  // one pushed last has found the queue full and is dropped.
+  // Count every entry on by one cycle
+  // A queued tag counts its offset down. A tag retired now takes this cycle's ts16 and ranks behind every retirement
+  // cycle still queued. Retired tags move up a rank when the last tag of the oldest cycle leaves.
   always_comb begin
-    front_leaves = tag_used[0] && (!tag_live[0] || tag_popped[0]);
-    drop = tag_live[0] && tag_used[DEPTH-1] && !tag_popped[0];
-    used_extended = {1'b0, tag_used};
-    live_extended = {1'b0, tag_live};
-    owed_extended = {1'b0, tag_owed};
-    retiring_extended = {1'b0, tag_retiring};
-    popped_extended = {1'b0, tag_popped};
     for (int index = 0; index < DEPTH; index++) begin
       updating = tags[index];
+      offset = updating.stamp[10:0];
       updating.hold = count_down(updating.hold);
       if (tag_retiring[index]) begin
         updating.stamp = beat_ts16;
+        updating.rank = any_old ? new_rank : 3'd0;
       end else if (tag_live[index]) begin
-        updating.stamp = {updating.stamp[15:11], updating.stamp[10:0] - 11'd1};
+        updating.stamp = {updating.stamp[15:11], offset - 11'd1};
+      end else begin
+        updating.rank = updating.rank - {2'd0, cohort_done};
       end
       updated[index] = updating;
     end
     updated[DEPTH] = '0;
+    live_after = {1'b0, tag_live & ~tag_retiring & ~tag_taken & ~tag_removed};
+    owed_after = {1'b0, (tag_owed | tag_retiring) & ~tag_removed};
+  end
+
+  // Close the gap left by the leaving entry
+  // Every entry from the leaving one on moves up. The leaving entry is the first of the mask that it was picked
+  // from, so the run starts at that mask's first entry and the pick stays off this path.
+  always_comb begin
+    any_retiring = |tag_retiring;
+    shift = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
-      if (front_leaves) begin
+      if (any_old) begin
+        shift = shift || tag_oldest[index];
+      end else if (any_retiring) begin
+        shift = shift || tag_retiring[index];
+      end else if (take) begin
+        shift = shift || tag_live[index];
+      end else begin
+        shift = shift || tag_hole[index];
+      end
+      if (shift || (drop && index == DEPTH - 1)) begin
         tags_next[index] = updated[index + 1];
-        used_next[index] = used_extended[index + 1];
-        live_next[index] = live_extended[index + 1] && !popped_extended[index + 1];
-        owed_next[index] = owed_extended[index + 1] || retiring_extended[index + 1];
+        live_next[index] = live_after[index + 1];
+        owed_next[index] = owed_after[index + 1];
       end else begin
         tags_next[index] = updated[index];
-        used_next[index] = used_extended[index];
-        live_next[index] = live_extended[index] && !popped_extended[index];
-        owed_next[index] = owed_extended[index] || retiring_extended[index];
+        live_next[index] = live_after[index];
+        owed_next[index] = owed_after[index];
       end
-    end
-    if (drop) begin
-      used_next[DEPTH-1] = 1'b0;
-      live_next[DEPTH-1] = 1'b0;
     end
   end
 
@@ -266,12 +348,16 @@ module part_burst (
   // burst-path cycle, so a tag pushed into a full queue waits one cycle in the ninth entry for room.
   always_comb begin
     push_age = cap_cycle - tag_first;
+    push_offset = tag_due - cap_cycle;
     incoming.kind = tag_kind;
     incoming.bank = tag_bank;
     incoming.col = tag_col;
-    incoming.stamp = {5'd0, tag_due - cap_cycle};
+    incoming.stamp = {5'd0, push_offset};
     incoming.hold = push_age < HOLD_AFTER_PUSH ? 3'(HOLD_AFTER_PUSH - push_age) : 3'd0;
-    append = {DEPTH{tag_push}} & ~used_next & {used_next[DEPTH-2:0], 1'b1};
+    incoming.rank = 3'd0;
+    tail = {tag_used[DEPTH-1], ~tag_used & {tag_used[DEPTH-2:0], 1'b1}};
+    used_next = removing ? {1'b0, tag_used[DEPTH-1:1]} : tag_used;
+    append = {DEPTH{tag_push}} & (removing ? tail[DEPTH:1] : tail[DEPTH-1:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -279,12 +365,16 @@ module part_burst (
       tag_used <= '0;
       tag_live <= '0;
       tag_owed <= '0;
+      cohort_count <= '0;
       tag_drop <= 1'b0;
     end else begin
-      for (int index = 0; index < DEPTH; index++) begin
-        tag_used[index] <= used_next[index] || append[index];
-        tag_live[index] <= live_next[index] || append[index];
-        tag_owed[index] <= owed_next[index];
+      tag_used <= used_next | append;
+      tag_live <= live_next | append;
+      tag_owed <= owed_next;
+      if (any_old) begin
+        cohort_count <= cohort_count - {3'd0, cohort_done} + {3'd0, |tag_retiring};
+      end else begin
+        cohort_count <= {3'd0, |(tag_retiring & ~tag_moved)};
       end
       tag_drop <= drop;
     end
@@ -316,15 +406,15 @@ module part_burst (
     end
   end
 
-  // Pass on the front entry's missing record
+  // Pass on the leaving retired tag
+  // A tag retired in this cycle has its offset in stamp, so its record takes this cycle's ts16.
   always_comb begin
-    front = tags[0];
-    retired_valid = tag_used[0] && (tag_owed[0] || tag_retiring[0]);
-    retired.kind = front.kind;
-    retired.bank = front.bank;
-    retired.col = front.col;
-    retired.ts16 = tag_owed[0] ? front.stamp : beat_ts16;
-    retired.hold = front.hold;
+    retired_valid = |tag_moved;
+    retired.kind = moved_kind;
+    retired.bank = moved_bank;
+    retired.col = moved_col;
+    retired.ts16 = any_old ? moved_stamp : beat_ts16;
+    retired.hold = moved_hold;
   end
 
   // Hold young missing records until their command records are out
@@ -333,7 +423,8 @@ module part_burst (
   // queue, and the tracker offers its record three cycles after taking it. A tag retired sooner (RL or WL below
   // 10 CK) would overtake its command, so its missing record is offered no earlier than first + 8, and the
   // packer takes a command record ahead of a missing record of the same cycle.
-  // At most three queued records are still within their hold, one per first cycle, so four entries never overflow.
+  // Records arrive at most one a cycle and wait only behind one still in its hold, which ends within four cycles of
+  // that record's arrival, so four entries never overflow.
   assign waiting_head = waiting[0];
 
   always_comb begin
