@@ -368,7 +368,7 @@ Sienna-MCC specification gives the detail in its section Reset of one domain alo
      - subchannel N leaves the merge until it writes again, then a flush record (cause 0) and a config record
    * - ``mrg_rst_n``
      - timestamp counter (restarts at 0), landing stages, merger, assembler, output FIFO and every stream FIFO
-     - an epoch lane first, then in each enabled subchannel a flush record (cause 1) and a config record
+     - the word already offered on ``rec_valid``, if any, then an epoch lane, then in each enabled subchannel a flush record (cause 1) and a config record
    * - ``host_rst_n``
      - configuration (back to defaults), output FIFO, assembler, merger and landing stages, and through ``host_flush`` every partition's slot queue, stream FIFO and valid bits
      - ``cfg_ready`` and ``rec_valid`` low until two ``host_clk`` cycles after release, then an epoch lane and in each enabled subchannel a flush record (cause 2)

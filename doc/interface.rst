@@ -83,10 +83,10 @@ Port                   Dir    Width   Function
 
 ``rec_*`` and ``cfg_*`` are on ``host_clk``. A transfer happens on a rising edge of
 ``host_clk`` with valid and ready both 1. ``rec_valid`` and ``rec_data`` are stable
-until the transfer. ``cfg_ready`` and ``rec_valid`` are 0 while ``host_rst_n`` is
-asserted and while the top's own view of that reset lasts (two ``host_clk`` cycles
-after release). A packet offered while ``cfg_ready`` is 0 is not taken, and the
-source must hold it.
+until the transfer, also across a ``mrg_rst_n`` reset. ``cfg_ready`` and ``rec_valid``
+are 0 while ``host_rst_n`` is asserted and while the top's own view of that reset lasts
+(two ``host_clk`` cycles after release). A packet offered while ``cfg_ready`` is 0 is
+not taken, and the source must hold it.
 
 CA sample and command decode
 ----------------------------
@@ -239,7 +239,8 @@ epoch lane carries timestamp bits [39:32] in slot 0, bits [31:0] in slot 1, and
 subchannel 0, the first-record field 3 and stream time 0. The top sends one epoch lane
 after every ``mrg_rst_n`` and ``host_rst_n`` reset, before any other lane, and one at
 each wrap of timestamp bits [31:0], after every lane with stream-time bit 23 set and
-before the lanes with it clear.
+before the lanes with it clear. Only a word that ``rec_valid`` already offers when
+``mrg_rst_n`` is asserted leaves ahead of that reset's epoch lane.
 
 Records
 -------

@@ -143,10 +143,14 @@ configuration again, and its first records are a flush record with cause 0 and a
 config record.
 
 ``mrg_rst_n`` restarts the timestamp counter at 0, clears the landing stages, the
-merger and the assembler, and flushes the output FIFO and all four stream FIFOs. Each
-partition holds a flush request on ``mrg_clk`` from the reset until its ``ch_clk``
+merger and the assembler, and flushes the output FIFO and all four stream FIFOs. A word
+that the fabric port already offers on ``rec_valid`` stays until the fabric takes it.
+Each partition holds a flush request on ``mrg_clk`` from the reset until its ``ch_clk``
 side has flushed and acknowledged. While the request stands, the stream FIFO reads
-empty. The ``ch_clk`` side flushes by clearing its slot queue, its FIFO write pointer,
+empty. A reset during a flush withdraws the request, and the partition raises it again
+only once it sees its ``ch_clk`` side with neither flush nor acknowledge, so the flush
+after every reset runs its full length and is ended by its own acknowledge. The
+``ch_clk`` side flushes by clearing its slot queue, its FIFO write pointer,
 its valid and row-reported bits and any record in flight, so no record stamped before
 the restart reaches the merger and the next burst of every bank is whole. The
 ``ch_clk`` side holds the flush for at least 8 cycles before it acknowledges, which

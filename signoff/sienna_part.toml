@@ -106,8 +106,8 @@ reason = "stream FIFO pointers, Gray coded"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_flush_ctl.request_reg", "u_flush_ctl.ack_reg", "u_flush_ctl.request_cause[*]_reg"]
-reason = "four-phase flush handshake; the cause is set with the request and held while it stands"
+from = ["u_flush_ctl.request_reg", "u_flush_ctl.ack_reg", "u_flush_ctl.flush_reg", "u_flush_ctl.request_cause[*]_reg"]
+reason = "four-phase flush handshake; the ch_clk side returns its flush level beside the acknowledge, so that a request withdrawn by mrg_rst_n is raised again only once both are low; the cause is set with the request and held while it stands"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -20,6 +20,7 @@ module part_flush_ctl (
   logic       pending;
   logic       request;
   logic       ack_seen;
+  logic       flush_seen;
   logic       launch;
   logic       done;
   logic [1:0] next_cause;
@@ -36,8 +37,9 @@ module part_flush_ctl (
   logic [1:0] activity;
 
   // Hold a flush request from mrg_rst or host_flush until the ch_clk side has flushed.
-  // A new request waits for the previous acknowledge to fall.
-  assign launch = pending && !request && !ack_seen;
+  // A new request waits until both flush and acknowledge are seen low, because mrg_rst can
+  // withdraw a request mid-flush and only the ch_clk side knows when it has seen that.
+  assign launch = pending && !request && !ack_seen && !flush_seen;
   assign done = request && ack_seen && !host_flush;
 
   always_ff @(posedge mrg_clk) begin
@@ -70,6 +72,12 @@ module part_flush_ctl (
     .clk(mrg_clk),
     .d  (ack),
     .q  (ack_seen)
+  );
+
+  sienna_sync u_flush_sync (
+    .clk(mrg_clk),
+    .d  (flush),
+    .q  (flush_seen)
   );
 
   // Keep the read side empty two cycles past a ch_rst_n reset, until the cleared write pointer has crossed
@@ -118,6 +126,7 @@ module part_flush_ctl (
 
   // Flush on ch_clk while the request stands, and acknowledge after eight cycles of it.
   // The minimum length clears every record stamped before a timestamp restart.
+  // The acknowledge falls together with flush, so that it is never seen after flush.
   sienna_sync u_request_sync (
     .clk(ch_clk),
     .d  (request),
@@ -144,7 +153,7 @@ module part_flush_ctl (
       end else if (flush_length != 3'd7) begin
         flush_length <= flush_length + 3'd1;
       end
-      ack <= flush && (flush_length == 3'd7);
+      ack <= request_seen && flush && (flush_length == 3'd7);
     end
   end
 

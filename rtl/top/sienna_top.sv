@@ -416,6 +416,7 @@ module sienna_top (
 
   top_fabric_port u_fabric_port (
     .clk      (top_host_clk),
+    .reset    (host_reset),
     .flush    (read_flush),
     .scan_en  (scan_en),
     .in_valid (fifo_valid),

@@ -1,6 +1,7 @@
 // Fabric record port
 module top_fabric_port (
   input  logic         clk,
+  input  logic         reset,
   input  logic         flush,
   input  logic         scan_en,
   input  logic         in_valid,
@@ -26,15 +27,17 @@ module top_fabric_port (
   assign record_write = advance & (skid_valid | in_valid);
   assign skid_write = ~advance & in_valid & ~skid_valid;
 
+  // Keep the offered word through a flush of the FIFO side, and drop the parked and incoming words.
+  // The flush is asserted asynchronously, so it reaches only these valid bits and never a clock gate's enable.
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (reset) begin
       record_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (advance) begin
-      record_valid <= skid_valid | in_valid;
+      record_valid <= (skid_valid | in_valid) & ~flush;
       skid_valid <= 1'b0;
-    end else if (skid_write) begin
-      skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= (skid_valid | skid_write) & ~flush;
     end
   end
 
@@ -62,7 +65,7 @@ module top_fabric_port (
     skid_data <= in_data;
   end
 
-  // Drop the offer at once when the read side enters reset
-  assign rec_valid = record_valid & ~flush;
+  // Drop the offer at once when the host reset is asserted
+  assign rec_valid = record_valid & ~reset;
 
 endmodule
