@@ -246,6 +246,7 @@ module sienna_tb;
 
   // Merge-clock count since the merge reset, the bench's own time base for capture times
   int unsigned mrg_count;
+  bit          parsing_carried;
 
   // Idle limit of the assembler, and the lower of the old and new limits while a change crosses
   localparam int IDLE_DEFAULT = 8;
@@ -949,7 +950,7 @@ module sienna_tb;
     first = int'(header[29:28]);
 
     // Every word after the epoch lane was written after the merge reset, so its stream time is behind the merge clock
-    if (!expect_epoch && $signed(header[23:0] - 24'(mrg_count)) > 0) begin
+    if (!expect_epoch && !parsing_carried && $signed(header[23:0] - 24'(mrg_count)) > 0) begin
       fail($sformatf("subchannel %0d: stream time %0d, %0d cycles after the merge reset: a word from before the reset",
                      s, header[23:0], mrg_count));
       return;
@@ -1134,10 +1135,12 @@ module sienna_tb;
         last_word_time = longint'($time);
         if (carried) expect_epoch = epoch_before_reset;
         if (!carried && mrg_low == 0 && $realtime - mrg_release_time >= LIMIT_SETTLE) check_partial_word(rec_data);
+        parsing_carried = carried;
         for (int j = 0; j < 4; j++) begin
           parse_lane(rec_data[128 * j +: 128]);
           if (failed) break;
         end
+        parsing_carried = 1'b0;
         if (carried) begin
           carrying = 1'b0;
           expect_epoch = 1'b1;
