@@ -248,8 +248,10 @@ Records
 A record is one or more slots, and may continue into the next lane of its subchannel.
 Its first slot has a nonzero type in ``[31:28]``. A slot of all zeros where a record
 would start is padding and is skipped. Every record carries bits [15:0] of its capture
-timestamp (``ts16``), which you extend from the lane's stream time: the capture time is
-the latest time at or before the stream time with those low bits.
+timestamp (``ts16``), which you extend from the stream time of the lane where the
+record starts: the capture time is the latest time at or before the stream time with
+those low bits. That stream time is less than 32,768 after the capture, because the
+partition drops and counts a record that would start later.
 
 Command record, type 1 (two slots), type 2 (three slots, with the row):
 
@@ -338,15 +340,18 @@ Within one subchannel, command records appear in command order, data records in 
 order, and loss, config and flush records in the order of their events. The order
 between these three groups is free. A missing record follows the command record that
 pushed its tag, and, with RL and WL of at least 8 CK, precedes every command record
-captured 8 or more cycles after the tag was retired. Missing records of tags retired in one cycle come in queue order. A
-flush record is the first record of its subchannel after every reset or flush, and
-precedes every record of that subchannel captured after it. Two flushes close together
-can give one flush record, because the second discards the first's flush record while
-it is still queued. A loss
-record follows every record that it counts. Drops while the partition is disabled or
-flushing are not counted. The loss count survives a ``mrg_rst_n`` or host flush and is
-cleared by ``ch_rst_n``. When a flush overlaps a ``ch_rst_n`` reset, the flush record
-carries the flush's cause.
+captured 8 or more cycles after the tag was retired. Missing records of tags retired in
+one cycle come in queue order. A flush record is the first record of its subchannel
+after every reset or flush, and precedes every record of that subchannel captured after
+it. Two flushes close together can give one flush record, because the second discards
+the first's flush record while it is still queued. A loss record follows every record
+that it counts and is queued ahead of the records that reach the packer after the
+drops, directly behind a flush record that waits with it. Drops while the partition is
+disabled or flushing are not counted. The loss count survives a ``mrg_rst_n`` or host
+flush, with the count of a loss record that the flush discards from the slot queue, and
+is cleared by ``ch_rst_n``. A loss record that has reached the stream FIFO is discarded
+with it. When a flush overlaps a ``ch_rst_n`` reset, the flush record carries the
+flush's cause.
 
 Across subchannels, lanes leave in order of stream time, with ties in any order. The
 words that a subchannel sends after it joins the merge can carry stream times up to 16
@@ -361,7 +366,9 @@ every bank before SRE, so the queue is short then, and a clock stop that starts 
 cycles or more after an SRE leaves no record behind. Records still queued when ``ch_clk`` stops without an SRE are written
 after the clock returns, and because the timestamp synchronizer then still holds the
 time of the stop for up to three cycles, their lanes can leave behind later lanes of
-other subchannels.
+other subchannels. If the stop moves the timestamp by 32,768 or more, the records
+still queued when the move reaches the packer are dropped and counted instead, with
+those that reach the packer in the 16 cycles after it.
 
 Configuration
 -------------
@@ -403,15 +410,17 @@ its synchronized generation changes and once after each ``ch_rst_n`` reset, whet
 not a flush is in progress, and writes a config record with the generation that it
 applied. A config record that would fall inside a flush is not written. The partition
 applies the image again when the flush ends instead, so a config record follows every
-flush record. Until the first image is applied, about three cycles after a reset, the
-defaults are in effect. A disabled partition still tracks its banks and writes config
-records, but records nothing else, and leaves the merge once its stream FIFO is empty.
-Its valid and row-reported bits are cleared while it is disabled, and its first record
-after it is enabled again is a flush record with cause 3. An enable discards nothing
-that was queued before it. The config record behind its flush record carries the
-enabling packet's generation, with bit 4 clear. A disabled partition writes no flush
-record for a merge reset or host flush, and its next flush record comes at the enable,
-with cause 3. A host reset of a disabled partition gives one flush record, with cause 3.
+flush record. A config record that the next image replaces before the partition has
+queued it, while the slot queue is full, is counted as a dropped record. Until the
+first image is applied, about three cycles after a reset, the defaults are in effect. A
+disabled partition still tracks its banks and writes config records, but records
+nothing else, and leaves the merge once its stream FIFO is empty. Its valid and
+row-reported bits are cleared while it is disabled, and its first record after it is
+enabled again is a flush record with cause 3. An enable discards nothing that was
+queued before it. The config record behind its flush record carries the enabling
+packet's generation, with bit 4 clear. A disabled partition writes no flush record for
+a merge reset or host flush, and its next flush record comes at the enable, with cause
+3. A host reset of a disabled partition gives one flush record, with cause 3.
 
 Changes made while a partition is stopped or in reset take effect when it runs again,
 whatever their number. Only the last image counts, and it is in effect within 16

@@ -366,11 +366,16 @@ Records are built from 32-bit slots as the interface document gives. The slot qu
 holds 48 slots, enough for one data record of 18 slots, 13 command records behind it
 and a loss record. A
 record is accepted only when the queue has room for all of its slots in the cycle it
-is offered; otherwise it is dropped whole and counted. When both a data record and a
-command record are offered in one cycle, the command record is taken first. A loss
-record is queued once the queue has room for it after one or more drops, ahead of any
-other new record. A flush or config record that finds no room waits for it, and
-carries the time at which it is queued.
+is offered; otherwise it is dropped whole and counted. The records of one cycle are
+taken in the order control, command, missing, data, and the control, command and
+missing records of one cycle fill at most seven slots, so a missing record beyond them
+is dropped and counted. A loss record is queued in the first cycle that has room for
+it after one or more drops, ahead of any other new record. A waiting flush record goes
+first, and the loss record follows it directly, in the same cycle when both fit. A
+flush or config record that finds no room waits for it, and carries the time at which
+it is queued. A config record that a newer one replaces before it is queued is counted
+as dropped. A flush that discards a loss record from the slot queue adds its count
+back, so the next loss record reports it with any new drops.
 
 The packer writes at most one FIFO word per cycle. It writes a word when the queue
 holds three slots or more, or when the oldest queued slot has waited four cycles, in
@@ -382,6 +387,25 @@ full waits in the slot queue, and the capture never stalls. After an SRE command
 packer writes partial words at once until the queue is empty, because the DRAM may
 stop its clock shortly after self-refresh entry and a record left in the queue would
 wait for the whole stop.
+
+A record must start in a word before the timestamp reaches the second multiple of
+16,384 after its capture, so that the stream time of the lane where it starts is less
+than 32,768 after its capture. The packer counts the queued records that have not
+started by the 16,384-cycle period of their capture. When a period begins while one of
+them is two periods old, which takes a stall of more than 16,384 cycles, or a record
+two periods old is queued, every record in the queue that has not started is purged:
+dropped and counted, except that a loss record adds its count back and a flush record
+is queued again. The packer takes a step of the timestamp of more than two counts only
+when the next cycle confirms it, and a word written meanwhile carries the time before
+the step. A confirmed step of 32,768 or more, because ``ch_clk`` stopped or the
+counter restarted, is not taken for the word of that cycle either, and the writes are
+then held for 16 cycles, and for as long as the timestamp stays below 64. A flush
+within them discards the queue and the drops counted meanwhile. Otherwise the queue is
+then purged, with the records that reached the packer meanwhile, which may be stamped
+before the stop. A purge clears every row-reported bit. Until the packer has cleared
+the valid bit of every bank, one bank a cycle, and for three cycles more, it drops
+every tagged data record that is not whole, because a purged record may be the base of
+its delta.
 
 Stream FIFO
 ~~~~~~~~~~~
@@ -527,9 +551,10 @@ The slot queue, the 128-word stream FIFOs and the 128-word output FIFO absorb bu
 above these rates. The output FIFO alone absorbs a fabric stall of 256 ns at the
 fabric's rate, and each stream FIFO a further 128 words.
 
-The capture timestamp of a record can lag the stream time of its lane by the time it
-waits in the slot queue, at most 16 cycles at the full rate, and the 16-bit ``ts16``
-therefore always extends correctly.
+The capture timestamp of a record lags the stream time of its lane by the time it
+waits in the slot queue, at most 16 cycles at the full rate. While the stream FIFO is
+full a record waits longer, and the packer drops it before the lag reaches 32,768
+cycles, so the 16-bit ``ts16`` always extends correctly.
 
 Main sizes
 ----------
