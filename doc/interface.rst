@@ -348,10 +348,12 @@ the first's flush record while it is still queued. A loss record follows every r
 that it counts and is queued ahead of the records that reach the packer after the
 drops, directly behind a flush record that waits with it. Drops while the partition is
 disabled or flushing are not counted. The loss count survives a ``mrg_rst_n`` or host
-flush, with the count of a loss record that the flush discards from the slot queue, and
-is cleared by ``ch_rst_n``. A loss record that has reached the stream FIFO is discarded
-with it. When a flush overlaps a ``ch_rst_n`` reset, the flush record carries the
-flush's cause.
+flush, with the count of a loss record that the flush discards from the slot queue or
+the stream FIFO, and is cleared by ``ch_rst_n``. A loss record that the top has already
+read from the stream FIFO when a merge reset or host flush clears the top's stages is
+lost with its count, and at the partition's port a loss record taken among the last
+three words before a flush is reported again after it. When a flush overlaps a
+``ch_rst_n`` reset, the flush record carries the flush's cause.
 
 Across subchannels, lanes leave in order of stream time, with ties in any order. The
 words that a subchannel sends after it joins the merge can carry stream times up to 16
@@ -367,8 +369,9 @@ cycles or more after an SRE leaves no record behind. Records still queued when `
 after the clock returns, and because the timestamp synchronizer then still holds the
 time of the stop for up to three cycles, their lanes can leave behind later lanes of
 other subchannels. If the stop moves the timestamp by 32,768 or more, the records
-still queued when the move reaches the packer are dropped and counted instead, with
-those that reach the packer in the 16 cycles after it.
+captured before it that are still queued or on their way to the packer are dropped and
+counted instead. A stop after an SRE, with nothing left behind, drops nothing and keeps
+every bank's valid and row-reported bits.
 
 Configuration
 -------------

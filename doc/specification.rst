@@ -374,8 +374,14 @@ it after one or more drops, ahead of any other new record. A waiting flush recor
 first, and the loss record follows it directly, in the same cycle when both fit. A
 flush or config record that finds no room waits for it, and carries the time at which
 it is queued. A config record that a newer one replaces before it is queued is counted
-as dropped. A flush that discards a loss record from the slot queue adds its count
-back, so the next loss record reports it with any new drops.
+as dropped. A flush that discards a loss record from the slot queue or the stream FIFO
+adds its count back, so the next loss record reports it with any new drops. For the
+stream FIFO the packer holds the word index and count of the last two loss records
+written that the read side has not been seen to take. A record counts as taken once
+the read mark is four words past it, because the read side holds up to three fetched
+words that a flush discards. A loss record written while both entries are held adds its
+count to the newer entry, which keeps its own index, so a flush then never gives back
+the count of a record that was taken, but can miss part of the count.
 
 The packer writes at most one FIFO word per cycle. It writes a word when the queue
 holds three slots or more, or when the oldest queued slot has waited four cycles, in
@@ -399,13 +405,21 @@ is queued again. The packer takes a step of the timestamp of more than two count
 when the next cycle confirms it, and a word written meanwhile carries the time before
 the step. A confirmed step of 32,768 or more, because ``ch_clk`` stopped or the
 counter restarted, is not taken for the word of that cycle either, and the writes are
-then held for 16 cycles, and for as long as the timestamp stays below 64. A flush
-within them discards the queue and the drops counted meanwhile. Otherwise the queue is
-then purged, with the records that reached the packer meanwhile, which may be stamped
-before the stop. A purge clears every row-reported bit. Until the packer has cleared
-the valid bit of every bank, one bank a cycle, and for three cycles more, it drops
-every tagged data record that is not whole, because a purged record may be the base of
-its delta.
+then held for 16 cycles, and for as long as the timestamp stays below 64. If the queue
+holds records when the step is confirmed, or a record captured before the step reaches
+the packer in that cycle, the queue is purged in the next cycle, with the records that
+reach the packer in it, and control records wait for the cycle after. While the writes
+are held, a record whose ts16 is at most 63 counts below the last timestamp before the
+step was captured before the stop and is dropped and counted, because the capture
+pipeline is shorter than that. A stop that ends within about 80 counts short of a
+multiple of 65,536 drops the first records captured after it in the same way. A flush
+within the held cycles discards the queue and the drops counted meanwhile. A stop with
+nothing queued and nothing in the pipeline, as after an SRE, drops nothing. A purge
+clears every row-reported bit, except that a purge after a step does so only when it
+discards a command record with a bank or a tagged data record. After a purge that
+clears them, and until the packer has cleared the valid bit of every bank, one bank a
+cycle, and for three cycles more, it drops every tagged data record that is not whole,
+because a purged record may be the base of its delta.
 
 Stream FIFO
 ~~~~~~~~~~~
@@ -413,7 +427,11 @@ Stream FIFO
 Two ``fakeregfile_128x64`` macros side by side hold 128 words of 128 bits, written on
 ``ch_clk`` and read on ``mrg_clk``. Pointers are 8-bit Gray counts and cross through
 two-flop synchronizers. The read side fetches the head word into a register that
-drives ``strm_data`` and ``strm_valid``.
+drives ``strm_data`` and ``strm_valid``. The write side also keeps a read mark for the
+packer's loss records. The mark follows the synchronized read pointer only forward and
+within the written words, and takes a jump of eight or more only when the next sample
+agrees, so the read pointer's reset at a flush or ``mrg_rst_n``, which reaches the write
+side before the flush does, does not move it.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~

@@ -41,7 +41,9 @@ module part_packer (
   input  logic         cfg_rec_reset,
   output logic         wr_en,
   output logic [127:0] wr_data,
-  input  logic         wr_full
+  input  logic         wr_full,
+  input  logic [7:0]   wr_count,
+  input  logic [7:0]   rd_mark
 );
 
   localparam int SLOTS = 48;
@@ -50,6 +52,8 @@ module part_packer (
   localparam int SMALL = 7;
   localparam int SETTLE_CYCLES = 16;
   localparam int SWEEP_TAIL = 3;
+  localparam int STOP_WINDOW = 64;
+  localparam int LOSS_ENTRIES = 2;
 
   localparam logic [3:0] TYPE_COMMAND = 4'd1;
   localparam logic [3:0] TYPE_COMMAND_ROW = 4'd2;
@@ -93,10 +97,23 @@ module part_packer (
   endfunction
 
   // Add with saturation
-  function automatic logic [4:0] add_lost(input logic [4:0] count, input logic [4:0] more);
-    logic [5:0] sum;
+  function automatic logic [6:0] add_lost(input logic [6:0] count, input logic [6:0] more);
+    logic [7:0] sum;
     sum = {1'b0, count} + {1'b0, more};
-    return sum[5] ? 5'd31 : sum[4:0];
+    return sum[7] ? 7'd127 : sum[6:0];
+  endfunction
+
+  function automatic logic [15:0] add_loss(input logic [15:0] count, input logic [15:0] more);
+    logic [16:0] sum;
+    sum = {1'b0, count} + {1'b0, more};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  // Tell a record captured up to STOP_WINDOW counts before the last time seen ahead of a stop
+  function automatic logic before_stop(input logic [15:0] stop_ts16, input logic [15:0] ts16);
+    logic [15:0] distance;
+    distance = stop_ts16 - ts16;
+    return distance < 16'(STOP_WINDOW);
   endfunction
 
   logic        recording;
@@ -112,8 +129,19 @@ module part_packer (
   logic [1:0]  period_step;
   logic [4:0]  settle;
   logic        settling;
-  logic        settled;
-  logic [4:0]  settle_lost;
+  logic [6:0]  settle_lost;
+  logic [15:0] stop_time;
+  logic        stop_queued;
+  logic        arrival_before_stop;
+  logic        command_before_stop;
+  logic        missing_before_stop;
+  logic        data_before_stop;
+  logic        purge_banks;
+  logic [1:0]  banked_taken;
+  logic [1:0]  banked_taken_late;
+  logic [1:0]  banked_started;
+  logic [5:0]  banked_queued;
+  logic [5:0]  banked_queued_now;
   logic        aging;
   logic [5:0]  live_new;
   logic [5:0]  live_old;
@@ -149,7 +177,14 @@ module part_packer (
   logic [5:0]  purged_late;
   logic        lost_deferred;
   logic        settle_release;
-  logic [6:0]  lost_counted;
+  logic [7:0]  lost_counted;
+  logic [15:0] loss_written;
+  logic        loss_entry_valid [LOSS_ENTRIES];
+  logic [7:0]  loss_entry_word [LOSS_ENTRIES];
+  logic [15:0] loss_entry_count [LOSS_ENTRIES];
+  logic        loss_entry_kept [LOSS_ENTRIES];
+  logic [15:0] loss_unread;
+  logic [15:0] loss_returned;
   logic        config_pending;
   logic [3:0]  config_gen;
   logic        config_after_reset;
@@ -311,9 +346,7 @@ module part_packer (
   // A word sent in the cycle of the move still carries the time before it.
   // A restart brings a flush within these cycles, which discards the queue and the drops counted meanwhile;
   // a counter held at zero in reset keeps the words held until then.
-  // Otherwise the records queued across the stop are purged, and so are those that reach the packer meanwhile, which may be stamped before it.
   assign settling = settle != 5'd0;
-  assign settled = !flush && (settle == 5'd1);
   assign aging = !flush && !settling && !time_far;
 
   always_ff @(posedge clk) begin
@@ -326,8 +359,31 @@ module part_packer (
     end
   end
 
-  // Drop every record that has not started once one of them is two periods old
-  assign purge = (aging && (stale_taken || ((period_step == 2'd1) && (live_old_now != 6'd0)) || ((period_step == 2'd2) && ((live_new_now != 6'd0) || (live_old_now != 6'd0))))) || (settled && (free != 6'(SLOTS)));
+  // Keep the last time before the move, to tell the records captured before it from those captured after.
+  // It follows the time a cycle behind, so in the cycle of the move it still holds the time before it.
+  // Purge the queue in the next cycle if it holds records from before the move, or one of them arrives with it.
+  always_ff @(posedge clk) begin
+    if (!time_far && !settling) begin
+      stop_time <= now[15:0];
+    end
+    if (rst || flush) begin
+      stop_queued <= 1'b0;
+    end else begin
+      stop_queued <= time_far && ((free != 6'(SLOTS)) || (recording && arrival_before_stop));
+    end
+  end
+
+  // Drop the records that reach the packer while the words are held and were captured just before the move
+  assign command_before_stop = settling && before_stop(stop_time, crec_ts16);
+  assign missing_before_stop = settling && before_stop(stop_time, miss_ts16);
+  assign data_before_stop = settling && before_stop(stop_time, drec_ts16);
+  assign arrival_before_stop = (crec_valid && before_stop(stop_time, crec_ts16)) || (miss_valid && before_stop(stop_time, miss_ts16)) || (drec_valid && before_stop(stop_time, drec_ts16));
+
+  // Drop every record that has not started once one of them is two periods old, or when it was queued before a move.
+  // A purge after a move takes no record in its cycle, so what arrives then is dropped under the usual rules,
+  // and it clears the valid and row-reported bits only if it discards a record with a bank.
+  assign purge = (aging && (stale_taken || ((period_step == 2'd1) && (live_old_now != 6'd0)) || ((period_step == 2'd2) && ((live_new_now != 6'd0) || (live_old_now != 6'd0))))) || (stop_queued && !flush);
+  assign purge_banks = purge && (!stop_queued || (banked_queued_now != 6'd0));
 
   // Choose the control records: flush first, then loss, then config.
   // A loss record goes behind the flush record in the same cycle, ahead of the other records.
@@ -371,7 +427,7 @@ module part_packer (
   // Accept whole records while the queue has room, in the order control, command, missing, data.
   // Work out both command sizes in parallel, so that the row lookup only selects at the end.
   // The small records of one cycle fill at most seven slots, which the small writer places in one cycle.
-  assign take_control = !flush && control_wanted && free_fits[2];
+  assign take_control = !flush && !stop_queued && control_wanted && free_fits[2];
   assign take_second = take_control && pick_second && free_fits[4];
   assign control_size = take_second ? 3'd4 : take_control ? 3'd2 : 3'd0;
 
@@ -383,11 +439,11 @@ module part_packer (
     logic       size_take_data;
     logic [5:0] size_free_next;
 
-    assign size_take_command = recording && crec_valid && (take_second ? free_fits[4 + size] : take_control ? free_fits[2 + size] : free_fits[size]);
+    assign size_take_command = recording && !stop_queued && crec_valid && !command_before_stop && (take_second ? free_fits[4 + size] : take_control ? free_fits[2 + size] : free_fits[size]);
     assign size_before_missing = control_size + (size_take_command ? 3'(size) : 3'd0);
-    assign size_take_missing = recording && miss_valid && (size_before_missing <= 3'(SMALL - 2)) && free_fits[size_before_missing + 3'd2];
+    assign size_take_missing = recording && !stop_queued && miss_valid && !missing_before_stop && (size_before_missing <= 3'(SMALL - 2)) && free_fits[size_before_missing + 3'd2];
     assign size_before_data = size_before_missing + (size_take_missing ? 3'd2 : 3'd0);
-    assign size_take_data = recording && data_door && drec_valid && data_fits[size_before_data];
+    assign size_take_data = recording && !stop_queued && data_door && !data_before_stop && drec_valid && data_fits[size_before_data];
     assign size_free_next = size_take_data ? free_less_data[size_before_data] : free_less[size_before_data];
   end
 
@@ -429,13 +485,69 @@ module part_packer (
   assign loss_written_third = loss_sent[2] ? wr_data[111:96] : 16'd0;
   assign loss_queued_now = loss_queued + loss_taken_value - loss_written_first - loss_written_third;
 
+  // Track the loss records written to the stream FIFO until the read side is seen past their word.
+  // A record written while both entries are held adds its count to the newer entry, which keeps its own word,
+  // so a flush may then miss that count, but never gives it back after the record was read.
+  assign loss_written = add_loss(loss_written_first, loss_written_third);
+
+  // The read side fetches up to three words ahead of the port, and a flush discards those, so a record counts as read
+  // only once three more words have been fetched behind it.
+  for (genvar entry = 0; entry < LOSS_ENTRIES; entry++) begin : g_loss_entry
+    logic [7:0] read_ahead;
+    logic [7:0] write_ahead;
+
+    assign read_ahead = rd_mark - loss_entry_word[entry];
+    assign write_ahead = wr_count - loss_entry_word[entry];
+    assign loss_entry_kept[entry] = loss_entry_valid[entry] && ((read_ahead < 8'd4) || (read_ahead > write_ahead));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      for (int entry = 0; entry < LOSS_ENTRIES; entry++) begin
+        loss_entry_valid[entry] <= 1'b0;
+        loss_entry_word[entry] <= 8'd0;
+        loss_entry_count[entry] <= 16'd0;
+      end
+    end else begin
+      if (loss_entry_kept[0]) begin
+        loss_entry_valid[0] <= 1'b1;
+        loss_entry_valid[1] <= loss_entry_kept[1] || (loss_sent != 3'd0);
+        if (loss_entry_kept[1]) begin
+          if (loss_sent != 3'd0) begin
+            loss_entry_count[1] <= add_loss(loss_entry_count[1], loss_written);
+          end
+        end else begin
+          loss_entry_word[1] <= wr_count;
+          loss_entry_count[1] <= loss_written;
+        end
+      end else begin
+        loss_entry_valid[0] <= loss_entry_kept[1] || (loss_sent != 3'd0);
+        loss_entry_valid[1] <= loss_entry_kept[1] && (loss_sent != 3'd0);
+        if (loss_entry_kept[1]) begin
+          loss_entry_word[0] <= loss_entry_word[1];
+          loss_entry_count[0] <= loss_entry_count[1];
+          loss_entry_word[1] <= wr_count;
+          loss_entry_count[1] <= loss_written;
+        end else begin
+          loss_entry_word[0] <= wr_count;
+          loss_entry_count[0] <= loss_written;
+        end
+      end
+    end
+  end
+
+  // Give back at a flush the counts of the queued loss records, of one in the word that the flush keeps from being written,
+  // and of those in the stream FIFO that the read side has not been seen to take
+  assign loss_unread = add_loss(loss_entry_kept[0] ? loss_entry_count[0] : 16'd0, loss_entry_kept[1] ? loss_entry_count[1] : 16'd0);
+  assign loss_returned = add_loss(loss_queued + loss_taken_value, loss_unread);
+
   // Add the previous cycle's drops and any count taken back to the loss count here, off the acceptance path.
-  // Drops while the writes are held after a move of the timestamp wait in settle_lost, because a flush may follow and discard them.
+  // Drops and purges while the writes are held after a move of the timestamp wait in settle_lost, because a flush may follow and discard them.
   assign settle_release = !settling && !lost_deferred;
-  assign lost_counted = {3'd0, lost_deferred ? 4'd0 : lost_last} + {1'b0, purged_late} + {2'd0, settle_release ? settle_lost : 5'd0};
-  assign loss_sum = {1'b0, loss_count} + {1'b0, loss_extra} + {10'd0, lost_counted};
+  assign lost_counted = {4'd0, lost_deferred ? 4'd0 : lost_last} + {2'd0, lost_deferred ? 6'd0 : purged_late} + {1'b0, settle_release ? settle_lost : 7'd0};
+  assign loss_sum = {1'b0, loss_count} + {1'b0, loss_extra} + {9'd0, lost_counted};
   assign loss_value = loss_sum[16] ? 16'hFFFF : loss_sum[15:0];
-  assign loss_any = loss_held || ((lost_last != 4'd0) && !lost_deferred) || (purged_late != 6'd0) || (loss_extra != 16'd0) || (settle_release && (settle_lost != 5'd0));
+  assign loss_any = loss_held || ((lost_last != 4'd0) && !lost_deferred) || ((purged_late != 6'd0) && !lost_deferred) || (loss_extra != 16'd0) || (settle_release && (settle_lost != 7'd0));
 
   // Take the counts of the queued loss records back when a flush or a purge discards them, in the next cycle
   always_ff @(posedge clk) begin
@@ -449,14 +561,14 @@ module part_packer (
       loss_held <= 1'b0;
       lost_last <= 4'd0;
       lost_deferred <= 1'b0;
-      settle_lost <= 5'd0;
+      settle_lost <= 7'd0;
     end else begin
       if (flush || purge) begin
         loss_count <= loss_value;
         loss_held <= loss_value != 16'd0;
         loss_queued <= 16'd0;
         loss_taken_late <= 1'b0;
-        loss_extra <= loss_queued_now;
+        loss_extra <= flush ? loss_returned : loss_queued_now;
       end else if (take_control && (pick_loss || take_second)) begin
         loss_count <= 16'd0;
         loss_held <= 1'b0;
@@ -475,11 +587,11 @@ module part_packer (
       lost_last <= flush ? 4'd0 : lost;
       lost_deferred <= !flush && (settling || time_far);
       if (flush) begin
-        settle_lost <= 5'd0;
+        settle_lost <= 7'd0;
       end else if (lost_deferred) begin
-        settle_lost <= add_lost(settle_lost, {1'b0, lost_last});
+        settle_lost <= add_lost(settle_lost, {3'd0, lost_last} + {1'b0, purged_late});
       end else if (!settling) begin
-        settle_lost <= 5'd0;
+        settle_lost <= 7'd0;
       end
     end
   end
@@ -588,8 +700,22 @@ module part_packer (
     end
   end
 
+  // Count the queued records that carry a bank, a cycle late as they are taken
+  assign banked_taken = {1'b0, take_command && command_has_bank} + {1'b0, take_data && !drec_kind[1]};
+  assign banked_queued_now = less_count(banked_queued + {4'd0, banked_taken_late}, {4'd0, banked_started});
+
   always_ff @(posedge clk) begin
-    if (rst || !recording || purge) begin
+    if (rst || flush || purge) begin
+      banked_queued <= 6'd0;
+      banked_taken_late <= 2'd0;
+    end else begin
+      banked_queued <= banked_queued_now;
+      banked_taken_late <= banked_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !recording || purge_banks) begin
       row_reported <= '0;
     end else if (take_command && ((crec_code == CODE_ACT) || command_row)) begin
       row_reported[crec_bank] <= 1'b1;
@@ -608,14 +734,14 @@ module part_packer (
       sweep_tail <= 2'd0;
     end else begin
       drec_drop <= (drop_data && !drec_kind[1]) || sweeping;
-      if (purge) begin
+      if (purge_banks) begin
         sweeping <= 1'b1;
         sweep_bank <= 6'd0;
       end else if (sweeping && !(drop_data && !drec_kind[1])) begin
         sweeping <= sweep_bank != 6'd63;
         sweep_bank <= sweep_bank + 6'd1;
       end
-      if (purge) begin
+      if (purge_banks) begin
         sweep_tail <= 2'd0;
       end else if (sweeping && (sweep_bank == 6'd63) && !(drop_data && !drec_kind[1])) begin
         sweep_tail <= 2'(SWEEP_TAIL);
@@ -979,7 +1105,11 @@ module part_packer (
     sent_old = 2'd0;
     loss_started = 3'd0;
     sent_flush = 1'b0;
+    banked_started = 2'd0;
     for (int lane = 0; lane < 3; lane++) begin
+      if (lane_start[lane] && (((lane_entry[lane][31:28] == TYPE_DATA) && !lane_entry[lane][27]) || (((lane_entry[lane][31:28] == TYPE_COMMAND) || (lane_entry[lane][31:28] == TYPE_COMMAND_ROW)) && ((lane_entry[lane][27:24] == CODE_ACT) || (lane_entry[lane][27:24] == CODE_WR) || (lane_entry[lane][27:24] == CODE_RD) || (lane_entry[lane][27:24] == CODE_WRP) || (lane_entry[lane][27:24] == CODE_REF) || (lane_entry[lane][27:24] == CODE_PRE))))) begin
+        banked_started = banked_started + 2'd1;
+      end
       if (lane_dropped[lane] && lane_start[lane]) begin
         dropped_starts = dropped_starts + 2'd1;
       end

@@ -7,6 +7,8 @@ module part_strm_fifo (
   input  logic         wr_en,
   input  logic [127:0] wr_data,
   output logic         wr_full,
+  output logic [7:0]   wr_count,
+  output logic [7:0]   rd_mark,
   input  logic         rd_clk,
   input  logic         rd_rst,
   input  logic         rd_flush,
@@ -35,6 +37,11 @@ module part_strm_fifo (
   logic [7:0]   read_gray_seen;
   logic [7:0]   read_count_seen;
   logic [7:0]   occupancy;
+  logic [7:0]   read_count_last;
+  logic [7:0]   mark_ahead;
+  logic [7:0]   mark_room;
+  logic [7:0]   read_step;
+  logic         mark_moves;
 
   logic [7:0]   read_count;
   logic [7:0]   read_gray;
@@ -84,6 +91,26 @@ module part_strm_fifo (
   end
 
   assign occupancy = write_next - read_count_seen;
+
+  // Follow the read count with a mark that only moves forward within the written words.
+  // A read-side flush or reset clears the read count before the write side flushes, and that jump, or a value
+  // seen while its bits change, must not mark unread words as read. A large step is taken only once the
+  // next sample agrees with it, and a step to zero only when it is short or nothing is left to read.
+  assign mark_ahead = read_count_seen - rd_mark;
+  assign mark_room = write_count - rd_mark;
+  assign read_step = read_count_seen - read_count_last;
+  assign mark_moves = (mark_ahead <= mark_room) && ((mark_ahead < 8'd8) || ((read_count_seen != 8'd0) ? (read_step < 8'd8) : (write_count == 8'd0)));
+
+  always_ff @(posedge wr_clk) begin
+    read_count_last <= read_count_seen;
+    if (wr_rst || wr_flush) begin
+      rd_mark <= 8'd0;
+    end else if (mark_moves) begin
+      rd_mark <= read_count_seen;
+    end
+  end
+
+  assign wr_count = write_count;
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst || wr_flush) begin

@@ -122,6 +122,8 @@ module sienna_part #(
   logic         wr_en;
   logic [127:0] wr_data;
   logic         wr_full;
+  logic [7:0]   strm_written;
+  logic [7:0]   strm_read;
 
   // Select scan_clk at both clock roots in test mode
   sienna_clk_mux u_ch_clk_mux (
@@ -355,7 +357,9 @@ module sienna_part #(
     .cfg_rec_reset (cfg_rec_reset),
     .wr_en         (wr_en),
     .wr_data       (wr_data),
-    .wr_full       (wr_full)
+    .wr_full       (wr_full),
+    .wr_count      (strm_written),
+    .rd_mark       (strm_read)
   );
 
   // Carry the words to mrg_clk
@@ -367,6 +371,8 @@ module sienna_part #(
     .wr_en     (wr_en),
     .wr_data   (wr_data),
     .wr_full   (wr_full),
+    .wr_count  (strm_written),
+    .rd_mark   (strm_read),
     .rd_clk    (mrg_clk_muxed),
     .rd_rst    (mrg_rst),
     .rd_flush  (rd_flush),
