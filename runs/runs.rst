@@ -534,3 +534,13 @@ The README's earlier figures and the long form of its open items are kept in
      - 0
      - 0
      - 7,023.3
+   * - cts-heads-1
+     - sienna_part
+     - db844d2 (RTL of 108c53a), scratch build through the clock tree stage
+     - clock tree; every scheduled pin behind its own head, and the check seen to fail on a pin moved behind a clock gate
+     - +3.9 (func, SS)
+     - 0
+     - +8.7
+     -
+     -
+     - 10,612 (design area at the stage)
