@@ -37,13 +37,31 @@ root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 passed = 0
 failed = 0
+missed = 0
+checked = set()
+
+# Read the misses that stand listed, each with its reason, in signoff/pending
+# A row names its check with underscores for spaces (check_floorplan:utilization_setting).
+listed = set()
+with open(os.path.join(root, "signoff/pending")) as pending_file:
+    for line in pending_file:
+        row = line.split(maxsplit=1)[0] if line.strip() else ""
+        if row.startswith("check_floorplan:"):
+            listed.add(row.split(":", 1)[1].replace("_", " "))
 
 
 def check(name, ok, detail):
-    global passed, failed
-    if ok:
+    global passed, failed, missed
+    checked.add(name)
+    if ok and name in listed:
+        failed += 1
+        print(f"check_floorplan: FAIL {name}: {detail}, and it still stands listed as a miss in signoff/pending")
+    elif ok:
         passed += 1
         print(f"check_floorplan: pass {name}: {detail}")
+    elif name in listed:
+        missed += 1
+        print(f"check_floorplan: MISS {name}: {detail} (listed in signoff/pending)")
     else:
         failed += 1
         print(f"check_floorplan: FAIL {name}: {detail}")
@@ -307,5 +325,8 @@ supply_layers = {box.getTechLayer().getName() for name in ("VDD", "VSS") if bloc
 check("supply pins", supply_layers == {limits["routing"]["top_supply_layer"]},
       f"VDD and VSS pins on {sorted(supply_layers)}")
 
-print(f"{passed} passed, {failed} failed")
+for name in sorted(listed - checked):
+    failed += 1
+    print(f"check_floorplan: FAIL {name.replace(' ', '_')}: listed in signoff/pending, but no such check")
+print(f"{passed} passed, {missed} listed misses, {failed} failed")
 sys.exit(1 if failed else 0)
