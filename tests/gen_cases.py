@@ -1046,6 +1046,22 @@ def overdue_behind_head_cases(run, c):
         run.read(s, start + 30, sample, 4, 16, column=4)
 
 
+def retirement_order_case(run, s, c):
+    """Two tags retired together leave after one another while four tags ahead of them are still queued.
+
+    Four writes at a WL of 200 CK head the queue. A write and a read behind them, at WL 12 and RL 8, are due in
+    the same cycle and retire together, so the read's missing record waits one cycle in the fifth entry while the
+    four writes stay queued. None of the six tags has a burst.
+    """
+    run.config(run.sample_time(s, c), s, 1, 8 | 200 << 8, window_ns=20)
+    for k in range(4):
+        run.read(s, c + 30 + k, 0, k, column=0x40 + k, burst=False, code=WR)
+    run.config(run.sample_time(s, c + 40), s, 1, 8 | 12 << 8, window_ns=20)
+    run.read(s, c + 70, 0, 4, column=0x44, burst=False, code=WR)
+    run.read(s, c + 72, 0, 5, column=0x45, burst=False)
+    return c + 150
+
+
 def ch_reset():
     run = Run("ch_reset", 3900, seed=31)
     # A read, then a reset before its burst
@@ -1440,7 +1456,7 @@ def held_mark_phase(run, stall, end):
 
 def tracker():
     clocks = Clocks(ch_period=(1001, 999, 1002, 998))
-    run = Run("tracker", 8200, clocks=clocks, seed=67)
+    run = Run("tracker", 8400, clocks=clocks, seed=67)
     for s in range(4):
         end = tracker_sweep(run, s, TRAFFIC_START + 3 * s)
         end = auto_precharge_cases(run, s, end)
@@ -1449,6 +1465,7 @@ def tracker():
         end = kept_close_cases(run, s, end)
         assert end < run.cycles, end
     overdue_behind_head_cases(run, 7900)
+    retirement_order_case(run, 1, 8130)
     return run
 
 
