@@ -417,6 +417,7 @@ class Partition:
         self.droppable = False
         self.flushable = False
         self.drops_behind = 0
+        self.holding = False
         self.clear_state()
 
     def clear_state(self):
@@ -572,7 +573,8 @@ class Partition:
             self.beat_cycle(cycle, beats)
         self.retire_due(cycle)
         self.push_tags(cycle)
-        if self.loss and self.enabled and (not self.lossy or self.dropper is not None):
+        # Drops while the writes are held after a stop are reported once the hold ends
+        if self.loss and self.enabled and not self.holding and (not self.lossy or self.dropper is not None):
             self.emit("misc", loss_slots(self.loss), cycle, check_ts=False)
             self.loss = 0
         if not self.enabled:

@@ -524,6 +524,7 @@ class Run:
         part.enabled = False
         priority = {"ch_reset": 0, "after_reset": 1, "flush": 2, "end_window": 3, "config": 4, "optional": 5}
         priority.update(droppable=1.5, flushable=1.5, drops_behind=1.5, free_loss=6)
+        priority.update(held_drop=1.5, held_release=6, clear_banks=1.5)
         events = sorted(self.model_events[s], key=lambda e: (e[0], priority[e[2]], e[1]))
         # Packets that meet at one cycle (a stopped clock) are applied once, with the last image
         events = [e for i, e in enumerate(events)
@@ -554,6 +555,14 @@ class Run:
                     part.drops_behind = payload[0]
                 elif action == "free_loss":
                     part.free_loss()
+                elif action == "held_drop":
+                    part.holding = True
+                    part.dropper = lambda record, captured=payload[0]: record.cycle == captured
+                elif action == "held_release":
+                    part.holding = False
+                    part.dropper = None
+                elif action == "clear_banks":
+                    part.clear_banks()
                 elif action == "flush":
                     # A packet that meets the flush on a stopped clock is in the image applied after it
                     for later in events[position:]:
@@ -1736,6 +1745,38 @@ def records_at_stop(run, s, stop):
     run.model(s, stop + 1, "free_loss")
 
 
+# Every clock stops for 65,497 ns, so that the timestamp moves 32 counts short of 65,536 from the last edge before
+# the stop to the edge that samples the sixth cycle after it
+HELD_DROP_DELAY = 6
+LONG_STOP_NS = 65536 - 32 - HELD_DROP_DELAY - 1
+
+
+def held_drop_after_stop(run, s, stop):
+    """A mode-register write six cycles after a stop that followed self-refresh.
+
+    Its ts16 lies 32 counts below the last time before the stop, so the packer, which holds its writes after the
+    step, takes it for a record captured before the stop. It is dropped and counted, and its loss record follows once
+    the hold has ended.
+    """
+    cycle = stop + HELD_DROP_DELAY
+    run.lanes[s].command(cycle, 0, MRW, mra=0xB0 + s, op=0xA5)
+    run.model(s, cycle, "held_drop", cycle)
+    run.model(s, cycle + 30, "held_release")
+
+
+def banked_record_at_stop(run, s, stop):
+    """A PRE on its way to the packer when the clock stops without self-refresh.
+
+    The purge after the step discards a record with a bank, so it clears every row-reported bit and then the valid
+    bit of every bank, one a cycle, and the first burst of every bank after the stop is whole.
+    """
+    cycle = stop - 1
+    run.model(s, cycle, "droppable", True)
+    run.precharge(s, cycle, 0, 3)
+    run.model(s, cycle + 1, "droppable", False)
+    run.model(s, stop + 1, "clear_banks")
+
+
 def long_stop():
     run = Run("long_stop", 3600, seed=73)
     # A longer idle limit for the assembler, so that partial words wait for it
@@ -1746,13 +1787,17 @@ def long_stop():
         c = chip_select_blocks(run, s, c + 10)
         c = alignment_cases(run, s, c + 10)
         assert c < stop_at - SRE_LEAD - 20, c
-        # Every clock stops until the timestamp has passed bit 16, and longer than ts16 spans; subchannel 2 stops
-        # without self-refresh, with records still queued
+        # Every clock stops until the timestamp has passed bit 16, and by more than half the span of ts16; subchannel 2
+        # stops without self-refresh, with records still queued
         if s == 2:
             records_at_stop(run, s, stop_at)
         else:
             self_refresh(run, s, stop_at)
-        run.stop(s, stop_at, 66000)
+        run.stop(s, stop_at, LONG_STOP_NS)
+        if s in (0, 3):
+            held_drop_after_stop(run, s, stop_at)
+        if s == 2:
+            banked_record_at_stop(run, s, stop_at)
         if s == 3:
             # Sixteen packets in self-refresh, the last changing RL from 40 to 24 CK for the bursts after the stop
             sixteen_packets(run, s, run.stop_time(s, stop_at) + 1000000, 1, 24 | 38 << 8)
