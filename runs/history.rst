@@ -134,3 +134,14 @@ RTL freeze
 
 Commit 13db364 is the last change to ``rtl/``, and it settled the tracker's protocol
 decisions. The clock tree and routing runs since then have called for no RTL change.
+
+Release 1.0 before the mends
+----------------------------
+
+Release 1.0 was to be made in two halves with ``build/`` kept. Its partition half,
+release-5, ran on a fresh clone of d415714, rebuilt the partition equal by content to
+part-route-11 with its GDS written with zero dates, and ended SIGNOFF PASS. The top half
+waited for a top run that passed routing, DRC, LVS, levels and slack; top-route-12
+(d6f3df8) passed those, but its final netlist failed equivalence and gate-level
+simulation on three write clocks hung behind clock gates. The mends of the RTL that
+followed (from 8b4a19b) make release-5's partition half stale.

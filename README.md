@@ -11,14 +11,19 @@ review or a failing test, named in its commit message.
 
 ![The top level of top-route-12 with its four partitions u_part0 to u_part3 on the south edge and the eight output FIFO macros above them](runs/sienna_top_final.png)
 
-The partition is signed off: part-route-11 (commit 962744d) and its GDS written again
-with zero dates at f9db93b both end SIGNOFF PASS, and the release run's partition half
-(release-5, d415714) rebuilt it equal by content and ended SIGNOFF PASS. The top is not
-signed off, and the Release 1.0 section below lists what is open.
+The RTL changed after the last layout of each level: nine defects seen at the ports
+were mended at their cause (the [Mends after the last layout](#mends-after-the-last-layout)
+section lists them). Neither level is signed off on the mended RTL. The layout figures
+below come from part-route-11 (partition) and top-route-12 (top), both on the RTL of
+108c53a, where the partition ended SIGNOFF PASS and the top SIGNOFF FAIL. The
+partition's layout on the mended RTL, part-route-12, is described in that section; the
+top has not been laid out on it.
 
 ## Targets and results
 
-Each figure comes from the run and commit named beside it. The table of runs is
+Each figure comes from the run and commit named beside it. Rows whose commit is 108c53a
+or earlier describe the RTL before the mends, and stand until the layout of the mended
+RTL replaces them. The table of runs is
 [Runs](runs/runs.rst), and `runs/` holds a record of each run. Earlier figures and the
 long form of the open items are kept in [Status and results history](runs/history.rst).
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the setup
@@ -48,11 +53,11 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 | Hold-buffer area, partition | <= 10% | 5.72% (5,514 buffers, 402.0 um2) | `check-hold-area` on part-route-11 | 962744d | met |
 | Hold-buffer area, top | <= 8% | 9.34% (5,632 buffers, 410.6 um2) | `check-hold-area` on top-route-12 | d6f3df8 | open, in `signoff/pending` (6.63% on top-route-11) |
 | Static IR drop | 1.5% per level, 3% together | partition 1.38% on VDD and 1.19% on VSS, top 1.45% on VDD and 1.32% on VSS, sums 2.83% and 2.50% | `check-ir` on part-route-11 and top-route-11 | 962744d, b3ba148 | met |
-| Partition utilization | 56% | 56.59% on the frozen core of 120.96 x 157.14 um, die 19,613 um2 against the 19,751 um2 goal | `check-utilization` and `signoff` goals on part-route-11 | 962744d | met within the check's 2 points |
+| Partition utilization | 56% | 56.59% on the frozen core of 120.96 x 157.14 um, die 19,613 um2 against the 19,751 um2 goal (part-route-11, 962744d). Mended RTL: 55.1% placed and 58.6% projected by the floorplan check | `check-utilization` and `signoff` goals on part-route-11; `make ci-flow` on part-route-12 | 962744d, 84556e8 | open on the mended RTL, listed in `signoff/pending` |
 | Routing, DRC, LVS, partition | no marker, DRC and LVS clean | pass | part-route-11 | 962744d | met |
 | Routing, DRC, LVS, top | no marker, DRC and LVS clean | pass, and `levels` passes on the partition's GDS written with zero dates | top-route-12 | d6f3df8 | met |
 | Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1 | 22ac5ea | met at placement |
-| Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 52,091 placed at the final database | part-route-11 | 962744d | over plan |
+| Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 52,091 placed at the final database (part-route-11, 962744d); 47,697 synthesized on the mended RTL | part-route-11, part-route-12 | 962744d, 84556e8 | over plan |
 | Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 28,231 placed at the final database | top-route-10 | 962744d | over plan |
 | Whole block | about 117,000 placed, 24 macros | 236,595 (4 x 52,091 + 28,231), 24 macros | part-route-11, top-route-10 | 962744d | over plan |
 | Clock-pin slew, partition | 60 ps at TT | 34.3 ps at TT (44.3 ps at SS, 29.7 ps at FF) | part-route-11 | 962744d | met |
@@ -61,15 +66,15 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 | `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench` | 35d38ff | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench` | 35d38ff | met |
 | `lost_records` | 0 | 0 | `signoff --only bench` | 35d38ff | met |
-| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top | `signoff --only bench` | 35d38ff | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | part-route-11 | 962744d | met |
+| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top, with the cases of the mends | `signoff --only bench` | 337ba3d | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` | 84556e8 | met |
 | Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | top-route-10 | 962744d | met |
-| Coverage, partition | 90% of lines and branches | 99.6% of lines, 98.8% of branches | part-route-11 | 962744d | met |
-| Coverage, top | 90% of lines and branches | 99.5% of lines, 98.6% of branches | top-route-10 | 962744d | met |
+| Coverage, partition | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
+| Coverage, top | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
 | Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-11, top-route-10 | 962744d | met |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122, chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift` | 543484c, 5c2e47f | met at placement |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state` | 490cecb | met |
-| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24, `equiv` and `rtl` pass (part-route-11). Top: fail on top-route-12, three output FIFO write clocks hung again on gated clock nets by the clock tree stage (fix 33aacf9, not run); top-route-10 passed | part-route-11, top-route-12 | 962744d, d6f3df8 | open at the top |
+| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24, `equiv` and `rtl` pass (part-route-11). Top: fail on top-route-12, three output FIFO write clocks hung again on gated clock nets by the clock tree stage (fixed at both levels in db844d2, not run at the top); top-route-10 passed | part-route-11, top-route-12 | 962744d, d6f3df8 | open at the top |
 | Flat timing, functional mode | every mode and corner met | setup +9.3 ps at SS, hold +19.7 ps at SS and +3.6 ps at FF | `check-flat-timing` on top-route-11 with part-route-11 | b3ba148 | met |
 | Flat timing, shift mode | every mode and corner met | hold +19.7 ps at SS and -2.2 ps at FF (TNS -28.9 ps), on configuration paths from `u_cfg` into the partitions only; every port counted from its own interface's registers | `check-flat-timing` on top-route-12 with part-route-11 | d6f3df8 | open, in `signoff/pending` (-13.6 and -33.3 ps on top-route-11) |
 
@@ -152,42 +157,83 @@ You need the tools installed on an ASAP7 design machine:
 - Python 3 with pytest (CI installs pytest itself)
 - rumur for the protocol models
 
-## Release 1.0
+## Mends after the last layout
 
-Release 1.0 is not made yet. Its run, release-5, is made in two halves with `build/`
-kept. The partition half ran on a fresh clone of d415714: it rebuilt the partition equal
-by content to part-route-11 with its GDS written with zero dates, and ended SIGNOFF
-PASS. The top half waits for a top run that passes routing, DRC, LVS, levels and slack.
-The latest, top-route-12 (d6f3df8), passes routing, DRC, LVS, levels and slack, but its
-final netlist fails equivalence and gate-level simulation, so the top half waits for a
-run with the fix of 33aacf9.
+Each defect below was mended at its cause, and each has a bench case that fails on the
+design before its mend (108c53a) and passes after. The specification and the interface
+state the mended behaviour.
 
-| Item | Release 1.0 |
-|---|---|
-| Commit | not yet fixed; the partition half was built at d415714, and every partition stage is up to date by content at the landed commit |
-| Signed off | `sienna_part` (release-5 partition half, part-route-11, f9db93b) |
-| Not signed off | `sienna_top`, and the project checks of both levels together |
+| Defect | Mend | Commits | Bench case |
+|---|---|---|---|
+| A merge reset during a flush handshake let a late acknowledge end the next flush, so up to 127 stream FIFO words from before the flush followed the flush record | A new request waits until the `ch_clk` side is seen out of its flush, and the acknowledge falls with the flush | 9561eca | `ch_reset`, `mrg_reset` |
+| Records that waited more than 65,536 cycles in the packer extended their `ts16` to the wrong time | A record that would start a word 32,768 counts or more after its capture is dropped and counted; a clock stop purges only what was queued before it | 0d69182, 84556e8 | `long_stop` |
+| Sixteen packets to a stopped partition were never applied | A watcher on `mrg_clk` carries every generation step to the `ch_clk` side | b5fde88 | `stall`, `long_stop` |
+| No image was applied while a flush ran | Only the config record waits for the flush | b5fde88 | `host_reset`, `clock_stop` |
+| Lanes left out of stream-time order when a time mark met a full landing stage, and when a subchannel left the merge with words held | The time mark waits while three entries are held, and a subchannel bounds the merge while it holds words | 8b4a19b | `fabric`, `ch_reset` |
+| `mrg_rst_n` withdrew `rec_valid` without a transfer | Only `host_rst_n` withdraws the offered word, and the epoch lane follows it | 9561eca | `mrg_reset`, and the monitor of every run |
+| A full tag queue lost a tag in the cycle another left, and overdue tags behind the head retired late | Nine entries, and every tag not taken by the end of its `due + 1` retires in that cycle | af160ec, 4130249 | `protocol`, `tracker` |
+| Replaced config records went uncounted, the loss record came late behind a flush record, and a flush lost the loss count | Replaced config records are counted, the loss record follows the flush record directly, and a flush gives back the counts of loss records in the slot queue and the stream FIFO | 0d69182, 84556e8 | `overload`, `host_reset`, `fabric` |
+| A scheduled clock pin's first hang could land behind a clock gate | Both hangs skip nets behind another head, and the clock tree stage fails on a pin behind another head | db844d2 | run cts-heads-1 |
 
-Each miss stands in `signoff/pending` with its figure, or in the run records. These
-rows are open.
+Checks on the mended RTL, from the commit named:
+
+- Bench: 20 of 20 items at the top and 16 of 16 at the partition (337ba3d).
+- Coverage: 99.5% of lines and 97.7% of branches at both levels (84556e8).
+- Mutants: the partition 26 of 30 and 17 of 20 (84556e8). The top read 24 of 30 and
+  13 of 20 at 84556e8; the cases of 42abe95 and 337ba3d catch four of its survivors
+  (5, 29, 93 and 102) with the mutant applied by hand, and the top's full mutant run
+  on 337ba3d is in the runs table.
+- `signoff run --early` passes at both levels (84556e8), and the floorplan check passes
+  but for its utilization, which stands listed in `signoff/pending`.
+
+No ECO script or metal patch was tied to the earlier layout, so none is kept aside. The
+shift ECO targets (`make shift-eco`, `make top-shift-eco`) run on any routed database.
+
+## Open items
+
+These rows stand in `signoff/pending` with their figures and runs:
 
 | Row | Figure | Run, commit | Cause |
 |---|---|---|---|
-| `check_flat_timing` | shift hold +19.7 ps at SS and -2.2 ps at FF | top-route-12 with part-route-11, d6f3df8 | Configuration paths from `u_cfg` into the partitions. The one scan clock distribution and the corrected shift views took it from -33.3 ps at FF; the trees below the test muxes still move about 20 ps apart from SS to FF (review row C18). |
-| `check_skew` | 116.7 ps at SS, 74.5 ps at FF, against 100 ps | top-route-12 with part-route-11, d6f3df8 | The leaf split and the moves of leaf buffers left leaves behind the first balance's delay buffers late, and the balance can only delay (review row C16). |
-| `sienna_top:sdc:input_delay/func` | budgets read as [0.2675, 0.7175] ns from the `ch_clk` port | top-route-11 (b3ba148) and top-route-12 (d6f3df8), signoff 1.6d | A 'tool:' row. The PHY ports feed only the partitions' capture registers, which `signoff` leaves out of the mean `ch_clk` arrival at a top. Flat timing times these inputs from the partitions' registers instead. |
-| `check_schedule` | output FIFO write groups 1 and 3 at -31.8 and -33.9 ps at SS against -60 within 20 | top-route-12, d6f3df8 | Hung again after the split moved the register mean late (review rows C16 and C17). |
-| `check_hold_area` | 9.34% against 8% | top-route-12, d6f3df8 | The shift repairs with the new scan clock and the corrected views: 577, 1,169 and 296 buffers; the shift pass's extra margins were set for the old scan clock. |
-| Equivalence, gate-level simulation, power and IR at the top | `equiv` and `rtl` fail on three `wclk` pins, `gatesim` 12 of 24 | top-route-12, d6f3df8 | The clock tree stage hung three write clocks of the output FIFO again onto gated clock nets. Fixed in 33aacf9, not yet run. |
+| `check_floorplan:utilization` | 58.6% projected against 56% within 2 points | part-route-12, 84556e8 | The mends added about 2,800 synthesized cells on the frozen core. No area has been recovered. |
+| `check_flat_timing` | shift hold +19.7 ps at SS and -2.2 ps at FF | top-route-12 with part-route-11, d6f3df8 | Configuration paths from `u_cfg` into the partitions (review row C18). |
+| `check_skew` | 116.7 ps at SS, 74.5 ps at FF, against 100 ps | top-route-12 with part-route-11, d6f3df8 | The leaf split left leaves behind the first balance's delay buffers late (review row C16). |
+| `sienna_top:sdc:input_delay/func` | budgets read as [0.2675, 0.7175] ns from the `ch_clk` port | top-route-11 and top-route-12, signoff 1.6d | A 'tool:' row. The PHY ports feed only the partitions' capture registers, which `signoff` leaves out of the mean `ch_clk` arrival at a top. Flat timing times these inputs from the partitions' registers instead. |
+| `check_schedule` | output FIFO write groups 1 and 3 at -31.8 and -33.9 ps against -60 within 20 | top-route-12, d6f3df8 | Hung again after the split moved the register mean late (review rows C16 and C17). |
+| `check_hold_area` | 9.34% against 8% | top-route-12, d6f3df8 | The shift repairs with the new scan clock and the corrected views. |
 
-The GDS time stamp that failed `levels` on top-route-11 is gone: both levels write the
-GDS with zero dates, and a repeated final stage gives the same file (runs/gds-repeat-1.rst).
+Also open: the top's layout and sign-off on the mended RTL, and with them the top's
+equivalence, gate-level simulation, power and IR, which failed on top-route-12's three
+write clocks hung behind gates. The scan clock distribution is balanced at SS only (C18).
+The plan's port registers within 40 ps of their clock's mean are not checked by a project
+script.
 
-The scan clock distribution is balanced at SS only, and its branches below the test
-muxes move about 20 ps apart at FF (review row C18). The guard of 33aacf9 against a
-scheduled pin hung on a gated clock net has not been run. Two weaknesses are not
-covered by a check. The plan's port registers within
-40 ps of their clock's mean are not checked by a project script. The tracker writes
-`act_ok` on REF without keeping the later time, which is exact only while tRFC is at
-least tRP plus the largest of tRAS, tRTP and tWR, and the specification lists this
-under Open protocol decisions.
+Weaknesses found by probes and reasoning and not covered by a check:
+
+- `ch_rst_n` asserted and released entirely while `ch_clk` is stopped sends old words
+  again after the restart, and then no new record (seen in a directed bench before and
+  after the mends).
+- After `mrg_rst_n` the stream FIFO's read pointer is cleared at once and the write side
+  flushes a few `ch_clk` cycles later, so with 127 or more words written `wr_full` can
+  read high in between (reasoning, not reproduced).
+- A loss record that the top has already read from a stream FIFO is lost with its count
+  when a merge or host reset clears the landing stages, merger or output FIFO. A partition
+  driven alone can report a count twice when the word holding its loss record was fetched
+  but not taken before a flush.
+- Below 8 CK of RL or WL a held missing record can let a command record captured 8 cycles
+  after its tag retired come first.
+- A packet still settling when `ch_clk` stops is applied, with its own config record,
+  before the last image at the restart. The watcher's wait of one `mrg_clk` cycle after
+  the acknowledge guards a metastable case that simulation cannot show.
+- A clock stop within about 80 counts short of a multiple of 65,536 drops the first
+  records after the restart, counted.
+- The fabric port's read-side flush is asserted asynchronously and reaches the offered
+  word's valid register as data, so a flush inside that register's setup window can leave
+  `rec_valid` briefly unsettled.
+- The bench cannot see the landing stage, so the order cases rely on fixed timing. Records
+  inside flush windows are optional, so the flush length is not checked (top mutant 109
+  survives), the partial-word check is only a lower bound (mutant 96 survives), and no
+  run sets `TCTRL` between 10 and 15.
+- The tracker writes `act_ok` on REF without keeping the later time, which is exact only
+  while tRFC is at least tRP plus the largest of tRAS, tRTP and tWR (Open protocol
+  decisions in the specification).
