@@ -68,7 +68,7 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 | `lost_records` | 0 | 0 | `signoff --only bench` | 35d38ff | met |
 | Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top, with the cases of the mends | `signoff --only bench` | 337ba3d | met |
 | Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` | 84556e8 | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | top-route-10 | 962744d | met |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants` | 337ba3d | met |
 | Coverage, partition | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
 | Coverage, top | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
 | Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-11, top-route-10 | 962744d | met |
@@ -180,9 +180,13 @@ Checks on the mended RTL, from the commit named:
 - Bench: 20 of 20 items at the top and 16 of 16 at the partition (337ba3d).
 - Coverage: 99.5% of lines and 97.7% of branches at both levels (84556e8).
 - Mutants: the partition 26 of 30 and 17 of 20 (84556e8). The top read 24 of 30 and
-  13 of 20 at 84556e8; the cases of 42abe95 and 337ba3d catch four of its survivors
-  (5, 29, 93 and 102) with the mutant applied by hand, and the top's full mutant run
-  on 337ba3d is in the runs table.
+  13 of 20 at 84556e8, and the cases of 42abe95 and 337ba3d, written for its survivors
+  5, 29, 93 and 102, took it to 26 of 30 and 15 of 20 (337ba3d). Its survivors are
+  12 and 18 (a partition's quiet count and the landing stage's restart), 21 and 23 (timestamp
+  bits 24 and 20, which a short run does not reach), and the control mutants 90, 103 and
+  106 (the packer's valid-bit sweep, flush record and purge), 96 (the assembler's idle count)
+  and 109 (the flush length). The partition's survivors include 16 (the tag queue's hold
+  field) and 103 (the packer's stop marker).
 - `signoff run --early` passes at both levels (84556e8), and the floorplan check passes
   but for its utilization, which stands listed in `signoff/pending`.
 
