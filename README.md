@@ -33,8 +33,8 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Setup, partition | WNS >= 0 | +9.4 ps at SS on extracted wires, +206.3 ps at TT, +302.2 ps at FF, +4.42 ns in the shift mode | part-route-11 (`signoff run --record`, SIGNOFF PASS) | 962744d | met |
-| Hold, partition | >= 0 at SS and FF | +19.7 ps at SS, +10.4 ps at TT and +5.3 ps at FF in both modes | part-route-11 | 962744d | met |
+| Setup, partition | WNS >= 0 | +1.3 ps at SS on extracted wires, +238.1 ps at TT, +315.8 ps at FF, +4.47 ns in the shift mode (part-route-11: +9.4 ps at SS) | part-route-12 | 84556e8 | met |
+| Hold, partition | >= 0 at SS and FF | +20.6 ps at SS, +11.6 ps at TT and +5.1 ps at FF in both modes | part-route-12 | 84556e8 | met |
 | Setup, top, SS | WNS >= 0 | +18.9 ps at SS on extracted wires | top-route-12 | d6f3df8 | met |
 | Setup, top, TT, FF and shift mode | WNS >= 0 | +286.5 ps at TT, +403.5 ps at FF, +4.35 ns in the shift mode | top-route-10 (`signoff run --record`) | 962744d | met |
 | Hold, top | >= 0 at SS and FF | +4.3 ps as sign-off times it, with the 296 shift hold buffers of the buffer ECO | top-route-12 | d6f3df8 | met |
@@ -48,19 +48,19 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 | SLVT share, partition | <= 25% | 6.22% of 52,091 cells | `check-slvt` on part-route-11 | 962744d | met |
 | SLVT share, top | <= 25% | 9.43% of 28,647 cells | `check-slvt` on top-route-11 | b3ba148 | met |
 | Power, whole block | not limited | 244.2 mW, the partitions counted through the `levels` link | top-route-10 | 962744d | recorded |
-| Power, partition | not limited | 44.87 mW | part-route-11 | 962744d | recorded |
+| Power, partition | not limited | 45.67 mW (part-route-11: 44.87 mW) | part-route-12 | 84556e8 | recorded |
 | Power, partition macros | not limited | 34.7 mW (typical-only SRAM models, an estimate) | part-route-10 | 1cdf535 | recorded |
 | Hold-buffer area, partition | <= 10% | 5.72% (5,514 buffers, 402.0 um2) | `check-hold-area` on part-route-11 | 962744d | met |
 | Hold-buffer area, top | <= 8% | 9.34% (5,632 buffers, 410.6 um2) | `check-hold-area` on top-route-12 | d6f3df8 | open, in `signoff/pending` (6.63% on top-route-11) |
-| Static IR drop | 1.5% per level, 3% together | partition 1.38% on VDD and 1.19% on VSS, top 1.45% on VDD and 1.32% on VSS, sums 2.83% and 2.50% | `check-ir` on part-route-11 and top-route-11 | 962744d, b3ba148 | met |
+| Static IR drop | 1.5% per level, 3% together | partition 1.38% on VDD and 1.19% on VSS, top 1.45% on VDD and 1.32% on VSS, sums 2.83% and 2.50% (part-route-12 alone: 1.23% and 1.24% in sign-off's `ir`) | `check-ir` on part-route-11 and top-route-11 | 962744d, b3ba148 | met on the earlier RTL; sums not run on the mended RTL |
 | Partition utilization | 56% | 56.59% on the frozen core of 120.96 x 157.14 um, die 19,613 um2 against the 19,751 um2 goal (part-route-11, 962744d). Mended RTL: 55.1% placed and 58.6% projected by the floorplan check | `check-utilization` and `signoff` goals on part-route-11; `make ci-flow` on part-route-12 | 962744d, 84556e8 | open on the mended RTL, listed in `signoff/pending` |
-| Routing, DRC, LVS, partition | no marker, DRC and LVS clean | pass | part-route-11 | 962744d | met |
+| Routing, DRC, LVS, partition | no marker, DRC and LVS clean | pass | part-route-12 | 84556e8 | met |
 | Routing, DRC, LVS, top | no marker, DRC and LVS clean | pass, and `levels` passes on the partition's GDS written with zero dates | top-route-12 | d6f3df8 | met |
 | Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1 | 22ac5ea | met at placement |
 | Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 52,091 placed at the final database (part-route-11, 962744d); 47,697 synthesized on the mended RTL | part-route-11, part-route-12 | 962744d, 84556e8 | over plan |
 | Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 28,231 placed at the final database | top-route-10 | 962744d | over plan |
 | Whole block | about 117,000 placed, 24 macros | 236,595 (4 x 52,091 + 28,231), 24 macros | part-route-11, top-route-10 | 962744d | over plan |
-| Clock-pin slew, partition | 60 ps at TT | 34.3 ps at TT (44.3 ps at SS, 29.7 ps at FF) | part-route-11 | 962744d | met |
+| Clock-pin slew, partition | 60 ps at TT | 38.2 ps at TT (part-route-11: 34.3 ps) | part-route-12 | 84556e8 | met |
 | Clock-pin slew, top | 60 ps at TT | no clock pin over 60 ps at TT at sign-off (top-route-11: 74.2 ps); 52.4 ps at SS on the calibrated global-route estimate | top-route-12 | d6f3df8 | met |
 | `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench` | 35d38ff | met |
 | `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench` | 35d38ff | met |
@@ -71,10 +71,10 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 | Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants` | 337ba3d | met |
 | Coverage, partition | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
 | Coverage, top | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
-| Clock-domain crossings | every crossing listed with its scheme | partition 10 of 10, top 8 of 8 on the final netlists | part-route-11, top-route-10 | 962744d | met |
+| Clock-domain crossings | every crossing listed with its scheme | partition 12 of 12 items on the mended RTL's final netlist (part-route-12, 84556e8); top 8 of 8 (top-route-10, 962744d) | part-route-12, top-route-10 | 84556e8, 962744d | met |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122, chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift` | 543484c, 5c2e47f | met at placement |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state` | 490cecb | met |
-| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24, `equiv` and `rtl` pass (part-route-11). Top: fail on top-route-12, three output FIFO write clocks hung again on gated clock nets by the clock tree stage (fixed at both levels in db844d2, not run at the top); top-route-10 passed | part-route-11, top-route-12 | 962744d, d6f3df8 | open at the top |
+| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24, `equiv` and `rtl` pass (part-route-12, 84556e8). Top: fail on top-route-12, three output FIFO write clocks hung again on gated clock nets by the clock tree stage (fixed at both levels in db844d2, not run at the top); top-route-10 passed | part-route-12, top-route-12 | 84556e8, d6f3df8 | open at the top |
 | Flat timing, functional mode | every mode and corner met | setup +9.3 ps at SS, hold +19.7 ps at SS and +3.6 ps at FF | `check-flat-timing` on top-route-11 with part-route-11 | b3ba148 | met |
 | Flat timing, shift mode | every mode and corner met | hold +19.7 ps at SS and -2.2 ps at FF (TNS -28.9 ps), on configuration paths from `u_cfg` into the partitions only; every port counted from its own interface's registers | `check-flat-timing` on top-route-12 with part-route-11 | d6f3df8 | open, in `signoff/pending` (-13.6 and -33.3 ps on top-route-11) |
 
