@@ -102,9 +102,16 @@ Sign-off
      - ``965fdced94697ea1``
      - ``678f3a1ca7ff3f68``
 
-The run with ``--record``, which writes the new figures into ``runs/signoff.csv``, is
-reported below when it has ended. The top has not been built on this partition, so
-``levels`` and the top's own checks of it are not run.
+``signoff run --record`` on the same build then wrote the new figures into
+``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS sienna_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The worktree had no lock folder beside it, so ``signoff`` reported its lock check as
+not applicable. The top has not been built on this partition, so ``levels`` and the
+top's own checks of it are not run.
 
 Not run: ``make checks`` on this database (utilization at the final database, insertion,
 skew, schedule, hold area, SLVT share, IR sums), the partition's shift ECO target and the

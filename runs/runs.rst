@@ -547,7 +547,7 @@ The README's earlier figures and the long form of its open items are kept in
    * - part-route-12
      - sienna_part
      - 84556e8 (the mended RTL), ``make signoff-part`` on eight threads in a worktree with an empty ``build/``
-     - GDS; every sign-off check passes but ``record`` (figures of part-route-11); floorplan check's utilization 58.6% projected, listed
+     - GDS; every sign-off check passes but ``record`` (figures of part-route-11), then SIGNOFF PASS (27) with ``--record``; floorplan check's utilization 58.6% projected, listed
      - +1.3 (func, SS, extracted)
      - 0
      - +5.1 (func and shift, FF)

@@ -3,19 +3,19 @@ sienna_part,bench_burst_per_kcycle,250
 sienna_part,bench_cmd_per_kcycle,1000
 sienna_part,bench_drain_per_kcycle,1000
 sienna_part,bench_lost_records,0
-sienna_part,cell_area_um2,7023.32
+sienna_part,cell_area_um2,7502.82
 sienna_part,core_area_um2,19007.7
 sienna_part,die_area_um2,19613
-sienna_part,excepted_endpoints,528
+sienna_part,excepted_endpoints,556
 sienna_part,exceptions,18
-sienna_part,hold_slack_ns,0.005343
+sienna_part,hold_slack_ns,0.005117
 sienna_part,max_delays_ns,1.6
 sienna_part,period_ns,1
-sienna_part,power_mw,44.8672
-sienna_part,setup_slack_ns,0.00935
-sienna_part,synth_cells,44854
-sienna_part,timed_endpoints,33456
-sienna_part,wire_length_um,353109
+sienna_part,power_mw,45.6725
+sienna_part,setup_slack_ns,0.001336
+sienna_part,synth_cells,47693
+sienna_part,timed_endpoints,34942
+sienna_part,wire_length_um,389969
 sienna_top,bench_burst_per_kcycle,250
 sienna_top,bench_cmd_per_kcycle,1000
 sienna_top,bench_drain_per_kcycle,1000

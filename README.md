@@ -13,11 +13,10 @@ review or a failing test, named in its commit message.
 
 The RTL changed after the last layout of each level: nine defects seen at the ports
 were mended at their cause (the [Mends after the last layout](#mends-after-the-last-layout)
-section lists them). Neither level is signed off on the mended RTL. The layout figures
-below come from part-route-11 (partition) and top-route-12 (top), both on the RTL of
-108c53a, where the partition ended SIGNOFF PASS and the top SIGNOFF FAIL. The
-partition's layout on the mended RTL, part-route-12, is described in that section; the
-top has not been laid out on it.
+section lists them). The partition is signed off on the mended RTL: part-route-12
+(84556e8) ends SIGNOFF PASS with `signoff run --record`. The top is not signed off. It
+has not been laid out on the mended RTL, and its figures below come from top-route-12
+(d6f3df8, on the RTL of 108c53a), which ended SIGNOFF FAIL.
 
 ## Targets and results
 
@@ -33,7 +32,7 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Setup, partition | WNS >= 0 | +1.3 ps at SS on extracted wires, +238.1 ps at TT, +315.8 ps at FF, +4.47 ns in the shift mode (part-route-11: +9.4 ps at SS) | part-route-12 | 84556e8 | met |
+| Setup, partition | WNS >= 0 | +1.3 ps at SS on extracted wires, +238.1 ps at TT, +315.8 ps at FF, +4.47 ns in the shift mode (part-route-11: +9.4 ps at SS) | part-route-12 (`signoff run --record`, SIGNOFF PASS) | 84556e8 | met |
 | Hold, partition | >= 0 at SS and FF | +20.6 ps at SS, +11.6 ps at TT and +5.1 ps at FF in both modes | part-route-12 | 84556e8 | met |
 | Setup, top, SS | WNS >= 0 | +18.9 ps at SS on extracted wires | top-route-12 | d6f3df8 | met |
 | Setup, top, TT, FF and shift mode | WNS >= 0 | +286.5 ps at TT, +403.5 ps at FF, +4.35 ns in the shift mode | top-route-10 (`signoff run --record`) | 962744d | met |
@@ -189,6 +188,9 @@ Checks on the mended RTL, from the commit named:
   field) and 103 (the packer's stop marker).
 - `signoff run --early` passes at both levels (84556e8), and the floorplan check passes
   but for its utilization, which stands listed in `signoff/pending`.
+- part-route-12, the partition from synthesis to GDS at 84556e8, routes to zero markers
+  and ends SIGNOFF PASS with `--record` (27 passed), at +1.3 ps of setup and +5.1 ps of
+  hold ([record](runs/part-route-12.rst)). `make checks` has not run on it.
 
 No ECO script or metal patch was tied to the earlier layout, so none is kept aside. The
 shift ECO targets (`make shift-eco`, `make top-shift-eco`) run on any routed database.
@@ -206,9 +208,10 @@ These rows stand in `signoff/pending` with their figures and runs:
 | `check_schedule` | output FIFO write groups 1 and 3 at -31.8 and -33.9 ps against -60 within 20 | top-route-12, d6f3df8 | Hung again after the split moved the register mean late (review rows C16 and C17). |
 | `check_hold_area` | 9.34% against 8% | top-route-12, d6f3df8 | The shift repairs with the new scan clock and the corrected views. |
 
-Also open: the top's layout and sign-off on the mended RTL, and with them the top's
-equivalence, gate-level simulation, power and IR, which failed on top-route-12's three
-write clocks hung behind gates. The scan clock distribution is balanced at SS only (C18).
+Also open: the top's layout and sign-off on the mended RTL, on part-route-12, and with
+them the top's equivalence, gate-level simulation, power and IR, which failed on
+top-route-12's three write clocks hung behind gates, and the project's checks of both
+levels together. The scan clock distribution is balanced at SS only (C18).
 The plan's port registers within 40 ps of their clock's mean are not checked by a project
 script.
 
