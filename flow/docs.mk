@@ -24,13 +24,14 @@ DOC_HOLD_RST ?= doc/hold_buffers.rst
 # Stages in build order after the one named first, with the mode whose hold
 # each repairs. A build from before the swap stages (release-4) names its own
 # list without 8_3_swap and 7_3_swap, and one from before the buffer ECO stages
-# without 8_4_eco_route and 7_4_eco_route.
+# without 8_4_eco_route and 7_4_eco_route, and one from before the top's clock
+# slew stage without 7_5_clock_slew.
 DOC_PART_BASE   ?= 5_place
 DOC_PART_STAGES ?= 6_cts:func 6_2_shift:shift 7_1_groute:func 7_1_groute_shift:shift 7_2_droute:none 8_eco:func \
   8_3_swap:both 8_4_eco_route:both 9_final:none
 DOC_TOP_BASE    ?= 4_3_place_dp
 DOC_TOP_STAGES  ?= 5_cts:func 5_1_scan_root:none 5_2_shift:shift 6_1_groute:func \
-  6_1_groute_setup:func 6_1_groute_shift:shift 6_2_droute:none 7_eco:func 7_3_swap:both 7_4_eco_route:both 8_final:none
+  6_1_groute_setup:func 6_1_groute_shift:shift 6_2_droute:none 7_eco:func 7_3_swap:both 7_4_eco_route:both 7_5_clock_slew:none 8_final:none
 DOC_PART_HOLD_PCT ?= 10
 DOC_TOP_HOLD_PCT  ?= 8
 

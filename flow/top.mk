@@ -306,7 +306,7 @@ endef
 
 TOP_SHARED := flow/top/load.tcl flow/scripts/mirror.tcl flow/sdc/$(TOP)_func.sdc
 
-.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-leaf-slew top-groute top-route top-eco top-swap top-eco-route top-shift-eco top-final top-check top-clean
+.PHONY: top-force part-views top-synth top-floorplan top-pdn top-scan top-place top-cts top-shift-hold top-leaf-slew top-groute top-route top-eco top-swap top-eco-route top-clock-slew top-shift-eco top-final top-check top-clean
 
 # Partition views, one OpenROAD session a view
 $(TOP_VIEWS)/views.hash: $(TOP_BLOCK_DB) top-force
@@ -587,11 +587,22 @@ $(TOP_BUILD)/7_4_eco_route.odb: $(TOP_BUILD)/7_4_eco_route.hash
 	$(call top_run,7_4_eco_route,env INPUT=7_3_swap OUTPUT=7_4_eco_route_func SPEF=7_3_swap $(TOP_ECO_ROUTE) $(TOP_LATE) flow/scripts/eco_route.tcl && \
 	  env INPUT=7_4_eco_route_func OUTPUT=7_4_eco_route SPEF=7_4_eco_route_func ECO_ROUTE_GUARD=7_4_eco_route_func $(TOP_ECO_ROUTE) $(TOP_ECO_ROUTE_SHIFT) flow/scripts/eco_route.tcl)
 
-$(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_4_eco_route.odb $(TOP_BLOCK_GDS) top-force
+# Repeaters on clock nets over the slew limit
+# The buffer ECO's repair_design leaves clock nets alone (top-route-13: one
+# leaf-split buffer's input at 355 ps at SS against sign-off's 320 ps).
+TOP_CLOCK_SLEW = CLOCK_SLEW_LIMIT_PS=310 CLOCK_SLEW_BUFFER=BUFx12f_ASAP7_75t_$(TOP_CLOCK_VT) CLOCK_SLEW_DROUTE_END_ITER=64
+
+$(TOP_BUILD)/7_5_clock_slew.hash: $(TOP_BUILD)/7_4_eco_route.odb top-force
+	$(call top_hash,$< $(TOP_BUILD)/7_4_eco_route.spef $(TOP_LATE_SHARED) flow/scripts/clock_slew.tcl flow/scripts/route_splits.tcl flow/scripts/vt_swap.tcl,$(TOP_ENV) $(TOP_LATE_ENV) $(TOP_CLOCK_SLEW))
+
+$(TOP_BUILD)/7_5_clock_slew.odb: $(TOP_BUILD)/7_5_clock_slew.hash
+	$(call top_run,7_5_clock_slew,env INPUT=7_4_eco_route OUTPUT=7_5_clock_slew SPEF=7_4_eco_route $(TOP_CLOCK_SLEW) $(TOP_LATE) flow/scripts/clock_slew.tcl)
+
+$(TOP_BUILD)/8_final.hash: $(TOP_BUILD)/7_5_clock_slew.odb $(TOP_BLOCK_GDS) top-force
 	$(call top_hash,$< $(TOP_LATE_SHARED) flow/scripts/final.tcl flow/scripts/gds.sh flow/scripts/gds_dates.py $(TOP_GDS_FILES),$(TOP_ENV) $(TOP_LATE_ENV))
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.hash
-	$(call top_run,8_final,env INPUT=7_4_eco_route OUTPUT=8_final $(TOP_LATE) flow/scripts/final.tcl && \
+	$(call top_run,8_final,env INPUT=7_5_clock_slew OUTPUT=8_final $(TOP_LATE) flow/scripts/final.tcl && \
 	  bash flow/scripts/gds.sh $(TOP_BUILD)/8_final $(TOP) "$(TOP_LEFS) $(CURDIR)/$(TOP_VIEWS)/$(TOP_BLOCK).lef" "$(TOP_GDS_FILES)")
 
 top-cts: $(TOP_BUILD)/5_cts.odb
@@ -601,6 +612,7 @@ top-route: $(TOP_BUILD)/6_2_droute.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
 top-swap: $(TOP_BUILD)/7_3_swap.odb
 top-eco-route: $(TOP_BUILD)/7_4_eco_route.odb
+top-clock-slew: $(TOP_BUILD)/7_5_clock_slew.odb
 top-shift-eco: $(TOP_BUILD)/7_2_shift_eco.odb
 top-final: $(TOP_BUILD)/8_final.odb
 
