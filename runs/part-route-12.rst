@@ -110,9 +110,21 @@ Sign-off
    SIGNOFF PASS sienna_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The worktree had no lock folder beside it, so ``signoff`` reported its lock check as
-not applicable. The top has not been built on this partition, so ``levels`` and the
-top's own checks of it are not run.
+not applicable. ``signoff run`` from the project's root at 8c5674e, whose partition
+inputs are 84556e8's, on the same build, compared the lock as well and ended:
 
-Not run: ``make checks`` on this database (utilization at the final database, insertion,
-skew, schedule, hold area, SLVT share, IR sums), the partition's shift ECO target and the
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sienna_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That run's folder, ``build/signoff/sienna_part``, is the one that the top's ``levels``
+check reads.
+
+``make checks`` ran at 5dfb5ce with top-route-13 (runs/top-route-13.rst). On this
+partition: utilization at the final database 59.11% against 56% within 2 points (a miss,
+listed in ``signoff/pending``), ``ch_clk`` insertion 305.3 ps and skew 51.6 ps at SS,
+the schedule at -93.2 and -56.7 ps against -100 and -60 ps, hold-buffer area 5.34%, SLVT
+share 8.56% of 55,911 cells, all met. Not run: the partition's shift ECO target and the
 hand-off.

@@ -554,3 +554,13 @@ The README's earlier figures and the long form of its open items are kept in
      - 0
      - 0
      - 7,502.8
+   * - top-route-13
+     - sienna_top
+     - 8c5674e (the mended RTL), ``make top-final`` (seven threads) on part-route-12's database; clock slew stage and final at 5dfb5ce; ``signoff run --record``
+     - GDS; the first sign-off failed only one clock pin's slew (355.3 ps at SS against 320); after the clock slew stage's repeater SIGNOFF OPEN (28 passed, the sdc ``tool:`` row open); ``make checks``: skew 100.1 ps at SS and the partition's utilization 59.11% miss
+     - +16.6 (func, SS, extracted)
+     - 0
+     - +0.5 (sign-off, TT)
+     - 0
+     - 0
+     - 4,296.8

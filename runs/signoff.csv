@@ -20,15 +20,16 @@ sienna_top,bench_burst_per_kcycle,250
 sienna_top,bench_cmd_per_kcycle,1000
 sienna_top,bench_drain_per_kcycle,1000
 sienna_top,bench_lost_records,0
-sienna_top,cell_area_um2,4395.88
+sienna_top,cell_area_um2,4296.8
 sienna_top,core_area_um2,118591
 sienna_top,die_area_um2,118591
-sienna_top,excepted_endpoints,1050
+sienna_top,excepted_endpoints,1082
 sienna_top,exceptions,19
-sienna_top,hold_slack_ns,0.00433
+sienna_top,hold_slack_ns,0.00053
 sienna_top,max_delays_ns,1
 sienna_top,period_ns,1
-sienna_top,setup_slack_ns,0.0189
-sienna_top,synth_cells,19789
+sienna_top,power_mw,248.056
+sienna_top,setup_slack_ns,0.016627
+sienna_top,synth_cells,19691
 sienna_top,timed_endpoints,21123
-sienna_top,wire_length_um,347404
+sienna_top,wire_length_um,351584

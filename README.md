@@ -9,14 +9,16 @@ It is built in ASAP7 at a 1.0 GHz core clock as four copies of one hardened part
 frozen at commit 13db364. From there on, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
-![The top level of top-route-12 with its four partitions u_part0 to u_part3 on the south edge and the eight output FIFO macros above them](runs/sienna_top_final.png)
+![The top level of top-route-13 with its four partitions u_part0 to u_part3 on the south edge and the eight output FIFO macros above them](runs/sienna_top_final.png)
 
-The RTL changed after the last layout of each level: nine defects seen at the ports
-were mended at their cause (the [Mends after the last layout](#mends-after-the-last-layout)
-section lists them). The partition is signed off on the mended RTL: part-route-12
-(84556e8) ends SIGNOFF PASS with `signoff run --record`. The top is not signed off. It
-has not been laid out on the mended RTL, and its figures below come from top-route-12
-(d6f3df8, on the RTL of 108c53a), which ended SIGNOFF FAIL.
+Nine defects seen at the ports were mended at their cause after the last layouts (the
+[Mends after the last layout](#mends-after-the-last-layout) section lists them), and
+both levels were laid out again on the mended RTL. The partition is signed off:
+part-route-12 (84556e8) ends SIGNOFF PASS. The top is not signed off: top-route-13
+(8c5674e, with the clock slew stage of 5dfb5ce) ends SIGNOFF OPEN, with 28 checks
+passing and only the `tool:` row of the PHY input budgets open (see
+[Open items](#open-items)). Of the project's own checks, the `mrg_clk` skew across the
+levels misses by 0.1 ps at SS and the partition's utilization by 1.1 points.
 
 ## Targets and results
 
@@ -34,48 +36,48 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 |---|---|---|---|---|---|
 | Setup, partition | WNS >= 0 | +1.3 ps at SS on extracted wires, +238.1 ps at TT, +315.8 ps at FF, +4.47 ns in the shift mode (part-route-11: +9.4 ps at SS) | part-route-12 (`signoff run --record`, SIGNOFF PASS) | 84556e8 | met |
 | Hold, partition | >= 0 at SS and FF | +20.6 ps at SS, +11.6 ps at TT and +5.1 ps at FF in both modes | part-route-12 | 84556e8 | met |
-| Setup, top, SS | WNS >= 0 | +18.9 ps at SS on extracted wires | top-route-12 | d6f3df8 | met |
-| Setup, top, TT, FF and shift mode | WNS >= 0 | +286.5 ps at TT, +403.5 ps at FF, +4.35 ns in the shift mode | top-route-10 (`signoff run --record`) | 962744d | met |
-| Hold, top | >= 0 at SS and FF | +4.3 ps as sign-off times it, with the 296 shift hold buffers of the buffer ECO | top-route-12 | d6f3df8 | met |
+| Setup, top, SS | WNS >= 0 | +16.6 ps at SS on extracted wires | top-route-13 (`signoff run --record`) | 5dfb5ce | met |
+| Setup, top, TT, FF and shift mode | WNS >= 0 | +285.5 ps at TT, +398.5 ps at FF, +4.36 ns in the shift mode | top-route-13 | 5dfb5ce | met |
+| Hold, top | >= 0 at SS and FF | +3.9 ps at SS, +0.5 ps at TT and +1.4 ps at FF in both modes, as sign-off times it | top-route-13 | 5dfb5ce | met |
 | Uncertainty | 30 ps setup on the 1.0 GHz clocks, 60 ps on `host_clk`, 8 ps hold | in both levels' SDC, and the `signoff --early` sdc check passes | CI | | closed in constraints |
-| Insertion delay, partition | 350 ps | latest sink 299.0 ps on `ch_clk` and 193.6 ps on `mrg_clk` at SS | `check-insertion` on part-route-10 | 1cdf535 | met |
-| Insertion delay, `mrg_clk` | 595 ps | 474.6 ps at SS and 308.9 ps at FF from the top's root to the latest block sink, the top's own sinks 478.4 ps at most, extracted | `check-insertion` on top-route-10 with part-route-10 | 962744d | met |
-| Skew of unscheduled sinks | 80 ps for the partition's `ch_clk`, 100 ps for `mrg_clk` across both levels on flat extracted latency | partition `ch_clk` 51.1 ps at SS and 33.5 ps at FF, `mrg_clk` across the levels 116.7 ps at SS and 74.5 ps at FF | `check-skew` on top-route-12 with part-route-11 | d6f3df8 | open, in `signoff/pending` (75.7 ps at SS on top-route-11) |
-| Port-register skew | within 40 ps of the clock's mean (plan), an allocation inside sign-off's own check | sign-off `clocks` port_skew at the top: `host_clk` 39.5 ps at SS, 25.4 ps at TT, 17.2 ps at FF (limit 100 ps), `scan_clk` 91.4 ps at SS (limit 500 ps) | top-route-11 | b3ba148 | sign-off passes, the 40 ps allocation is not judged by a project script |
-| Scheduled offsets, partition | within 150 ps of nominal and 20 ps of plan at SS | last-value macros -88.9 ps (plan -100), stream FIFO write -47.2 ps (plan -60) | `check-schedule` on part-route-10 | 1cdf535 | met |
-| Scheduled offsets, top | within 150 ps of nominal and 20 ps of plan at SS | output FIFO writes -48.3, -31.8, -41.9 and -33.9 ps (plan -60) at SS, extracted | `check-schedule` on top-route-12 with part-route-11 | d6f3df8 | open, in `signoff/pending` (met on top-route-10) |
-| SLVT share, partition | <= 25% | 6.22% of 52,091 cells | `check-slvt` on part-route-11 | 962744d | met |
-| SLVT share, top | <= 25% | 9.43% of 28,647 cells | `check-slvt` on top-route-11 | b3ba148 | met |
-| Power, whole block | not limited | 244.2 mW, the partitions counted through the `levels` link | top-route-10 | 962744d | recorded |
+| Insertion delay, partition | 350 ps | latest sink 305.3 ps on `ch_clk` and 203.2 ps on `mrg_clk` at SS | `check-insertion` on part-route-12 | 84556e8 | met |
+| Insertion delay, `mrg_clk` | 595 ps | 463.1 ps at SS and 296.1 ps at FF from the top's root to the latest block sink, the top's own sinks 493.1 ps at most, extracted | `check-insertion` on top-route-13 with part-route-12 | 5dfb5ce | met |
+| Skew of unscheduled sinks | 80 ps for the partition's `ch_clk`, 100 ps for `mrg_clk` across both levels on flat extracted latency | partition `ch_clk` 51.6 ps at SS and 33.2 ps at FF, `mrg_clk` across the levels 100.1 ps at SS and 85.3 ps at FF | `check-skew` on top-route-13 with part-route-12 | 5dfb5ce | open, in `signoff/pending` (116.7 ps at SS on top-route-12) |
+| Port-register skew | within 40 ps of the clock's mean (plan), an allocation inside sign-off's own check | sign-off `clocks` port_skew at the top: `host_clk` 27.3 ps at SS, 19.7 ps at TT, 16.1 ps at FF (limit 100 ps), `scan_clk` 33.0 ps at SS (limit 500 ps) | top-route-13 | 5dfb5ce | sign-off passes, the 40 ps allocation is not judged by a project script |
+| Scheduled offsets, partition | within 150 ps of nominal and 20 ps of plan at SS | last-value macros -93.2 ps (plan -100), stream FIFO write -56.7 ps (plan -60) | `check-schedule` on part-route-12 | 84556e8 | met |
+| Scheduled offsets, top | within 150 ps of nominal and 20 ps of plan at SS | output FIFO writes -70.1, -66.0, -51.5 and -56.3 ps (plan -60) at SS, extracted | `check-schedule` on top-route-13 with part-route-12 | 5dfb5ce | met (top-route-12: two groups missed) |
+| SLVT share, partition | <= 25% | 8.56% of 55,911 cells | `check-slvt` on part-route-12 | 84556e8 | met |
+| SLVT share, top | <= 25% | 6.77% of 28,687 cells | `check-slvt` on top-route-13 | 5dfb5ce | met |
+| Power, whole block | not limited | 248.1 mW, the partitions counted through the `levels` link at 45.67 mW each | top-route-13 | 5dfb5ce | recorded |
 | Power, partition | not limited | 45.67 mW (part-route-11: 44.87 mW) | part-route-12 | 84556e8 | recorded |
 | Power, partition macros | not limited | 34.7 mW (typical-only SRAM models, an estimate) | part-route-10 | 1cdf535 | recorded |
-| Hold-buffer area, partition | <= 10% | 5.72% (5,514 buffers, 402.0 um2) | `check-hold-area` on part-route-11 | 962744d | met |
-| Hold-buffer area, top | <= 8% | 9.34% (5,632 buffers, 410.6 um2) | `check-hold-area` on top-route-12 | d6f3df8 | open, in `signoff/pending` (6.63% on top-route-11) |
-| Static IR drop | 1.5% per level, 3% together | partition 1.38% on VDD and 1.19% on VSS, top 1.45% on VDD and 1.32% on VSS, sums 2.83% and 2.50% (part-route-12 alone: 1.23% and 1.24% in sign-off's `ir`) | `check-ir` on part-route-11 and top-route-11 | 962744d, b3ba148 | met on the earlier RTL; sums not run on the mended RTL |
-| Partition utilization | 56% | 56.59% on the frozen core of 120.96 x 157.14 um, die 19,613 um2 against the 19,751 um2 goal (part-route-11, 962744d). Mended RTL: 55.1% placed and 58.6% projected by the floorplan check | `check-utilization` and `signoff` goals on part-route-11; `make ci-flow` on part-route-12 | 962744d, 84556e8 | open on the mended RTL, listed in `signoff/pending` |
+| Hold-buffer area, partition | <= 10% | 5.34% (5,493 buffers, 400.4 um2) | `check-hold-area` on part-route-12 | 84556e8 | met |
+| Hold-buffer area, top | <= 8% | 6.38% (3,760 buffers, 274.1 um2) | `check-hold-area` on top-route-13 | 5dfb5ce | met (9.34% on top-route-12) |
+| Static IR drop | 1.5% per level, 3% together | partition 1.23% on VDD and 1.24% on VSS, top 1.45% on VDD and 1.32% on VSS, sums 2.68% and 2.56% | `check-ir` on part-route-12 and top-route-13 | 84556e8, 5dfb5ce | met |
+| Partition utilization | 56% | 59.11% of the frozen core of 120.96 x 157.14 um in cells, taps and macros at the final database (part-route-11: 56.59%), die 19,613 um2 against the 19,751 um2 goal; the floorplan check reads 55.1% placed and 58.6% projected | `check-utilization` on part-route-12, `make ci-flow` | 84556e8 | open, two rows in `signoff/pending` |
 | Routing, DRC, LVS, partition | no marker, DRC and LVS clean | pass | part-route-12 | 84556e8 | met |
-| Routing, DRC, LVS, top | no marker, DRC and LVS clean | pass, and `levels` passes on the partition's GDS written with zero dates | top-route-12 | d6f3df8 | met |
+| Routing, DRC, LVS, top | no marker, DRC and LVS clean | pass, and `levels` passes on part-route-12's run | top-route-13 | 5dfb5ce | met |
 | Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1 | 22ac5ea | met at placement |
-| Partition cells | 26,000 planned, 52,000 limit | 44,854 synthesized (41,701 without buffers and ties), 52,091 placed at the final database (part-route-11, 962744d); 47,697 synthesized on the mended RTL | part-route-11, part-route-12 | 962744d, 84556e8 | over plan |
-| Top's own cells | 13,000 planned, 26,000 limit | 19,789 synthesized, 28,231 placed at the final database | top-route-10 | 962744d | over plan |
-| Whole block | about 117,000 placed, 24 macros | 236,595 (4 x 52,091 + 28,231), 24 macros | part-route-11, top-route-10 | 962744d | over plan |
+| Partition cells | 26,000 planned, 52,000 limit | 47,693 synthesized, 55,911 placed at the final database; sign-off's `size` counts 44,316 without buffers and ties, against its 52,000 planned and 78,000 at most | part-route-12 | 84556e8 | over plan once placed; `size` passes |
+| Top's own cells | 13,000 planned, 26,000 limit | 19,691 synthesized, 28,687 placed at the final database; sign-off's `size` counts 18,030 without buffers and ties, against its 26,000 planned and 39,000 at most | top-route-13 | 5dfb5ce | over plan once placed; `size` passes |
+| Whole block | about 117,000 placed, 24 macros | 252,331 (4 x 55,911 + 28,687), 24 macros | part-route-12, top-route-13 | 84556e8, 5dfb5ce | over plan |
 | Clock-pin slew, partition | 60 ps at TT | 38.2 ps at TT (part-route-11: 34.3 ps) | part-route-12 | 84556e8 | met |
-| Clock-pin slew, top | 60 ps at TT | no clock pin over 60 ps at TT at sign-off (top-route-11: 74.2 ps); 52.4 ps at SS on the calibrated global-route estimate | top-route-12 | d6f3df8 | met |
-| `cmd_per_kcycle` | >= 1000 | 1000 | `signoff --only bench` | 35d38ff | met |
-| `burst_per_kcycle` | >= 250 | 250 | `signoff --only bench` | 35d38ff | met |
-| `drain_per_kcycle` | >= 1000 | 1000 | `signoff --only bench` | 35d38ff | met |
-| `lost_records` | 0 | 0 | `signoff --only bench` | 35d38ff | met |
-| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top, with the cases of the mends | `signoff --only bench` | 337ba3d | met |
+| Clock-pin slew, top | 60 ps at TT | 27.7 ps at TT at sign-off; no pin over sign-off's 320 ps slew limit after the clock slew stage (355.3 ps at SS before it) | top-route-13 | 5dfb5ce | met |
+| `cmd_per_kcycle` | >= 1000 | 1000 | top-route-13's sign-off | 5dfb5ce | met |
+| `burst_per_kcycle` | >= 250 | 250 | top-route-13's sign-off | 5dfb5ce | met |
+| `drain_per_kcycle` | >= 1000 | 1000 | top-route-13's sign-off | 5dfb5ce | met |
+| `lost_records` | 0 | 0 | top-route-13's sign-off | 5dfb5ce | met |
+| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top, with the cases of the mends | part-route-12 and top-route-13 sign-off | 84556e8, 5dfb5ce | met |
 | Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` | 84556e8 | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants` | 337ba3d | met |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | top-route-13's sign-off | 5dfb5ce | met |
 | Coverage, partition | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
 | Coverage, top | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
-| Clock-domain crossings | every crossing listed with its scheme | partition 12 of 12 items on the mended RTL's final netlist (part-route-12, 84556e8); top 8 of 8 (top-route-10, 962744d) | part-route-12, top-route-10 | 84556e8, 962744d | met |
+| Clock-domain crossings | every crossing listed with its scheme | partition 12 of 12 items, top 8 of 8, on the mended RTL's final netlists | part-route-12, top-route-13 | 84556e8, 5dfb5ce | met |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122, chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift` | 543484c, 5c2e47f | met at placement |
-| Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state` | 490cecb | met |
-| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24, `equiv` and `rtl` pass (part-route-12, 84556e8). Top: fail on top-route-12, three output FIFO write clocks hung again on gated clock nets by the clock tree stage (fixed at both levels in db844d2, not run at the top); top-route-10 passed | part-route-12, top-route-12 | 84556e8, d6f3df8 | open at the top |
-| Flat timing, functional mode | every mode and corner met | setup +9.3 ps at SS, hold +19.7 ps at SS and +3.6 ps at FF | `check-flat-timing` on top-route-11 with part-route-11 | b3ba148 | met |
-| Flat timing, shift mode | every mode and corner met | hold +19.7 ps at SS and -2.2 ps at FF (TNS -28.9 ps), on configuration paths from `u_cfg` into the partitions only; every port counted from its own interface's registers | `check-flat-timing` on top-route-12 with part-route-11 | d6f3df8 | open, in `signoff/pending` (-13.6 and -33.3 ps on top-route-11) |
+| Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state` on top-route-13 | 5dfb5ce | met |
+| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24, `equiv` and `rtl` pass (part-route-12, 84556e8). Top: `gatesim` 24 of 24, `equiv` and `rtl` pass (top-route-13, 5dfb5ce) | part-route-12, top-route-13 | 84556e8, 5dfb5ce | met |
+| Flat timing, functional mode | every mode and corner met | setup +1.3 ps at SS (`ch_clk`), hold +3.9 ps at SS and +1.4 ps at FF | `check-flat-timing` on top-route-13 with part-route-12 | 5dfb5ce | met |
+| Flat timing, shift mode | every mode and corner met | hold +3.9 ps at SS and +0.8 ps at FF; every port counted from its own interface's registers | `check-flat-timing` on top-route-13 with part-route-12 | 5dfb5ce | met (-2.2 ps at FF on top-route-12) |
 
 For `mrg_clk` the plan allocates 30 ps to the partition's own sinks, 15 ps to the
 block pins and 30 ps to the top's own sinks (0 to 20 ps early). The allocation is
@@ -106,7 +108,7 @@ the top's synthesis, and `signoff run --early` at both levels.
 | `make final` | Partition through clock tree, routing, ECO, threshold-voltage swaps of each mode, filler and GDS |
 | `make shift-eco` | The partition's shift-mode hold ECO on its routed database, outside the final stage's inputs |
 | `make top-shift-eco` | The top's shift-mode hold ECO on its routed database, timed on the partition's shift views, outside the final stage's inputs |
-| `make top-final` | Partition views from its final database, then the top through GDS |
+| `make top-final` | Partition views from its final database, then the top through GDS, with the clock slew stage (`make top-clock-slew`) after the buffer ECO |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the project's checks |
 | `make checks` | The project's own checks of the targets that `signoff` does not measure ([Project checks](doc/checks.rst)) |
 | `make handoff` | From the final databases and sign-off runs, the integration views into `build/handoff`: GDS, LEF, Liberty of each mode at SS, TT and FF, netlists with and without supply pins, SPEF of each corner, the SDC of each mode, timing and IR reports, a README and checksums |
@@ -185,15 +187,29 @@ Checks on the mended RTL, from the commit named:
   bits 24 and 20, which a short run does not reach), and the control mutants 90, 103 and
   106 (the packer's valid-bit sweep, flush record and purge), 96 (the assembler's idle count)
   and 109 (the flush length). The partition's survivors include 16 (the tag queue's hold
-  field) and 103 (the packer's stop marker).
+  field) and 103 (the packer's stop marker). top-route-13's sign-off read the same top
+  figures and survivors at 5dfb5ce.
 - `signoff run --early` passes at both levels (84556e8), and the floorplan check passes
   but for its utilization, which stands listed in `signoff/pending`.
 - part-route-12, the partition from synthesis to GDS at 84556e8, routes to zero markers
   and ends SIGNOFF PASS with `--record` (27 passed), at +1.3 ps of setup and +5.1 ps of
-  hold ([record](runs/part-route-12.rst)). `make checks` has not run on it.
+  hold; run again from the project's root at 8c5674e with the lock compared, SIGNOFF
+  PASS with 29 passed ([record](runs/part-route-12.rst)).
+- top-route-13, the top from its partition views to GDS at 8c5674e on part-route-12,
+  routes to zero markers. Its first sign-off failed only on one clock pin's slew (355 ps
+  against 320 ps at SS), which the buffer ECO's `repair_design` leaves alone on a clock
+  net. The clock slew stage (`7_5_clock_slew`, 5dfb5ce) put one repeater in front of it
+  on the routed database, and sign-off of the result ends SIGNOFF OPEN: 28 passed, with
+  only the `tool:` row of the PHY input budgets open, at +16.6 ps of setup and +0.5 ps
+  of hold ([record](runs/top-route-13.rst)).
+- `make checks` at 5dfb5ce on both runs: flat timing, insertion, schedule, hold-buffer
+  area, SLVT share, IR sums and four-state pass; the `mrg_clk` skew across the levels
+  (100.1 ps at SS against 100 ps) and the partition's utilization (59.11% against 56%
+  within 2) miss.
 
 No ECO script or metal patch was tied to the earlier layout, so none is kept aside. The
-shift ECO targets (`make shift-eco`, `make top-shift-eco`) run on any routed database.
+clock slew stage is part of the top's flow and runs on every build; it changes nothing
+when no clock pin is over its limit. The shift ECO targets (`make shift-eco`, `make top-shift-eco`) run on any routed database.
 
 ## Open items
 
@@ -202,18 +218,16 @@ These rows stand in `signoff/pending` with their figures and runs:
 | Row | Figure | Run, commit | Cause |
 |---|---|---|---|
 | `check_floorplan:utilization` | 58.6% projected against 56% within 2 points | part-route-12, 84556e8 | The mends added about 2,800 synthesized cells on the frozen core. No area has been recovered. |
-| `check_flat_timing` | shift hold +19.7 ps at SS and -2.2 ps at FF | top-route-12 with part-route-11, d6f3df8 | Configuration paths from `u_cfg` into the partitions (review row C18). |
-| `check_skew` | 116.7 ps at SS, 74.5 ps at FF, against 100 ps | top-route-12 with part-route-11, d6f3df8 | The leaf split left leaves behind the first balance's delay buffers late (review row C16). |
-| `sienna_top:sdc:input_delay/func` | budgets read as [0.2675, 0.7175] ns from the `ch_clk` port | top-route-11 and top-route-12, signoff 1.6d | A 'tool:' row. The PHY ports feed only the partitions' capture registers, which `signoff` leaves out of the mean `ch_clk` arrival at a top. Flat timing times these inputs from the partitions' registers instead. |
-| `check_schedule` | output FIFO write groups 1 and 3 at -31.8 and -33.9 ps against -60 within 20 | top-route-12, d6f3df8 | Hung again after the split moved the register mean late (review rows C16 and C17). |
-| `check_hold_area` | 9.34% against 8% | top-route-12, d6f3df8 | The shift repairs with the new scan clock and the corrected views. |
+| `check_utilization` | 59.11% at the final database against 56% within 2 points | part-route-12, `make checks` at 5dfb5ce | The same cause, at the final database. |
+| `check_skew` | 100.1 ps at SS, 85.3 ps at FF, against 100 ps | top-route-13 with part-route-12, 5dfb5ce | The leaf split leaves leaves behind the first balance's delay buffers late, and the second balance can only delay (review row C16). |
+| `sienna_top:sdc:input_delay/func` | budgets read as [0.2745, 0.7245] ns from the `ch_clk` port | top-route-11 to top-route-13, signoff 1.6d | A 'tool:' row, tried again on top-route-13. The PHY ports feed only the partitions' capture registers, which `signoff` leaves out of the mean `ch_clk` arrival at a top. Flat timing times these inputs from the partitions' registers instead, and passes. |
 
-Also open: the top's layout and sign-off on the mended RTL, on part-route-12, and with
-them the top's equivalence, gate-level simulation, power and IR, which failed on
-top-route-12's three write clocks hung behind gates, and the project's checks of both
-levels together. The scan clock distribution is balanced at SS only (C18).
-The plan's port registers within 40 ps of their clock's mean are not checked by a project
-script.
+The rows of flat timing, the top's schedule and its hold-buffer area were closed by
+top-route-13 and are gone. The top's hold margin at sign-off is thin: +0.5 ps at TT and
++1.4 ps at FF, on a scan chain connection between two landing stages. The scan clock
+distribution is balanced at SS only (C18). The plan's port registers within 40 ps of
+their clock's mean are not checked by a project script. Not run on top-route-13: the
+hand-off, `make top-leaf-slew` and the release's top half.
 
 Weaknesses found by probes and reasoning and not covered by a check:
 
