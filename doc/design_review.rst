@@ -318,16 +318,18 @@ without a run are open.
        alone: ``host_clk`` ended at 339.5 to 384.6 ps, but ``mrg_clk`` at 426.3 to
        545.5 ps, since the 71 copies and 169 upsized drivers load the tree's upper
        nets, which the balance can only delay. The fix at the cause is a tree built
-       with the leaf limits rather than split after it.
-     - The clock tree stage's register range, and ``check-skew`` on top-route-12
+       with the leaf limits rather than split after it. On top-route-13 the registers
+       spread from 435.0 to 504.6 ps at SS at the clock tree stage, and ``check-skew``
+       read 100.1 ps at SS across the levels against 100 ps.
+     - The clock tree stage's register range, and ``check-skew`` on top-route-13
    * - C17
      - The output FIFO's write clock groups were hung at -50.2 to -70.5 ps and hung
        again after the split at -23.5 to -44.8 ps, since the registers' mean had moved
        late, and their groups end at -35.2, -19.8, -32.6 and -22.8 ps at SS against
        -60 ps within 20 (top-route-12's clock tree).
      - High
-     - Open, with C16.
-     - ``check-schedule`` on top-route-12
+     - Met on top-route-13 (-51.5 to -70.1 ps at SS); the cause stands with C16.
+     - ``check-schedule`` on top-route-13
    * - C18
      - The distribution balances its branches at SS only. Below the muxes the
        ``host_clk`` and ``mrg_clk`` trees moved from 2.6 ps apart at SS to 19.6 ps at
@@ -361,4 +363,15 @@ without a run are open.
      - The hang tries only tree nets behind the pin's own head in the netlist (the
        first cell above it that is not a buffer or an inverter), at both levels, and
        the clock tree stage fails if a scheduled pin ends behind another head.
-     - Sign-off ``equiv`` and ``gatesim`` on the next run at both levels
+     - Sign-off ``equiv`` and ``gatesim`` pass on part-route-12 and top-route-13,
+       whose clock tree stage logged all 12 scheduled pins behind their own heads
+   * - C22
+     - The buffer ECO repairs slew with ``repair_design``, which leaves clock nets alone,
+       and the swap ECO's faster driver does not help where the wire makes the slew. On
+       top-route-13 a leaf-split buffer 196 um from its driver read 355 ps at its input
+       against sign-off's 320 ps.
+     - High
+     - The clock slew stage (``7_5_clock_slew``) puts a repeater in front of clock pins
+       over 310 ps on the routed database and fails if a pin stays over. The split
+       that places copies far from their driver stands with C16.
+     - Sign-off ``electrical`` on top-route-13 after the stage
