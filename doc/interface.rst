@@ -351,9 +351,8 @@ disabled or flushing are not counted. The loss count survives a ``mrg_rst_n`` or
 flush, with the count of a loss record that the flush discards from the slot queue or
 the stream FIFO, and is cleared by ``ch_rst_n``. A loss record that the top has already
 read from the stream FIFO when a merge reset or host flush clears the top's stages is
-lost with its count, and at the partition's port a loss record taken among the last
-three words before a flush is reported again after it. When a flush overlaps a
-``ch_rst_n`` reset, the flush record carries the flush's cause.
+lost with its count. When a flush overlaps a ``ch_rst_n`` reset, the flush record
+carries the flush's cause.
 
 Across subchannels, lanes leave in order of stream time, with ties in any order. The
 words that a subchannel sends after it joins the merge can carry stream times up to 16

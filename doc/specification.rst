@@ -376,12 +376,15 @@ flush or config record that finds no room waits for it, and carries the time at 
 it is queued. A config record that a newer one replaces before it is queued is counted
 as dropped. A flush that discards a loss record from the slot queue or the stream FIFO
 adds its count back, so the next loss record reports it with any new drops. For the
-stream FIFO the packer holds the word index and count of the last two loss records
-written that the read side has not been seen to take. A record counts as taken once
-the read mark is four words past it, because the read side holds up to three fetched
-words that a flush discards. A loss record written while both entries are held adds its
-count to the newer entry, which keeps its own index, so a flush then never gives back
-the count of a record that was taken, but can miss part of the count.
+stream FIFO the packer keeps the sum of the counts of the loss records that it has
+written, and the read side keeps the sum of the counts of the loss records that the
+port has handed over whole. At a flush the packer gives back the difference, however
+many loss records it covers, and sets its own sum to the read side's. A loss record
+that the flush cuts after its first slot left the port counts as not handed over.
+Both sums are 24 bits wide and are cleared only by ``ch_rst_n``. The read side's sum
+crosses to ``ch_clk`` without a synchronizer: it stops changing once the flush request
+holds the read side empty, and the packer takes it only while its flush lasts, at least
+two ``ch_clk`` cycles after the synchronized request.
 
 The packer writes at most one FIFO word per cycle. It writes a word when the queue
 holds three slots or more, or when the oldest queued slot has waited four cycles, in
@@ -427,11 +430,10 @@ Stream FIFO
 Two ``fakeregfile_128x64`` macros side by side hold 128 words of 128 bits, written on
 ``ch_clk`` and read on ``mrg_clk``. Pointers are 8-bit Gray counts and cross through
 two-flop synchronizers. The read side fetches the head word into a register that
-drives ``strm_data`` and ``strm_valid``. The write side also keeps a read mark for the
-packer's loss records. The mark follows the synchronized read pointer only forward and
-within the written words, and takes a jump of eight or more only when the next sample
-agrees, so the read pointer's reset at a flush or ``mrg_rst_n``, which reaches the write
-side before the flush does, does not move it.
+drives ``strm_data`` and ``strm_valid``. The read side also sums the loss counts of
+the words that leave the port. It finds a loss record where the word header's first
+record starts, and at slot 2 when a record of two slots starts at slot 0, and counts a
+record that starts at slot 2 when the next word leaves.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~

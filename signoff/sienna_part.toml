@@ -126,6 +126,11 @@ reason = "set with each watcher request and held until its acknowledge returns; 
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_strm_fifo.loss_taken[*]_reg"]
+reason = "sum of the loss counts that the port has handed over; it stops changing once a flush request holds the read side empty, and the packer takes it only while its flush lasts, from two ch_clk cycles after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
 from = ["pcfg_data"]
 reason = "configuration image, copied when the synchronized generation changes or a synchronized watcher request finds the copy old, and applied after two more stable cycles; the top holds it for 16 ns after each change"
 

@@ -28,6 +28,7 @@ module sienna_tb;
   localparam int P_LIMIT_NS = 14;
   localparam int P_CUTS = 15;
   localparam int P_HELD = 16;
+  localparam int P_PROBE = 17;
   localparam int OP_DRIVE = 1;
   localparam int OP_STOP = 2;
 
@@ -1220,6 +1221,231 @@ module sienna_tb;
     mrg_release_time = $realtime;
   end
 
+  // Stream port of a second partition under the bench's control
+  // The top drives strm_ready of its own partitions, so a flush at a chosen word of a partition's stream is tested
+  // on this copy, in the runs whose case asks for it. Each round offers two one-sample commands a cycle for 150
+  // cycles with strm_ready low, so that drops and loss records fill the slot queue and the stream FIFO. The port then
+  // hands over a set number of words, and four cycles later host_flush or mrg_rst_n flushes the partition. The loss
+  // records of every round must count the drops of the round without a flush.
+  localparam int PROBE_ROUNDS = 15;
+  localparam int PROBE_LOAD = 150;
+  localparam int PROBE_NONE = 0;
+  localparam int PROBE_HOST = 1;
+  localparam int PROBE_MERGE = 2;
+  localparam int PROBE_WORDS [PROBE_ROUNDS] = '{0, 0, 4, 8, 64, 128, 132, 136, 0, 4, 8, 64, 128, 132, 136};
+  localparam int PROBE_FLUSH [PROBE_ROUNDS] = '{PROBE_NONE, PROBE_HOST, PROBE_HOST, PROBE_HOST, PROBE_HOST,
+                                                PROBE_HOST, PROBE_HOST, PROBE_HOST, PROBE_MERGE, PROBE_MERGE,
+                                                PROBE_MERGE, PROBE_MERGE, PROBE_MERGE, PROBE_MERGE, PROBE_MERGE};
+
+  logic         probe_ch_clk;
+  logic         probe_mrg_clk;
+  logic         probe_ch_rst_n;
+  logic         probe_mrg_rst_n;
+  logic [31:0]  probe_ca;
+  logic [127:0] probe_data;
+  logic         probe_valid;
+  logic         probe_ready;
+  logic         probe_flush;
+  logic [31:0]  probe_ts;
+  logic [31:0]  probe_ts_gray;
+  logic         probe_live;
+  logic         probe_flushing;
+  logic [3:0]   probe_scan_out;
+  bit           probe_done;
+
+  // Configuration image: enabled, RL 40 and WL 38, the timing registers at their defaults
+  sienna_part u_probe (
+    .ch_clk       (probe_ch_clk),
+    .ch_rst_n     (probe_ch_rst_n),
+    .phy_dq       (128'd0),
+    .phy_dq_valid (1'b0),
+    .phy_ca       (probe_ca),
+    .mrg_clk      (probe_mrg_clk),
+    .mrg_rst_n    (probe_mrg_rst_n),
+    .strm_data    (probe_data),
+    .strm_valid   (probe_valid),
+    .strm_ready   (probe_ready),
+    .ts_gray      (probe_ts_gray),
+    .pcfg_data    ({2'd0, 10'd590, 10'd98, 10'd15, 2'd0, 10'd64, 10'd32, 10'd32, 16'd0, 8'd38, 8'd40, 32'd1}),
+    .pcfg_gen     (4'd0),
+    .host_flush   (probe_flush),
+    .stat_live    (probe_live),
+    .stat_flushing(probe_flushing),
+    .scan_clk     (1'b0),
+    .scan_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (4'd0),
+    .scan_out     (probe_scan_out)
+  );
+
+  initial begin
+    probe_ch_clk = 1'b0;
+    probe_mrg_clk = 1'b0;
+    probe_ch_rst_n = 1'b0;
+    probe_mrg_rst_n = 1'b0;
+    probe_ca = 32'hFFFF_FFFF;
+    probe_ready = 1'b0;
+    probe_flush = 1'b0;
+    probe_done = 1'b0;
+    wait (loaded);
+    if (params[P_PROBE] == 0) begin
+      probe_done = 1'b1;
+    end else begin
+      fork
+        forever #0.5 probe_ch_clk = ~probe_ch_clk;
+        begin
+          #0.237;
+          forever #0.5 probe_mrg_clk = ~probe_mrg_clk;
+        end
+      join_none
+    end
+  end
+
+  // Timestamp counter as the top runs it
+  always @(posedge probe_mrg_clk) begin
+    if (!probe_mrg_rst_n) begin
+      probe_ts <= 32'd0;
+      probe_ts_gray <= 32'd0;
+    end else begin
+      probe_ts <= probe_ts + 32'd1;
+      probe_ts_gray <= (probe_ts + 32'd1) ^ ((probe_ts + 32'd1) >> 1);
+    end
+  end
+
+  // Count the loss records that the port hands over whole
+  int          probe_seen;
+  int          probe_length;
+  logic [3:0]  probe_type;
+  logic [15:0] probe_count;
+  longint      probe_total;
+  int          probe_losses;
+  longint      probe_last_record;
+  longint      probe_cycle;
+
+  task automatic probe_slot(input logic [31:0] slot);
+    if (probe_seen == 0) begin
+      probe_type = slot[31:28];
+      probe_count = slot[15:0];
+      probe_length = (probe_type == 4'd2) ? 3 : 2;
+    end else if (probe_seen == 1 && probe_type == 4'd3) begin
+      probe_length = 2 + $countones(slot[15:0]);
+    end
+    probe_seen++;
+    if (probe_seen == probe_length) begin
+      if (probe_type == 4'd5) begin
+        probe_total += longint'(probe_count);
+        probe_losses++;
+      end
+      probe_seen = 0;
+    end
+  endtask
+
+  task automatic probe_word(input logic [127:0] word);
+    int first;
+    int position;
+    if (word[27:26] != 2'd0) return;
+    first = int'(word[29:28]);
+    position = 0;
+    while (position < first && probe_seen != 0) begin
+      probe_slot(word[32 * position + 32 +: 32]);
+      position++;
+    end
+
+    // A record still open where the next one starts was cut by a flush
+    if (probe_seen != 0 && first < 3) probe_seen = 0;
+    for (position = first; position < 3; position++) begin
+      if (probe_seen != 0 || word[32 * position + 32 +: 32] != 32'd0) probe_slot(word[32 * position + 32 +: 32]);
+    end
+    probe_last_record = probe_cycle;
+  endtask
+
+  always @(posedge probe_mrg_clk) begin
+    probe_cycle <= probe_cycle + 1;
+    if (probe_valid && probe_ready) probe_word(probe_data);
+  end
+
+  // Return away from the edge, so that the inputs change between edges
+  task automatic probe_wait(input int cycles);
+    repeat (cycles) @(posedge probe_mrg_clk);
+    #0.1;
+  endtask
+
+  // Offer two one-sample MPCs a cycle, rank 0 in sample 0 and rank 1 in sample 1
+  task automatic probe_load();
+    for (int index = 0; index < PROBE_LOAD; index++) begin
+      @(negedge probe_ch_clk);
+      probe_ca = {2'b01, 14'(5'b01111 | (14'(8'(2 * index + 1)) << 5)), 2'b10, 14'(5'b01111 | (14'(8'(2 * index)) << 5))};
+    end
+    @(negedge probe_ch_clk);
+    probe_ca = 32'hFFFF_FFFF;
+  endtask
+
+  initial begin
+    longint reference;
+    int     reference_losses;
+    probe_cycle = 0;
+    probe_seen = 0;
+    probe_total = 0;
+    probe_losses = 0;
+    probe_last_record = 0;
+    wait (loaded);
+    if (params[P_PROBE] != 0) begin
+      #20;
+      probe_mrg_rst_n = 1'b1;
+      #5;
+      probe_ch_rst_n = 1'b1;
+      probe_ready = 1'b1;
+      probe_wait(200);
+      reference = 0;
+      reference_losses = 0;
+      for (int round = 0; round < PROBE_ROUNDS && !failed; round++) begin
+        probe_seen = 0;
+        probe_total = 0;
+        probe_losses = 0;
+        probe_ready = 1'b0;
+        probe_load();
+        probe_wait(1);
+        if (PROBE_FLUSH[round] != PROBE_NONE) begin
+          probe_ready = 1'b1;
+          probe_wait(PROBE_WORDS[round]);
+          probe_ready = 1'b0;
+          probe_wait(4);
+          if (PROBE_FLUSH[round] == PROBE_HOST) begin
+            probe_flush = 1'b1;
+            probe_wait(2);
+            probe_flush = 1'b0;
+          end else begin
+            probe_mrg_rst_n = 1'b0;
+            probe_wait(3);
+            probe_mrg_rst_n = 1'b1;
+          end
+        end
+
+        // Drain until 40 cycles pass without a word of records
+        probe_ready = 1'b1;
+        probe_wait(40);
+        while (probe_cycle - probe_last_record < 40) probe_wait(1);
+        probe_wait(20);
+        $display("probe round %0d: %0d words, flush %0d: %0d drops in %0d loss records", round, PROBE_WORDS[round],
+                 PROBE_FLUSH[round], probe_total, probe_losses);
+        if (PROBE_FLUSH[round] == PROBE_NONE) begin
+          reference = probe_total;
+          reference_losses = probe_losses;
+          if (reference_losses < 100) begin
+            fail($sformatf("probe: the round without a flush gave %0d loss records, so the case did not arise",
+                           reference_losses));
+          end
+        end else if (probe_total != reference) begin
+          string flush_name;
+          flush_name = (PROBE_FLUSH[round] == PROBE_HOST) ? "host flush" : "merge reset";
+          fail($sformatf("probe: after %0d words and a %s, the loss records count %0d drops, without a flush %0d",
+                         PROBE_WORDS[round], flush_name, probe_total, reference));
+        end
+      end
+      probe_done = 1'b1;
+    end
+  end
+
   // End of the run
   function automatic int unmatched(input int s, input int g, output logic [127:0] first);
     int count;
@@ -1255,6 +1481,7 @@ module sienna_tb;
     int           left;
     wait (loaded);
     wait (end_seen);
+    wait (probe_done);
     quiet_since = longint'($time);
     forever begin
       @(posedge host_clk);

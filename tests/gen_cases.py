@@ -29,6 +29,7 @@ READY_LOW, READY_HIGH, READY_DRAIN, READY_RANDOM = 0, 1, 2, 3
 P_CH_PERIOD, P_CH_OFFSET, P_MRG_PERIOD, P_MRG_OFFSET = 0, 4, 8, 9
 P_HOST_PERIOD, P_HOST_OFFSET, P_MODE, P_FIGURE_CYCLES, P_LIMIT_NS, P_CUTS = 10, 11, 12, 13, 14, 15
 P_HELD = 16
+P_PROBE = 17
 MODE_LOSSY, MODE_FIGURES = 1, 2
 
 # Expected entry flags
@@ -267,6 +268,7 @@ class Run:
         self.cuts = 0
         self.held = 0
         self.limit_ns = None
+        self.probe = False
         self.edges = None
         self.soft = False
         for s in range(4):
@@ -727,6 +729,8 @@ class Run:
         params[P_CUTS] = self.cuts
         if self.held:
             params[P_HELD] = self.held
+        if self.probe:
+            params[P_PROBE] = 1
         lines = [HEADER, "// code arg time_ps data"]
         for index, value in sorted(params.items()):
             lines.append("%02x%02x%012x%016x" % (EV_PARAM, index, 0, value))
@@ -1285,6 +1289,8 @@ def clock_stop():
 
 def overload():
     run = Run("overload", 4000, lossy=True, seed=53)
+    # The bench's own partition copy takes flushes at chosen words of its stream beside this run
+    run.probe = True
     run.ready(run.sample_time(0, 600), READY_RANDOM)
     run.ready(run.sample_time(0, 1400), READY_HIGH)
     for s in range(4):

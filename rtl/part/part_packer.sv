@@ -42,8 +42,7 @@ module part_packer (
   output logic         wr_en,
   output logic [127:0] wr_data,
   input  logic         wr_full,
-  input  logic [7:0]   wr_count,
-  input  logic [7:0]   rd_mark
+  input  logic [23:0]  port_loss_sum
 );
 
   localparam int SLOTS = 48;
@@ -53,7 +52,6 @@ module part_packer (
   localparam int SETTLE_CYCLES = 16;
   localparam int SWEEP_TAIL = 3;
   localparam int STOP_WINDOW = 64;
-  localparam int LOSS_ENTRIES = 2;
 
   localparam logic [3:0] TYPE_COMMAND = 4'd1;
   localparam logic [3:0] TYPE_COMMAND_ROW = 4'd2;
@@ -178,12 +176,9 @@ module part_packer (
   logic        lost_deferred;
   logic        settle_release;
   logic [7:0]  lost_counted;
-  logic [15:0] loss_written;
-  logic        loss_entry_valid [LOSS_ENTRIES];
-  logic [7:0]  loss_entry_word [LOSS_ENTRIES];
-  logic [15:0] loss_entry_count [LOSS_ENTRIES];
-  logic        loss_entry_kept [LOSS_ENTRIES];
-  logic [15:0] loss_unread;
+  logic [23:0] loss_written_sum;
+  logic [23:0] loss_unread;
+  logic [15:0] loss_unread_count;
   logic [15:0] loss_returned;
   logic        config_pending;
   logic [3:0]  config_gen;
@@ -485,61 +480,23 @@ module part_packer (
   assign loss_written_third = loss_sent[2] ? wr_data[111:96] : 16'd0;
   assign loss_queued_now = loss_queued + loss_taken_value - loss_written_first - loss_written_third;
 
-  // Track the loss records written to the stream FIFO until the read side is seen past their word.
-  // A record written while both entries are held adds its count to the newer entry, which keeps its own word,
-  // so a flush may then miss that count, but never gives it back after the record was read.
-  assign loss_written = add_loss(loss_written_first, loss_written_third);
-
-  // The read side fetches up to three words ahead of the port, and a flush discards those, so a record counts as read
-  // only once three more words have been fetched behind it.
-  for (genvar entry = 0; entry < LOSS_ENTRIES; entry++) begin : g_loss_entry
-    logic [7:0] read_ahead;
-    logic [7:0] write_ahead;
-
-    assign read_ahead = rd_mark - loss_entry_word[entry];
-    assign write_ahead = wr_count - loss_entry_word[entry];
-    assign loss_entry_kept[entry] = loss_entry_valid[entry] && ((read_ahead < 8'd4) || (read_ahead > write_ahead));
-  end
-
+  // Sum the loss counts written to the stream FIFO. A flush discards every word that the port has not handed over,
+  // so it gives back the written sum less the port's sum, which holds still while the flush lasts.
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      for (int entry = 0; entry < LOSS_ENTRIES; entry++) begin
-        loss_entry_valid[entry] <= 1'b0;
-        loss_entry_word[entry] <= 8'd0;
-        loss_entry_count[entry] <= 16'd0;
-      end
+    if (rst) begin
+      loss_written_sum <= 24'd0;
+    end else if (flush) begin
+      loss_written_sum <= port_loss_sum;
     end else begin
-      if (loss_entry_kept[0]) begin
-        loss_entry_valid[0] <= 1'b1;
-        loss_entry_valid[1] <= loss_entry_kept[1] || (loss_sent != 3'd0);
-        if (loss_entry_kept[1]) begin
-          if (loss_sent != 3'd0) begin
-            loss_entry_count[1] <= add_loss(loss_entry_count[1], loss_written);
-          end
-        end else begin
-          loss_entry_word[1] <= wr_count;
-          loss_entry_count[1] <= loss_written;
-        end
-      end else begin
-        loss_entry_valid[0] <= loss_entry_kept[1] || (loss_sent != 3'd0);
-        loss_entry_valid[1] <= loss_entry_kept[1] && (loss_sent != 3'd0);
-        if (loss_entry_kept[1]) begin
-          loss_entry_word[0] <= loss_entry_word[1];
-          loss_entry_count[0] <= loss_entry_count[1];
-          loss_entry_word[1] <= wr_count;
-          loss_entry_count[1] <= loss_written;
-        end else begin
-          loss_entry_word[0] <= wr_count;
-          loss_entry_count[0] <= loss_written;
-        end
-      end
+      loss_written_sum <= loss_written_sum + {8'd0, loss_written_first} + {8'd0, loss_written_third};
     end
   end
 
   // Give back at a flush the counts of the queued loss records, of one in the word that the flush keeps from being written,
-  // and of those in the stream FIFO that the read side has not been seen to take
-  assign loss_unread = add_loss(loss_entry_kept[0] ? loss_entry_count[0] : 16'd0, loss_entry_kept[1] ? loss_entry_count[1] : 16'd0);
-  assign loss_returned = add_loss(loss_queued + loss_taken_value, loss_unread);
+  // and of those in the stream FIFO
+  assign loss_unread = loss_written_sum - port_loss_sum;
+  assign loss_unread_count = (loss_unread[23:16] != 8'd0) ? 16'hFFFF : loss_unread[15:0];
+  assign loss_returned = add_loss(loss_queued + loss_taken_value, loss_unread_count);
 
   // Add the previous cycle's drops and any count taken back to the loss count here, off the acceptance path.
   // Drops and purges while the writes are held after a move of the timestamp wait in settle_lost, because a flush may follow and discard them.

@@ -7,14 +7,14 @@ module part_strm_fifo (
   input  logic         wr_en,
   input  logic [127:0] wr_data,
   output logic         wr_full,
-  output logic [7:0]   wr_count,
-  output logic [7:0]   rd_mark,
   input  logic         rd_clk,
   input  logic         rd_rst,
   input  logic         rd_flush,
+  input  logic         rd_ch_rst,
   input  logic         strm_ready,
   output logic [127:0] strm_data,
   output logic         strm_valid,
+  output logic [23:0]  rd_loss_sum,
   output logic         rd_holding
 );
 
@@ -37,11 +37,6 @@ module part_strm_fifo (
   logic [7:0]   read_gray_seen;
   logic [7:0]   read_count_seen;
   logic [7:0]   occupancy;
-  logic [7:0]   read_count_last;
-  logic [7:0]   mark_ahead;
-  logic [7:0]   mark_room;
-  logic [7:0]   read_step;
-  logic         mark_moves;
 
   logic [7:0]   read_count;
   logic [7:0]   read_gray;
@@ -59,6 +54,16 @@ module part_strm_fifo (
   logic         load_skid;
   logic         head_clk;
   logic         skid_clk;
+  logic         head_records;
+  logic [1:0]   head_first;
+  logic [31:0]  first_slot;
+  logic         first_short;
+  logic         first_loss;
+  logic         third_loss;
+  logic [15:0]  head_done;
+  logic [15:0]  head_open;
+  logic [15:0]  loss_open;
+  logic [23:0]  loss_taken;
 
   // Count the written words, with a Gray copy for the read side
   assign write_now = wr_en && !wr_flush;
@@ -91,26 +96,6 @@ module part_strm_fifo (
   end
 
   assign occupancy = write_next - read_count_seen;
-
-  // Follow the read count with a mark that only moves forward within the written words.
-  // A read-side flush or reset clears the read count before the write side flushes, and that jump, or a value
-  // seen while its bits change, must not mark unread words as read. A large step is taken only once the
-  // next sample agrees with it, and a step to zero only when it is short or nothing is left to read.
-  assign mark_ahead = read_count_seen - rd_mark;
-  assign mark_room = write_count - rd_mark;
-  assign read_step = read_count_seen - read_count_last;
-  assign mark_moves = (mark_ahead <= mark_room) && ((mark_ahead < 8'd8) || ((read_count_seen != 8'd0) ? (read_step < 8'd8) : (write_count == 8'd0)));
-
-  always_ff @(posedge wr_clk) begin
-    read_count_last <= read_count_seen;
-    if (wr_rst || wr_flush) begin
-      rd_mark <= 8'd0;
-    end else if (mark_moves) begin
-      rd_mark <= read_count_seen;
-    end
-  end
-
-  assign wr_count = write_count;
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst || wr_flush) begin
@@ -199,6 +184,50 @@ module part_strm_fifo (
   always_ff @(posedge skid_clk) begin
     skid_data <= macro_data;
   end
+
+  // Find the loss records in the head word: one may start at the first record's slot, and another at slot 2
+  // when the first record takes the two slots from slot 0
+  assign head_records = strm_data[27:26] == 2'd0;
+  assign head_first = strm_data[29:28];
+
+  always_comb begin
+    case (head_first)
+      2'd0: first_slot = strm_data[63:32];
+      2'd1: first_slot = strm_data[95:64];
+      2'd2: first_slot = strm_data[127:96];
+      default: first_slot = 32'd0;
+    endcase
+  end
+
+  assign first_short = (head_first == 2'd0) && ((strm_data[63:60] == 4'd3) ? (strm_data[79:64] == 16'd0) : (strm_data[63:60] != 4'd2));
+  assign first_loss = head_records && (head_first != 2'd3) && (first_slot[31:28] == 4'd5);
+  assign third_loss = head_records && first_short && (strm_data[127:124] == 4'd5);
+
+  // A loss record that starts at slot 2 ends in the next word
+  assign head_done = (first_loss && (head_first != 2'd2)) ? first_slot[15:0] : 16'd0;
+  assign head_open = (first_loss && (head_first == 2'd2)) ? first_slot[15:0] : third_loss ? strm_data[111:96] : 16'd0;
+
+  // Sum the loss counts of the loss records handed over whole at the port.
+  // The packer gives back at a flush what it wrote beyond this sum, so a record cut by the flush counts as not taken.
+  // The sum is cleared only with ch_rst_n, and it holds still from a flush request until the ch_clk side has flushed,
+  // because the read side is kept empty meanwhile.
+  always_ff @(posedge rd_clk) begin
+    if (rd_ch_rst) begin
+      loss_taken <= 24'd0;
+    end else if (pop) begin
+      loss_taken <= loss_taken + {8'd0, head_done} + {8'd0, loss_open};
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_ch_rst || rd_rst || rd_flush) begin
+      loss_open <= 16'd0;
+    end else if (pop) begin
+      loss_open <= head_open;
+    end
+  end
+
+  assign rd_loss_sum = loss_taken;
 
   assign rd_holding = !empty || macro_valid || skid_valid || strm_valid;
 

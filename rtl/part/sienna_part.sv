@@ -122,8 +122,7 @@ module sienna_part #(
   logic         wr_en;
   logic [127:0] wr_data;
   logic         wr_full;
-  logic [7:0]   strm_written;
-  logic [7:0]   strm_read;
+  logic [23:0]  strm_loss_sum;
 
   // Select scan_clk at both clock roots in test mode
   sienna_clk_mux u_ch_clk_mux (
@@ -358,8 +357,7 @@ module sienna_part #(
     .wr_en         (wr_en),
     .wr_data       (wr_data),
     .wr_full       (wr_full),
-    .wr_count      (strm_written),
-    .rd_mark       (strm_read)
+    .port_loss_sum (strm_loss_sum)
   );
 
   // Carry the words to mrg_clk
@@ -371,14 +369,14 @@ module sienna_part #(
     .wr_en     (wr_en),
     .wr_data   (wr_data),
     .wr_full   (wr_full),
-    .wr_count  (strm_written),
-    .rd_mark   (strm_read),
     .rd_clk    (mrg_clk_muxed),
     .rd_rst    (mrg_rst),
     .rd_flush  (rd_flush),
+    .rd_ch_rst (ch_rst_seen),
     .strm_ready(strm_ready),
     .strm_data (strm_data),
     .strm_valid(strm_valid),
+    .rd_loss_sum(strm_loss_sum),
     .rd_holding(rd_holding)
   );
 
