@@ -323,6 +323,8 @@ out inverted. Each level orders its scan flops tree by tree, the smaller clock t
 first and each tree in serpentine stripes from north to south, and cuts that order into
 chains of equal length. One chain of each level therefore passes from one tree to the
 other, and a lockup latch (``DLLx1``) on the first tree's clock sits at that crossing.
+Once its clock tree is built, the partition orders each chain again clock net by clock
+net, keeping each chain's flops and length.
 The chains below were traced in release-4's final databases (c9731a2), from each
 ``scan_in`` to its ``scan_out``.
 

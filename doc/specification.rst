@@ -644,6 +644,14 @@ One chain per level therefore passes from one clock tree to the other. A lockup 
 cycle, so skew between the trees cannot break the shift. Falling-edge flops would lead
 their chain, but neither level has any.
 
+In the partition, the clock tree stage orders each chain again once the tree is built,
+between its ports and its lockup latch: the flops of one clock net after another, the
+nearest net first and the nearest flop first within it. Neighbours on one clock net
+shift with no hold repair, while a hop between clock nets often needs hold buffers at
+its scan input. The chains keep their flops, lockup latch and lengths, so the length
+and polarity below stand, but ``reports/scan_chains.rpt`` gives the first and last
+flops of the placed order and the clock tree stage's log the new one.
+
 ===========  ==================  ======  =======  ======================================  =========
 Level        Ports               Chains  Length   Lockup latch                            Output
 ===========  ==================  ======  =======  ======================================  =========

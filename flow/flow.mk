@@ -252,10 +252,10 @@ $(PART_BUILD)/5_place.odb: $(PART_BUILD)/5_place.hash
 PART_LATE_SHARED := $(PART_SHARED) flow/scripts/load_corners.tcl $(PART_FAST_LIBS)
 
 $(PART_BUILD)/6_cts.hash: $(PART_BUILD)/5_place.odb part-force
-	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/cts.tcl flow/scripts/clock_root.tcl flow/scripts/clock_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/schedule.tcl flow/scripts/skew_schedule.tcl,$(PART_ENV) $(PART_LATE_ENV))
+	$(call part_hash,$< $(PART_LATE_SHARED) flow/scripts/cts.tcl flow/scripts/clock_root.tcl flow/scripts/clock_gates.tcl flow/scripts/clock_balance.tcl flow/scripts/schedule.tcl flow/scripts/skew_schedule.tcl flow/scripts/scan_reorder.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_SCAN_PORTS))
 
 $(PART_BUILD)/6_cts.odb: $(PART_BUILD)/6_cts.hash
-	$(call part_run,6_cts,env INPUT=5_place OUTPUT=6_cts $(PART_LATE) flow/scripts/cts.tcl)
+	$(call part_run,6_cts,env INPUT=5_place OUTPUT=6_cts SCAN_ORDER_PORTS="$(PART_SCAN_PORTS)" $(PART_LATE) flow/scripts/cts.tcl)
 
 # Repair hold in the shift mode on its own constraints
 $(PART_SHIFT_SEQ_LIBS): $(PART_SHIFT_LIB_DIR)/%.lib: $(PART_LIB_DIR)/%.lib

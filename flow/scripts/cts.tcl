@@ -112,6 +112,15 @@ estimate_parasitics -placement
 report_clock_skew
 schedule_report $skew_schedule
 
+# Order the scan chains clock net by clock net, where the level asks for it
+# Hops between clock nets took about two thirds of the partition's hold
+# buffers, on scan inputs (part-route-12).
+if {[info exists ::env(SCAN_ORDER_PORTS)]} {
+  source flow/scripts/scan_reorder.tcl
+  scan_order_chains $::env(SCAN_ORDER_PORTS)
+  estimate_parasitics -placement
+}
+
 # Repair setup, then hold at both corners
 # Hold keeps a margin for the difference between the placement estimate and
 # the extracted wires.
