@@ -43,15 +43,18 @@ PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # The core was sized from synthesis for 56% at the final database. Placement
 # has come out at 1.11 times the synthesized cell area (scan flops, port and
 # repair buffers), and the clock tree, hold buffers and repair after routing
-# are allowed 10% more. With the RTL frozen, the outline is held at what that
-# sizing gave (part-route-10), so that the top's floorplan and the views do
-# not move from run to run. Left empty, the width and height are sized again.
+# are allowed 10% more. The outline is held at what that sizing gave
+# (part-route-10), so that the top's floorplan and the views do not move from
+# run to run, with three rows (0.81 um) more in height since the mends of
+# part-route-12: its die of 123.12 x 160.11 um (19,713 um2) stays inside the
+# goal of 19,751 um2, the outline at 56%. Left empty, the width and height are
+# sized again.
 PART_UTILIZATION := 56
 PART_PLACE_GROWTH := 1.11
 PART_FINAL_GROWTH := 1.10
 PART_ASPECT      := 1.3
 PART_CORE_WIDTH  := 120.96
-PART_CORE_HEIGHT := 157.14
+PART_CORE_HEIGHT := 157.95
 PART_CORE_MARGIN := 1.08
 PART_MACRO_HALO_X := 3.24
 PART_MACRO_HALO_Y := 1.08
@@ -68,7 +71,11 @@ PART_MAX_LAYER  := M6
 PART_CLOCK_MIN_LAYER := M4
 
 # Placement
-PART_PLACE_DENSITY := 0.62
+# At 0.62 the cells spread over the whole core, and the timing-driven pass kept
+# about 4,500 buffers on the long nets. At 0.70 the same netlist placed with
+# 119 um2 less cell area and -94 ps of setup against -293 ps, on the core of
+# part-route-12.
+PART_PLACE_DENSITY := 0.70
 
 # Clock tree and timing repair
 # Hold is repaired with 10 ps to spare for the difference between the
@@ -76,6 +83,8 @@ PART_PLACE_DENSITY := 0.62
 # reading a few ps worse when timed flat at the top.
 PART_CLOCK_VT      := $(PART_PRIMARY)
 PART_HOLD_MARGIN_PS := 10
+# Hold repair may use the kit's HB delay cells, which the platform's list bars.
+PART_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 PART_ECO_HOLD_MARGIN_PS := 5
 # Shift-mode hold on the global routes: the margin, and what more the paths
 # ask for whose two ends the estimate places apart (flow/scripts/groute_shift.tcl).
@@ -163,6 +172,7 @@ PART_LATE_ENV = \
   CLOCK_PORTS="ch_clk mrg_clk" \
   CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_$(PART_CLOCK_VT) \
   CLOCK_GATE_LIMIT=64 \
+  HOLD_CELLS="$(PART_HOLD_CELLS)" \
   FILL_CELLS="$(PART_FILL_CELLS)"
 
 PART_YOSYS    = env $(PART_ENV) taskset -c $(PART_CPUS) yosys -q -c

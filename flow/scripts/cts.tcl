@@ -125,7 +125,9 @@ if {[info exists ::env(SCAN_ORDER_PORTS)]} {
 # Hold keeps a margin for the difference between the placement estimate and
 # the extracted wires.
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+hold_cells_free
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+hold_cells_bar
 detailed_placement
 mirror_cells
 if {[catch {check_placement -verbose} message]} {

@@ -61,7 +61,9 @@ if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < $::env(ECO_HOLD_MARGIN_PS) || $
     repair_design
     set_max_transition 1e6 [current_design]
   }
+  hold_cells_free
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 20
+  hold_cells_bar
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -44,7 +44,9 @@ if {[info exists ::env(ROUTE_MAX_WIRE_UM)] && $::env(ROUTE_MAX_WIRE_UM) ne ""} {
 }
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) {*}$wire_args
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp
+hold_cells_free
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+hold_cells_bar
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"

@@ -167,7 +167,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$full_reroute} {
     global_route -start_incremental
   }
+  hold_cells_free
   repair_timing -hold -hold_margin $::env(SHIFT_ROUTE_HOLD_MARGIN_PS) -max_buffer_percent 20
+  hold_cells_bar
   detailed_placement
   mirror_cells
   if {[catch {check_placement -verbose} message]} {

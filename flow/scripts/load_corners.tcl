@@ -13,3 +13,18 @@ foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) [expr {[info exists ::e
 }
 
 source flow/scripts/mirror.tcl
+
+# Let hold repair use the kit's delay cells where the level names them
+# The platform's list bars every cell of fractional drive, the HB delay cells
+# among them, which give more delay for their area than a BUFx2.
+proc hold_cells_free {} {
+  if {[info exists ::env(HOLD_CELLS)]} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
+}
+
+proc hold_cells_bar {} {
+  if {[info exists ::env(HOLD_CELLS)]} {
+    set_dont_use $::env(HOLD_CELLS)
+  }
+}

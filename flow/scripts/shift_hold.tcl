@@ -43,7 +43,9 @@ if {[info exists ::env(SCAN_CLOCK_BUILT)] && $::env(SCAN_CLOCK_BUILT)} {
 
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+hold_cells_free
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+hold_cells_bar
 detailed_placement
 mirror_cells
 if {[catch {check_placement -verbose} message]} {
