@@ -375,3 +375,64 @@ without a run are open.
        over 310 ps on the routed database and fails if a pin stays over. The split
        that places copies far from their driver stands with C16.
      - Sign-off ``electrical`` on top-route-13 after the stage
+
+Review of the loss count at a flush and of the partition's area
+---------------------------------------------------------------
+
+The packer's accounting of loss records across a flush was reviewed again after a
+partition driven alone lost part of its loss count at a flush, and the partition's
+floorplan after the mends of the earlier reviews took it past its utilization (L1 to L4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With ``strm_ready`` low through 150 cycles of two commands a cycle, loss records
+       reach the stream FIFO every few words. The packer kept the word and count of
+       the last two only, added later counts to the newer entry, and took them as read
+       once the read side passed that entry's word. A flush after 4 to 136 words left
+       the port reported 59 to 209 of 214 drops.
+     - High
+     - The packer sums the counts that it writes and the read side sums the counts
+       that the port hands over whole. A flush gives back the difference, however
+       many records it covers.
+     - ``overload`` (the bench's second partition, fifteen rounds)
+   * - L2
+     - A loss record that starts at slot 2 leaves the port with its count in one word
+       and its second slot in the next. A flush between the two cuts it, so the host
+       never decodes it: counting it when its first word left lost 2 drops in rounds
+       of 56 words or more before a host flush.
+     - High
+     - The read side counts such a record when its second word leaves, and forgets
+       it at a read-side flush or reset.
+     - ``overload``, the rounds of 64 to 136 words
+   * - L3
+     - The read side's sum crosses to ``ch_clk`` as 24 bits with no synchronizer. A
+       word can still leave in the cycle that the read side is cleared.
+     - Medium
+     - The sum counts that word, since the top takes it. It is still from then on,
+       because the read side stays empty until the ``ch_clk`` side has flushed, and the
+       packer takes it only while its flush lasts, at least two ``ch_clk`` cycles
+       after the synchronized request. It is listed as a qualified crossing. Its
+       path, about 700 ps of arithmetic, missed the 1,000 ps bound of every crossing
+       by 174.8 ps in part-route-13 once shift-mode hold repair put delay cells on it.
+       A bound of its own, or a register ahead of the subtraction, is open.
+     - ``overload``, the rounds with a merge reset. Sign-off ``crossings`` has not run
+       on a netlist with the sum
+   * - L4
+     - On the frozen core the mended RTL reached 59.11% against 56% within 2 points.
+       Two thirds of the hold buffers sat at scan inputs, on chain hops between clock
+       nets, and the sparse placement buffered long nets.
+     - Medium
+     - Chains ordered clock net by clock net after the tree, placement density 0.70,
+       the kit's HB delay cells for hold repair, and three more rows: the die of
+       123.12 x 160.11 um stays inside the goal of 19,751 um2. The top's band above
+       the partitions loses 0.81 um at its next layout.
+     - ``scripts/utilization.py`` on part-route-13's routed database (57.64%) and the
+       floorplan check on its placement (57.9% projected)

@@ -564,3 +564,13 @@ The README's earlier figures and the long form of its open items are kept in
      - 0
      - 0
      - 4,296.8
+   * - part-route-13
+     - sienna_part
+     - 1e00d0d (the loss sum of 09b7eb1, scan order by clock net, density 0.70, HB hold cells, three more rows), ``make build/sienna_part/9_final.odb`` on eight threads
+     - routed and swapped, the buffer ECO's reroute not finished; not signed off; utilization 57.64%, hold buffers 2.27%; 53 pins over the 320 ps slew limit
+     - -174.8 (1,000 ps bound of the loss sum's crossing); -33.0 on ``ch_clk`` (func, SS, the flow's extraction)
+     -
+     - +5.7 (fast)
+     - 0
+     - 0
+     - 7,280.7

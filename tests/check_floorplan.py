@@ -13,10 +13,11 @@ from scan_trace import check_chains, read_listing  # noqa: E402
 # Targets
 UTILIZATION_PCT = 56.0
 # Placement leaves the clock tree, hold buffers and repair after routing to
-# come, allowed 10% of the standard-cell area. The projected final figure must
-# lie within 2 points of 56%, about 6% of the cell area either way, so any
-# growth from 4% to 16% still meets the target.
-GROWTH_AFTER_PLACEMENT = 0.10
+# come. With the scan chains ordered by clock net and the HB delay cells for
+# hold, part-route-13 grew 8.2% from placement to its routed database (6,729.3
+# to 7,280.7 um2), and the projection allows 9%. The projected final figure must
+# lie within 2 points of 56%, about 6% of the cell area either way.
+GROWTH_AFTER_PLACEMENT = 0.09
 UTILIZATION_TOLERANCE_PCT = 2.0
 HALO_UM = 1.08
 HOLD_BUFFERS_PER_INPUT = 5

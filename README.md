@@ -11,20 +11,24 @@ review or a failing test, named in its commit message.
 
 ![The top level of top-route-13 with its four partitions u_part0 to u_part3 on the south edge and the eight output FIFO macros above them](runs/sienna_top_final.png)
 
-Nine defects seen at the ports were mended at their cause after the last layouts (the
-[Mends after the last layout](#mends-after-the-last-layout) section lists them), and
-both levels were laid out again on the mended RTL. The partition is signed off:
-part-route-12 (84556e8) ends SIGNOFF PASS. The top is not signed off: top-route-13
-(8c5674e, with the clock slew stage of 5dfb5ce) ends SIGNOFF OPEN, with 28 checks
-passing and only the `tool:` row of the PHY input budgets open (see
-[Open items](#open-items)). Of the project's own checks, the `mrg_clk` skew across the
-levels misses by 0.1 ps at SS and the partition's utilization by 1.1 points.
+Ten defects seen at the ports were mended at their cause after the last layouts (the
+[Mends after the last layout](#mends-after-the-last-layout) section lists them). The
+last one, a flush that lost the counts of loss records still in the stream FIFO, was
+mended at 09b7eb1, after both levels had been laid out. Neither level is signed off at
+the present RTL. The partition's layout of it, part-route-13 (1e00d0d), brings the
+utilization back to 57.64% but misses setup by 33.0 ps on `ch_clk` and by 174.8 ps on
+the bound of one clock-domain crossing, and 53 pins are over the slew limit, so it was
+not signed off. The top has not been laid out on it. The last sign-offs stand for the
+RTL before that mend: part-route-12 (84556e8) ended SIGNOFF PASS, and top-route-13
+(8c5674e, with the clock slew stage of 5dfb5ce) SIGNOFF OPEN, with 28 checks passing and
+only the `tool:` row of the PHY input budgets open (see [Open items](#open-items)).
 
 ## Targets and results
 
 Each figure comes from the run and commit named beside it. Rows whose commit is 108c53a
-or earlier describe the RTL before the mends, and stand until the layout of the mended
-RTL replaces them. The table of runs is
+or earlier describe the RTL before the mends, and rows of part-route-12 and top-route-13
+describe the RTL before the loss-sum mend of 09b7eb1; each stands until a layout of the
+present RTL replaces it. The table of runs is
 [Runs](runs/runs.rst), and `runs/` holds a record of each run. Earlier figures and the
 long form of the open items are kept in [Status and results history](runs/history.rst).
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the setup
@@ -34,7 +38,7 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Setup, partition | WNS >= 0 | +1.3 ps at SS on extracted wires, +238.1 ps at TT, +315.8 ps at FF, +4.47 ns in the shift mode (part-route-11: +9.4 ps at SS) | part-route-12 (`signoff run --record`, SIGNOFF PASS) | 84556e8 | met |
+| Setup, partition | WNS >= 0 | part-route-13, the flow's extraction after its swaps: -33.0 ps on `ch_clk` and -174.8 ps on the 1,000 ps bound of the loss sum's crossing (not signed off). part-route-12: +1.3 ps at SS on extracted wires, +238.1 ps at TT, +315.8 ps at FF, +4.47 ns in the shift mode | part-route-13; part-route-12 (`signoff run --record`, SIGNOFF PASS) | 1e00d0d; 84556e8 | open at the present RTL |
 | Hold, partition | >= 0 at SS and FF | +20.6 ps at SS, +11.6 ps at TT and +5.1 ps at FF in both modes | part-route-12 | 84556e8 | met |
 | Setup, top, SS | WNS >= 0 | +16.6 ps at SS on extracted wires | top-route-13 (`signoff run --record`) | 5dfb5ce | met |
 | Setup, top, TT, FF and shift mode | WNS >= 0 | +285.5 ps at TT, +398.5 ps at FF, +4.36 ns in the shift mode | top-route-13 | 5dfb5ce | met |
@@ -51,10 +55,10 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 | Power, whole block | not limited | 248.1 mW, the partitions counted through the `levels` link at 45.67 mW each | top-route-13 | 5dfb5ce | recorded |
 | Power, partition | not limited | 45.67 mW (part-route-11: 44.87 mW) | part-route-12 | 84556e8 | recorded |
 | Power, partition macros | not limited | 34.7 mW (typical-only SRAM models, an estimate) | part-route-10 | 1cdf535 | recorded |
-| Hold-buffer area, partition | <= 10% | 5.34% (5,493 buffers, 400.4 um2) | `check-hold-area` on part-route-12 | 84556e8 | met |
+| Hold-buffer area, partition | <= 10% | 2.27% (1,621 cells, 165.4 um2) on part-route-13's swap-stage database; part-route-12: 5.34% (5,493 buffers, 400.4 um2) | `scripts/hold_area.py` on part-route-13 | 1e00d0d | met |
 | Hold-buffer area, top | <= 8% | 6.38% (3,760 buffers, 274.1 um2) | `check-hold-area` on top-route-13 | 5dfb5ce | met (9.34% on top-route-12) |
 | Static IR drop | 1.5% per level, 3% together | partition 1.23% on VDD and 1.24% on VSS, top 1.45% on VDD and 1.32% on VSS, sums 2.68% and 2.56% | `check-ir` on part-route-12 and top-route-13 | 84556e8, 5dfb5ce | met |
-| Partition utilization | 56% | 59.11% of the frozen core of 120.96 x 157.14 um in cells, taps and macros at the final database (part-route-11: 56.59%), die 19,613 um2 against the 19,751 um2 goal; the floorplan check reads 55.1% placed and 58.6% projected | `check-utilization` on part-route-12, `make ci-flow` | 84556e8 | open, two rows in `signoff/pending` |
+| Partition utilization | 56% | 57.64% of the 120.96 x 157.95 um core in cells, taps and macros at the routed database (7,280.7, 58.7 and 3,674.0 um2; part-route-12: 59.11% of 120.96 x 157.14 um), die 19,713 um2 against the 19,751 um2 goal; the floorplan check reads 54.8% placed and 57.9% projected | `scripts/utilization.py` on part-route-13's swap-stage database, `make ci-flow` | 1e00d0d | met at the routed database; part-route-13 is not signed off |
 | Routing, DRC, LVS, partition | no marker, DRC and LVS clean | pass | part-route-12 | 84556e8 | met |
 | Routing, DRC, LVS, top | no marker, DRC and LVS clean | pass, and `levels` passes on part-route-12's run | top-route-13 | 5dfb5ce | met |
 | Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1 | 22ac5ea | met at placement |
@@ -67,11 +71,11 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 | `burst_per_kcycle` | >= 250 | 250 | top-route-13's sign-off | 5dfb5ce | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | top-route-13's sign-off | 5dfb5ce | met |
 | `lost_records` | 0 | 0 | top-route-13's sign-off | 5dfb5ce | met |
-| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top, with the cases of the mends | part-route-12 and top-route-13 sign-off | 84556e8, 5dfb5ce | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` | 84556e8 | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | top-route-13's sign-off | 5dfb5ce | met |
-| Coverage, partition | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
-| Coverage, top | 90% of lines and branches | 99.5% of lines, 97.7% of branches | `signoff --only coverage` | 84556e8 | met |
+| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top, with the cases of the mends and the second partition's flush rounds | `signoff --only lock,design,bench` | 09b7eb1 | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants,coverage` | 09b7eb1 | met |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants,coverage` | 09b7eb1 | met |
+| Coverage, partition | 90% of lines and branches | 99.8% of lines, 97.9% of branches | `signoff --only mutants,coverage` | 09b7eb1 | met |
+| Coverage, top | 90% of lines and branches | 99.7% of lines, 97.9% of branches | `signoff --only mutants,coverage` | 09b7eb1 | met |
 | Clock-domain crossings | every crossing listed with its scheme | partition 12 of 12 items, top 8 of 8, on the mended RTL's final netlists | part-route-12, top-route-13 | 84556e8, 5dfb5ce | met |
 | Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122, chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift` | 543484c, 5c2e47f | met at placement |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state` on top-route-13 | 5dfb5ce | met |
@@ -131,7 +135,9 @@ clock domain's reset alone in mid-traffic, a stopped `ch_clk`, a 65 us self-refr
 stop, overload beyond the loss-free envelope, a 40 us host stall with exact-cycle
 configuration and slot-queue cases beside it, repeated fabric stalls, and the
 counterexamples of the Murphi models. The partition is tested where it stands, as
-`dut.u_part0`, by the same bench.
+`dut.u_part0`, by the same bench. Beside the overload run the bench also drives a second
+copy of the partition at its own ports, since the top drives `strm_ready`, and flushes
+it after chosen numbers of stream words.
 
 | Folder | Contents |
 |---|---|
@@ -161,7 +167,7 @@ You need the tools installed on an ASAP7 design machine:
 ## Mends after the last layout
 
 Each defect below was mended at its cause, and each has a bench case that fails on the
-design before its mend (108c53a) and passes after. The specification and the interface
+design before its mend (108c53a, and 6fb65ca for the loss sum) and passes after. The specification and the interface
 state the mended behaviour.
 
 | Defect | Mend | Commits | Bench case |
@@ -174,9 +180,24 @@ state the mended behaviour.
 | `mrg_rst_n` withdrew `rec_valid` without a transfer | Only `host_rst_n` withdraws the offered word, and the epoch lane follows it | 9561eca | `mrg_reset`, and the monitor of every run |
 | A full tag queue lost a tag in the cycle another left, and overdue tags behind the head retired late | Nine entries, and every tag not taken by the end of its `due + 1` retires in that cycle | af160ec, 4130249 | `protocol`, `tracker` |
 | Replaced config records went uncounted, the loss record came late behind a flush record, and a flush lost the loss count | Replaced config records are counted, the loss record follows the flush record directly, and a flush gives back the counts of loss records in the slot queue and the stream FIFO | 0d69182, 84556e8 | `overload`, `host_reset`, `fabric` |
+| A flush lost the counts that later loss records had added to the last of the two loss records tracked in the stream FIFO (59 to 209 of 214 drops reported) | The packer sums the counts that it writes, the read side sums those of loss records that the port hands over whole, and a flush gives back the difference | 09b7eb1 | `overload` (the second partition's flush rounds; fails at 6fb65ca) |
 | A scheduled clock pin's first hang could land behind a clock gate | Both hangs skip nets behind another head, and the clock tree stage fails on a pin behind another head | db844d2 | run cts-heads-1 |
 
-Checks on the mended RTL, from the commit named:
+Checks on the RTL of 09b7eb1, with the loss sum:
+
+- Bench: 16 of 16 items at the partition and 20 of 20 at the top. With 6fb65ca's RTL
+  the overload run fails in its third flush round (59 drops counted against 214).
+- Mutants and coverage: the partition 26 of 30 and 17 of 20, 99.8% of lines and 97.9%
+  of branches; the top 26 of 30 and 15 of 20, 99.7% and 97.9%. The partition's survivors
+  are 10 (the quiet count), 11 (the activity synchronizer), 15 (the test clock mux), 16
+  (the tag queue's hold field), 103 (the packer's stop marker), 104 (`cfg_enable` in the
+  last-value write) and 107 (a reset term of `stat_live`); the top's are those listed
+  below. No test was added for them.
+- CI's steps (`.ci/run` on a clean clone of 1e00d0d with an empty HOME): 9 of 9 passed.
+- part-route-13 at 1e00d0d ([record](runs/part-route-13.rst)) is described above and
+  under [Open items](#open-items).
+
+Checks on the RTL before the loss sum, from the commit named:
 
 - Bench: 20 of 20 items at the top and 16 of 16 at the partition (337ba3d).
 - Coverage: 99.5% of lines and 97.7% of branches at both levels (84556e8).
@@ -207,7 +228,7 @@ Checks on the mended RTL, from the commit named:
   (100.1 ps at SS against 100 ps) and the partition's utilization (59.11% against 56%
   within 2) miss.
 
-No ECO script or metal patch was tied to the earlier layout, so none is kept aside. The
+No ECO script or metal patch was tied to the earlier layouts, so none is kept aside. The
 clock slew stage is part of the top's flow and runs on every build; it changes nothing
 when no clock pin is over its limit. The shift ECO targets (`make shift-eco`, `make top-shift-eco`) run on any routed database.
 
@@ -217,13 +238,18 @@ These rows stand in `signoff/pending` with their figures and runs:
 
 | Row | Figure | Run, commit | Cause |
 |---|---|---|---|
-| `check_floorplan:utilization` | 58.6% projected against 56% within 2 points | part-route-12, 84556e8 | The mends added about 2,800 synthesized cells on the frozen core. No area has been recovered. |
-| `check_utilization` | 59.11% at the final database against 56% within 2 points | part-route-12, `make checks` at 5dfb5ce | The same cause, at the final database. |
+| `sienna_part:slack:setup/func/SS` | -33.0 ps on `ch_clk`, -174.8 ps on the loss sum's 1,000 ps crossing bound, by the flow's extraction; `signoff` not run | part-route-13, 1e00d0d | The packer's head pointer into the row-reported bits lost 33 ps in detailed routing at placement density 0.70. Shift-mode hold repair put three HB4xp67 cells on the loss sum's path, whose arithmetic already takes about 700 ps. |
+| `sienna_part:electrical` | 53 pins over the 320 ps slew limit, up to 470.6 ps, after the swaps | part-route-13, 1e00d0d | Nets of placement buffers that detour around the crowded routes of the denser placement. |
 | `check_skew` | 100.1 ps at SS, 85.3 ps at FF, against 100 ps | top-route-13 with part-route-12, 5dfb5ce | The leaf split leaves leaves behind the first balance's delay buffers late, and the second balance can only delay (review row C16). |
 | `sienna_top:sdc:input_delay/func` | budgets read as [0.2745, 0.7245] ns from the `ch_clk` port | top-route-11 to top-route-13, signoff 1.6d | A 'tool:' row, tried again on top-route-13. The PHY ports feed only the partitions' capture registers, which `signoff` leaves out of the mean `ch_clk` arrival at a top. Flat timing times these inputs from the partitions' registers instead, and passes. |
 
-The rows of flat timing, the top's schedule and its hold-buffer area were closed by
-top-route-13 and are gone. The top's hold margin at sign-off is thin: +0.5 ps at TT and
+The utilization rows were closed by part-route-13 (57.64% at its routed database, and
+57.9% projected by the floorplan check) and are gone. The partition at the present RTL
+needs a layout that closes timing and slew: its crossing needs a bound of its own or a
+register ahead of the subtraction (review row L3), and the density a second look. The
+top has not been laid out on the present RTL or on the taller partition, so its figures
+above are those of top-route-13 on part-route-12. The rows of flat timing, the top's
+schedule and its hold-buffer area were closed by top-route-13 and are gone. The top's hold margin at sign-off is thin: +0.5 ps at TT and
 +1.4 ps at FF, on a scan chain connection between two landing stages. The scan clock
 distribution is balanced at SS only (C18). The plan's port registers within 40 ps of
 their clock's mean are not checked by a project script. Not run on top-route-13: the
@@ -238,9 +264,11 @@ Weaknesses found by probes and reasoning and not covered by a check:
   flushes a few `ch_clk` cycles later, so with 127 or more words written `wr_full` can
   read high in between (reasoning, not reproduced).
 - A loss record that the top has already read from a stream FIFO is lost with its count
-  when a merge or host reset clears the landing stages, merger or output FIFO. A partition
-  driven alone can report a count twice when the word holding its loss record was fetched
-  but not taken before a flush.
+  when a merge or host reset clears the landing stages, merger or output FIFO.
+- The read side's sum of loss counts crosses to `ch_clk` unsynchronized, and is safe
+  because the flush handshake holds the read side empty for at least two `ch_clk` cycles
+  before the packer takes it (review row L3). Simulation cannot show a violation of that
+  timing, and no check measures it.
 - Below 8 CK of RL or WL a held missing record can let a command record captured 8 cycles
   after its tag retired come first.
 - A packet still settling when `ch_clk` stops is applied, with its own config record,
