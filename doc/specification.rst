@@ -383,8 +383,11 @@ many loss records it covers, and sets its own sum to the read side's. A loss rec
 that the flush cuts after its first slot left the port counts as not handed over.
 Both sums are 24 bits wide and are cleared only by ``ch_rst_n``. The read side's sum
 crosses to ``ch_clk`` without a synchronizer: it stops changing once the flush request
-holds the read side empty, and the packer takes it only while its flush lasts, at least
-two ``ch_clk`` cycles after the synchronized request.
+holds the read side empty, at least two ``ch_clk`` cycles before the synchronized
+request raises the flush. The packer copies it into a register of its own on every
+``ch_clk`` cycle without a flush and holds the copy while the flush lasts, so the
+subtraction is timed on ``ch_clk`` alone and the crossing is a register-to-register
+path.
 
 The packer writes at most one FIFO word per cycle. It writes a word when the queue
 holds three slots or more, or when the oldest queued slot has waited four cycles, in

@@ -45,8 +45,8 @@ PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # repair buffers), and the clock tree, hold buffers and repair after routing
 # are allowed 10% more. The outline is held at what that sizing gave
 # (part-route-10), so that the top's floorplan and the views do not move from
-# run to run, with three rows (0.81 um) more in height since the mends of
-# part-route-12: its die of 123.12 x 160.11 um (19,713 um2) stays inside the
+# run to run, with four rows (1.08 um) more in height since the mends of
+# part-route-12: its die of 123.12 x 160.38 um (19,746 um2) stays inside the
 # goal of 19,751 um2, the outline at 56%. Left empty, the width and height are
 # sized again.
 PART_UTILIZATION := 56
@@ -54,7 +54,7 @@ PART_PLACE_GROWTH := 1.11
 PART_FINAL_GROWTH := 1.10
 PART_ASPECT      := 1.3
 PART_CORE_WIDTH  := 120.96
-PART_CORE_HEIGHT := 157.95
+PART_CORE_HEIGHT := 158.22
 PART_CORE_MARGIN := 1.08
 PART_MACRO_HALO_X := 3.24
 PART_MACRO_HALO_Y := 1.08

@@ -127,7 +127,7 @@ reason = "set with each watcher request and held until its acknowledge returns; 
 [[crossing]]
 scheme = "qualified"
 from = ["u_strm_fifo.loss_taken[*]_reg"]
-reason = "sum of the loss counts that the port has handed over; it stops changing once a flush request holds the read side empty, and the packer takes it only while its flush lasts, from two ch_clk cycles after the synchronized request"
+reason = "sum of the loss counts that the port has handed over; it stops changing once a flush request holds the read side empty, at least two ch_clk cycles before the synchronized request raises flush, and the packer copies it into one register on ch_clk while no flush lasts and holds the copy while the flush lasts, when it alone is used"
 
 [[crossing]]
 scheme = "qualified"

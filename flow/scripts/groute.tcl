@@ -44,6 +44,12 @@ if {[info exists ::env(ROUTE_MAX_WIRE_UM)] && $::env(ROUTE_MAX_WIRE_UM) ne ""} {
 }
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) {*}$wire_args
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp
+# Setup repair sizes loads up and moves buffers, which loads their drivers'
+# nets again: in part-route-13 the first pass left no slew miss, and after
+# setup repair had resized 1,187 cells the routed estimate read 38 pins over
+# the limit, up to 638.9 ps, on placement buffers' long nets. Repair slew and
+# load once more before hold repair.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) {*}$wire_args
 hold_cells_free
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 hold_cells_bar

@@ -177,6 +177,7 @@ module part_packer (
   logic        settle_release;
   logic [7:0]  lost_counted;
   logic [23:0] loss_written_sum;
+  logic [23:0] port_sum_held;
   logic [23:0] loss_unread;
   logic [15:0] loss_unread_count;
   logic [15:0] loss_returned;
@@ -480,13 +481,22 @@ module part_packer (
   assign loss_written_third = loss_sent[2] ? wr_data[111:96] : 16'd0;
   assign loss_queued_now = loss_queued + loss_taken_value - loss_written_first - loss_written_third;
 
+  // Copy the port's loss sum on this clock while no flush lasts, and hold the copy through a flush. The read side
+  // stops counting once a flush request holds it empty, at least two cycles before the synchronized request raises
+  // flush, so the copy taken at that edge is whole, and the subtraction below stays on this clock.
+  always_ff @(posedge clk) begin
+    if (!flush) begin
+      port_sum_held <= port_loss_sum;
+    end
+  end
+
   // Sum the loss counts written to the stream FIFO. A flush discards every word that the port has not handed over,
-  // so it gives back the written sum less the port's sum, which holds still while the flush lasts.
+  // so it gives back the written sum less the port's sum.
   always_ff @(posedge clk) begin
     if (rst) begin
       loss_written_sum <= 24'd0;
     end else if (flush) begin
-      loss_written_sum <= port_loss_sum;
+      loss_written_sum <= port_sum_held;
     end else begin
       loss_written_sum <= loss_written_sum + {8'd0, loss_written_first} + {8'd0, loss_written_third};
     end
@@ -494,7 +504,7 @@ module part_packer (
 
   // Give back at a flush the counts of the queued loss records, of one in the word that the flush keeps from being written,
   // and of those in the stream FIFO
-  assign loss_unread = loss_written_sum - port_loss_sum;
+  assign loss_unread = loss_written_sum - port_sum_held;
   assign loss_unread_count = (loss_unread[23:16] != 8'd0) ? 16'hFFFF : loss_unread[15:0];
   assign loss_returned = add_loss(loss_queued + loss_taken_value, loss_unread_count);
 
