@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all test ci bench bench-top bench-part signoff signoff-part signoff-top scan-shift part-scan-shift top-scan-shift pictures model-test clean handoff handoff-excerpts doc-pins doc-skew doc-hold
+.PHONY: all test ci bench bench-top bench-part signoff signoff-part signoff-top scan-shift part-scan-shift top-scan-shift scan-shift-final part-scan-shift-final top-scan-shift-final pictures model-test clean handoff handoff-excerpts doc-pins doc-skew doc-hold
 
 all: test
 
@@ -45,6 +45,18 @@ part-scan-shift: build/sienna_part/5_place.odb
 
 top-scan-shift: build/sienna_top/4_3_place_dp.odb build/sienna_part/5_place.odb
 	taskset -c $(TOP_CPUS) $(PYTHON) tests/scan_shift.py top
+
+# The same on the final databases, whose chains the partition's clock tree
+# stage has ordered again. These read a finished build and start no stage.
+scan-shift-final: part-scan-shift-final top-scan-shift-final
+
+part-scan-shift-final:
+	taskset -c $(PART_CPUS) $(PYTHON) tests/scan_shift.py part --database build/sienna_part/9_final.odb \
+	  --out build/scan_shift/part_final
+
+top-scan-shift-final:
+	taskset -c $(TOP_CPUS) $(PYTHON) tests/scan_shift.py top --database build/sienna_top/8_final.odb \
+	  --block-database build/sienna_part/9_final.odb --out build/scan_shift/top_final
 
 # Layout pictures of the routed levels for runs/
 PICTURE_RUN = $(PYTHON_EXE) flow/scripts/picture.py

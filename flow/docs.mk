@@ -53,7 +53,14 @@ DOC_STA    = taskset -c $(DOC_CPUS) sta -no_splash -exit
 DOC_ODB_PY = taskset -c $(DOC_CPUS) openroad -no_splash -exit -python
 DOC_SKEW_SCRIPTS := scripts/skew_schedule_doc.tcl scripts/timing_session.tcl scripts/clock_arrivals.tcl
 
-.PHONY: doc-skew doc-hold doc-names doc-force
+.PHONY: doc-skew doc-hold doc-chains doc-names doc-force
+
+# Scan chain table of the integration notes, traced in both levels' final
+# databases
+DOC_CHAINS_RST ?= doc/scan_chains.rst
+doc-chains: doc-names
+	$(DOC_ODB_PY) scripts/scan_chains_doc.py --part-db $(DOC_BUILD)/sienna_part/9_final.odb \
+	  --top-db $(DOC_BUILD)/sienna_top/8_final.odb --run "$(DOC_RUN)" --commit "$(DOC_COMMIT)" --output $(DOC_CHAINS_RST)
 
 doc-names:
 	@if [ -z "$(DOC_RUN)" ] || [ -z "$(DOC_COMMIT)" ]; then \

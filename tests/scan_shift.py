@@ -1,5 +1,6 @@
 # Scan shift simulation of a placed level
 # Run as: python3 tests/scan_shift.py part|top [--netlist FILE] [--block-netlist FILE]
+#         [--database ODB] [--block-database ODB] [--out DIR]
 
 import argparse
 import os
@@ -31,9 +32,16 @@ parser = argparse.ArgumentParser()
 parser.add_argument("level", choices=sorted(LEVELS))
 parser.add_argument("--netlist", help="simulate this netlist of the level instead of writing one")
 parser.add_argument("--block-netlist", help="the partition's netlist for the top")
+parser.add_argument("--database", help="write the level's netlist from this database instead of its placed one")
+parser.add_argument("--block-database", help="write the partition's netlist for the top from this database")
 parser.add_argument("--out", default=None)
 arguments = parser.parse_args()
-level = LEVELS[arguments.level]
+level = dict(LEVELS[arguments.level])
+if arguments.database:
+    level["database"] = arguments.database
+BLOCK = dict(BLOCK)
+if arguments.block_database:
+    BLOCK["database"] = arguments.block_database
 work = arguments.out or f"build/scan_shift/{arguments.level}"
 os.makedirs(work, exist_ok=True)
 failures = []
