@@ -1427,7 +1427,7 @@ def stall():
 
 
 def fabric():
-    run = Run("fabric", 6000, seed=61)
+    run = Run("fabric", 6300, seed=61)
     for k in range(3):
         start = run.sample_time(0, 800 + 1400 * k)
         run.ready(start, READY_LOW)
@@ -1440,8 +1440,23 @@ def fabric():
         run.config(run.sample_time(3, 400 + 150 * k), 3, 1, 40 | 38 << 8)
     held_mark_phase(run, 4400, 4900)
     end = flushed_drops(run, 5250)
+    end = quiet_flush(run, end)
     assert end < run.cycles, end
     return run
+
+
+def quiet_flush(run, start):
+    """A merge reset once the flush of flushed_drops has ended and its loss records have left, with no drop behind it.
+
+    Every partition has handed over all that it wrote, so this flush gives nothing back and no loss record follows its
+    flush record: a partition that kept a written sum of its loss counts from before the last flush would report those
+    counts again here.
+    """
+    bounds = run.mrg_reset(run.sample_time(0, start + 100), 20)
+    for s in range(4):
+        w0, w1 = bounds[s]
+        run.filler(s, w1, w1 + 40, step=2)
+    return max(w1 for _, w1 in bounds) + 100
 
 
 def held_mark_phase(run, stall, end):
