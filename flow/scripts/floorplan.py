@@ -140,9 +140,14 @@ for index, inst in enumerate(placed):
                 and box.yMin() < near.yMax() and near.yMin() < box.yMax()):
             fail(f"{inst.getName()} overlaps {other.getName()}")
 
-# Reserve room for hold buffers in front of every macro's pins
-# A strip 5.4 um deep beyond the halo takes placement at 40% density only,
-# which leaves room for at least five buffers at each macro input.
+# Reserve room for hold buffers and pin escapes in front of every macro's pins
+# A strip 5.4 um deep beyond the halo takes no cell in global placement; the
+# placement stage makes it soft, so that repair and hold buffers may use it.
+# This leaves room for at least five buffers at each macro input. The global
+# placer ignored the strip at 40% density: at placement density 0.70 it held
+# cells at 50 to 70% beside the last-value RAMs, whose 521 signal pins there
+# then took the vertical tracks beyond the halo, and global routing stopped
+# on an edge at 40 times its capacity (GRT-0229, part-route-14).
 halo = um(float(os.environ["MACRO_HALO_X"]))
 halo_y = um(float(os.environ["MACRO_HALO_Y"]))
 strip = um(5.4)
@@ -155,9 +160,8 @@ for inst in last_value + stream_fifo:
         x_low, x_high = box.xMax() + halo, box.xMax() + halo + strip
     else:
         x_low, x_high = box.xMin() - halo - strip, box.xMin() - halo
-    blockage = odb.dbBlockage_create(block, x_low, box.yMin() - halo_y, x_high, box.yMax() + halo_y)
-    blockage.setMaxDensity(40)
-    print(f"floorplan: hold-buffer strip {side} of {inst.getName()} at 40%")
+    odb.dbBlockage_create(block, x_low, box.yMin() - halo_y, x_high, box.yMax() + halo_y)
+    print(f"floorplan: hold-buffer strip {side} of {inst.getName()}")
 
 # Put the pins on the M5 tracks
 vertical_layer = tech.findLayer("M5")

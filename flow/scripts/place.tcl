@@ -11,7 +11,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Open the hold-buffer strips to legalization and later repair, now that
-# global placement has kept them at their reduced density
+# global placement has kept cells out of them
 foreach blockage [[ord::get_db_block] getBlockages] {
   $blockage setSoft
 }
