@@ -357,7 +357,8 @@ $(PART_BUILD)/8_3_swap.odb: $(PART_BUILD)/8_3_swap.hash
 # Buffer what the swaps leave under the margins, and route the change, as at
 # the top (flow/top.mk, TOP_ECO_ROUTE)
 PART_ECO_ROUTE = ECO_ROUTE_HOLD_MARGIN_PS=2 ECO_ROUTE_SETUP_MARGIN_PS=20 ECO_ROUTE_HOLD_ROUNDS=4 \
-  ECO_ROUTE_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_ROUTE_SLEW_LIMIT_PS=310 ECO_ROUTE_DROUTE_END_ITER=64
+  ECO_ROUTE_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_ROUTE_SLEW_LIMIT_PS=310 ECO_ROUTE_DROUTE_END_ITER=64 \
+  ECO_ROUTE_PORT_BUFFER=BUFx2_ASAP7_75t_R
 
 $(PART_BUILD)/8_4_eco_route.hash: $(PART_BUILD)/8_3_swap.odb $(PART_SHIFT_SEQ_LIBS) part-force
 	$(call part_hash,$< $(PART_BUILD)/8_3_swap.spef $(PART_SHIFT_SEQ_LIBS) $(PART_LATE_SHARED) flow/sdc/$(PART)_shift.sdc flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl,$(PART_ENV) $(PART_LATE_ENV) $(PART_ECO_ROUTE))

@@ -565,7 +565,8 @@ $(TOP_BUILD)/7_3_swap.odb: $(TOP_BUILD)/7_3_swap.hash
 # functional setup. With nothing under the margins the stage leaves the
 # database as it is; a reroute of the top took an hour on four threads.
 TOP_ECO_ROUTE = ECO_ROUTE_HOLD_MARGIN_PS=2 ECO_ROUTE_SETUP_MARGIN_PS=20 ECO_ROUTE_HOLD_ROUNDS=4 \
-  ECO_ROUTE_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_ROUTE_SLEW_LIMIT_PS=310 ECO_ROUTE_DROUTE_END_ITER=64
+  ECO_ROUTE_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_ROUTE_SLEW_LIMIT_PS=310 ECO_ROUTE_DROUTE_END_ITER=64 \
+  ECO_ROUTE_PORT_BUFFER=BUFx2_ASAP7_75t_R
 
 # Its shift session times the partitions on their shift views, as the shift
 # pass on the global routes does. On the functional views it saw no path

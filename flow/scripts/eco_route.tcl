@@ -138,6 +138,56 @@ set cells_before [llength [$block getInsts]]
 # maze passes (top-route-12).
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
 
+# Give every output port a buffer of its own
+# Sign-off wants a buffer between each port and the logic. The partition's
+# clock tree stage orders its scan chains again, and on part-route-14 it joined
+# the new last flops of chains 0 and 1 to scan_out[0] and scan_out[1] directly,
+# so their port buffers drove nothing and went with the old hops' buffers. A
+# port whose net has another driver than one buffer, or another load, gets a
+# buffer at the port, which the legalization below moves onto a site.
+proc eco_route_port_buffers {block cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco_route: no cell $cell for the port buffers"
+  }
+  set added {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] == 1 && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1
+        && [regexp {^BUFx\w+_ASAP7_75t_\w+$} [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set index [llength $added]
+    set buffer [odb::dbInst_create $block $master eco_port_buffer_$index]
+    set port_net [odb::dbNet_create $block eco_port_net_$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added [$bterm getName]
+  }
+  if {[llength $added]} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+  }
+  puts "eco_route: [llength $added] port buffers added: $added"
+  return [llength $added]
+}
+if {[eco_route_port_buffers $block $::env(ECO_ROUTE_PORT_BUFFER)]} {
+  eco_route_read_spef
+}
+
 # Repair slew with buffers
 # The margins of this stage count against the routed database's extraction.
 if {$slew_pins} {
