@@ -382,6 +382,7 @@ Review of the loss count at a flush and of the partition's area
 The packer's accounting of loss records across a flush was reviewed again after a
 partition driven alone lost part of its loss count at a flush, and the partition's
 floorplan after the mends of the earlier reviews took it past its utilization (L1 to L4).
+The layout of those mends, and a mutant drawn on the new RTL, added L5 to L8.
 
 .. list-table::
    :header-rows: 1
@@ -414,25 +415,71 @@ floorplan after the mends of the earlier reviews took it past its utilization (L
      - ``overload``, the rounds of 64 to 136 words
    * - L3
      - The read side's sum crosses to ``ch_clk`` as 24 bits with no synchronizer. A
-       word can still leave in the cycle that the read side is cleared.
+       word can still leave in the cycle that the read side is cleared. Its path ran
+       through a 24-bit subtraction and two additions, about 700 ps at SS, under the
+       1,000 ps bound of every crossing, and in part-route-13 shift-mode hold repair,
+       for which both ends are on ``scan_clk``, put five HB4xp67 cells on it: -174.8 ps.
      - Medium
      - The sum counts that word, since the top takes it. It is still from then on,
-       because the read side stays empty until the ``ch_clk`` side has flushed, and the
-       packer takes it only while its flush lasts, at least two ``ch_clk`` cycles
-       after the synchronized request. It is listed as a qualified crossing. Its
-       path, about 700 ps of arithmetic, missed the 1,000 ps bound of every crossing
-       by 174.8 ps in part-route-13 once shift-mode hold repair put delay cells on it.
-       A bound of its own, or a register ahead of the subtraction, is open.
-     - ``overload``, the rounds with a merge reset. Sign-off ``crossings`` has not run
-       on a netlist with the sum
+       because the read side stays empty until the ``ch_clk`` side has flushed. The
+       packer copies it into a ``ch_clk`` register in every cycle without a flush and
+       holds the copy while the flush lasts, so the crossing is a register-to-register
+       path under the common bound and the arithmetic is timed on ``ch_clk``. It is
+       listed as a qualified crossing, enabled by the flush, which follows the flush
+       request's synchronizer. The copy's enable is an equivalent mutant (partition
+       survivor 101): the sum does not change while a flush lasts, so always copying
+       gives the same result.
+     - ``overload``, the rounds with a merge reset; sign-off ``crossings`` (13 of 13)
+       and ``slack`` on part-route-14, where the crossing keeps +507.8 ps on its bound
+       through two shift-mode HB4xp67 cells and the subtraction +109.1 ps on ``ch_clk``
+       (the flow's extraction)
    * - L4
      - On the frozen core the mended RTL reached 59.11% against 56% within 2 points.
        Two thirds of the hold buffers sat at scan inputs, on chain hops between clock
        nets, and the sparse placement buffered long nets.
      - Medium
      - Chains ordered clock net by clock net after the tree, placement density 0.70,
-       the kit's HB delay cells for hold repair, and three more rows: the die of
-       123.12 x 160.11 um stays inside the goal of 19,751 um2. The top's band above
-       the partitions loses 0.81 um at its next layout.
-     - ``scripts/utilization.py`` on part-route-13's routed database (57.64%) and the
-       floorplan check on its placement (57.9% projected)
+       the kit's HB delay cells for hold repair, and four more rows: the die of
+       123.12 x 160.38 um (19,746 um2) stays inside the goal of 19,751 um2. The top's
+       band above the partitions loses 1.08 um at its next layout.
+     - ``scripts/utilization.py`` on part-route-14's final database (57.20%), and the
+       floorplan check on its placement (57.8% projected)
+   * - L5
+     - Global route's setup repair resized 1,187 cells after its slew repair had left
+       no miss, and the routed estimate then read 38 pins over the 320 ps limit, up to
+       638.9 ps, on placement buffers' long nets; detailed routing kept 53 of them, and
+       one of them lay on the partition's worst ``ch_clk`` path (part-route-13).
+     - Medium
+     - A second ``repair_design`` follows setup repair at global route.
+     - The global route stage's slew report (no miss) and sign-off ``electrical`` on
+       part-route-14 (no pin over the limit)
+   * - L6
+     - The global placer ignored the 40% partial blockages of the strips beside the
+       macros' pins and left cells there at 50 to 70%. Beside the last-value RAM,
+       whose 521 signal pins escape there, the first global route of part-route-14
+       stopped on one edge at 40 times its capacity (GRT-0229), and part-route-13
+       needed 81 extra overflow iterations.
+     - High
+     - The strips are full blockages in global placement, and the placement stage
+       makes them soft for repair and hold buffers.
+     - part-route-14's global route: no overflow and no extra iteration
+   * - L7
+     - A partition that kept its written loss sum across a flush would give back the
+       same counts at every later flush. The counts of the flush itself stay right,
+       and no top-level run flushed twice after loss records were discarded, so the
+       top's twelve runs passed with that mutant in ``u_part3``.
+     - Medium
+     - The fabric run ends with a merge reset that has no drop behind it, 100 cycles
+       after the flush of the stalled partitions' loss records.
+     - ``fabric``: fails with the mutant in every partition (a loss record of 858
+       drops where the config record after the flush record is due)
+   * - L8
+     - The clock tree stage's new chain order joins a chain's new last flop to the net
+       of its scan output port, and its clean-up of the old hops' buffers then removes
+       the port buffer, which drives nothing: sign-off of part-route-14 found
+       ``scan_out[0]`` and ``scan_out[1]`` with no buffer.
+     - Medium
+     - The buffer ECO puts a buffer at each output port whose net has another driver
+       than one buffer, or another load (92b27b3). The order itself still ends a chain
+       on the port's net.
+     - Open: the ECO's reroute of part-route-14 had not finished

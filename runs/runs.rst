@@ -574,3 +574,13 @@ The README's earlier figures and the long form of its open items are kept in
      - 0
      - 0
      - 7,280.7
+   * - part-route-14
+     - sienna_part
+     - 15e20bf (the loss sum's copy of d43636a, a second slew repair at global route, one more row, strips solid in global placement), ``make build/sienna_part/9_final.odb`` on eight threads; ``signoff run --record``
+     - GDS; SIGNOFF OPEN with ``--record`` (26 passed; ``rtl`` and ``electrical``, the two unbuffered scan outputs, open); utilization 57.20%, hold buffers 2.06%; the buffer ECO of 92b27b3, with the port buffers, not finished
+     - +13.2 (func, SS, extracted)
+     - 0
+     - +5.5 (func and shift, FF)
+     - 0
+     - 0
+     - 7,214.9

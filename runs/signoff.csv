@@ -3,19 +3,19 @@ sienna_part,bench_burst_per_kcycle,250
 sienna_part,bench_cmd_per_kcycle,1000
 sienna_part,bench_drain_per_kcycle,1000
 sienna_part,bench_lost_records,0
-sienna_part,cell_area_um2,7502.82
-sienna_part,core_area_um2,19007.7
-sienna_part,die_area_um2,19613
-sienna_part,excepted_endpoints,556
+sienna_part,cell_area_um2,7214.88
+sienna_part,core_area_um2,19138.3
+sienna_part,die_area_um2,19746
+sienna_part,excepted_endpoints,604
 sienna_part,exceptions,18
-sienna_part,hold_slack_ns,0.005117
+sienna_part,hold_slack_ns,0.005465
 sienna_part,max_delays_ns,1.6
 sienna_part,period_ns,1
-sienna_part,power_mw,45.6725
-sienna_part,setup_slack_ns,0.001336
-sienna_part,synth_cells,47693
-sienna_part,timed_endpoints,34942
-sienna_part,wire_length_um,389969
+sienna_part,power_mw,45.7128
+sienna_part,setup_slack_ns,0.013212
+sienna_part,synth_cells,47750
+sienna_part,timed_endpoints,35030
+sienna_part,wire_length_um,380693
 sienna_top,bench_burst_per_kcycle,250
 sienna_top,bench_cmd_per_kcycle,1000
 sienna_top,bench_drain_per_kcycle,1000

@@ -14,14 +14,17 @@ review or a failing test, named in its commit message.
 Ten defects seen at the ports were mended at their cause after the last layouts (the
 [Mends after the last layout](#mends-after-the-last-layout) section lists them). The
 last one, a flush that lost the counts of loss records still in the stream FIFO, was
-mended at 09b7eb1, after both levels had been laid out. Neither level is signed off at
-the present RTL. The partition's layout of it, part-route-13 (1e00d0d), brings the
-utilization back to 57.64% but misses setup by 33.0 ps on `ch_clk` and by 174.8 ps on
-the bound of one clock-domain crossing, and 53 pins are over the slew limit, so it was
-not signed off. The top has not been laid out on it. The last sign-offs stand for the
-RTL before that mend: part-route-12 (84556e8) ended SIGNOFF PASS, and top-route-13
-(8c5674e, with the clock slew stage of 5dfb5ce) SIGNOFF OPEN, with 28 checks passing and
-only the `tool:` row of the PHY input budgets open (see [Open items](#open-items)).
+mended at 09b7eb1, and the packer has copied the read side's loss sum on `ch_clk`
+before its subtraction since d43636a. The partition's layout of the present RTL,
+part-route-14 (15e20bf), meets setup (+13.2 ps at SS), hold (+5.5 ps at FF), slew and
+utilization (57.20%), and sign-off of it ends SIGNOFF OPEN, 26 checks passing: two scan output ports
+lost their buffers to the clock tree stage's new chain order, and the `rtl` check
+reports one register group as differing from the RTL, for a cause not yet found. The
+buffer ECO of 92b27b3 puts the port buffers back; its reroute of part-route-14 had not
+finished when this was written. The top has not been laid out on the present RTL: its
+last layout, top-route-13 (8c5674e, with the clock slew stage of 5dfb5ce), stands on
+part-route-12 and the RTL before the loss-sum mend, with SIGNOFF OPEN (see
+[Open items](#open-items)). Neither level is signed off at the present RTL.
 
 ## Targets and results
 
@@ -38,8 +41,8 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Setup, partition | WNS >= 0 | part-route-13, the flow's extraction after its swaps: -33.0 ps on `ch_clk` and -174.8 ps on the 1,000 ps bound of the loss sum's crossing (not signed off). part-route-12: +1.3 ps at SS on extracted wires, +238.1 ps at TT, +315.8 ps at FF, +4.47 ns in the shift mode | part-route-13; part-route-12 (`signoff run --record`, SIGNOFF PASS) | 1e00d0d; 84556e8 | open at the present RTL |
-| Hold, partition | >= 0 at SS and FF | +20.6 ps at SS, +11.6 ps at TT and +5.1 ps at FF in both modes | part-route-12 | 84556e8 | met |
+| Setup, partition | WNS >= 0 | +13.2 ps at SS on extracted wires (`ch_clk`, `u_packer.head[1]` to `row_reported[58]`), +193.3 ps at TT, +280.5 ps at FF, +4.40 ns in the shift mode; the loss sum's crossing +507.8 ps on its 1,000 ps bound, and the subtraction after it +109.1 ps on `ch_clk` (flow's extraction) | part-route-14 (`signoff run --record`) | 15e20bf | met |
+| Hold, partition | >= 0 at SS and FF | +18.1 ps at SS, +10.3 ps at TT and +5.5 ps at FF in both modes | part-route-14 | 15e20bf | met |
 | Setup, top, SS | WNS >= 0 | +16.6 ps at SS on extracted wires | top-route-13 (`signoff run --record`) | 5dfb5ce | met |
 | Setup, top, TT, FF and shift mode | WNS >= 0 | +285.5 ps at TT, +398.5 ps at FF, +4.36 ns in the shift mode | top-route-13 | 5dfb5ce | met |
 | Hold, top | >= 0 at SS and FF | +3.9 ps at SS, +0.5 ps at TT and +1.4 ps at FF in both modes, as sign-off times it | top-route-13 | 5dfb5ce | met |
@@ -50,36 +53,36 @@ estimates. Figures before the sign-off run come from the flow's own estimates
 | Port-register skew | within 40 ps of the clock's mean (plan), an allocation inside sign-off's own check | sign-off `clocks` port_skew at the top: `host_clk` 27.3 ps at SS, 19.7 ps at TT, 16.1 ps at FF (limit 100 ps), `scan_clk` 33.0 ps at SS (limit 500 ps) | top-route-13 | 5dfb5ce | sign-off passes, the 40 ps allocation is not judged by a project script |
 | Scheduled offsets, partition | within 150 ps of nominal and 20 ps of plan at SS | last-value macros -93.2 ps (plan -100), stream FIFO write -56.7 ps (plan -60) | `check-schedule` on part-route-12 | 84556e8 | met |
 | Scheduled offsets, top | within 150 ps of nominal and 20 ps of plan at SS | output FIFO writes -70.1, -66.0, -51.5 and -56.3 ps (plan -60) at SS, extracted | `check-schedule` on top-route-13 with part-route-12 | 5dfb5ce | met (top-route-12: two groups missed) |
-| SLVT share, partition | <= 25% | 8.56% of 55,911 cells | `check-slvt` on part-route-12 | 84556e8 | met |
+| SLVT share, partition | <= 25% | 10.11% of 51,535 cells | `scripts/slvt_share.py` on part-route-14 | 15e20bf | met |
 | SLVT share, top | <= 25% | 6.77% of 28,687 cells | `check-slvt` on top-route-13 | 5dfb5ce | met |
 | Power, whole block | not limited | 248.1 mW, the partitions counted through the `levels` link at 45.67 mW each | top-route-13 | 5dfb5ce | recorded |
-| Power, partition | not limited | 45.67 mW (part-route-11: 44.87 mW) | part-route-12 | 84556e8 | recorded |
+| Power, partition | not limited | 45.71 mW (part-route-12: 45.67 mW) | part-route-14 | 15e20bf | recorded |
 | Power, partition macros | not limited | 34.7 mW (typical-only SRAM models, an estimate) | part-route-10 | 1cdf535 | recorded |
-| Hold-buffer area, partition | <= 10% | 2.27% (1,621 cells, 165.4 um2) on part-route-13's swap-stage database; part-route-12: 5.34% (5,493 buffers, 400.4 um2) | `scripts/hold_area.py` on part-route-13 | 1e00d0d | met |
+| Hold-buffer area, partition | <= 10% | 2.06% (1,454 cells, 148.4 um2); part-route-12: 5.34% (5,493 buffers, 400.4 um2) | `scripts/hold_area.py` on part-route-14 | 15e20bf | met |
 | Hold-buffer area, top | <= 8% | 6.38% (3,760 buffers, 274.1 um2) | `check-hold-area` on top-route-13 | 5dfb5ce | met (9.34% on top-route-12) |
-| Static IR drop | 1.5% per level, 3% together | partition 1.23% on VDD and 1.24% on VSS, top 1.45% on VDD and 1.32% on VSS, sums 2.68% and 2.56% | `check-ir` on part-route-12 and top-route-13 | 84556e8, 5dfb5ce | met |
-| Partition utilization | 56% | 57.64% of the 120.96 x 157.95 um core in cells, taps and macros at the routed database (7,280.7, 58.7 and 3,674.0 um2; part-route-12: 59.11% of 120.96 x 157.14 um), die 19,713 um2 against the 19,751 um2 goal; the floorplan check reads 54.8% placed and 57.9% projected | `scripts/utilization.py` on part-route-13's swap-stage database, `make ci-flow` | 1e00d0d | met at the routed database; part-route-13 is not signed off |
-| Routing, DRC, LVS, partition | no marker, DRC and LVS clean | pass | part-route-12 | 84556e8 | met |
+| Static IR drop | 1.5% per level, 3% together | partition 1.29% on VDD and 1.26% on VSS (part-route-14); top 1.45% on VDD and 1.32% on VSS (top-route-13); `check-ir`'s sums, 2.68% and 2.56%, are of part-route-12 and top-route-13 | sign-off `ir` on part-route-14; `check-ir` on part-route-12 and top-route-13 | 15e20bf; 84556e8, 5dfb5ce | met at each level; the sums not taken on part-route-14 |
+| Partition utilization | 56% | 57.20% of the 120.96 x 158.22 um core in cells, taps and macros at the final database (7,214.9, 58.8 and 3,674.0 um2), die 19,746 um2 against the 19,751 um2 goal; the floorplan check reads 54.6% placed and 57.8% projected | `scripts/utilization.py` and sign-off on part-route-14 | 15e20bf | met |
+| Routing, DRC, LVS, partition | no marker, DRC and LVS clean | pass | part-route-14 | 15e20bf | met |
 | Routing, DRC, LVS, top | no marker, DRC and LVS clean | pass, and `levels` passes on part-route-12's run | top-route-13 | 5dfb5ce | met |
 | Channels between partitions | <= 12 um | 6.48 um | top-floorplan-1 | 22ac5ea | met at placement |
-| Partition cells | 26,000 planned, 52,000 limit | 47,693 synthesized, 55,911 placed at the final database; sign-off's `size` counts 44,316 without buffers and ties, against its 52,000 planned and 78,000 at most | part-route-12 | 84556e8 | over plan once placed; `size` passes |
+| Partition cells | 26,000 planned, 52,000 limit | 47,750 synthesized, 51,535 placed at the final database; sign-off's `size` counts 44,370 without buffers and ties, against its 52,000 planned and 78,000 at most | part-route-14 | 15e20bf | over plan once placed; `size` passes |
 | Top's own cells | 13,000 planned, 26,000 limit | 19,691 synthesized, 28,687 placed at the final database; sign-off's `size` counts 18,030 without buffers and ties, against its 26,000 planned and 39,000 at most | top-route-13 | 5dfb5ce | over plan once placed; `size` passes |
-| Whole block | about 117,000 placed, 24 macros | 252,331 (4 x 55,911 + 28,687), 24 macros | part-route-12, top-route-13 | 84556e8, 5dfb5ce | over plan |
-| Clock-pin slew, partition | 60 ps at TT | 38.2 ps at TT (part-route-11: 34.3 ps) | part-route-12 | 84556e8 | met |
+| Whole block | about 117,000 placed, 24 macros | 234,827 (4 x 51,535 of part-route-14 + 28,687 of top-route-13), 24 macros | part-route-14, top-route-13 | 15e20bf, 5dfb5ce | over plan |
+| Clock-pin slew, partition | 60 ps at TT | 32.9 ps at TT (part-route-12: 38.2 ps) | part-route-14 | 15e20bf | met |
 | Clock-pin slew, top | 60 ps at TT | 27.7 ps at TT at sign-off; no pin over sign-off's 320 ps slew limit after the clock slew stage (355.3 ps at SS before it) | top-route-13 | 5dfb5ce | met |
 | `cmd_per_kcycle` | >= 1000 | 1000 | top-route-13's sign-off | 5dfb5ce | met |
 | `burst_per_kcycle` | >= 250 | 250 | top-route-13's sign-off | 5dfb5ce | met |
 | `drain_per_kcycle` | >= 1000 | 1000 | top-route-13's sign-off | 5dfb5ce | met |
 | `lost_records` | 0 | 0 | top-route-13's sign-off | 5dfb5ce | met |
-| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top, with the cases of the mends and the second partition's flush rounds | `signoff --only lock,design,bench` | 09b7eb1 | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants,coverage` | 09b7eb1 | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only mutants,coverage` | 09b7eb1 | met |
-| Coverage, partition | 90% of lines and branches | 99.8% of lines, 97.9% of branches | `signoff --only mutants,coverage` | 09b7eb1 | met |
-| Coverage, top | 90% of lines and branches | 99.7% of lines, 97.9% of branches | `signoff --only mutants,coverage` | 09b7eb1 | met |
-| Clock-domain crossings | every crossing listed with its scheme | partition 12 of 12 items, top 8 of 8, on the mended RTL's final netlists | part-route-12, top-route-13 | 84556e8, 5dfb5ce | met |
-| Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 1,954, top's own 4 x 1,122, chain checks and shift simulation pass at both levels | `make ci-flow`, `make top-check`, `make scan-shift` | 543484c, 5c2e47f | met at placement |
+| Bench | every run passes | 16 of 16 items at the partition, 20 of 20 at the top, with the cases of the mends, the second partition's flush rounds and the fabric run's second merge reset | `signoff --only lock,design,bench`; part-route-14's sign-off | ae57eff; 15e20bf | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | `signoff --only mutants,coverage`; part-route-14's sign-off | ae57eff; 15e20bf | met |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff --only lock,design,bench,mutants` | ae57eff | met |
+| Coverage, partition | 90% of lines and branches | 99.8% of lines, 97.9% of branches | `signoff --only mutants,coverage`; part-route-14's sign-off | ae57eff; 15e20bf | met |
+| Coverage, top | 90% of lines and branches | 99.7% of lines, 97.9% of branches | `signoff --only coverage` | ae57eff | met |
+| Clock-domain crossings | every crossing listed with its scheme | partition 13 of 13 items on part-route-14, the loss sum's 24 bits as a qualified crossing; top 8 of 8 on top-route-13 | part-route-14, top-route-13 | 15e20bf, 5dfb5ce | met |
+| Scan chains | every scan flop on one chain, shift through every chain | partition 4 x 2,049 after the clock tree stage's new order, shifted on its final database; top's own 4 x 1,122 at placement | `make part-scan-shift-final` on part-route-14; `make top-check`, `make scan-shift` | 15e20bf; 5c2e47f | met at the partition's final database; the top not shifted on a final database |
 | Four-state reset | no control output unknown after reset | `rec_valid` and `cfg_ready` known after reset | `check-four-state` on top-route-13 | 5dfb5ce | met |
-| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24, `equiv` and `rtl` pass (part-route-12, 84556e8). Top: `gatesim` 24 of 24, `equiv` and `rtl` pass (top-route-13, 5dfb5ce) | part-route-12, top-route-13 | 84556e8, 5dfb5ce | met |
+| Gate-level simulation, equivalence | pass | partition: `gatesim` 24 of 24 and `equiv` pass; `rtl` reports `u_burst.cohort_count` as differing (part-route-14, 15e20bf; open). Top: `gatesim` 24 of 24, `equiv` and `rtl` pass (top-route-13, 5dfb5ce) | part-route-14, top-route-13 | 15e20bf, 5dfb5ce | open at the partition |
 | Flat timing, functional mode | every mode and corner met | setup +1.3 ps at SS (`ch_clk`), hold +3.9 ps at SS and +1.4 ps at FF | `check-flat-timing` on top-route-13 with part-route-12 | 5dfb5ce | met |
 | Flat timing, shift mode | every mode and corner met | hold +3.9 ps at SS and +0.8 ps at FF; every port counted from its own interface's registers | `check-flat-timing` on top-route-13 with part-route-12 | 5dfb5ce | met (-2.2 ps at FF on top-route-12) |
 
@@ -108,6 +111,7 @@ the top's synthesis, and `signoff run --early` at both levels.
 | `make top-place` | The partition to GDS and its views, then the top from synthesis through placement |
 | `make top-check` | The top's floorplan check on the placed database |
 | `make scan-shift` | Shift a pattern through every scan chain of both placed levels in Icarus |
+| `make scan-shift-final` | The same on both levels' final databases, whose chains the partition's clock tree stage has ordered again |
 | `make pictures` | Layout pictures of both routed levels into `runs/` |
 | `make final` | Partition through clock tree, routing, ECO, threshold-voltage swaps of each mode, filler and GDS |
 | `make shift-eco` | The partition's shift-mode hold ECO on its routed database, outside the final stage's inputs |
@@ -119,6 +123,7 @@ the top's synthesis, and `signoff run --early` at both levels.
 | `make handoff-excerpts RUN=NAME` | Short excerpts of the hand-off's timing and IR reports into `runs/NAME-handoff.rst` |
 | `make doc-skew DOC_RUN=NAME DOC_COMMIT=SHA` | `doc/skew_schedule.rst` from the build's databases and sign-off parasitics |
 | `make doc-hold DOC_RUN=NAME DOC_COMMIT=SHA` | `doc/hold_buffers.rst`, hold buffers by level, mode and stage |
+| `make doc-chains DOC_RUN=NAME DOC_COMMIT=SHA` | `doc/scan_chains.rst`, each chain's length, clock trees, output sense and first flop, traced in both final databases |
 | `make doc-pins` | Both levels' pin orders into `doc/pins/` from their floorplan databases |
 | `make model` | The Murphi models of the bank protocol and the tracker pipeline (outside CI) |
 
@@ -183,19 +188,23 @@ state the mended behaviour.
 | A flush lost the counts that later loss records had added to the last of the two loss records tracked in the stream FIFO (59 to 209 of 214 drops reported) | The packer sums the counts that it writes, the read side sums those of loss records that the port hands over whole, and a flush gives back the difference | 09b7eb1 | `overload` (the second partition's flush rounds; fails at 6fb65ca) |
 | A scheduled clock pin's first hang could land behind a clock gate | Both hangs skip nets behind another head, and the clock tree stage fails on a pin behind another head | db844d2 | run cts-heads-1 |
 
-Checks on the RTL of 09b7eb1, with the loss sum:
+Checks on the present RTL (d43636a, the loss sum copied on `ch_clk`) and bench (ae57eff):
 
 - Bench: 16 of 16 items at the partition and 20 of 20 at the top. With 6fb65ca's RTL
   the overload run fails in its third flush round (59 drops counted against 214).
-- Mutants and coverage: the partition 26 of 30 and 17 of 20, 99.8% of lines and 97.9%
+- Mutants and coverage: the partition 26 of 30 and 16 of 20, 99.8% of lines and 97.9%
   of branches; the top 26 of 30 and 15 of 20, 99.7% and 97.9%. The partition's survivors
   are 10 (the quiet count), 11 (the activity synchronizer), 15 (the test clock mux), 16
-  (the tag queue's hold field), 103 (the packer's stop marker), 104 (`cfg_enable` in the
-  last-value write) and 107 (a reset term of `stat_live`); the top's are those listed
-  below. No test was added for them.
-- CI's steps (`.ci/run` on a clean clone of 1e00d0d with an empty HOME): 9 of 9 passed.
-- part-route-13 at 1e00d0d ([record](runs/part-route-13.rst)) is described above and
-  under [Open items](#open-items).
+  (the tag queue's hold field), 101 (the enable of the loss sum's copy, an equivalent
+  mutant, since the sum holds still while a flush lasts), 104 (the packer's stop marker),
+  105 (`cfg_enable` in the last-value write) and 108 (a reset term of `stat_live`); the
+  top's are those listed below. The top's draw on d43636a first left 25 of 30: its
+  mutant 25 keeps a partition's written loss sum across a flush, which only a second
+  flush shows, and the fabric run's second merge reset (ae57eff) catches it. No test was
+  added for the other survivors.
+- CI's steps (`.ci/run` on a clean clone of 15e20bf with an empty HOME): 9 of 9 passed.
+- part-route-14 ([record](runs/part-route-14.rst)) is described above and under
+  [Open items](#open-items).
 
 Checks on the RTL before the loss sum, from the commit named:
 
@@ -229,8 +238,10 @@ Checks on the RTL before the loss sum, from the commit named:
   within 2) miss.
 
 No ECO script or metal patch was tied to the earlier layouts, so none is kept aside. The
-clock slew stage is part of the top's flow and runs on every build; it changes nothing
-when no clock pin is over its limit. The shift ECO targets (`make shift-eco`, `make top-shift-eco`) run on any routed database.
+port buffers that the buffer ECO adds (92b27b3) and the clock slew stage of the top are
+part of the flows and run on every build; each changes nothing where no port lacks its
+buffer or no clock pin is over its limit. The port buffers have not yet been added to a
+finished database. The shift ECO targets (`make shift-eco`, `make top-shift-eco`) run on any routed database.
 
 ## Open items
 
@@ -238,17 +249,16 @@ These rows stand in `signoff/pending` with their figures and runs:
 
 | Row | Figure | Run, commit | Cause |
 |---|---|---|---|
-| `sienna_part:slack:setup/func/SS` | -33.0 ps on `ch_clk`, -174.8 ps on the loss sum's 1,000 ps crossing bound, by the flow's extraction; `signoff` not run | part-route-13, 1e00d0d | The packer's head pointer into the row-reported bits lost 33 ps in detailed routing at placement density 0.70. Shift-mode hold repair put three HB4xp67 cells on the loss sum's path, whose arithmetic already takes about 700 ps. |
-| `sienna_part:electrical` | 53 pins over the 320 ps slew limit, up to 470.6 ps, after the swaps | part-route-13, 1e00d0d | Nets of placement buffers that detour around the crowded routes of the denser placement. |
+| `sienna_part:electrical:port_buffers` | `scan_out[0]` and `scan_out[1]` meet logic with no buffer between | part-route-14, 15e20bf, signoff 1.6d | The clock tree stage's new chain order joins a chain's new last flop to its port's net, and its clean-up removes the port buffer that then drives nothing. The buffer ECO of 92b27b3 adds the buffers; its reroute of part-route-14 had not finished. |
+| `sienna_part:rtl:registers` | the next state of `u_burst.cohort_count` reported as differing from the RTL | part-route-14, 15e20bf, signoff 1.6d | Not found. Ten registers of the final netlist have no partner in the RTL (bits 0 and 1 of the first half of each of the four queued commands, the scan lockup and a clock gate clone). `equiv` proves all 8,334 registers against the synthesised netlist and `gatesim` passes 24 of 24; part-route-12 passed `rtl` with the same tag-queue RTL. |
 | `check_skew` | 100.1 ps at SS, 85.3 ps at FF, against 100 ps | top-route-13 with part-route-12, 5dfb5ce | The leaf split leaves leaves behind the first balance's delay buffers late, and the second balance can only delay (review row C16). |
 | `sienna_top:sdc:input_delay/func` | budgets read as [0.2745, 0.7245] ns from the `ch_clk` port | top-route-11 to top-route-13, signoff 1.6d | A 'tool:' row, tried again on top-route-13. The PHY ports feed only the partitions' capture registers, which `signoff` leaves out of the mean `ch_clk` arrival at a top. Flat timing times these inputs from the partitions' registers instead, and passes. |
 
-The utilization rows were closed by part-route-13 (57.64% at its routed database, and
-57.9% projected by the floorplan check) and are gone. The partition at the present RTL
-needs a layout that closes timing and slew: its crossing needs a bound of its own or a
-register ahead of the subtraction (review row L3), and the density a second look. The
-top has not been laid out on the present RTL or on the taller partition, so its figures
-above are those of top-route-13 on part-route-12. The rows of flat timing, the top's
+The partition's setup and slew rows were closed by part-route-14 (+13.2 ps at SS, no pin
+over the slew limit) and are gone. The top has not been laid out on the present RTL or
+on the taller partition, so its figures above are those of top-route-13 on part-route-12,
+and neither the top's sign-off, `make checks` across both levels, the scan shift of the
+top's final database nor the hand-off has run on part-route-14. The rows of flat timing, the top's
 schedule and its hold-buffer area were closed by top-route-13 and are gone. The top's hold margin at sign-off is thin: +0.5 ps at TT and
 +1.4 ps at FF, on a scan chain connection between two landing stages. The scan clock
 distribution is balanced at SS only (C18). The plan's port registers within 40 ps of
@@ -265,10 +275,15 @@ Weaknesses found by probes and reasoning and not covered by a check:
   read high in between (reasoning, not reproduced).
 - A loss record that the top has already read from a stream FIFO is lost with its count
   when a merge or host reset clears the landing stages, merger or output FIFO.
-- The read side's sum of loss counts crosses to `ch_clk` unsynchronized, and is safe
-  because the flush handshake holds the read side empty for at least two `ch_clk` cycles
-  before the packer takes it (review row L3). Simulation cannot show a violation of that
-  timing, and no check measures it.
+- The read side's sum of loss counts crosses to `ch_clk` unsynchronized into the
+  packer's copy, which is safe because the flush handshake holds the read side empty for
+  at least two `ch_clk` cycles before the flush that stops the copy (review row L3).
+  Simulation cannot show a violation of that timing, no check measures it, and no
+  assertion states it: Yosys's `read_slang` refuses SVA in the RTL.
+- Shift-mode hold repair still puts delay cells on functional paths between the two
+  clock trees, since both ends are on `scan_clk` in that mode; the flow's functional
+  setup guard covers only the swaps and the buffer ECO. On part-route-14 the loss sum's
+  crossing carries two HB4xp67 cells and keeps +507.8 ps on its 1,000 ps bound.
 - Below 8 CK of RL or WL a held missing record can let a command record captured 8 cycles
   after its tag retired come first.
 - A packet still settling when `ch_clk` stops is applied, with its own config record,
