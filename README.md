@@ -202,7 +202,7 @@ Checks on the present RTL (d43636a, the loss sum copied on `ch_clk`) and bench (
   mutant 25 keeps a partition's written loss sum across a flush, which only a second
   flush shows, and the fabric run's second merge reset (ae57eff) catches it. No test was
   added for the other survivors.
-- CI's steps (`.ci/run` on a clean clone of 15e20bf with an empty HOME): 9 of 9 passed.
+- CI's steps (`.ci/run` on a clean clone of fc1f206 with an empty HOME): 9 of 9 passed.
 - part-route-14 ([record](runs/part-route-14.rst)) is described above and under
   [Open items](#open-items).
 
